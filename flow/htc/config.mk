@@ -77,6 +77,9 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY             = 0.70
 export PRE_GLOBAL_PLACE_TCL      = $(PROJECT_ROOT)/flow/htc/place.tcl
 export HTC_SLICE_ROUTING_MARGIN  = 1.08
+# Width of the edge columns' strip at the die edge left open to the port
+# buffers beside the slices (place.tcl)
+export HTC_PORT_STRIP            = 1.62
 
 # Placement is not timing-driven. Timing-driven, it took 998 s in place of
 # 289 s, and the scan stitch after it found a top scan_in that fed logic
