@@ -86,6 +86,13 @@ export HTC_PORT_STRIP            = 1.62
 # but no slice pin (FLW-0909), so the placement stopped.
 export GPL_TIMING_DRIVEN = 0
 
+# Nor is it routability-driven. With the edge columns closed its congestion
+# estimate flagged 48% of the tiles against 10% before, and after some
+# rounds of inflating cells and going back to its snapshot it diverged
+# (GPL-0305 after 6,850 iterations, 18 min). Its inflation had added
+# 1.5% to the cell area before.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # Detailed placement at the stock displacement limit left six band cells
 # unplaced on one netlist (DPL-0036)
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
