@@ -77,8 +77,9 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY             = 0.70
 export PRE_GLOBAL_PLACE_TCL      = $(PROJECT_ROOT)/flow/htc/place.tcl
 export HTC_SLICE_ROUTING_MARGIN  = 1.08
-# Width of the edge columns' strip at the die edge left open to the port
-# buffers beside the slices (place.tcl)
+# Rows beside the slices keep only a strip at the die edge, for the port
+# buffers (rows.tcl)
+export PRE_TAPCELL_TCL           = $(PROJECT_ROOT)/flow/htc/rows.tcl
 export HTC_PORT_STRIP            = 1.62
 
 # Placement is not timing-driven. Timing-driven, it took 998 s in place of
@@ -86,11 +87,9 @@ export HTC_PORT_STRIP            = 1.62
 # but no slice pin (FLW-0909), so the placement stopped.
 export GPL_TIMING_DRIVEN = 0
 
-# Nor is it routability-driven. With the edge columns closed its congestion
-# estimate flagged 48% of the tiles against 10% before, and after some
-# rounds of inflating cells and going back to its snapshot it diverged
-# (GPL-0305 after 6,850 iterations, 18 min). Its inflation had added
-# 1.5% to the cell area before.
+# Nor is it routability-driven: its inflation added 1.5% to the cell area
+# at most, and it took the global placement's time from 5 to 18 minutes
+# when the edge columns were first closed by placement blockages.
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Detailed placement at the stock displacement limit left six band cells
