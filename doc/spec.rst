@@ -1581,9 +1581,8 @@ The main sizes are derived below. ``fakeram_256x128`` is 16.72 by 84.00 um,
      - four, between slices and between slice and band, at most 12 um
      - 12 um
    * - Edge columns
-     - west and east port buffers in a 1.62 um strip at the die edge, the
-       rest beside each slice kept free of cells for vertical routes
-     - 6.48 um
+     - west and east port buffers
+     - measured at first synthesis
    * - Block height
      - ``4 x 88.56 + 48 + 4 x 12``
      - about 450 um

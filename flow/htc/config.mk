@@ -77,20 +77,11 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY             = 0.70
 export PRE_GLOBAL_PLACE_TCL      = $(PROJECT_ROOT)/flow/htc/place.tcl
 export HTC_SLICE_ROUTING_MARGIN  = 1.08
-# Rows beside the slices keep only a strip at the die edge, for the port
-# buffers (rows.tcl)
-export PRE_TAPCELL_TCL           = $(PROJECT_ROOT)/flow/htc/rows.tcl
-export HTC_PORT_STRIP            = 1.62
 
 # Placement is not timing-driven. Timing-driven, it took 998 s in place of
 # 289 s, and the scan stitch after it found a top scan_in that fed logic
 # but no slice pin (FLW-0909), so the placement stopped.
 export GPL_TIMING_DRIVEN = 0
-
-# Nor is it routability-driven: its inflation added 1.5% to the cell area
-# at most, and it took the global placement's time from 5 to 18 minutes
-# when the edge columns were first closed by placement blockages.
-export GPL_ROUTABILITY_DRIVEN = 0
 
 # Detailed placement at the stock displacement limit left six band cells
 # unplaced on one netlist (DPL-0036)
