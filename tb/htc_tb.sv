@@ -1997,8 +1997,9 @@ module htc_tb;
     drain(12000);
     quiet_check("bank 0 hot spot over writeback reads");
 
-    // Pair 0, then pair 2 with the free list turned to start there
-    for (int pair = 0; pair < 4; pair += 2) begin
+    // Every pair in turn, with the free list turned to start at it, so an
+    // arrival finds three writes staged in every bank
+    for (int pair = 0; pair < PAIRS; pair++) begin
       stage = $sformatf("case 6 departures held, pair %0d", pair);
       reg_phase();
       pulse_reset(1, 1, 100.0);
@@ -2029,7 +2030,7 @@ module htc_tb;
     stage = "start";
     case (name)
       "workload", "latency":                          budget = 20_000;
-      "hotspot":                                      budget = 40_000;
+      "hotspot":                                      budget = 75_000;
       "ring":                                         budget = 150_000;
       "sweep":                                        budget = 100_000;
       "registers", "reset_clk", "reset_reg", "reset_both": budget = 30_000;
