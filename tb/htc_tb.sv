@@ -1834,12 +1834,13 @@ module htc_tb;
   endtask
 
   // Lets the prefetch take exactly count more blocks. It allocates while the
-  // free blocks exceed WB_CAP less TB plus RESERVE, and TB is 0 here.
-  task automatic allow_fetches(input int count);
+  // free blocks exceed WB_CAP less TB plus RESERVE, and TB is the number of
+  // open tail blocks here, with the writeback FIFO empty.
+  task automatic allow_fetches(input int count, input int tail_blocks = 0);
     logic [31:0] status;
     bit          ok;
     reg_read(REG_STATUS, status, ok);
-    reg_write_word(REG_RESERVE, int'(status[31:16]) - WB_CAP - count);
+    reg_write_word(REG_RESERVE, int'(status[31:16]) - (WB_CAP - tail_blocks) - count);
   endtask
 
   // Staging bypass in every bank. The free list is ordered as for the hot
@@ -1857,13 +1858,13 @@ module htc_tb;
   int staged_seen [int];
 
   // Fetches that follow the order of the free list, in fetch order
-  task automatic fetch_blocks(input int count, input int latency, ref int queues [$]);
+  task automatic fetch_blocks(input int count, input int latency, ref int queues [$], input int tail_blocks = 0);
     int first;
     queues.delete();
     hbm.latency_min = latency;
     hbm.latency_max = latency;
     first = hbm.read_log.size();
-    allow_fetches(count);
+    allow_fetches(count, tail_blocks);
     wait_reads(first, count, 2000);
     reg_write_word(REG_RESERVE, RESERVE_OFF);
     hbm.latency_min = 20;
@@ -1960,11 +1961,22 @@ module htc_tb;
   localparam int HOT_OPENS   = 32;
   localparam int HOLD_BOUND  = 5 + 10 + 3 + 6;
 
+  // Two fills land in the hot bank about FILL_LEAD cycles after the arrivals
+  // begin, when the held departures have raised its staging. Together with
+  // one arrival a cycle that is two writes more than the cycles of the run,
+  // the most that the staging takes, so a departure admitted at two staged
+  // writes left would overflow it.
+  localparam int HOT_FILLS = 2;
+  localparam int FILL_LEAD = 15;
+
   int hot_train [$];
 
   task automatic hot_departures(input int bank);
     longint last_arrival;
     longint count;
+    int     filled [$];
+    fetch_blocks(HOT_FILLS, LATE_LAG, filled, bank % 2 == 1 ? HOT_OPENS : 0);
+    wait_fill_due(FILL_LEAD);
     count = model.departures_total;
     for (int i = 0; i < HOT_OPENS; i++)
       tm.enq_script.push_back('{1, 10'(640 + i), bank % 2 == 1});
