@@ -220,6 +220,16 @@ module htc_hbm (
     end else begin
       if (slot_state(hbm_rd_addr) != SLOT_READ)
         fail($sformatf("second read of %s after a later write reached the slot", block_name(hbm_rd_addr)));
+
+      // A reclaim takes only a block whose fill is done, so the first read
+      // has given both beats before the slot is read again
+      if (second_due && current.addr == hbm_rd_addr)
+        fail($sformatf("second read of %s while the response to its first read is still going out",
+                       block_name(hbm_rd_addr)));
+      foreach (reads[i])
+        if (reads[i].addr == hbm_rd_addr)
+          fail($sformatf("second read of %s while its first read (tag %0d) has no response yet",
+                         block_name(hbm_rd_addr), reads[i].tag));
       reads_again++;
       again_log.push_back(q);
     end

@@ -726,6 +726,7 @@ module htc_tb;
     pick_order();
     reclaims();
     reclaim_three_blocks();
+    reclaim_busy_tail();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -916,6 +917,79 @@ module htc_tb;
     if (hbm.again_log.size() == first_again)
       fail("reclaim of a list of three: no block was read again while queue 691 starved");
     quiet_check("reclaim of a list of three");
+  endtask
+
+  // A probe refuses a list whose last block is still being filled. After a
+  // reset, each of BUSY_QUEUES queues has two blocks in HBM. The first
+  // blocks are fetched and filled, then the second ones are fetched with a
+  // long latency, so their reads hold most of the tags at once, the last of
+  // them on a block of row 16 or above. The queue of the read with tag
+  // BUSY_TAG departs one cell, which leaves it the only deep departure, and
+  // another queue then starves with no block free above RESERVE. Every busy
+  // list ends in a block still being filled, so no block may be reclaimed
+  // and read again before its first response, which the HBM model checks,
+  // and the victim's last cells are asked for while that response waits,
+  // once the probes have had time to name it.
+  localparam int BUSY_FIRST   = 720;
+  localparam int BUSY_QUEUES  = 29;
+  localparam int BUSY_TAG     = 28;
+  localparam int BUSY_LATENCY = 1500;
+  localparam int BUSY_STARVE  = 760;
+  localparam int BUSY_PROBES  = 200;
+
+  task automatic reclaim_busy_tail();
+    int     fetched [$];
+    int     victim;
+    longint count;
+    stage = "reclaim of a list still being filled";
+    hbm.credit_pool = 64;
+    reg_phase();
+    pulse_reset(1, 1, 100.0);
+    wait_ready();
+    reg_write_word(REG_RESERVE, RESERVE_OFF);
+    for (int q = BUSY_FIRST; q < BUSY_FIRST + BUSY_QUEUES; q++)
+      enqueue_packet(q, 4, 1);
+    wait_scripts(500);
+    while (!hbm.idle() || hbm_wr_valid)
+      @(negedge clk);
+    cycles(20);
+
+    staged_seen.delete();
+    hbm.read_log.delete();
+    fetch_blocks(BUSY_QUEUES, 20, fetched);
+    while (!hbm.idle())
+      @(negedge clk);
+    cycles(20);
+    fetch_blocks(BUSY_QUEUES, BUSY_LATENCY, fetched);
+    victim = -1;
+    foreach (hbm.reads[i])
+      if (hbm.reads[i].tag == BUSY_TAG)
+        victim = int'(hbm.reads[i].addr[19:10]);
+    $display("note cycle %0d: %s, %0d reads held, tag %0d on queue %0d", cycle, stage, hbm.reads.size(), BUSY_TAG,
+             victim);
+    if (victim < 0)
+      victim = BUSY_FIRST + BUSY_QUEUES - 1;
+
+    count = model.departures_total;
+    tm.deq_script.push_back(victim);
+    wait_departures(count + 1, 500);
+
+    allow_fetches(0);
+    enqueue_packet(BUSY_STARVE, 2, 1);
+    wait_scripts(200);
+    while (hbm_wr_valid || hbm.blocks_stored() == 0)
+      @(negedge clk);
+    cycles(20);
+    tm.deq_script.push_back(BUSY_STARVE);
+    wait_scripts(200);
+    cycles(BUSY_PROBES);
+    repeat (3)
+      tm.deq_script.push_back(victim);
+    wait_scripts(200);
+    wait_departures(count + 5, 2 * BUSY_LATENCY);
+    reg_write_word(REG_RESERVE, RESERVE_BASE);
+    drain(4000);
+    quiet_check("reclaim of a list still being filled");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2045,7 +2119,8 @@ module htc_tb;
       "hotspot":                                      budget = 75_000;
       "ring":                                         budget = 150_000;
       "sweep":                                        budget = 100_000;
-      "registers", "reset_clk", "reset_reg", "reset_both": budget = 30_000;
+      "registers":                                    budget = 40_000;
+      "reset_clk", "reset_reg", "reset_both":         budget = 30_000;
       default:                                        budget = 50_000;
     endcase
     watchdog_limit = cycle + budget;
