@@ -143,6 +143,15 @@ module hbm_case_tb;
           write_block(i);
         read_block(8);
       end
+      "early_again": begin
+        hbm.latency_min = 20;
+        hbm.latency_max = 20;
+        write_block(0);
+        write_block(1);
+        read_block(0);
+        read_block(1);
+        read_block(1);
+      end
       "overflow": begin
         for (int i = 0; i < 1024; i++)
           write_block(i);

@@ -28,5 +28,6 @@ back_first|expected ring index 0 of that queue or one of the two before it
 unwritten|read of queue 5 ring index 1 before the last beat of its write was accepted
 rewritten|second read of queue 5 ring index 8 after a later write reached the slot
 overflow|write of queue 5 ring index 1 overwrites a block that was never read
+early_again|second read of queue 5 ring index 1 while its first read (tag 1) has no response yet
 CASES
 exit $status
