@@ -1908,13 +1908,13 @@ module htc_tb;
   endtask
 
   // Lets the prefetch take exactly count more blocks. It allocates while the
-  // free blocks exceed WB_CAP less TB plus RESERVE, and TB is the number of
-  // open tail blocks here, with the writeback FIFO empty.
-  task automatic allow_fetches(input int count, input int tail_blocks = 0);
+  // free blocks exceed WB_CAP less TB plus RESERVE, and the caller gives TB,
+  // the open tail blocks and the blocks waiting for writeback.
+  task automatic allow_fetches(input int count, input int blocks_held = 0);
     logic [31:0] status;
     bit          ok;
     reg_read(REG_STATUS, status, ok);
-    reg_write_word(REG_RESERVE, int'(status[31:16]) - (WB_CAP - tail_blocks) - count);
+    reg_write_word(REG_RESERVE, int'(status[31:16]) - (WB_CAP - blocks_held) - count);
   endtask
 
   // Staging bypass in every bank. The free list is ordered as for the hot
@@ -1932,13 +1932,13 @@ module htc_tb;
   int staged_seen [int];
 
   // Fetches that follow the order of the free list, in fetch order
-  task automatic fetch_blocks(input int count, input int latency, ref int queues [$], input int tail_blocks = 0);
+  task automatic fetch_blocks(input int count, input int latency, ref int queues [$], input int blocks_held = 0);
     int first;
     queues.delete();
     hbm.latency_min = latency;
     hbm.latency_max = latency;
     first = hbm.read_log.size();
-    allow_fetches(count, tail_blocks);
+    allow_fetches(count, blocks_held);
     wait_reads(first, count, 2000);
     reg_write_word(REG_RESERVE, RESERVE_OFF);
     hbm.latency_min = 20;
@@ -2040,8 +2040,16 @@ module htc_tb;
   // one arrival a cycle that is two writes more than the cycles of the run,
   // the most that the staging takes, so a departure admitted at two staged
   // writes left would overflow it.
-  localparam int HOT_FILLS = 2;
-  localparam int FILL_LEAD = 15;
+  localparam int HOT_FILLS       = 2;
+  localparam int FILL_LEAD       = 15;
+
+  // An even bank gets writeback reads too, from 2-cell packets held in the
+  // writeback FIFO until WRITE_DELAY cycles after the arrivals are sent, so
+  // the first reads come while the arrivals keep one write staged. An odd
+  // bank has them from the blocks that its arrivals complete.
+  localparam int HOT_WRITES      = 8;
+  localparam int HOT_WRITE_FIRST = 680;
+  localparam int WRITE_DELAY     = 4;
 
   int hot_train [$];
 
@@ -2050,11 +2058,19 @@ module htc_tb;
     longint count;
     int     filled [$];
     fetch_blocks(HOT_FILLS, LATE_LAG, filled, bank % 2 == 1 ? HOT_OPENS : 0);
+    if (bank % 2 == 0) begin
+      hbm.wr_rate = 0;
+      for (int i = 0; i < HOT_WRITES; i++)
+        enqueue_packet(HOT_WRITE_FIRST + i, 2, 1);
+      wait_scripts(200);
+    end
     wait_fill_due(FILL_LEAD);
     count = model.departures_total;
     for (int i = 0; i < HOT_OPENS; i++)
       tm.enq_script.push_back('{1, 10'(640 + i), bank % 2 == 1});
-    cycles(6);
+    cycles(WRITE_DELAY);
+    hbm.wr_rate = 1000;
+    cycles(6 - WRITE_DELAY);
     foreach (hot_train[i])
       tm.deq_script.push_back(hot_train[i]);
     wait_scripts(500);
