@@ -726,6 +726,7 @@ module htc_tb;
     pick_order();
     reclaims();
     reclaim_three_blocks();
+    reclaim_busy_tail();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -916,6 +917,79 @@ module htc_tb;
     if (hbm.again_log.size() == first_again)
       fail("reclaim of a list of three: no block was read again while queue 691 starved");
     quiet_check("reclaim of a list of three");
+  endtask
+
+  // A probe refuses a list whose last block is still being filled. After a
+  // reset, each of BUSY_QUEUES queues has two blocks in HBM. The first
+  // blocks are fetched and filled, then the second ones are fetched with a
+  // long latency, so their reads hold most of the tags at once, the last of
+  // them on a block of row 16 or above. The queue of the read with tag
+  // BUSY_TAG departs one cell, which leaves it the only deep departure, and
+  // another queue then starves with no block free above RESERVE. Every busy
+  // list ends in a block still being filled, so no block may be reclaimed
+  // and read again before its first response, which the HBM model checks,
+  // and the victim's last cells are asked for while that response waits,
+  // once the probes have had time to name it.
+  localparam int BUSY_FIRST   = 720;
+  localparam int BUSY_QUEUES  = 29;
+  localparam int BUSY_TAG     = 28;
+  localparam int BUSY_LATENCY = 1500;
+  localparam int BUSY_STARVE  = 760;
+  localparam int BUSY_PROBES  = 200;
+
+  task automatic reclaim_busy_tail();
+    int     fetched [$];
+    int     victim;
+    longint count;
+    stage = "reclaim of a list still being filled";
+    hbm.credit_pool = 64;
+    reg_phase();
+    pulse_reset(1, 1, 100.0);
+    wait_ready();
+    reg_write_word(REG_RESERVE, RESERVE_OFF);
+    for (int q = BUSY_FIRST; q < BUSY_FIRST + BUSY_QUEUES; q++)
+      enqueue_packet(q, 4, 1);
+    wait_scripts(500);
+    while (!hbm.idle() || hbm_wr_valid)
+      @(negedge clk);
+    cycles(20);
+
+    staged_seen.delete();
+    hbm.read_log.delete();
+    fetch_blocks(BUSY_QUEUES, 20, fetched);
+    while (!hbm.idle())
+      @(negedge clk);
+    cycles(20);
+    fetch_blocks(BUSY_QUEUES, BUSY_LATENCY, fetched);
+    victim = -1;
+    foreach (hbm.reads[i])
+      if (hbm.reads[i].tag == BUSY_TAG)
+        victim = int'(hbm.reads[i].addr[19:10]);
+    $display("note cycle %0d: %s, %0d reads held, tag %0d on queue %0d", cycle, stage, hbm.reads.size(), BUSY_TAG,
+             victim);
+    if (victim < 0)
+      victim = BUSY_FIRST + BUSY_QUEUES - 1;
+
+    count = model.departures_total;
+    tm.deq_script.push_back(victim);
+    wait_departures(count + 1, 500);
+
+    allow_fetches(0);
+    enqueue_packet(BUSY_STARVE, 2, 1);
+    wait_scripts(200);
+    while (hbm_wr_valid || hbm.blocks_stored() == 0)
+      @(negedge clk);
+    cycles(20);
+    tm.deq_script.push_back(BUSY_STARVE);
+    wait_scripts(200);
+    cycles(BUSY_PROBES);
+    repeat (3)
+      tm.deq_script.push_back(victim);
+    wait_scripts(200);
+    wait_departures(count + 5, 2 * BUSY_LATENCY);
+    reg_write_word(REG_RESERVE, RESERVE_BASE);
+    drain(4000);
+    quiet_check("reclaim of a list still being filled");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1834,12 +1908,13 @@ module htc_tb;
   endtask
 
   // Lets the prefetch take exactly count more blocks. It allocates while the
-  // free blocks exceed WB_CAP less TB plus RESERVE, and TB is 0 here.
-  task automatic allow_fetches(input int count);
+  // free blocks exceed WB_CAP less TB plus RESERVE, and the caller gives TB,
+  // the open tail blocks and the blocks waiting for writeback.
+  task automatic allow_fetches(input int count, input int blocks_held = 0);
     logic [31:0] status;
     bit          ok;
     reg_read(REG_STATUS, status, ok);
-    reg_write_word(REG_RESERVE, int'(status[31:16]) - WB_CAP - count);
+    reg_write_word(REG_RESERVE, int'(status[31:16]) - (WB_CAP - blocks_held) - count);
   endtask
 
   // Staging bypass in every bank. The free list is ordered as for the hot
@@ -1857,13 +1932,13 @@ module htc_tb;
   int staged_seen [int];
 
   // Fetches that follow the order of the free list, in fetch order
-  task automatic fetch_blocks(input int count, input int latency, ref int queues [$]);
+  task automatic fetch_blocks(input int count, input int latency, ref int queues [$], input int blocks_held = 0);
     int first;
     queues.delete();
     hbm.latency_min = latency;
     hbm.latency_max = latency;
     first = hbm.read_log.size();
-    allow_fetches(count);
+    allow_fetches(count, blocks_held);
     wait_reads(first, count, 2000);
     reg_write_word(REG_RESERVE, RESERVE_OFF);
     hbm.latency_min = 20;
@@ -1960,15 +2035,42 @@ module htc_tb;
   localparam int HOT_OPENS   = 32;
   localparam int HOLD_BOUND  = 5 + 10 + 3 + 6;
 
+  // Two fills land in the hot bank about FILL_LEAD cycles after the arrivals
+  // begin, when the held departures have raised its staging. Together with
+  // one arrival a cycle that is two writes more than the cycles of the run,
+  // the most that the staging takes, so a departure admitted at two staged
+  // writes left would overflow it.
+  localparam int HOT_FILLS       = 2;
+  localparam int FILL_LEAD       = 15;
+
+  // An even bank gets writeback reads too, from 2-cell packets held in the
+  // writeback FIFO until WRITE_DELAY cycles after the arrivals are sent, so
+  // the first reads come while the arrivals keep one write staged. An odd
+  // bank has them from the blocks that its arrivals complete.
+  localparam int HOT_WRITES      = 8;
+  localparam int HOT_WRITE_FIRST = 680;
+  localparam int WRITE_DELAY     = 4;
+
   int hot_train [$];
 
   task automatic hot_departures(input int bank);
     longint last_arrival;
     longint count;
+    int     filled [$];
+    fetch_blocks(HOT_FILLS, LATE_LAG, filled, bank % 2 == 1 ? HOT_OPENS : 0);
+    if (bank % 2 == 0) begin
+      hbm.wr_rate = 0;
+      for (int i = 0; i < HOT_WRITES; i++)
+        enqueue_packet(HOT_WRITE_FIRST + i, 2, 1);
+      wait_scripts(200);
+    end
+    wait_fill_due(FILL_LEAD);
     count = model.departures_total;
     for (int i = 0; i < HOT_OPENS; i++)
       tm.enq_script.push_back('{1, 10'(640 + i), bank % 2 == 1});
-    cycles(6);
+    cycles(WRITE_DELAY);
+    hbm.wr_rate = 1000;
+    cycles(6 - WRITE_DELAY);
     foreach (hot_train[i])
       tm.deq_script.push_back(hot_train[i]);
     wait_scripts(500);
@@ -1997,8 +2099,9 @@ module htc_tb;
     drain(12000);
     quiet_check("bank 0 hot spot over writeback reads");
 
-    // Pair 0, then pair 2 with the free list turned to start there
-    for (int pair = 0; pair < 4; pair += 2) begin
+    // Every pair in turn, with the free list turned to start at it, so an
+    // arrival finds three writes staged in every bank
+    for (int pair = 0; pair < PAIRS; pair++) begin
       stage = $sformatf("case 6 departures held, pair %0d", pair);
       reg_phase();
       pulse_reset(1, 1, 100.0);
@@ -2029,10 +2132,11 @@ module htc_tb;
     stage = "start";
     case (name)
       "workload", "latency":                          budget = 20_000;
-      "hotspot":                                      budget = 40_000;
+      "hotspot":                                      budget = 75_000;
       "ring":                                         budget = 150_000;
       "sweep":                                        budget = 100_000;
-      "registers", "reset_clk", "reset_reg", "reset_both": budget = 30_000;
+      "registers":                                    budget = 40_000;
+      "reset_clk", "reset_reg", "reset_both":         budget = 30_000;
       default:                                        budget = 50_000;
     endcase
     watchdog_limit = cycle + budget;
