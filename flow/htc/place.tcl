@@ -21,4 +21,3 @@ foreach slice [htc_macros_of htc_slice] {
   }
 }
 puts "Routing keep-out on M2 to M6 over [llength [htc_macros_of htc_slice]] slices"
-
