@@ -11,7 +11,7 @@ set_wire_rc -clock -layer M5
 # The tree builder gives macros a tree of their own, balanced only at its
 # root, which clocked SRAMs up to 150 ps ahead of their flops. The banks'
 # clock pins are taken off the clock net here, and flow/lib/post_cts.tcl
-# joins each to the nearest leaf of the register tree.
+# drives each from a copy of the nearest leaf driver of the register tree.
 set ::htc_macro_clock_pins {}
 foreach bank [htc_macros_of fakeram_256x128] {
   set iterm [$bank findITerm clk]

@@ -98,6 +98,15 @@ export CTS_BUF_LIST           = BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12_AS
 # 50 took 326 buffers on a trial tree and kept it.
 export HTC_CLOCK_TRIM_PS      = 50
 
+# The registers behind a clock gate hang on H-tree buffers with no sink
+# clustering, and some of those buffers stand across a bank from their
+# registers. On the routed slice of acf3c84, read with its SPEF, every leaf
+# net whose pins spanned at most 35 um (half perimeter) had at most 41.6 ps
+# of clock slew at TT, and the wider ones up to 142.8 ps against 60 ps.
+# flow/lib/clock_leaves.tcl gives the far sinks of wider nets copies of
+# their driver.
+export HTC_CLOCK_LEAF_SPAN_UM = 35
+
 # Repair after the tree works through the worst
 # tenth of the failing endpoints. At all of them it took about a second for
 # each of the 5,917 endpoints that the tree left failing.

@@ -7,11 +7,11 @@
 set block [ord::get_db_block]
 
 # Macro clock pins
-# Pins that the PRE_CTS hook took off the clock net join the leaf net whose
-# driver stands nearest, so a macro is clocked with the flops around it. A
-# leaf is a net from a tree buffer that reaches flop clock pins directly and
-# traces back to the clock port through buffers alone, never through a
-# clock gate.
+# Each pin that the PRE_CTS hook took off the clock net gets a copy of the
+# leaf driver that stands nearest, on that driver's input net, so a macro is
+# clocked with the flops around it. A leaf is a net from a tree buffer that
+# reaches flop clock pins directly and traces back to the clock port through
+# buffers alone, never through a clock gate.
 proc htc_free_clock_net {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} {
@@ -43,6 +43,7 @@ if {[info exists ::htc_macro_clock_pins]} {
     }
   }
   puts "Leaf clock nets outside the clock gates: [llength $leaves]"
+  set copies {}
   foreach entry $::htc_macro_clock_pins {
     lassign $entry name pin
     set iterm [[$block findInst $name] findITerm $pin]
@@ -59,9 +60,25 @@ if {[info exists ::htc_macro_clock_pins]} {
     if {$best eq ""} {
       error "post_cts.tcl: no leaf clock net found for $name/$pin"
     }
-    $iterm connect [lindex $best 1]
-    puts [format "Clock pin %s/%s on %s, %.1f um from its driver" $name $pin \
-      [[lindex $best 1] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+    # The bank gets a driver of its own because its clock pin takes 25 fF,
+    # as much as 40 flops. On a shared leaf it doubled the driver's slew,
+    # and those leaves had the slowest clock edges once the far sinks had
+    # drivers of their own.
+    set leaf_driver [lindex $best 0]
+    set copy [odb::dbInst_create $block [$leaf_driver getMaster] clkmacro_[llength $copies]]
+    lassign [$leaf_driver getLocation] leaf_x leaf_y
+    $copy setLocation $leaf_x $leaf_y
+    $copy setPlacementStatus PLACED
+    $copy setSourceType TIMING
+    [$copy findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    set macro_net [odb::dbNet_create $block clkmacro_net_[llength $copies]]
+    $macro_net setSigType CLOCK
+    [$copy findITerm Y] connect $macro_net
+    $iterm connect $macro_net
+    lappend copies $copy
+    puts [format "Clock pin %s/%s on a copy of %s, %.1f um away" $name $pin \
+      [$leaf_driver getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }
 
@@ -69,6 +86,13 @@ set ::clock_tree_built 1
 global_connect
 read_sdc $::env(HTC_SDC_FILE)
 estimate_parasitics -placement
+
+# Far sinks of the leaf nets, where the level asks for it
+if {[env_var_exists_and_non_empty HTC_CLOCK_LEAF_SPAN_UM]} {
+  source [file join [file dirname [info script]] clock_leaves.tcl]
+  global_connect
+  estimate_parasitics -placement
+}
 
 # Early branches, where the level asks for it
 if {[info exists ::env(HTC_CLOCK_TRIM_PS)]} {
