@@ -540,6 +540,24 @@ end, so the DRC column holds the first iteration's violations at most.
      - 2,849
      - not judged
      - 227,000 um2 die
+   * - 8d75ab5
+     - htc_slice
+     - clock tree and repair (make slice-cts)
+     - -89.3
+     - -29.2
+     - -0.6
+     - not run
+     - not run
+     - 12,331 um2, 67,886 cells; clock slew 94.2 ps at TT, global-route estimate
+   * - 586ad92
+     - htc_slice
+     - clock tree and repair, far sinks and bank pins on driver copies
+     - -88.5
+     - -25.0
+     - +10.0
+     - not run
+     - not run
+     - 12,395 um2, 67,960 cells; clock slew 48.6 ps at TT, global-route estimate
 
 Records
 =======
@@ -588,3 +606,7 @@ Records
 - 2026-12-25-slice-clean-route.rst: the slice's detailed route run to its
   end and closing in iteration 6, its whole sign-off run on that layout, and
   the top placed on the routed slice's views and checked without wires.
+- 2026-12-26-slice-clock-slew.rst: the clock gates' leaf nets that the
+  tree builder left without sink clusters, the bank clock pins on shared
+  leaves, the driver copies that bring clock slew under 60 ps, and the
+  slice's signal slews at SS.
