@@ -203,9 +203,15 @@ sign-off ran on the new tree, so the routed clock slew is not measured. The
 route (``SKIP_INCREMENTAL_REPAIR = 0``) is expected to take the signal
 slews, which was not checked here.
 
-The slice's latest sink at SS is 620 to 637 ps by every estimate above,
-before and after the change, against a block insertion limit of 595 ps that
-also holds the trunk (slice tree budget 250 ps). The trim lifts every
-branch to the latest sink of its first round, which is 649.3 ps in both
-runs against 548.4 ps on the tree of the routed slice. That was not
-changed here.
+The slice's latest sink at SS is 620 to 637 ps with placement (clock wires
+as M5) and global-route parasitics, before and after the change, against a
+block insertion limit of 595 ps that also holds the trunk (slice tree
+budget 250 ps). The trim lifts every branch to within 50 ps of the latest
+sink of its first round, which is 649.3 ps in both runs against 548.4 ps
+on the tree of the routed slice. With all 391 trim buffers taken out of the
+tree of 8d75ab5 in a session of its own, the flow's estimate at SS reads
+463.2 to 649.3 ps with a median of 542.7 ps. The 1,242 sinks after 600 ps
+all belong to bank staging entries behind their clock gates, and the 272
+after 625 ps are the registers of two of them (entries 0 and 4 of bank 5).
+Those two subtrees set the target that the trim lifts the rest of the slice
+to. This was not changed here.
