@@ -93,13 +93,18 @@ Both runs are ``make slice-cts THREADS=2`` on the same placement of
 8d75ab5, one with the flow of 8d75ab5 (``HTC_CLOCK_LEAF_SPAN_UM=`` and the
 post_cts.tcl of 8d75ab5) and one at 586ad92. The change was built twice,
 before its comments were settled and at 586ad92, and the flow's log gives
-the same database hash for both. Each tree's database was then
-read in sessions of its own, with placement parasitics and with the
-parasitics of a global route run in the same session (the slice's layer
-adjustments, clock on M4 to M6, no pin access). SDC derates are taken off
-for the arrivals. The global-route estimate was first checked against the
-routed slice: on that slice's own tree it reads 135.0 ps with 41 pins over
-60 ps, where the routed SPEF reads 142.8 ps with 26.
+the same database hash for both. The flow's global route (its step
+5_1_grt, pin access and global route with no repair) was then run on each
+tree, and both routed with no overflow (885,431 and 885,327 um). Each
+database was read in sessions of its own, with placement parasitics, with
+the parasitics of the flow's global route, and with those of a quicker
+global route run in the same session (the slice's layer adjustments, clock
+on M4 to M6, no pin access). SDC derates are taken off for the arrivals.
+
+Both global-route estimates were first checked on the routed slice. On
+that slice's own tree, the flow's global route reads 159.8 ps at TT with
+32 pins over 60 ps and the global route of a session 135.0 ps with 41,
+where the routed SPEF reads 142.8 ps with 26.
 
 The table compares the two trees.
 
@@ -112,21 +117,27 @@ The table compares the two trees.
    * - Clock-pin slew at TT, placement parasitics (worst, pins over 60 ps)
      - 57.7 ps, 0
      - 39.5 ps, 0
-   * - Clock-pin slew at TT, global-route parasitics
+   * - Clock-pin slew at TT, the flow's global route
+     - 70.8 ps, 5
+     - 39.1 ps, 0
+   * - Clock-pin slew at SS, the flow's global route
+     - 79.6 ps, 17
+     - 44.3 ps, 0
+   * - Clock-pin slew at TT, global route of the session
      - 94.2 ps, 9
      - 48.6 ps, 0
-   * - Clock-pin slew at SS, global-route parasitics
-     - 98.5 ps, 24
-     - 53.3 ps, 0
    * - Sink spread at SS and FF, placement parasitics (clock wires as M5)
      - 56.0, 61.5 ps
      - 50.7, 54.4 ps
-   * - Sink spread at SS and FF, global-route parasitics
+   * - Sink spread at SS and FF, the flow's global route
+     - 72.5, 71.4 ps
+     - 60.9, 55.0 ps
+   * - Sink spread at SS and FF, global route of the session
      - 63.7, 66.3 ps
      - 57.8, 47.6 ps
-   * - Latest sink at SS, global-route parasitics
-     - 637.3 ps
-     - 633.0 ps
+   * - Latest sink at SS, the flow's global route
+     - 641.0 ps
+     - 632.2 ps
    * - ``make check-clocks LEVEL=htc_slice``, skew at slow and fast
      - 199.5, 195.7 ps
      - 180.3, 179.7 ps
@@ -144,19 +155,20 @@ The table compares the two trees.
      - +10.0 ps
 
 Placement parasitics read the tree of 8d75ab5 under 60 ps as well, so
-only the global-route estimate tells the two apart. The change adds 129
-copies on 86 of 1,637 leaf nets, 12 bank copies and
-141 trim buffers (76.1 um2 in all). The worst clock pin left is a bank's
-own (``g_bank[4]``, 48.6 ps at TT), and no register pin is over 29 ps.
+only the global routes tell the two apart. The change adds 129 copies on
+86 of 1,637 leaf nets, 12 bank copies and 141 trim buffers (76.1 um2 in
+all). The worst clock pin left is a bank's
+own (``g_bank[4]``, 39.1 ps at TT on the flow's global route), and no
+register pin is over 28 ps.
 
 ``make check-clocks LEVEL=htc_slice CHECK_STAGE=NAME SLICE_DB=FILE
 CHECK_PARASITICS=estimated CHECK_CLOCKS=propagated`` read both databases
 and fails skew on both. Its estimate gives every net the platform's signal
 wire resistance, with no layer, which puts 143 ps at SS on one trunk net of
 the tree of 8d75ab5 (``clkbuf_1_0_1_clk`` to a leaf 142 um away) and makes
-the departure register the latest sink at 783.6 ps. The flow estimates clock wires as M5, and
-the global route puts them on M4 to M6. Both read the spread as 48 to
-66 ps.
+the departure register the latest sink at 783.6 ps. The flow estimates
+clock wires as M5, and the global routes put them on M4 to M6. They read
+the spread as 48 to 73 ps.
 
 Signal slew
 ===========
@@ -197,13 +209,15 @@ tree, and this change leaves them.
 Not run
 =======
 
-No global route with the flow's pin access, no detailed route and no
-sign-off ran on the new tree, so the routed clock slew is not measured. The
+No detailed route and no sign-off ran on the new tree, so the routed clock
+slew is not measured. The global-route figures were compared with a routed
+SPEF on one layout only (the routed slice, see Results), where they came
+within 20 ps of the worst routed slew. The
 35 um span is taken from one routed slice. The flow's own repair at global
 route (``SKIP_INCREMENTAL_REPAIR = 0``) is expected to take the signal
 slews, which was not checked here.
 
-The slice's latest sink at SS is 620 to 637 ps with placement (clock wires
+The slice's latest sink at SS is 620 to 641 ps with placement (clock wires
 as M5) and global-route parasitics, before and after the change, against a
 block insertion limit of 595 ps that also holds the trunk (slice tree
 budget 250 ps). The trim lifts every branch to within 50 ps of the latest

@@ -542,22 +542,22 @@ end, so the DRC column holds the first iteration's violations at most.
      - 227,000 um2 die
    * - 8d75ab5
      - htc_slice
-     - clock tree and repair (make slice-cts)
+     - clock tree and repair (make slice-cts), then the flow's global route
      - -89.3
      - -29.2
      - -0.6
+     - 0
      - not run
-     - not run
-     - 12,331 um2, 67,886 cells; clock slew 94.2 ps at TT, global-route estimate
+     - 12,331 um2, 67,886 cells; clock slew 70.8 ps at TT on the flow's global route
    * - 586ad92
      - htc_slice
-     - clock tree and repair, far sinks and bank pins on driver copies
+     - same, with far sinks and bank pins on driver copies
      - -88.5
      - -25.0
      - +10.0
+     - 0
      - not run
-     - not run
-     - 12,395 um2, 67,960 cells; clock slew 48.6 ps at TT, global-route estimate
+     - 12,395 um2, 67,960 cells; clock slew 39.1 ps at TT on the flow's global route
 
 Records
 =======
