@@ -606,7 +606,7 @@ Records
 - 2026-12-25-slice-clean-route.rst: the slice's detailed route run to its
   end and closing in iteration 6, its whole sign-off run on that layout, and
   the top placed on the routed slice's views and checked without wires.
-- 2026-12-26-slice-clock-slew.rst: the clock gates' leaf nets that the
+- 2026-12-25-slice-clock-slew.rst: the clock gates' leaf nets that the
   tree builder left without sink clusters, the bank clock pins on shared
   leaves, the driver copies that bring clock slew under 60 ps, and the
   slice's signal slews at SS.
