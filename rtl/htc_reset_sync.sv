@@ -8,8 +8,14 @@ module htc_reset_sync (
   output logic reset_n_out
 );
 
-  logic sync_meta;
-  logic sync_out;
+  // The start values stand for the asynchronous clear at power-up, which an
+  // event simulator misses when reset_n_in is already low at time zero. The
+  // register port resets its flops synchronously from this output, so a
+  // random start would last over the first reg_clk edge.
+  /* verilator lint_off PROCASSINIT */
+  logic sync_meta = 1'b0;
+  logic sync_out  = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   // Asserts asynchronously, releases after two edges
   always_ff @(posedge clk or negedge reset_n_in) begin

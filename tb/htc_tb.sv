@@ -267,6 +267,13 @@ module htc_tb;
 
   int reg_reset_edges = 0;
 
+  // A reset held over a rising edge clears reg_rdata at that edge, so one
+  // held from time zero is checked from the first falling edge
+  bit reg_reset_rose = 0;
+
+  always @(posedge reg_clk)
+    reg_reset_rose <= !reg_rst_n;
+
   always @(negedge reg_clk) begin
     if (!reg_rst_n) begin
       reg_req <= 0;
@@ -278,7 +285,7 @@ module htc_tb;
         reg_done = 1;
       end else if (reg_ack)
         fail("reg_ack while reg_rst_n is asserted");
-      if (reg_reset_edges > 0 && reg_rdata !== '0)
+      if ((reg_reset_edges > 0 || reg_reset_rose) && reg_rdata !== '0)
         fail($sformatf("reg_rdata %h while reg_rst_n is asserted", reg_rdata));
       reg_reset_edges++;
       if (reg_busy) begin
