@@ -216,20 +216,20 @@ module htc_dequeue #(
   htc_nfb #(
     .DEPTH (16)
   ) u_nfb (
-    .clk          (clk),
-    .rst          (rst),
-    .push_valid   (nfb_push_valid),
-    .push_qid     (nfb_push_qid),
-    .push_block   (nfb_push_block),
-    .remove_valid (nfb_remove_valid),
-    .remove_index (nfb_remove_index),
-    .search_qid   (d2_qid),
-    .search_hit   (nfb_hit),
-    .search_index (nfb_index),
-    .search_block (nfb_block),
-    .entry_valid  (nfb_entry_valid),
-    .entry_qid    (nfb_entry_qid),
-    .count        (nfb_count)
+    .clk             (clk),
+    .rst             (rst),
+    .push_valid      (nfb_push_valid),
+    .push_qid        (nfb_push_qid),
+    .push_block      (nfb_push_block),
+    .remove_valid    (nfb_remove_valid),
+    .remove_index    (nfb_remove_index),
+    .search_next_qid (d1_qid),
+    .search_hit      (nfb_hit),
+    .search_index    (nfb_index),
+    .search_block    (nfb_block),
+    .entry_valid     (nfb_entry_valid),
+    .entry_qid       (nfb_entry_qid),
+    .count           (nfb_count)
   );
 
   // ---------------------------------------------------------------------------
@@ -879,11 +879,22 @@ module htc_dequeue #(
     end
   end
 
+  // The forwarded tags of both outcomes are registered and picked by a flop
+  // of the decision, so that the decision drives one flop in place of the
+  // select of 64 tag bits
+  logic [63:0]           fwd_tags_successor;
+  logic [63:0]           fwd_tags_same;
+  (* keep *) logic       fwd_tags_moved;
+
   always_ff @(posedge clk) begin
-    fwd_half      <= next_half;
-    fwd_linkvalid <= next_linkvalid;
-    fwd_tags      <= next_tags;
+    fwd_half           <= next_half;
+    fwd_linkvalid      <= next_linkvalid;
+    fwd_tags_successor <= link_forward ? write_next_tags : look_tags[1];
+    fwd_tags_same      <= head_tags;
+    fwd_tags_moved     <= dequeue_go & consume;
   end
+
+  assign fwd_tags = fwd_tags_moved ? fwd_tags_successor : fwd_tags_same;
 
   // ---------------------------------------------------------------------------
   // Head list clear
@@ -898,6 +909,10 @@ module htc_dequeue #(
   logic [10:0] freed_block;
   logic        late_match;
 
+  // The lane of a late link is a one-hot copy of its own, since freed_qid
+  // also drives the ring's clear port across the band
+  (* keep *) logic [3:0] late_lane;
+
   assign last_consumed = dequeue_go & consume & ~head_linkvalid;
 
   always_ff @(posedge clk) begin
@@ -909,6 +924,7 @@ module htc_dequeue #(
     freed_qid   <= d3_qid;
     freed_block <= d3_head_now;
     late_match  <= link_write_block == d3_head_now;
+    late_lane   <= 4'(1) << d3_qid[1:0];
   end
 
   // The block compare of a late link is registered at the decision, since
@@ -920,7 +936,7 @@ module htc_dequeue #(
   always_comb begin
     wreg_word_now = wreg_word;
     for (int k = 0; k < 4; k++) begin
-      if (late_link && freed_qid[1:0] == 2'(k)) begin
+      if (late_link && late_lane[k]) begin
         wreg_word_now[16*k+5 +: 11] = link_write_next_q;
       end
     end
@@ -1691,7 +1707,17 @@ module htc_dequeue #(
     fwd_queue_tags == (wreg_valid & d3_same_queue));
 
   a_late_match: assert property (@(posedge clk) disable iff (rst)
-    late_match == (link_write_block_q == freed_block));
+    late_match == (link_write_block_q == freed_block) && late_lane == 4'(1) << freed_qid[1:0]);
+
+  // Forwarded tags as one register of the picked outcome
+  logic [63:0] plain_fwd_tags;
+
+  always_ff @(posedge clk) begin
+    plain_fwd_tags <= next_tags;
+  end
+
+  a_fwd_tags_pick: assert property (@(posedge clk) disable iff (rst)
+    fwd_tags == plain_fwd_tags);
 
   a_link_pick: assert property (@(posedge clk) disable iff (rst)
     link_read_block_q[10:9] == 2'd3 ||

@@ -15,7 +15,7 @@ module htc_nfb #(
   input  logic                       remove_valid,
   input  logic [$clog2(DEPTH)-1:0]   remove_index,
 
-  input  logic [9:0]                 search_qid,
+  input  logic [9:0]                 search_next_qid,
   output logic                       search_hit,
   output logic [$clog2(DEPTH)-1:0]   search_index,
   output logic [10:0]                search_block,
@@ -86,22 +86,66 @@ module htc_nfb #(
   // Search by queue
   // ---------------------------------------------------------------------------
 
+  // The queue searched in the next cycle is compared now with the entries as
+  // they will stand, this cycle's push and removal applied, and the matches
+  // are registered one-hot. The search then takes no compare in its cycle.
+  logic [DEPTH-1:0] search_match;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_match <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push_valid && free_index == IW'(i)) begin
+          search_match[i] <= push_qid == search_next_qid;
+        end else begin
+          search_match[i] <= entry_valid[i] & ~(remove_valid && remove_index == IW'(i)) &
+                             (entry_qid[i] == search_next_qid);
+        end
+      end
+    end
+  end
+
   always_comb begin
-    search_hit   = 1'b0;
+    search_hit   = |search_match;
     search_index = '0;
     search_block = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[i] && entry_qid[i] == search_qid) begin
-        search_hit   = 1'b1;
-        search_index = IW'(i);
-        search_block = entry_block[i];
-      end
+      search_index = search_index | ({IW{search_match[i]}} & IW'(i));
+      search_block = search_block | ({11{search_match[i]}} & entry_block[i]);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+
+  // Search of the registered queue by compare, for the check of the
+  // registered matches
+  logic [9:0]    plain_qid;
+  logic          plain_hit;
+  logic [IW-1:0] plain_index;
+  logic [10:0]   plain_block;
+
+  always_ff @(posedge clk) begin
+    plain_qid <= search_next_qid;
+  end
+
+  always_comb begin
+    plain_hit   = 1'b0;
+    plain_index = '0;
+    plain_block = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[i] && entry_qid[i] == plain_qid) begin
+        plain_hit   = 1'b1;
+        plain_index = IW'(i);
+        plain_block = entry_block[i];
+      end
+    end
+  end
+
+  a_search_match: assert property (@(posedge clk) disable iff (rst)
+    search_hit == plain_hit && (!plain_hit || (search_index == plain_index && search_block == plain_block)));
 
   a_no_overflow: assert property (@(posedge clk) disable iff (rst)
     !push_valid || free_found);

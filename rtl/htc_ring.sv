@@ -101,14 +101,20 @@ module htc_ring #(
 
   assign init_write = init_active & ~init_done;
 
+  // The read select takes a copy of init_done of its own, apart from the
+  // sweep's 128 write data gates, which spread the flag over the band
+  (* keep *) logic init_done_read;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      init_row  <= '0;
-      init_done <= 1'b0;
+      init_row       <= '0;
+      init_done      <= 1'b0;
+      init_done_read <= 1'b0;
     end else if (init_write) begin
       init_row <= init_row + 8'd1;
       if (init_row == 8'hFF) begin
-        init_done <= 1'b1;
+        init_done      <= 1'b1;
+        init_done_read <= 1'b1;
       end
     end
   end
@@ -124,7 +130,7 @@ module htc_ring #(
     if (rst) begin
       pick_hold_valid <= 1'b0;
     end else begin
-      pick_hold_valid <= pick_valid & ~phase & init_done;
+      pick_hold_valid <= pick_valid & ~phase & init_done_read;
     end
     pick_hold_qid <= pick_qid;
   end
@@ -252,8 +258,8 @@ module htc_ring #(
   assign read_close     = (phase | side_next) & close_pending & ~probe_pending & ~rewind_pending;
   assign read_prefetch  = phase & pick_hold_valid & ~close_pending & ~probe_pending & ~rewind_pending;
   assign defer_select   = retry_found;
-  assign read_writeback = ~phase & ~side_next & init_done & wbq_valid & ~defer_select;
-  assign read_defer     = ~phase & ~side_next & init_done & defer_select;
+  assign read_writeback = ~phase & ~side_next & init_done_read & wbq_valid & ~defer_select;
+  assign read_defer     = ~phase & ~side_next & init_done_read & defer_select;
   assign r1_valid       = read_prefetch | read_writeback | read_defer | read_probe | read_rewind | read_close;
   assign r1_qid         = read_probe    ? reclaim_victim :
                           read_rewind   ? rewind_victim :
@@ -974,7 +980,7 @@ module htc_ring #(
     if (rst) begin
       side_next <= 1'b0;
     end else begin
-      side_next <= phase & init_done & ~wbq_valid & ~retry_found &
+      side_next <= phase & init_done_read & ~wbq_valid & ~retry_found &
                    ((rewind_pending & ~read_rewind) | (rewind_valid & rewind_ok) |
                     (probe_pending & ~read_probe) | reclaim_request |
                     (close_pending & ~read_close) | close_request);
@@ -1009,6 +1015,9 @@ module htc_ring #(
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+
+  a_init_done_read: assert property (@(posedge clk) disable iff (rst)
+    init_done_read == init_done);
 
   a_busy_column: assert property (@(posedge clk) disable iff (rst)
     r2_column == 32'(1) << r2_qid[4:0] && r2_qid_decide == r2_qid);
