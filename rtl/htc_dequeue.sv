@@ -879,22 +879,32 @@ module htc_dequeue #(
     end
   end
 
-  // The forwarded tags of both outcomes are registered and picked by a flop
-  // of the decision, so that the decision drives one flop in place of the
-  // select of 64 tag bits
+  // The forwarded state of both outcomes is registered and picked by flops
+  // of the decision, so that the decision drives two flops in place of the
+  // select of 66 state bits, and the successor's flag lookups end at a flop
+  logic                  fwd_half_successor;
+  logic                  fwd_half_same;
+  logic                  fwd_linkvalid_successor;
+  logic                  fwd_linkvalid_same;
   logic [63:0]           fwd_tags_successor;
   logic [63:0]           fwd_tags_same;
+  (* keep *) logic       fwd_state_moved;
   (* keep *) logic       fwd_tags_moved;
 
   always_ff @(posedge clk) begin
-    fwd_half           <= next_half;
-    fwd_linkvalid      <= next_linkvalid;
-    fwd_tags_successor <= link_forward ? write_next_tags : look_tags[1];
-    fwd_tags_same      <= head_tags;
-    fwd_tags_moved     <= dequeue_go & consume;
+    fwd_half_successor      <= link_forward ? init_relink_q : look_half[1];
+    fwd_half_same           <= head_half;
+    fwd_linkvalid_successor <= ~link_forward & look_linkvalid[1];
+    fwd_linkvalid_same      <= head_linkvalid & ~reclaim_tail;
+    fwd_tags_successor      <= link_forward ? write_next_tags : look_tags[1];
+    fwd_tags_same           <= head_tags;
+    fwd_state_moved         <= dequeue_go & consume;
+    fwd_tags_moved          <= dequeue_go & consume;
   end
 
-  assign fwd_tags = fwd_tags_moved ? fwd_tags_successor : fwd_tags_same;
+  assign fwd_half      = fwd_state_moved ? fwd_half_successor : fwd_half_same;
+  assign fwd_linkvalid = fwd_state_moved ? fwd_linkvalid_successor : fwd_linkvalid_same;
+  assign fwd_tags      = fwd_tags_moved ? fwd_tags_successor : fwd_tags_same;
 
   // ---------------------------------------------------------------------------
   // Head list clear
@@ -1709,15 +1719,22 @@ module htc_dequeue #(
   a_late_match: assert property (@(posedge clk) disable iff (rst)
     late_match == (link_write_block_q == freed_block) && late_lane == 4'(1) << freed_qid[1:0]);
 
-  // Forwarded tags as one register of the picked outcome
+  // Forwarded state as one register of the picked outcome
+  logic        plain_fwd_half;
+  logic        plain_fwd_linkvalid;
   logic [63:0] plain_fwd_tags;
 
   always_ff @(posedge clk) begin
-    plain_fwd_tags <= next_tags;
+    plain_fwd_half      <= next_half;
+    plain_fwd_linkvalid <= next_linkvalid;
+    plain_fwd_tags      <= next_tags;
   end
 
   a_fwd_tags_pick: assert property (@(posedge clk) disable iff (rst)
     fwd_tags == plain_fwd_tags);
+
+  a_fwd_state_pick: assert property (@(posedge clk) disable iff (rst)
+    fwd_half == plain_fwd_half && fwd_linkvalid == plain_fwd_linkvalid && fwd_state_moved == fwd_tags_moved);
 
   a_link_pick: assert property (@(posedge clk) disable iff (rst)
     link_read_block_q[10:9] == 2'd3 ||
