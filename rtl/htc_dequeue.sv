@@ -409,9 +409,12 @@ module htc_dequeue #(
     end
   end
 
+  // A queue with an entry in the new-first-block buffer has no head in the
+  // table, so a valid op takes the buffer's block on the hit alone, and the
+  // head's compare with NO_BLOCK leaves the path to the flag lookups
   assign d2_table_head_tags = (wreg_valid & d2_row_match_tags) ? d2_wreg_head_tags : d2_read_head_tags;
-  assign d2_head_tags       = ((d2_table_head_tags == NO_BLOCK) & nfb_hit) ? nfb_block : d2_table_head_tags;
-  assign d2_from_nfb   = (d2_table_head == NO_BLOCK) & nfb_hit;
+  assign d2_head_tags       = nfb_hit ? nfb_block : d2_table_head_tags;
+  assign d2_from_nfb   = nfb_hit;
   assign d2_head       = d2_from_nfb ? nfb_block : d2_table_head;
   assign d2_same_queue = d3_valid & (d3_qid == d2_qid);
   assign d2_same_row   = d3_valid & (d3_qid[9:2] == d2_qid[9:2]);
@@ -1729,6 +1732,17 @@ module htc_dequeue #(
     plain_fwd_linkvalid <= next_linkvalid;
     plain_fwd_tags      <= next_tags;
   end
+
+  // Head of D2 with the buffer taken only for an empty table head
+  logic [10:0] plain_d2_head;
+  logic [10:0] plain_d2_head_tags;
+
+  assign plain_d2_head      = ((d2_table_head == NO_BLOCK) & nfb_hit) ? nfb_block : d2_table_head;
+  assign plain_d2_head_tags = ((d2_table_head_tags == NO_BLOCK) & nfb_hit) ? nfb_block : d2_table_head_tags;
+
+  a_nfb_head: assert property (@(posedge clk) disable iff (rst)
+    !d2_valid || (d2_head == plain_d2_head && d2_head_tags == plain_d2_head_tags &&
+                  d2_from_nfb == ((d2_table_head == NO_BLOCK) & nfb_hit)));
 
   a_fwd_tags_pick: assert property (@(posedge clk) disable iff (rst)
     fwd_tags == plain_fwd_tags);
