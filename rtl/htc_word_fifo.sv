@@ -302,8 +302,9 @@ module htc_word_fifo #(
   // ---------------------------------------------------------------------------
 
   // Pops take one or two from the count through toggle masks of the count
-  // with this cycle's pushes, so the late pops only select a mask.
-  logic [COUNT_BITS-1:0] count_added;
+  // with this cycle's pushes, so the late pops only select a mask. The sum
+  // is a kept net, because synthesis took the pops into its adder.
+  (* keep *) logic [COUNT_BITS-1:0] count_added;
 
   (* keep *) logic [COUNT_BITS-1:0] less_one;
   (* keep *) logic [COUNT_BITS-1:0] less_two;
