@@ -583,7 +583,8 @@ module htc_ring #(
   logic                     probe_go;
   logic                     r1_locked;
   logic                     r1_probe_same;
-  logic                     tail_busy_now;
+  logic                     probe_follows;
+  logic                     tail_filled;
   logic                     locked_other;
   logic                     locked_by_probe;
   logic                     locked;
@@ -600,11 +601,14 @@ module htc_ring #(
   assign r1_probe_same = probe_try & r1_same_qid;
 
   always_ff @(posedge clk) begin
-    locked_other    <= r1_locked;
-    locked_by_probe <= r1_probe_same & ~tail_busy_now;
+    locked_other  <= r1_locked;
+    probe_follows <= r1_probe_same;
   end
 
-  assign locked = locked_other | locked_by_probe;
+  // The probe's lock on the op that follows takes the tail's fill check
+  // from its group flops, so the 64 tag compares end at those flops
+  assign locked_by_probe = probe_follows & tail_filled;
+  assign locked          = locked_other | locked_by_probe;
 
   // Prefetch op
   logic prefetch_op;
@@ -874,21 +878,17 @@ module htc_ring #(
   // takes its lock at the decision, and the lock is dropped again in the
   // next cycle when a busy tag held the tail. Until then the lock is masked
   // wherever it is read, so every op sees the lock that a single-cycle
-  // probe would have set. Only the lock flop of the op that follows takes
-  // the whole check in one cycle, so that the decisions read it from a flop.
+  // probe would have set.
   logic [63:0]   tail_hits;
   logic [7:0]    tail_hit_group;
   logic          probe_tried;
   logic [LW-1:0] probe_slot;
-  logic          tail_filled;
 
   always_comb begin
     for (int t = 0; t < 64; t++) begin
       tail_hits[t] = tag_busy[t] & (tag_block[t] == ring_tail);
     end
   end
-
-  assign tail_busy_now = |tail_hits;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 8; g++) begin
@@ -1059,6 +1059,17 @@ module htc_ring #(
 
   a_rewind_under_lock: assert property (@(posedge clk) disable iff (rst)
     !rewind_go || (locked_exact && 10'(ring_w - ring_r) != 10'd1023));
+
+  // Lock of the op that follows a probe as one flop, for the check of the
+  // one made from the tail's group flops
+  logic plain_locked_by_probe;
+
+  always_ff @(posedge clk) begin
+    plain_locked_by_probe <= r1_probe_same & ~|tail_hits;
+  end
+
+  a_probe_lock: assert property (@(posedge clk) disable iff (rst)
+    locked_by_probe == plain_locked_by_probe);
 
   a_lock_flop_covers: assert property (@(posedge clk) disable iff (rst)
     !(r2_valid && locked_exact) || locked);
