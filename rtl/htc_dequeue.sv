@@ -341,6 +341,21 @@ module htc_dequeue #(
     d2_lane_pick_tags <= 4'(1) << d1_qid[1:0];
   end
 
+  // The table's read data is picked by two more copies of the lane, one for
+  // each half of the head, because the pick starts the path to the flag
+  // lookups just after the macro's output
+  logic [1:0][3:0] d2_lane_pick_read;
+
+  for (genvar h = 0; h < 2; h++) begin : g_read_pick
+    (* keep *) logic [3:0] lane;
+
+    always_ff @(posedge clk) begin
+      lane <= 4'(1) << d1_qid[1:0];
+    end
+
+    assign d2_lane_pick_read[h] = lane;
+  end
+
   // ---------------------------------------------------------------------------
   // Head table
   // ---------------------------------------------------------------------------
@@ -385,7 +400,8 @@ module htc_dequeue #(
     d2_read_head = '0;
     d2_wreg_head = '0;
     for (int k = 0; k < 4; k++) begin
-      d2_read_head = d2_read_head | ({11{d2_lane_pick[k]}} & head_read_data[16*k+5 +: 11]);
+      d2_read_head = d2_read_head | ({{5{d2_lane_pick_read[1][k]}}, {6{d2_lane_pick_read[0][k]}}} &
+                                     head_read_data[16*k+5 +: 11]);
       d2_wreg_head = d2_wreg_head | ({11{d2_lane_pick[k]}} & wreg_word_now[16*k+5 +: 11]);
     end
   end
@@ -1399,9 +1415,21 @@ module htc_dequeue #(
   logic [5:0]  scan_group;
   logic [5:0]  scan_word_group;
   logic [15:0] scan_word;
+  logic [15:0] scan_read;
   logic        scan_found;
   logic [3:0]  scan_lane;
   logic        scan_take;
+
+  // The scanned group is also held one-hot, so that each select reaches
+  // the 16 flags of its own group in place of every flag of the ring
+  (* keep *) logic [63:0] scan_select;
+
+  always_comb begin
+    scan_read = '0;
+    for (int g = 0; g < 64; g++) begin
+      scan_read = scan_read | ({16{scan_select[g]}} & hl_busy[16*g +: 16]);
+    end
+  end
 
   always_comb begin
     scan_found = 1'b0;
@@ -1446,13 +1474,15 @@ module htc_dequeue #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scan_group <= '0;
-      scan_word  <= '0;
+      scan_group  <= '0;
+      scan_select <= 64'd1;
+      scan_word   <= '0;
     end else if (scan_take) begin
       scan_word[scan_lane] <= 1'b0;
     end else if (!scan_found) begin
-      scan_word  <= hl_busy[16*scan_group +: 16];
-      scan_group <= scan_group + 6'd1;
+      scan_word   <= scan_read;
+      scan_group  <= scan_group + 6'd1;
+      scan_select <= {scan_select[62:0], scan_select[63]};
     end
     if (!scan_found) begin
       scan_word_group <= scan_group;
@@ -1709,7 +1739,8 @@ module htc_dequeue #(
   a_d2_forward: assert property (@(posedge clk) disable iff (rst)
     ((wreg_valid & d2_row_match_word) == (wreg_valid && wreg_row == d2_qid[9:2])) &&
     ((wreg_valid & d2_row_match_head) == (wreg_valid && wreg_row == d2_qid[9:2])) &&
-    d2_lane_pick == 4'(1) << d2_qid[1:0] && d3_lane_pick == 4'(1) << d3_qid[1:0]);
+    d2_lane_pick == 4'(1) << d2_qid[1:0] && d3_lane_pick == 4'(1) << d3_qid[1:0] &&
+    d2_lane_pick_read == {2{d2_lane_pick}});
 
   a_tags_head: assert property (@(posedge clk) disable iff (rst)
     d2_head_tags == d2_head && d2_lane_pick_tags == d2_lane_pick && d2_row_match_tags == d2_row_match_head);
@@ -1743,6 +1774,9 @@ module htc_dequeue #(
   a_nfb_head: assert property (@(posedge clk) disable iff (rst)
     !d2_valid || (d2_head == plain_d2_head && d2_head_tags == plain_d2_head_tags &&
                   d2_from_nfb == ((d2_table_head == NO_BLOCK) & nfb_hit)));
+
+  a_scan_select: assert property (@(posedge clk) disable iff (rst)
+    scan_select == 64'(1) << scan_group && scan_read == hl_busy[16*scan_group +: 16]);
 
   a_fwd_tags_pick: assert property (@(posedge clk) disable iff (rst)
     fwd_tags == plain_fwd_tags);
