@@ -302,12 +302,16 @@ module htc_word_fifo #(
   // ---------------------------------------------------------------------------
 
   // Pops take one or two from the count through toggle masks of the count
-  // with this cycle's pushes, so the late pops only select a mask. The sum
-  // is a kept net, because synthesis took the pops into its adder.
-  (* keep *) logic [COUNT_BITS-1:0] count_added;
+  // with this cycle's pushes, so the late pops only select a count. The
+  // three counts are kept nets, because synthesis took the pops into a
+  // ripple of half adders after the sum.
+  logic [COUNT_BITS-1:0] count_added;
+  logic [COUNT_BITS-1:0] less_one;
+  logic [COUNT_BITS-1:0] less_two;
 
-  (* keep *) logic [COUNT_BITS-1:0] less_one;
-  (* keep *) logic [COUNT_BITS-1:0] less_two;
+  (* keep *) logic [COUNT_BITS-1:0] count_none;
+  (* keep *) logic [COUNT_BITS-1:0] count_one;
+  (* keep *) logic [COUNT_BITS-1:0] count_two;
 
   // A load never meets a push, so one adder serves both
   assign count_added = count + (load_valid ? COUNT_BITS'(2 * PER_WORD) : COUNT_BITS'(push_count));
@@ -327,15 +331,19 @@ module htc_word_fifo #(
     end
   end
 
+  assign count_none = count_added;
+  assign count_one  = count_added ^ less_one;
+  assign count_two  = count_added ^ less_two;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
       error <= 1'b0;
     end else begin
       case (pop)
-        2'b00:   count <= count_added;
-        2'b11:   count <= count_added ^ less_two;
-        default: count <= count_added ^ less_one;
+        2'b00:   count <= count_none;
+        2'b11:   count <= count_two;
+        default: count <= count_one;
       endcase
       error <= (pop[0] & ~head_valid[0])
              | (pop[1] & ~head_valid[1])
