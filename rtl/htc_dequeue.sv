@@ -595,10 +595,41 @@ module htc_dequeue #(
   (* keep *) logic [WORDS-1:0]  look_word_1;
   (* keep *) logic [15:0]       look_bit_1;
 
+  // Lookup 0 decodes the table's read data, the write register's head and
+  // the buffer's block apart, and flops pick the decoded lines, so that the
+  // head's selects stay off the path from the table's read data
+  localparam int SOURCES = 3;
+
+  logic [SOURCES-1:0][10:0]             d2_source_block;
+  logic [SOURCES-1:0]                   d2_source;
+  (* keep *) logic [SOURCES-1:0][UPPERS-1:0] d2_source_upper;
+  (* keep *) logic [SOURCES-1:0][7:0]        d2_source_middle;
+  (* keep *) logic [SOURCES-1:0][15:0]       d2_source_bit;
+
+  assign d2_source_block[0] = d2_read_head;
+  assign d2_source_block[1] = d2_wreg_head;
+  assign d2_source_block[2] = nfb_block;
+  assign d2_source[0]       = ~nfb_hit & ~(wreg_valid & d2_row_match_head);
+  assign d2_source[1]       = ~nfb_hit & wreg_valid & d2_row_match_head;
+  assign d2_source[2]       = nfb_hit;
+
   always_comb begin
-    look_upper_0  = UPPERS'(1) << look_block[0][10:7];
-    look_middle_0 = 8'(1) << look_block[0][6:4];
-    look_bit_0    = 16'(1) << look_block[0][3:0];
+    for (int k = 0; k < SOURCES; k++) begin
+      d2_source_upper[k]  = UPPERS'(1) << d2_source_block[k][10:7];
+      d2_source_middle[k] = 8'(1) << d2_source_block[k][6:4];
+      d2_source_bit[k]    = 16'(1) << d2_source_block[k][3:0];
+    end
+  end
+
+  always_comb begin
+    look_upper_0  = '0;
+    look_middle_0 = '0;
+    look_bit_0    = '0;
+    for (int k = 0; k < SOURCES; k++) begin
+      look_upper_0  = look_upper_0  | ({UPPERS{d2_source[k]}} & d2_source_upper[k]);
+      look_middle_0 = look_middle_0 | ({8{d2_source[k]}} & d2_source_middle[k]);
+      look_bit_0    = look_bit_0    | ({16{d2_source[k]}} & d2_source_bit[k]);
+    end
     look_upper_1  = UPPERS'(1) << look_block[1][10:7];
     look_middle_1 = 8'(1) << look_block[1][6:4];
     look_bit_1    = 16'(1) << look_block[1][3:0];
@@ -1774,6 +1805,10 @@ module htc_dequeue #(
   a_nfb_head: assert property (@(posedge clk) disable iff (rst)
     !d2_valid || (d2_head == plain_d2_head && d2_head_tags == plain_d2_head_tags &&
                   d2_from_nfb == ((d2_table_head == NO_BLOCK) & nfb_hit)));
+
+  a_head_decode: assert property (@(posedge clk) disable iff (rst)
+    look_upper_0 == UPPERS'(1) << look_block[0][10:7] && look_middle_0 == 8'(1) << look_block[0][6:4] &&
+    look_bit_0 == 16'(1) << look_block[0][3:0]);
 
   a_scan_select: assert property (@(posedge clk) disable iff (rst)
     scan_select == 64'(1) << scan_group && scan_read == hl_busy[16*scan_group +: 16]);
