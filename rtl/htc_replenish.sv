@@ -660,12 +660,45 @@ module htc_replenish #(
   assign max_write = init_write | s2_valid;
   assign max_group = init_write ? init_count : s2_group;
 
+  // The new values pass a write register, so that the late cases select
+  // into its 14 flops in place of the 896 of the array. The group that it
+  // holds is read from it until the array takes it at the next edge.
+  logic [GROUPS-1:0][LEVELS:2] stored_max;
+  logic [GROUPS-1:0][3:0]      stored_arg;
+  logic [GROUPS-1:0][LEVELS:2] stored_runner;
+  logic [GROUPS-1:0][3:0]      stored_runner_arg;
+  logic [GROUPS-1:0]           pending_group;
+  logic [LEVELS:2]             pending_max;
+  logic [3:0]                  pending_arg;
+  logic [LEVELS:2]             pending_runner;
+  logic [3:0]                  pending_runner_arg;
+
   always_ff @(posedge clk) begin
-    if (max_write) begin
-      group_max[max_group]        <= init_write ? '0 : new_max;
-      group_arg[max_group]        <= init_write ? '0 : new_arg;
-      group_runner[max_group]     <= init_write ? '0 : new_runner;
-      group_runner_arg[max_group] <= init_write ? '0 : new_runner_arg;
+    if (rst) begin
+      pending_group <= '0;
+    end else begin
+      pending_group <= max_write ? GROUPS'(1) << max_group : '0;
+    end
+    pending_max        <= init_write ? '0 : new_max;
+    pending_arg        <= init_write ? '0 : new_arg;
+    pending_runner     <= init_write ? '0 : new_runner;
+    pending_runner_arg <= init_write ? '0 : new_runner_arg;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (pending_group[g]) begin
+        stored_max[g]        <= pending_max;
+        stored_arg[g]        <= pending_arg;
+        stored_runner[g]     <= pending_runner;
+        stored_runner_arg[g] <= pending_runner_arg;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_max[g]        = pending_group[g] ? pending_max : stored_max[g];
+      group_arg[g]        = pending_group[g] ? pending_arg : stored_arg[g];
+      group_runner[g]     = pending_group[g] ? pending_runner : stored_runner[g];
+      group_runner_arg[g] = pending_group[g] ? pending_runner_arg : stored_runner_arg[g];
     end
   end
 
@@ -791,6 +824,25 @@ module htc_replenish #(
       pick_present_seen = pick_present_seen | (pick_alternate[g] ? group_runner[g] : group_max[g]);
     end
   end
+
+  // Group maxima written at the edge, for the check of the write register
+  logic [GROUPS-1:0][LEVELS:2] plain_max;
+  logic [GROUPS-1:0][3:0]      plain_arg;
+  logic [GROUPS-1:0][LEVELS:2] plain_runner;
+  logic [GROUPS-1:0][3:0]      plain_runner_arg;
+
+  always_ff @(posedge clk) begin
+    if (max_write) begin
+      plain_max[max_group]        <= init_write ? '0 : new_max;
+      plain_arg[max_group]        <= init_write ? '0 : new_arg;
+      plain_runner[max_group]     <= init_write ? '0 : new_runner;
+      plain_runner_arg[max_group] <= init_write ? '0 : new_runner_arg;
+    end
+  end
+
+  a_max_pending: assert property (@(posedge clk) disable iff (rst || init_active)
+    group_max == plain_max && group_arg == plain_arg && group_runner == plain_runner &&
+    group_runner_arg == plain_runner_arg);
 
   a_pick_present: assert property (@(posedge clk) disable iff (rst || init_active)
     !(active && phase) || pick_present == pick_present_seen);
