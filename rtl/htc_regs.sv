@@ -299,19 +299,11 @@ module htc_regs (
 
   assign reserve = reserve_value;
 
-  // The status read takes a copy of the free count, so that the count's
-  // flops stay with the free list in the band
-  logic [10:0] free_count_seen;
-
-  always_ff @(posedge clk) begin
-    free_count_seen <= free_count;
-  end
-
   // Read multiplexer
   always_comb begin
     case (access_addr)
       ADDR_ID:         read_value = ID_VALUE;
-      ADDR_STATUS:     read_value = {5'd0, free_count_seen, 14'd0, 1'b0, init_done};
+      ADDR_STATUS:     read_value = {5'd0, free_count, 14'd0, 1'b0, init_done};
       ADDR_DROP_COUNT: read_value = drop_count;
       ADDR_RESERVE:    read_value = {21'd0, reserve_value};
       ADDR_CREDITS:    read_value = {25'd0, credits};
@@ -327,28 +319,5 @@ module htc_regs (
       rdata_hold <= read_value;
     end
   end
-
-  // ---------------------------------------------------------------------------
-  // Assertions
-  // ---------------------------------------------------------------------------
-
-  // Status word on the live free count, for the check of the copy in every
-  // read whose count did not move in the cycle before
-  logic [31:0] plain_status;
-  logic [10:0] count_before;
-  logic        status_read;
-  logic        count_steady;
-
-  always_ff @(posedge clk) begin
-    count_before <= free_count;
-    status_read  <= access_valid && access_addr == ADDR_STATUS;
-    count_steady <= count_before == free_count;
-    if (access_valid) begin
-      plain_status <= {5'd0, free_count, 14'd0, 1'b0, init_done};
-    end
-  end
-
-  a_status_count: assert property (@(posedge clk) disable iff (rst)
-    !(status_read && count_steady) || rdata_hold == plain_status);
 
 endmodule

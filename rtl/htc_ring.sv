@@ -536,26 +536,15 @@ module htc_ring #(
   // above the reserve
   localparam int SPARE = 4;
 
-  // The limits are registered from RESERVE, whose flops stand at the
-  // register port, so that the compare and the free count stay in the band.
-  // A write of RESERVE reaches the compare one cycle later.
-  logic [11:0] reserve_limit;
-  logic [11:0] reserve_limit_spare;
-
-  always_ff @(posedge clk) begin
-    reserve_limit       <= 12'(reserve) + 12'(WB_CAP);
-    reserve_limit_spare <= 12'(reserve) + 12'(WB_CAP + SPARE);
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       reserve_ok    <= 1'b0;
       reserve_spare <= 1'b0;
     end else begin
       reserve_ok    <= 12'(free_count) + 12'(arrival_settled) + 12'(arrival_alloc_last) >
-                       reserve_limit + 12'(arrival_taken_last);
+                       12'(reserve) + 12'(WB_CAP) + 12'(arrival_taken_last);
       reserve_spare <= 12'(free_count) + 12'(arrival_settled) + 12'(arrival_alloc_last) >
-                       reserve_limit_spare + 12'(arrival_taken_last);
+                       12'(reserve) + 12'(WB_CAP + SPARE) + 12'(arrival_taken_last);
     end
   end
 
@@ -1112,30 +1101,6 @@ module htc_ring #(
 
   a_arrival_count: assert property (@(posedge clk) disable iff (rst)
     arrival_blocks == 11'(arrival_settled + 11'(arrival_alloc_last) - 11'(arrival_taken_last)));
-
-  // Reserve compare on the live RESERVE, for the check of the registered
-  // limits in every cycle whose limits match it
-  logic [10:0] reserve_used;
-  logic        reserve_current;
-  logic        plain_reserve_ok;
-  logic        plain_reserve_spare;
-
-  always_ff @(posedge clk) begin
-    reserve_used    <= reserve;
-    reserve_current <= reserve_used == reserve;
-    if (rst) begin
-      plain_reserve_ok    <= 1'b0;
-      plain_reserve_spare <= 1'b0;
-    end else begin
-      plain_reserve_ok    <= 12'(free_count) + 12'(arrival_settled) + 12'(arrival_alloc_last) >
-                             12'(reserve) + 12'(WB_CAP) + 12'(arrival_taken_last);
-      plain_reserve_spare <= 12'(free_count) + 12'(arrival_settled) + 12'(arrival_alloc_last) >
-                             12'(reserve) + 12'(WB_CAP + SPARE) + 12'(arrival_taken_last);
-    end
-  end
-
-  a_reserve_limit: assert property (@(posedge clk) disable iff (rst)
-    !reserve_current || (reserve_ok == plain_reserve_ok && reserve_spare == plain_reserve_spare));
 
   a_retry_pick: assert property (@(posedge clk) disable iff (rst)
     retry_pick == (retry_found ? DEFERS'(1) << retry_slot : '0));
