@@ -540,6 +540,69 @@ end, so the DRC column holds the first iteration's violations at most.
      - 2,849
      - not judged
      - 227,000 um2 die
+   * - 8d75ab5
+     - htc
+     - placement under the edge-column keep-out of 8d75ab5, global placement diverged (GPL-0305) after 6,850 iterations
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+   * - 8d75ab5
+     - htc
+     - placement with setup repair, edge columns left open (HTC_PORT_STRIP=1000), baseline of the fifth pass
+     - -1,300.6 (dequeue)
+     - -1,273.7
+     - not run
+     - not run
+     - not run
+     - 89,287 cells, 13,254 um2
+   * - cb0d945
+     - htc
+     - same flow, reset synchronizers' start values and the steps of 0452e26
+     - -840.3 (free list)
+     - -1,563.2
+     - not run
+     - not run
+     - not run
+     - 89,779 cells, 13,219 um2
+   * - 2c3e61e
+     - htc
+     - same flow, fifth RTL pass to the probe lock from the tail's group flops
+     - -1,018.4 (dequeue)
+     - -1,323.1
+     - not run
+     - not run
+     - not run
+     - 88,296 cells, 13,092 um2
+   * - 82563ba
+     - htc
+     - same flow, one-hot victim scan, lane copies, kept FIFO counts, head decoded by source
+     - -852.1 (replenish)
+     - -2,311.4
+     - not run
+     - not run
+     - not run
+     - 89,424 cells, 13,274 um2
+   * - ec19612
+     - htc
+     - same flow, replenish group maxima through a write register
+     - -893.8 (ring)
+     - -1,108.8
+     - not run
+     - not run
+     - not run
+     - 92,376 cells, 13,597 um2
+   * - d58bdcf
+     - htc
+     - same flow, registered reserve limits withdrawn; end of the fifth pass
+     - -997.6 (ring to dequeue link write)
+     - -1,174.5
+     - not run
+     - not run
+     - not run
+     - 91,353 cells, 13,405 um2
 
 Records
 =======
@@ -588,3 +651,7 @@ Records
 - 2026-12-25-slice-clean-route.rst: the slice's detailed route run to its
   end and closing in iteration 6, its whole sign-off run on that layout, and
   the top placed on the routed slice's views and checked without wires.
+- 2026-12-26-top-timing-5.rst: the reset synchronizers' start values for
+  a reset held from time zero, the top's global placement under the
+  edge-column keep-out, and the fifth RTL pass on the D2 lookups, the ring's
+  probe lock, the victim scan and the replenish loop's group maxima.
