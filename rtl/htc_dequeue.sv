@@ -216,20 +216,20 @@ module htc_dequeue #(
   htc_nfb #(
     .DEPTH (16)
   ) u_nfb (
-    .clk          (clk),
-    .rst          (rst),
-    .push_valid   (nfb_push_valid),
-    .push_qid     (nfb_push_qid),
-    .push_block   (nfb_push_block),
-    .remove_valid (nfb_remove_valid),
-    .remove_index (nfb_remove_index),
-    .search_qid   (d2_qid),
-    .search_hit   (nfb_hit),
-    .search_index (nfb_index),
-    .search_block (nfb_block),
-    .entry_valid  (nfb_entry_valid),
-    .entry_qid    (nfb_entry_qid),
-    .count        (nfb_count)
+    .clk             (clk),
+    .rst             (rst),
+    .push_valid      (nfb_push_valid),
+    .push_qid        (nfb_push_qid),
+    .push_block      (nfb_push_block),
+    .remove_valid    (nfb_remove_valid),
+    .remove_index    (nfb_remove_index),
+    .search_next_qid (d1_qid),
+    .search_hit      (nfb_hit),
+    .search_index    (nfb_index),
+    .search_block    (nfb_block),
+    .entry_valid     (nfb_entry_valid),
+    .entry_qid       (nfb_entry_qid),
+    .count           (nfb_count)
   );
 
   // ---------------------------------------------------------------------------
@@ -341,6 +341,21 @@ module htc_dequeue #(
     d2_lane_pick_tags <= 4'(1) << d1_qid[1:0];
   end
 
+  // The table's read data is picked by two more copies of the lane, one for
+  // each half of the head, because the pick starts the path to the flag
+  // lookups just after the macro's output
+  logic [1:0][3:0] d2_lane_pick_read;
+
+  for (genvar h = 0; h < 2; h++) begin : g_read_pick
+    (* keep *) logic [3:0] lane;
+
+    always_ff @(posedge clk) begin
+      lane <= 4'(1) << d1_qid[1:0];
+    end
+
+    assign d2_lane_pick_read[h] = lane;
+  end
+
   // ---------------------------------------------------------------------------
   // Head table
   // ---------------------------------------------------------------------------
@@ -385,7 +400,8 @@ module htc_dequeue #(
     d2_read_head = '0;
     d2_wreg_head = '0;
     for (int k = 0; k < 4; k++) begin
-      d2_read_head = d2_read_head | ({11{d2_lane_pick[k]}} & head_read_data[16*k+5 +: 11]);
+      d2_read_head = d2_read_head | ({{5{d2_lane_pick_read[1][k]}}, {6{d2_lane_pick_read[0][k]}}} &
+                                     head_read_data[16*k+5 +: 11]);
       d2_wreg_head = d2_wreg_head | ({11{d2_lane_pick[k]}} & wreg_word_now[16*k+5 +: 11]);
     end
   end
@@ -409,9 +425,12 @@ module htc_dequeue #(
     end
   end
 
+  // A queue with an entry in the new-first-block buffer has no head in the
+  // table, so a valid op takes the buffer's block on the hit alone, and the
+  // head's compare with NO_BLOCK leaves the path to the flag lookups
   assign d2_table_head_tags = (wreg_valid & d2_row_match_tags) ? d2_wreg_head_tags : d2_read_head_tags;
-  assign d2_head_tags       = ((d2_table_head_tags == NO_BLOCK) & nfb_hit) ? nfb_block : d2_table_head_tags;
-  assign d2_from_nfb   = (d2_table_head == NO_BLOCK) & nfb_hit;
+  assign d2_head_tags       = nfb_hit ? nfb_block : d2_table_head_tags;
+  assign d2_from_nfb   = nfb_hit;
   assign d2_head       = d2_from_nfb ? nfb_block : d2_table_head;
   assign d2_same_queue = d3_valid & (d3_qid == d2_qid);
   assign d2_same_row   = d3_valid & (d3_qid[9:2] == d2_qid[9:2]);
@@ -576,10 +595,41 @@ module htc_dequeue #(
   (* keep *) logic [WORDS-1:0]  look_word_1;
   (* keep *) logic [15:0]       look_bit_1;
 
+  // Lookup 0 decodes the table's read data, the write register's head and
+  // the buffer's block apart, and flops pick the decoded lines, so that the
+  // head's selects stay off the path from the table's read data
+  localparam int SOURCES = 3;
+
+  logic [SOURCES-1:0][10:0]             d2_source_block;
+  logic [SOURCES-1:0]                   d2_source;
+  (* keep *) logic [SOURCES-1:0][UPPERS-1:0] d2_source_upper;
+  (* keep *) logic [SOURCES-1:0][7:0]        d2_source_middle;
+  (* keep *) logic [SOURCES-1:0][15:0]       d2_source_bit;
+
+  assign d2_source_block[0] = d2_read_head;
+  assign d2_source_block[1] = d2_wreg_head;
+  assign d2_source_block[2] = nfb_block;
+  assign d2_source[0]       = ~nfb_hit & ~(wreg_valid & d2_row_match_head);
+  assign d2_source[1]       = ~nfb_hit & wreg_valid & d2_row_match_head;
+  assign d2_source[2]       = nfb_hit;
+
   always_comb begin
-    look_upper_0  = UPPERS'(1) << look_block[0][10:7];
-    look_middle_0 = 8'(1) << look_block[0][6:4];
-    look_bit_0    = 16'(1) << look_block[0][3:0];
+    for (int k = 0; k < SOURCES; k++) begin
+      d2_source_upper[k]  = UPPERS'(1) << d2_source_block[k][10:7];
+      d2_source_middle[k] = 8'(1) << d2_source_block[k][6:4];
+      d2_source_bit[k]    = 16'(1) << d2_source_block[k][3:0];
+    end
+  end
+
+  always_comb begin
+    look_upper_0  = '0;
+    look_middle_0 = '0;
+    look_bit_0    = '0;
+    for (int k = 0; k < SOURCES; k++) begin
+      look_upper_0  = look_upper_0  | ({UPPERS{d2_source[k]}} & d2_source_upper[k]);
+      look_middle_0 = look_middle_0 | ({8{d2_source[k]}} & d2_source_middle[k]);
+      look_bit_0    = look_bit_0    | ({16{d2_source[k]}} & d2_source_bit[k]);
+    end
     look_upper_1  = UPPERS'(1) << look_block[1][10:7];
     look_middle_1 = 8'(1) << look_block[1][6:4];
     look_bit_1    = 16'(1) << look_block[1][3:0];
@@ -879,11 +929,32 @@ module htc_dequeue #(
     end
   end
 
+  // The forwarded state of both outcomes is registered and picked by flops
+  // of the decision, so that the decision drives two flops in place of the
+  // select of 66 state bits, and the successor's flag lookups end at a flop
+  logic                  fwd_half_successor;
+  logic                  fwd_half_same;
+  logic                  fwd_linkvalid_successor;
+  logic                  fwd_linkvalid_same;
+  logic [63:0]           fwd_tags_successor;
+  logic [63:0]           fwd_tags_same;
+  (* keep *) logic       fwd_state_moved;
+  (* keep *) logic       fwd_tags_moved;
+
   always_ff @(posedge clk) begin
-    fwd_half      <= next_half;
-    fwd_linkvalid <= next_linkvalid;
-    fwd_tags      <= next_tags;
+    fwd_half_successor      <= link_forward ? init_relink_q : look_half[1];
+    fwd_half_same           <= head_half;
+    fwd_linkvalid_successor <= ~link_forward & look_linkvalid[1];
+    fwd_linkvalid_same      <= head_linkvalid & ~reclaim_tail;
+    fwd_tags_successor      <= link_forward ? write_next_tags : look_tags[1];
+    fwd_tags_same           <= head_tags;
+    fwd_state_moved         <= dequeue_go & consume;
+    fwd_tags_moved          <= dequeue_go & consume;
   end
+
+  assign fwd_half      = fwd_state_moved ? fwd_half_successor : fwd_half_same;
+  assign fwd_linkvalid = fwd_state_moved ? fwd_linkvalid_successor : fwd_linkvalid_same;
+  assign fwd_tags      = fwd_tags_moved ? fwd_tags_successor : fwd_tags_same;
 
   // ---------------------------------------------------------------------------
   // Head list clear
@@ -898,6 +969,10 @@ module htc_dequeue #(
   logic [10:0] freed_block;
   logic        late_match;
 
+  // The lane of a late link is a one-hot copy of its own, since freed_qid
+  // also drives the ring's clear port across the band
+  (* keep *) logic [3:0] late_lane;
+
   assign last_consumed = dequeue_go & consume & ~head_linkvalid;
 
   always_ff @(posedge clk) begin
@@ -909,6 +984,7 @@ module htc_dequeue #(
     freed_qid   <= d3_qid;
     freed_block <= d3_head_now;
     late_match  <= link_write_block == d3_head_now;
+    late_lane   <= 4'(1) << d3_qid[1:0];
   end
 
   // The block compare of a late link is registered at the decision, since
@@ -920,7 +996,7 @@ module htc_dequeue #(
   always_comb begin
     wreg_word_now = wreg_word;
     for (int k = 0; k < 4; k++) begin
-      if (late_link && freed_qid[1:0] == 2'(k)) begin
+      if (late_link && late_lane[k]) begin
         wreg_word_now[16*k+5 +: 11] = link_write_next_q;
       end
     end
@@ -1370,9 +1446,21 @@ module htc_dequeue #(
   logic [5:0]  scan_group;
   logic [5:0]  scan_word_group;
   logic [15:0] scan_word;
+  logic [15:0] scan_read;
   logic        scan_found;
   logic [3:0]  scan_lane;
   logic        scan_take;
+
+  // The scanned group is also held one-hot, so that each select reaches
+  // the 16 flags of its own group in place of every flag of the ring
+  (* keep *) logic [63:0] scan_select;
+
+  always_comb begin
+    scan_read = '0;
+    for (int g = 0; g < 64; g++) begin
+      scan_read = scan_read | ({16{scan_select[g]}} & hl_busy[16*g +: 16]);
+    end
+  end
 
   always_comb begin
     scan_found = 1'b0;
@@ -1417,13 +1505,15 @@ module htc_dequeue #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scan_group <= '0;
-      scan_word  <= '0;
+      scan_group  <= '0;
+      scan_select <= 64'd1;
+      scan_word   <= '0;
     end else if (scan_take) begin
       scan_word[scan_lane] <= 1'b0;
     end else if (!scan_found) begin
-      scan_word  <= hl_busy[16*scan_group +: 16];
-      scan_group <= scan_group + 6'd1;
+      scan_word   <= scan_read;
+      scan_group  <= scan_group + 6'd1;
+      scan_select <= {scan_select[62:0], scan_select[63]};
     end
     if (!scan_found) begin
       scan_word_group <= scan_group;
@@ -1680,7 +1770,8 @@ module htc_dequeue #(
   a_d2_forward: assert property (@(posedge clk) disable iff (rst)
     ((wreg_valid & d2_row_match_word) == (wreg_valid && wreg_row == d2_qid[9:2])) &&
     ((wreg_valid & d2_row_match_head) == (wreg_valid && wreg_row == d2_qid[9:2])) &&
-    d2_lane_pick == 4'(1) << d2_qid[1:0] && d3_lane_pick == 4'(1) << d3_qid[1:0]);
+    d2_lane_pick == 4'(1) << d2_qid[1:0] && d3_lane_pick == 4'(1) << d3_qid[1:0] &&
+    d2_lane_pick_read == {2{d2_lane_pick}});
 
   a_tags_head: assert property (@(posedge clk) disable iff (rst)
     d2_head_tags == d2_head && d2_lane_pick_tags == d2_lane_pick && d2_row_match_tags == d2_row_match_head);
@@ -1691,7 +1782,42 @@ module htc_dequeue #(
     fwd_queue_tags == (wreg_valid & d3_same_queue));
 
   a_late_match: assert property (@(posedge clk) disable iff (rst)
-    late_match == (link_write_block_q == freed_block));
+    late_match == (link_write_block_q == freed_block) && late_lane == 4'(1) << freed_qid[1:0]);
+
+  // Forwarded state as one register of the picked outcome
+  logic        plain_fwd_half;
+  logic        plain_fwd_linkvalid;
+  logic [63:0] plain_fwd_tags;
+
+  always_ff @(posedge clk) begin
+    plain_fwd_half      <= next_half;
+    plain_fwd_linkvalid <= next_linkvalid;
+    plain_fwd_tags      <= next_tags;
+  end
+
+  // Head of D2 with the buffer taken only for an empty table head
+  logic [10:0] plain_d2_head;
+  logic [10:0] plain_d2_head_tags;
+
+  assign plain_d2_head      = ((d2_table_head == NO_BLOCK) & nfb_hit) ? nfb_block : d2_table_head;
+  assign plain_d2_head_tags = ((d2_table_head_tags == NO_BLOCK) & nfb_hit) ? nfb_block : d2_table_head_tags;
+
+  a_nfb_head: assert property (@(posedge clk) disable iff (rst)
+    !d2_valid || (d2_head == plain_d2_head && d2_head_tags == plain_d2_head_tags &&
+                  d2_from_nfb == ((d2_table_head == NO_BLOCK) & nfb_hit)));
+
+  a_head_decode: assert property (@(posedge clk) disable iff (rst)
+    look_upper_0 == UPPERS'(1) << look_block[0][10:7] && look_middle_0 == 8'(1) << look_block[0][6:4] &&
+    look_bit_0 == 16'(1) << look_block[0][3:0]);
+
+  a_scan_select: assert property (@(posedge clk) disable iff (rst)
+    scan_select == 64'(1) << scan_group && scan_read == hl_busy[16*scan_group +: 16]);
+
+  a_fwd_tags_pick: assert property (@(posedge clk) disable iff (rst)
+    fwd_tags == plain_fwd_tags);
+
+  a_fwd_state_pick: assert property (@(posedge clk) disable iff (rst)
+    fwd_half == plain_fwd_half && fwd_linkvalid == plain_fwd_linkvalid && fwd_state_moved == fwd_tags_moved);
 
   a_link_pick: assert property (@(posedge clk) disable iff (rst)
     link_read_block_q[10:9] == 2'd3 ||

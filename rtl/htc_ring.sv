@@ -101,14 +101,20 @@ module htc_ring #(
 
   assign init_write = init_active & ~init_done;
 
+  // The read select takes a copy of init_done of its own, apart from the
+  // sweep's 128 write data gates, which spread the flag over the band
+  (* keep *) logic init_done_read;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      init_row  <= '0;
-      init_done <= 1'b0;
+      init_row       <= '0;
+      init_done      <= 1'b0;
+      init_done_read <= 1'b0;
     end else if (init_write) begin
       init_row <= init_row + 8'd1;
       if (init_row == 8'hFF) begin
-        init_done <= 1'b1;
+        init_done      <= 1'b1;
+        init_done_read <= 1'b1;
       end
     end
   end
@@ -124,7 +130,7 @@ module htc_ring #(
     if (rst) begin
       pick_hold_valid <= 1'b0;
     end else begin
-      pick_hold_valid <= pick_valid & ~phase & init_done;
+      pick_hold_valid <= pick_valid & ~phase & init_done_read;
     end
     pick_hold_qid <= pick_qid;
   end
@@ -252,8 +258,8 @@ module htc_ring #(
   assign read_close     = (phase | side_next) & close_pending & ~probe_pending & ~rewind_pending;
   assign read_prefetch  = phase & pick_hold_valid & ~close_pending & ~probe_pending & ~rewind_pending;
   assign defer_select   = retry_found;
-  assign read_writeback = ~phase & ~side_next & init_done & wbq_valid & ~defer_select;
-  assign read_defer     = ~phase & ~side_next & init_done & defer_select;
+  assign read_writeback = ~phase & ~side_next & init_done_read & wbq_valid & ~defer_select;
+  assign read_defer     = ~phase & ~side_next & init_done_read & defer_select;
   assign r1_valid       = read_prefetch | read_writeback | read_defer | read_probe | read_rewind | read_close;
   assign r1_qid         = read_probe    ? reclaim_victim :
                           read_rewind   ? rewind_victim :
@@ -566,7 +572,8 @@ module htc_ring #(
   logic                     probe_go;
   logic                     r1_locked;
   logic                     r1_probe_same;
-  logic                     tail_busy_now;
+  logic                     probe_follows;
+  logic                     tail_filled;
   logic                     locked_other;
   logic                     locked_by_probe;
   logic                     locked;
@@ -583,11 +590,14 @@ module htc_ring #(
   assign r1_probe_same = probe_try & r1_same_qid;
 
   always_ff @(posedge clk) begin
-    locked_other    <= r1_locked;
-    locked_by_probe <= r1_probe_same & ~tail_busy_now;
+    locked_other  <= r1_locked;
+    probe_follows <= r1_probe_same;
   end
 
-  assign locked = locked_other | locked_by_probe;
+  // The probe's lock on the op that follows takes the tail's fill check
+  // from its group flops, so the 64 tag compares end at those flops
+  assign locked_by_probe = probe_follows & tail_filled;
+  assign locked          = locked_other | locked_by_probe;
 
   // Prefetch op
   logic prefetch_op;
@@ -857,21 +867,17 @@ module htc_ring #(
   // takes its lock at the decision, and the lock is dropped again in the
   // next cycle when a busy tag held the tail. Until then the lock is masked
   // wherever it is read, so every op sees the lock that a single-cycle
-  // probe would have set. Only the lock flop of the op that follows takes
-  // the whole check in one cycle, so that the decisions read it from a flop.
+  // probe would have set.
   logic [63:0]   tail_hits;
   logic [7:0]    tail_hit_group;
   logic          probe_tried;
   logic [LW-1:0] probe_slot;
-  logic          tail_filled;
 
   always_comb begin
     for (int t = 0; t < 64; t++) begin
       tail_hits[t] = tag_busy[t] & (tag_block[t] == ring_tail);
     end
   end
-
-  assign tail_busy_now = |tail_hits;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 8; g++) begin
@@ -974,7 +980,7 @@ module htc_ring #(
     if (rst) begin
       side_next <= 1'b0;
     end else begin
-      side_next <= phase & init_done & ~wbq_valid & ~retry_found &
+      side_next <= phase & init_done_read & ~wbq_valid & ~retry_found &
                    ((rewind_pending & ~read_rewind) | (rewind_valid & rewind_ok) |
                     (probe_pending & ~read_probe) | reclaim_request |
                     (close_pending & ~read_close) | close_request);
@@ -1010,6 +1016,9 @@ module htc_ring #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  a_init_done_read: assert property (@(posedge clk) disable iff (rst)
+    init_done_read == init_done);
+
   a_busy_column: assert property (@(posedge clk) disable iff (rst)
     r2_column == 32'(1) << r2_qid[4:0] && r2_qid_decide == r2_qid);
 
@@ -1039,6 +1048,17 @@ module htc_ring #(
 
   a_rewind_under_lock: assert property (@(posedge clk) disable iff (rst)
     !rewind_go || (locked_exact && 10'(ring_w - ring_r) != 10'd1023));
+
+  // Lock of the op that follows a probe as one flop, for the check of the
+  // one made from the tail's group flops
+  logic plain_locked_by_probe;
+
+  always_ff @(posedge clk) begin
+    plain_locked_by_probe <= r1_probe_same & ~|tail_hits;
+  end
+
+  a_probe_lock: assert property (@(posedge clk) disable iff (rst)
+    locked_by_probe == plain_locked_by_probe);
 
   a_lock_flop_covers: assert property (@(posedge clk) disable iff (rst)
     !(r2_valid && locked_exact) || locked);
