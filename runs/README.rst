@@ -621,6 +621,15 @@ end, so the DRC column holds the first iteration's violations at most.
      - not run
      - not run
      - 91,353 cells, 13,405 um2
+   * - ec636b9
+     - htc
+     - global route after the tree, edge columns closed by row cuts (withdrawn in 862a3d4)
+     - -1,656.8
+     - -4,166.1
+     - -210.6
+     - 114,405
+     - not run
+     - placed -1,154.8 ps after repair, 6,133 hold buffers at the tree
 
 Records
 =======
@@ -677,3 +686,7 @@ Records
   a reset held from time zero, the top's global placement under the
   edge-column keep-out, and the fifth RTL pass on the D2 lookups, the ring's
   probe lock, the victim scan and the replenish loop's group maxima.
+- 2026-12-25-top-edge-columns.rst: band logic in the top's edge columns
+  and the global route's overflow, placement blockages that made global
+  placement diverge, rows cut in their place, and why the columns were
+  opened again.
