@@ -108,10 +108,12 @@ export TNS_END_PERCENT        = 10
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
-# Repair ends after the tree. Its run there took 20 minutes with hold, and
-# the global route's own pass would take about as long again.
+# The global route's own repair pass runs on the routes' parasitics at the
+# slow and fast corners: on the slice routed without it (whole sign-off of
+# acf3c84) hold failed by 32.8 ps at FF, 155 pins failed slew at SS, and
+# setup failed by 236.5 ps, none of which the repair after the tree saw.
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/htc_slice/route.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Overflow left after the rounds goes to the detailed router, which has the
 # capacity that the adjustments above hold back
