@@ -62,7 +62,7 @@ abstract, so they are estimates.
 | Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | slice routed clean: 448.2 to 527.3 ps at SS, skew 79.1 ps at SS and 74.2 ps at FF (passes 80 ps; insertion over the slice tree's 250 ps); top not measured | `make check-clocks LEVEL=htc_slice`, commit 029ca06 |
 | Scan | chains of at most 600 flops | slice 24 chains (longest 581) shift clean; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, signoff 1.6d, commit 4885d35 |
-| Mutants caught | at least 85% | top 28 of 30 (93.3%) and 20 of 20 in control logic; slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits 412f76b (top) and 9b0e6ce (slice); slice's own bench alone at 3497bb4 |
+| Mutants caught | at least 85% | top 28 of 30 (93.3%) and 20 of 20 in control logic (the same at 412f76b and, with the fifth timing pass merged, at f72a9a9); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits f72a9a9 (top, 1,123 s at -j 2) and 9b0e6ce (slice); slice's own bench alone at 3497bb4 |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.79% VDD, 0.73% VSS; top not judged on this session's top (4.05% VDD on the top of 5ab4214, before the M8 and M9 straps were halved) (open, estimates: macros at their stated power) | signoff 1.6d whole run, commit acf3c84; top run, commit 5ab4214 |
 
 ## Using the repository
