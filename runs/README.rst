@@ -630,6 +630,24 @@ end, so the DRC column holds the first iteration's violations at most.
      - 114,405
      - not run
      - placed -1,154.8 ps after repair, 6,133 hold buffers at the tree
+   * - f13a72b
+     - htc_slice
+     - detailed route to its end (closed in iteration 5), whole sign-off; M5 straps at 2.7 um, repair on route
+     - -160.4 (sign-off, SS)
+     - -18.18
+     - -2.7 (FF)
+     - 0
+     - 0
+     - 12,478 um2 cells, 58.74%; IR 0.436%
+   * - 862a3d4
+     - htc
+     - global route after the tree (RTL of 8b97dec, routed slice views of acf3c84); detailed route stopped at 10% of iteration 0 (115,542 violations)
+     - -1,581.4
+     - -2,394.5
+     - -223.8
+     - 27,404
+     - not reached
+     - placed -1,300.6 ps, -1,426.2 ps after the tree, 5,448 hold buffers
 
 Records
 =======
@@ -690,3 +708,7 @@ Records
   and the global route's overflow, placement blockages that made global
   placement diverge, rows cut in their place, and why the columns were
   opened again.
+- 2026-12-25-slice-grid-repair.rst: the slice's static drop at row ends
+  and the M5 straps at half pitch, the global route's repair pass, the
+  detailed route that closes in iteration 5 and the whole sign-off run on
+  it.
