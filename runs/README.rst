@@ -641,7 +641,7 @@ end, so the DRC column holds the first iteration's violations at most.
      - 12,478 um2 cells, 58.74%; IR 0.436%
    * - 862a3d4
      - htc
-     - global route after the tree (RTL of 8b97dec, routed slice views of acf3c84); detailed route stopped at 10% of iteration 0 (115,542 violations)
+     - global route after the tree (RTL of 8b97dec, routed slice views of acf3c84); detailed route stopped at 10% of iteration 0 (115,542 violations); rtl, equiv, gatesim pass at d239706
      - -1,581.4
      - -2,394.5
      - -223.8
@@ -712,3 +712,7 @@ Records
   and the M5 straps at half pitch, the global route's repair pass, the
   detailed route that closes in iteration 5 and the whole sign-off run on
   it.
+- 2026-12-25-top-route-2.rst: the top on the routed slice's views, its
+  global route with 27,404 overflowing gcells, the detailed route stopped
+  in iteration 0, and the logic and layout checks on the top finished
+  without signal wires.

@@ -1,0 +1,105 @@
+==================================================================
+Top on the routed slice: global route and a stopped detailed route
+==================================================================
+
+The top ``htc`` was built from synthesis with the RTL of 8b97dec and the
+flow of 862a3d4 (the flow of 595b575 with the arrays mapped to flops before
+the memory passes), on 5 threads to the global route. The slices came in as
+the abstract and timing views of the routed slice of acf3c84, whose pins
+and outline equal those of the slice of runs/2026-12-25-slice-grid-repair.rst.
+Every slack rests on those views and on the memories' typical views, so it
+is an estimate. The edge-column runs of runs/2026-12-25-top-edge-columns.rst
+came first and were withdrawn.
+
+Placement, tree and global route
+================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Time
+   * - Global placement
+     - converged
+     - 3 min 23 s
+   * - Placement with its two rounds of setup repair
+     - WNS -1,300.6 ps, TNS -1,317.2 ns (``make top-report``)
+     - about 20 min in all
+   * - Tree and its repair
+     - WNS -1,426.2 ps; hold +5.1 ps with 5,448 hold buffers
+     - 16 min 34 s
+   * - Global route (``make top-grt``)
+     - 27,404 overflowing gcells, 1,653,119 um; setup -1,581.4 ps, hold -223.8 ps
+     - about 25 min
+
+The placement figure equals that of the fifth timing pass's baseline
+(runs/2026-12-25-top-timing-5.rst), placed on 2 threads. The global route
+is far worse than that of 595b575 (2,849 overflowing gcells)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1291820        474945           36.77%             5 /  1 / 3159
+    M3             1645046        564815           34.33%             1 /  7 / 5862
+    M6              953015        265052           27.81%             7 /  1 / 11130
+    M7             3731132        397319           10.65%             1 /  5 / 3224
+    Total         10180047       2428229           23.85%            20 / 20 / 27404
+
+Of the 27,362 overflow in the congestion report, 10,723 lie over u_slice1
+where its M6 is closed to the top, 4,827 on M7 over the same slice, 6,341
+in the west column beside it and 3,157 in the band. The routes leave the
+band southward, to u_slice0 and the south rows, and crowd over u_slice1.
+Which nets make that demand, and why it grew from 595b575, was not traced.
+The worst setup paths after the global route start at the reset
+synchronizers and end at the slices' reset stages (-302.6 ps at u_slice3's).
+
+Detailed route
+==============
+
+The detailed route (``make top-final THREADS=14``) started at 12:01, after
+the slice's detailed route had freed its memory. Pin access took about 20
+minutes, and iteration 0 then stood at 115,542 violations at 10% of the
+die, against 51,444 at 70% on the top of 595b575. At that rate iteration 0
+alone would have run past the time left for the top's checks, so it was
+stopped. The top was finished from its global route without signal wires
+(``make top-final TOP_DETAILED_ROUTE=0``, 2 min).
+
+Checks
+======
+
+``signoff run signoff/htc.toml -j 8 --only
+design,size,gatesim,equiv,rtl,structure,crossings,placement,macros,grid``
+(signoff 1.6d, commit d239706, RTL of the layout) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, placement, equiv, grid, structure, crossings, macros
+     - pass
+   * - gatesim
+     - every run passes on the synthesized and the final netlist (24 of 26
+       items; the two left are pending rows for runs cache and closes,
+       which no longer fail, and are removed)
+   * - rtl
+     - passes (7 of 8 items; the eighth is the stale pending row); 8 of
+       42,587 compare points rest on 20,000 random cycles
+   * - size
+     - 71,231 cells without buffers and ties against 48,000 (open)
+
+``make check-utilization LEVEL=htc`` on the same database passes: die
+442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159,
+utilization 50.95% of the core less macros and halos, band 46.0 um,
+channels 10.80, 11.78, 11.85 and 10.80 um.
+
+Not run
+=======
+
+Routing, antenna, DRC, LVS, power, IR, parasitics, corners, slack, clocks,
+electrical, sdc, constrained and exceptions need signal wires and were not
+run. The flat timing and the top's clock checks were not run either.
+
+.. figure:: images/2026-12-25-top-placed-2.png
+
+   Placement density of this top (862a3d4): logic in the band, its two
+   channels and the edge columns.
