@@ -48,7 +48,15 @@ Of the 27,362 overflow in the congestion report, 10,723 lie over u_slice1
 where its M6 is closed to the top, 4,827 on M7 over the same slice, 6,341
 in the west column beside it and 3,157 in the band. The routes leave the
 band southward, to u_slice0 and the south rows, and crowd over u_slice1.
-Which nets make that demand, and why it grew from 595b575, was not traced.
+A look at the global route's guides shows 463 nets on M6 or M7 over
+u_slice1. Most join cells in the west column beside it to each other (137
+nets) or to the channel below it (179 nets), and 45 join that column to the
+band. The column beside u_slice1 holds 2,853 cells: 632 hold buffers
+(HB4xp67), about 400 wire and slew buffers, 298 flops of the dequeue's
+block-state arrays (``half`` and ``linkvalid``), and 166 port buffers. The
+column's own nets thus leave it over the slice, where M6 is closed and each
+step between M7 tracks counts as overflow. Why the hold repair put so many
+buffers there, and why this grew from 595b575, was not traced.
 The worst setup paths after the global route start at the reset
 synchronizers and end at the slices' reset stages (-302.6 ps at u_slice3's).
 
