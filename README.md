@@ -13,27 +13,26 @@ queue state.
 ![Placed top, placement density](doc/images/htc_placed.png)
 
 The picture shows the placement density of the top `htc` on the routed
-slice's views (made by `make top-image`): the four slices and the memories
-show full, and the control logic sits in the top band between `u_slice1`
-and `u_slice2` and in its two channels. The routed slice is in
-runs/images/2026-12-25-slice-clean-route.png.
+slice's views (made by `make top-image`, commit 862a3d4): the four slices
+and the memories show full, and the control logic sits in the top band
+between `u_slice1` and `u_slice2`, in its two channels and in the edge
+columns. The routed slice is in
+runs/images/2026-12-25-slice-grid-repair.png.
 
-This revision is not signed off. The slice now routes clean: its detailed
-route runs to the router's own end and closes in iteration 6, and its
-whole sign-off run on that layout passes routing, DRC, LVS and every
-function, logic and constraint check. Its static IR drop (0.79%), setup
-(-236.5 ps at SS), hold (-32.8 ps at FF), clock slew and slew stay open
-(runs/2026-12-25-slice-clean-route.rst). The slice's writeback read path
-was shortened in the RTL after that layout (-36.4 ps at placement,
-runs/2026-12-25-slice-writeback.rst), and the routed slice does not carry
-it yet. The top was placed and its tree built on the routed slice's views,
-with a setup repair at placement that brings it to -863.2 ps against the
-target of -59 ps (runs/2026-12-25-top-timing-4.rst). It was finished from
-its global route without a detailed route, so its timing, power, IR,
-routing and DRC were not judged. Its macros, crossings, equivalence,
-structure, placement and grid checks pass. Its rtl check failed because
-synthesis packed register arrays into wide words, which the synthesis
-script now prevents (runs/2026-12-25-top-rtl-check.rst). Every open item
+This revision is not signed off. The slice routes clean: its detailed
+route runs to the router's own end and closes in iteration 5, and its whole
+sign-off run passes routing, DRC, LVS, IR drop, clock slew and every
+function, logic and constraint check on the current slice RTL. Its setup
+(-160.4 ps at SS), hold (-2.7 ps at FF, one endpoint), slew, utilization and
+clock skew stay open (runs/2026-12-25-slice-grid-repair.rst). The top was
+placed, its tree built and its global route run on the routed slice's
+views, but its global route overflows in 27,404 gcells and its detailed
+route was stopped in iteration 0, so its timing, power, IR, routing, DRC
+and LVS were not judged (runs/2026-12-25-top-route-2.rst). On that top,
+without signal wires, its rtl, equiv, gatesim, structure, crossings,
+macros, placement and grid checks pass. The fifth RTL timing pass came
+after it and places the top at -997.6 ps against the target of -59 ps
+(runs/2026-12-25-top-timing-5.rst). The RTL is not frozen. Every open item
 stands in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
@@ -50,20 +49,21 @@ abstract, so they are estimates.
 | Writeback | 0.5 block/cycle | 0.5 | same run |
 | Prefetch | 0.5 block/cycle | 0.4695 (open) | same run |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench `+test=latency`, same commit |
-| Bench runs | all pass | 16 of 16 bench items at the top, 15 of 15 at the slice; `closes` passes from seeds 1 to 8 and `cache` from seeds 1 to 7 (seed 8 needs 20,020 of the 20,000 cycles allowed, limitation L1) | signoff 1.6d bench, commit 8fa7141; whole slice run, commit acf3c84 |
-| Slice cells (synthesis) | 42,000 locked (63,000 allowed) | 60,445 without buffers and ties; size passes | `signoff run signoff/htc_slice.toml`, signoff 1.6d, commit bec833b |
-| Slice utilization with scan | about 50% (45 to 55%) | 57.86% after routing (12,290 of 21,243 um2; open) | `make check-utilization LEVEL=htc_slice` on the routed slice, commit bec833b |
-| Slice setup WNS at SS | 0 at sign-off | -236.5 ps at SS, -58.9 ps at TT; hold -32.8 ps at FF (open, estimate: typical-only bank views); -36.4 ps at placement after the writeback pass, not yet routed | signoff 1.6d whole run, commit acf3c84, on the slice routed clean (RTL of 5279bd7); runs/2026-12-25-slice-writeback.rst, commit 3497bb4 |
-| Slice routing | 0 violations | 0: the detailed route closes in iteration 6 (737,981 um); routing, DRC (95 of 473 windows drawn) and LVS pass | runs/2026-12-25-slice-clean-route.rst; signoff 1.6d whole run, commit acf3c84 |
-| Top cells (synthesis) | 32,000 locked (48,000 allowed) | 71,136 without buffers and ties on the netlist of 595b575, 71,437 with the arrays mapped before the memory passes (open) | `signoff run --only size`, commits 595b575 and 2ca215f |
-| Top setup WNS at SS | 0 at sign-off | -863.2 ps at placement with the setup repair of 9c23106 (RTL of 5279bd7); on the routed slice's views -1,178.0 ps placed, -1,251.5 ps after the tree in the flow's mode and -1,790.1 ps at global route, hold -319.5 ps (open, estimates); not judged by sign-off on this top | runs/2026-12-25-top-timing-4.rst; runs/2026-12-25-slice-clean-route.rst, commit 595b575 |
-| Top routing | 0 violations | global route 2,849 overflowing gcells, 2,421 on M6; no detailed route on this top, 43,960 violations after iteration 0 on the top of d1d0336 (open) | `make top-grt`, commit 595b575; runs/2026-12-25-top-route.rst |
-| SLVT share | at most 25% per level | 0% (slice after the tree) | `make check-slvt LEVEL=htc_slice` |
-| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | slice routed clean: 448.2 to 527.3 ps at SS, skew 79.1 ps at SS and 74.2 ps at FF (passes 80 ps; insertion over the slice tree's 250 ps); top not measured | `make check-clocks LEVEL=htc_slice`, commit 029ca06 |
+| Bench runs | all pass | 16 of 16 bench items at the top, 15 of 15 at the slice; `closes` passes from seeds 1 to 8 and `cache` from seeds 1 to 7 (seed 8 needs 20,020 of the 20,000 cycles allowed, limitation L1); every run also passes on the top's synthesized and final netlists | signoff 1.6d bench, commit f72a9a9 (top); whole slice run, commit f13a72b; gatesim on the top, commit d239706 |
+| Slice cells (synthesis) | 42,000 locked (63,000 allowed) | 57,644 without buffers and ties; size passes | whole slice run, signoff 1.6d, commit f13a72b |
+| Slice utilization with scan | about 50% (45 to 55%) | 58.74% after routing (12,477.6 of 21,242.8 um2; open) | `make check-utilization LEVEL=htc_slice` on the routed slice, commit f13a72b |
+| Slice setup WNS at SS | 0 at sign-off | -160.4 ps at SS (521 endpoints), +9.7 ps at TT; hold -2.7 ps at FF on one endpoint (open, estimate: typical-only bank views) | whole slice run, signoff 1.6d, commit f13a72b (runs/2026-12-25-slice-grid-repair.rst) |
+| Slice routing | 0 violations | 0: the detailed route closes in iteration 5 (736,234 um); routing, DRC (95 of 473 windows drawn) and LVS pass | runs/2026-12-25-slice-grid-repair.rst; whole slice run, signoff 1.6d, commit f13a72b |
+| Top cells (synthesis) | 32,000 locked (48,000 allowed) | 72,585 without buffers and ties on the netlist of d58bdcf, 71,231 on the routed top's netlist (RTL of d239706) (open) | `signoff run --only size`, commits d58bdcf and d239706 |
+| Top setup WNS at SS | 0 at sign-off | -997.6 ps at placement after the fifth RTL pass (d58bdcf), against -1,300.6 ps on the RTL before it; on the built top (RTL of d239706) -1,426.2 ps after the tree and -1,581.4 ps at global route, hold -223.8 ps (open, estimates); not judged by sign-off, since the top has no signal wires | runs/2026-12-25-top-timing-5.rst; runs/2026-12-25-top-route-2.rst, commit 862a3d4 |
+| Top routing | 0 violations | global route 27,404 overflowing gcells, 10,723 over u_slice1; detailed route stopped at 10% of iteration 0 with 115,542 violations (open) | `make top-grt`, `make top-final`, commit 862a3d4 (runs/2026-12-25-top-route-2.rst) |
+| SLVT share | at most 25% per level | 0% (routed slice) | `make check-slvt LEVEL=htc_slice`, commit f13a72b |
+| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice: 549.1 to 642.9 ps at SS, skew 93.8 ps at SS and 81.1 ps at FF (open; the leaf-net driver copies of 586ad92 are not yet on a routed slice); clock slew 58.8 ps passes; top not measured | `make check-clocks LEVEL=htc_slice`, commit f13a72b; runs/2026-12-25-slice-clock-slew.rst |
 | Scan | chains of at most 600 flops | slice 24 chains (longest 581) shift clean; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, signoff 1.6d, commit 4885d35 |
 | Mutants caught | at least 85% | top 28 of 30 (93.3%) and 20 of 20 in control logic (the same at 412f76b and, with the fifth timing pass merged, at f72a9a9); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits f72a9a9 (top, 1,123 s at -j 2) and 9b0e6ce (slice); slice's own bench alone at 3497bb4 |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.79% VDD, 0.73% VSS; top not judged on this session's top (4.05% VDD on the top of 5ab4214, before the M8 and M9 straps were halved) (open, estimates: macros at their stated power) | signoff 1.6d whole run, commit acf3c84; top run, commit 5ab4214 |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.436% VDD, 0.393% VSS (passes, M5 straps at 2.7 um); top not judged (4.05% VDD on the top of 5ab4214, before the M8 and M9 straps were halved) (estimates: macros at their stated power) | whole slice run, signoff 1.6d, commit f13a72b; top run, commit 5ab4214 |
+| Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159; top utilization 50.95%, slice 58.74%; channels 10.80 to 11.85 um; slice 425.25 by 101.52 um | `make check-utilization LEVEL=htc`, commit d239706; `LEVEL=htc_slice`, commit f13a72b |
 
 ## Using the repository
 
