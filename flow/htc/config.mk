@@ -112,9 +112,12 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/htc/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 
-# Clock insertion inside a slice, in ps: 0 while the slice's views come from
-# a database without its tree, since their arcs then count from the pin
-export HTC_SLICE_LATENCY ?= 0
+# Clock insertion inside a slice, in ps, from the slow view's clock tree
+# arc; 0 for views of a slice without its tree, whose arcs count from the
+# pin. Built with 0 on the routed slice's views, the top's tree fed the
+# slices at the registers' mean arrival, and repair put 5,448 hold buffers
+# on the slices' data inputs, most of them in the edge columns.
+export HTC_SLICE_LATENCY ?= $(or $(shell sed -n '/max_clock_tree_path/,/values/s/.*values("\([0-9.]*\)").*/\1/p' $(HTC_SLICE_LIB) 2>/dev/null | head -1),0)
 
 # Reach, in um, within which a slice buffer or a clock gate takes a tree
 # net of a better arrival than its nearest leaf's
