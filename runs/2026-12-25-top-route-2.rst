@@ -55,10 +55,52 @@ band. The column beside u_slice1 holds 2,853 cells: 632 hold buffers
 (HB4xp67), about 400 wire and slew buffers, 298 flops of the dequeue's
 block-state arrays (``half`` and ``linkvalid``), and 166 port buffers. The
 column's own nets thus leave it over the slice, where M6 is closed and each
-step between M7 tracks counts as overflow. Why the hold repair put so many
-buffers there, and why this grew from 595b575, was not traced.
+step between M7 tracks counts as overflow. The next section gives the cause of
+the hold buffers.
 The worst setup paths after the global route start at the reset
 synchronizers and end at the slices' reset stages (-302.6 ps at u_slice3's).
+
+Slice clock insertion
+=====================
+
+The hold buffers came from the tree's view of the slices. The flow took
+the slices' internal clock insertion (``HTC_SLICE_LATENCY``) at its
+default of 0, which is right only for views of a slice without its tree.
+The routed slice's views carry the tree in their arcs (a clock-tree arc of
+486.7 ps at SS), so the tree fed each slice pin at the registers' mean
+arrival, 877.4 ps, and the slices' registers then clocked about 490 ps
+after the top's. Repair answered with 5,448 hold buffers on the slices'
+data inputs. The default now comes from the slow view's clock-tree arc
+(f67bb18). The tree and the global route were run again on the same
+placement (``make top-cts-again top-grt THREADS=8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Insertion 0
+     - Insertion 486.7 ps
+   * - Slice pin arrival, target
+     - 842.6 to 873.4 ps, 877.4 ps
+     - 423.2 to 495.6 ps, 390.7 ps
+   * - Hold buffers
+     - 5,448
+     - 225
+   * - Setup after the tree's repair
+     - -1,426.2 ps
+     - -1,357.9 ps
+   * - Global route overflow
+     - 27,404
+     - 5,469 (3,224 on M6)
+   * - Wire length
+     - 1,653,119 um
+     - 1,585,354 um
+   * - Setup and hold after the global route
+     - -1,581.4 ps, -223.8 ps
+     - -1,566.2 ps, -129.2 ps
+
+Of the 5,427 overflow left in the congestion report, 3,106 lie in the band
+and 1,925 over u_slice1 and u_slice2 where M6 is closed.
 
 Detailed route
 ==============

@@ -648,6 +648,15 @@ end, so the DRC column holds the first iteration's violations at most.
      - 27,404
      - not reached
      - placed -1,300.6 ps, -1,426.2 ps after the tree, 5,448 hold buffers
+   * - f67bb18
+     - htc
+     - tree and global route again on the same placement, slice insertion 486.7 ps from the views
+     - -1,566.2
+     - -2,111.8
+     - -129.2
+     - 5,469
+     - not reached
+     - 225 hold buffers at the tree (5,448 with insertion 0)
 
 Records
 =======
