@@ -26,9 +26,11 @@ function, logic and constraint check on the current slice RTL. Its setup
 (-160.4 ps at SS), hold (-2.7 ps at FF, one endpoint), slew, utilization and
 clock skew stay open (runs/2026-12-25-slice-grid-repair.rst). The top was
 placed, its tree built and its global route run on the routed slice's
-views, but its global route overflows in 27,404 gcells and its detailed
-route was stopped in iteration 0, so its timing, power, IR, routing, DRC
-and LVS were not judged (runs/2026-12-25-top-route-2.rst). On that top,
+views, but its detailed route has not ended: with the slices' clock
+insertion taken as 0, repair put 5,448 hold buffers on the slices' inputs
+and the global route overflowed in 27,404 gcells; with the insertion from
+the slice's views it overflows in 5,469. Its timing, power, IR, routing,
+DRC and LVS were therefore not judged (runs/2026-12-25-top-route-2.rst). On that top,
 without signal wires, its rtl, equiv, gatesim, structure, crossings,
 macros, placement and grid checks pass. The fifth RTL timing pass came
 after it and places the top at -997.6 ps against the target of -59 ps
@@ -56,7 +58,7 @@ abstract, so they are estimates.
 | Slice routing | 0 violations | 0: the detailed route closes in iteration 5 (736,234 um); routing, DRC (95 of 473 windows drawn) and LVS pass | runs/2026-12-25-slice-grid-repair.rst; whole slice run, signoff 1.6d, commit f13a72b |
 | Top cells (synthesis) | 32,000 locked (48,000 allowed) | 72,585 without buffers and ties on the netlist of d58bdcf, 71,231 on the routed top's netlist (RTL of d239706) (open) | `signoff run --only size`, commits d58bdcf and d239706 |
 | Top setup WNS at SS | 0 at sign-off | -997.6 ps at placement after the fifth RTL pass (d58bdcf), against -1,300.6 ps on the RTL before it; on the built top (RTL of d239706) -1,426.2 ps after the tree and -1,581.4 ps at global route, hold -223.8 ps (open, estimates); not judged by sign-off, since the top has no signal wires | runs/2026-12-25-top-timing-5.rst; runs/2026-12-25-top-route-2.rst, commit 862a3d4 |
-| Top routing | 0 violations | global route 27,404 overflowing gcells, 10,723 over u_slice1; detailed route stopped at 10% of iteration 0 with 115,542 violations (open) | `make top-grt`, `make top-final`, commit 862a3d4 (runs/2026-12-25-top-route-2.rst) |
+| Top routing | 0 violations | global route 5,469 overflowing gcells with the slices' clock insertion from their views, 27,404 with it at 0; the detailed route of the latter was stopped at 10% of iteration 0 with 115,542 violations, and none has ended on the former (open) | `make top-cts-again top-grt`, commit f67bb18; `make top-grt top-final`, commit 862a3d4 (runs/2026-12-25-top-route-2.rst) |
 | SLVT share | at most 25% per level | 0% (routed slice) | `make check-slvt LEVEL=htc_slice`, commit f13a72b |
 | Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice: 549.1 to 642.9 ps at SS, skew 93.8 ps at SS and 81.1 ps at FF (open; the leaf-net driver copies of 586ad92 are not yet on a routed slice); clock slew 58.8 ps passes; top not measured | `make check-clocks LEVEL=htc_slice`, commit f13a72b; runs/2026-12-25-slice-clock-slew.rst |
 | Scan | chains of at most 600 flops | slice 24 chains (longest 581) shift clean; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top` |
