@@ -57,7 +57,7 @@ abstract, so they are estimates.
 | Slice setup WNS at SS | 0 at sign-off | -160.4 ps at SS (521 endpoints), +9.7 ps at TT; hold -2.7 ps at FF on one endpoint (open, estimate: typical-only bank views) | whole slice run, signoff 1.6d, commit f13a72b (runs/2026-12-25-slice-grid-repair.rst) |
 | Slice routing | 0 violations | 0: the detailed route closes in iteration 5 (736,234 um); routing, DRC (95 of 473 windows drawn) and LVS pass | runs/2026-12-25-slice-grid-repair.rst; whole slice run, signoff 1.6d, commit f13a72b |
 | Top cells (synthesis) | 32,000 locked (48,000 allowed) | 72,585 without buffers and ties on the netlist of d58bdcf, 71,231 on the routed top's netlist (RTL of d239706) (open) | `signoff run --only size`, commits d58bdcf and d239706 |
-| Top setup WNS at SS | 0 at sign-off | -997.6 ps at placement after the fifth RTL pass (d58bdcf), against -1,300.6 ps on the RTL before it; on the built top (RTL of d239706) -1,426.2 ps after the tree and -1,581.4 ps at global route, hold -223.8 ps (open, estimates); not judged by sign-off, since the top has no signal wires | runs/2026-12-25-top-timing-5.rst; runs/2026-12-25-top-route-2.rst, commit 862a3d4 |
+| Top setup WNS at SS | 0 at sign-off | -997.6 ps at placement after the fifth RTL pass (d58bdcf), against -1,300.6 ps on the RTL before it; on the built top (RTL of d239706) -1,357.9 ps after the tree and -1,566.2 ps at global route, hold -129.2 ps, with the slices' clock insertion from their views (open, estimates); not judged by sign-off, since the top has no signal wires | runs/2026-12-25-top-timing-5.rst; runs/2026-12-25-top-route-2.rst, commit f67bb18 |
 | Top routing | 0 violations | global route 5,469 overflowing gcells with the slices' clock insertion from their views, 27,404 with it at 0; the detailed route of the latter was stopped at 10% of iteration 0 with 115,542 violations, and none has ended on the former (open) | `make top-cts-again top-grt`, commit f67bb18; `make top-grt top-final`, commit 862a3d4 (runs/2026-12-25-top-route-2.rst) |
 | SLVT share | at most 25% per level | 0% (routed slice) | `make check-slvt LEVEL=htc_slice`, commit f13a72b |
 | Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice: 549.1 to 642.9 ps at SS, skew 93.8 ps at SS and 81.1 ps at FF (open; the leaf-net driver copies of 586ad92 are not yet on a routed slice); clock slew 58.8 ps passes; top not measured | `make check-clocks LEVEL=htc_slice`, commit f13a72b; runs/2026-12-25-slice-clock-slew.rst |
