@@ -105,7 +105,7 @@ Not run
 =======
 
 No repair runs after the detailed route. The top was not placed on this
-slice's views, so the top's runs of this session read the views of the
+slice's views, so the top of runs/2026-12-25-top-route-2.rst reads the views of the
 layout of acf3c84, whose pins and outline are the same.
 
 .. figure:: images/2026-12-25-slice-grid-repair.png
