@@ -113,6 +113,15 @@ alone would have run past the time left for the top's checks, so it was
 stopped. The top was finished from its global route without signal wires
 (``make top-final TOP_DETAILED_ROUTE=0``, 2 min).
 
+A detailed route on the database of f67bb18 (``make top-final
+THREADS=15``) started at 13:18. Pin access took about 11 minutes, and
+iteration 0 then stood at 12,388 violations at 10% of the die after 6
+minutes, 19,552 at 30% and 52,247 at 70% after 55 minutes, with 18.7 GB in
+use. That is about the count of the top of 595b575 at the same point
+(51,444), so the violations of iteration 0 do not follow the global
+route's overflow. The route was still in iteration 0 when the build
+stopped, and no check of the top's wires was run.
+
 Checks
 ======
 
