@@ -247,10 +247,20 @@ top-grt:
 # routing then repeats. TOP_DETAILED_ROUTE=0 leaves detailed routing out,
 # so that the database and GDS carry no signal wires.
 TOP_DETAILED_ROUTE ?= 1
-top-route:
+
+# The global route's database with the slice's current abstract, which
+# sign-off compares with the slice master (flow/htc/slice_abstract.tcl)
+define top_route_start
 	test -f $(TOP_FILES)/grt.odb
 	cp $(TOP_FILES)/grt.odb $(TOP_OUT)/5_1_grt.odb
 	cp $(TOP_OUT)/4_cts.sdc $(TOP_OUT)/5_1_grt.sdc
+	HTC_ODB=$(TOP_OUT)/5_1_grt.odb HTC_SLICE_LEF=$(SLICE_FILES)/views/htc_slice.lef \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 -log $(TOP_FILES)/slice_abstract.log \
+	  $(ROOT)/flow/htc/slice_abstract.tcl > /dev/null
+endef
+
+top-route:
+	$(top_route_start)
 	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_OUT)/5_route.odb $(TOP_FILES)/route.odb
 
@@ -259,9 +269,7 @@ top-final: top-route
 	$(ORFS_TOP) do-finish do-gds
 else
 top-final:
-	test -f $(TOP_FILES)/grt.odb
-	cp $(TOP_FILES)/grt.odb $(TOP_OUT)/5_1_grt.odb
-	cp $(TOP_OUT)/4_cts.sdc $(TOP_OUT)/5_1_grt.sdc
+	$(top_route_start)
 	$(ORFS_TOP) SKIP_DETAILED_ROUTE=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 endif
 	cp $(TOP_OUT)/6_final.odb $(TOP_FILES)/final.odb
