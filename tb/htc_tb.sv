@@ -293,6 +293,17 @@ module htc_tb;
         reg_aborted = 1;
         reg_done = 1;
       end
+
+      // A transfer queued but not yet sent is dropped, because the master
+      // sends nothing in its own reset and a test may wait for the transfer
+      // to end before it releases the resets
+      if (reg_go) begin
+        $display("note cycle %0d: register %s of address %h dropped unsent by reg_rst_n", cycle,
+                 reg_op_write ? "write" : "read", reg_op_addr);
+        reg_go = 0;
+        reg_aborted = 1;
+        reg_done = 1;
+      end
       reg_ack_seen = 0;
     end else begin
       reg_reset_edges = 0;
@@ -1143,6 +1154,7 @@ module htc_tb;
     bit          ok;
 
     for (int round = 0; round < 4; round++) begin
+      stage = $sformatf("both resets, round %0d", round);
       random_traffic(0, 512, 700, 900, 6);
       cycles(300 + $urandom_range(600));
       reg_start(1, REG_SCRATCH, $urandom);
