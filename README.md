@@ -51,7 +51,7 @@ abstract, so they are estimates.
 | Writeback | 0.5 block/cycle | 0.5 | same run |
 | Prefetch | 0.5 block/cycle | 0.4695 (open) | same run |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench `+test=latency`, same commit |
-| Bench runs | all pass | 16 of 16 bench items at the top, 15 of 15 at the slice; `closes` passes from seeds 1 to 8 and `cache` from seeds 1 to 7 (seed 8 needs 20,020 of the 20,000 cycles allowed, limitation L1); every run also passes on the top's synthesized and final netlists | signoff 1.6d bench, commit f72a9a9 (top); whole slice run, commit f13a72b; gatesim on the top, commit d239706 |
+| Bench runs | all pass | 16 of 16 bench items at the top, 15 of 15 at the slice; `closes` passes from seeds 1 to 8 and `cache` from seeds 1 to 7 (seed 8 needs 20,020 of the 20,000 cycles allowed, limitation L1), and `reset_both` from seeds 1 to 200 from random and zero starts; every run also passes on the top's synthesized and final netlists | signoff 1.6d bench, commit f72a9a9 (top); whole slice run, commit f13a72b; gatesim on the top, commit d239706; `reset_both` seeds on a local Verilator build, commit 96ad315 (runs/2026-12-25-reset-both-watchdog.rst) |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | 57,644 without buffers and ties; size passes | whole slice run, signoff 1.6d, commit f13a72b |
 | Slice utilization with scan | about 50% (45 to 55%) | 58.74% after routing (12,477.6 of 21,242.8 um2; open) | `make check-utilization LEVEL=htc_slice` on the routed slice, commit f13a72b |
 | Slice setup WNS at SS | 0 at sign-off | -160.4 ps at SS (521 endpoints), +9.7 ps at TT; hold -2.7 ps at FF on one endpoint (open, estimate: typical-only bank views) | whole slice run, signoff 1.6d, commit f13a72b (runs/2026-12-25-slice-grid-repair.rst) |
