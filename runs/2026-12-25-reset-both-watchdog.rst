@@ -146,13 +146,56 @@ the same before and after (8,925 cycles).
      - 5,753
      - 5,753
 
+Mutants
+=======
+
+``signoff run signoff/htc.toml --only mutants -j 1`` was run with the bench
+of 3b8f885 and with that of 96ad315, on the RTL of 3b8f885 (which is the
+RTL and bench of f72a9a9). Both pass the bars, but the control draw moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench (commit)
+     - Full draw
+     - Control logic
+     - Time
+   * - 3b8f885
+     - 28 of 30
+     - 20 of 20
+     - 2,248 s
+   * - 96ad315
+     - 28 of 30
+     - 19 of 20
+     - 2,553 s
+
+Mutant 90, ``'~s0_valid'`` held high in ``refresh_go``
+(htc_replenish.sv:283), was caught on the old bench only by run
+``reset_both``, which stopped at its watchdog::
+
+    90,control,caught,"test=reset_both,verilator+rand+reset+2",...
+    BENCH FAIL cycle 30301: watchdog: test reset_both, start, still running at cycle 30300
+
+With the fix, the same run of that mutant, repeated from the command that
+signoff left beside its log with ``+signoff_mutant=90``, drops the queued
+write at cycle 923 and passes (8,577 cycles). Every other run passes too,
+so the mutant survives. Every other verdict of the two draws is the same. The
+catch was therefore the bench fault of this record and not a test of the
+refresh. From a reading of htc_replenish.sv, not proved, the mutant only
+moves the refresh round robin's pointer to a group that a pick in S0 kept
+from its refresh. That group stays dirty and is refreshed when the pointer
+comes round again, so dirty groups are refreshed in another order, which
+changes when group maxima reach the pick but fails no bench check. No test was
+added for it.
+
 Not run
 =======
 
 The seeds were swept on the Verilator build of the RTL only, not on
 signoff's mutants build of the RTL as Yosys reads it, nor on the
-synthesized or final netlists (gatesim). Coverage was not rerun. The other
-bench runs were not swept over seeds.
+synthesized or final netlists (gatesim). Coverage and gatesim were not
+rerun, and the other bench runs were not swept over seeds. The mutant that
+now survives has no test yet.
 
 The comment on the bench's ``reg_clk`` generator places the falling
 edges at 10.5 ns plus whole periods. The first toggle at 10.5 ns raises
