@@ -146,6 +146,12 @@ the same before and after (8,925 cycles).
      - 5,753
      - 5,753
 
+A repeat of the same command at 3cf3abf, which changes only documents,
+passed the same way but noted that the runs took 40 s in all. By the runs'
+own wall times they took 34.7 s at 3b8f885, 30.2 s at 96ad315 and 40.2 s
+at 3cf3abf, with a load average of about 13 on the machine's 15 cores
+during the last, so the spread comes from the load and not from the bench.
+
 Mutants
 =======
 
