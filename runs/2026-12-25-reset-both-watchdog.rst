@@ -31,8 +31,9 @@ request is outstanding, the reference model holds no cell, the HBM model
 has no read in flight and no write beat pending, and the TM holds only the
 scripted two-cell packet of queue 9, which waits for ``enq_ready``. No
 state machine or credit of the design is left waiting, and no check of the
-reference model failed before the watchdog. Each of the 24 failing seeds of the table below ends in
-the same state, with ``reg_go`` set and both resets low.
+reference model failed before the watchdog. Each of the 24 failing seeds
+of the table below ends in the same state, with ``reg_go`` set and both
+resets low.
 
 Cause
 =====
@@ -59,8 +60,8 @@ random and from zero starts.
 The interface specification (Resets, Reset of reg_clk alone, and Both
 resets) states that the master sends no ``reg_req`` while ``reg_rst_n`` is
 low, that a transfer in progress is abandoned, and that both resets keep
-no register transfer. In every failing run the design met that: ``reg_ack``
-stayed low and no request reached it. The bench's master kept a transfer
+no register transfer. In every failing run the design kept to these
+rules, since ``reg_ack`` stayed low and no request reached it. The bench's master kept a transfer
 across its own reset, so the bench was wrong. The budget was not the cause.
 Passing runs end at 7,284 to 9,308 cycles, against a watchdog at 30,300.
 
