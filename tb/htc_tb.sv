@@ -742,6 +742,8 @@ module htc_tb;
     quiet_check("registers, reserve");
 
     pick_order();
+    refresh_slots(0);
+    refresh_slots(1);
     reclaims();
     reclaim_three_blocks();
     reclaim_busy_tail();
@@ -803,6 +805,88 @@ module htc_tb;
     hbm_random();
     drain(3000);
     quiet_check("pick order");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Refresh of a group dirtied in the refresh slots
+  // ---------------------------------------------------------------------------
+  // With the prefetch held by RESERVE, six queues in six groups stand at
+  // deficit 2, so a pick takes every pick slot and none issues. The sixteen
+  // queues of group 52 hold four fetched cells each and nothing in HBM, so
+  // they are never candidates. One of them departs every other cycle, and
+  // queue 577 departs its four fetched cells in the cycles between. The
+  // refresh then has two dirty groups, and round robin must reach group 36
+  // by its second slot. RESERVE is lowered while group 52 still departs,
+  // and queue 577, the only queue at deficit 4, must be read first or right
+  // after the pick in between. The ports do not show which cycles are
+  // refresh slots, so the stage runs in both cycle parities, and in one of
+  // them every departure of queue 577 falls in a refresh slot.
+  localparam int REFRESH_BUSY_FIRST = 832;
+  localparam int REFRESH_QUEUE      = 577;
+  localparam int REFRESH_PICKS      = 6;
+  localparam int REFRESH_TRAIN      = 64;
+
+  int refresh_picks [REFRESH_PICKS] = '{121, 210, 305, 430, 660, 1000};
+
+  task automatic refresh_slots(input int parity);
+    int     first;
+    int     position;
+    bit     running;
+    string  reads;
+    longint count;
+    stage = $sformatf("refresh slots, parity %0d", parity);
+    hbm.rd_rate = 1000;
+    hbm.latency_min = 20;
+    hbm.latency_max = 20;
+    for (int q = REFRESH_BUSY_FIRST; q < REFRESH_BUSY_FIRST + 16; q++)
+      enqueue_packet(q, 4, 1);
+    enqueue_packet(REFRESH_QUEUE, 8, 1);
+    foreach (refresh_picks[i])
+      enqueue_packet(refresh_picks[i], 8, 1);
+    wait_scripts(400);
+    cycles(400);
+
+    // Picks in every slot, none issued
+    reg_write_word(REG_RESERVE, RESERVE_OFF);
+    count = model.departures_total;
+    foreach (refresh_picks[i])
+      repeat (2)
+        tm.deq_script.push_back(refresh_picks[i]);
+    wait_departures(count + 2 * REFRESH_PICKS, 500);
+    cycles(50);
+
+    // Departures in alternate cycles
+    while ((cycle - model.init_done_cycle) % 2 != parity)
+      @(negedge clk);
+    for (int i = 0; i < REFRESH_TRAIN; i++) begin
+      tm.deq_script.push_back(REFRESH_BUSY_FIRST + i % 16);
+      tm.deq_script.push_back((i >= 4 && i < 8) ? REFRESH_QUEUE : -1);
+    end
+    while (model.cells[REFRESH_QUEUE].size() > 4)
+      @(negedge clk);
+
+    first = hbm.read_log.size();
+    reg_write_word(REG_RESERVE, RESERVE_BASE);
+    wait_reads(first, 2, 200);
+    running = tm.deq_script.size() > 0;
+    position = -1;
+    reads = "";
+    for (int i = first; i < hbm.read_log.size(); i++) begin
+      reads = $sformatf("%s %0d", reads, hbm.read_log[i]);
+      if (hbm.read_log[i] == REFRESH_QUEUE && position < 0)
+        position = i - first;
+    end
+    $display("note cycle %0d: %s, reads of the release of queues%s, %0d requests still scripted", cycle, stage,
+             reads, tm.deq_script.size());
+    if (!running)
+      fail($sformatf("%s: the departures of group 52 ended before two reads followed the release", stage));
+    if (position < 0 || position > 1)
+      defer_fail($sformatf("%s: the first two reads of the release are of queues %0d and %0d, but queue %0d stands at deficit 4 and the others at 2",
+                           stage, hbm.read_log[first], hbm.read_log[first + 1], REFRESH_QUEUE));
+    wait_scripts(400);
+    hbm_random();
+    drain(3000);
+    quiet_check(stage);
   endtask
 
   // ---------------------------------------------------------------------------
