@@ -725,3 +725,7 @@ Records
   global route with 27,404 overflowing gcells, the detailed route stopped
   in iteration 0, and the logic and layout checks on the top finished
   without signal wires.
+- 2026-12-25-mutant-90-refresh.rst: the refresh round robin's pointer
+  moving in pick slots (mutant 90), the stage of run registers that reads
+  the passed-over group's queue late, and the seed of that run that fails
+  in a later stage.

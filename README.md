@@ -63,7 +63,7 @@ abstract, so they are estimates.
 | Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice: 549.1 to 642.9 ps at SS, skew 93.8 ps at SS and 81.1 ps at FF (open; the leaf-net driver copies of 586ad92 are not yet on a routed slice); clock slew 58.8 ps passes; top not measured | `make check-clocks LEVEL=htc_slice`, commit f13a72b; runs/2026-12-25-slice-clock-slew.rst |
 | Scan | chains of at most 600 flops | slice 24 chains (longest 581) shift clean; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, signoff 1.6d, commit 4885d35 |
-| Mutants caught | at least 85% | top 28 of 30 (93.3%) and 19 of 20 in control logic, where `refresh_go` survives now that run `reset_both` no longer stops at its watchdog (the 20 of 20 of 3b8f885, whose bench and RTL are those of f72a9a9, counted it caught through that stop); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits 96ad315 (top, 2,553 s at -j 1) and 9b0e6ce (slice); slice's own bench alone at 3497bb4 |
+| Mutants caught | at least 85% | top 28 of 30 (93.3%) and 20 of 20 in control logic, where `refresh_go` with `~s0_valid` held high, which survived at 96ad315, is caught by stage refresh slots of run `registers` (runs/2026-12-25-mutant-90-refresh.rst); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits 2c8943c (top, 1,297 s at -j 2) and 9b0e6ce (slice); slice's own bench alone at 3497bb4 |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.436% VDD, 0.393% VSS (passes, M5 straps at 2.7 um); top not judged (4.05% VDD on the top of 5ab4214, before the M8 and M9 straps were halved) (estimates: macros at their stated power) | whole slice run, signoff 1.6d, commit f13a72b; top run, commit 5ab4214 |
 | Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159; top utilization 50.95%, slice 58.74%; channels 10.80 to 11.85 um; slice 425.25 by 101.52 um | `make check-utilization LEVEL=htc`, commit d239706; `LEVEL=htc_slice`, commit f13a72b |
 
