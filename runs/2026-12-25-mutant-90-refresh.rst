@@ -156,7 +156,8 @@ deficit 2 and a pick slot is left free::
 
 ``signoff run signoff/htc.toml --only lock,design,bench -j 1 --out
 build/so_bench`` passes with lock 2 of 2, design 14 of 14 and bench 16 of
-16 items, on the tree of 2c8943c. The figures are unchanged:
+16 items at 2c8943c, and again at c173ce9, which changes only documents.
+The figures are unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +245,14 @@ bench, so a gatesim run of ``registers`` can meet the same failure. Neither
 gatesim nor coverage was rerun with the new stage, and the stage has not
 been run on the synthesized or final netlists.
 
-The bench's runs took 38.3 s of simulation in all in the run above, with a
-load average of about 12.8 on the machine's 15 cores, against 24.2 s at
-0249209 with a load of about 11.7. The local builds' CPU times for run
-``registers`` were 2.19 s before the stage and 2.67 s with it.
+The bench's runs took 24.2 s of simulation in all at 0249209, 38.5 s at
+2c8943c and 42.3 s at c173ce9, by the runs' own wall times, with load
+averages of about 11.7, 12.8 and 14.5 on the machine's 15 cores. The last
+run passed with the note::
+
+    note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+
+Run ``registers`` took 1.50 s, 2.76 s and 2.84 s of those. The stage adds
+2,356 of the 332,707 bench cycles (0.7%), so most of the rise follows the
+load, but the bench is now close to the 40 s that signoff asks for, and
+some of the margin left at the machine's usual load is taken by this stage.
