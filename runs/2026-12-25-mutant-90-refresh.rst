@@ -75,7 +75,10 @@ RESERVE is set back to 32 while group 52 still departs. Queue 577 is then
 the only queue at deficit 4, and it must be one of the first two reads, the
 second being allowed for the pick in between. The stage fails outright
 when the departures of group 52 have ended before the second read, because
-it then tests nothing.
+it then tests nothing. That check was seen to fail in a local copy of the
+bench with 12 departures of group 52 in place of 64::
+
+    BENCH FAIL cycle 1077: refresh slots, parity 0: the departures of group 52 ended before two reads followed the release
 
 The ports do not show which cycles are refresh slots, so the stage runs in
 both parities. In one of them every departure of queue 577 falls in a
