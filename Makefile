@@ -13,6 +13,9 @@ OPENROAD  ?= openroad
 # in a design's configuration. DFFHQx4 has no scan twin; without it every
 # flop maps to DFFHQNx1, which SDFHx1 can replace in place.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The top reads SLVT for its bounded swap after placement alone
+# (flow/htc/slvt_swap.tcl)
+TOP_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
 
 # Sources as the design descriptions list them
 PYTHON     ?= python3
@@ -47,7 +50,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SLICE = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/htc_slice/config.mk \
   WORK_HOME=$(SLICE_WORK) SLICE_RTL="$(SLICE_RTL)" \
   $(call route_settings,$(SLICE_ROUTE_END_ITERATION))
-ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/htc/config.mk \
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/htc/config.mk DONT_USE_CELLS="$(TOP_DONT_USE)" \
   WORK_HOME=$(TOP_WORK) TOP_RTL="$(TOP_RTL)" \
   $(call route_settings,$(TOP_ROUTE_END_ITERATION))
 
@@ -210,16 +213,19 @@ top-floorplan: top-synth
 
 # Placement ends with a bounded setup repair on ideal clocks
 # (flow/htc/place_repair.tcl), in a session of its own, since the flow's
-# own repair stage has no bound on its passes
+# own repair stage has no bound on its passes, and a bounded SLVT swap on
+# the paths that still fail (flow/htc/slvt_swap.tcl), in another
 top-place: top-synth
 	$(ORFS_TOP) place
 	$(ORFS_TOP) run RUN_SCRIPT=$(ROOT)/flow/htc/place_repair.tcl \
 	  RUN_LOG_NAME_STEM=3_6_place_repair_timing > /dev/null
-	cp $(TOP_OUT)/3_6_place_repair_timing.odb $(TOP_FILES)/placed.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(ROOT)/flow/htc/slvt_swap.tcl \
+	  RUN_LOG_NAME_STEM=3_7_slvt_swap > /dev/null
+	cp $(TOP_OUT)/3_7_slvt_swap.odb $(TOP_FILES)/placed.odb
 
 # The tree starts from the repaired placement
 top-cts: top-place
-	cp -p $(TOP_OUT)/3_6_place_repair_timing.odb $(TOP_OUT)/3_place.odb
+	cp -p $(TOP_OUT)/3_7_slvt_swap.odb $(TOP_OUT)/3_place.odb
 	$(ORFS_TOP) cts
 	cp $(TOP_OUT)/4_cts.odb $(TOP_FILES)/cts.odb
 

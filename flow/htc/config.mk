@@ -3,6 +3,11 @@
 # -----------------------------------------------------------------------------
 include $(PROJECT_ROOT)/flow/common.mk
 
+# SLVT is read at the top, and the Makefile puts it on the top's dont-use
+# list, so only the bounded swap at the end of the placement's repair
+# places it (HTC_SLVT_SHARE below)
+export ASAP7_USE_VT = RVT LVT SLVT
+
 # Design
 export DESIGN_NAME     = htc
 export DESIGN_NICKNAME = htc
@@ -141,6 +146,13 @@ export HTC_HOLD_BUFFERS    ?= 10
 export HTC_PLACE_REPAIR_TNS        ?= 30
 export HTC_PLACE_REPAIR_PASSES     ?= 20
 export HTC_PLACE_REPAIR_ITERATIONS ?= 3000 1500
+
+# SLVT swap after the repair (flow/htc/slvt_swap.tcl): cells on the worst
+# failing paths, HTC_SLVT_ENDPOINTS endpoints a pass, until HTC_SLVT_SHARE
+# percent of the cells are SLVT, under the specification's 25% per level.
+# 0 leaves it out.
+export HTC_SLVT_SHARE     ?= 20
+export HTC_SLVT_ENDPOINTS ?= 200
 
 # Global route
 # The route is allowed to end with overflow, so that its congestion can be
