@@ -342,6 +342,11 @@ module htc_ring #(
   // the events and ports that r2_qid drives
   (* keep *) logic [9:0] r2_qid_decide;
 
+  // The appended block is picked by the op's kind, from a flop of its own,
+  // because a prefetch and a relink never share an op. The decision then
+  // reaches the appends' valids alone, not their block.
+  (* keep *) logic r2_append_prefetch;
+
   // The lane of the entry is picked by one-hot flags set at the read, a copy
   // for each field. With r2_qid as the select, each of its two bits fanned
   // out to every bit of both pairs ahead of the decision.
@@ -361,6 +366,7 @@ module htc_ring #(
       r2_valid <= r1_valid;
     end
     r2_prefetch <= read_prefetch;
+    r2_append_prefetch <= read_prefetch;
     r2_probe    <= read_probe;
     r2_rewind   <= read_rewind;
     r2_close    <= read_close;
@@ -600,14 +606,21 @@ module htc_ring #(
   assign locked          = locked_other | locked_by_probe;
 
   // Prefetch op
+  // The free list's pop is the same decision from cells of its own. The
+  // free count's flops stand at the south edge, and with one decision net
+  // an inverter shared with the ring's write data and the replenish loop
+  // was placed beside them, about 220 um from the band and back.
   logic prefetch_op;
   logic data_ready;
-  logic prefetch_go;
+  (* keep *) logic prefetch_go;
+  (* keep *) logic prefetch_pop;
 
-  assign prefetch_op = r2_valid & r2_prefetch;
-  assign data_ready  = ~ring_empty & ~r_in_flight;
-  assign prefetch_go = prefetch_op & pick_ok & data_ready & ~(defer_here & defer_due) &
-                       rd_issue_ok & reserve_ok & pf_alloc_available & nfb_room & ~locked;
+  assign prefetch_op  = r2_valid & r2_prefetch;
+  assign data_ready   = ~ring_empty & ~r_in_flight;
+  assign prefetch_go  = prefetch_op & pick_ok & data_ready & ~(defer_here & defer_due) &
+                        rd_issue_ok & reserve_ok & pf_alloc_available & nfb_room & ~locked;
+  assign prefetch_pop = prefetch_op & pick_ok & data_ready & ~(defer_here & defer_due) &
+                        rd_issue_ok & reserve_ok & pf_alloc_available & nfb_room & ~locked;
 
   // A write to a ring slot whose previous read is not yet accepted would
   // overtake that read at the HBM, so it waits.
@@ -716,7 +729,7 @@ module htc_ring #(
   logic [10:0] append_block;
 
   assign append       = prefetch_go | relink_go;
-  assign append_block = prefetch_go ? pf_alloc_block : r2_block;
+  assign append_block = r2_append_prefetch ? pf_alloc_block : r2_block;
 
   assign link_write_valid  = append & busy_now;
   assign link_write_block  = ring_tail;
@@ -778,7 +791,7 @@ module htc_ring #(
   // ---------------------------------------------------------------------------
 
   assign pf_issue         = prefetch_go;
-  assign pf_alloc         = prefetch_go;
+  assign pf_alloc         = prefetch_pop;
   assign rd_issue_valid   = prefetch_go;
   assign rd_issue_addr    = {r2_qid, ring_r};
   assign rd_issue_block   = pf_alloc_block;
@@ -1077,6 +1090,12 @@ module htc_ring #(
 
   a_prefetch_stops_at_deferred: assert property (@(posedge clk) disable iff (rst)
     !(prefetch_go && defer_here) || !defer_due);
+
+  a_prefetch_pop: assert property (@(posedge clk) disable iff (rst)
+    prefetch_pop == prefetch_go);
+
+  a_append_block: assert property (@(posedge clk) disable iff (rst)
+    !append || append_block == (prefetch_go ? pf_alloc_block : r2_block));
 
   a_one_decision: assert property (@(posedge clk) disable iff (rst)
     $onehot0({prefetch_go, write_go, relink_go, defer_load}));
