@@ -346,6 +346,7 @@ module htc_ring #(
   // because a prefetch and a relink never share an op. The decision then
   // reaches the appends' valids alone, not their block.
   (* keep *) logic r2_append_prefetch;
+  (* keep *) logic r2_issue_prefetch;
 
   // The lane of the entry is picked by one-hot flags set at the read, a copy
   // for each field. With r2_qid as the select, each of its two bits fanned
@@ -367,6 +368,7 @@ module htc_ring #(
     end
     r2_prefetch <= read_prefetch;
     r2_append_prefetch <= read_prefetch;
+    r2_issue_prefetch  <= read_prefetch;
     r2_probe    <= read_probe;
     r2_rewind   <= read_rewind;
     r2_close    <= read_close;
@@ -606,21 +608,26 @@ module htc_ring #(
   assign locked          = locked_other | locked_by_probe;
 
   // Prefetch op
-  // The free list's pop is the same decision from cells of its own. The
-  // free count's flops stand at the south edge, and with one decision net
-  // an inverter shared with the ring's write data and the replenish loop
-  // was placed beside them, about 220 um from the band and back.
+  // The other units take the same decision from cells of their own
+  // (prefetch_issue). The free count's and the prefetch credits' flops
+  // stand at the south edge, and with one decision net an inverter shared
+  // with the ring's write data was placed beside them, about 220 um from
+  // the band and back. The copy starts from a flop of the op's kind of its
+  // own, because synthesis joined two equal expressions into one net even
+  // with both kept.
   logic prefetch_op;
+  logic prefetch_op_issue;
   logic data_ready;
   (* keep *) logic prefetch_go;
-  (* keep *) logic prefetch_pop;
+  (* keep *) logic prefetch_issue;
 
-  assign prefetch_op  = r2_valid & r2_prefetch;
-  assign data_ready   = ~ring_empty & ~r_in_flight;
-  assign prefetch_go  = prefetch_op & pick_ok & data_ready & ~(defer_here & defer_due) &
-                        rd_issue_ok & reserve_ok & pf_alloc_available & nfb_room & ~locked;
-  assign prefetch_pop = prefetch_op & pick_ok & data_ready & ~(defer_here & defer_due) &
-                        rd_issue_ok & reserve_ok & pf_alloc_available & nfb_room & ~locked;
+  assign prefetch_op       = r2_valid & r2_prefetch;
+  assign prefetch_op_issue = r2_valid & r2_issue_prefetch;
+  assign data_ready        = ~ring_empty & ~r_in_flight;
+  assign prefetch_go       = prefetch_op & pick_ok & data_ready & ~(defer_here & defer_due) &
+                             rd_issue_ok & reserve_ok & pf_alloc_available & nfb_room & ~locked;
+  assign prefetch_issue    = prefetch_op_issue & pick_ok & data_ready & ~(defer_here & defer_due) &
+                             rd_issue_ok & reserve_ok & pf_alloc_available & nfb_room & ~locked;
 
   // A write to a ring slot whose previous read is not yet accepted would
   // overtake that read at the HBM, so it waits.
@@ -790,12 +797,12 @@ module htc_ring #(
   // Outputs
   // ---------------------------------------------------------------------------
 
-  assign pf_issue         = prefetch_go;
-  assign pf_alloc         = prefetch_pop;
-  assign rd_issue_valid   = prefetch_go;
+  assign pf_issue         = prefetch_issue;
+  assign pf_alloc         = prefetch_issue;
+  assign rd_issue_valid   = prefetch_issue;
   assign rd_issue_addr    = {r2_qid, ring_r};
   assign rd_issue_block   = pf_alloc_block;
-  assign elig_clear_valid = (prefetch_op & (prefetch_go ? (one_past(ring_r, ring_w) | r_next_in_flight) : ~data_ready)) |
+  assign elig_clear_valid = (prefetch_op & (prefetch_issue ? (one_past(ring_r, ring_w) | r_next_in_flight) : ~data_ready)) |
                             rewind_go;
   assign elig_clear_qid   = r2_qid;
 
@@ -1091,8 +1098,8 @@ module htc_ring #(
   a_prefetch_stops_at_deferred: assert property (@(posedge clk) disable iff (rst)
     !(prefetch_go && defer_here) || !defer_due);
 
-  a_prefetch_pop: assert property (@(posedge clk) disable iff (rst)
-    prefetch_pop == prefetch_go);
+  a_prefetch_issue: assert property (@(posedge clk) disable iff (rst)
+    prefetch_issue == prefetch_go);
 
   a_append_block: assert property (@(posedge clk) disable iff (rst)
     !append || append_block == (prefetch_go ? pf_alloc_block : r2_block));
