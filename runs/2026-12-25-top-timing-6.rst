@@ -246,6 +246,91 @@ given in the last row.
      - d48fe85 (ps, endpoints)
      - f2b34c0 (ps, endpoints)
      - a28c226 (ps, endpoints)
+   * - D2 flag lookups (``d3_half``, ``d3_linkvalid``, ``d3_tags``)
+     - -842.3, 64
+     - -276.0, 6
+     - -357.9, 5
+     - -332.5, 9
+   * - D3 forwarded state (``fwd_half``, ``fwd_linkvalid``, ``fwd_tags``)
+     - -831.9, 67
+     - -337.5, 7
+     - -307.0, 36
+     - -337.9, 46
+   * - D1 head table address
+     - -364.2, 20
+     - -97.2, 20
+     - -82.8, 20
+     - -471.9, 20
+   * - lookahead busy flag (``look2_busy``)
+     - -461.3, 1
+     - -183.9, 1
+     - -132.3, 1
+     - -114.1, 1
+   * - reclaim victim (``victim_qid``, history)
+     - -192.9, 18
+     - met
+     - met
+     - met
+   * - new-first-block buffer
+     - -585.0, 213
+     - -236.8, 213
+     - -228.5, 37
+     - -340.6, 37
+   * - D3 decision registers (closes, eligibility, departure, link files)
+     - -524.2, 870
+     - -211.9, 218
+     - -148.3, 60
+     - -453.4, 218
+   * - free list
+     - -848.3, 131
+     - -335.8, 11
+     - -335.3, 11
+     - -274.0, 14
+   * - writeback FIFO
+     - -400.7, 59
+     - -34.8, 1
+     - met
+     - met
+   * - ring table address and write data
+     - -1,158.3, 386
+     - -847.9, 216
+     - -804.9, 127
+     - -539.1, 132
+   * - ring, other flops
+     - -1,076.6, 224
+     - -763.4, 142
+     - -699.5, 65
+     - -447.6, 87
+   * - replenish eligibility read (``s1_lane_eligible``, ``s1_eligible_group``)
+     - -597.4, 17
+     - -131.9, 17
+     - -159.5, 17
+     - -632.0, 17
+   * - replenish group maxima and pick
+     - -1,132.6, 1,235
+     - -813.6, 1,171
+     - -638.1, 1,096
+     - -849.2, 1,175
+   * - prefetch
+     - -930.8, 20
+     - -637.8, 5
+     - -607.1, 5
+     - -387.8, 6
+   * - enqueue
+     - -707.4, 282
+     - -446.6, 217
+     - -188.7, 34
+     - -227.8, 57
+   * - other (slice scan outputs, clock gate enables)
+     - -573.9, 180
+     - -545.3, 123
+     - -544.8, 111
+     - -544.6, 109
+   * - paths from the reset's last stage
+     - -529.0, 350
+     - -14.3, 47
+     - met
+     - met
 
 Against the fifth pass, the slice views, and so the baseline, differ: main's
 RTL of d58bdcf placed at -997.6 ps there and at -1,158.3 ps here. The
