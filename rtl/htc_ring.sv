@@ -342,6 +342,12 @@ module htc_ring #(
   // the events and ports that r2_qid drives
   (* keep *) logic [9:0] r2_qid_decide;
 
+  // The appended block is picked by the op's kind, from a flop of its own,
+  // because a prefetch and a relink never share an op. The decision then
+  // reaches the appends' valids alone, not their block.
+  (* keep *) logic r2_append_prefetch;
+  (* keep *) logic r2_issue_prefetch;
+
   // The lane of the entry is picked by one-hot flags set at the read, a copy
   // for each field. With r2_qid as the select, each of its two bits fanned
   // out to every bit of both pairs ahead of the decision.
@@ -361,6 +367,8 @@ module htc_ring #(
       r2_valid <= r1_valid;
     end
     r2_prefetch <= read_prefetch;
+    r2_append_prefetch <= read_prefetch;
+    r2_issue_prefetch  <= read_prefetch;
     r2_probe    <= read_probe;
     r2_rewind   <= read_rewind;
     r2_close    <= read_close;
@@ -600,14 +608,26 @@ module htc_ring #(
   assign locked          = locked_other | locked_by_probe;
 
   // Prefetch op
+  // The other units take the same decision from cells of their own
+  // (prefetch_issue). The free count's and the prefetch credits' flops
+  // stand at the south edge, and with one decision net an inverter shared
+  // with the ring's write data was placed beside them, about 220 um from
+  // the band and back. The copy starts from a flop of the op's kind of its
+  // own, because synthesis joined two equal expressions into one net even
+  // with both kept.
   logic prefetch_op;
+  logic prefetch_op_issue;
   logic data_ready;
-  logic prefetch_go;
+  (* keep *) logic prefetch_go;
+  (* keep *) logic prefetch_issue;
 
-  assign prefetch_op = r2_valid & r2_prefetch;
-  assign data_ready  = ~ring_empty & ~r_in_flight;
-  assign prefetch_go = prefetch_op & pick_ok & data_ready & ~(defer_here & defer_due) &
-                       rd_issue_ok & reserve_ok & pf_alloc_available & nfb_room & ~locked;
+  assign prefetch_op       = r2_valid & r2_prefetch;
+  assign prefetch_op_issue = r2_valid & r2_issue_prefetch;
+  assign data_ready        = ~ring_empty & ~r_in_flight;
+  assign prefetch_go       = prefetch_op & pick_ok & data_ready & ~(defer_here & defer_due) &
+                             rd_issue_ok & reserve_ok & pf_alloc_available & nfb_room & ~locked;
+  assign prefetch_issue    = prefetch_op_issue & pick_ok & data_ready & ~(defer_here & defer_due) &
+                             rd_issue_ok & reserve_ok & pf_alloc_available & nfb_room & ~locked;
 
   // A write to a ring slot whose previous read is not yet accepted would
   // overtake that read at the HBM, so it waits.
@@ -716,7 +736,7 @@ module htc_ring #(
   logic [10:0] append_block;
 
   assign append       = prefetch_go | relink_go;
-  assign append_block = prefetch_go ? pf_alloc_block : r2_block;
+  assign append_block = r2_append_prefetch ? pf_alloc_block : r2_block;
 
   assign link_write_valid  = append & busy_now;
   assign link_write_block  = ring_tail;
@@ -777,12 +797,12 @@ module htc_ring #(
   // Outputs
   // ---------------------------------------------------------------------------
 
-  assign pf_issue         = prefetch_go;
-  assign pf_alloc         = prefetch_go;
-  assign rd_issue_valid   = prefetch_go;
+  assign pf_issue         = prefetch_issue;
+  assign pf_alloc         = prefetch_issue;
+  assign rd_issue_valid   = prefetch_issue;
   assign rd_issue_addr    = {r2_qid, ring_r};
   assign rd_issue_block   = pf_alloc_block;
-  assign elig_clear_valid = (prefetch_op & (prefetch_go ? (one_past(ring_r, ring_w) | r_next_in_flight) : ~data_ready)) |
+  assign elig_clear_valid = (prefetch_op & (prefetch_issue ? (one_past(ring_r, ring_w) | r_next_in_flight) : ~data_ready)) |
                             rewind_go;
   assign elig_clear_qid   = r2_qid;
 
@@ -1077,6 +1097,12 @@ module htc_ring #(
 
   a_prefetch_stops_at_deferred: assert property (@(posedge clk) disable iff (rst)
     !(prefetch_go && defer_here) || !defer_due);
+
+  a_prefetch_issue: assert property (@(posedge clk) disable iff (rst)
+    prefetch_issue == prefetch_go);
+
+  a_append_block: assert property (@(posedge clk) disable iff (rst)
+    !append || append_block == (prefetch_go ? pf_alloc_block : r2_block));
 
   a_one_decision: assert property (@(posedge clk) disable iff (rst)
     $onehot0({prefetch_go, write_go, relink_go, defer_load}));
