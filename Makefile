@@ -52,7 +52,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/htc/config.mk \
   $(call route_settings,$(TOP_ROUTE_END_ITERATION))
 
 .PHONY: slice-synth slice-floorplan slice-gp slice-resized slice-place slice-cts slice-route slice-final \
-  slice-droute slice-finish slice-copy \
+  slice-droute slice-finish slice-copy slice-eco \
   slice-checks slice-report slice-views slice-image top-synth top-synth-db top-floorplan top-place top-cts top-cts-again top-grt top-route top-final top-views top-report top-image top-checks ci-flow clean-slice clean-top
 
 # -----------------------------------------------------------------------------
@@ -94,6 +94,7 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(ORFS_SLICE) finish
 	$(MAKE) --no-print-directory slice-copy
+	$(if $(filter 1,$(SLICE_ECO)),$(MAKE) --no-print-directory slice-eco)
 
 # Detailed route and the final stages on the databases already in the work
 # folder, whatever their dates. The flow's own targets would start again
@@ -104,11 +105,51 @@ slice-droute:
 slice-finish:
 	$(ORFS_SLICE) do-finish do-gds
 	$(MAKE) --no-print-directory slice-copy
+	$(if $(filter 1,$(SLICE_ECO)),$(MAKE) --no-print-directory slice-eco)
 
 slice-copy:
 	cp $(SLICE_OUT)/6_final.odb $(SLICE_FILES)/final.odb
 	cp $(SLICE_OUT)/6_final.gds $(SLICE_FILES)/final.gds
 	cp $(SLICE_OUT)/6_final.spef $(SLICE_FILES)/final.spef
+	cp $(SLICE_OUT)/6_final.v $(SLICE_FILES)/final.v
+
+# Post-route ECO on the routed slice of the flow: slew, setup and hold
+# repair on its extracted parasitics (flow/lib/eco_timing.tcl), detailed
+# route of the changed nets and fill (eco_route.tcl), then the flow's own
+# final report and GDS in its variant eco. The result becomes final.odb,
+# .gds, .spef and .v, and the routed slice before it stays beside them as
+# pre_eco.*. ASAP7 has one set of extraction rules, so one SPEF serves both
+# corners; a sign-off run's parasitics/slow.spef and fast.spef can be given
+# instead. SLICE_ECO=0 leaves the stage out of slice-final and signoff.
+SLICE_ECO          ?= 1
+SLICE_ECO_OUT       = $(SLICE_WORK)/results/asap7/htc_slice/eco
+SLICE_ECO_SPEF_SLOW ?= $(SLICE_OUT)/6_final.spef
+SLICE_ECO_SPEF_FAST ?= $(SLICE_OUT)/6_final.spef
+ORFS_SLICE_ECO      = $(ORFS_SLICE) FLOW_VARIANT=eco
+eco_figures = @awk 'NR == FNR { before[$$1] = $$2; next } \
+  { printf "ECO %-20s %12s %12s\n", $$1, before[$$1], $$2 }' $(1) $(2)
+
+slice-eco:
+	@test -f $(SLICE_OUT)/6_final.odb || { echo "FAIL no $(SLICE_OUT)/6_final.odb; run make slice-final SLICE_ECO=0"; exit 1; }
+	mkdir -p $(SLICE_ECO_OUT) $(SLICE_FILES)
+	for ext in odb gds spef v; do cp $(SLICE_OUT)/6_final.$$ext $(SLICE_FILES)/pre_eco.$$ext || exit 1; done
+	HTC_ODB=$(SLICE_FILES)/pre_eco.odb HTC_SPEF_SLOW=$(SLICE_ECO_SPEF_SLOW) HTC_SPEF_FAST=$(SLICE_ECO_SPEF_FAST) \
+	  HTC_REPORT=$(SLICE_FILES)/eco_before.rpt HTC_PATHS=$(SLICE_FILES)/eco_before_paths.rpt \
+	  $(ORFS_SLICE_ECO) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_report.tcl RUN_LOG_NAME_STEM=6_0_eco_before > /dev/null
+	HTC_ECO_IN=$(SLICE_FILES)/pre_eco.odb HTC_SPEF_SLOW=$(SLICE_ECO_SPEF_SLOW) HTC_SPEF_FAST=$(SLICE_ECO_SPEF_FAST) \
+	  HTC_ECO_OUT=$(SLICE_ECO_OUT)/6_0_eco_grt.odb \
+	  $(ORFS_SLICE_ECO) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing > /dev/null
+	HTC_ECO_IN=$(SLICE_ECO_OUT)/6_0_eco_grt.odb HTC_ECO_OUT=$(SLICE_ECO_OUT)/6_1_fill.odb \
+	  HTC_ECO_DRC=$(SLICE_FILES)/eco_route_drc.rpt \
+	  $(ORFS_SLICE_ECO) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route > /dev/null
+	cp $(SLICE_OUT)/6_final.sdc $(SLICE_ECO_OUT)/6_1_fill.sdc
+	cp $(SLICE_OUT)/6_final.sdc $(SLICE_ECO_OUT)/6_final.sdc
+	$(ORFS_SLICE_ECO) do-6_report do-gds
+	HTC_ODB=$(SLICE_ECO_OUT)/6_final.odb HTC_SPEF_SLOW=$(SLICE_ECO_OUT)/6_final.spef HTC_SPEF_FAST=$(SLICE_ECO_OUT)/6_final.spef \
+	  HTC_REPORT=$(SLICE_FILES)/eco_after.rpt HTC_PATHS=$(SLICE_FILES)/eco_after_paths.rpt \
+	  $(ORFS_SLICE_ECO) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_report.tcl RUN_LOG_NAME_STEM=6_0_eco_after > /dev/null
+	for ext in odb gds spef v; do cp $(SLICE_ECO_OUT)/6_final.$$ext $(SLICE_FILES)/final.$$ext || exit 1; done
+	$(call eco_figures,$(SLICE_FILES)/eco_before.rpt,$(SLICE_FILES)/eco_after.rpt)
 
 # Checks on the last placed database: constraints in each mode, macros and
 # supplies, then the floorplan and scan targets. Arguments: level, its ORFS
@@ -158,7 +199,7 @@ slice-views:
 	@if [ "$(SLICE_VIEW_DB)" = "$(SLICE_FILES)/final.odb" ]; then \
 	  cp $(SLICE_FILES)/final.gds $(SLICE_FILES)/views/htc_slice.gds; \
 	  cp $(SLICE_FILES)/final.spef $(SLICE_FILES)/views/htc_slice.spef; \
-	  cp $(SLICE_OUT)/6_final.v $(SLICE_FILES)/views/htc_slice.v; \
+	  cp $(SLICE_FILES)/final.v $(SLICE_FILES)/views/htc_slice.v; \
 	  cp $(ROOT)/constraints/htc_slice.sdc $(SLICE_FILES)/views/htc_slice.sdc; \
 	fi
 	@ls $(SLICE_FILES)/views

@@ -128,6 +128,13 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # capacity that the adjustments above hold back
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# Post-route ECO
+# The repair round after detailed routing (make slice-eco) works through
+# every failing setup endpoint. A hold endpoint that it leaves gets a delay
+# cell only where its setup slack has this much room for one.
+export HTC_ECO_TNS_END_PERCENT     = 100
+export HTC_ECO_HOLD_SETUP_ROOM_PS  = 60
+
 # Scan
 # Flops become scan flops after the floorplan; chains are stitched by
 # location after global placement, whose own hook then runs from there.
