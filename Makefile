@@ -123,6 +123,7 @@ slice-copy:
 # instead. SLICE_ECO=0 leaves the stage out of slice-final and signoff.
 SLICE_ECO          ?= 1
 SLICE_ECO_OUT       = $(SLICE_WORK)/results/asap7/htc_slice/eco
+SLICE_ECO_LOGS      = $(SLICE_WORK)/logs/asap7/htc_slice/eco
 SLICE_ECO_SPEF_SLOW ?= $(SLICE_OUT)/6_final.spef
 SLICE_ECO_SPEF_FAST ?= $(SLICE_OUT)/6_final.spef
 ORFS_SLICE_ECO      = $(ORFS_SLICE) FLOW_VARIANT=eco
@@ -139,9 +140,14 @@ slice-eco:
 	HTC_ECO_IN=$(SLICE_FILES)/pre_eco.odb HTC_SPEF_SLOW=$(SLICE_ECO_SPEF_SLOW) HTC_SPEF_FAST=$(SLICE_ECO_SPEF_FAST) \
 	  HTC_ECO_OUT=$(SLICE_ECO_OUT)/6_0_eco_grt.odb \
 	  $(ORFS_SLICE_ECO) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing > /dev/null
-	HTC_ECO_IN=$(SLICE_ECO_OUT)/6_0_eco_grt.odb HTC_ECO_OUT=$(SLICE_ECO_OUT)/6_1_fill.odb \
-	  HTC_ECO_DRC=$(SLICE_FILES)/eco_route_drc.rpt \
-	  $(ORFS_SLICE_ECO) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route > /dev/null
+	@pins=; for attempt in 1 2 3; do \
+	  HTC_ECO_IN=$(SLICE_ECO_OUT)/6_0_eco_grt.odb HTC_ECO_OUT=$(SLICE_ECO_OUT)/6_1_fill.odb \
+	    HTC_ECO_DRC=$(SLICE_FILES)/eco_route_drc.rpt HTC_ECO_PINS="$$pins" \
+	    $(ORFS_SLICE_ECO) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route > /dev/null && break; \
+	  found=$$(sed -n 's/.*DRT-1231.* Pin \([^ ]*\) does not have access point.*/\1/p' $(SLICE_ECO_LOGS)/6_0_eco_route.log); \
+	  if [ $$attempt = 3 ] || [ -z "$$found" ]; then echo "FAIL the ECO's detailed route, see $(SLICE_ECO_LOGS)/6_0_eco_route.log"; exit 1; fi; \
+	  echo "DRT-1231 on $$found: the route runs again without their wires"; pins="$$pins $$found"; \
+	done
 	cp $(SLICE_OUT)/6_final.sdc $(SLICE_ECO_OUT)/6_1_fill.sdc
 	cp $(SLICE_OUT)/6_final.sdc $(SLICE_ECO_OUT)/6_final.sdc
 	$(ORFS_SLICE_ECO) do-6_report do-gds
