@@ -125,6 +125,22 @@ puts "Routed cells moved by legalization: $moved"
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
+# Wires of every net whose pins changed go, so that detailed routing
+# takes them from their new guides
+set changed 0
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [pin_signature $net]} continue
+  incr changed
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "Nets changed: $changed, wires destroyed here: $destroyed"
+
 # The incremental global route saves no guide for a new net whose pins
 # share one gcell, and the detailed router leaves such a net open. It gets
 # guides over its pins' gcells on the lowest layers here.
@@ -161,23 +177,7 @@ foreach net [$block getNets] {
 }
 puts "Nets given guides here: $guided"
 
-# Wires of every net whose pins changed go, so that detailed routing
-# takes them from their new guides
-set changed 0
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [pin_signature $net]} continue
-  incr changed
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "Nets changed: $changed, wires destroyed here: $destroyed"
-
-puts "After repair, changed nets on global routes (estimate)"
+puts "After repair, before the route (estimate: new nets carry no wire)"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
