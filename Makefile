@@ -120,8 +120,10 @@ slice-copy:
 # .gds, .spef and .v, and the routed slice before it stays beside them as
 # pre_eco.*. ASAP7 has one set of extraction rules, so one SPEF serves both
 # corners; a sign-off run's parasitics/slow.spef and fast.spef can be given
-# instead. SLICE_ECO=0 leaves the stage out of slice-final and signoff.
-SLICE_ECO          ?= 1
+# instead (SLICE_ECO_SPEF_SLOW, _FAST). SLICE_ECO=1 adds the stage to
+# slice-final, slice-finish and so to signoff. It stays off by default
+# until it has run on a routed slice.
+SLICE_ECO          ?= 0
 SLICE_ECO_OUT       = $(SLICE_WORK)/results/asap7/htc_slice/eco
 SLICE_ECO_LOGS      = $(SLICE_WORK)/logs/asap7/htc_slice/eco
 SLICE_ECO_SPEF_SLOW ?= $(SLICE_OUT)/6_final.spef

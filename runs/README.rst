@@ -725,3 +725,6 @@ Records
   global route with 27,404 overflowing gcells, the detailed route stopped
   in iteration 0, and the logic and layout checks on the top finished
   without signal wires.
+- 2026-12-25-slice-eco.rst: the slice's post-route ECO stage (make
+  slice-eco), the tool traps that shaped it, its trial on the flow's gcd
+  example, and why it has not yet run on a routed slice.

@@ -1,0 +1,153 @@
+===================================
+Slice post-route ECO stage
+===================================
+
+The routed slice of runs/2026-12-25-slice-grid-repair.rst (signoff 1.6d,
+commit f13a72b) missed sign-off in three ways, and no stage after the
+detailed route repaired them::
+
+    setup  -160.4 ps at SS in func, 521 of 29,771 endpoints (bank 0 read select into the output FIFO's data[85])
+    hold   -2.7 ps at FF on one endpoint (bank 1 shift_data[125] into shift_data[4]'s SI pin)
+    slew   175 pins over 0.32 ns at SS, worst 353.9 ps
+
+The global route's own repair pass had left -78.5 ps in its own report,
+on route estimates, and no repair ran on the extracted parasitics.
+
+Stage
+=====
+
+``make slice-eco`` runs a repair round on the routed slice of the flow
+(results/asap7/htc_slice/base/6_final.odb and its SPEF, read for both
+corners, since ASAP7 has one set of extraction rules). It runs the
+sessions below in turn, each through the flow's ``run`` target, so that
+the corners, the cell lists and the repair settings are those of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Work
+   * - flow/lib/eco_report.tcl
+     - slack at SS and FF, slew and capacitance of the routed slice
+   * - flow/lib/eco_timing.tcl
+     - fillers out, repair_design, repair_timing for setup at every failing
+       endpoint and for hold at SS and FF with the flow's 10 ps margin, a
+       delay cell at each hold endpoint left, legalization of the new and
+       resized cells with every other cell held, incremental global route
+   * - flow/lib/eco_route.tcl
+     - detailed route of the nets without wires, filler cells
+   * - the flow's final report and GDS, in its variant eco
+     - database, DEF, netlist, extracted SPEF and GDS
+   * - flow/lib/eco_report.tcl
+     - the same figures on the result and its SPEF
+
+The result becomes build/htc_slice/base/final.odb, .gds, .spef and .v,
+which sign-off and ``make slice-views`` read, and the routed slice before
+it stays beside them as pre_eco.*. With ``SLICE_ECO=1``, ``make
+slice-final`` and ``make slice-finish`` run the stage after the flow's own
+finish, so ``make signoff`` rebuilds every result with it.
+
+Three traps of the tools shaped the scripts, each seen on the flow's gcd
+example routed on one thread, with working copies of the scripts before
+c9f2f17:
+
+- With the parasitics source set to detailed routing, repair_design crashed
+  in makeBufferedNetGroute, and with the route guides loaded first
+  (``grt::have_routes``) it ran for 30 minutes on its first 140 nets and
+  grew past 41 GB, when it was stopped. With placement estimates made
+  before the SPEF was read, repair stopped with EST-0104. The round
+  therefore keeps the extracted parasitics on every net and estimates none
+  (EST-0027). Placement estimates on the changed nets alone
+  (``est::set_parasitics_src placement``) ran, and came out 14.8 ps worse
+  at SS after the route (-99.8 against -85.0 ps).
+- The incremental global route saves no guide for a new net whose pins lie
+  in one gcell, and the detailed router then leaves that net open
+  (``design_is_routed`` fails). Such nets get guides over their pins'
+  gcells on M1 to M4.
+- Legalization with every routed cell LOCKED failed on hold buffers at the
+  ports (DPL-0036). It then runs again with every cell free, and the nets
+  of the cells it moves are routed again.
+
+The router's DRT-1231 (a pin without an access point on an untouched net)
+is met by destroying that net's wires and routing again, in the session
+when the error can be caught and by make otherwise (``HTC_ECO_PINS``). The
+second path was run on gcd with two nets named; the first was not seen.
+
+Trial on gcd
+============
+
+tests/cases/eco_gcd/run.sh builds the flow's asap7 gcd example on one
+thread and runs the ECO's sessions on it, timed at SS and FF with a clock
+of 1,000 ps, 20 ps of hold uncertainty and a slew limit of 110 ps
+(constraint.sdc beside it). Neither make nor CI runs it. The figures below
+come from the round's own report before and after it
+(``tests/cases/eco_gcd/run.sh``, commit 2bde8ca, about 6 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed gcd
+     - After the round
+   * - Setup WNS at SS
+     - -73.6 ps
+     - -85.0 ps
+   * - Setup TNS
+     - -79.3 ps
+     - -104.6 ps
+   * - Setup endpoints failing
+     - 2
+     - 3
+   * - Hold WNS at FF
+     - -13.4 ps
+     - +12.9 ps
+   * - Hold WNS at SS
+     - -53.6 ps
+     - +10.9 ps
+   * - Hold endpoints failing
+     - 23
+     - 0
+   * - Pins over the slew limit
+     - 67 (worst -15.4 ps)
+     - 0 (worst +13.3 ps)
+   * - Instances with fill
+     - 694
+     - 676
+
+repair_design resized one cell and put 4 buffers on the 2 nets that broke
+the slew limit. The setup repair kept none of its moves, since the output
+paths that fail end on ports. Hold repair inserted 25 buffers (+5.4% of
+the cell area), most on input paths at the die's edge. The legalizer placed
+them only with every cell free, which moved 39 routed cells, so 125 nets
+were routed again. The detailed route closed in iteration 3::
+
+    [INFO DRT-0199]   Number of violations = 55.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Setup at SS lost 11.4 ps to the hold buffers and the moved cells. Before
+the route, the round itself read -58.0 ps, since a new buffer's net carries
+no wire until the final extraction. The slice needs hold on one endpoint
+only, so a smaller cost is expected there, but that was not measured.
+
+Not run
+=======
+
+The stage has not run on the slice. The slice of the current main was
+being rebuilt in the build folder of the main worktree (``make slice-final
+THREADS=10``); its detailed route was in iteration 3 at 18:57, with
+9,894 violations left after iteration 2, so no routed slice existed before
+this record was written. The slice's setup, hold, slew and router figures
+after the ECO, and a sign-off run on its result (``signoff run
+signoff/htc_slice.toml --only timing,electrical,routing``), are therefore
+still to come. ``SLICE_ECO`` stays 0 until then, so ``make slice-final``
+and ``make signoff`` do not yet run the stage. To run it on a routed
+slice::
+
+    make slice-eco THREADS=4
+
+Also not run or not seen: the in-session path of the DRT-1231 workaround,
+a slice's legalization with its routed cells held, and the repair's run
+time at 60,000 cells. The round's timing rests on the banks' typical view,
+as every slice figure does, so its slack is an estimate.

@@ -79,7 +79,7 @@ ImageMagick `convert`, and `rumur` for the protocol models.
 | `make ci` | the test command: function checks and mutants of both levels, the slice through global placement and buffering with its checks, and the early sign-off of both levels on slice views written from that placement |
 | `make model`, `make model-faults` | the Murphi models of the queue protocol and its pipelines, and their seeded faults (outside CI, about 10 and 3 minutes on two threads) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage, and its abstract and timing views (one session per corner) |
-| `make slice-eco` | the post-route repair round on the routed slice (slew, setup at SS, hold at SS and FF), its detailed route and fill; `slice-final` runs it unless `SLICE_ECO=0`, and the routed slice before it stays beside the result as `pre_eco.*` |
+| `make slice-eco` | the post-route repair round on the routed slice (slew, setup at SS, hold at SS and FF), its detailed route and fill, with the routed slice before it kept beside the result as `pre_eco.*`; `slice-final` runs it with `SLICE_ECO=1` |
 | `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top flow by stage, on the slice's views, and its hand-off views |
 | `make top-cts-again` | the tree and its repair again on the placement in the work folder, after a change to the constraints alone |
 | `make top-synth-db` | the synthesized top as an unplaced database in build/htc/synth, which `signoff run signoff/htc.toml -D variant=synth --only rtl` compares with the RTL before placement |
