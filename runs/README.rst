@@ -729,3 +729,6 @@ Records
   moving in pick slots (mutant 90), the stage of run registers that reads
   the passed-over group's queue late, and the seed of that run that fails
   in a later stage.
+- 2026-12-25-slice-eco.rst: the slice's post-route ECO stage (make
+  slice-eco), the tool traps that shaped it, its trial on the flow's gcd
+  example, and why it has not yet run on a routed slice.
