@@ -53,7 +53,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/htc/config.mk \
 
 .PHONY: slice-synth slice-floorplan slice-gp slice-resized slice-place slice-cts slice-route slice-final \
   slice-droute slice-finish slice-copy \
-  slice-checks slice-report slice-views slice-image top-synth top-synth-db top-floorplan top-place top-cts top-cts-again top-grt top-route top-final top-views top-report top-image top-checks ci-flow clean-slice clean-top
+  slice-checks slice-report slice-views slice-image top-synth top-synth-db top-floorplan top-place top-cts top-cts-again top-tree-report top-grt top-route top-final top-views top-report top-image top-checks ci-flow clean-slice clean-top
 
 # -----------------------------------------------------------------------------
 # Slice
@@ -229,6 +229,20 @@ top-cts: top-place
 top-cts-again:
 	$(ORFS_TOP) do-cts
 	cp $(TOP_OUT)/4_cts.odb $(TOP_FILES)/cts.odb
+
+# Tree insertion and skew at SS and FF on the tree's database, with
+# placement parasitics (flow/htc/tree_report.tcl)
+TREE_DB ?= $(TOP_OUT)/4_cts.odb
+top-tree-report:
+	@for corner in slow:WC fast:BC; do \
+	  libs="$$($(ORFS_TOP) print-$${corner#*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p') \
+	    $$($(ORFS_TOP) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p' | \
+	      sed "s|views/htc_slice_slow.lib|views/htc_slice_$${corner%:*}.lib|")"; \
+	  HTC_ODB=$(TREE_DB) HTC_SDC=$(ROOT)/constraints/htc.sdc HTC_LIBS="$$libs" \
+	  HTC_SLICE_LIB=$(SLICE_FILES)/views/htc_slice_$${corner%:*}.lib HTC_CORNER=$${corner%:*} FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_FILES)/tree_$${corner%:*}.log \
+	    $(ROOT)/flow/htc/tree_report.tcl > /dev/null || exit 1; \
+	done
 
 # Global route and timing of the tree's database, in a session of its own
 top-grt:
