@@ -112,6 +112,12 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/htc/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 
+# Leaf clusters of up to 30 registers within 100 um. The builder's own
+# choice of 10 within 50 um gave 974 leaf buffers under an H-tree of 7
+# levels, 11 to 12 buffers from the root, and 832 dummy loads.
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 100
+
 # Clock insertion inside a slice, in ps, from the slow view's clock tree
 # arc; 0 for views of a slice without its tree, whose arcs count from the
 # pin. Built with 0 on the routed slice's views, the top's tree fed the
