@@ -197,6 +197,6 @@ puts [join $path "\n"]
 # -----------------------------------------------------------------------------
 # Skew as the tool reports it
 # -----------------------------------------------------------------------------
-report_clock_skew -setup -clock clk
-report_clock_skew -hold -clock clk
-report_clock_latency -clock clk
+report_clock_skew -setup -clocks clk
+report_clock_skew -hold -clocks clk
+report_clock_latency -clocks clk
