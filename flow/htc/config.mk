@@ -110,7 +110,11 @@ export HTC_SDC_FILE           = $(SDC_FILE)
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/htc/clock.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/htc/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+
+# The tree is built of BUFx12 alone. With BUFx8 and BUFx4 in the list the
+# builder took BUFx8 for the H-tree and repeated it every 40 to 50 um, 8
+# stages of 45 to 50 ps each from the root to the last branch at SS.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
 
 # Leaf clusters of up to 30 registers within 100 um. The builder's own
 # choice of 10 within 50 um gave 974 leaf buffers under an H-tree of 7
@@ -118,15 +122,21 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7
 export CTS_CLUSTER_SIZE       = 30
 export CTS_CLUSTER_DIAMETER   = 100
 
-# Clock insertion inside a slice, in ps, from the slow view's clock tree
-# arc; 0 for views of a slice without its tree, whose arcs count from the
-# pin. Built with 0 on the routed slice's views, the top's tree fed the
-# slices at the registers' mean arrival, and repair put 5,448 hold buffers
-# on the slices' data inputs, most of them in the edge columns.
-export HTC_SLICE_LATENCY ?= $(or $(shell sed -n '/max_clock_tree_path/,/values/s/.*values("\([0-9.]*\)").*/\1/p' $(HTC_SLICE_LIB) 2>/dev/null | head -1),0)
+# Clock insertion inside a slice, in ps, midway between the slow view's
+# shortest and longest clock tree arcs (492.5 and 571.4 ps on the routed
+# slice), so that the slice's registers straddle the top's mean arrival; 0
+# for views of a slice without its tree, whose arcs count from the pin.
+# Built with 0 on the routed slice's views, the top's tree fed the slices
+# at the registers' mean arrival, and repair put 5,448 hold buffers on the
+# slices' data inputs, most of them in the edge columns.
+htc_slice_arc = $(shell sed -n '/$(1)_clock_tree_path/,/values/s/.*values("\([0-9.]*\)").*/\1/p' $(HTC_SLICE_LIB) 2>/dev/null | head -1)
+export HTC_SLICE_LATENCY ?= $(or $(shell echo $(call htc_slice_arc,min) $(call htc_slice_arc,max) | \
+  awk 'NF == 2 {print ($$1 + $$2) / 2}'),0)
 
 # Reach, in um, within which a slice buffer or a clock gate takes a tree
-# net of a better arrival than its nearest leaf's
+# net of a better arrival than its nearest leaf's. At 400 um the slices
+# took the entry wire's nets, whose slew rose to 632 ps at SS, and the
+# tree's root came 247 ps later.
 export HTC_CLOCK_REACH ?= 200
 
 # Repair after the tree ends by its limits, because most failing endpoints

@@ -155,6 +155,34 @@ proc htc_driver_arrival {net} {
 
 report_wns
 
+# Slice tap
+# A BUFx24 amid the slices' clock pins, on the input net of the tree's
+# root, gives every slice buffer an early net within reach. Without it the
+# north slices could only take the root's output, and their pins came 170
+# to 200 ps after their target. The tap is removed again if no slice takes it.
+set root_buffer [$block findInst clkbuf_0_clk]
+if {$root_buffer eq "NULL"} {
+  error "post_cts.tcl: no tree root clkbuf_0_clk"
+}
+set sum_x 0
+set sum_y 0
+set slice_list [htc_macros_of htc_slice]
+foreach slice $slice_list {
+  lassign [[$slice findITerm clk] getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set tap [odb::dbInst_create $block $slice_buffer clkbuf_slice_tap]
+set tap_net [odb::dbNet_create $block clknet_slice_tap]
+$tap_net setSigType CLOCK
+[$tap findITerm A] connect [[$root_buffer findITerm A] getNet]
+[$tap findITerm Y] connect $tap_net
+$tap setLocation [expr {int($sum_x / [llength $slice_list])}] [expr {int($sum_y / [llength $slice_list])}]
+$tap setPlacementStatus PLACED
+global_connect
+estimate_parasitics -placement
+report_wns
+
 # Tree nets: outputs of the tree's buffers, with their arrival and place
 set tree {}
 set free {}
@@ -220,6 +248,11 @@ for {set round 0} {$round < 2} {incr round} {
       puts [format "Slice %s clock %.1f ps, target %.1f ps" $name [htc_arrival [get_pins $name/clk]] $target]
     }
   }
+}
+if {[llength [$tap_net getITerms]] == 1} {
+  odb::dbInst_destroy $tap
+  odb::dbNet_destroy $tap_net
+  puts "Slice tap unused, removed"
 }
 report_clock_skew -setup
 report_tns

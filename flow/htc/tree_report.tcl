@@ -197,6 +197,8 @@ puts [join $path "\n"]
 # -----------------------------------------------------------------------------
 # Skew as the tool reports it
 # -----------------------------------------------------------------------------
-report_clock_skew -setup -clocks clk
-report_clock_skew -hold -clocks clk
-report_clock_latency -clocks clk
+foreach command {{report_clock_skew -setup} {report_clock_skew -hold}} {
+  if {[catch {{*}$command} message]} {
+    puts "$command failed: $message"
+  }
+}
