@@ -23,7 +23,7 @@ dummy loads and 11 to 12 buffers from the root. The H-tree is built of
 BUFx8, repeated every 40 to 50 um, at 45 to 55 ps a stage at SS. The wire
 from the southwest port to the root in the band carries the three buffers
 that placement put on it (``wire19659`` to ``wire19657``), and it reaches
-the root at 264 ps. The clock gates hang on their nearest leaf, so their
+the root at 264 ps at SS (run 1, whose entry wire is the same). The clock gates hang on their nearest leaf, so their
 registers come one gate delay (about 100 ps at SS) after the free ones.
 
 2 Runs
@@ -55,7 +55,7 @@ with the SDC's derates. Run 0 is the database of 47b6d9a, with its repair.
      - 479
      - -1,164.0 (-1,136.8 after repair)
    * - 1
-     - 5c8d3d3
+     - ecf57a1
      - clusters of up to 30 registers within 100 um
      - 734.8 / 1,055.2
      - 320.5
@@ -81,12 +81,12 @@ with the SDC's derates. Run 0 is the database of 47b6d9a, with its repair.
      - not run
      - -1,136.5
    * - 4
-     - this commit
+     - 6703e9d
      - run 1 with BUFx12 alone, a slice tap, slices at the middle of their
        arcs
      - 760.8 / 1,030.4
      - 269.6
-     - 411 and 41 dummy loads
+     - 410 and 41 dummy loads, and the slice tap
      - not run
      - -1,136.3
 
