@@ -23,8 +23,9 @@ dummy loads and 11 to 12 buffers from the root. The H-tree is built of
 BUFx8, repeated every 40 to 50 um, at 45 to 55 ps a stage at SS. The wire
 from the southwest port to the root in the band carries the three buffers
 that placement put on it (``wire19659`` to ``wire19657``), and it reaches
-the root at 264 ps at SS (run 1, whose entry wire is the same). The clock gates hang on their nearest leaf, so their
-registers come one gate delay (about 100 ps at SS) after the free ones.
+the root at 264 ps at SS in run 1, whose entry wire is the same. The clock
+gates hang on their nearest leaf, so their registers come one gate delay
+(about 100 ps at SS) after the free ones.
 
 2 Runs
 ======
@@ -93,7 +94,8 @@ with the SDC's derates. Run 0 is the database of 47b6d9a, with its repair.
 Runs 2 and 3 were built from uncommitted files, whose changes are given
 in the table and in section 3. In run 0 the sinks' figures come from the
 first version of the report, which did not yet split the gated registers
-from the free ones.
+from the free ones, and its slices' registers are reckoned from their pins
+and the arcs.
 
 The next table splits the sinks of each run at SS (ps).
 
@@ -138,12 +140,13 @@ Larger clusters removed two levels of the H-tree, two thirds of its
 buffers and nearly all dummy loads. The top registers' latest arrival fell
 by 19 ps only, because the gated registers, 2,808 of 12,643, come about
 100 ps after the free ones and set it. The skew grew, since u_slice0 took
-an earlier net of the entry wire and its registers came 50 ps earlier.
-The gated registers and the far slices set the skew. The slices' pins cannot come earlier than the root's input net plus
-one BUFx24 and its wire, about 250 ps at SS, and the slice's own tree adds
-492.5 to 571.4 ps to that. The specification's insertion of 595 ps is
-therefore out of reach with the slice's present tree, whatever the top
-does.
+an earlier net of the entry wire and its registers came 50 ps earlier. The
+gated registers and the far slices set the skew. On the present entry wire
+no slice pin came earlier than 242 ps at SS (u_slice0 in run 1), and the
+slice's own tree adds 492.5 to 571.4 ps, so the slices' registers come at
+735 ps or later. The specification's insertion of 595 ps cannot be met
+with the slice's present tree unless a slice's pin gets the clock within
+24 ps of the port.
 
 Clock gates on the net that drives their nearest leaf (run 2) made the
 gated registers' mean 32 ps earlier, but they loaded the last H-tree
@@ -154,9 +157,9 @@ the change was withdrawn.
 The slice tap (a BUFx24 amid the slices' clock pins on the root's input
 net) brought u_slice2 and u_slice3 25 to 27 ps earlier in run 2. With a
 reach of 400 um (run 3) the slice buffers moved instead onto the entry
-wire's nets, whose slew rose to 632 ps. The root's input then came 247
-ps later and the free registers' mean 225 ps later. The tap was then left unused and removed. The reach stays at 200
-um.
+wire's nets, whose slew rose to 632 ps. The root's input then came 247 ps
+later and the free registers' mean 225 ps later, and the tap was left
+unused and removed. The reach stays at 200 um.
 
 BUFx12 alone for the H-tree (run 3) took the root's output to the last
 branch in 374 ps, against 427 ps with BUFx8 in run 1, in the same 8
@@ -166,12 +169,12 @@ stages.
 ===================
 
 The flow keeps the clusters of run 1, the BUFx12 tree and the slice tap,
-and places the slices so that their registers straddle the top's mean
-(run 4). Against run 0 the latest top register comes 54 ps earlier at
-SS (1,008.7 against 1,062.8 ps) and the skew over all sinks falls from
-277.9 to 269.6 ps. At FF the sinks come at 465.5 to 671.8 ps (206.3 ps).
-The slices' pins come at 306.2, 354.0, 428.1 and 459.0 ps at SS, and
-u_slice3's registers are the latest sinks::
+and places the slices so that their registers straddle the top's mean (run
+4). Against run 0, which had its repair, the latest top register comes 54
+ps earlier at SS (1,008.7 against 1,062.8 ps) and the spread over all
+sinks falls from 277.9 to 269.6 ps. At FF the sinks come at 465.5 to 671.8
+ps (206.3 ps). The slices' pins come at 306.2, 354.0, 428.1 and 459.0 ps
+at SS, and u_slice3's registers are the latest sinks::
 
     top registers, free          9835  min   760.8  mean   812.0  max   929.3  spread  168.5
     top registers, gated         2808  min   825.6  mean   913.8  max  1008.7  spread  183.1
