@@ -191,9 +191,9 @@ target without the slice's own tree.
 5 Open
 ======
 
-The tree of run 4 was built once more with its repair (``make top-cts-
-again THREADS=2`` on 6703e9d). It gave the same slice pins and WNS before
-repair, but it was stopped after 20 minutes in setup repair, at iteration
+The tree of run 4 was built once more with its repair
+(``make top-cts-again THREADS=2`` on 6703e9d). It gave the same slice pins
+and WNS before repair, but it was stopped after 20 minutes in setup repair, at iteration
 800 with a WNS of -1,114.3 ps, before hold repair began. The hold buffers
 and the WNS after repair of the new trees are therefore not known.
 
