@@ -51,21 +51,21 @@ abstract, so they are estimates.
 | Writeback | 0.5 block/cycle | 0.5 | same run |
 | Prefetch | 0.5 block/cycle | 0.4695 (open) | same run |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench `+test=latency`, same commit |
-| Bench runs | all pass | 16 of 16 bench items at the top, 15 of 15 at the slice; `closes` passes from seeds 1 to 8 and `cache` from seeds 1 to 7 (seed 8 needs 20,020 of the 20,000 cycles allowed, limitation L1), and `reset_both` from seeds 1 to 200 from random and zero starts; every run also passes on the top's synthesized and final netlists | signoff 1.6d bench, commit f72a9a9 (top); whole slice run, commit f13a72b; gatesim on the top, commit d239706; `reset_both` seeds on a local Verilator build, commit 96ad315 (runs/2026-12-25-reset-both-watchdog.rst) |
+| Bench runs | all pass | 16 of 16 bench items at the top, 15 of 15 at the slice; `closes` passes from seeds 1 to 8 and `cache` from seeds 1 to 7 (seed 8 needs 20,020 of the 20,000 cycles allowed, limitation L1), and `reset_both` from seeds 1 to 200 from random and zero starts; run `registers` fails for seed 8 in a local build since its refresh-slot stage (listed under the top's mutant survivors); every run also passes on the top's synthesized and final netlists | signoff 1.6d bench, commit f72a9a9 (top); whole slice run, commit f13a72b; gatesim on the top, commit d239706; `reset_both` seeds on a local Verilator build, commit 96ad315 (runs/2026-12-25-reset-both-watchdog.rst) |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | 57,644 without buffers and ties; size passes | whole slice run, signoff 1.6d, commit f13a72b |
-| Slice utilization with scan | about 50% (45 to 55%) | 58.74% after routing (12,477.6 of 21,242.8 um2; open) | `make check-utilization LEVEL=htc_slice` on the routed slice, commit f13a72b |
+| Slice utilization with scan | about 50% (45 to 55%) | 58.74% after routing (12,477.4 of 21,242.8 um2; open) | `make check-utilization LEVEL=htc_slice` on the routed slice, commit 3a2f532 |
 | Slice setup WNS at SS | 0 at sign-off | -160.4 ps at SS (521 endpoints), +9.7 ps at TT; hold -2.7 ps at FF on one endpoint (open, estimate: typical-only bank views) | whole slice run, signoff 1.6d, commit f13a72b (runs/2026-12-25-slice-grid-repair.rst) |
 | Slice routing | 0 violations | 0: the detailed route closes in iteration 5 (736,234 um); routing, DRC (95 of 473 windows drawn) and LVS pass | runs/2026-12-25-slice-grid-repair.rst; whole slice run, signoff 1.6d, commit f13a72b |
-| Top cells (synthesis) | 32,000 locked (48,000 allowed) | 72,585 without buffers and ties on the netlist of d58bdcf, 71,231 on the routed top's netlist (RTL of d239706) (open) | `signoff run --only size`, commits d58bdcf and d239706 |
-| Top setup WNS at SS | 0 at sign-off | -997.6 ps at placement after the fifth RTL pass (d58bdcf), against -1,300.6 ps on the RTL before it; on the built top (RTL of d239706) -1,357.9 ps after the tree and -1,566.2 ps at global route, hold -129.2 ps, with the slices' clock insertion from their views (open, estimates); not judged by sign-off, since the top has no signal wires | runs/2026-12-25-top-timing-5.rst; runs/2026-12-25-top-route-2.rst, commit f67bb18 |
-| Top routing | 0 violations | global route 5,469 overflowing gcells with the slices' clock insertion from their views, 27,404 with it at 0; the detailed route of the latter was stopped at 10% of iteration 0 with 115,542 violations, and none has ended on the former (open) | `make top-cts-again top-grt`, commit f67bb18; `make top-grt top-final`, commit 862a3d4 (runs/2026-12-25-top-route-2.rst) |
-| SLVT share | at most 25% per level | 0% (routed slice) | `make check-slvt LEVEL=htc_slice`, commit f13a72b |
-| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice: 549.1 to 642.9 ps at SS, skew 93.8 ps at SS and 81.1 ps at FF (open; the leaf-net driver copies of 586ad92 are not yet on a routed slice); clock slew 58.8 ps passes; top not measured | `make check-clocks LEVEL=htc_slice`, commit f13a72b; runs/2026-12-25-slice-clock-slew.rst |
+| Top cells (synthesis) | 32,000 locked (48,000 allowed) | 72,377 without buffers and ties on the netlist of a28c226 (sixth timing pass), 72,585 at d58bdcf (open) | `signoff run --only size`, commits a28c226 and d58bdcf |
+| Top setup WNS at SS | 0 at sign-off | -849.3 ps at placement after the sixth RTL pass with the SLVT swap (a28c226; -804.9 ps at f2b34c0), against -1,158.3 ps on the fifth pass's RTL without the swap; on the built top (RTL of 3b8f885) -986.2 ps placed, -1,136.8 ps after the tree and -1,176.4 ps at global route, hold -290.3 ps from clock arrivals up to 1,241 ps (open, estimates); not judged by sign-off, since the top has no signal wires | runs/2026-12-25-top-timing-6.rst; runs/2026-12-25-top-route-3.rst, commit 3b8f885 |
+| Top routing | 0 violations | global route 9,866 overflowing gcells (5,107 in the band, 3,998 over u_slice1); no detailed route ran, since the slice's own (3 h 34 min, 30.2 GB) left neither memory nor time for it; the last detailed route, at d1d0336, left 43,960 violations after iteration 0 (open) | `make top-cts top-grt`, commit 3b8f885 (runs/2026-12-25-top-route-3.rst) |
+| SLVT share | at most 25% per level | 0% (routed slice); 15.55% at the top's placement with the bounded swap of a28c226 (HTC_SLVT_SHARE=20) | `make check-slvt LEVEL=htc_slice`, commit 3a2f532; runs/2026-12-25-top-timing-6.rst |
+| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice with the leaf-net driver copies: 537.9 to 611.3 ps at SS, skew 73.4 ps at SS and 45.1 ps at FF (skew passes, insertion over the block's limit); top at the tree stage 760.8 to 1,030.4 ps at SS with the settings of 6703e9d (784.9 to 1,062.8 before), up to 1,241 ps after the global route (open, estimates) | `make check-clocks LEVEL=htc_slice`, commit 3a2f532 (runs/2026-12-25-slice-clock-leaves.rst); runs/2026-12-25-top-clock-tree.rst; runs/2026-12-25-top-route-3.rst |
 | Scan | chains of at most 600 flops | slice 24 chains (longest 581) shift clean; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, signoff 1.6d, commit 4885d35 |
 | Mutants caught | at least 85% | top 28 of 30 (93.3%) and 20 of 20 in control logic, where `refresh_go` with `~s0_valid` held high, which survived at 96ad315, is caught by stage refresh slots of run `registers` (runs/2026-12-25-mutant-90-refresh.rst); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits 2c8943c (top, 1,297 s at -j 2) and 9b0e6ce (slice); slice's own bench alone at 3497bb4 |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.436% VDD, 0.393% VSS (passes, M5 straps at 2.7 um); top not judged (4.05% VDD on the top of 5ab4214, before the M8 and M9 straps were halved) (estimates: macros at their stated power) | whole slice run, signoff 1.6d, commit f13a72b; top run, commit 5ab4214 |
-| Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159; top utilization 50.95%, slice 58.74%; channels 10.80 to 11.85 um; slice 425.25 by 101.52 um | `make check-utilization LEVEL=htc`, commit d239706; `LEVEL=htc_slice`, commit f13a72b |
+| Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159; top utilization 49.72%, slice 58.74%; channels 10.80 to 11.85 um; slice 425.25 by 101.52 um | `make check-utilization LEVEL=htc` on the top finished without wires, commit 3a2f532; `LEVEL=htc_slice`, commit 3a2f532 |
 
 ## Using the repository
 
