@@ -103,8 +103,27 @@ abstract before the route (flow/htc/slice_abstract.tcl), which prints::
 Sign-off was run on it from a worktree at 3a2f532, whose RTL is the
 layout's, with ``signoff run signoff/htc.toml -j 3 --only
 design,size,gatesim,equiv,rtl,structure,crossings,placement,macros,grid``
-(signoff 1.6d). The figures are in the table below. macros passes 19 of
-19 items, where the top of 5ab4214, placed on the tree database's
+(signoff 1.6d, 1,159 s)::
+
+    OPEN  size         1 of 2 items passed, 55 s
+    PASS  placement    4 of 4 items passed, 72 s
+    PASS  design       14 of 14 items passed, 78 s
+    PASS  structure    7 of 7 items passed, 98 s
+    PASS  grid         7 of 7 items passed, 131 s
+    PASS  equiv        6 of 6 items passed, 134 s
+    PASS  crossings    8 of 8 items passed, 197 s
+    PASS  macros       19 of 19 items passed, 210 s
+    PASS  gatesim      24 of 24 items passed, 673 s
+    FAIL  rtl          7 of 8 items passed, 1159 s
+            fail pending/*: nothing fails under the pending row htc:rtl: remove the row
+
+size counts 72,585 cells against 48,000. rtl fails only on its pending
+row, which names a layout older than its RTL, and 8 of 43,313 compare
+points rest on random cycles. The layout now carries the RTL of 3b8f885,
+and the row is kept on main, whose sixth pass changes htc_ring.sv after
+it. gatesim passes every run on both netlists, run ``registers``
+included. macros passes 19 of 19
+items, where the top of 5ab4214, placed on the tree database's
 abstract, failed with ``9 differences from the LEF that the layout was
 made with``.
 
