@@ -151,3 +151,41 @@ Also not run or not seen: the in-session path of the DRT-1231 workaround,
 a slice's legalization with its routed cells held, and the repair's run
 time at 60,000 cells. The round's timing rests on the banks' typical view,
 as every slice figure does, so its slack is an estimate.
+
+First run on the slice
+======================
+
+``make slice-eco THREADS=3`` ran on a copy of the slice of
+runs/2026-12-25-slice-clock-leaves.rst (flow of dfd6f6d), beside that
+slice's whole sign-off run. The figures before and after the repair come
+from the stage's own sessions. After the repair, the new and changed
+nets carry no wire, so those figures are estimates::
+
+    Before repair
+    worst slack max -156.64
+    worst slack min -4.95
+    tns max -24081.59
+    Slew violations: 208
+    ...
+    [INFO RSZ-0045] Inserted 12 buffers, 12 to split loads.
+    [INFO RSZ-0051] Resized 1056 instances: 519 up, 0 up match, 0 down, 537 VT
+    [INFO RSZ-0032] Inserted 116 hold buffers.
+    Cells held: 68204 of 75823
+    Routed cells moved by legalization: 0
+    Nets changed: 3551, wires destroyed here: 0
+    After repair, before the route (estimate: new nets carry no wire)
+    worst slack max -97.53
+    worst slack min 10.02
+    tns max -9949.58
+    Slew violations: 3
+
+Setup repair took 511 s and hold repair 29 s. The setup figure before
+repair, -156.6 ps, equals sign-off's on that slice. RSZ-0075 (no
+buffered net) was printed over 1,000 times, as on gcd, so setup repair
+worked mostly by sizing.
+
+The stage's detailed route had run pin access for more than 20 minutes
+on 3 threads (10,000 instance groups done) when the build was stopped,
+so this run gives no routed figure, no route violation count and no
+sign-off run on the result. SLICE_ECO stays 0.
+

@@ -657,6 +657,42 @@ end, so the DRC column holds the first iteration's violations at most.
      - 5,469
      - not reached
      - 225 hold buffers at the tree (5,448 with insertion 0)
+   * - 3b8f885
+     - htc_slice
+     - detailed route to its end (closed in iteration 7) with the clock-leaf driver copies, whole sign-off
+     - -156.6 (sign-off, SS)
+     - -24.09
+     - -5.0 (FF, 30 endpoints)
+     - 0
+     - 0
+     - 12,477 um2 cells, 58.74%; skew 73.4 ps (SS)
+   * - 3b8f885
+     - htc
+     - global route after the tree, on the slice's tree-database views of the same build; finished without wires, logic and layout checks at 3a2f532
+     - -1,176.4
+     - -2,435.6
+     - -290.3
+     - 9,866
+     - not reached
+     - placed -986.2 ps, -1,136.8 ps after the tree, 479 hold buffers; clock up to 1,241 ps
+   * - a28c226
+     - htc
+     - placement, sixth RTL pass with the bounded SLVT swap (15.55% SLVT)
+     - -849.3
+     - -1,079.5
+     - not run
+     - not run
+     - not run
+     - 90,489 cells, 13,345 um2
+   * - 6703e9d
+     - htc
+     - tree stage on the placement of 3b8f885, clusters of 30, BUFx12 alone, slice tap
+     - -1,136.3 (before repair)
+     - not run
+     - not run
+     - not run
+     - not reached
+     - insertion 760.8 to 1,030.4 ps at SS (estimate)
 
 Records
 =======
@@ -732,3 +768,15 @@ Records
 - 2026-12-25-slice-eco.rst: the slice's post-route ECO stage (make
   slice-eco), the tool traps that shaped it, its trial on the flow's gcd
   example, and why it has not yet run on a routed slice.
+- 2026-12-25-top-timing-6.rst: the bounded SLVT swap after the top's
+  placement repair, and the sixth RTL pass on the ring's appended block
+  and prefetch decision.
+- 2026-12-25-top-clock-tree.rst: the top tree's report by depth, larger
+  sink clusters, BUFx12 alone and the slice tap, and why the block's
+  insertion limit cannot be met with the slice's present tree.
+- 2026-12-25-slice-clock-leaves.rst: the first routed slice with the
+  clock-leaf driver copies, its skew, and its whole sign-off run.
+- 2026-12-25-top-route-3.rst: the top on the fifth pass's RTL to its
+  global route, the overflow in the band, the clock arrivals behind its
+  hold misses, the routed abstract swapped in, and why no detailed route
+  ran.
