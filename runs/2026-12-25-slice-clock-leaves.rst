@@ -1,0 +1,130 @@
+===========================================================
+Slice with the clock-leaf driver copies, routed and signed
+===========================================================
+
+The slice ``htc_slice`` was built from an empty build folder on the RTL
+and flow of 3b8f885, which adds the clock-leaf driver copies of 586ad92
+(flow/lib/clock_leaves.tcl, HTC_CLOCK_LEAF_SPAN_UM = 35) to the slice of
+runs/2026-12-25-slice-grid-repair.rst. It is the first routed slice with
+them. The run was ``make slice-cts THREADS=8`` and then ``make
+slice-final THREADS=10``, beside the top's build and other jobs (load
+average 12 to 15 on 15 cores).
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Time
+   * - Tree with the leaf copies
+     - WNS -88.5 ps after its repair (the flow's report)
+     - 21 min 9 s
+   * - Global route with its repair pass
+     - 0 overflow, 885,729 um
+     - 27 min 22 s
+   * - Detailed route
+     - 44,567, 11,621, 9,894, 445, 32, 2, 2 and 0 violations in
+       iterations 0 to 7; 734,377 um
+     - 3 h 34 min on 10 threads, 30.2 GB peak
+
+The route closed one iteration later than at f13a72b (45,125, 11,591,
+10,212, 403, 8, 0) and took 1 h 29 min longer, on more threads but a
+loaded machine.
+
+Clocks
+======
+
+``make check-clocks LEVEL=htc_slice`` on the routed slice with its
+extracted parasitics (commit 3a2f532) passes::
+
+    FIGURE insertion_max_slow                 611.3        ps
+    FIGURE insertion_min_slow                 537.9        ps
+    FIGURE skew_slow                          73.4         ps
+    pass   skew_slow                          73.4 ps within the slice (at most 80)
+    FIGURE skew_fast                          45.1         ps
+    pass   skew_fast                          45.1 ps within the slice (at most 80)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - f13a72b (no copies)
+     - 3b8f885 (leaf copies)
+   * - Skew at SS
+     - 93.8 ps
+     - 73.4 ps
+   * - Skew at FF
+     - 81.1 ps
+     - 45.1 ps
+   * - Insertion at SS
+     - 549.1 to 642.9 ps
+     - 537.9 to 611.3 ps
+   * - Insertion at FF
+     - 309.5 to 390.6 ps
+     - 310.9 to 356.1 ps
+
+The check also prints ``slice tree 611.3 ps against its budget of
+250 ps`` as a note, which it does not judge. With the top's entry and
+trunk ahead of it, the slice's tree alone is above the block's insertion
+limit of 595 ps at SS (runs/2026-12-25-top-clock-tree.rst).
+
+Utilization and Vt
+==================
+
+``make check-utilization LEVEL=htc_slice`` fails at 58.74% (12,477.4 of
+21,242.8 um2, 69,002 cells), against 45 to 55%, as at f13a72b.
+``make check-slvt LEVEL=htc_slice`` passes with no SLVT cell.
+
+Sign-off
+========
+
+``signoff run signoff/htc_slice.toml -j 4 --record`` (signoff 1.6d) was
+started on this layout from main at 3a2f532, whose slice RTL and flow
+are the layout's. It had run 43 minutes beside the top's checks and the
+ECO trial when the build ended. The checks that had ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  structure    6 of 6 items passed, 51 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  equiv        6 of 6 items passed, 113 s
+    PASS  placement    4 of 4 items passed, 165 s
+    PASS  crossings    2 of 2 items passed, 165 s
+    PASS  lvs          7 of 7 items passed, 399 s
+    PASS  grid         7 of 7 items passed, 828 s
+    PASS  coverage     3 of 3 items passed, 1006 s
+    PASS  parasitics   3 of 3 items passed, 1348 s
+    OPEN  electrical   11 of 13 items passed, 1348 s
+            fail slew/func/SS: 208 pins over; worst u_output_fifo.g_cell[1].g_entry[2].value[0]$_DFF_P_/SI 0.3711 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed, 1352 s
+            fail setup/func/SS: -0.15664 ns (at least 0), g_bank[0].u_bank/g_read[3].select_entry[3]$_DFF_P_/QN to u_output_fifo.data[116]$_DFFE_PP_/D; 839 of 29771 endpoints miss, by 24.09 ns in all
+            fail hold/func/FF: -0.00495 ns (at least 0), dep_data[45]$_DFF_P_/QN to u_arrival_buffer.g_read[1].read_index[2]$_DFF_P_/SI; 30 of 29771 endpoints miss, by 0.05916 ns in all
+    PASS  corners      11 of 11 items passed, 1352 s
+    PASS  power        3 of 3 items passed, 1614 s
+    PASS  macros       7 of 7 items passed, 1940 s
+    PASS  routing      6 of 6 items passed, 2103 s
+    PASS  bench        15 of 15 items passed, 2219 s
+    FAIL  ir           1 of 2 items passed, 2312 s
+            fail drop/VDD: 0.50229 % (at most 0.5), 3.52 mV at clkbuf_3_2_0_clk_regs (106.11, 76.41)
+    PASS  rtl          6 of 6 items passed, 2371 s
+
+Setup at TT is +25.0 ps and at FF +77.7 ps, and hold at TT is +4.0 ps
+and at SS +13.3 ps (the run's timing reports). DRC had drawn 24 of its
+95 windows, and gatesim, mutants, clocks, sdc, constrained, exceptions,
+antenna, levels, goals and record had not ended, so they are not judged
+on this layout, and runs/signoff.csv keeps the figures of f13a72b.
+
+Against f13a72b, setup at SS is 3.8 ps better and spread over 839
+endpoints in place of 521, hold at FF is 2.3 ps worse on 30 endpoints in
+place of one, 33 more pins miss the slew limit, and the static drop on
+VDD rose from 0.436% to 0.502%, just over its limit. The drop's worst
+point is a clock buffer, and which added current raised it was not
+traced. The ECO stage's first run on a copy of this slice is in
+runs/2026-12-25-slice-eco.rst.
+
+.. figure:: images/2026-12-25-slice-clock-leaves.png
+
+   The routed slice (``make slice-image``, scaled to 1,600 pixels wide).

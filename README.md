@@ -54,8 +54,8 @@ abstract, so they are estimates.
 | Bench runs | all pass | 16 of 16 bench items at the top, 15 of 15 at the slice; `closes` passes from seeds 1 to 8 and `cache` from seeds 1 to 7 (seed 8 needs 20,020 of the 20,000 cycles allowed, limitation L1), and `reset_both` from seeds 1 to 200 from random and zero starts; run `registers` fails for seed 8 in a local build since its refresh-slot stage (listed under the top's mutant survivors); every run also passes on the top's synthesized and final netlists | signoff 1.6d bench, commit f72a9a9 (top); whole slice run, commit f13a72b; gatesim on the top, commit d239706; `reset_both` seeds on a local Verilator build, commit 96ad315 (runs/2026-12-25-reset-both-watchdog.rst) |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | 57,644 without buffers and ties; size passes | whole slice run, signoff 1.6d, commit f13a72b |
 | Slice utilization with scan | about 50% (45 to 55%) | 58.74% after routing (12,477.4 of 21,242.8 um2; open) | `make check-utilization LEVEL=htc_slice` on the routed slice, commit 3a2f532 |
-| Slice setup WNS at SS | 0 at sign-off | -160.4 ps at SS (521 endpoints), +9.7 ps at TT; hold -2.7 ps at FF on one endpoint (open, estimate: typical-only bank views) | whole slice run, signoff 1.6d, commit f13a72b (runs/2026-12-25-slice-grid-repair.rst) |
-| Slice routing | 0 violations | 0: the detailed route closes in iteration 5 (736,234 um); routing, DRC (95 of 473 windows drawn) and LVS pass | runs/2026-12-25-slice-grid-repair.rst; whole slice run, signoff 1.6d, commit f13a72b |
+| Slice setup WNS at SS | 0 at sign-off | -156.6 ps at SS (839 endpoints), +25.0 ps at TT; hold -5.0 ps at FF on 30 endpoints; slew over 0.32 ns on 208 pins (open, estimate: typical-only bank views); `make slice-eco` on a copy repaired it to -97.5 ps, hold +10.0 ps and 3 slew pins before its route, which did not end (estimate) | whole slice run, signoff 1.6d, commit 3a2f532 (runs/2026-12-25-slice-clock-leaves.rst); runs/2026-12-25-slice-eco.rst |
+| Slice routing | 0 violations | 0: the detailed route closes in iteration 7 (734,377 um, 3 h 34 min on 10 threads); routing and LVS pass | runs/2026-12-25-slice-clock-leaves.rst; whole slice run, signoff 1.6d, commit 3a2f532 |
 | Top cells (synthesis) | 32,000 locked (48,000 allowed) | 72,377 without buffers and ties on the netlist of a28c226 (sixth timing pass), 72,585 at d58bdcf (open) | `signoff run --only size`, commits a28c226 and d58bdcf |
 | Top setup WNS at SS | 0 at sign-off | -849.3 ps at placement after the sixth RTL pass with the SLVT swap (a28c226; -804.9 ps at f2b34c0), against -1,158.3 ps on the fifth pass's RTL without the swap; on the built top (RTL of 3b8f885) -986.2 ps placed, -1,136.8 ps after the tree and -1,176.4 ps at global route, hold -290.3 ps from clock arrivals up to 1,241 ps (open, estimates); not judged by sign-off, since the top has no signal wires | runs/2026-12-25-top-timing-6.rst; runs/2026-12-25-top-route-3.rst, commit 3b8f885 |
 | Top routing | 0 violations | global route 9,866 overflowing gcells (5,107 in the band, 3,998 over u_slice1); no detailed route ran, since the slice's own (3 h 34 min, 30.2 GB) left neither memory nor time for it; the last detailed route, at d1d0336, left 43,960 violations after iteration 0 (open) | `make top-cts top-grt`, commit 3b8f885 (runs/2026-12-25-top-route-3.rst) |
@@ -64,7 +64,7 @@ abstract, so they are estimates.
 | Scan | chains of at most 600 flops | slice 24 chains (longest 581) shift clean; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, signoff 1.6d, commit 4885d35 |
 | Mutants caught | at least 85% | top 28 of 30 (93.3%) and 20 of 20 in control logic, where `refresh_go` with `~s0_valid` held high, which survived at 96ad315, is caught by stage refresh slots of run `registers` (runs/2026-12-25-mutant-90-refresh.rst); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits 2c8943c (top, 1,297 s at -j 2) and 9b0e6ce (slice); slice's own bench alone at 3497bb4 |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.436% VDD, 0.393% VSS (passes, M5 straps at 2.7 um); top not judged (4.05% VDD on the top of 5ab4214, before the M8 and M9 straps were halved) (estimates: macros at their stated power) | whole slice run, signoff 1.6d, commit f13a72b; top run, commit 5ab4214 |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.502% VDD (open; 0.436% at f13a72b, before the clock-leaf copies); top not judged (4.05% VDD on the top of 5ab4214, before the M8 and M9 straps were halved) (estimates: macros at their stated power) | whole slice run, signoff 1.6d, commit 3a2f532; top run, commit 5ab4214 |
 | Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159; top utilization 49.72%, slice 58.74%; channels 10.80 to 11.85 um; slice 425.25 by 101.52 um | `make check-utilization LEVEL=htc` on the top finished without wires, commit 3a2f532; `LEVEL=htc_slice`, commit 3a2f532 |
 
 ## Using the repository
