@@ -19,23 +19,26 @@ between `u_slice1` and `u_slice2`, in its two channels and in the edge
 columns. The routed slice is in
 runs/images/2026-12-25-slice-grid-repair.png.
 
-This revision is not signed off. The slice routes clean: its detailed
-route runs to the router's own end and closes in iteration 5, and its whole
-sign-off run passes routing, DRC, LVS, IR drop, clock slew and every
-function, logic and constraint check on the current slice RTL. Its setup
-(-160.4 ps at SS), hold (-2.7 ps at FF, one endpoint), slew, utilization and
-clock skew stay open (runs/2026-12-25-slice-grid-repair.rst). The top was
-placed, its tree built and its global route run on the routed slice's
-views, but its detailed route has not ended: with the slices' clock
-insertion taken as 0, repair put 5,448 hold buffers on the slices' inputs
-and the global route overflowed in 27,404 gcells; with the insertion from
-the slice's views it overflows in 5,469. Its timing, power, IR, routing,
-DRC and LVS were therefore not judged (runs/2026-12-25-top-route-2.rst). On that top,
-without signal wires, its rtl, equiv, gatesim, structure, crossings,
-macros, placement and grid checks pass. The fifth RTL timing pass came
-after it and places the top at -997.6 ps against the target of -59 ps
-(runs/2026-12-25-top-timing-5.rst). The RTL is not frozen. Every open item
-stands in `signoff/pending` with its figure and cause.
+This revision is not signed off. The slice routes clean: the first routed
+slice with the clock-leaf driver copies closes in iteration 7, and the part
+of its whole sign-off run that ended passes routing, LVS, bench, coverage,
+rtl, equiv, power and the layout checks, with clock skew now within 80 ps.
+Its setup (-156.6 ps at SS), hold (-5.0 ps at FF), slew and static drop
+(0.502% against 0.5%) stay open, as does its utilization
+(runs/2026-12-25-slice-clock-leaves.rst). A post-route ECO stage
+(`make slice-eco`) exists and repaired a copy of that slice to -97.5 ps
+before its route, which did not end (runs/2026-12-25-slice-eco.rst). The
+top was built on the fifth RTL pass to its global route (9,866 overflowing
+gcells, most in the band) and finished without signal wires. Its rtl,
+equiv, gatesim, structure, crossings, macros, placement and grid checks
+pass, but no detailed route of the top has ended, so its timing, power,
+IR, routing, DRC and LVS are not judged (runs/2026-12-25-top-route-3.rst).
+The top's clock tree reaches its registers at 760 to 1,060 ps at SS,
+against an insertion limit of 595 ps (runs/2026-12-25-top-clock-tree.rst).
+The sixth RTL pass with a bounded SLVT swap places the top at -849.3 ps
+against the target of -59 ps (runs/2026-12-25-top-timing-6.rst). The RTL
+is not frozen. Every open item stands in `signoff/pending` with its figure
+and cause.
 
 ## Targets and measured results
 
