@@ -83,8 +83,8 @@ Sign-off
 
 ``signoff run signoff/htc_slice.toml -j 4 --record`` (signoff 1.6d) was
 started on this layout from main at 3a2f532, whose slice RTL and flow
-are the layout's. It had run 43 minutes beside the top's checks and the
-ECO trial when the build ended. The checks that had ended::
+are the layout's. It had run about an hour beside the top's checks, the
+ECO trial and a CI run when the build ended. The checks that had ended::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  size         2 of 2 items passed, 46 s
@@ -110,11 +110,15 @@ ECO trial when the build ended. The checks that had ended::
     FAIL  ir           1 of 2 items passed, 2312 s
             fail drop/VDD: 0.50229 % (at most 0.5), 3.52 mV at clkbuf_3_2_0_clk_regs (106.11, 76.41)
     PASS  rtl          6 of 6 items passed, 2371 s
+    PASS  exceptions   3 of 3 items passed, 2894 s
+    PASS  constrained  19 of 19 items passed, 2895 s
+    PASS  clocks       10 of 10 items passed, 2896 s
+    PASS  sdc          20 of 20 items passed, 2898 s
+    PASS  gatesim      24 of 24 items passed, 3390 s
 
 Setup at TT is +25.0 ps and at FF +77.7 ps, and hold at TT is +4.0 ps
-and at SS +13.3 ps (the run's timing reports). DRC had drawn 24 of its
-95 windows, and gatesim, mutants, clocks, sdc, constrained, exceptions,
-antenna, levels, goals and record had not ended, so they are not judged
+and at SS +13.3 ps (the run's timing reports). DRC had drawn about 40 of its
+95 windows, and mutants, antenna, levels, goals and record had not ended, so they are not judged
 on this layout, and runs/signoff.csv keeps the figures of f13a72b.
 
 Against f13a72b, setup at SS is 3.8 ps better and spread over 839

@@ -21,8 +21,8 @@ runs/images/2026-12-25-slice-grid-repair.png.
 
 This revision is not signed off. The slice routes clean: the first routed
 slice with the clock-leaf driver copies closes in iteration 7, and the part
-of its whole sign-off run that ended passes routing, LVS, bench, coverage,
-rtl, equiv, power and the layout checks, with clock skew now within 80 ps.
+of its whole sign-off run that ended passes routing, LVS, bench, gatesim, coverage,
+rtl, equiv, power, clocks, the constraint checks and the layout checks, with clock skew now within 80 ps.
 Its setup (-156.6 ps at SS), hold (-5.0 ps at FF), slew and static drop
 (0.502% against 0.5%) stay open, as does its utilization
 (runs/2026-12-25-slice-clock-leaves.rst). A post-route ECO stage
