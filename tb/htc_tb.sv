@@ -1056,9 +1056,18 @@ module htc_tb;
       @(negedge clk);
     cycles(20);
 
+    // First blocks with the read port always ready. A pick that meets a
+    // read still held by hbm_rd_ready is cancelled, and the pick in between
+    // may then take a queue at deficit 2, which uses up the round without
+    // the cancelled queue.
     staged_seen.delete();
     hbm.read_log.delete();
+    hbm.rd_rate = 1000;
     fetch_blocks(BUSY_QUEUES, 20, fetched);
+    hbm_random();
+    if (fetched.size() != BUSY_QUEUES)
+      fail($sformatf("%s: the first round read %0d of the %0d queues, each at deficit 4 with the read port always ready",
+                     stage, fetched.size(), BUSY_QUEUES));
     while (!hbm.idle())
       @(negedge clk);
     cycles(20);
