@@ -747,6 +747,7 @@ module htc_tb;
     reclaims();
     reclaim_three_blocks();
     reclaim_busy_tail();
+    every_tag();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1101,6 +1102,56 @@ module htc_tb;
     reg_write_word(REG_RESERVE, RESERVE_BASE);
     drain(4000);
     quiet_check("reclaim of a list still being filled");
+  endtask
+
+  // Every tag in flight. Tags are taken lowest first, and the other stages
+  // hold too few reads at once to reach the high tags. Thirty-two queues
+  // each hold two blocks in HBM. With the pool of 64 credits given after
+  // the reset of the stage before, the read port always ready and a latency
+  // longer than the 64 issues take, all 64 reads are outstanding together.
+  // The response to each tag must fill its block, so every cell departs
+  // and ERROR stays clear.
+  localparam int TAG_FIRST   = 768;
+  localparam int TAG_QUEUES  = 32;
+  localparam int TAG_READS   = 64;
+  localparam int TAG_LATENCY = 300;
+
+  task automatic every_tag();
+    int     fetched [$];
+    bit     seen [TAG_READS];
+    int     tags;
+    longint count;
+    stage = "every tag in flight";
+    reg_write_word(REG_RESERVE, RESERVE_OFF);
+    for (int q = TAG_FIRST; q < TAG_FIRST + TAG_QUEUES; q++)
+      enqueue_packet(q, 4, 1);
+    wait_scripts(500);
+    while (!hbm.idle() || hbm_wr_valid)
+      @(negedge clk);
+    cycles(20);
+
+    staged_seen.delete();
+    hbm.rd_rate = 1000;
+    fetch_blocks(TAG_READS, TAG_LATENCY, fetched);
+    tags = 0;
+    foreach (hbm.reads[i])
+      if (!seen[hbm.reads[i].tag]) begin
+        seen[hbm.reads[i].tag] = 1;
+        tags++;
+      end
+    $display("note cycle %0d: %s, %0d reads held with %0d tags", cycle, stage, hbm.reads.size(), tags);
+    if (tags != TAG_READS)
+      fail($sformatf("%s: %0d tags held at once, expected all %0d", stage, tags, TAG_READS));
+    hbm_random();
+
+    count = model.departures_total;
+    for (int q = TAG_FIRST; q < TAG_FIRST + TAG_QUEUES; q++)
+      repeat (4)
+        tm.deq_script.push_back(q);
+    wait_departures(count + 4 * TAG_QUEUES, TAG_LATENCY + 1000);
+    reg_write_word(REG_RESERVE, RESERVE_BASE);
+    drain(3000);
+    quiet_check(stage);
   endtask
 
   // ---------------------------------------------------------------------------
