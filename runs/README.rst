@@ -870,3 +870,7 @@ Records
   prefetch decision's loads in the free list, the prefetch unit and the
   replenish unit from flops, the slices' scan outputs that now bound the
   WNS, and the ring's read address that leads the internal paths.
+- 2026-12-26-mutant-prefetch.rst: the response tag check of tag 40 that
+  no bench run answered (mutant 11), the stage of run registers that
+  holds all 64 tags at once, and the cancelled pick behind the failure of
+  seed 8 in the reclaim of a list still being filled.

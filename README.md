@@ -67,7 +67,7 @@ abstract, so they are estimates.
 | Writeback | 0.5 block/cycle | 0.5 | same run |
 | Prefetch | 0.5 block/cycle | 0.4695 (open) | same run |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench `+test=latency`, same commit |
-| Bench runs | all pass | 16 of 16 bench items at the top, 15 of 15 at the slice; `closes` passes from seeds 1 to 8 and `cache` from seeds 1 to 7 (seed 8 needs 20,020 of the 20,000 cycles allowed, limitation L1), and `reset_both` from seeds 1 to 200 from random and zero starts; run `registers` fails for seed 8 in a local build since its refresh-slot stage (listed under the top's mutant survivors); every run also passes on the top's synthesized and final netlists | signoff 1.6d bench, commit f72a9a9 (top); whole slice run, commit f13a72b; gatesim on the top, commit d239706; `reset_both` seeds on a local Verilator build, commit 96ad315 (runs/2026-12-25-reset-both-watchdog.rst) |
+| Bench runs | all pass | 16 of 16 bench items at the top, 15 of 15 at the slice; `closes` passes from seeds 1 to 8 and `cache` from seeds 1 to 7 (seed 8 needs 20,020 of the 20,000 cycles allowed, limitation L1), and `reset_both` from seeds 1 to 200 from random and zero starts; run `registers` from seeds 1 to 40 in a local build; every run also passed on the top's synthesized and final netlists at d239706, before the stages refresh slots and every tag in flight of run `registers` (not run since) | signoff 1.6d bench, commit cf17305 (top); local Verilator build of `registers`, commit cf17305 (runs/2026-12-26-mutant-prefetch.rst); whole slice run, commit f13a72b; gatesim on the top, commit d239706; `reset_both` seeds on a local Verilator build, commit 96ad315 (runs/2026-12-25-reset-both-watchdog.rst) |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | 57,644 without buffers and ties; size passes | whole slice run, signoff 1.6d, commit f13a72b |
 | Slice utilization with scan | about 50% (45 to 55%) | 58.74% after routing (12,477.4 of 21,242.8 um2; open) | `make check-utilization LEVEL=htc_slice` on the routed slice, commit 3a2f532 |
 | Slice setup WNS at SS | 0 at sign-off | -156.6 ps at SS (839 endpoints), +25.0 ps at TT; hold -5.0 ps at FF on 30 endpoints; slew over 0.32 ns on 208 pins (open, estimate: typical-only bank views); `make slice-eco` on a copy repaired it to -97.5 ps, hold +10.0 ps and 3 slew pins before its route, which did not end (estimate) | whole slice run, signoff 1.6d, commit 3a2f532 (runs/2026-12-25-slice-clock-leaves.rst); runs/2026-12-25-slice-eco.rst |
@@ -79,7 +79,7 @@ abstract, so they are estimates.
 | Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | the slice's own tree of 959e220 at the tree stage: 269.2 to 316.3 ps at SS, skew 47.1 ps, 191.2 to 234.2 ps at FF (estimate, not routed; runs/2026-12-26-slice-tree.rst); routed slice with the leaf-net driver copies: 537.9 to 611.3 ps at SS, skew 73.4 ps at SS and 45.1 ps at FF (skew passes, insertion over the block's limit); top at the tree stage 698.8 to 1,042.3 ps at SS on main's RTL with H-tree buffers at most 100 um apart (runs/2026-12-26-top-congestion.rst), 760.8 to 1,030.4 ps with the settings of 6703e9d (784.9 to 1,062.8 before), up to 1,241 ps after the global route (open, estimates) | `make check-clocks LEVEL=htc_slice`, commit 3a2f532 (runs/2026-12-25-slice-clock-leaves.rst); runs/2026-12-25-top-clock-tree.rst; runs/2026-12-25-top-route-3.rst |
 | Scan | chains of at most 600 flops | slice 24 chains (longest 581) shift clean; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, signoff 1.6d, commit 4885d35 |
-| Mutants caught | at least 85% | top 27 of 30 (90%) and 20 of 20 on the RTL of the seventh timing pass, with a new survivor in the prefetch's response_known that has no better test yet (CI run of 8462496, listed as open); before it 28 of 30 (93.3%) and 20 of 20 in control logic, where `refresh_go` with `~s0_valid` held high, which survived at 96ad315, is caught by stage refresh slots of run `registers` (runs/2026-12-25-mutant-90-refresh.rst); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits 2c8943c (top, 1,297 s at -j 2) and 9b0e6ce (slice); slice's own bench alone at 3497bb4; the slice's draw passes again in the whole slice run of 5d29b10 with the same three survivors |
+| Mutants caught | at least 85% | top 28 of 30 (93.3%) and 20 of 20 on the RTL of the seventh timing pass, where tag 40's term of the prefetch's `response_known` held at 0, which survived at 1fb4e45 (27 of 30), is caught by stage every tag in flight of run `registers` (runs/2026-12-26-mutant-prefetch.rst); on the RTL before that pass 28 of 30 and 20 of 20, where `refresh_go` with `~s0_valid` held high, which survived at 96ad315, is caught by stage refresh slots of run `registers` (runs/2026-12-25-mutant-90-refresh.rst); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits cf17305 (top, 1,247 s at -j 2), 1fb4e45 (top, 1,369 s at -j 2), 2c8943c (top, 1,297 s at -j 2) and 9b0e6ce (slice); slice's own bench alone at 3497bb4; the slice's draw passes again in the whole slice run of 5d29b10 with the same three survivors |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.502% VDD (open; 0.436% at f13a72b, before the clock-leaf copies), worst at large tree buffers in the first sites of rows beside a bank; top not judged (4.05% VDD on the top of 5ab4214, before the M8 and M9 straps were halved) (estimates: macros at their stated power) | whole slice run, signoff 1.6d, commits 3a2f532 and 5d29b10 (runs/2026-12-25-slice-clock-leaves.rst); top run, commit 5ab4214 |
 | Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159; top utilization 49.72%, slice 58.74%; channels 10.80 to 11.85 um; slice 425.25 by 101.52 um | `make check-utilization LEVEL=htc` on the top finished without wires, commit 3a2f532; `LEVEL=htc_slice`, commit 3a2f532 |
 
