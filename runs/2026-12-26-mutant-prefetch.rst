@@ -74,7 +74,9 @@ the HBM model and the highest tag accepted in each run, for seed 1:
      - 25
 
 No run reached tag 29, so a mutant of any tag from 29 to 63 in that term
-would survive in the same way.
+would survive in the same way. The error event itself is checked, since
+most stages end by reading ``ERROR``, which must be clear, and a dropped
+fill would also hold a departure for ever.
 
 The stage
 =========
@@ -264,11 +266,15 @@ and mutant 90 (``~s0_valid`` held high in ``refresh_go``) by run
      - caught by ``registers``
      - 1,247 s
 
+``signoff run signoff/htc.toml --only coverage -j 2 --out build/so_cov``
+at 6e2be0b, whose bench is that of cf17305, passes with 99.63% of lines
+(2,145 of 2,153) and 99.58% of branches (944 of 948).
+
 Open items
 ==========
 
-Neither gatesim nor coverage was run with the two changes, and the new
-stage has not been run on the synthesized or final netlists. Gatesim
-reseeds the bench, and seeds 1 to 40 pass on the RTL.
+Gatesim was not run with the two changes, because this work had no
+synthesized or final netlist of the top, so neither stage has been run on
+a netlist. Gatesim reseeds the bench, and seeds 1 to 40 pass on the RTL.
 
 The bench is still close to the 40 s that signoff asks for at this load.
