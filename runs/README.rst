@@ -765,6 +765,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 0
      - not reached
      - 203 hold buffers at the global route
+   * - 32fa09c
+     - htc_slice
+     - detailed route of the own tree's global route (8 threads, iteration 4), whole sign-off run
+     - -145.6 (sign-off)
+     - -7.65
+     - +1.0 (FF)
+     - 0
+     - 0; drc passes
+     - 63,880 cells, 53.60%; IR 0.539% VDD, 0.638% VSS; clock slew 62.3 ps at TT
 
 Records
 =======
@@ -874,3 +883,7 @@ Records
   no bench run answered (mutant 11), the stage of run registers that
   holds all 64 tags at once, and the cancelled pick behind the failure of
   seed 8 in the reclaim of a list still being filled.
+- 2026-12-26-slice-route-tree.rst: the slice with its own clock tree
+  routed in five iterations and its whole sign-off run, with the read
+  crossbar's chain, the tap buffer's static drop and the clock slew at TT
+  left open.

@@ -19,19 +19,17 @@ between `u_slice1` and `u_slice2`, in its two channels and in the edge
 columns. The routed slice is in
 runs/images/2026-12-25-slice-grid-repair.png.
 
-This revision is not signed off. The slice routes clean. Its whole
-sign-off run, on the slice with the clock-leaf driver copies, ended at
-5d29b10 with 24 checks passing, DRC, LVS, routing, bench, gatesim,
-mutants and clock skew among them. Its setup (-156.6 ps at SS), hold
-(-5.0 ps at FF), slew and static drop (0.502% against 0.5%) stay open,
-as does its utilization (runs/2026-12-25-slice-clock-leaves.rst). A
-post-route ECO stage (`make slice-eco`) exists but has not yet finished
-its route on a slice (runs/2026-12-25-slice-eco.rst). The slice now
-builds its own clock tree, which reaches its registers at 269 to 316 ps
-at SS at the tree stage, against 569 to 620 ps with the tree builder's,
-and at 267 to 333 ps with a spread of 66 ps on its global route's
-estimate (runs/2026-12-26-slice-tree.rst); it has not been routed in
-detail yet.
+This revision is not signed off. The slice, with its own clock tree,
+routes clean in five iterations and its whole sign-off run at 32fa09c
+passes DRC, LVS, routing, bench, gatesim, equivalence and power, as do
+the project's clock skew, utilization and scan checks. Setup at SS (-145.6 ps on 276 endpoints, in the read crossbar's
+chain through the banks), slew (113 pins at SS), static drop (0.539% on
+VDD and 0.638% on VSS against 0.5%, at a tap buffer of the tree) and the
+clock slew at TT (62.3 ps against 60 on 14 pins) stay open. Hold passes
+at every corner, utilization is 53.60% and the tree reaches the
+registers at 261 to 340 ps at SS (runs/2026-12-26-slice-route-tree.rst).
+A post-route ECO stage (`make slice-eco`) exists but has not yet
+finished its route on a slice (runs/2026-12-25-slice-eco.rst).
 
 The top was built on the fifth RTL pass to its global route (9,866
 overflowing gcells, most in the band) and finished without signal wires.
@@ -69,19 +67,19 @@ abstract, so they are estimates.
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench `+test=latency`, same commit |
 | Bench runs | all pass | 16 of 16 bench items at the top, 15 of 15 at the slice; `closes` passes from seeds 1 to 8 and `cache` from seeds 1 to 7 (seed 8 needs 20,020 of the 20,000 cycles allowed, limitation L1), and `reset_both` from seeds 1 to 200 from random and zero starts; run `registers` from seeds 1 to 40 in a local build; every run also passed on the top's synthesized and final netlists at d239706, before the stages refresh slots and every tag in flight of run `registers` (not run since) | signoff 1.6d bench, commit cf17305 (top); local Verilator build of `registers`, commit cf17305 (runs/2026-12-26-mutant-prefetch.rst); whole slice run, commit f13a72b; gatesim on the top, commit d239706; `reset_both` seeds on a local Verilator build, commit 96ad315 (runs/2026-12-25-reset-both-watchdog.rst) |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | 57,644 without buffers and ties; size passes | whole slice run, signoff 1.6d, commit f13a72b |
-| Slice utilization with scan | about 50% (45 to 55%) | 58.74% after routing (12,477.4 of 21,242.8 um2; open) | `make check-utilization LEVEL=htc_slice` on the routed slice, commit 3a2f532 |
-| Slice setup WNS at SS | 0 at sign-off | -156.6 ps at SS (839 endpoints), +25.0 ps at TT; hold -5.0 ps at FF on 30 endpoints; slew over 0.32 ns on 208 pins (open, estimate: typical-only bank views); `make slice-eco` on a copy repaired it to -97.5 ps, hold +10.0 ps and 3 slew pins before its route, which did not end (estimate) | whole slice run, signoff 1.6d, commit 3a2f532 (runs/2026-12-25-slice-clock-leaves.rst); runs/2026-12-25-slice-eco.rst |
-| Slice routing | 0 violations | 0: the detailed route closes in iteration 7 (734,377 um, 3 h 34 min on 10 threads); routing, LVS and DRC (95 of 473 windows) pass | runs/2026-12-25-slice-clock-leaves.rst; whole slice run to its end, signoff 1.6d, commit 5d29b10 |
+| Slice utilization with scan | about 50% (45 to 55%) | 53.60% after routing (11,386.4 um2 of cells, 63,880 cells); passes | `make check-utilization LEVEL=htc_slice` on the routed slice, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst) |
+| Slice setup WNS at SS | 0 at sign-off | -145.6 ps at SS (276 endpoints, 7.65 ns in all), +39.9 ps at TT, +88.6 ps at FF; hold passes at every corner (+1.0 ps at FF); slew over 0.32 ns on 113 pins at SS (open, estimate: typical-only bank views) | whole slice run, signoff 1.6d, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst) |
+| Slice routing | 0 violations | 0: the detailed route closes in iteration 4 (1 h 20 min on 8 threads); routing, LVS and DRC pass | whole slice run, signoff 1.6d, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst) |
 | Top cells (synthesis) | 32,000 locked (48,000 allowed) | 72,599 without buffers and ties on the netlist of 3b9780e (seventh timing pass), 72,377 at a28c226 (open) | `signoff run --only size`, commits a28c226 and d58bdcf |
 | Top setup WNS at SS | 0 at sign-off | -530.6 ps at placement after the seventh RTL pass (3b9780e, TNS -61.2 ns on 452 endpoints), against -1,003.0 ps for main before it, both on the routed slice's views (runs/2026-12-26-top-timing-7.rst); -849.3 ps at placement after the sixth RTL pass with the SLVT swap (a28c226; -804.9 ps at f2b34c0), against -1,158.3 ps on the fifth pass's RTL without the swap; on the built top (RTL of 3b8f885) -986.2 ps placed, -1,136.8 ps after the tree and -1,176.4 ps at global route, hold -290.3 ps from clock arrivals up to 1,241 ps (open, estimates); not judged by sign-off, since the top has no signal wires | runs/2026-12-25-top-timing-6.rst; runs/2026-12-25-top-route-3.rst, commit 3b8f885 |
 | Top routing | 0 violations | on main's RTL with the per-layer route capacity, global route 1,141 overflowing gcells, none in the band (estimate, no detailed route); on the built top of 3b8f885, global route 9,866 overflowing gcells (5,107 in the band, 3,998 over u_slice1); a detailed route from it reached 10% of iteration 0 in 48 min (20,984 violations) and was stopped (runs/2026-12-25-top-route-4.rst); the last detailed route, at d1d0336, left 43,960 violations after iteration 0 (open) | runs/2026-12-26-top-congestion.rst, commit 71f827b; `make top-cts top-grt`, commit 3b8f885 (runs/2026-12-25-top-route-3.rst) |
-| SLVT share | at most 25% per level | 0% (routed slice); 15.55% at the top's placement with the bounded swap of a28c226 (HTC_SLVT_SHARE=20) | `make check-slvt LEVEL=htc_slice`, commit 3a2f532; runs/2026-12-25-top-timing-6.rst |
-| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | the slice's own tree of 959e220 at the tree stage: 269.2 to 316.3 ps at SS, skew 47.1 ps, 191.2 to 234.2 ps at FF (estimate, not routed; runs/2026-12-26-slice-tree.rst); routed slice with the leaf-net driver copies: 537.9 to 611.3 ps at SS, skew 73.4 ps at SS and 45.1 ps at FF (skew passes, insertion over the block's limit); top at the tree stage 698.8 to 1,042.3 ps at SS on main's RTL with H-tree buffers at most 100 um apart (runs/2026-12-26-top-congestion.rst), 760.8 to 1,030.4 ps with the settings of 6703e9d (784.9 to 1,062.8 before), up to 1,241 ps after the global route (open, estimates) | `make check-clocks LEVEL=htc_slice`, commit 3a2f532 (runs/2026-12-25-slice-clock-leaves.rst); runs/2026-12-25-top-clock-tree.rst; runs/2026-12-25-top-route-3.rst |
+| SLVT share | at most 25% per level | 2.16% (routed slice, the tree's cells); 9.87% at the top's placement on main's RTL (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit 32fa09c; `make top-place`, commit 1fb4e45 |
+| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice with its own tree: 260.8 to 339.5 ps at SS, skew 78.7 ps at SS and 71.3 ps at FF (skew passes; the slice's 250 ps budget is missed); sign-off's clock slew limit of 60 ps fails at TT on 14 pins (62.3 ps); top at the tree stage 698.8 to 1,042.3 ps at SS on main's RTL with H-tree buffers at most 100 um apart (open, estimate) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst); runs/2026-12-26-top-congestion.rst |
 | Scan | chains of at most 600 flops | slice 24 chains (longest 581) shift clean; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, signoff 1.6d, commit 4885d35 |
 | Mutants caught | at least 85% | top 28 of 30 (93.3%) and 20 of 20 on the RTL of the seventh timing pass, where tag 40's term of the prefetch's `response_known` held at 0, which survived at 1fb4e45 (27 of 30), is caught by stage every tag in flight of run `registers` (runs/2026-12-26-mutant-prefetch.rst); on the RTL before that pass 28 of 30 and 20 of 20, where `refresh_go` with `~s0_valid` held high, which survived at 96ad315, is caught by stage refresh slots of run `registers` (runs/2026-12-25-mutant-90-refresh.rst); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits cf17305 (top, 1,247 s at -j 2), 1fb4e45 (top, 1,369 s at -j 2), 2c8943c (top, 1,297 s at -j 2) and 9b0e6ce (slice); slice's own bench alone at 3497bb4; the slice's draw passes again in the whole slice run of 5d29b10 with the same three survivors |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.502% VDD (open; 0.436% at f13a72b, before the clock-leaf copies), worst at large tree buffers in the first sites of rows beside a bank; top not judged (4.05% VDD on the top of 5ab4214, before the M8 and M9 straps were halved) (estimates: macros at their stated power) | whole slice run, signoff 1.6d, commits 3a2f532 and 5d29b10 (runs/2026-12-25-slice-clock-leaves.rst); top run, commit 5ab4214 |
-| Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159; top utilization 49.72%, slice 58.74%; channels 10.80 to 11.85 um; slice 425.25 by 101.52 um | `make check-utilization LEVEL=htc` on the top finished without wires, commit 3a2f532; `LEVEL=htc_slice`, commit 3a2f532 |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.539% VDD and 0.638% VSS (open), worst at the tree's tap buffer clktree_0_0_tap1 west of bank 0; top not judged (4.05% VDD on the top of 5ab4214, before the M8 and M9 straps were halved) (estimates: macros at their stated power) | whole slice run, signoff 1.6d, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst); top run, commit 5ab4214 |
+| Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159; top utilization 49.72%, slice 53.60%; channels 10.80 to 11.85 um; slice 425.25 by 101.52 um | `make check-utilization LEVEL=htc` on the top finished without wires, commit 3a2f532; `LEVEL=htc_slice`, commit 32fa09c |
 
 ## Using the repository
 
