@@ -55,6 +55,19 @@ proc htc_tree_point {iterm} {
   list $iterm $x $y
 }
 
+# Large tree cells go to the nearest free site over a supply via stack,
+# away from the row ends (htc_place_on_stack)
+proc htc_tree_on_stack {inst x y} {
+  if {![env_var_exists_and_non_empty HTC_TREE_ON_STACKS]} return
+  foreach pattern $::env(HTC_TREE_ON_STACKS) {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      htc_place_on_stack $inst $x $y
+      incr ::htc_tree_on_stack
+      return
+    }
+  }
+}
+
 # A cell of the tree, placed at the centre of its group, whose output net
 # takes the group's pins
 proc htc_tree_driver {master name group} {
@@ -64,6 +77,7 @@ proc htc_tree_driver {master name group} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   $inst setSourceType TIMING
+  htc_tree_on_stack $inst $x $y
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach point $group {
@@ -87,6 +101,7 @@ set leaf_sinks $::env(HTC_TREE_LEAF_SINKS)
 set leaf_span [expr {$::env(HTC_TREE_LEAF_SPAN_UM) * $dbu}]
 set leaf_buffer $::env(HTC_TREE_LEAF_BUFFER)
 set ::htc_tree_nets {}
+set ::htc_tree_on_stack 0
 
 set clock_net [[$block findBTerm clk] getNet]
 set gates {}
@@ -232,6 +247,7 @@ set y [expr {int($y + $fraction_y * (([$pin_box yMin] + [$pin_box yMax]) / 2 - $
 set x [expr {max([$core xMin], min([$core xMax] - [[$root getMaster] getWidth], $x))}]
 set y [expr {max([$core yMin], min([$core yMax] - [[$root getMaster] getHeight], $y))}]
 $root setLocation $x $y
+htc_tree_on_stack $root $x $y
 
 # Repeaters halfway along the root's branches, where HTC_TREE_ROOT_REPEATER
 # names a cell
@@ -246,12 +262,14 @@ if {[env_var_exists_and_non_empty HTC_TREE_ROOT_REPEATER]} {
       [list [list $iterm $load_x $load_y]]]
     lassign [htc_tree_centre $halfway] repeater_x repeater_y
     $repeater setLocation $repeater_x $repeater_y
+    htc_tree_on_stack $repeater $repeater_x $repeater_y
     [$repeater findITerm A] connect $root_net
     incr index
   }
 }
 lappend ::htc_tree_nets $clock_net
 puts "Clock tree: [llength $upper] gates and free leaves on $::htc_tree_taps taps, cuts $::env(HTC_TREE_SPLITS)"
+puts "Clock tree: $::htc_tree_on_stack cells placed over supply via stacks"
 
 # Enables
 # The copies share their gate's enable and test enable, so those nets now

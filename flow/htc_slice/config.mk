@@ -118,6 +118,13 @@ export HTC_TREE_ROOT          = BUFx24_ASAP7_75t_SL
 export HTC_TREE_ROOT_TO_PIN   = 1 1
 export HTC_TREE_ROOT_REPEATER = BUFx24_ASAP7_75t_SL
 
+# Tree cells of these masters are centred on a supply via stack pair with
+# another pair on each side within their row. Placed at their loads' centre,
+# the taps over a bank were legalized into the last sites of a row beside it,
+# past the rail's last via stack, and had the worst static drop of the
+# routed slice (runs/2026-12-26-slice-ir.rst).
+export HTC_TREE_ON_STACKS     = BUFx24_ASAP7_75t_SL
+
 # The trim delays branches that arrive more than the tolerance ahead of
 # the latest sink. On the tree builder's own tree a tolerance of 40 ps took
 # 1,682 buffers and moved the latest sink from 626 to 686 ps, and 50 took

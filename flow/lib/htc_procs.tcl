@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# htc_procs.tcl  Pin and macro placement procedures for both levels
+# htc_procs.tcl  Pin, macro and cell placement procedures for both levels
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
@@ -204,4 +204,115 @@ proc htc_place_macro {inst x y orientation} {
   set y [htc_um [expr {$track - $pin_y}]]
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# -----------------------------------------------------------------------------
+# Cells on supply stacks
+# -----------------------------------------------------------------------------
+# The followpin rails reach the straps through via stacks from M2, where a
+# strap crosses them. A rail past the last stack of its row is fed from one
+# side, so a large cell there sees the worst static drop of the block. The
+# sites kept here are the stack pairs (VSS and VDD) of every row, without the
+# first and the last pair, by row y: {y {{row x...} ...}} in DBU.
+proc htc_stack_sites {} {
+  if {[info exists ::htc_stack_sites]} {
+    return $::htc_stack_sites
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stacks [dict create]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getRoutingLevel] != 2} continue
+        dict lappend stacks $net,[expr {([$box yMin] + [$box yMax]) / 2}] \
+          [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+
+  set sites [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rails {}
+    foreach net {VSS VDD} {
+      set xs {}
+      foreach y [list [$box yMin] [$box yMax]] {
+        if {[dict exists $stacks $net,$y]} {
+          foreach x [dict get $stacks $net,$y] {
+            if {$x >= [$box xMin] && $x <= [$box xMax]} {
+              lappend xs $x
+            }
+          }
+        }
+      }
+      lappend rails [lsort -integer $xs]
+    }
+    lassign $rails ground power
+    set centres {}
+    foreach x $ground {
+      set nearest ""
+      foreach other $power {
+        if {$nearest eq "" || abs($other - $x) < abs($nearest - $x)} {
+          set nearest $other
+        }
+      }
+      if {$nearest ne "" && abs($nearest - $x) < $dbu / 2} {
+        lappend centres [expr {($x + $nearest) / 2}]
+      }
+    }
+    set centres [lrange [lsort -integer $centres] 1 end-1]
+    if {[llength $centres]} {
+      dict lappend sites [$box yMin] [list $row $centres]
+    }
+  }
+  set ::htc_stack_sites $sites
+  set ::htc_stack_sites_used [dict create]
+  return $sites
+}
+
+# Move a cell to the free stack site nearest a location (DBU), centred on the
+# stack pair and in its row's orientation. Each site takes one cell, so the
+# cells placed here never compete for one spot in legalization.
+proc htc_place_on_stack {inst x y} {
+  set sites [htc_stack_sites]
+  set master [$inst getMaster]
+  set half [expr {[$master getWidth] / 2}]
+  set rows {}
+  foreach row_y [dict keys $sites] {
+    lappend rows [list [expr {abs($row_y - $y)}] $row_y]
+  }
+  set best ""
+  foreach pair [lsort -integer -index 0 $rows] {
+    lassign $pair distance_y row_y
+    if {$best ne "" && $distance_y >= $best_cost} break
+    foreach entry [dict get $sites $row_y] {
+      lassign $entry row centres
+      set box [$row getBBox]
+      set site_width [[$row getSite] getWidth]
+      foreach centre $centres {
+        set left [expr {[$box xMin] + (($centre - $half - [$box xMin]) / $site_width) * $site_width}]
+        if {$left < [$box xMin] || $left + 2 * $half > [$box xMax]} continue
+        if {[dict exists $::htc_stack_sites_used $row_y,$centre]} continue
+        set cost [expr {$distance_y + abs($left - $x)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $row $centre $left]
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "htc_place_on_stack: no free stack site for [$inst getName]"
+  }
+  lassign $best row centre left
+  dict set ::htc_stack_sites_used [[$row getBBox] yMin],$centre 1
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [[$row getBBox] yMin]
+  return $best_cost
 }

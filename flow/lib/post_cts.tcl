@@ -71,6 +71,9 @@ if {[info exists ::htc_macro_clock_pins]} {
     $copy setLocation $leaf_x $leaf_y
     $copy setPlacementStatus PLACED
     $copy setSourceType TIMING
+    if {[llength [info commands htc_tree_on_stack]]} {
+      htc_tree_on_stack $copy $leaf_x $leaf_y
+    }
     [$copy findITerm A] connect [[$leaf_driver findITerm A] getNet]
     set macro_net [odb::dbNet_create $block clkmacro_net_[llength $copies]]
     $macro_net setSigType CLOCK
