@@ -14,7 +14,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Groups
 # -----------------------------------------------------------------------------
 # Points are {object x y} in DBU. A group is halved along its longer side
-# until it holds at most count points within a half perimeter of span.
+# until it holds at most count points within a half perimeter of span. With
+# fewest set, a group over the count is cut in the ratio of the fewest parts
+# that meet it, so 136 registers make five leaves of 27 or 28 where halving
+# makes four of 34.
 proc htc_tree_span {points} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
@@ -22,19 +25,23 @@ proc htc_tree_span {points} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
-proc htc_tree_groups {points count span} {
+proc htc_tree_groups {points count span {fewest 0}} {
   if {[llength $points] < 2 ||
       ([llength $points] <= $count && ($span <= 0 || [htc_tree_span $points] <= $span))} {
     return [list $points]
+  }
+  set parts 2
+  if {$fewest && [llength $points] > $count} {
+    set parts [expr {max(2, ([llength $points] + $count - 1) / $count)}]
   }
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-  set half [expr {[llength $sorted] / 2}]
-  concat [htc_tree_groups [lrange $sorted 0 $half-1] $count $span] \
-    [htc_tree_groups [lrange $sorted $half end] $count $span]
+  set cut [expr {[llength $sorted] * ($parts / 2) / $parts}]
+  concat [htc_tree_groups [lrange $sorted 0 $cut-1] $count $span $fewest] \
+    [htc_tree_groups [lrange $sorted $cut end] $count $span $fewest]
 }
 
 proc htc_tree_centre {group} {
@@ -134,7 +141,7 @@ foreach gate $gates {
   set gate_net [$output getNet]
   set sinks [lmap iterm [lsearch -all -inline -not [$gate_net getITerms] $output] {htc_tree_point $iterm}]
   set index 0
-  foreach group [htc_tree_groups $sinks $leaf_sinks $leaf_span] {
+  foreach group [htc_tree_groups $sinks $leaf_sinks $leaf_span 1] {
     set leaf [htc_tree_driver [$db findMaster $leaf_buffer] clktree_leaf_$leaves $group]
     set leaf_point [list [htc_tree_point [$leaf findITerm A]]]
     if {$index == 0} {
@@ -165,7 +172,7 @@ foreach gate $gates {
 puts "Clock tree: $gate_copies clock gate copies, [llength $upper] gates in all"
 
 set free_leaves 0
-foreach group [htc_tree_groups $free $leaf_sinks $leaf_span] {
+foreach group [htc_tree_groups $free $leaf_sinks $leaf_span 1] {
   set leaf [htc_tree_driver [$db findMaster $leaf_buffer] clktree_leaf_$leaves $group]
   set inst [htc_tree_driver [$db findMaster $::env(HTC_TREE_GATE_BUFFER)] clktree_gate_$free_leaves \
     [list [htc_tree_point [$leaf findITerm A]]]]

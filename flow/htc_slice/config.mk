@@ -107,7 +107,11 @@ export CTS_BUF_LIST           = BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12_AS
 # two branches came out ahead of one cut in four, three cuts, smaller taps,
 # smaller leaves and other root places on trial trees of three placements
 # (runs/2026-12-26-slice-tree.rst).
-export HTC_TREE_LEAF_SINKS    = 40
+# Leaves hold at most 32 registers, and a group over that is cut into the
+# fewest parts that meet it. On the routed slice of 959e220 the 276 leaves of
+# 34 registers (a bank staging entry's 136 in four) reached 62.3 ps of
+# clock slew at TT against 60, and the 58 leaves of 32 at most 43.1 ps.
+export HTC_TREE_LEAF_SINKS    = 32
 export HTC_TREE_LEAF_SPAN_UM  = 35
 export HTC_TREE_LEAF_BUFFER   = BUFx24_ASAP7_75t_SL
 export HTC_TREE_GATE_BUFFER   = BUFx4_ASAP7_75t_SL
