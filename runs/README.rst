@@ -765,6 +765,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 0
      - not reached
      - 203 hold buffers at the global route
+   * - ce86c27
+     - htc_slice
+     - tree stage with the tree's BUFx24 cells over supply via stacks and leaves of at most 32 registers, after the tree's repair; static drop at SS 0.26% in place of 0.66% (flow's analysis, placement parasitics)
+     - -55.2
+     - -2.23
+     - +10.0
+     - not run
+     - not run
+     - 63,505 cells, 11,396.5 um2; clock 268.4 to 315.7 ps at SS (estimate)
 
 Records
 =======
@@ -874,3 +883,7 @@ Records
   no bench run answered (mutant 11), the stage of run registers that
   holds all 64 tags at once, and the cancelled pick behind the failure of
   seed 8 in the reclaim of a list still being filled.
+- 2026-12-26-slice-ir.rst: the routed slice's static drop at tree buffers
+  in the last sites of rows beside the banks and its clock slew on leaves
+  of 34 registers, the tree's large cells placed over supply via stacks
+  and leaves of at most 32, and their tree stage.
