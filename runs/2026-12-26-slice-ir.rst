@@ -106,15 +106,15 @@ bank's halo crosses no rail. The row of ``clktree_0_0_tap1`` (y 48.06 to
 Its last stacks are at 18.66 um (VSS) and 18.85 um (VDD), and the next
 strap pair, at 21.30 to 21.61 um, lies at the rail's end and in the halo
 and takes no via. The tap covers 19.60 to 21.22 um, so its whole current
-runs up to 2.6 um along a rail fed from one side. At 0.108 um from the row's end, the
-taps ``clktree_1_0_tap2``, ``clktree_0_0_tap5`` and the others are in the
-same place at the first sites of rows that start beside banks 2 and 8.
+runs up to 2.6 um along a rail fed from one side. The taps
+``clktree_1_0_tap2`` and ``clktree_0_0_tap5`` and the others stand the
+same way in the first sites of rows that start beside banks 2 and 8.
 
 The tree script placed each cell at the centre of its loads, and
 detailed placement moved it to the nearest free sites. For 36 of the 716
 BUFx24 cells that centre lies over a bank or its halo. The 21 gates of
-``clktree_0_0_tap1`` have their centre at (24.97, 48.23) um, inside bank
-0's halo. In all, 100 of the 716 large clock buffers had a rail fed from
+``clktree_0_0_tap1`` have their centre at (24.97, 48.23) um, over bank
+0. In all, 100 of the 716 large clock buffers had a rail fed from
 one side, and the worst drop among those fed from both sides was 2.00
 mV, against 4.15 mV for the others (tree stage, section 3).
 
@@ -130,8 +130,8 @@ flow/lib/htc_procs.tcl). A site takes one cell, so two tree cells never
 compete for one spot in legalization. The bank clock copies of
 flow/lib/post_cts.tcl are placed the same way. A cell lands within half
 a strap pitch of its loads' centre unless that site is taken, and where
-the centre is over a bank it lands at the second stack pair of the
-nearest row.
+the centre is over a bank it lands on the second stack pair from the
+end of the nearest row.
 
 No change to the grid was needed. Taps split into smaller buffers and
 denser straps beside the banks were not tried.
