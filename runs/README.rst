@@ -774,6 +774,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 0
      - 0; drc passes
      - 63,880 cells, 53.60%; IR 0.539% VDD, 0.638% VSS; clock slew 62.3 ps at TT
+   * - ce86c27
+     - htc_slice
+     - tree stage with the tree's BUFx24 cells over supply via stacks and leaves of at most 32 registers, after the tree's repair; static drop at SS 0.26% in place of 0.66% (flow's analysis, placement parasitics)
+     - -55.2
+     - -2.23
+     - +10.0
+     - not run
+     - not run
+     - 63,505 cells, 11,396.5 um2; clock 268.4 to 315.7 ps at SS (estimate)
 
 Records
 =======
@@ -887,3 +896,7 @@ Records
   routed in five iterations and its whole sign-off run, with the read
   crossbar's chain, the tap buffer's static drop and the clock slew at TT
   left open.
+- 2026-12-26-slice-ir.rst: the routed slice's static drop at tree buffers
+  in the last sites of rows beside the banks and its clock slew on leaves
+  of 34 registers, the tree's large cells placed over supply via stacks
+  and leaves of at most 32, and their tree stage.

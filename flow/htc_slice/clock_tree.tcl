@@ -14,7 +14,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Groups
 # -----------------------------------------------------------------------------
 # Points are {object x y} in DBU. A group is halved along its longer side
-# until it holds at most count points within a half perimeter of span.
+# until it holds at most count points within a half perimeter of span. With
+# fewest set, a group over the count is cut in the ratio of the fewest parts
+# that meet it, so 136 registers make five leaves of 27 or 28 where halving
+# makes four of 34.
 proc htc_tree_span {points} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
@@ -22,19 +25,23 @@ proc htc_tree_span {points} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
-proc htc_tree_groups {points count span} {
+proc htc_tree_groups {points count span {fewest 0}} {
   if {[llength $points] < 2 ||
       ([llength $points] <= $count && ($span <= 0 || [htc_tree_span $points] <= $span))} {
     return [list $points]
+  }
+  set parts 2
+  if {$fewest && [llength $points] > $count} {
+    set parts [expr {max(2, ([llength $points] + $count - 1) / $count)}]
   }
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-  set half [expr {[llength $sorted] / 2}]
-  concat [htc_tree_groups [lrange $sorted 0 $half-1] $count $span] \
-    [htc_tree_groups [lrange $sorted $half end] $count $span]
+  set cut [expr {[llength $sorted] * ($parts / 2) / $parts}]
+  concat [htc_tree_groups [lrange $sorted 0 $cut-1] $count $span $fewest] \
+    [htc_tree_groups [lrange $sorted $cut end] $count $span $fewest]
 }
 
 proc htc_tree_centre {group} {
@@ -55,6 +62,19 @@ proc htc_tree_point {iterm} {
   list $iterm $x $y
 }
 
+# Large tree cells go to the nearest free site over a supply via stack,
+# away from the row ends (htc_place_on_stack)
+proc htc_tree_on_stack {inst x y} {
+  if {![env_var_exists_and_non_empty HTC_TREE_ON_STACKS]} return
+  foreach pattern $::env(HTC_TREE_ON_STACKS) {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      htc_place_on_stack $inst $x $y
+      incr ::htc_tree_on_stack
+      return
+    }
+  }
+}
+
 # A cell of the tree, placed at the centre of its group, whose output net
 # takes the group's pins
 proc htc_tree_driver {master name group} {
@@ -64,6 +84,7 @@ proc htc_tree_driver {master name group} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   $inst setSourceType TIMING
+  htc_tree_on_stack $inst $x $y
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach point $group {
@@ -87,6 +108,7 @@ set leaf_sinks $::env(HTC_TREE_LEAF_SINKS)
 set leaf_span [expr {$::env(HTC_TREE_LEAF_SPAN_UM) * $dbu}]
 set leaf_buffer $::env(HTC_TREE_LEAF_BUFFER)
 set ::htc_tree_nets {}
+set ::htc_tree_on_stack 0
 
 set clock_net [[$block findBTerm clk] getNet]
 set gates {}
@@ -119,7 +141,7 @@ foreach gate $gates {
   set gate_net [$output getNet]
   set sinks [lmap iterm [lsearch -all -inline -not [$gate_net getITerms] $output] {htc_tree_point $iterm}]
   set index 0
-  foreach group [htc_tree_groups $sinks $leaf_sinks $leaf_span] {
+  foreach group [htc_tree_groups $sinks $leaf_sinks $leaf_span 1] {
     set leaf [htc_tree_driver [$db findMaster $leaf_buffer] clktree_leaf_$leaves $group]
     set leaf_point [list [htc_tree_point [$leaf findITerm A]]]
     if {$index == 0} {
@@ -150,7 +172,7 @@ foreach gate $gates {
 puts "Clock tree: $gate_copies clock gate copies, [llength $upper] gates in all"
 
 set free_leaves 0
-foreach group [htc_tree_groups $free $leaf_sinks $leaf_span] {
+foreach group [htc_tree_groups $free $leaf_sinks $leaf_span 1] {
   set leaf [htc_tree_driver [$db findMaster $leaf_buffer] clktree_leaf_$leaves $group]
   set inst [htc_tree_driver [$db findMaster $::env(HTC_TREE_GATE_BUFFER)] clktree_gate_$free_leaves \
     [list [htc_tree_point [$leaf findITerm A]]]]
@@ -232,6 +254,7 @@ set y [expr {int($y + $fraction_y * (([$pin_box yMin] + [$pin_box yMax]) / 2 - $
 set x [expr {max([$core xMin], min([$core xMax] - [[$root getMaster] getWidth], $x))}]
 set y [expr {max([$core yMin], min([$core yMax] - [[$root getMaster] getHeight], $y))}]
 $root setLocation $x $y
+htc_tree_on_stack $root $x $y
 
 # Repeaters halfway along the root's branches, where HTC_TREE_ROOT_REPEATER
 # names a cell
@@ -246,12 +269,14 @@ if {[env_var_exists_and_non_empty HTC_TREE_ROOT_REPEATER]} {
       [list [list $iterm $load_x $load_y]]]
     lassign [htc_tree_centre $halfway] repeater_x repeater_y
     $repeater setLocation $repeater_x $repeater_y
+    htc_tree_on_stack $repeater $repeater_x $repeater_y
     [$repeater findITerm A] connect $root_net
     incr index
   }
 }
 lappend ::htc_tree_nets $clock_net
 puts "Clock tree: [llength $upper] gates and free leaves on $::htc_tree_taps taps, cuts $::env(HTC_TREE_SPLITS)"
+puts "Clock tree: $::htc_tree_on_stack cells placed over supply via stacks"
 
 # Enables
 # The copies share their gate's enable and test enable, so those nets now
