@@ -1,12 +1,12 @@
 # -----------------------------------------------------------------------------
-# place.tcl  Routing keep-out over the slices before placement
+# place.tcl  Slice keep-out and column density before placement
 # -----------------------------------------------------------------------------
 # The slice's abstract is written from its placed database, so it blocks
 # only the layers that its cells and grid use so far, and the top's router
 # would cross the slices on M3 and M4. The routed slice will use M2 to M6,
 # so those layers are blocked over each slice here, short of a margin at
 # its edges where its pins are reached. The top crosses slices on M7 only.
-source $::env(HTC_FLOW_LIB)
+source [file join [file dirname [info script]] floorplan.tcl]
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -21,3 +21,26 @@ foreach slice [htc_macros_of htc_slice] {
   }
 }
 puts "Routing keep-out on M2 to M6 over [llength [htc_macros_of htc_slice]] slices"
+
+# Column density beside the slices next to the band
+# The placer spreads band logic into the west column beside u_slice1 and
+# u_slice2, and its nets then reach the band only across the slices' closed
+# layers. A partial blockage holds the column there to HTC_COLUMN_DENSITY
+# percent for global placement alone, with room left for the port buffers.
+# post_global_place.tcl removes it, since detailed placement would take it
+# as a full blockage.
+set column_density $::env(HTC_COLUMN_DENSITY)
+if {$column_density < 100} {
+  lassign [htc_band] band_low band_high
+  set reach [htc_dbu [expr {2 * $::env(HTC_CHANNEL)}]]
+  set column_low [[$block getCoreArea] xMin]
+  foreach slice [htc_macros_of htc_slice] {
+    set box [$slice getBBox]
+    if {[$box yMax] < $band_low - $reach || [$box yMin] > $band_high + $reach} {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block $column_low [$box yMin] [htc_slice_x] [$box yMax]]
+    $blockage setMaxDensity $column_density
+    puts "West column beside [$slice getName] held to $column_density% in global placement"
+  }
+}
