@@ -249,10 +249,13 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
 }
+# The parasitics are estimated again after the removal, since repair stops
+# on the destroyed net otherwise (EST-0104)
 if {[llength [$tap_net getITerms]] == 1} {
   odb::dbInst_destroy $tap
   odb::dbNet_destroy $tap_net
   puts "Slice tap unused, removed"
+  estimate_parasitics -placement
 }
 report_clock_skew -setup
 report_tns
