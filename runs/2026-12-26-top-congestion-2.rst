@@ -35,7 +35,7 @@ to cells in the west column beside u_slice1 (46) or u_slice2 (49), 14
 stay in the band, and 8 stay in the column beside u_slice2. The same
 script counted the placed cells of each edge column. The column is 6.48 um
 wide and is meant for the port buffers of the slices' data pins, yet
-beside u_slice1 and u_slice2 it holds far more band logic than port
+beside u_slice1 and u_slice2 it holds far more other cells than port
 buffers.
 
 .. list-table::
@@ -66,13 +66,13 @@ buffers.
      - 256, 18.7 um2
      - 1,972, 289.7 um2
 
-The other cells are scan flops, and-or gates and buffers of the band's
-west end, which the placer spreads into the column once the band's west
-end reaches the target density of 0.70. The column has no east-west
-tracks over the slice beside it, since the top closes M2 to M6 there, and
-its few north-south tracks are shared with the port buffers' wiring. The
-router therefore takes part of each net east across the slice's edge,
-where every such gcell overflows.
+Beside u_slice1 the other cells are mostly scan flops (271), buffers
+(325) and and-or gates, which the placer spread into the column beside
+the band's crowded west end. East of the column the top closes M2 to M6
+over the slice, so a gcell there has no east-west capacity. Every
+overflowing gcell of the report is such a gcell, so the router took the
+part of these nets that did not fit into the column's own tracks across
+the slice's edge.
 
 2 Fix
 =====
@@ -85,9 +85,8 @@ sites with fixed dummy cells, so the column keeps room for the port
 buffers. The detailed placer takes any blockage that is not soft as a full
 one, which would push the port buffers out of the column, so
 ``flow/htc/post_global_place.tcl`` removes the blockages once global
-placement ends, before the scan stitch's supplies are connected. Port
-buffers, repair buffers and hold buffers placed later can therefore still
-use the column.
+placement and the scan stitch have ended. Port buffers, repair buffers
+and hold buffers placed later can therefore still use the column.
 
 The first build held the west column alone (3aff979). The global placer
 read 13,639 dummy instances in place of 7,607 and converged in 4 min 7 s
@@ -192,7 +191,7 @@ The hold-buffer chains after the tree were traced back to their drivers
 (the same script). On main, 75 of 229 chains start at ports, none of them
 on ``hbm_rsp_data`` or ``enq_data``: 32 on ``reg_wdata``, 11 on
 ``scan_in``, 10 on ``enq_qid``, 8 on ``deq_req_qid`` and 8 on
-``reg_addr``. Another 116 start at flops and 31 at logic. The first build
+``reg_addr``. Another 116 start at flops, 31 at logic and 7 at macro outputs. The first build
 has 58 chains from ports, 262 from flops and 50 from logic. The data-port
 chains of the earlier build no longer appear on these views, so the
 port-buffer placement was left as it is.
