@@ -85,13 +85,16 @@ export PRE_GLOBAL_PLACE_TCL      = $(PROJECT_ROOT)/flow/htc/place.tcl
 export HTC_SLICE_ROUTING_MARGIN  = 1.08
 
 # Global placement holds the edge columns beside u_slice1 and u_slice2 to
-# this density in percent (flow/htc/place.tcl); 100 leaves them open. The
-# west column there had taken 284 and 297 um2 of band logic beside 19 um2
-# of port buffers, and the nets from it to the band overflowed over the
-# slices' west ends. With the west column held alone, the east column
-# beside u_slice2 took 330 um2 and overflowed in the same way.
-# post_global_place.tcl removes the blockages.
-export HTC_COLUMN_DENSITY       ?= 10
+# these densities in percent (flow/htc/place.tcl); 100 leaves a column
+# open. The west column there had taken 284 and 297 um2 of band logic
+# beside 19 um2 of port buffers, and the nets from it to the band
+# overflowed over the slices' west ends. With the west column held alone,
+# the east column beside u_slice2 took 330 um2 and overflowed in the same
+# way, where 290 um2 on main had not. With both sides at 10%, global
+# placement diverged after its routability rounds, so the east column is
+# held less. post_global_place.tcl removes the blockages.
+export HTC_WEST_COLUMN_DENSITY  ?= 10
+export HTC_EAST_COLUMN_DENSITY  ?= 30
 export POST_GLOBAL_PLACE_TCL     = $(PROJECT_ROOT)/flow/htc/post_global_place.tcl
 
 # Placement is not timing-driven. Timing-driven, it took 998 s in place of
