@@ -79,8 +79,10 @@ export MAX_ROUTING_LAYER   = M7
 
 # Placement
 # At 0.50 the placer spread the control logic into the outer channels and
-# the edge columns; 0.70 keeps it in the band and its two channels.
-export PLACE_DENSITY             = 0.70
+# the edge columns; 0.70 keeps most of it in the band and its two channels.
+# At 0.70 the band's west and east ends still spilled some 1,300 um2 into
+# the edge columns, and 0.75 holds more of it in the band.
+export PLACE_DENSITY             = 0.75
 export PRE_GLOBAL_PLACE_TCL      = $(PROJECT_ROOT)/flow/htc/place.tcl
 export HTC_SLICE_ROUTING_MARGIN  = 1.08
 
@@ -90,11 +92,12 @@ export HTC_SLICE_ROUTING_MARGIN  = 1.08
 # beside 19 um2 of port buffers, and the nets from it to the band
 # overflowed over the slices' west ends. With the west column held alone,
 # the east column beside u_slice2 took 330 um2 and overflowed in the same
-# way, where 290 um2 on main had not. With both sides at 10%, global
-# placement diverged after its routability rounds, so the east column is
-# held less. post_global_place.tcl removes the blockages.
+# way, where 290 um2 on main had not. With the east column held as well,
+# at 10% or 30%, global placement diverged after its routability rounds,
+# so the east column is left open. post_global_place.tcl removes the
+# blockages.
 export HTC_WEST_COLUMN_DENSITY  ?= 10
-export HTC_EAST_COLUMN_DENSITY  ?= 30
+export HTC_EAST_COLUMN_DENSITY  ?= 100
 export POST_GLOBAL_PLACE_TCL     = $(PROJECT_ROOT)/flow/htc/post_global_place.tcl
 
 # Placement is not timing-driven. Timing-driven, it took 998 s in place of
