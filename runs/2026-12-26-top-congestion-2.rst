@@ -102,8 +102,21 @@ Its global route ends with 331 overflowing gcells::
 Of the report's gcells, 258 now lie over the east 10 um of u_slice2,
 again without capacity, 21 in the band and one over u_slice1. Their nets
 join the band to the east column beside u_slice2 (43) or stay in that
-column's region (12). The second build (436212e) therefore holds both
-columns beside u_slice1 and u_slice2.
+column's region (12).
+
+Holding the east column as well did not place. With both columns beside
+u_slice1 and u_slice2 at 10% (436212e) the global placer read 20,425 dummy
+instances. Its overflow fell to 0.2235 at iteration 830, just after its
+routability rounds ended, and then rose while the wirelength grew
+thirtyfold (0.7364 and 3.0e7 um at iteration 1,000, 0.9130 at 3,590),
+so the run was stopped after 22 minutes. With the east column at 30%
+(25c8bdc) the placer read 31,735 dummy instances, since a partial
+blockage leaves its free sites scattered, and diverged in the same way
+after iteration 770 (0.2104). The earlier record of the edge columns saw
+the same divergence with full blockages. The third build (af4372a)
+leaves the east column open and raises the placement's target density
+from 0.70 to 0.75, so that the band itself keeps more of the logic that
+the west column no longer takes.
 
 The tree of the first build stopped in its setup repair with
 ``[ERROR EST-0104] inconsistent parasitics state``. No slice took the tree

@@ -765,7 +765,25 @@ violations, or sign-off's drc verdict where that check ran.
      - 0
      - not reached
      - 203 hold buffers at the global route
-
+   * - 1fb4e45
+     - htc
+     - global route after the tree, main on the slice's current tree views (baseline of the edge-column runs)
+     - -831.1
+     - -376.9
+     - -207.7 (SS)
+     - 684
+     - not reached
+     - placed -536.2 ps, 90,813 cells; 240 hold buffers; overflow over the west ends of u_slice1 and u_slice2; top registers 638.7 to 946.2 ps at SS (estimate)
+   * - f6670ad
+     - htc
+     - the same with the west column beside u_slice1 and u_slice2 held to 10% in global placement (3aff979)
+     - -1,011.2
+     - -418.6
+     - -40.6 (SS)
+     - 331
+     - not reached
+     - placed -577.8 ps, 91,652 cells; 413 hold buffers; overflow moved to the east end of u_slice2; WNS on u_slice3/test_mode, worst internal endpoint -737.9 ps against -745.1 ps
+ROWS_END
 Records
 =======
 

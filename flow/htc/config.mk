@@ -79,10 +79,9 @@ export MAX_ROUTING_LAYER   = M7
 
 # Placement
 # At 0.50 the placer spread the control logic into the outer channels and
-# the edge columns; 0.70 keeps most of it in the band and its two channels.
-# At 0.70 the band's west and east ends still spilled some 1,300 um2 into
-# the edge columns, and 0.75 holds more of it in the band.
-export PLACE_DENSITY             = 0.75
+# the edge columns; 0.70 keeps it in the band and its two channels. At 0.75
+# the band's own global route overflowed (17,603 in place of 331).
+export PLACE_DENSITY             = 0.70
 export PRE_GLOBAL_PLACE_TCL      = $(PROJECT_ROOT)/flow/htc/place.tcl
 export HTC_SLICE_ROUTING_MARGIN  = 1.08
 
