@@ -783,7 +783,16 @@ violations, or sign-off's drc verdict where that check ran.
      - 331
      - not reached
      - placed -577.8 ps, 91,652 cells; 413 hold buffers; overflow moved to the east end of u_slice2; WNS on u_slice3/test_mode, worst internal endpoint -737.9 ps against -745.1 ps
-ROWS_END
+   * - af4372a
+     - htc
+     - the same at a target density of 0.75 (withdrawn in ac44560)
+     - -1,068.4
+     - -398.6
+     - -140.1 (SS)
+     - 17,603
+     - not reached
+     - placed -526.9 ps, 90,395 cells; 224 hold buffers; 5,856 overflowing gcells in the band, worst internal endpoint -650.4 ps
+
 Records
 =======
 
@@ -888,3 +897,8 @@ Records
   prefetch decision's loads in the free list, the prefetch unit and the
   replenish unit from flops, the slices' scan outputs that now bound the
   WNS, and the ring's read address that leads the internal paths.
+- 2026-12-26-top-congestion-2.rst: band logic in the edge columns beside
+  u_slice1 and u_slice2 behind the top's remaining global-route overflow,
+  the west column held to a low density in global placement, the east
+  column whose hold made global placement diverge, and the higher target
+  density that was withdrawn.
