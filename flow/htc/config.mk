@@ -92,9 +92,10 @@ export HTC_SLICE_ROUTING_MARGIN  = 1.08
 # overflowed over the slices' west ends. With the west column held alone,
 # the east column beside u_slice2 took 330 um2 and overflowed in the same
 # way, where 290 um2 on main had not. With the east column held as well,
-# at 10% or 30%, global placement diverged after its routability rounds,
-# so the east column is left open. post_global_place.tcl removes the
-# blockages.
+# at 10% or 30%, global placement diverged, with or without its
+# routability rounds, so the east column is left open (50% converged in a
+# global placement alone, not yet routed). post_global_place.tcl removes
+# the blockages.
 export HTC_WEST_COLUMN_DENSITY  ?= 10
 export HTC_EAST_COLUMN_DENSITY  ?= 100
 export POST_GLOBAL_PLACE_TCL     = $(PROJECT_ROOT)/flow/htc/post_global_place.tcl
