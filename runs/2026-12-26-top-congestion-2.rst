@@ -315,10 +315,9 @@ databases copied back as ``3_place.odb``, ``3_7_slvt_swap.odb``,
 ``4_1_cts.odb`` and ``4_cts.odb`` in the flow's results, and its logs.
 The intermediate placement results of the later builds were removed; the
 SDC files there come from the last build, written from the same
-constraints. The flow at the last
-commit of this record places as that build did (west column at 10%, east
-column open, target density 0.70), but the folder was not rebuilt from
-it.
+constraints. The flow of 621e7b7 places as that build did (west column
+at 10%, east column open, target density 0.70), but the folder was not
+rebuilt from it.
 
 6 Not run and open
 ==================
