@@ -783,6 +783,33 @@ violations, or sign-off's drc verdict where that check ran.
      - not run
      - not run
      - 63,505 cells, 11,396.5 um2; clock 268.4 to 315.7 ps at SS (estimate)
+   * - 1fb4e45
+     - htc
+     - global route after the tree, main on the slice's current tree views (baseline of the edge-column runs)
+     - -831.1
+     - -376.9
+     - -207.7 (SS)
+     - 684
+     - not reached
+     - placed -536.2 ps, 90,813 cells; 240 hold buffers; overflow over the west ends of u_slice1 and u_slice2; top registers 638.7 to 946.2 ps at SS (estimate)
+   * - f6670ad
+     - htc
+     - the same with the west column beside u_slice1 and u_slice2 held to 10% in global placement (3aff979)
+     - -1,011.2
+     - -418.6
+     - -40.6 (SS)
+     - 331
+     - not reached
+     - placed -577.8 ps, 91,652 cells; 413 hold buffers; overflow moved to the east end of u_slice2; WNS on u_slice3/test_mode, worst internal endpoint -737.9 ps against -745.1 ps
+   * - af4372a
+     - htc
+     - the same at a target density of 0.75 (withdrawn in ac44560)
+     - -1,068.4
+     - -398.6
+     - -140.1 (SS)
+     - 17,603
+     - not reached
+     - placed -526.9 ps, 90,395 cells; 224 hold buffers; 5,856 overflowing gcells in the band, worst internal endpoint -650.4 ps
 
 Records
 =======
@@ -900,3 +927,8 @@ Records
   in the last sites of rows beside the banks and its clock slew on leaves
   of 34 registers, the tree's large cells placed over supply via stacks
   and leaves of at most 32, and their tree stage.
+- 2026-12-26-top-congestion-2.rst: band logic in the edge columns beside
+  u_slice1 and u_slice2 behind the top's remaining global-route overflow,
+  the west column held to a low density in global placement, the east
+  column whose hold made global placement diverge, and the higher target
+  density that was withdrawn.

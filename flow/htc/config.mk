@@ -79,10 +79,26 @@ export MAX_ROUTING_LAYER   = M7
 
 # Placement
 # At 0.50 the placer spread the control logic into the outer channels and
-# the edge columns; 0.70 keeps it in the band and its two channels.
+# the edge columns; 0.70 keeps it in the band and its two channels. At 0.75
+# the band's own global route overflowed (17,603 in place of 331).
 export PLACE_DENSITY             = 0.70
 export PRE_GLOBAL_PLACE_TCL      = $(PROJECT_ROOT)/flow/htc/place.tcl
 export HTC_SLICE_ROUTING_MARGIN  = 1.08
+
+# Global placement holds the edge columns beside u_slice1 and u_slice2 to
+# these densities in percent (flow/htc/place.tcl); 100 leaves a column
+# open. The west column there had taken 284 and 297 um2 of band logic
+# beside 19 um2 of port buffers, and the nets from it to the band
+# overflowed over the slices' west ends. With the west column held alone,
+# the east column beside u_slice2 took 330 um2 and overflowed in the same
+# way, where 290 um2 on main had not. With the east column held as well,
+# at 10% or 30%, global placement diverged, with or without its
+# routability rounds, so the east column is left open (50% converged in a
+# global placement alone, not yet routed). post_global_place.tcl removes
+# the blockages.
+export HTC_WEST_COLUMN_DENSITY  ?= 10
+export HTC_EAST_COLUMN_DENSITY  ?= 100
+export POST_GLOBAL_PLACE_TCL     = $(PROJECT_ROOT)/flow/htc/post_global_place.tcl
 
 # Placement is not timing-driven. Timing-driven, it took 998 s in place of
 # 289 s, and the scan stitch after it found a top scan_in that fed logic
