@@ -207,7 +207,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/htc/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/htc/post_global_route.tcl
 
 # Finish
-# The slices' layout comes from their own GDS, which sign-off merges; the
-# memories and register files have empty GDS cells in the kit
-export GDS_ALLOW_EMPTY      = fake.*|htc_slice
+# The slices' layout is merged from their own GDS, since sign-off's LVS
+# holds each cell of the GDS to its library's layout; the memories and
+# register files have empty GDS cells in the kit
+export ADDITIONAL_GDS      += $(PROJECT_ROOT)/build/htc_slice/base/final.gds
+export GDS_ALLOW_EMPTY      = fake.*
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/htc/final.tcl
