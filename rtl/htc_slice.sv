@@ -211,10 +211,20 @@ module htc_slice #(
   // a cycle, so at most one bank puts data on each chain. Writeback data
   // leaves on one port per cell of a block, so the even and the odd banks
   // each have a writeback chain of their own.
+  //
+  // The departure chain is cut in two halves, east and west of bank
+  // DEPARTURE_SPLIT, which are joined at the departure register. Through all
+  // twelve banks the chain was twelve gates long and missed setup at SS by
+  // up to 80 ps on the routed slice; the east half now crosses the west
+  // half on plain wire.
+  localparam int DEPARTURE_SPLIT = BANKS / 2;
+
   logic [127:0]     departure_chain [BANKS + 1];
   logic [127:0]     writeback_chain [BANKS + 2];
+  logic [127:0]     departure_west_in;
 
   assign departure_chain[BANKS] = '0;
+  assign departure_west_in      = '0;
   assign writeback_chain[0]     = '0;
   assign writeback_chain[1]     = '0;
 
@@ -237,7 +247,7 @@ module htc_slice #(
       .writeback_row        (writeback_row[b % 2]),
       .departure_data_valid (departure_data_valid[b]),
       .writeback_data_valid (writeback_data_valid[b]),
-      .departure_chain_in   (departure_chain[b + 1]),
+      .departure_chain_in   (b == DEPARTURE_SPLIT - 1 ? departure_west_in : departure_chain[b + 1]),
       .writeback_chain_in   (writeback_chain[b]),
       .departure_chain_out  (departure_chain[b]),
       .writeback_chain_out  (writeback_chain[b + 2])
@@ -254,7 +264,7 @@ module htc_slice #(
   logic              departure_arrives;
   logic [1:0]        writeback_arrives;
 
-  assign departure_read_data    = departure_chain[0];
+  assign departure_read_data    = departure_chain[0] | departure_chain[DEPARTURE_SPLIT];
   assign writeback_read_data[0] = writeback_chain[BANKS];
   assign writeback_read_data[1] = writeback_chain[BANKS + 1];
   assign departure_arrives      = departure_data_valid != '0;
@@ -332,5 +342,14 @@ module htc_slice #(
 
   writeback_slot_range : assert property (@(posedge clk) disable iff (!(reset_n & rst_n))
     (!head_valid[0] | (head_bank[0] != '0)) & (!head_valid[1] | (head_bank[1] != '0)));
+
+  // A half of the departure chain carries a word only in the cycle after a
+  // departure read of one of its own banks, so the join at the register
+  // gives the word of the whole chain.
+  departure_west_quiet : assert property (@(posedge clk) disable iff (!(reset_n & rst_n))
+    (departure_data_valid[DEPARTURE_SPLIT-1:0] != '0) | (departure_chain[0] == '0));
+
+  departure_east_quiet : assert property (@(posedge clk) disable iff (!(reset_n & rst_n))
+    (departure_data_valid[BANKS-1:DEPARTURE_SPLIT] != '0) | (departure_chain[DEPARTURE_SPLIT] == '0));
 
 endmodule
