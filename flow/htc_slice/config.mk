@@ -129,6 +129,12 @@ export HTC_CLOCK_TRIM_PS      = 50
 # each of the 5,917 endpoints that the tree left failing.
 export TNS_END_PERCENT        = 10
 
+# Slew is repaired to 20% under the Liberty limit of 320 ps. On the routed
+# slice of runs/2026-12-26-slice-tree.rst, 113 pins on 11 nets were over
+# the limit by up to 43 ps, each net 77 to 117 um long or an x1 driver on
+# 32 loads, which the global route's repair had passed on its estimate.
+export SLEW_MARGIN = 20
+
 # Hold is repaired 10 ps past zero, because a block's hold read 4 to 6 ps
 # worse in the top's flat timing than alone
 export HOLD_SLACK_MARGIN = 10
