@@ -73,17 +73,26 @@ module htc_slice_output_fifo (
   // The data word loads in groups of 16 bits, each through a load select of
   // its own with its own copy of the valid flag, so that ready drives eight
   // gates and no single net reaches all 128 multiplexers.
+  //
+  // Every control register of the stage and the FIFOs takes ready through
+  // a select of its own, a module kept in synthesis, with the reset already
+  // applied to both outcomes. As plain flops with a reset, synthesis folded
+  // ready into their enable and pop logic, four gates ahead of the register.
   for (genvar g = 0; g < GROUPS; g++) begin : g_load
     logic             valid_copy;
+    logic             valid_copy_next;
     (* keep *) logic  load;
+
+    htc_slice_ready_select u_valid_select (
+      .ready    (ready),
+      .if_ready (reset_n & valid_if_ready),
+      .if_hold  (reset_n & valid_if_hold),
+      .next     (valid_copy_next)
+    );
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        valid_copy <= 1'b0;
-      end else begin
-        valid_copy <= ready ? valid_if_ready : valid_if_hold;
-      end
+      valid_copy <= valid_copy_next;
     end
 
     assign load = ready | ~valid_copy;
@@ -95,12 +104,19 @@ module htc_slice_output_fifo (
     end
   end
 
+  logic valid_next;
+  logic cell_next;
+
+  htc_slice_ready_select #(.WIDTH(2)) u_stage_select (
+    .ready    (ready),
+    .if_ready ({reset_n & valid_if_ready, reset_n & cell_if_ready}),
+    .if_hold  ({reset_n & valid_if_hold, reset_n & cell_if_hold}),
+    .next     ({valid_next, cell_next})
+  );
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      valid <= 1'b0;
-    end else begin
-      valid <= ready ? valid_if_ready : valid_if_hold;
-    end
+    valid     <= valid_next;
+    next_cell <= cell_next;
   end
 
   // Whether the stage loads a beat, for either value of ready
@@ -112,13 +128,23 @@ module htc_slice_output_fifo (
   assign cell_if_ready  = next_cell ^ load_ready;
   assign cell_if_hold   = next_cell ^ load_hold;
 
+  // Plain form of the stage's registers, for the checks alone
+  logic valid_plain;
+  logic cell_plain;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      next_cell <= 1'b0;
+      valid_plain <= 1'b0;
+      cell_plain  <= 1'b0;
     end else begin
-      next_cell <= ready ? cell_if_ready : cell_if_hold;
+      valid_plain <= ready ? valid_if_ready : valid_if_hold;
+      cell_plain  <= ready ? cell_if_ready : cell_if_hold;
     end
   end
+
+  stage_select_form : assert property (@(posedge clk) disable iff (!rst_n)
+    (valid == valid_plain) & (next_cell == cell_plain)
+    & (g_load[0].valid_copy == valid_plain) & (g_load[GROUPS-1].valid_copy == valid_plain));
 
   // -----------------------------------------------------------------------------
   // Cell FIFOs
@@ -172,21 +198,47 @@ module htc_slice_output_fifo (
     assign lap_if_ready    = read_lap ^ (pop_ready & read_select[DEPTH-1]);
     assign lap_if_hold     = read_lap ^ (pop_hold & read_select[DEPTH-1]);
 
+    logic [DEPTH:0] read_next_ready;
+    logic [DEPTH:0] read_next_hold;
+    logic [DEPTH:0] read_next_value;
+
+    assign read_next_ready = reset_n ? {lap_if_ready, select_if_ready} : {1'b0, DEPTH'(1)};
+    assign read_next_hold  = reset_n ? {lap_if_hold, select_if_hold} : {1'b0, DEPTH'(1)};
+
+    htc_slice_ready_select #(.WIDTH(DEPTH + 1)) u_read_select (
+      .ready    (ready),
+      .if_ready (read_next_ready),
+      .if_hold  (read_next_hold),
+      .next     (read_next_value)
+    );
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         write_select <= DEPTH'(1);
         write_lap    <= 1'b0;
-        read_select  <= DEPTH'(1);
-        read_lap     <= 1'b0;
-      end else begin
-        if (push[c]) begin
-          write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
-          write_lap    <= write_lap ^ write_select[DEPTH-1];
-        end
-        read_select <= ready ? select_if_ready : select_if_hold;
-        read_lap    <= ready ? lap_if_ready : lap_if_hold;
+      end else if (push[c]) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+        write_lap    <= write_lap ^ write_select[DEPTH-1];
       end
     end
+
+    always_ff @(posedge clk) begin
+      {read_lap, read_select} <= read_next_value;
+    end
+
+    // Plain form of the read pointer, for the checks alone
+    logic [DEPTH:0] read_plain;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        read_plain <= {1'b0, DEPTH'(1)};
+      end else begin
+        read_plain <= ready ? {lap_if_ready, select_if_ready} : {lap_if_hold, select_if_hold};
+      end
+    end
+
+    read_select_form : assert property (@(posedge clk) disable iff (!rst_n)
+      {read_lap, read_select} == read_plain);
 
     for (genvar k = 0; k < DEPTH; k++) begin : g_entry
       logic         entry_clk;
