@@ -70,18 +70,18 @@ module htc_slice_output_fifo (
                    | ({128{take_head[0]}} & head_data[0])
                    | ({128{take_head[1]}} & head_data[1]);
 
-  // The data word loads in groups of 16 bits, each through a load select of
-  // its own with its own copy of the valid flag, so that ready drives eight
-  // gates and no single net reaches all 128 multiplexers.
-  //
-  // Every control register of the stage and the FIFOs takes ready through
-  // a select of its own, a module kept in synthesis, with the reset already
-  // applied to both outcomes. As plain flops with a reset, synthesis folded
-  // ready into their enable and pop logic, four gates ahead of the register.
+  // Every register of the stage and the FIFOs' read pointers takes ready
+  // through a select of its own, a module kept in synthesis, with the reset
+  // already applied to both outcomes. As plain flops with a reset or a load
+  // enable, synthesis folded ready into their enable and pop logic, four
+  // gates ahead of the register. The data word has a copy of the valid flag
+  // for each group of 16 bits, which picks its outcome for ready low.
   for (genvar g = 0; g < GROUPS; g++) begin : g_load
-    logic             valid_copy;
-    logic             valid_copy_next;
-    (* keep *) logic  load;
+    logic                   valid_copy;
+    logic                   valid_copy_next;
+    logic [GROUP_WIDTH-1:0] data_if_hold;
+    logic [GROUP_WIDTH-1:0] data_next;
+    logic [GROUP_WIDTH-1:0] data_plain;
 
     htc_slice_ready_select u_valid_select (
       .ready    (ready),
@@ -95,13 +95,29 @@ module htc_slice_output_fifo (
       valid_copy <= valid_copy_next;
     end
 
-    assign load = ready | ~valid_copy;
+    assign data_if_hold = valid_copy ? data[g*GROUP_WIDTH +: GROUP_WIDTH]
+                                     : next_data[g*GROUP_WIDTH +: GROUP_WIDTH];
+
+    htc_slice_ready_select #(.WIDTH(GROUP_WIDTH)) u_data_select (
+      .ready    (ready),
+      .if_ready (next_data[g*GROUP_WIDTH +: GROUP_WIDTH]),
+      .if_hold  (data_if_hold),
+      .next     (data_next)
+    );
 
     always_ff @(posedge clk) begin
-      if (load) begin
-        data[g*GROUP_WIDTH +: GROUP_WIDTH] <= next_data[g*GROUP_WIDTH +: GROUP_WIDTH];
+      data[g*GROUP_WIDTH +: GROUP_WIDTH] <= data_next;
+    end
+
+    // Plain form of the word's load, for the checks alone
+    always_ff @(posedge clk) begin
+      if (ready | ~valid_copy) begin
+        data_plain <= next_data[g*GROUP_WIDTH +: GROUP_WIDTH];
       end
     end
+
+    data_select_form : assert property (@(posedge clk) disable iff (!rst_n)
+      data[g*GROUP_WIDTH +: GROUP_WIDTH] == data_plain);
   end
 
   logic valid_next;
