@@ -765,6 +765,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 0
      - not reached
      - 203 hold buffers at the global route
+   * - 8cb4a3c
+     - htc_slice
+     - tree stage with the departure chain cut at bank 6, bank drivers out of a bank at x2, a 20% slew margin and wb_ready through kept selects; main at 32fa09c reads -51.8 ps, -2.17 ns in the same build, and the same swap on a copy of the routed slice takes it from -145.6 to -79.3 ps (estimate)
+     - -13.7 (-16.3 in func)
+     - -0.15
+     - -2.7 (flow's report)
+     - not run
+     - not run
+     - 66,653 cells, 11,587.0 um2; no pin over 320 ps of slew at the tree stage (105 at 32fa09c)
 
 Records
 =======
@@ -874,3 +883,8 @@ Records
   no bench run answered (mutant 11), the stage of run registers that
   holds all 64 tags at once, and the cancelled pick behind the failure of
   seed 8 in the reclaim of a list still being filled.
+- 2026-12-26-slice-timing.rst: the routed slice's setup misses by group
+  and cause, its slew pins, the departure chain cut in two, the bank
+  drivers sized to x2, the slew margin and the kept ready selects of the
+  output stage, measured at the tree stage and on a copy of the routed
+  slice.
