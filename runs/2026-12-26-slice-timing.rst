@@ -1,6 +1,6 @@
-==========================================
+============================================
 Slice setup and slew on the slice's own tree
-==========================================
+============================================
 
 The slice ``htc_slice`` with its own clock tree (runs/2026-12-26-slice-tree.rst)
 was routed clean by main's flow, and its final database, SPEF and netlist
