@@ -142,9 +142,15 @@ after the clock pin (early derate), against 308.4 ps for the register at
 the mean arrival, from which the port budgets count, and 322.7 ps for bank
 0's macro, so the tree's spread costs these paths 35 to 80 ps.
 
-The sign-off run of the same layout read the same worst path and slack
-(its func SS setup report, -0.1456 ns), and its func SS slew report lists
-114 pins over the limit.
+The whole sign-off run on the same layout (signoff 1.6d) reads::
+
+    fail setup/func/SS: -0.14563 ns (at least 0), g_bank[0].u_bank/u_ram.u_macro/rd_out[93]
+         to u_output_fifo.data[93]$_DFFE_PP_/D; 276 of 30221 endpoints miss, by 7.651 ns in all
+    fail slew/func/SS: 113 pins over; worst g_bank[7].u_bank/g_entry[2].shift_data[3]$_DFF_P_/SI 0.3633 ns
+
+with hold at FF +0.98 ps, setup at TT +39.9 ps and at FF +88.6 ps, and
+its port skew item puts the output stage's ``data[48]`` 37.6 ps ahead of
+the mean clock arrival, against a window of 58.8 ps.
 
 2 Slew on the routed slice
 ==========================
@@ -510,7 +516,8 @@ layout, which the cut of 4176110 shortens only in a new build.
   are fill buffer read indexes, whose paths to the bank staging went
   from -13.4 to -52.9 ps (275 endpoints, TNS from -3.11 to -6.47 ns).
   It would need leaves of the output stage's own in the tree, and it was
-  not built.
+  not built. The port skew window of 58.8 ps around the mean leaves room
+  for it, since those registers sit 35 to 40 ps ahead of the mean.
 - The ``$past`` form of the output stage's checks (section 3).
 
 7 Not run and open
