@@ -210,11 +210,11 @@ their worst pin.
      - 23.0
      - 321.2
 
-Five are x1 flops that drive a scan hop of 85 to 98 um besides their own
-logic, three are x1 inverters on 32 loads, and three are long nets. The
-global route's repair pass had brought every slew under the limit on its
-own estimate (45 misses repaired, runs/2026-12-26-slice-tree.rst), so the
-detailed route's wires are heavier than that estimate on these nets.
+Five are x1 flops on nets of 85 to 98 um, three are x1 inverters on 32
+loads, and three are other long nets. The global route's repair pass had
+found 45 slew misses on its own estimate and repaired them
+(runs/2026-12-26-slice-tree.rst), so the detailed route's wires are
+heavier than that estimate on these nets.
 
 3 Changes
 =========
@@ -260,8 +260,9 @@ unchanged.
        with the group's valid copy picking the outcome for ready low.
 
 In the routed slice the repair had left the departure read select's 32
-loads on a string of four ``BUFx3``; the cut takes that path from -79.6
-ps to a path of six gates, so the select was not split.
+loads on a string of four ``BUFx3`` (170 ps). With the cut that path
+passes six chain gates, and the departure groups pass at the tree stage
+of step 1 and step 2, so the select was not split.
 
 The kept select exists because synthesis does not hold the two outcomes
 apart on its own. The RTL already formed ``select_if_ready`` and
@@ -306,11 +307,11 @@ plain-form registers, which take the same inputs at the same edge, agree
 in every cycle of every run. The cause of the ``$past`` difference under
 Verilator was not traced, and that form was replaced.
 
-``signoff run signoff/htc_slice.toml --only lock,design,bench -j 2 --out
+``signoff run signoff/htc_slice.toml --only lock,design,bench --out
 build/so_bench_N`` and ``signoff run signoff/htc.toml --only
-lock,design,bench -j 2 --out build/so_topbench_N`` pass at every RTL step
-(some of them with ``-j 1`` beside the layout run), with the figures of
-main:
+lock,design,bench --out build/so_topbench_N`` pass at every RTL step, with
+the figures of main. so_bench_4 ran with ``-j 2`` and the others with ``-j
+1`` beside the layout runs.
 
 .. list-table::
    :header-rows: 1
