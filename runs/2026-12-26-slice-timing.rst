@@ -529,9 +529,10 @@ layout, which the cut of 4176110 shortens only in a new build.
   145.6 ps of setup where its global route had read 61.2 ps, and the
   sizing of ac373a5 and the slew margin were chosen for that difference;
   whether they cover it is open.
-- The global route of step 2 was started from its tree database
-  (``do-5_1_grt``, 2 threads); its figures are in section 8 if it ended
-  in time.
+- The global route of step 2 was started from its tree database (the
+  flow's ``do-5_1_grt`` on 2 threads, beside the other jobs) and was
+  stopped after 36 minutes, still in pin access (30,000 instance groups
+  done), so no step has a global-route figure.
 - ``wb_ready`` still misses at the tree stage (-16.3 ps on 12 control
   registers and -10.2 ps on 15 data registers at step 2), and hold after
   the tree's repair at step 2 is -2.7 ps on a data register of the
