@@ -810,6 +810,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 17,603
      - not reached
      - placed -526.9 ps, 90,395 cells; 224 hold buffers; 5,856 overflowing gcells in the band, worst internal endpoint -650.4 ps
+   * - 8cb4a3c
+     - htc_slice
+     - tree stage with the departure chain cut at bank 6, bank drivers out of a bank at x2, a 20% slew margin and wb_ready through kept selects; main at 32fa09c reads -51.8 ps, -2.17 ns in the same build, and the same swap on a copy of the routed slice takes it from -145.6 to -79.3 ps (estimate)
+     - -13.7 (-16.3 in func)
+     - -0.15
+     - -2.7 (flow's report)
+     - not run
+     - not run
+     - 66,653 cells, 11,587.0 um2; no pin over 320 ps of slew at the tree stage (105 at 32fa09c)
 
 Records
 =======
@@ -932,3 +941,8 @@ Records
   the west column held to a low density in global placement, the east
   column whose hold made global placement diverge, and the higher target
   density that was withdrawn.
+- 2026-12-26-slice-timing.rst: the routed slice's setup misses by group
+  and cause, its slew pins, the departure chain cut in two, the bank
+  drivers sized to x2, the slew margin and the kept ready selects of the
+  output stage, measured at the tree stage and on a copy of the routed
+  slice.
