@@ -819,6 +819,15 @@ violations, or sign-off's drc verdict where that check ran.
      - not run
      - not run
      - 66,653 cells, 11,587.0 um2; no pin over 320 ps of slew at the tree stage (105 at 32fa09c)
+   * - 1fb4e45
+     - htc
+     - detailed route through iteration 0 (6 threads) on the slice's own-tree views, sign-off's layout and timing checks (a850dde)
+     - -879.5 (sign-off)
+     - -309
+     - -208.2 (FF)
+     - 684
+     - 69,999 after iteration 0; drc not run
+     - 209,125 instances; IR 2.89% VDD, 3.21% VSS; LVS 2,822 shorts
 
 Records
 =======
@@ -946,3 +955,8 @@ Records
   drivers sized to x2, the slew margin and the kept ready selects of the
   output stage, measured at the tree stage and on a copy of the routed
   slice.
+- 2026-12-26-top-route-5.rst: the top on the slice's own tree routed
+  through iteration 0, its global route's lengthened leaf net, the
+  repair pass on the global route that was stopped, and sign-off's first
+  layout and timing figures on a routed top with the empty slice cell
+  that LVS rejected.

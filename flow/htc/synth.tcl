@@ -1,11 +1,12 @@
 # -----------------------------------------------------------------------------
 # synth.tcl  Slice parameters, kept drivers and register arrays
 # -----------------------------------------------------------------------------
-# Slang copies the slice's parameter, and the index of a loop in one of its
-# functions (b, and c in the slice's RTL of c025c1c), onto each black-box
-# instance; the netlist reader of OpenROAD then rejects the instances. The
-# slices are built with their defaults.
-setparam -unset BANKS -unset b -unset c t:htc_slice
+# Slang copies the slice's parameter, its local parameters (DEPARTURE_SPLIT)
+# and the index of a loop in one of its functions (b, and c in the slice's
+# RTL of c025c1c) onto each black-box instance; the netlist reader of
+# OpenROAD then rejects the instances. The slices are built with their
+# defaults.
+setparam -unset BANKS -unset DEPARTURE_SPLIT -unset b -unset c t:htc_slice
 
 # The cell that drives a kept net is kept too. The attribute on the net
 # alone does not stop opt_merge, which joined the RTL's copies of a flop

@@ -31,25 +31,24 @@ registers at 261 to 340 ps at SS (runs/2026-12-26-slice-route-tree.rst).
 A post-route ECO stage (`make slice-eco`) exists but has not yet
 finished its route on a slice (runs/2026-12-25-slice-eco.rst).
 
-The top was built on the fifth RTL pass to its global route (9,866
-overflowing gcells, most in the band) and finished without signal wires.
-Its rtl, equiv, gatesim, structure, crossings, macros, placement and grid
-checks pass (runs/2026-12-25-top-route-3.rst). A detailed route on that
-global route reached a tenth of its first iteration in 48 minutes and was
-stopped (runs/2026-12-25-top-route-4.rst), so the top's timing, power,
-IR, routing, DRC and LVS are not judged. On main's RTL, with the slice's
-per-layer route capacity and H-tree buffers at most 100 um apart, the
-top's global route ends with 1,141 overflowing gcells and none in the
-band, and the top's registers are clocked at 699 to 1,042 ps at SS
-(runs/2026-12-26-top-congestion.rst), against an insertion limit of
-595 ps. The top's grid no longer runs M5 and M6 straps through the
-slices (runs/2026-12-25-slice-abstract.rst). The seventh RTL pass places the top at -530.6 ps
-against the target of -59 ps, on the routed slice's views, where main
-before it placed at -1,003.0 ps (runs/2026-12-26-top-timing-7.rst); the
-slices' scan outputs at the top's ports miss by about 474 ps in func mode
-on every placement. The RTL
-is not frozen. Every open item stands in `signoff/pending` with its
-figure and cause.
+The top was built on the seventh timing pass's RTL (1fb4e45) on the
+views of the slice's own tree and routed through the flow's limit of
+iteration 0, which left 69,999 violations after 2 h 53 min on 6 threads
+(runs/2026-12-26-top-route-5.rst). It is the first top with signal
+wires that sign-off has timed. Its placement, grid, structure,
+equivalence, crossings, macros, parasitics, corners and power checks
+pass. Setup misses by 879.5 ps at SS on 1,967 endpoints, hold by
+208.2 ps at FF on scan inputs, slew on 3,618 pins, and the static drop
+is 2.89% on VDD against 1.5%. The top's GDS had carried an empty slice
+cell, which LVS rejects, and the flow now merges the slices' GDS. Since
+that build the west edge column is held to 10% in global placement,
+which takes the global route's overflow from 684 to 331 gcells
+(runs/2026-12-26-top-congestion-2.rst), and the scan ports take no
+external delay in func mode, where the specification gives them no
+budget (constraints/htc.sdc). The top's registers are clocked at 699 to
+1,042 ps at SS on the tree's estimate, against an insertion limit of
+595 ps. The RTL is not frozen. Every open item stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
@@ -68,17 +67,17 @@ abstract, so they are estimates.
 | Bench runs | all pass | 16 of 16 bench items at the top, 15 of 15 at the slice; `closes` passes from seeds 1 to 8 and `cache` from seeds 1 to 7 (seed 8 needs 20,020 of the 20,000 cycles allowed, limitation L1), and `reset_both` from seeds 1 to 200 from random and zero starts; run `registers` from seeds 1 to 40 in a local build; every run also passed on the top's synthesized and final netlists at d239706, before the stages refresh slots and every tag in flight of run `registers` (not run since) | signoff 1.6d bench, commit cf17305 (top); local Verilator build of `registers`, commit cf17305 (runs/2026-12-26-mutant-prefetch.rst); whole slice run, commit f13a72b; gatesim on the top, commit d239706; `reset_both` seeds on a local Verilator build, commit 96ad315 (runs/2026-12-25-reset-both-watchdog.rst) |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | 57,644 without buffers and ties; size passes | whole slice run, signoff 1.6d, commit f13a72b |
 | Slice utilization with scan | about 50% (45 to 55%) | 53.60% after routing (11,386.4 um2 of cells, 63,880 cells); passes | `make check-utilization LEVEL=htc_slice` on the routed slice, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst) |
-| Slice setup WNS at SS | 0 at sign-off | -145.6 ps at SS (276 endpoints, 7.65 ns in all), +39.9 ps at TT, +88.6 ps at FF; hold passes at every corner (+1.0 ps at FF); slew over 0.32 ns on 113 pins at SS (open, estimate: typical-only bank views) | whole slice run, signoff 1.6d, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst) |
+| Slice setup WNS at SS | 0 at sign-off | -145.6 ps at SS (276 endpoints, 7.65 ns in all), +39.9 ps at TT, +88.6 ps at FF; hold passes at every corner (+1.0 ps at FF); slew over 0.32 ns on 113 pins at SS (open, estimate: typical-only bank views); with the departure chain cut in two, the output stage's kept selects, x2 drive out of the banks and a slew margin, -16.3 ps on 31 endpoints and no slew miss at the tree stage (estimate, not routed) | whole slice run, signoff 1.6d, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst); runs/2026-12-26-slice-timing.rst |
 | Slice routing | 0 violations | 0: the detailed route closes in iteration 4 (1 h 20 min on 8 threads); routing, LVS and DRC pass | whole slice run, signoff 1.6d, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst) |
 | Top cells (synthesis) | 32,000 locked (48,000 allowed) | 72,599 without buffers and ties on the netlist of 3b9780e (seventh timing pass), 72,377 at a28c226 (open) | `signoff run --only size`, commits a28c226 and d58bdcf |
-| Top setup WNS at SS | 0 at sign-off | -530.6 ps at placement after the seventh RTL pass (3b9780e, TNS -61.2 ns on 452 endpoints), against -1,003.0 ps for main before it, both on the routed slice's views (runs/2026-12-26-top-timing-7.rst); -849.3 ps at placement after the sixth RTL pass with the SLVT swap (a28c226; -804.9 ps at f2b34c0), against -1,158.3 ps on the fifth pass's RTL without the swap; on the built top (RTL of 3b8f885) -986.2 ps placed, -1,136.8 ps after the tree and -1,176.4 ps at global route, hold -290.3 ps from clock arrivals up to 1,241 ps (open, estimates); not judged by sign-off, since the top has no signal wires | runs/2026-12-25-top-timing-6.rst; runs/2026-12-25-top-route-3.rst, commit 3b8f885 |
-| Top routing | 0 violations | on main's RTL with the per-layer route capacity, global route 1,141 overflowing gcells, none in the band (estimate, no detailed route); on the built top of 3b8f885, global route 9,866 overflowing gcells (5,107 in the band, 3,998 over u_slice1); a detailed route from it reached 10% of iteration 0 in 48 min (20,984 violations) and was stopped (runs/2026-12-25-top-route-4.rst); the last detailed route, at d1d0336, left 43,960 violations after iteration 0 (open) | runs/2026-12-26-top-congestion.rst, commit 71f827b; `make top-cts top-grt`, commit 3b8f885 (runs/2026-12-25-top-route-3.rst) |
+| Top setup WNS at SS | 0 at sign-off | -879.5 ps at SS on the routed top (1,967 endpoints, 309 ns in all), -353.7 ps at TT; hold -208.2 ps at FF on 1,320 endpoints (open, estimates: routed through iteration 0 only, typical-only memory views); -536.2 ps at that build's placement and -530.6 ps for the seventh RTL pass on the older slice's views (runs/2026-12-26-top-timing-7.rst) | `signoff run signoff/htc.toml --only ...`, signoff 1.6d, commit a850dde, on the top of runs/2026-12-26-top-route-5.rst (RTL of 1fb4e45) |
+| Top routing | 0 violations | 69,999 violations after iteration 0 of the detailed route (2 h 53 min on 6 threads) from a global route with 684 overflowing gcells (open); with the west column held, the global route ends with 331 (estimate, not routed) | runs/2026-12-26-top-route-5.rst, commit 1fb4e45; runs/2026-12-26-top-congestion-2.rst |
 | SLVT share | at most 25% per level | 2.16% (routed slice, the tree's cells); 9.87% at the top's placement on main's RTL (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit 32fa09c; `make top-place`, commit 1fb4e45 |
 | Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice with its own tree: 260.8 to 339.5 ps at SS, skew 78.7 ps at SS and 71.3 ps at FF (skew passes; the slice's 250 ps budget is missed); sign-off's clock slew limit of 60 ps fails at TT on 14 pins (62.3 ps); top at the tree stage 698.8 to 1,042.3 ps at SS on main's RTL with H-tree buffers at most 100 um apart (open, estimate) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst); runs/2026-12-26-top-congestion.rst |
 | Scan | chains of at most 600 flops | slice 24 chains (longest 581) shift clean; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, signoff 1.6d, commit 4885d35 |
 | Mutants caught | at least 85% | top 28 of 30 (93.3%) and 20 of 20 on the RTL of the seventh timing pass, where tag 40's term of the prefetch's `response_known` held at 0, which survived at 1fb4e45 (27 of 30), is caught by stage every tag in flight of run `registers` (runs/2026-12-26-mutant-prefetch.rst); on the RTL before that pass 28 of 30 and 20 of 20, where `refresh_go` with `~s0_valid` held high, which survived at 96ad315, is caught by stage refresh slots of run `registers` (runs/2026-12-25-mutant-90-refresh.rst); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits cf17305 (top, 1,247 s at -j 2), 1fb4e45 (top, 1,369 s at -j 2), 2c8943c (top, 1,297 s at -j 2) and 9b0e6ce (slice); slice's own bench alone at 3497bb4; the slice's draw passes again in the whole slice run of 5d29b10 with the same three survivors |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.539% VDD and 0.638% VSS (open), worst at the tree's tap buffer clktree_0_0_tap1 west of bank 0; top not judged (4.05% VDD on the top of 5ab4214, before the M8 and M9 straps were halved) (estimates: macros at their stated power) | whole slice run, signoff 1.6d, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst); top run, commit 5ab4214 |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.539% VDD and 0.638% VSS (open), worst at the tree's tap buffer clktree_0_0_tap1 west of bank 0, with 0.26% at the tree stage once the tree's large cells sit on via stacks (flow's own analysis, not routed); top 2.89% VDD and 3.21% VSS at the slices' centres (open) (estimates: macros at their stated power) | whole slice run, signoff 1.6d, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst); runs/2026-12-26-slice-ir.rst; top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
 | Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159; top utilization 49.72%, slice 53.60%; channels 10.80 to 11.85 um; slice 425.25 by 101.52 um | `make check-utilization LEVEL=htc` on the top finished without wires, commit 3a2f532; `LEVEL=htc_slice`, commit 32fa09c |
 
 ## Using the repository
