@@ -17,18 +17,26 @@ slice's views (made by `make top-image`, commit 862a3d4): the four slices
 and the memories show full, and the control logic sits in the top band
 between `u_slice1` and `u_slice2`, in its two channels and in the edge
 columns. The routed slice is in
-runs/images/2026-12-25-slice-grid-repair.png.
+runs/images/2026-12-26-slice-route-tree.png, and the top routed through
+the first iteration of its detailed route in
+runs/images/2026-12-26-top-route-5.png.
 
 This revision is not signed off. The slice, with its own clock tree,
 routes clean in five iterations and its whole sign-off run at 32fa09c
 passes DRC, LVS, routing, bench, gatesim, equivalence and power, as do
-the project's clock skew, utilization and scan checks. Setup at SS (-145.6 ps on 276 endpoints, in the read crossbar's
-chain through the banks), slew (113 pins at SS), static drop (0.539% on
+the project's clock skew, utilization and scan checks. Setup at SS
+(-145.6 ps on 276 endpoints, in the read crossbar's chain through the
+banks), slew (113 pins at SS), static drop (0.539% on
 VDD and 0.638% on VSS against 0.5%, at a tap buffer of the tree) and the
 clock slew at TT (62.3 ps against 60 on 14 pins) stay open. Hold passes
 at every corner, utilization is 53.60% and the tree reaches the
 registers at 261 to 340 ps at SS (runs/2026-12-26-slice-route-tree.rst).
-A post-route ECO stage (`make slice-eco`) exists but has not yet
+Since that run the slice's tree centres its large buffers on supply via
+stacks with leaves of at most 32 registers, and its RTL cuts the
+departure chain in two and takes wb_ready through kept selects; at the
+tree stage, each measured apart, the flow's static drop reads 0.26% and setup -16.3 ps, not
+yet routed (runs/2026-12-26-slice-ir.rst,
+runs/2026-12-26-slice-timing.rst). A post-route ECO stage (`make slice-eco`) exists but has not yet
 finished its route on a slice (runs/2026-12-25-slice-eco.rst).
 
 The top was built on the seventh timing pass's RTL (1fb4e45) on the
