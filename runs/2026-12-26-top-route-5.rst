@@ -175,21 +175,36 @@ misses::
             fail drop/VSS: 3.2129 % (at most 1.5), 22.5 mV at u_slice1 (221.265, 173.901)
 
 The routing check passes 4 of its 45 items and lists 62,597 markers in
-its violations file. The clocks, sdc, constrained and exceptions checks
-had not ended when this record was written.
+its violations file. The timing audit ended after 3,700 s::
 
-Setup at SS is -879.5 ps on 1,967 endpoints (309 ns in all), worst from a
-link table's read data in the dequeue unit, and -353.7 ps at TT. Hold
+    FAIL  exceptions   3 of 4 items passed, 3694 s
+            fail pending/*: nothing fails under the pending row htc:exceptions: remove the row
+    OPEN  clocks       11 of 16 items passed, 3694 s
+            fail port_skew/func/SS/clk: 0.19788 ns (at most 0.0588), u_writeback.push_entry[2]$_DFF_P_/CLK at 0.854, mean 0.6561; ...
+            fail slew/func/TT: 153.36 ps (at most 60), u_ring.hl_busy[960]$_SDFF_PP0_/CLK; 1430 of 12673 pins over
+    FAIL  constrained  19 of 20 items passed, 3695 s
+            fail pending/*: nothing fails under the pending row htc:constrained: remove the row
+    FAIL  sdc          21 of 22 items passed, 3700 s
+            fail pending/*: nothing fails under the pending row htc:sdc: remove the row
+    SIGNOFF FAIL htc-base (not signed off): 8 passed; failed: power, sdc, constrained, exceptions; open: routing, ir, lvs, ...
+
+Power, sdc, constrained and exceptions pass on this top, and fail only
+because their pending rows were still listed; those rows are removed.
+The clock check's port skew (197.9 ps at SS against 58.8 ps, 99 of 164
+port registers) and clock slew at TT (153.4 ps against 60 ps on 1,430
+pins) stay open.
+
+Setup at SS is -879.5 ps on 1,967 endpoints (309 ns in all), worst from
+a link table's read data in the dequeue unit, and -353.7 ps at TT. Hold
 misses by up to 208.2 ps on 1,320 endpoints at FF, on the scan inputs
 that the global route had already shown. Of the output ports only
 ``scan_out[97]`` and 15 others miss, by up to 161.6 ps, under the half
 period that the constraints of this commit give them in func mode. Slew
-is over the limit on 3,618 pins at SS. Power passes, so its pending row
-was removed; the run's instance table sums to 88.1 mW for the top's own
-cells, and each slice counts with the 81.39 mW of its own run (estimate:
-memories at their stated power). The static drop is 2.89% on VDD and
-3.21% on VSS against 1.5%, at the slices' centres, where the slice's own
-drop is counted.
+is over the limit on 3,618 pins at SS. Power passes; the run's instance
+table sums to 88.1 mW for the top's own cells, and each slice counts
+with the 81.39 mW of its own run (estimate: memories at their stated
+power). The static drop is 2.89% on VDD and 3.21% on VSS against 1.5%,
+at the slices' centres, where the slice's own drop is counted.
 
 The LVS item that fails is the top's GDS, in which the flow had drawn
 ``htc_slice`` as an empty cell: sign-off holds each cell of the GDS to
