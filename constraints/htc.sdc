@@ -114,25 +114,21 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 5000 $clk_outputs
   set_output_delay {*}$outside -min 0 $clk_outputs
 } else {
-  # Traffic manager and HBM controller. Each interface prefix names inputs
-  # and outputs alike, so the directions are split before the delays are set.
+  # Traffic manager, HBM controller, and the scan ports at half a period.
+  # Each interface prefix names inputs and outputs alike, so the
+  # directions are split before the delays are set.
   set inputs [all_inputs]
   set outputs [all_outputs]
   set_input_delay {*}$outside -max 530 [delete_from_list [get_ports enq_*] $outputs]
   set_input_delay {*}$outside -max 470 [delete_from_list [get_ports deq_*] $outputs]
   set_input_delay {*}$outside -max 650 [delete_from_list [get_ports hbm_*] $outputs]
+  set_input_delay {*}$outside -max 588 [get_ports {scan_en test_mode scan_in*}]
+  set_input_delay {*}$outside -min 0 $clk_inputs
+
   set_output_delay {*}$outside -max 530 [delete_from_list [get_ports enq_*] $inputs]
   set_output_delay {*}$outside -max 470 [delete_from_list [get_ports deq_*] $inputs]
   set_output_delay {*}$outside -max 650 [delete_from_list [get_ports hbm_*] $inputs]
-
-  # The scan ports have a budget in shift mode alone (5 ns), since in func
-  # mode scan_en and test_mode are held low and no chain data crosses them.
-  # Here they take none of the period and stay timed against clk, so that
-  # every port is bounded.
-  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode scan_in*}]
-  set_output_delay {*}$outside -max 0 [get_ports scan_out*]
-
-  set_input_delay {*}$outside -min 0 $clk_inputs
+  set_output_delay {*}$outside -max 588 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 $clk_outputs
 }
 

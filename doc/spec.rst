@@ -1731,9 +1731,6 @@ registers.
    * - scan, ``shift`` mode
      - 5 ns
      - both clocks at 100 MHz
-   * - scan, ``func`` mode
-     - 0 ps
-     - no chain data crosses the scan ports, which stay bounded by the period
 
 The slice budgets follow from the top's. Between a top pin and a slice pin the
 top spends 40 ps in its edge-column buffer and wire, so a slice data pin's
@@ -1766,10 +1763,6 @@ slices, which takes 150 ps more with OCV.
    * - commands, status
      - 400 ps
      - top channel register clock-to-output, a slice-high M7 run and skew
-   * - ``scan_in``, ``scan_out``
-     - 400 ps in ``func``
-     - 0 + 400 for the top's port buffer and run between the south edge and
-       the slice
 
 Limitations
 ===========

@@ -39,14 +39,14 @@ report = "build/signoff/htc_slice-$variant/report.json"
 # -----------------------------------------------------------------------------
 # Scan ports in functional mode
 # -----------------------------------------------------------------------------
-# The specification gives scan ports a budget only in shift. In func no
-# chain data crosses them, so the constraints give them no external delay,
-# and the entry holds them to a bound of their own.
+# The specification gives scan ports a budget only in shift. In func the
+# slices' timing views still time their scan inputs and outputs, so the
+# half-period budget of the constraints is held here.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
 
 # -----------------------------------------------------------------------------
 # Scan and clock gates
