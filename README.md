@@ -52,9 +52,11 @@ is 2.89% on VDD against 1.5%; the port registers' clock skew is
 cell, which LVS rejects, and the flow now merges the slices' GDS. Since
 that build the west edge column is held to 10% in global placement,
 which takes the global route's overflow from 684 to 331 gcells
-(runs/2026-12-26-top-congestion-2.rst), and the scan ports take no
-external delay in func mode, where the specification gives them no
-budget (constraints/htc.sdc). The top's registers are clocked at 699 to
+(runs/2026-12-26-top-congestion-2.rst). The scan ports keep the
+half-period func budget of the constraints: a budget of 0, tried because
+the specification gives them one in shift alone, cleared the scan
+outputs at placement but fails sign-off's sdc check, which wants every
+timed port's budget above 0. The top's registers are clocked at 699 to
 1,042 ps at SS on the tree's estimate, against an insertion limit of
 595 ps. The RTL is not frozen. Every open item stands in
 `signoff/pending` with its figure and cause.
