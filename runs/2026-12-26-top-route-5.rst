@@ -234,6 +234,5 @@ Not run and open
   check-flat-timing``, ``make check-clocks LEVEL=htc``) were not run on
   this top, and neither were gatesim, rtl, mutants or coverage on its
   netlist.
-- This top predates the west column's hold in global placement, the scan
-  ports' func budget and the merged slice GDS, which main took after it
-  was built.
+- This top predates the west column's hold in global placement and the
+  merged slice GDS, which main took after it was built.
