@@ -301,11 +301,11 @@ top-cts-again:
 	$(ORFS_TOP) do-cts
 	cp $(TOP_OUT)/4_cts.odb $(TOP_FILES)/cts.odb
 
-# Tree insertion and skew at SS and FF on the tree's database, with
+# Tree insertion and skew at SS, FF and TT on the tree's database, with
 # placement parasitics (flow/htc/tree_report.tcl)
 TREE_DB ?= $(TOP_OUT)/4_cts.odb
 top-tree-report:
-	@for corner in slow:WC fast:BC; do \
+	@for corner in slow:WC fast:BC typical:TC; do \
 	  libs="$$($(ORFS_TOP) print-$${corner#*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p') \
 	    $$($(ORFS_TOP) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p' | \
 	      sed "s|views/htc_slice_slow.lib|views/htc_slice_$${corner%:*}.lib|")"; \

@@ -36,6 +36,26 @@ proc arrival {pin} {
   return $value
 }
 
+# A register is gated where a clock gate drives its clock pin, or the leaf
+# buffer above it
+proc gated {pin} {
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return 0
+    }
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  }
+  return 0
+}
+
 proc summary {label values} {
   if {![llength $values]} {
     error "tree_report.tcl: no arrivals for $label"
@@ -76,10 +96,9 @@ foreach pin $clock_pins {
     incr untimed
     continue
   }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   if {[string match fake* $master]} {
     lappend memories $value
-  } elseif {$driver ne "" && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+  } elseif {[gated $pin]} {
     lappend gated $value
   } else {
     lappend free $value
@@ -115,6 +134,75 @@ summary "all sinks" [concat $free $gated $memories $slices]
 puts [join $slice_lines "\n"]
 puts "Untimed top clock pins: $untimed"
 puts "Latest top sink: $latest"
+
+# Port registers
+# Registers at the far end of a timed path from a data input or to an
+# output, against the mean of the top's registers on clk
+set port_cells [dict create]
+set data_ports [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(reg_)?clk$}]
+set port_paths [concat \
+  [lmap path [find_timing_paths -from [get_ports $data_ports] -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint] {get_property $path endpoint}] \
+  [lmap path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint] {get_property $path startpoint}]]
+foreach pin $port_paths {
+  if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+  dict set port_cells [get_full_name $cell] 1
+}
+set registers_mean [expr {[tcl::mathop::+ {*}[concat $free $gated]] / double([llength [concat $free $gated]])}]
+set port_arrivals {}
+set worst_port ""
+set worst_offset 0.0
+foreach name [dict keys $port_cells] {
+  set cell [get_cells $name]
+  if {[regexp {^(htc_slice|fake|ICG)} [get_property $cell ref_name]]} continue
+  foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+    set on_clk 0
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] eq "clk"} {
+        set on_clk 1
+      }
+    }
+    if {!$on_clk} continue
+    set value [arrival $pin]
+    if {$value eq ""} continue
+    lappend port_arrivals $value
+    if {abs($value - $registers_mean) > abs($worst_offset)} {
+      set worst_offset [expr {$value - $registers_mean}]
+      set worst_port [get_full_name $pin]
+    }
+  }
+}
+summary "port registers" $port_arrivals
+puts [format "Port registers against the top registers' mean of %.1f ps: worst %+.1f ps at %s" \
+  $registers_mean $worst_offset $worst_port]
+
+# Clock pin slew
+# Register and memory clock pins by clock, against the 60 ps that sign-off
+# allows at TT
+set slew_limit 60.0
+set slews [dict create]
+foreach pin $clock_pins {
+  if {![get_property $pin is_clock]} continue
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $master] || $master eq "htc_slice"} continue
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} continue
+  foreach clock [get_property $pin clocks] {
+    dict lappend slews [get_name $clock] [list $slew [get_full_name $pin]]
+  }
+}
+foreach clock [lsort [dict keys $slews]] {
+  set sorted [lsort -real -decreasing -index 0 [dict get $slews $clock]]
+  set over 0
+  foreach entry $sorted {
+    if {[lindex $entry 0] > $slew_limit} {
+      incr over
+    }
+  }
+  puts [format "Clock pin slew at %s on %s: worst %.1f ps at %s, %d of %d pins over %.0f ps" $corner $clock \
+    {*}[lindex $sorted 0] $over [llength $sorted] $slew_limit]
+}
 
 # -----------------------------------------------------------------------------
 # Tree levels
