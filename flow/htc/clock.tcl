@@ -5,6 +5,13 @@
 # than the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
 
+# Own tree for clk (flow/htc/clock_tree.tcl), or the tree builder's. The
+# gates of other clocks are cloned and sized below in either case.
+if {$::env(HTC_OWN_TREE)} {
+  source [file join [file dirname [info script]] clock_tree.tcl]
+}
+set own_tree [expr {[info exists ::htc_tree_nets] ? $::htc_tree_nets : {}}]
+
 # Clock gate cloning
 # A gate on more registers than one gate can drive is cloned, and its
 # registers are split among the clones by halving their spread along its
@@ -40,7 +47,7 @@ foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set out [$inst findITerm GCLK]
   set net [$out getNet]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL" || $net in $own_tree} continue
   set sinks {}
   foreach iterm [$net getITerms] {
     if {$iterm eq $out} continue
@@ -84,6 +91,7 @@ puts "Clock gate clones: $clones (at most $gate_limit registers a gate)"
 set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^ICGx1_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> flavour]} continue
+  if {[[$inst findITerm GCLK] getNet] in $own_tree} continue
   set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
   set drive [expr {min(5, max(1, ($sinks + 7) / 8))}]
   if {$drive > 1} {
@@ -111,7 +119,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach pin $pins {
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getNet] in $own_tree} continue
     lappend ::htc_held_clocks [list [$inst getName] $pin [[$iterm getNet] getName]]
     $iterm disconnect
   }

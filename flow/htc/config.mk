@@ -133,6 +133,45 @@ export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/htc/clock.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/htc/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Own tree for clk (flow/htc/clock_tree.tcl): a trunk of SLVT BUFx24 from
+# the port along the south rows and up the slices' centre line to a
+# junction in the band, which drives a driver beside each slice pin and the
+# root of the register tree. Each strip between the slices and each edge
+# column has a register tree of its own, built as in the slice: leaves of
+# at most 32 registers within 35 um, a gate copy or a gate buffer above
+# each leaf, taps of 24 within 100 um, and levels of 4 above them. On the
+# placement of 191a180 every sink of clk came within 92.3 ps at SS, where
+# the tree builder's spread over 350.1 ps (estimate). Trunk stops 110 um
+# apart took the slice pins 10 ps earlier than stops 100 um apart. 0 leaves
+# clk to the tree builder, which builds reg_clk in either case.
+export HTC_OWN_TREE               ?= 1
+export HTC_TREE_LEAF_SINKS        ?= 32
+export HTC_TREE_LEAF_SPAN_UM      ?= 35
+export HTC_TREE_LEAF_BUFFER       ?= BUFx24_ASAP7_75t_SL
+export HTC_TREE_GATE_BUFFER       ?= BUFx4_ASAP7_75t_SL
+export HTC_TREE_GATE_MASTER       ?= ICGx1_ASAP7_75t_SL
+export HTC_TREE_TAP               ?= 24 100 BUFx24_ASAP7_75t_SL
+export HTC_TREE_UPPER_FANOUT      ?= 4
+export HTC_TREE_ROOT              ?= BUFx24_ASAP7_75t_SL
+export HTC_TRUNK_BUFFER           ?= BUFx24_ASAP7_75t_SL
+export HTC_TRUNK_STEP_UM          ?= 110
+export HTC_SLICE_DRIVER_OFFSET_UM ?= 4
+export HTC_TREE_KEEPOUT_UM        ?= 2.5
+
+# Balance after the tree (flow/htc/clock_balance.tcl): the slice pins are
+# aimed at the latest one and each tap's registers at that pin plus
+# HTC_SLICE_LATENCY, with one delay buffer for each step that a branch is
+# early; a slice pin still more than the trim early then gets a smaller
+# driver
+export HTC_TREE_DELAY_BUFFER      ?= BUFx4_ASAP7_75t_SL
+export HTC_BALANCE_STEP_PS        ?= 30
+export HTC_BALANCE_ROUNDS         ?= 8
+export HTC_SLICE_TRIM_PS          ?= 3
+export HTC_SLICE_DRIVER_SIZES     ?= BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+
+# The tree builder's settings serve reg_clk, and clk as well when
+# HTC_OWN_TREE is 0.
 # The tree is built of BUFx12 alone. With BUFx8 and BUFx4 in the list the
 # builder took BUFx8 for the H-tree and repeated it every 40 to 50 um, 8
 # stages of 45 to 50 ps each from the root to the last branch at SS.

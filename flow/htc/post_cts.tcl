@@ -155,107 +155,115 @@ proc htc_driver_arrival {net} {
 
 report_wns
 
-# Slice tap
-# A BUFx24 amid the slices' clock pins, on the input net of the tree's
-# root, gives every slice buffer an early net within reach. Without it the
-# north slices could only take the root's output, and their pins came 170
-# to 200 ps after their target. The tap is removed again if no slice takes it.
-set root_buffer [$block findInst clkbuf_0_clk]
-if {$root_buffer eq "NULL"} {
-  error "post_cts.tcl: no tree root clkbuf_0_clk"
-}
-set sum_x 0
-set sum_y 0
-set slice_list [htc_macros_of htc_slice]
-foreach slice $slice_list {
-  lassign [[$slice findITerm clk] getAvgXY] found x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-}
-set tap [odb::dbInst_create $block $slice_buffer clkbuf_slice_tap]
-set tap_net [odb::dbNet_create $block clknet_slice_tap]
-$tap_net setSigType CLOCK
-[$tap findITerm A] connect [[$root_buffer findITerm A] getNet]
-[$tap findITerm Y] connect $tap_net
-$tap setLocation [expr {int($sum_x / [llength $slice_list])}] [expr {int($sum_y / [llength $slice_list])}]
-$tap setPlacementStatus PLACED
-global_connect
-estimate_parasitics -placement
-report_wns
-
-# Tree nets: outputs of the tree's buffers, with their arrival and place
-set tree {}
-set free {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
-  if {[string match clkbuf_u_slice* [[$driver getInst] getName]]} continue
-  lappend free {*}[htc_net_arrivals $net]
-  lassign [[$driver getInst] getLocation] x y
-  lappend tree [list $net [htc_driver_arrival $net] $x $y [htc_root $net]]
-}
-set mean [htc_mean $free]
-puts [format "Registers on the tree's leaves: %d, clock arrival %.1f ps mean" [llength $free] $mean]
-
-# Two rounds: the delay that a buffer adds after its tree net is measured
-# again once it has moved, since its wire has changed
-set reach [htc_dbu $::env(HTC_CLOCK_REACH)]
-for {set round 0} {$round < 2} {incr round} {
-  # Slices: name, moving pin, target, and the delay between the tree
-  # driver's output and the slice's pin
-  set items {}
-  foreach slice [htc_macros_of htc_slice] {
-    set name [$slice getName]
-    set iterm [[$block findInst clkbuf_$name] findITerm A]
-    set added [expr {[htc_arrival [get_pins $name/clk]] - [htc_driver_arrival [$iterm getNet]]}]
-    lappend items [list $name $iterm [expr {$mean - $::env(HTC_SLICE_LATENCY)}] $added]
+# Slice branches
+# The own tree drives each slice pin from a branch of its own, which
+# flow/htc/clock_balance.tcl pads to the register tree. The tree builder's
+# tree takes the slices on a tap and on its nets instead.
+if {[info exists ::htc_tree_nets]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+} else {
+  # Slice tap
+  # A BUFx24 amid the slices' clock pins, on the input net of the tree's
+  # root, gives every slice buffer an early net within reach. Without it the
+  # north slices could only take the root's output, and their pins came 170
+  # to 200 ps after their target. The tap is removed again if no slice takes it.
+  set root_buffer [$block findInst clkbuf_0_clk]
+  if {$root_buffer eq "NULL"} {
+    error "post_cts.tcl: no tree root clkbuf_0_clk"
   }
-
-  set moved 0
-  foreach item $items {
-    lassign $item name iterm target added
-    lassign [$iterm getAvgXY] found x y
-    set root [htc_root [$iterm getNet]]
-    set best [$iterm getNet]
-    set best_error [expr {abs([htc_driver_arrival $best] + $added - $target)}]
-    set before $best_error
-    foreach entry $tree {
-      lassign $entry net arrival net_x net_y net_root
-      if {$net_root ne $root || abs($net_x - $x) + abs($net_y - $y) > $reach} continue
-      set error [expr {abs($arrival + $added - $target)}]
-      if {$error < $best_error - 5.0} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best ne [$iterm getNet]} {
-      $iterm disconnect
-      $iterm connect $best
-      incr moved
-    }
-    if {[string match u_slice* $name]} {
-      puts [format "Round %d slice %s clock on %s, expected %.1f ps from its target (%.1f before)" \
-        $round $name [$best getName] $best_error $before]
-    }
+  set sum_x 0
+  set sum_y 0
+  set slice_list [htc_macros_of htc_slice]
+  foreach slice $slice_list {
+    lassign [[$slice findITerm clk] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
-  puts "Round $round clock pins moved: $moved of [llength $items]"
+  set tap [odb::dbInst_create $block $slice_buffer clkbuf_slice_tap]
+  set tap_net [odb::dbNet_create $block clknet_slice_tap]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect [[$root_buffer findITerm A] getNet]
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation [expr {int($sum_x / [llength $slice_list])}] [expr {int($sum_y / [llength $slice_list])}]
+  $tap setPlacementStatus PLACED
+  global_connect
   estimate_parasitics -placement
   report_wns
-  foreach item $items {
-    lassign $item name iterm target added
-    if {[string match u_slice* $name]} {
-      puts [format "Slice %s clock %.1f ps, target %.1f ps" $name [htc_arrival [get_pins $name/clk]] $target]
+
+  # Tree nets: outputs of the tree's buffers, with their arrival and place
+  set tree {}
+  set free {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    if {[string match clkbuf_u_slice* [[$driver getInst] getName]]} continue
+    lappend free {*}[htc_net_arrivals $net]
+    lassign [[$driver getInst] getLocation] x y
+    lappend tree [list $net [htc_driver_arrival $net] $x $y [htc_root $net]]
+  }
+  set mean [htc_mean $free]
+  puts [format "Registers on the tree's leaves: %d, clock arrival %.1f ps mean" [llength $free] $mean]
+
+  # Two rounds: the delay that a buffer adds after its tree net is measured
+  # again once it has moved, since its wire has changed
+  set reach [htc_dbu $::env(HTC_CLOCK_REACH)]
+  for {set round 0} {$round < 2} {incr round} {
+    # Slices: name, moving pin, target, and the delay between the tree
+    # driver's output and the slice's pin
+    set items {}
+    foreach slice [htc_macros_of htc_slice] {
+      set name [$slice getName]
+      set iterm [[$block findInst clkbuf_$name] findITerm A]
+      set added [expr {[htc_arrival [get_pins $name/clk]] - [htc_driver_arrival [$iterm getNet]]}]
+      lappend items [list $name $iterm [expr {$mean - $::env(HTC_SLICE_LATENCY)}] $added]
+    }
+
+    set moved 0
+    foreach item $items {
+      lassign $item name iterm target added
+      lassign [$iterm getAvgXY] found x y
+      set root [htc_root [$iterm getNet]]
+      set best [$iterm getNet]
+      set best_error [expr {abs([htc_driver_arrival $best] + $added - $target)}]
+      set before $best_error
+      foreach entry $tree {
+        lassign $entry net arrival net_x net_y net_root
+        if {$net_root ne $root || abs($net_x - $x) + abs($net_y - $y) > $reach} continue
+        set error [expr {abs($arrival + $added - $target)}]
+        if {$error < $best_error - 5.0} {
+          set best $net
+          set best_error $error
+        }
+      }
+      if {$best ne [$iterm getNet]} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+      if {[string match u_slice* $name]} {
+        puts [format "Round %d slice %s clock on %s, expected %.1f ps from its target (%.1f before)" \
+          $round $name [$best getName] $best_error $before]
+      }
+    }
+    puts "Round $round clock pins moved: $moved of [llength $items]"
+    estimate_parasitics -placement
+    report_wns
+    foreach item $items {
+      lassign $item name iterm target added
+      if {[string match u_slice* $name]} {
+        puts [format "Slice %s clock %.1f ps, target %.1f ps" $name [htc_arrival [get_pins $name/clk]] $target]
+      }
     }
   }
-}
-# The parasitics are estimated again after the removal, since repair stops
-# on the destroyed net otherwise (EST-0104)
-if {[llength [$tap_net getITerms]] == 1} {
-  odb::dbInst_destroy $tap
-  odb::dbNet_destroy $tap_net
-  puts "Slice tap unused, removed"
-  estimate_parasitics -placement
+  # The parasitics are estimated again after the removal, since repair stops
+  # on the destroyed net otherwise (EST-0104)
+  if {[llength [$tap_net getITerms]] == 1} {
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+    puts "Slice tap unused, removed"
+    estimate_parasitics -placement
+  }
 }
 report_clock_skew -setup
 report_tns
