@@ -828,6 +828,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 684
      - 69,999 after iteration 0; drc not run
      - 209,125 instances; IR 2.89% VDD, 3.21% VSS; LVS 2,822 shorts
+   * - 8196269
+     - htc
+     - tree stage with the top's own clk tree (trunk, slice branches on the junction, a tree for each strip and edge column, padded after the tree); main's tree reads -999.6 ps, -363.8 ns, 352 hold buffers in the same build
+     - -797.4
+     - -149.3
+     - +6.0 (flow's report)
+     - not run
+     - not run
+     - 63 hold buffers; clk sinks 577.0 to 669.3 ps at SS (594.6 to 944.7 on main), 84.5 ps of spread at FF (estimate)
 
 Records
 =======
@@ -960,3 +969,7 @@ Records
   repair pass on the global route that was stopped, and sign-off's first
   layout and timing figures on a routed top with the empty slice cell
   that LVS rejected.
+- 2026-12-26-top-clock-tree-2.rst: where main's top tree spent its
+  insertion, the top's own trunk, slice branches and region trees, the
+  padding that aims the top's registers at the slices' mean insertion, the
+  trials that chose them, and why the insertion limit is still missed.
