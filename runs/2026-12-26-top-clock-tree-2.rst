@@ -121,8 +121,11 @@ taps. The clock gates of reg_clk are still cloned and sized as before.
 3.1 Balance
 -----------
 
-With the SDC read on the tree and its derates taken off, the slice pins
-are aimed at the latest one, and each tap's registers at that pin plus the
+The block's skew limit holds over the top's and the slices' registers
+together, and the slice's tree adds 239.5 to 329.7 ps behind its pin, so
+the top's registers must come about that much after the slice pins rather
+than with them. With the SDC read on the tree and its derates taken off,
+the slice pins are aimed at the latest one, and each tap's registers at that pin plus the
 slice's own insertion (284.6 ps, the mean of the slow view's arcs). An early
 branch or tap gets BUFx4 delay buffers ahead of its driver, one for each
 30 ps that it is early and at most three a round. After the rounds a slice
