@@ -56,9 +56,13 @@ which takes the global route's overflow from 684 to 331 gcells
 half-period func budget of the constraints: a budget of 0, tried because
 the specification gives them one in shift alone, cleared the scan
 outputs at placement but fails sign-off's sdc check, which wants every
-timed port's budget above 0. The top's registers are clocked at 699 to
-1,042 ps at SS on the tree's estimate, against an insertion limit of
-595 ps. The RTL is not frozen. Every open item stands in
+timed port's budget above 0. The top now builds its own clock tree, a
+trunk to the band with a branch to each slice pin and a tree for each
+strip and edge column, padded to the slices' own insertion. At the tree
+stage every sink of clk comes at 577.0 to 669.3 ps at SS, within 92.3 ps,
+so the skew limit is met there but the insertion limit of 595 ps is not,
+by the slices' registers (runs/2026-12-26-top-clock-tree-2.rst, not
+routed). The RTL is not frozen. Every open item stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
@@ -84,7 +88,7 @@ abstract, so they are estimates.
 | Top setup WNS at SS | 0 at sign-off | -879.5 ps at SS on the routed top (1,967 endpoints, 309 ns in all), -353.7 ps at TT; hold -208.2 ps at FF on 1,320 endpoints (open, estimates: routed through iteration 0 only, typical-only memory views); -536.2 ps at that build's placement and -530.6 ps for the seventh RTL pass on the older slice's views (runs/2026-12-26-top-timing-7.rst) | `signoff run signoff/htc.toml --only ...`, signoff 1.6d, commit a850dde, on the top of runs/2026-12-26-top-route-5.rst (RTL of 1fb4e45) |
 | Top routing | 0 violations | 69,999 violations after iteration 0 of the detailed route (2 h 53 min on 6 threads) from a global route with 684 overflowing gcells (open); with the west column held, the global route ends with 331 (estimate, not routed) | runs/2026-12-26-top-route-5.rst, commit 1fb4e45; runs/2026-12-26-top-congestion-2.rst |
 | SLVT share | at most 25% per level | 2.16% (routed slice, the tree's cells); 9.87% at the top's placement on main's RTL (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit 32fa09c; `make top-place`, commit 1fb4e45 |
-| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice with its own tree: 260.8 to 339.5 ps at SS, skew 78.7 ps at SS and 71.3 ps at FF (skew passes; the slice's 250 ps budget is missed); sign-off's clock slew limit of 60 ps fails at TT on 14 pins (62.3 ps); top at the tree stage 698.8 to 1,042.3 ps at SS on main's RTL with H-tree buffers at most 100 um apart (open, estimate); on the routed top port skew 197.9 ps at SS against 58.8 ps and clock slew 153.4 ps at TT on 1,430 pins (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst); runs/2026-12-26-top-congestion.rst; top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
+| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice with its own tree: 260.8 to 339.5 ps at SS, skew 78.7 ps at SS and 71.3 ps at FF (skew passes; the slice's 250 ps budget is missed); sign-off's clock slew limit of 60 ps fails at TT on 14 pins (62.3 ps); top at the tree stage with its own tree 577.0 to 669.3 ps at SS over every clk sink, skew 92.3 ps at SS and 84.5 ps at FF, port registers within 24.7 ps of the top registers' mean and no clk pin over 60 ps of slew at TT (insertion open, estimate); on the routed top port skew 197.9 ps at SS against 58.8 ps and clock slew 153.4 ps at TT on 1,430 pins (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst); `make top-cts-again` and `make top-tree-report`, commit 8196269 (runs/2026-12-26-top-clock-tree-2.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
 | Scan | chains of at most 600 flops | slice 24 chains (longest 581) shift clean; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, signoff 1.6d, commit 4885d35 |
 | Mutants caught | at least 85% | top 28 of 30 (93.3%) and 20 of 20 on the RTL of the seventh timing pass, where tag 40's term of the prefetch's `response_known` held at 0, which survived at 1fb4e45 (27 of 30), is caught by stage every tag in flight of run `registers` (runs/2026-12-26-mutant-prefetch.rst); on the RTL before that pass 28 of 30 and 20 of 20, where `refresh_go` with `~s0_valid` held high, which survived at 96ad315, is caught by stage refresh slots of run `registers` (runs/2026-12-25-mutant-90-refresh.rst); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits cf17305 (top, 1,247 s at -j 2), 1fb4e45 (top, 1,369 s at -j 2), 2c8943c (top, 1,297 s at -j 2) and 9b0e6ce (slice); slice's own bench alone at 3497bb4; the slice's draw passes again in the whole slice run of 5d29b10 with the same three survivors |
