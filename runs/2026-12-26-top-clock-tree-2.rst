@@ -254,6 +254,9 @@ post_cts.tcl (derates on, SS and FF).
    * - Hold after repair, hold buffers
      - +5.2 ps, 352
      - +6.0 ps, 63
+   * - Cells, cell area, SLVT (``make check-slvt LEVEL=htc`` on the tree's database)
+     - 92,529, 13,684.9 um2, 9.87%
+     - 93,356, 14,007.7 um2, 11.52%
    * - Tree stage on 3 threads
      - 7 min 50 s
      - 8 min 35 s
@@ -297,8 +300,7 @@ The latest top register's clock path on the new tree at SS::
 - reg_clk is built by the tree builder as before, and 41 of its 88 clock
   pins are over 60 ps of slew at SS (84.7 ps), none at TT, as on main.
 - The gate copies and SLVT clock gates at the top were not run through the
-  scan shift simulation, gatesim, equivalence or the bench. The SLVT share
-  was not measured (``make check-slvt``).
+  scan shift simulation, gatesim, equivalence or the bench.
 - Global routing may lengthen the trunk's and branches' nets, which carry
   up to 142.9 ps of slew at SS on the estimate.
 - The flow's hold repair after the tree takes setup from -778.1 to -797.4
