@@ -288,8 +288,15 @@ The latest top register's clock path on the new tree at SS::
   so no slice pin comes much before 330 ps at SS. Within the plan's budget
   of 250 ps for the slice's tree, the slices' registers would come by about
   590 ps. The plan's trunk on M7 and M6, whose resistance is 35 to 40%
-  below M5's, was not tried: the tree stage estimates every clock net as
-  M5, and no route was run.
+  below M5's, was not built: the tree stage estimates every clock net as
+  M5, and no route was run. As a what-if, the committed tree was read once
+  at SS with every clock net estimated as M7 (a copy of tree_report.tcl
+  outside the repository): u_slice0's and u_slice3's pins then come at
+  272.8 ps and their registers by 602.5 ps, so even a trunk wholly on M7
+  would leave the slices' registers about 8 ps over the limit with the
+  slice's present views. That tree was not balanced again for M7 (the pins
+  of u_slice1 and u_slice2 came 10.8 ps later, and the block's sinks
+  spread over 101.0 ps).
 - The slices' views are those of the routed slice, whose tree differs from
   the slice's present one, and the top's tree is balanced to their arcs.
 - Sign-off's clocks check (port skew and clock slew) was not run on these
