@@ -38,6 +38,10 @@ Trials t1 to t3 ran the flow's do-cts target in a variant folder holding a
 copy of the same placement, with ``HTC_POST_CTS_REPAIR=0``, and final1 ran
 ``make top-cts-again THREADS=2`` with its repair, all from the uncommitted
 files that the table in section 4 describes. final4 is the committed flow.
+With ``HTC_OWN_TREE=0`` the committed flow builds main's tree again: run
+that way without repair, it held out the same 242 clock pins, moved the
+slices to the same nets and gave the top's registers 672.9 to 944.6 ps at
+SS.
 
 2 Where main's tree spent the time
 ==================================
