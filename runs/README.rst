@@ -837,6 +837,15 @@ violations, or sign-off's drc verdict where that check ran.
      - not run
      - not run
      - 63 hold buffers; clk sinks 577.0 to 669.3 ps at SS (594.6 to 944.7 on main), 84.5 ps of spread at FF (estimate)
+   * - 191a180
+     - htc_slice
+     - routed clean and whole sign-off run on main's merged slice flow (tree on via stacks, leaves of 32, departure chain cut, kept ready selects), built from an empty folder
+     - -50.7 (sign-off)
+     - -1.83
+     - +1.6 (FF)
+     - 0
+     - 0 after iteration 7; drc passes
+     - 67,375 cells, 11,682.7 um2, 55.00%; IR 0.245%; rtl fails on registers without a partner
 
 Records
 =======
@@ -973,3 +982,7 @@ Records
   insertion, the top's own trunk, slice branches and region trees, the
   padding that aims the top's registers at the slices' mean insertion, the
   trials that chose them, and why the insertion limit is still missed.
+- 2026-12-26-slice-route-3.rst: the slice built from an empty folder on
+  main's merged flow, routed clean and through a whole sign-off run, with
+  the odd banks' writeback chain, the arrival buffer's clock gate enables
+  and the rtl check's unpaired registers left open.
