@@ -56,7 +56,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/htc/config.mk DONT_USE_CELLS="$(TO
   WORK_HOME=$(TOP_WORK) TOP_RTL="$(TOP_RTL)" \
   $(call route_settings,$(TOP_ROUTE_END_ITERATION))
 
-.PHONY: slice-synth slice-floorplan slice-gp slice-resized slice-place slice-cts slice-route slice-final \
+.PHONY: slice-synth slice-synth-db slice-floorplan slice-gp slice-resized slice-place slice-cts slice-route slice-final \
   slice-droute slice-finish slice-copy slice-eco \
   slice-checks slice-report slice-tree-report slice-views slice-image top-synth top-synth-db top-floorplan top-place top-cts top-cts-again top-tree-report top-grt top-route top-final top-views top-report top-image top-checks ci-flow clean-slice clean-top
 
@@ -67,6 +67,18 @@ slice-synth:
 	$(ORFS_SLICE) synth
 	mkdir -p $(SLICE_FILES)
 	cp $(SLICE_OUT)/1_2_yosys.v $(SLICE_FILES)/synth.v
+
+# The synthesized slice as an unplaced database in build/htc_slice/synth,
+# which signoff run signoff/htc_slice.toml -D variant=synth --only rtl
+# compares with the RTL before placement
+slice-synth-db: slice-synth
+	mkdir -p $(ROOT)/build/htc_slice/synth
+	cp $(SLICE_FILES)/synth.v $(ROOT)/build/htc_slice/synth/synth.v
+	@lefs="$$($(ORFS_SLICE) print-SC_LEF print-ADDITIONAL_LEFS | sed -n 's/^[A-Z_]*: //p')"; \
+	HTC_NETLIST=$(ROOT)/build/htc_slice/synth/synth.v HTC_TOP=htc_slice HTC_LEFS="$$lefs" \
+	  HTC_DB=$(ROOT)/build/htc_slice/synth/final.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+	    -log $(ROOT)/build/htc_slice/synth/netlist_db.log $(ROOT)/flow/lib/netlist_db.tcl > /dev/null
 
 slice-floorplan: slice-synth
 	$(ORFS_SLICE) floorplan

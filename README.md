@@ -106,6 +106,7 @@ ImageMagick `convert`, and `rumur` for the protocol models.
 | `make slice-eco` | the post-route repair round on the routed slice (slew, setup at SS, hold at SS and FF), its detailed route and fill, with the routed slice before it kept beside the result as `pre_eco.*`; `slice-final` runs it with `SLICE_ECO=1` |
 | `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top flow by stage, on the slice's views, and its hand-off views |
 | `make top-cts-again` | the tree and its repair again on the placement in the work folder, after a change to the constraints alone |
+| `make slice-synth-db` | the synthesized slice as an unplaced database in build/htc_slice/synth, which `signoff run signoff/htc_slice.toml -D variant=synth --only rtl` compares with the RTL before placement |
 | `make top-synth-db` | the synthesized top as an unplaced database in build/htc/synth, which `signoff run signoff/htc.toml -D variant=synth --only rtl` compares with the RTL before placement |
 | `make signoff`, `make views` | both levels to GDS with every sign-off run and own check, and the hand-off views of both levels (outside CI) |
 | `make slice-report`, `top-report`, `slice-checks`, `top-checks` | slow-corner timing with a trial global route, and the floorplan and constraint checks of a placed level |
