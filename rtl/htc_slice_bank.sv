@@ -177,16 +177,6 @@ module htc_slice_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      departure_data_valid <= 1'b0;
-      writeback_data_valid <= 1'b0;
-    end else begin
-      departure_data_valid <= access_read & access_departure;
-      writeback_data_valid <= access_read & !access_departure;
-    end
-  end
-
   // -----------------------------------------------------------------------------
   // Read data and crossbar stage
   // -----------------------------------------------------------------------------
@@ -204,6 +194,9 @@ module htc_slice_bank (
   // read word it passed four gates before the chain.
   localparam int COPIES = 4;
   localparam int WIDTH  = 128 / COPIES;
+
+  logic [COPIES-1:0] copy_departure;
+  logic [COPIES-1:0] copy_writeback;
 
   for (genvar g = 0; g < COPIES; g++) begin : g_read
     logic [DEPTH-1:0] select_entry;
@@ -240,6 +233,9 @@ module htc_slice_bank (
 
     assign memory_word = memory_data[g*WIDTH +: WIDTH];
 
+    assign copy_departure[g] = select_departure;
+    assign copy_writeback[g] = select_writeback;
+
     assign departure_chain_out[g*WIDTH +: WIDTH] = departure_chain_in[g*WIDTH +: WIDTH]
                                                  | ({WIDTH{select_departure}} & staged_data)
                                                  | ({WIDTH{memory_departure}} & memory_word);
@@ -247,5 +243,11 @@ module htc_slice_bank (
                                                  | ({WIDTH{select_writeback}} & staged_data)
                                                  | ({WIDTH{memory_writeback}} & memory_word);
   end
+
+  // The valid flags leave from the first copy. As registers of their own
+  // they had the same next state as the copies, and synthesis merged them
+  // into one, which left the RTL's flags without a partner in the netlist.
+  assign departure_data_valid = copy_departure[0];
+  assign writeback_data_valid = copy_writeback[0];
 
 endmodule

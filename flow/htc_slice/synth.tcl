@@ -8,3 +8,12 @@ setattr -mod -set keep_hierarchy 1 htc_slice_bank*
 # The output stage's late selects, so that ready meets one multiplexer
 # ahead of each control register
 setattr -mod -set keep_hierarchy 1 htc_slice_ready_select*
+
+# Register arrays
+# The read queues' entry arrays are mapped to flops here, one word for each
+# entry, as the RTL reads. Left to the synthesis script, memory_dff took the
+# read pointer into the read port and memory_map gave that port a copy of
+# the pointer's flops without a name, so the RTL comparison found no partner
+# for them.
+memory_collect
+memory_map
