@@ -245,8 +245,8 @@ module htc_slice_bank (
   end
 
   // The valid flags leave from the first copy. As registers of their own
-  // they had the same next state as the copies, and synthesis merged them
-  // into one, which left the RTL's flags without a partner in the netlist.
+  // they had the next state of the copies, and synthesis merged them into
+  // one, which the rtl check of the scanned slice could not pair.
   assign departure_data_valid = copy_departure[0];
   assign writeback_data_valid = copy_writeback[0];
 

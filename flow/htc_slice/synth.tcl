@@ -12,8 +12,8 @@ setattr -mod -set keep_hierarchy 1 htc_slice_ready_select*
 # Register arrays
 # The read queues' entry arrays are mapped to flops here, one word for each
 # entry, as the RTL reads. Left to the synthesis script, memory_dff took the
-# read pointer into the read port and memory_map gave that port a copy of
-# the pointer's flops without a name, so the RTL comparison found no partner
-# for them.
+# read pointer into the read port, and memory_map gave that port its own
+# unnamed copy of the pointer, which the rtl check of the scanned slice
+# could not pair with the RTL.
 memory_collect
 memory_map
