@@ -828,6 +828,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 684
      - 69,999 after iteration 0; drc not run
      - 209,125 instances; IR 2.89% VDD, 3.21% VSS; LVS 2,822 shorts
+   * - 620b34d
+     - htc_slice
+     - global placement with scan chains, the banks' valid flags taken from a read-select copy and the read queues' arrays mapped at canonicalization; sign-off's rtl check passes 6 of 6 (14,006 registers), where main's placement failed it with 47 and 27 registers unpaired
+     - not run
+     - not run
+     - not run
+     - not run
+     - not reached
+     - 58,204 cells at synthesis (58,207 on main)
 
 Records
 =======
@@ -960,3 +969,6 @@ Records
   repair pass on the global route that was stopped, and sign-off's first
   layout and timing figures on a routed top with the empty slice cell
   that LVS rejected.
+- 2026-12-26-slice-rtl-names.rst: the slice's rtl check on the scanned
+  netlist, the merged valid flags and unnamed pointer copies that it could
+  not pair, and the check passing once both are gone.
