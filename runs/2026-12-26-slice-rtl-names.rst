@@ -5,8 +5,8 @@ Slice rtl check: merged and copied registers
 The rtl check of signoff 1.6d compares the slice's netlist with the RTL
 register by register. On the final netlist of the slice built from
 191a180 it fails, while equiv (final netlist against synth.v), bench and
-coverage pass. The same RTL and the same synthesized netlist pass the
-check until the netlist has scan flops. Two kinds of flops have no
+coverage pass. The same RTL and synthesized netlist pass the check, and
+every database of that build from global placement on fails it. Two kinds of flops have no
 partner of their own name on the other side: the banks' valid flags,
 which synthesis merges into a read-select copy, and the read queues'
 pointer copies that the memory passes add. Each bank now drives its
@@ -100,7 +100,10 @@ rtl -j 2`` with the database in build/htc_slice/NAME. The synthesized
 netlist of 32fa09c has the same merged flags and the same four unnamed
 copies, and the whole slice run of 32fa09c passed rtl in 2,857 s
 (runs/2026-12-26-slice-route-tree.rst). What in the newer layout keeps the
-check from pairing them was not found.
+check from pairing them was not found. Between synthesis and global
+placement the flow swaps every flop for a scan flop, runs the
+floorplan's repair (unbuffer, sizeup, swap, vt_swap) and stitches the
+chains, and these steps were not tried apart.
 
 2 Fix
 =====
@@ -121,8 +124,8 @@ database in build/htc_slice/synth for ``-D variant=synth``.
 =========
 
 The runs after the fix are those of commit 620b34d, which differs from the
-branch's last commit in comments alone. The same check and options as
-above were used.
+branch's last commit in comments alone. They used the same check and
+options as above and are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +166,6 @@ blocks a cycle, a dequeue latency of 8 cycles.
 =============
 
 The fix was not routed, and no timing was run on it, so the effect of
-ABC's new threshold choices on setup is not known. The check ran on the
+the cells that ABC now chooses on setup is not known. The check ran on the
 globally placed slice, not on a final netlist, and gatesim, equiv and
 mutants were not run.
