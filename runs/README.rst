@@ -830,7 +830,7 @@ violations, or sign-off's drc verdict where that check ran.
      - 209,125 instances; IR 2.89% VDD, 3.21% VSS; LVS 2,822 shorts
    * - 620b34d
      - htc_slice
-     - global placement with scan chains, the banks' valid flags taken from a read-select copy and the read queues' arrays mapped at canonicalization; sign-off's rtl check passes 6 of 6 (14,006 registers), where main's placement failed it with 47 and 27 registers unpaired
+     - global placement with scan chains; sign-off's rtl check passes (14,006 of 14,006 registers), main's placement fails it
      - not run
      - not run
      - not run
