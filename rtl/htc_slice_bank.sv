@@ -177,6 +177,16 @@ module htc_slice_bank (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      departure_data_valid <= 1'b0;
+      writeback_data_valid <= 1'b0;
+    end else begin
+      departure_data_valid <= access_read & access_departure;
+      writeback_data_valid <= access_read & !access_departure;
+    end
+  end
+
   // -----------------------------------------------------------------------------
   // Read data and crossbar stage
   // -----------------------------------------------------------------------------
@@ -194,9 +204,6 @@ module htc_slice_bank (
   // read word it passed four gates before the chain.
   localparam int COPIES = 4;
   localparam int WIDTH  = 128 / COPIES;
-
-  logic [COPIES-1:0] copy_departure;
-  logic [COPIES-1:0] copy_writeback;
 
   for (genvar g = 0; g < COPIES; g++) begin : g_read
     logic [DEPTH-1:0] select_entry;
@@ -233,9 +240,6 @@ module htc_slice_bank (
 
     assign memory_word = memory_data[g*WIDTH +: WIDTH];
 
-    assign copy_departure[g] = select_departure;
-    assign copy_writeback[g] = select_writeback;
-
     assign departure_chain_out[g*WIDTH +: WIDTH] = departure_chain_in[g*WIDTH +: WIDTH]
                                                  | ({WIDTH{select_departure}} & staged_data)
                                                  | ({WIDTH{memory_departure}} & memory_word);
@@ -243,11 +247,5 @@ module htc_slice_bank (
                                                  | ({WIDTH{select_writeback}} & staged_data)
                                                  | ({WIDTH{memory_writeback}} & memory_word);
   end
-
-  // The valid flags leave from the first copy. As registers of their own
-  // they had the next state of the copies, and synthesis merged them into
-  // one, which the rtl check of the scanned slice could not pair.
-  assign departure_data_valid = copy_departure[0];
-  assign writeback_data_valid = copy_writeback[0];
 
 endmodule
