@@ -1,18 +1,16 @@
-============================================
-Slice rtl check: merged and copied registers
-============================================
+===========================================
+Slice rtl check: the read pointer's copies
+===========================================
 
 The rtl check of signoff 1.6d compares the slice's netlist with the RTL
 register by register. On the final netlist of the slice built from
 191a180 it fails, while equiv (final netlist against synth.v), bench and
 coverage pass. The same RTL and synthesized netlist pass the check, and
-every database of that build from global placement on fails it. Two kinds of flops have no
-partner of their own name on the other side: the banks' valid flags,
-which synthesis merges into a read-select copy, and the read queues'
-pointer copies that the memory passes add. Each bank now drives its
-valid flags from its first copy, and the read queues' arrays are mapped
-to flops before those passes run. The scanned slice at global placement
-then passes, with 14,006 of 14,006 registers paired.
+every database of that build from global placement on fails it. The
+cause is a copy of each read queue's pointer that the synthesis
+script's memory passes add without a name. The slice's synthesis now
+maps the read queues' arrays to flops before those passes run, and the
+scanned slice at global placement passes. The RTL is unchanged.
 
 1 Cause
 =======
@@ -39,7 +37,7 @@ The table below gives them as they stand in the synthesized netlist.
      - 24 flops with the next state of ``g_read[*].select_departure`` and
        ``select_writeback``
      - none: merged into ``g_read[1]`` of each bank
-   * - pointer copies of ``g_read_queue[*].u_read_queue.read_pointer``
+   * - copies of ``g_read_queue[*].u_read_queue.read_pointer``
      - none
      - ``_16623_`` to ``_16626_``, with the pointer's own next state
        (``_16626_`` and ``read_pointer[1]`` share their D net)
@@ -48,18 +46,18 @@ The copies come from the read queues' entry arrays, the slice's only
 memories. memory_dff takes the read pointer into the array's read port,
 and memory_map gives that port a pointer of its own, whose wires have no
 name. The other names in the lists are paired by name, and they appear
-because the failure spreads from these two groups. ``write_select``,
-``read_select`` (printed as its alias ``read_next``), ``count`` and
-``read_pointer`` feed back on themselves and read the flags or the
-copies, and they are listed without partner. ``access_read``,
-``access_write``, ``writeback_row``, the output FIFO's entries, the output
-stage and ``dep_data`` are listed as differing.
+because the failure spreads. ``write_select``, ``read_select`` (printed
+as its alias ``read_next``), ``count`` and ``read_pointer`` feed back on
+themselves and depend on the flags or the copies, and they are listed
+without partner. ``access_read``, ``access_write``, ``writeback_row``,
+the output FIFO's entries, the output stage and ``dep_data`` are listed
+as differing.
 
 The check pairs both groups on the synthesized netlist, so neither the
 alias ``read_next`` nor the kept select modules stop it. The run on each
-database of the 191a180 build is given below. The floorplan database has
-its scan flops before the chains are stitched, with their scan pins open,
-so its figure says nothing of the pairing.
+database of the 191a180 build is listed below. The floorplan database
+has its scan flops before the chains are stitched, with their scan pins
+open, so its figure says nothing of the pairing.
 
 .. list-table::
    :header-rows: 1
@@ -96,36 +94,39 @@ so its figure says nothing of the pairing.
      - 217 s
 
 Every run is ``signoff run signoff/htc_slice.toml -D variant=NAME --only
-rtl -j 2`` with the database in build/htc_slice/NAME. The synthesized
-netlist of 32fa09c has the same merged flags and the same four unnamed
-copies, and the whole slice run of 32fa09c passed rtl in 2,857 s
-(runs/2026-12-26-slice-route-tree.rst). What in the newer layout keeps the
-check from pairing them was not found. Between synthesis and global
-placement the flow swaps every flop for a scan flop, runs the
+rtl -j 2`` with the database in build/htc_slice/NAME. Between synthesis
+and global placement the flow swaps every flop for a scan flop, runs the
 floorplan's repair (unbuffer, sizeup, swap, vt_swap) and stitches the
-chains, and these steps were not tried apart.
+chains, and these steps were not tried apart. The synthesized netlist of
+32fa09c has the same four unnamed copies and the same merged flags, and
+the whole slice run of 32fa09c passed rtl in 2,857 s
+(runs/2026-12-26-slice-route-tree.rst). What in the newer layout keeps the
+check from pairing the copies was not found.
 
 2 Fix
 =====
 
-The bank's valid flags are now the first read-select copy
-(``copy_departure[0]``, ``copy_writeback[0]`` in rtl/htc_slice_bank.sv).
-The RTL loses the two flops per bank that synthesis removed anyway, and
-the function is unchanged. flow/htc_slice/synth.tcl maps the slice's
-arrays to flops at canonicalization (``memory_collect``, ``memory_map``),
-as the top's synthesis does, so the entries keep their names and the
-pointer has no copy. No register is listed as retimed, because none is
-moved.
+flow/htc_slice/synth.tcl maps the slice's arrays to flops at
+canonicalization (``memory_collect``, ``memory_map``), as the top's
+synthesis does. The entries keep their names and the pointer has no
+copy. The merged valid flags stay as they are, because the check pairs
+them once the copies are gone. No register is listed as retimed, because
+none is moved.
 
 ``make slice-synth-db`` writes the synthesized netlist as an unplaced
 database in build/htc_slice/synth for ``-D variant=synth``.
 
+A first fix also drove each bank's valid flags from its first
+read-select copy in the RTL (620b34d), so that nothing was merged. It
+passed as well (14,006 of 14,006 registers at global placement, 87 s),
+but it changed the RTL and ABC's mapping of every bank, and it was
+withdrawn in 5cf8607 once the synthesis change alone had passed.
+
 3 Results
 =========
 
-The runs after the fix are those of commit 620b34d, which differs from the
-branch's last commit in comments alone. They used the same check and
-options as above and are listed below.
+The runs on the fix of 5cf8607 used the same check and options as above,
+and the branch's later commits change comments and documents alone.
 
 .. list-table::
    :header-rows: 1
@@ -136,36 +137,37 @@ options as above and are listed below.
      - Time
    * - synth.v, ``make slice-synth-db THREADS=2``
      - PASS, 6 of 6
-     - 14,006 of 14,006 proved
-     - 83 s
+     - 14,090 of 14,090 proved
+     - 89 s
    * - 3_3_place_gp.odb, ``make slice-gp THREADS=2``
      - PASS, 6 of 6
-     - 14,006 of 14,006 proved
-     - 87 s
+     - 14,090 of 14,090 proved
+     - 94 s
 
 The check's lines for the placed and scanned slice::
 
-    PASS  rtl          6 of 6 items passed, 87 s
+    PASS  rtl          6 of 6 items passed, 94 s
             note: compared only with scan_en = 0, test_mode = 0
 
-Synthesis gives 58,204 cells in place of 58,207 (``grep -c ASAP7`` on
+Synthesis gives 58,208 cells in place of 58,207 (``grep -c ASAP7`` on
 synth.v), and 14,006 flops in place of 14,010, all of them named. ABC maps
-the changed banks differently, so about 800 AO222x2 cells of the banks
-are RVT where they were LVT, and about 200 OA21x2 cells of the top module
-the other way. The scan stitch at global placement makes 24 chains, the
-longest of 584 flops.
+the top module and banks 8 and 9 differently. About 200 OA21x2 and 80
+AO32x1 cells of the top module are LVT where they were RVT, 132 AO222x2
+cells of bank 8 are LVT in place of RVT, and in bank 9 169 go the other
+way, with 66 AO22 cells at x1 in place of x2. The other ten banks are
+mapped as on main. The scan stitch at global placement makes 24 chains,
+the longest of 584 flops.
 
-The slice's bench (``signoff run signoff/htc_slice.toml --only
-lock,design,bench -j 2``) passes 15 of 15 items in 110 s, and the top's
-(``signoff run signoff/htc.toml --only lock,design,bench -j 2``) 16 of 16
-in 100 s, both at 4227301. Their figures are those of main: 1.0 cell
-enqueued and 0.9415 dequeued a cycle, 0.5 writeback and 0.4695 prefetch
-blocks a cycle, a dequeue latency of 8 cycles.
+With the RTL unchanged the bench was not run again. With the first fix
+(RTL of 4227301) the slice's bench (``signoff run
+signoff/htc_slice.toml --only lock,design,bench -j 2``) passed 15 of 15
+items in 110 s and the top's (``signoff run signoff/htc.toml --only
+lock,design,bench -j 2``) 16 of 16 in 100 s, with main's figures.
 
 4 Not checked
 =============
 
 The fix was not routed, and no timing was run on it, so the effect of
-the cells that ABC now chooses on setup is not known. The check ran on the
-globally placed slice, not on a final netlist, and gatesim, equiv and
-mutants were not run.
+the cells that ABC now chooses on setup is not known. The check ran on
+the globally placed slice, not on a final netlist, and gatesim, equiv
+and mutants were not run.

@@ -828,15 +828,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 684
      - 69,999 after iteration 0; drc not run
      - 209,125 instances; IR 2.89% VDD, 3.21% VSS; LVS 2,822 shorts
-   * - 620b34d
+   * - 5cf8607
      - htc_slice
-     - global placement with scan chains; sign-off's rtl check passes (14,006 of 14,006 registers), main's placement fails it
+     - global placement with scan chains; sign-off's rtl check passes (14,090 of 14,090 registers), main's placement fails it
      - not run
      - not run
      - not run
      - not run
      - not reached
-     - 58,204 cells at synthesis (58,207 on main)
+     - 58,208 cells at synthesis (58,207 on main)
 
 Records
 =======
@@ -969,6 +969,6 @@ Records
   repair pass on the global route that was stopped, and sign-off's first
   layout and timing figures on a routed top with the empty slice cell
   that LVS rejected.
-- 2026-12-26-slice-rtl-names.rst: the slice's rtl check on the scanned
-  netlist, the merged valid flags and unnamed pointer copies that it could
-  not pair, and the check passing once both are gone.
+- 2026-12-26-slice-rtl-names.rst: the slice's rtl check from global
+  placement on, the read pointer's unnamed copies that it could not pair,
+  and the check passing once the read queues' arrays are mapped first.

@@ -13,7 +13,7 @@ setattr -mod -set keep_hierarchy 1 htc_slice_ready_select*
 # The read queues' entry arrays are mapped to flops here, one word for each
 # entry, as the RTL reads. Left to the synthesis script, memory_dff took the
 # read pointer into the read port, and memory_map gave that port its own
-# unnamed copy of the pointer, which the rtl check of the scanned slice
+# unnamed copy of the pointer, which the rtl check of the placed slice
 # could not pair with the RTL.
 memory_collect
 memory_map
