@@ -43,15 +43,16 @@ The table below gives them as they stand in the synthesized netlist.
        (``_16626_`` and ``read_pointer[1]`` share their D net)
 
 The copies come from the read queues' entry arrays, the slice's only
-memories. memory_dff takes the read pointer into the array's read port,
-and memory_map gives that port a pointer of its own, whose wires have no
-name. The other names in the lists are paired by name, and they appear
-because the failure spreads. ``write_select``, ``read_select`` (printed
-as its alias ``read_next``), ``count`` and ``read_pointer`` feed back on
-themselves and depend on the flags or the copies, and they are listed
-without partner. ``access_read``, ``access_write``, ``writeback_row``,
-the output FIFO's entries, the output stage and ``dep_data`` are listed
-as differing.
+memories. memory_dff takes the read pointer into the array's read port
+(its log reads ``merged address FF to cell``), and memory_map gives that
+port a pointer of its own, whose wires have no name. The other names in
+the lists have a flop of their own name on the other side, and they
+appear because the failure spreads. ``write_select``, ``read_select``
+(printed as its alias ``read_next``), ``count`` and ``read_pointer`` feed
+back on themselves and depend on the copies, directly or through the
+flags, and they are listed without partner. ``access_read``,
+``access_write``, ``writeback_row``, the output FIFO's entries, the
+output stage and ``dep_data`` are listed as differing.
 
 The check pairs both groups on the synthesized netlist, so neither the
 alias ``read_next`` nor the kept select modules stop it. The run on each
