@@ -846,6 +846,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 0
      - 0 after iteration 7; drc passes
      - 67,375 cells, 11,682.7 um2, 55.00%; IR 0.245%; rtl fails on registers without a partner
+   * - 5cf8607
+     - htc_slice
+     - global placement with scan chains; sign-off's rtl check passes (14,090 of 14,090 registers), main's placement fails it
+     - not run
+     - not run
+     - not run
+     - not run
+     - not reached
+     - 58,208 cells at synthesis (58,207 on main)
 
 Records
 =======
@@ -986,3 +995,6 @@ Records
   main's merged flow, routed clean and through a whole sign-off run, with
   the odd banks' writeback chain, the arrival buffer's clock gate enables
   and the rtl check's unpaired registers left open.
+- 2026-12-26-slice-rtl-names.rst: the slice's rtl check from global
+  placement on, the read pointer's unnamed copies that it could not pair,
+  and the check passing once the read queues' arrays are mapped first.
