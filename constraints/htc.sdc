@@ -2,7 +2,8 @@
 # htc.sdc  Block top constraints, func and shift modes
 # -----------------------------------------------------------------------------
 # Units are the kit's: ps and fF. SIGNOFF_MODE selects func or shift; the
-# flow sets neither, which times func and leaves scan_en and test_mode free.
+# flow sets neither, which times func, leaves scan_en free and times no
+# path from test_mode.
 # HTC_VIEW_SDC=1 leaves out the drivers.
 source /opt/signoff/sdc.tcl
 
@@ -44,6 +45,13 @@ if {$mode eq "func"} {
   # slices' views carry a scan_en setup of about 2 ns, and repair after the
   # tree otherwise spent its passes on the four slice pins (-2,571 ps).
   set_false_path -setup -from [get_ports scan_en]
+
+  # test_mode is set before a test and held through it, and func and shift
+  # both hold it by case analysis, so no sign-off mode times a path from
+  # it and this exception, read in the flow's mode alone, hides none.
+  # Left free, its input budget to the slices' test_mode pins set the
+  # worst slack after the tree (-864 ps) and took every repair pass.
+  set_false_path -from [get_ports test_mode]
 }
 
 # -----------------------------------------------------------------------------
