@@ -172,6 +172,12 @@ export HTC_SLICE_LATENCY ?= $(or $(shell echo $(call htc_slice_arc,min) $(call h
 # tree's root came 247 ps later.
 export HTC_CLOCK_REACH ?= 200
 
+# Slew in ps at SS above which a tree buffer's net gets a second buffer for
+# its far loads (flow/htc/post_cts.tcl). On the tree of fe08208 five nets
+# of the tree's buffers were over 150 ps, the worst at 294 ps, and that one
+# fed most of the registers that missed hold at the global route.
+export HTC_TREE_SLEW ?= 150
+
 # Repair after the tree ends by its limits, because most failing endpoints
 # miss by logic depth and an open repair had not ended after 8 minutes
 # (runs/2026-12-24-top-placement.rst). Hold margin in ps.

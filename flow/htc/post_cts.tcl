@@ -257,6 +257,76 @@ if {[llength [$tap_net getITerms]] == 1} {
   puts "Slice tap unused, removed"
   estimate_parasitics -placement
 }
+
+# Long tree nets
+# A tree buffer's net whose slowest load pin sees more than HTC_TREE_SLEW ps
+# of slew gets a second buffer for its loads beyond half its reach, placed
+# at the one of them nearest their centre. The builder leaves such nets
+# where a branch runs past a slice into an edge column and a channel. On
+# the tree of 191a180 one of them reached its leaf buffers at 294 ps, and
+# 79 of the 133 registers that missed hold at the global route sat behind
+# it, since its long wire grew there. 0 leaves the nets as built.
+proc htc_load_slew {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {![llength $pin]} {
+    return 0
+  }
+  set slew [get_property $pin slew_max]
+  return [expr {$slew eq "" ? 0 : $slew}]
+}
+
+set split 0
+if {$::env(HTC_TREE_SLEW) > 0} {
+  set tree_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    if {[string match clkbuf_u_slice* [[$driver getInst] getName]]} continue
+    set loads {}
+    set worst 0
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      set worst [expr {max($worst, [htc_load_slew $iterm])}]
+    }
+    if {$worst <= $::env(HTC_TREE_SLEW) || [llength $loads] < 2} continue
+
+    set reach [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 3}]]
+    set far [lmap load $loads {expr {[lindex $load 3] > $reach / 2 ? $load : [continue]}}]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set centre_x [expr {$sum_x / [llength $far]}]
+    set centre_y [expr {$sum_y / [llength $far]}]
+    set site [lindex [lsort -integer -index 3 [lmap load $far \
+      {list {*}[lrange $load 0 2] [expr {abs([lindex $load 1] - $centre_x) + abs([lindex $load 2] - $centre_y)}]}]] 0]
+
+    set buffer [odb::dbInst_create $block $tree_buffer clkbuf_split_$split]
+    set far_net [odb::dbNet_create $block clknet_split_$split]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $buffer setLocation [lindex $site 1] [lindex $site 2]
+    $buffer setPlacementStatus PLACED
+    puts [format "Tree net %s: load slew %.1f ps, %d of %d loads moved to a buffer at %.1f %.1f" \
+      [$net getName] $worst [llength $far] [llength $loads] [htc_um [lindex $site 1]] [htc_um [lindex $site 2]]]
+    incr split
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+puts "Tree nets split: $split"
 report_clock_skew -setup
 report_tns
 report_wns
