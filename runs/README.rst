@@ -828,6 +828,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 684
      - 69,999 after iteration 0; drc not run
      - 209,125 instances; IR 2.89% VDD, 3.21% VSS; LVS 2,822 shorts
+   * - ee9e245
+     - htc
+     - global route on main's placement with the slice keep-out past the slice's own shapes (a672032), no path from test_mode in the flow's mode (fe08208) and the tree's long nets split
+     - -632.6
+     - -333.7
+     - -33.7 (SS)
+     - 474
+     - not reached
+     - 344 hold buffers, 101 hold endpoints against 126; the keep-out alone on main's tree 497 to 341 gcells; a hold margin of 35 ps not kept (1,069 buffers, -58.2 ps)
 
 Records
 =======
@@ -960,3 +969,7 @@ Records
   repair pass on the global route that was stopped, and sign-off's first
   layout and timing figures on a routed top with the empty slice cell
   that LVS rejected.
+- 2026-12-26-top-congestion-3.rst: the east column's band nets that
+  crossed the slice's closed M6, the keep-out that now ends past the
+  slice's own shapes, the flow mode's test_mode exception, and the long
+  tree net behind most hold misses at the global route, now split.
