@@ -318,6 +318,9 @@ top-tree-report:
 # Global route and timing of the tree's database, in a session of its own
 top-grt:
 	@libs="$$($(ORFS_TOP) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')"; \
+	margin="$$($(ORFS_TOP) print-HTC_SLICE_ROUTING_MARGIN | sed -n 's/^HTC_SLICE_ROUTING_MARGIN: //p')"; \
+	gap="$$($(ORFS_TOP) print-HTC_SLICE_SHAPE_GAP | sed -n 's/^HTC_SLICE_SHAPE_GAP: //p')"; \
+	HTC_SLICE_ROUTING_MARGIN=$$margin HTC_SLICE_SHAPE_GAP=$$gap \
 	HTC_ODB=$(TOP_FILES)/cts.odb HTC_SDC=$(ROOT)/constraints/htc.sdc HTC_LIBS="$$libs" \
 	  HTC_REPORT=$(TOP_FILES)/grt_timing.rpt HTC_GRT_ODB=$(TOP_FILES)/grt.odb FLOW_HOME=$(FLOW_HOME) \
 	  HTC_SLICE_LEF=$(SLICE_FILES)/views/htc_slice.lef HTC_SLICE_LIB=$(SLICE_FILES)/views/htc_slice_slow.lib \

@@ -85,8 +85,9 @@ export PLACE_DENSITY             = 0.70
 export PRE_GLOBAL_PLACE_TCL      = $(PROJECT_ROOT)/flow/htc/place.tcl
 export HTC_SLICE_ROUTING_MARGIN  = 1.08
 
-# The slice keep-out on a layer ends this far (um) past the slice's own
-# shapes where they stop short of the margin (flow/htc/slice_keep_out.tcl)
+# For routing, the slice keep-out on a layer ends this far (um) past the
+# slice's own shapes where they stop short of the margin
+# (flow/htc/slice_keep_out.tcl)
 export HTC_SLICE_SHAPE_GAP       = 0.27
 
 # Global placement holds the edge columns beside u_slice1 and u_slice2 to

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] floorplan.tcl]
 source [file join [file dirname [info script]] slice_keep_out.tcl]
 
 set block [ord::get_db_block]
-htc_slice_keep_out
+htc_slice_keep_out 0
 puts "Routing keep-out on M2 to M6 over [llength [htc_macros_of htc_slice]] slices"
 
 # Column density beside the slices next to the band

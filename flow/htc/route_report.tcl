@@ -16,6 +16,8 @@ set_wire_rc -clock -layer M5
 
 # Route on the router's view of the slices (flow/htc/slice_route_view.tcl)
 source $::env(HTC_FLOW_LIB)
+source [file join [file dirname [info script]] slice_keep_out.tcl]
+htc_slice_route_keep_out
 source [file join [file dirname [info script]] slice_route_view.tcl]
 htc_slice_view router [file dirname $::env(HTC_GRT_ODB)]
 source [file join [file dirname [info script]] route_capacity.tcl]
