@@ -6,9 +6,11 @@ Main's top (191a180) was rebuilt to its global route on the routed
 slice's views, and three causes were traced there. The overflow over the
 east end of u_slice2 comes from band logic in the east edge column, whose
 nets run short of vertical tracks in the column and cross the slice's
-closed M6 to reach it. The slice keep-out now ends past the slice's own
-shapes on each layer, which takes the same tree's global route from 497
-to 341 overflowing gcells. The flow's own mode left ``test_mode`` free,
+closed M6 to reach it. For routing, the slice keep-out now ends past the
+slice's own shapes on each layer, which takes the same tree's global
+route from 497 to 341 overflowing gcells; placement keeps the old
+keep-out, since with the new one its band packed tighter and the global
+route overflowed on 11,833 gcells. The flow's own mode left ``test_mode`` free,
 so its input budget to the slices' ``test_mode`` pins set the worst slack
 and took every repair pass after the tree; the flow mode now takes no
 path from it, and func and shift read as before. Hold at the global route
@@ -91,10 +93,12 @@ the slice; it was not treated.
 2.2 Fix
 -------
 
-``flow/htc/slice_keep_out.tcl`` (called by place.tcl) closes each layer
-over a slice up to the margin of 1.08 um, or up to a gap of 0.27 um past
-the slice's own shapes on that layer where these stop further in
-(``HTC_SLICE_SHAPE_GAP``). A layer with no shape in the abstract stays
+Before the global route, ``htc_slice_route_keep_out``
+(flow/htc/slice_keep_out.tcl, called by route_report.tcl and
+pre_global_route.tcl) replaces the keep-out that placement drew. It closes
+each layer over a slice up to the margin of 1.08 um, or up to a gap of
+0.27 um past the slice's own shapes on that layer where these stop
+further in (``HTC_SLICE_SHAPE_GAP``). A layer with no shape in the abstract stays
 closed. On the routed slice's views M5 now opens from x = 431.09 um and
 M6 from 432.00 um over every slice's east edge, and M6 also opens 0.25
 and 1.0 um more along the slices' long edges::
@@ -120,6 +124,25 @@ has M6 straps and the keep-out stays.
 
    The same tree routed with the new keep-out: the cluster over the east
    end of u_slice2 is smaller, and the band keeps half its gcells.
+
+The keep-out was first drawn this way at placement (a672032), and the
+whole flow was run again from global placement. The placement then ended
+at -494.4 ps (TNS -60.1 ns) with 89,910 cells and 291.1 um2 of other
+cells in the east column beside u_slice2, but its global route
+overflowed on 11,833 gcells, 3,890 of them in the band with capacity and
+2,857 over u_slice2::
+
+    M2             1214012        394930           32.53%             6 /  1 / 2310
+    M4             1396132        467430           33.48%             5 /  1 / 2411
+    M6             1314640        363524           27.65%             6 /  0 / 6622
+    Total         12037151       2465793           20.48%            20 / 10 / 11833
+
+Global placement is routability-driven, and its estimate reads the
+keep-out, so the opened M6 along the slices' long edges beside the band
+let it pack the band tighter. The cause was not traced beyond that, and
+one placement does not separate it from the placement's noise. Placement
+therefore keeps the margin alone (``htc_slice_keep_out 0`` in place.tcl),
+and the keep-out changes only for routing, as in the route above.
 
 2.3 Trials not kept
 -------------------
@@ -241,7 +264,7 @@ The table gives each run at its global route; the sections above name
 what changed. Placement and tree figures are from the flow's logs,
 global-route figures from route_report.tcl, and the hold endpoint counts
 from a script on the route's database (not kept). Overflow moves by up
-to 50 gcells between trees of one placement, so it compares only where
+to 74 gcells between trees of one placement, so it compares only where
 the placement and tree are the same.
 
 .. list-table::
@@ -250,80 +273,105 @@ the placement and tree are the same.
    * - Figure
      - Baseline (191a180)
      - test_mode (fe08208)
-     - Keep-out, baseline tree (a672032)
+     - Keep-out for routing, baseline tree (1ff12d3)
      - Hold margin 35 (not kept)
      - Split tree nets (ee9e245)
+     - Keep-out at placement, whole flow (a672032, withdrawn)
+     - The same with split tree nets
    * - Placement WNS / TNS
      - -533.4 ps / -54.8 ns
-     - same placement
-     - same placement
-     - same placement
+     - baseline's placement
+     - baseline's placement
+     - baseline's placement
+     - baseline's placement
+     - -494.4 ps / -60.1 ns
      - same placement
    * - WNS / TNS after the tree's repair
      - -999.6 ps / -363.8 ns
      - -654.9 ps / -285.8 ns
-     - same tree
+     - baseline's tree
      - -657.8 ps / -311.2 ns
      - -648.6 ps / -285.0 ns
+     - -533.5 ps / -121.8 ns
+     - -533.5 ps / -123.1 ns
    * - Hold buffers
      - 352
      - 351
      - 352
      - 1,069
      - 344
+     - 314
+     - 330
    * - Global-route overflow
      - 497
      - 548
      - 341
      - 544
      - 474
+     - 11,833
+     - 11,653
    * - By layer
      - M2 107, M4 33, M5 3, M6 351, M7 3
      - M2 108, M4 30, M5 1, M6 408, M7 1
      - M2 15, M4 22, M5 1, M6 302, M7 1
      - M2 19, M4 36, M5 2, M6 484, M7 3
      - M2 20, M4 50, M5 1, M6 399, M7 4
+     - M2 2,310, M3 195, M4 2,411, M5 176, M6 6,622, M7 119
+     - M2 2,117, M3 184, M4 2,364, M5 157, M6 6,720, M7 111
    * - By region (gcells)
      - u_slice2 364, band 93, u_slice1 5
      - u_slice2 429, band 78, u_slice1 8
      - u_slice2 257, band 48, u_slice1 2
      - u_slice2 410, band 82, u_slice1 7
      - u_slice2 350, band 79, u_slice1 6, channels 1
+     - band 4,164, u_slice2 2,857, u_slice1 706, channels 422, u_slice0 407
+     - band 4,036, u_slice2 2,851, u_slice1 760, channels 406, u_slice0 413
    * - Wirelength
      - 1,595,438 um
      - 1,595,419 um
      - 1,593,100 um
      - 1,601,645 um
      - 1,595,801 um
+     - 1,677,030 um
+     - 1,678,002 um
    * - WNS / TNS at the global route
      - -847.4 ps / -386.6 ns
      - -606.3 ps / -326.6 ns
      - -654.7 ps / -330.2 ns
      - -642.0 ps / -349.4 ns
      - -632.6 ps / -333.7 ns
+     - -532.6 ps / -238.8 ns
+     - -536.2 ps / -313.5 ns
    * - Hold at the global route (SS)
      - -79.0 ps, 133 endpoints, -2.63 ns
      - -78.3 ps, 126 endpoints, -2.47 ns
      - -71.9 ps
      - -58.2 ps, 69 endpoints, -1.32 ns
      - -33.7 ps, 101 endpoints, -0.96 ns
+     - -226.8 ps
+     - -147.8 ps
    * - Global-route time
      - 11 min 56 s (3 threads)
      - 18 min 19 s (1 thread)
-     - 10 min 34 s (2 threads)
+     - 10 min 45 s (2 threads)
      - 20 min 38 s (1 thread)
      - 12 min 49 s (1 thread)
+     - 39 min 32 s (1 thread)
+     - 55 min 37 s (1 thread)
 
-The keep-out column read the constraints of fe08208, so its WNS is not
-that of the baseline's constraints.
+The keep-out column read the constraints of fe08208 on the baseline's
+tree, so its WNS is neither the baseline's nor that of the test_mode
+column.
 
-The whole flow was run again from global placement with the keep-out
-(a672032): placement ends at -494.4 ps, TNS -60.1 ns, with 89,910 cells,
-9.55% of them SLVT, and the east column beside u_slice2 holds 291.1 um2
-of cells other than port buffers. Its tree, built at a672032 and at
-ee9e245, reads -533.5 ps after repair in both, with 314 and 330 hold
-buffers. Their global routes had not ended when this record was written
-(section 7).
+The whole flow with the keep-out drawn at placement (a672032, section
+2.2) reads -533.5 ps and TNS -121.8 ns after its tree, with 314 hold
+buffers, and at its global route WNS -532.6 ps, TNS -238.8 ns and hold
+-226.8 ps on 11,833 overflowing gcells and 1,677,030 um of wire (39 min
+32 s on one thread). The same placement with the split tree nets of
+ee9e245 put in 330 hold buffers and reads WNS -536.2 ps, TNS -313.5 ns
+and hold -147.8 ps on 11,653 gcells (55 min 37 s on one thread); that
+session wrote its whole report and then ended with an error status, which
+was not traced.
 
 6 Runs
 ======
@@ -346,7 +394,10 @@ that the edited constraints did not send make back to synthesis.
 - Keep-out: the baseline's tree database through a copy of
   route_report.tcl that removes the old keep-out and calls
   ``htc_slice_keep_out`` first, 2 threads, with the slice_keep_out.tcl of
-  a672032.
+  a672032; then ``make top-grt THREADS=2`` on another copy of that
+  database from the working tree that became 1ff12d3, whose
+  route_report.tcl replaces the keep-out itself. Both gave the same
+  route.
 - Hold margin: ``make top-cts-again top-grt HTC_HOLD_MARGIN=35 THREADS=1``
   at a672032 on the baseline's placement (the tree stage of a672032 is
   that of fe08208).
@@ -369,9 +420,12 @@ that the edited constraints did not send make back to synthesis.
 7 Not run and open
 ==================
 
-- The global routes of the whole flow at a672032 and ee9e245 had run for
-  over 35 minutes on one thread each without ending when this record was
-  written, so the combined changes have no global-route figure.
+- The flow as committed (old keep-out at placement, new keep-out for
+  routing, test_mode exception, split tree nets) was not run as a whole.
+  Its parts were each judged on main's placement: the keep-out on the
+  baseline's tree by ``make top-grt`` at the final commit, and the split
+  on the tree of fe08208.
+- Why the keep-out at placement packed the band was not traced.
 - No detailed route and no sign-off check ran. Whether the top's detailed
   router uses the opened M5 and M6 at the slices' east edges cleanly was
   not seen.

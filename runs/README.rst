@@ -830,13 +830,22 @@ violations, or sign-off's drc verdict where that check ran.
      - 209,125 instances; IR 2.89% VDD, 3.21% VSS; LVS 2,822 shorts
    * - ee9e245
      - htc
-     - global route on main's placement with the slice keep-out past the slice's own shapes (a672032), no path from test_mode in the flow's mode (fe08208) and the tree's long nets split
+     - global route on main's placement with no path from test_mode in the flow's mode (fe08208) and the tree's long nets split
      - -632.6
      - -333.7
      - -33.7 (SS)
      - 474
      - not reached
-     - 344 hold buffers, 101 hold endpoints against 126; the keep-out alone on main's tree 497 to 341 gcells; a hold margin of 35 ps not kept (1,069 buffers, -58.2 ps)
+     - 344 hold buffers, 101 hold endpoints against 126; a hold margin of 35 ps not kept (1,069 buffers, -58.2 ps)
+   * - 1ff12d3
+     - htc
+     - main's tree routed with the slice keep-out past the slice's own shapes for routing only; drawn so at placement (a672032, withdrawn) the whole flow overflowed on 11,833 gcells
+     - -654.7
+     - -330.2
+     - -71.9 (SS)
+     - 341
+     - not reached
+     - 497 gcells on the same tree with the old keep-out; M6 302 against 351
 
 Records
 =======
