@@ -423,8 +423,8 @@ that the edited constraints did not send make back to synthesis.
 - The flow as committed (old keep-out at placement, new keep-out for
   routing, test_mode exception, split tree nets) was not run as a whole.
   Its parts were each judged on main's placement: the keep-out on the
-  baseline's tree by ``make top-grt`` at the final commit, and the split
-  on the tree of fe08208.
+  baseline's tree by ``make top-grt`` from the working tree of 1ff12d3,
+  and the split on the placement of fe08208.
 - Why the keep-out at placement packed the band was not traced.
 - No detailed route and no sign-off check ran. Whether the top's detailed
   router uses the opened M5 and M6 at the slices' east edges cleanly was
@@ -437,7 +437,9 @@ that the edited constraints did not send make back to synthesis.
 - Setup at the global route is set by the ring table's write enable and
   addresses (-606 to -655 ps) and by the register port's crossing into
   ``u_regs`` (-392 to -407 ps); neither was worked on.
-- Hold at the global route still misses by 33.7 ps behind
-  clknet_leaf_302_clk, whose leaf net routes on M2 and M3.
+- Hold at the global route still misses on 101 endpoints by up to 33.7
+  ps, 40 of them behind clknet_leaf_302_clk, whose leaf net routes on M2
+  and M3. On the withdrawn whole-flow placement it misses by 147.8 ps with
+  the split.
 - The flow's own FF corner was not read, so every hold figure here is at
   SS.
