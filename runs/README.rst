@@ -855,6 +855,24 @@ violations, or sign-off's drc verdict where that check ran.
      - not run
      - not reached
      - 58,208 cells at synthesis (58,207 on main)
+   * - ee9e245
+     - htc
+     - global route on main's placement with no path from test_mode in the flow's mode (fe08208) and the tree's long nets split
+     - -632.6
+     - -333.7
+     - -33.7 (SS)
+     - 474
+     - not reached
+     - 344 hold buffers, 101 hold endpoints against 126; a hold margin of 35 ps not kept (1,069 buffers, -58.2 ps)
+   * - 1ff12d3
+     - htc
+     - main's tree routed with the slice keep-out past the slice's own shapes for routing only; drawn so at placement (a672032, withdrawn) the whole flow overflowed on 11,833 gcells
+     - -654.7
+     - -330.2
+     - -71.9 (SS)
+     - 341
+     - not reached
+     - 497 gcells on the same tree with the old keep-out; M6 302 against 351
 
 Records
 =======
@@ -998,3 +1016,7 @@ Records
 - 2026-12-26-slice-rtl-names.rst: the slice's rtl check from global
   placement on, the read pointer's unnamed copies that it could not pair,
   and the check passing once the read queues' arrays are mapped first.
+- 2026-12-26-top-congestion-3.rst: the east column's band nets that
+  crossed the slice's closed M6, the keep-out that now ends past the
+  slice's own shapes, the flow mode's test_mode exception, and the long
+  tree net behind most hold misses at the global route, now split.

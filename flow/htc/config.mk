@@ -85,6 +85,11 @@ export PLACE_DENSITY             = 0.70
 export PRE_GLOBAL_PLACE_TCL      = $(PROJECT_ROOT)/flow/htc/place.tcl
 export HTC_SLICE_ROUTING_MARGIN  = 1.08
 
+# For routing, the slice keep-out on a layer ends this far (um) past the
+# slice's own shapes where they stop short of the margin
+# (flow/htc/slice_keep_out.tcl)
+export HTC_SLICE_SHAPE_GAP       = 0.27
+
 # Global placement holds the edge columns beside u_slice1 and u_slice2 to
 # these densities in percent (flow/htc/place.tcl); 100 leaves a column
 # open. The west column there had taken 284 and 297 um2 of band logic
@@ -206,6 +211,12 @@ export HTC_SLICE_LATENCY ?= $(or $(shell echo $(call htc_slice_arc,min) $(call h
 # took the entry wire's nets, whose slew rose to 632 ps at SS, and the
 # tree's root came 247 ps later.
 export HTC_CLOCK_REACH ?= 200
+
+# Slew in ps at SS above which a tree buffer's net gets a second buffer for
+# its far loads (flow/htc/post_cts.tcl). On the tree of fe08208 five nets
+# of the tree's buffers were over 150 ps, the worst at 294 ps, and that one
+# fed most of the registers that missed hold at the global route.
+export HTC_TREE_SLEW ?= 150
 
 # Repair after the tree ends by its limits, because most failing endpoints
 # miss by logic depth and an open repair had not ended after 8 minutes
