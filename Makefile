@@ -58,7 +58,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/htc/config.mk DONT_USE_CELLS="$(TO
 
 .PHONY: slice-synth slice-floorplan slice-gp slice-resized slice-place slice-cts slice-route slice-final \
   slice-droute slice-finish slice-copy slice-eco \
-  slice-checks slice-report slice-tree-report slice-views slice-image top-synth top-synth-db top-floorplan top-place top-cts top-cts-again top-tree-report top-grt top-route top-final top-views top-report top-image top-checks ci-flow clean-slice clean-top
+  slice-checks slice-report slice-tree-report slice-views slice-image top-synth top-synth-db top-floorplan top-place top-cts top-cts-again top-tree-report top-ir top-grt top-route top-final top-views top-report top-image top-checks ci-flow clean-slice clean-top
 
 # -----------------------------------------------------------------------------
 # Slice
@@ -314,6 +314,25 @@ top-tree-report:
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_FILES)/tree_$${corner%:*}.log \
 	    $(ROOT)/flow/htc/tree_report.tcl > /dev/null || exit 1; \
 	done
+
+# Static drop at TT (flow/htc/ir_report.tcl), each slice at the power of its
+# own run and the standard cells sharing HTC_CELL_MW, on the placed
+# database unless TOP_IR_DB names another
+TOP_IR_DB    ?= $(TOP_FILES)/placed.odb
+TOP_IR_OUT   ?= $(TOP_FILES)/ir
+HTC_SLICE_MW ?= 81.39
+HTC_CELL_MW  ?= 26.0
+top-ir:
+	@libs="$$($(ORFS_TOP) print-TC_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p') \
+	  $$($(ORFS_TOP) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p' | \
+	    sed "s|views/htc_slice_slow.lib|views/htc_slice_typical.lib|")"; \
+	mkdir -p $(TOP_IR_OUT); \
+	HTC_ODB=$(TOP_IR_DB) HTC_LIBS="$$libs" HTC_SDC=$(ROOT)/constraints/htc.sdc HTC_VOLTAGE=0.70 \
+	  HTC_OUT=$(TOP_IR_OUT) HTC_SLICE_MW=$(HTC_SLICE_MW) HTC_CELL_MW=$(HTC_CELL_MW) \
+	  FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(ROOT) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_IR_OUT)/ir_report.log \
+	    $(ROOT)/flow/htc/ir_report.tcl > /dev/null
+	@grep -E '^(Power:|Net  Kind|VDD  |VSS  )' $(TOP_IR_OUT)/ir_report.log
 
 # Global route and timing of the tree's database, in a session of its own
 top-grt:
