@@ -828,6 +828,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 684
      - 69,999 after iteration 0; drc not run
      - 209,125 instances; IR 2.89% VDD, 3.21% VSS; LVS 2,822 shorts
+   * - f453ce8
+     - htc
+     - placement, tree and global route on the new grid (2 threads)
+     - -1,132.9
+     - -367.7
+     - -93.6 (SS)
+     - 1,162
+     - not run
+     - IR 1.39% at placement (estimate); overflow 602 against 413 on main's grid on one placement without the tree
 
 Records
 =======
@@ -960,3 +969,7 @@ Records
   repair pass on the global route that was stopped, and sign-off's first
   layout and timing figures on a routed top with the empty slice cell
   that LVS rejected.
+- 2026-12-26-top-ir.rst: the top's static drop at placement, how the
+  drop analysis feeds a slice at the middle of its pins, the layer
+  split, the M7, M8, M9 and M5 straps that bring it to 1.39%, and the
+  global-route overflow that the denser straps add.

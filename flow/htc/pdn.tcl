@@ -15,9 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 straps come every 2.7 um. The memory grids take the core's straps
-# out of their halos, and at 5.4 um a row between two link memories was
-# fed by one stack pair 5 um from its ends.
+# The M5 straps come every 2.7 um. A strap in a memory's halo meets no
+# rail, and at 5.4 um a row between two link memories was fed by one
+# stack pair 5 um from its ends.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # The sign-off drop analysis feeds each slice at the middle of every M6
