@@ -333,15 +333,16 @@ runs/2026-12-26-top-route-5.rst, on other views again.
   every 5.4 um only where no signal congestion lies, were not tried.
 - No detailed route, DRC or LVS ran on the new grid, so the V6, V7 and
   V8 arrays, the memory grid's M5 straps and the M8 and M9 spacing are
-  not checked against the deck. pdngen left 664 M4 to M5 crossings at the
-  256x64 memories' east edges without a via (PDN-0110), against 55 on
-  main's grid, and removed 4-cut V5 arrays at the link memories' north
-  edges (PDN-0195).
+  not checked against the deck. On the kept grid pdngen left 670 M4 to
+  M5 crossings without a via (PDN-0110), nearly all at the 256x64
+  memories' east edges, against 55 on main's grid, and removed 30 V5
+  arrays of 4 cuts along the 128x64 register files' north edges
+  (PDN-0195).
 - The figures rest on the drop analysis's way of feeding a slice at the
   middle of its pins. Centring the M7 pair on that line gains 2.5 mV on
   VDD and 5.4 mV on VSS, and holds only while the slices stay centred on
   the die.
-- Sign-off's ir check was not run on the new grid (section 6). Its
+- Sign-off's ir check could not run on the placed top (section 6). Its
   resistances for M8 and M9 (0.401 ohm per square) are higher than the
   flow's (0.336 and 0.356), and it read 0.06% more than the script on
   main's grid.
@@ -349,3 +350,22 @@ runs/2026-12-26-top-route-5.rst, on other views again.
   drop, but no other array has been checked against the deck's V6 rules.
 - The cells' figures use the tool's default activity scaled to 26.0 mW,
   not the workload's.
+
+6 Sign-off's ir check on the placed top
+=======================================
+
+The check was started on the top placed on the kept grid, as a variant
+whose final database is the placed one (``signoff run signoff/htc.toml
+--only ir -D variant=irplaced --out build/so_ir -j 2``, signoff 1.6d,
+commit 7f178b0). It cannot run before routing. After 430 s it ended::
+
+    OPEN  ir           0 of 1 items passed, 430 s
+            error run: extraction found no routed net; see .../so_ir/parasitics/SS.log
+
+The power that the check takes comes from extracted parasitics, so it
+needs signal wires. The error is a failure, shown as OPEN because the
+pending row htc:ir covers the check. The check also takes each slice's
+power from the slice's own sign-off report (the configuration's report
+path under build/signoff), which this build folder does not hold.
+Sign-off's figure for the new grid therefore waits for a routed top.
+
