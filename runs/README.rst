@@ -873,6 +873,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 341
      - not reached
      - 497 gcells on the same tree with the old keep-out; M6 302 against 351
+   * - f453ce8
+     - htc
+     - placement, tree and global route on the new grid (2 threads)
+     - -1,132.9
+     - -367.7
+     - -93.6 (SS)
+     - 1,162
+     - not run
+     - IR 1.39% at placement (estimate); overflow 602 against 413 on main's grid on one placement without the tree
 
 Records
 =======
@@ -1020,3 +1029,7 @@ Records
   crossed the slice's closed M6, the keep-out that now ends past the
   slice's own shapes, the flow mode's test_mode exception, and the long
   tree net behind most hold misses at the global route, now split.
+- 2026-12-26-top-ir.rst: the top's static drop at placement, how the
+  drop analysis feeds a slice at the middle of its pins, the layer
+  split, the M7, M8, M9 and M5 straps that bring it to 1.39%, and the
+  global-route overflow that the denser straps add.
