@@ -372,8 +372,8 @@ module htc_dequeue #(
   htc_table_pair u_head_table (
     .clk          (clk),
     .rst          (rst),
-    .read_enable  (d1_valid),
-    .read_row     (d1_qid[9:2]),
+    .read_pick    (d1_valid),
+    .read_rows    (d1_qid[9:2]),
     .read_data    (head_read_data),
     .write_enable (head_write_enable),
     .write_row    (head_write_row),

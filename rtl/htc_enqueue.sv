@@ -222,8 +222,8 @@ module htc_enqueue (
   htc_table_pair u_tail_table (
     .clk          (clk),
     .rst          (rst),
-    .read_enable  (take_close | serve_skid | serve_port),
-    .read_row     (e1_qid[9:2]),
+    .read_pick    (take_close | serve_skid | serve_port),
+    .read_rows    (e1_qid[9:2]),
     .read_data    (table_data),
     .write_enable (table_write),
     .write_row    (table_write_row),

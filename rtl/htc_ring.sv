@@ -401,12 +401,36 @@ module htc_ring #(
   logic [1:0][63:0] ring_read_data;
   logic [63:0]      ring_write_data;
 
+  // The table takes the read's three candidate queues and their picks in
+  // place of r1_qid, and looks up each candidate's bank flag ahead of the
+  // pick. With r1_qid as the row, the bank addresses waited for the pick,
+  // then for the flag lookup in the 256 flags beside the band.
+  logic [9:0]       r1_side_qid;
+  logic [2:0]       r1_pick;
+  logic [2:0][9:0]  r1_candidates;
+
+  assign r1_side_qid   = rewind_pending ? rewind_victim :
+                         probe_pending  ? reclaim_victim :
+                         close_pending  ? close_pending_qid : pick_hold_qid;
+  assign r1_pick       = {read_writeback, read_defer, read_probe | read_rewind | read_close | read_prefetch};
+  assign r1_candidates = {wbq_qid, retry_qid, r1_side_qid};
+
   for (genvar p = 0; p < 2; p++) begin : g_pair
-    htc_table_pair u_ring_table (
+    logic [2:0]      read_pick;
+    logic [2:0][7:0] read_rows;
+
+    for (genvar c = 0; c < 3; c++) begin : g_candidate
+      assign read_pick[c] = r1_pick[c] & (r1_candidates[c][9] == 1'(p));
+      assign read_rows[c] = r1_candidates[c][8:1];
+    end
+
+    htc_table_pair #(
+      .READS (3)
+    ) u_ring_table (
       .clk          (clk),
       .rst          (rst),
-      .read_enable  (r1_valid & (r1_qid[9] == 1'(p))),
-      .read_row     (r1_qid[8:1]),
+      .read_pick    (read_pick),
+      .read_rows    (read_rows),
       .read_data    (ring_read_data[p]),
       .write_enable (init_write | (r2_valid & (r2_qid[9] == 1'(p)))),
       .write_row    (init_write ? init_row : r2_qid[8:1]),
@@ -1038,6 +1062,19 @@ module htc_ring #(
 
   a_init_done_read: assert property (@(posedge clk) disable iff (rst)
     init_done_read == init_done);
+
+  // The table's picked candidate against r1_qid
+  logic [9:0] r1_picked_qid;
+
+  always_comb begin
+    r1_picked_qid = '0;
+    for (int c = 0; c < 3; c++) begin
+      r1_picked_qid = r1_picked_qid | ({10{r1_pick[c]}} & r1_candidates[c]);
+    end
+  end
+
+  a_read_candidates: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(r1_pick) && (|r1_pick) == r1_valid && (!r1_valid || r1_picked_qid == r1_qid));
 
   a_busy_column: assert property (@(posedge clk) disable iff (rst)
     r2_column == 32'(1) << r2_qid[4:0] && r2_qid_decide == r2_qid);

@@ -2,13 +2,15 @@
 // htc_table_pair.sv  Migrating bank pair, one read and one write
 // -----------------------------------------------------------------------------
 
-module htc_table_pair (
-  input  logic        clk,
-  input  logic        rst,
+module htc_table_pair #(
+  parameter int READS = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst,
 
-  input  logic        read_enable,
-  input  logic [7:0]  read_row,
-  output logic [63:0] read_data,
+  input  logic [READS-1:0]      read_pick,
+  input  logic [READS-1:0][7:0] read_rows,
+  output logic [63:0]           read_data,
 
   input  logic        write_enable,
   input  logic [7:0]  write_row,
@@ -19,36 +21,61 @@ module htc_table_pair (
   // Live value table
   // ---------------------------------------------------------------------------
 
-  logic [255:0] live_bank;
-  logic         read_bank;
-  logic         write_bank;
-  logic         flag_pending;
-  logic [7:0]   flag_row;
-  logic         flag_bank;
+  logic [255:0]     live_bank;
+  logic             read_enable;
+  logic [7:0]       read_row;
+  logic [READS-1:0] read_flags;
+  logic             read_bank;
+  logic             write_bank;
+  logic             flag_pending;
+  logic [7:0]       flag_row;
+  logic             flag_bank;
 
-  // The read row's flag is looked up by one-hot selects held as kept nets,
-  // because as a multiplexer select each row bit fanned out to over a
-  // hundred cells.
-  (* keep *) logic [15:0] read_low;
-  (* keep *) logic [15:0] read_high;
-  logic                   read_bank_stored;
+  assign read_enable = |read_pick;
 
-  always_comb begin
-    read_low         = 16'(1) << read_row[3:0];
-    read_high        = 16'(1) << read_row[7:4];
-    read_bank_stored = 1'b0;
-    for (int h = 0; h < 16; h++) begin
-      read_bank_stored = read_bank_stored | (read_high[h] & |(live_bank[16 * h +: 16] & read_low));
-    end
-  end
-
+  // Each candidate row's flag is looked up by one-hot selects held as kept
+  // nets, because as a multiplexer select each row bit fanned out to over a
+  // hundred cells. With several candidates the late pick selects among
+  // their flags, so the lookup stays off the path from the pick to the
+  // bank addresses.
+  //
   // A written flag is stored a cycle later and forwarded to a read of its
   // row meanwhile, so the late bank choice reaches three flops instead of
   // every row. The table has no reset, and neither has the pending store,
   // so a write in reset is kept as before. A row's bank flag is defined by
   // the first write to the row, which the client's init sweep makes for
   // every row.
-  assign read_bank  = (flag_pending && flag_row == read_row) ? flag_bank : read_bank_stored;
+  for (genvar c = 0; c < READS; c++) begin : g_read
+    (* keep *) logic [15:0] row_low;
+    (* keep *) logic [15:0] row_high;
+    logic                   stored;
+
+    always_comb begin
+      row_low  = 16'(1) << read_rows[c][3:0];
+      row_high = 16'(1) << read_rows[c][7:4];
+      stored   = 1'b0;
+      for (int h = 0; h < 16; h++) begin
+        stored = stored | (row_high[h] & |(live_bank[16 * h +: 16] & row_low));
+      end
+    end
+
+    assign read_flags[c] = (flag_pending && flag_row == read_rows[c]) ? flag_bank : stored;
+  end
+
+  if (READS == 1) begin : g_one_read
+    assign read_row  = read_rows[0];
+    assign read_bank = read_flags[0];
+  end else begin : g_picked_read
+    always_comb begin
+      read_row = '0;
+      for (int c = 0; c < READS; c++) begin
+        read_row = read_row | ({8{read_pick[c]}} & read_rows[c]);
+      end
+    end
+
+    assign read_bank = |(read_pick & read_flags);
+  end
+
   assign write_bank = ~(read_enable & read_bank);
 
   always_ff @(posedge clk) begin
@@ -145,6 +172,22 @@ module htc_table_pair (
   end
 
   a_bank_flag: assert property (@(posedge clk) disable iff (rst)
-    !plain_written[read_row] || read_bank == plain_bank[read_row]);
+    (READS > 1 && !read_enable) || !plain_written[read_row] || read_bank == plain_bank[read_row]);
+
+  // Flag of the picked row by a single lookup, as before the candidates
+  logic plain_read_bank;
+
+  always_comb begin
+    plain_read_bank = live_bank[read_row];
+    if (flag_pending && flag_row == read_row) begin
+      plain_read_bank = flag_bank;
+    end
+  end
+
+  a_read_bank: assert property (@(posedge clk) disable iff (rst)
+    !read_enable || read_bank == plain_read_bank);
+
+  a_one_read_pick: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(read_pick));
 
 endmodule
