@@ -145,16 +145,26 @@ module htc_prefetch (
   assign credits_next    = credits + 7'(credit_return_q) - 7'(rd_accept_q);
   assign in_transit_kept = in_transit_settled + 2'(issued_last) - 2'(rd_accept_q);
 
+  // The issue check counts the credits in a copy of its own. The register
+  // port's status read holds the count's flops at the south edge, and the
+  // check's path went there and back.
+  (* keep *) logic [6:0] issue_credits;
+  logic [6:0]            issue_credits_next;
+
+  assign issue_credits_next = issue_credits + 7'(credit_return_q) - 7'(rd_accept_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_return_q    <= 1'b0;
       rd_accept_q        <= 1'b0;
       credits            <= '0;
+      issue_credits      <= '0;
       in_transit_settled <= '0;
     end else begin
       credit_return_q    <= hbm_credit_return;
       rd_accept_q        <= rd_accept;
       credits            <= credits_next;
+      issue_credits      <= issue_credits_next;
       in_transit_settled <= in_transit_kept;
     end
   end
@@ -184,7 +194,7 @@ module htc_prefetch (
       issue_room <= 1'b0;
     end else begin
       issue_room <= ~(request_valid & ~request_move) &
-                    (credits_next > 7'(in_transit_kept)) & tag_free_found;
+                    (issue_credits_next > 7'(in_transit_kept)) & tag_free_found;
     end
   end
 
@@ -323,6 +333,9 @@ module htc_prefetch (
 
   a_credit_at_most_limit: assert property (@(posedge clk) disable iff (rst)
     credits <= 7'd64);
+
+  a_issue_credits: assert property (@(posedge clk) disable iff (rst)
+    issue_credits == credits);
 
   a_issue_when_ok: assert property (@(posedge clk) disable iff (rst)
     !rd_issue_valid || (rd_issue_ok && !tag_busy[tag_next]));
