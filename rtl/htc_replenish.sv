@@ -676,8 +676,32 @@ module htc_replenish #(
   logic arg_is_pick;
   logic new_arg_is_pick;
 
+  // The S0 group's stored values are read through kept one-hot selects. As
+  // multiplexer selects, the bits of s0_group ran through a chain of slew
+  // buffers to the east edge and back ahead of the pick's levels.
+  (* keep *) logic [7:0]        s0_select_high;
+  (* keep *) logic [7:0]        s0_select_low;
+  (* keep *) logic [GROUPS-1:0] s0_select;
+  logic [LEVELS:2]              s0_group_max;
+  logic [3:0]                   s0_group_arg;
+  logic [LEVELS:2]              s0_group_runner;
+
+  always_comb begin
+    s0_select_high  = 8'(1) << s0_group[5:3];
+    s0_select_low   = 8'(1) << s0_group[2:0];
+    s0_group_max    = '0;
+    s0_group_arg    = '0;
+    s0_group_runner = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      s0_select[g]    = s0_select_high[g / 8] & s0_select_low[g % 8];
+      s0_group_max    = s0_group_max | ({(LEVELS - 1){s0_select[g]}} & group_max[g]);
+      s0_group_arg    = s0_group_arg | ({4{s0_select[g]}} & group_arg[g]);
+      s0_group_runner = s0_group_runner | ({(LEVELS - 1){s0_select[g]}} & group_runner[g]);
+    end
+  end
+
   assign new_arg_is_pick = lane_win_part[late_case] ? (s2_lane == s0_lane) : (others_lane == s0_lane);
-  assign arg_is_pick     = (s2_valid & s2_group == s0_group) ? new_arg_is_pick : (group_arg[s0_group] == s0_lane);
+  assign arg_is_pick     = (s2_valid & s2_group == s0_group) ? new_arg_is_pick : (s0_group_arg == s0_lane);
   assign alternate_next  = s0_valid & arg_is_pick;
 
   // -----------------------------------------------------------------------------
@@ -750,7 +774,7 @@ module htc_replenish #(
   (* keep *) logic [3:0][LEVELS:2] present_case;
 
   assign level_kept        = ~((max_write ? GROUPS'(1) << max_group : '0) |
-                               (s0_valid ? GROUPS'(1) << s0_group : '0));
+                               (s0_valid ? s0_select : '0));
   assign write_pick_group  = max_write & (max_group == s0_group);
   assign write_other_group = max_write & ~(s0_valid & (max_group == s0_group));
 
@@ -775,9 +799,9 @@ module htc_replenish #(
                              : lane_win_part[c] ? s2_others_max : (s2_others_second | lane_part[c]);
     assign case_arg_is_pick  = (s2_valid & s2_group == s0_group)
                              ? (lane_win_part[c] ? (s2_lane == s0_lane) : (others_lane == s0_lane))
-                             : (group_arg[s0_group] == s0_lane);
-    assign pick_group_max    = write_pick_group ? case_max : group_max[s0_group];
-    assign pick_group_runner = write_pick_group ? case_runner : group_runner[s0_group];
+                             : (s0_group_arg == s0_lane);
+    assign pick_group_max    = write_pick_group ? case_max : s0_group_max;
+    assign pick_group_runner = write_pick_group ? case_runner : s0_group_runner;
     assign pick_group_level  = case_arg_is_pick ? pick_group_runner : pick_group_max;
 
     assign present_case[c] = kept_present
@@ -864,6 +888,10 @@ module htc_replenish #(
     plain_read_group <= read_accept_lanes | (plain_eligible[read_group] &
                         ~((elig_clear_valid & elig_clear_qid[9:4] == read_group) ? LANES'(1) << elig_clear_qid[3:0] : '0));
   end
+
+  a_s0_select: assert property (@(posedge clk) disable iff (rst)
+    s0_select == GROUPS'(1) << s0_group && s0_group_max == group_max[s0_group] &&
+    s0_group_arg == group_arg[s0_group] && s0_group_runner == group_runner[s0_group]);
 
   a_clear_held: assert property (@(posedge clk) disable iff (rst || init_active)
     eligible_now == plain_eligible && dirty == plain_dirty && pick_alternate == plain_alternate &&
