@@ -190,6 +190,10 @@ module htc_dequeue #(
   logic [63:0] wreg_word_now;
   logic        late_link;
 
+  // The lane of a late link is a one-hot copy of its own, since freed_qid
+  // also drives the ring's clear port across the band
+  (* keep *) logic [3:0] late_lane;
+
   // D3 outcome
   logic        dequeue_go;
   logic        flush;
@@ -597,8 +601,11 @@ module htc_dequeue #(
 
   // Lookup 0 decodes the table's read data, the write register's head and
   // the buffer's block apart, and flops pick the decoded lines, so that the
-  // head's selects stay off the path from the table's read data
-  localparam int SOURCES = 3;
+  // head's selects stay off the path from the table's read data. The write
+  // register's head is decoded apart from a late link's block, which
+  // replaces it in the cycle of the link, so that the late link's compare
+  // only selects.
+  localparam int SOURCES = 4;
 
   logic [SOURCES-1:0][10:0]             d2_source_block;
   logic [SOURCES-1:0]                   d2_source;
@@ -606,12 +613,26 @@ module htc_dequeue #(
   (* keep *) logic [SOURCES-1:0][7:0]        d2_source_middle;
   (* keep *) logic [SOURCES-1:0][15:0]       d2_source_bit;
 
+  logic [10:0] d2_wreg_head_stored;
+  logic        d2_late_head;
+
+  always_comb begin
+    d2_wreg_head_stored = '0;
+    for (int k = 0; k < 4; k++) begin
+      d2_wreg_head_stored = d2_wreg_head_stored | ({11{d2_lane_pick[k]}} & wreg_word[16*k+5 +: 11]);
+    end
+  end
+
+  assign d2_late_head = late_link & |(late_lane & d2_lane_pick);
+
   assign d2_source_block[0] = d2_read_head;
-  assign d2_source_block[1] = d2_wreg_head;
+  assign d2_source_block[1] = d2_wreg_head_stored;
   assign d2_source_block[2] = nfb_block;
+  assign d2_source_block[3] = link_write_next_q;
   assign d2_source[0]       = ~nfb_hit & ~(wreg_valid & d2_row_match_head);
-  assign d2_source[1]       = ~nfb_hit & wreg_valid & d2_row_match_head;
+  assign d2_source[1]       = ~nfb_hit & wreg_valid & d2_row_match_head & ~d2_late_head;
   assign d2_source[2]       = nfb_hit;
+  assign d2_source[3]       = ~nfb_hit & wreg_valid & d2_row_match_head & d2_late_head;
 
   always_comb begin
     for (int k = 0; k < SOURCES; k++) begin
@@ -968,10 +989,6 @@ module htc_dequeue #(
   logic [9:0]  freed_qid;
   logic [10:0] freed_block;
   logic        late_match;
-
-  // The lane of a late link is a one-hot copy of its own, since freed_qid
-  // also drives the ring's clear port across the band
-  (* keep *) logic [3:0] late_lane;
 
   assign last_consumed = dequeue_go & consume & ~head_linkvalid;
 
