@@ -267,6 +267,20 @@ module htc_ring #(
                           read_prefetch ? pick_hold_qid :
                           read_defer    ? retry_qid : wbq_qid;
 
+  // The same read as three candidate queues and their picks: a side op or
+  // the prefetch, a deferred block, and the writeback FIFO's head, which is
+  // also r1_qid when nothing reads. The ring table and the busy row take
+  // these in place of r1_qid, whose priority chain spread over the band.
+  logic [9:0]      r1_side_qid;
+  logic [2:0]      r1_pick;
+  logic [2:0][9:0] r1_candidates;
+
+  assign r1_side_qid   = rewind_pending ? rewind_victim :
+                         probe_pending  ? reclaim_victim :
+                         close_pending  ? close_pending_qid : pick_hold_qid;
+  assign r1_pick       = {read_writeback, read_defer, read_probe | read_rewind | read_close | read_prefetch};
+  assign r1_candidates = {wbq_qid, retry_qid, r1_side_qid};
+
   // Busy flags change one cycle after their event, so the R1 lookup and
   // the R2 decision each add the events of the cycle before.
   logic       set_event_valid;
@@ -286,8 +300,15 @@ module htc_ring #(
   logic                   r2_set_hit;
   logic                   r2_clear_hit;
 
+  logic [2:0] r1_row_pick;
+
+  assign r1_row_pick = {~r1_pick[0] & ~r1_pick[1], r1_pick[1:0]};
+
   always_comb begin
-    r1_row       = 32'(1) << r1_qid[9:5];
+    r1_row = '0;
+    for (int c = 0; c < 3; c++) begin
+      r1_row = r1_row | ({32{r1_row_pick[c]}} & (32'(1) << r1_candidates[c][9:5]));
+    end
     r1_row_flags = '0;
     for (int r = 0; r < 32; r++) begin
       r1_row_flags = r1_row_flags | ({32{r1_row[r]}} & hl_busy[32 * r +: 32]);
@@ -405,16 +426,6 @@ module htc_ring #(
   // place of r1_qid, and looks up each candidate's bank flag ahead of the
   // pick. With r1_qid as the row, the bank addresses waited for the pick,
   // then for the flag lookup in the 256 flags beside the band.
-  logic [9:0]       r1_side_qid;
-  logic [2:0]       r1_pick;
-  logic [2:0][9:0]  r1_candidates;
-
-  assign r1_side_qid   = rewind_pending ? rewind_victim :
-                         probe_pending  ? reclaim_victim :
-                         close_pending  ? close_pending_qid : pick_hold_qid;
-  assign r1_pick       = {read_writeback, read_defer, read_probe | read_rewind | read_close | read_prefetch};
-  assign r1_candidates = {wbq_qid, retry_qid, r1_side_qid};
-
   for (genvar p = 0; p < 2; p++) begin : g_pair
     logic [2:0]      read_pick;
     logic [2:0][7:0] read_rows;
@@ -1075,6 +1086,9 @@ module htc_ring #(
 
   a_read_candidates: assert property (@(posedge clk) disable iff (rst)
     $onehot0(r1_pick) && (|r1_pick) == r1_valid && (!r1_valid || r1_picked_qid == r1_qid));
+
+  a_busy_row: assert property (@(posedge clk) disable iff (rst)
+    r1_row == 32'(1) << r1_qid[9:5]);
 
   a_busy_column: assert property (@(posedge clk) disable iff (rst)
     r2_column == 32'(1) << r2_qid[4:0] && r2_qid_decide == r2_qid);
