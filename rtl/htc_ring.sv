@@ -300,14 +300,15 @@ module htc_ring #(
   logic                   r2_set_hit;
   logic                   r2_clear_hit;
 
-  logic [2:0] r1_row_pick;
+  // Candidate picks for the lookups, the writeback head by default
+  logic [2:0] r1_lookup_pick;
 
-  assign r1_row_pick = {~r1_pick[0] & ~r1_pick[1], r1_pick[1:0]};
+  assign r1_lookup_pick = {~r1_pick[0] & ~r1_pick[1], r1_pick[1:0]};
 
   always_comb begin
     r1_row = '0;
     for (int c = 0; c < 3; c++) begin
-      r1_row = r1_row | ({32{r1_row_pick[c]}} & (32'(1) << r1_candidates[c][9:5]));
+      r1_row = r1_row | ({32{r1_lookup_pick[c]}} & (32'(1) << r1_candidates[c][9:5]));
     end
     r1_row_flags = '0;
     for (int r = 0; r < 32; r++) begin
@@ -328,11 +329,24 @@ module htc_ring #(
   logic          r1_defer_here;
   logic [DW-1:0] r1_here_slot;
 
+  // Each candidate queue is compared with the entries, and the read's pick
+  // selects the matches, so the compares do not wait on r1_qid.
+  logic [DEFERS-1:0] r1_here_match;
+
+  always_comb begin
+    r1_here_match = '0;
+    for (int c = 0; c < 3; c++) begin
+      for (int i = 0; i < DEFERS; i++) begin
+        r1_here_match[i] = r1_here_match[i] | (r1_lookup_pick[c] & defer_first[i] & (defer_qid[i] == r1_candidates[c]));
+      end
+    end
+  end
+
   always_comb begin
     r1_defer_here = 1'b0;
     r1_here_slot  = '0;
     for (int i = 0; i < DEFERS; i++) begin
-      if (defer_first[i] && defer_qid[i] == r1_qid) begin
+      if (r1_here_match[i]) begin
         r1_defer_here = 1'b1;
         r1_here_slot  = DW'(i);
       end
@@ -1089,6 +1103,17 @@ module htc_ring #(
 
   a_busy_row: assert property (@(posedge clk) disable iff (rst)
     r1_row == 32'(1) << r1_qid[9:5]);
+
+  logic [DEFERS-1:0] plain_here_match;
+
+  always_comb begin
+    for (int i = 0; i < DEFERS; i++) begin
+      plain_here_match[i] = defer_first[i] && defer_qid[i] == r1_qid;
+    end
+  end
+
+  a_here_match: assert property (@(posedge clk) disable iff (rst)
+    r1_here_match == plain_here_match);
 
   a_busy_column: assert property (@(posedge clk) disable iff (rst)
     r2_column == 32'(1) << r2_qid[4:0] && r2_qid_decide == r2_qid);
