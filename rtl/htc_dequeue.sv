@@ -373,11 +373,22 @@ module htc_dequeue #(
   assign head_write_row    = init_write ? init_row : wreg_row;
   assign head_write_data   = init_write ? {4{LANE_INIT}} : wreg_word_now;
 
-  htc_table_pair u_head_table (
+  // The table takes D1's three candidate queues and their picks, so the
+  // flag lookup of each candidate runs ahead of the picks, which wait for
+  // the compares with the victim's queue
+  logic [2:0]      head_read_pick;
+  logic [2:0][7:0] head_read_rows;
+
+  assign head_read_pick = {issue_request, issue_drain, issue_reclaim};
+  assign head_read_rows = {request_qid[9:2], nfb_entry_qid[drain_index][9:2], op_head_qid[9:2]};
+
+  htc_table_pair #(
+    .READS (3)
+  ) u_head_table (
     .clk          (clk),
     .rst          (rst),
-    .read_pick    (d1_valid),
-    .read_rows    (d1_qid[9:2]),
+    .read_pick    (head_read_pick),
+    .read_rows    (head_read_rows),
     .read_data    (head_read_data),
     .write_enable (head_write_enable),
     .write_row    (head_write_row),
@@ -1822,6 +1833,11 @@ module htc_dequeue #(
   a_nfb_head: assert property (@(posedge clk) disable iff (rst)
     !d2_valid || (d2_head == plain_d2_head && d2_head_tags == plain_d2_head_tags &&
                   d2_from_nfb == ((d2_table_head == NO_BLOCK) & nfb_hit)));
+
+  a_head_read_pick: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(head_read_pick) && (|head_read_pick) == d1_valid &&
+    (!d1_valid || (({8{head_read_pick[0]}} & head_read_rows[0]) | ({8{head_read_pick[1]}} & head_read_rows[1]) |
+                   ({8{head_read_pick[2]}} & head_read_rows[2])) == d1_qid[9:2]));
 
   a_head_decode: assert property (@(posedge clk) disable iff (rst)
     look_upper_0 == UPPERS'(1) << look_block[0][10:7] && look_middle_0 == 8'(1) << look_block[0][6:4] &&
