@@ -653,6 +653,24 @@ module htc_dequeue #(
     end
   end
 
+  // Lookup 1 decodes every lane of the three link files, and the link pick
+  // selects the decoded lines, so the decoders start at the files' read
+  // data. Without a pick the lines decode block 0, as the zero read did.
+  logic [11:0][UPPERS-1:0] link_upper;
+  logic [11:0][7:0]        link_middle;
+  logic [11:0][15:0]       link_bit;
+  logic                    link_none;
+
+  always_comb begin
+    for (int s = 0; s < 12; s++) begin
+      link_upper[s]  = UPPERS'(1) << link_rf_data[s / 4][16 * (s % 4) + 7 +: 4];
+      link_middle[s] = 8'(1) << link_rf_data[s / 4][16 * (s % 4) + 4 +: 3];
+      link_bit[s]    = 16'(1) << link_rf_data[s / 4][16 * (s % 4) +: 4];
+    end
+  end
+
+  assign link_none = ~|link_pick;
+
   always_comb begin
     look_upper_0  = '0;
     look_middle_0 = '0;
@@ -662,9 +680,14 @@ module htc_dequeue #(
       look_middle_0 = look_middle_0 | ({8{d2_source[k]}} & d2_source_middle[k]);
       look_bit_0    = look_bit_0    | ({16{d2_source[k]}} & d2_source_bit[k]);
     end
-    look_upper_1  = UPPERS'(1) << look_block[1][10:7];
-    look_middle_1 = 8'(1) << look_block[1][6:4];
-    look_bit_1    = 16'(1) << look_block[1][3:0];
+    look_upper_1  = UPPERS'(link_none);
+    look_middle_1 = 8'(link_none);
+    look_bit_1    = 16'(link_none);
+    for (int s = 0; s < 12; s++) begin
+      look_upper_1  = look_upper_1  | ({UPPERS{link_pick[s]}} & link_upper[s]);
+      look_middle_1 = look_middle_1 | ({8{link_pick[s]}} & link_middle[s]);
+      look_bit_1    = look_bit_1    | ({16{link_pick[s]}} & link_bit[s]);
+    end
     for (int w = 0; w < WORDS; w++) begin
       look_word_0[w] = look_upper_0[w / 8] & look_middle_0[w % 8];
       look_word_1[w] = look_upper_1[w / 8] & look_middle_1[w % 8];
@@ -1842,6 +1865,10 @@ module htc_dequeue #(
   a_head_decode: assert property (@(posedge clk) disable iff (rst)
     look_upper_0 == UPPERS'(1) << look_block[0][10:7] && look_middle_0 == 8'(1) << look_block[0][6:4] &&
     look_bit_0 == 16'(1) << look_block[0][3:0]);
+
+  a_link_decode: assert property (@(posedge clk) disable iff (rst)
+    look_upper_1 == UPPERS'(1) << look_block[1][10:7] && look_middle_1 == 8'(1) << look_block[1][6:4] &&
+    look_bit_1 == 16'(1) << look_block[1][3:0]);
 
   a_scan_select: assert property (@(posedge clk) disable iff (rst)
     scan_select == 64'(1) << scan_group && scan_read == hl_busy[16*scan_group +: 16]);
