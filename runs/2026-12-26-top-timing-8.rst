@@ -1,0 +1,312 @@
+===================================================
+Top timing: eighth pass, scan budgets and the ring
+===================================================
+
+The block top ``htc`` was placed at each step below with ``make top-place
+THREADS=2`` and reported with ``make top-report THREADS=2``, in a worktree
+of its own, on one copy of the routed slice's final views (abstract,
+Liberty at SS, TT and FF, written from 19:23 to 19:28 on 2026-12-25), the
+same views as the seventh pass. Timing is setup in func mode at SS with 5%
+OCV and 35 ps uncertainty, from ``find_timing_paths`` on the placed
+database (after the repair rounds and the SLVT swap) with placement
+parasitics and ideal clocks, in a session of its own that reads the
+committed ``constraints/htc.sdc`` of the commit placed. The failing
+endpoints are sorted into the groups of the seventh pass by a short script
+outside the repository. The SRAM views are typical only and the slice is
+an abstract, so every slack here is an estimate.
+
+Baseline
+========
+
+Main at 1fb4e45 (the RTL of 3b9780e) places at -531.2 ps, against
+-530.6 ps in the seventh pass::
+
+    SLVT swap: 9009 of 90519 cells SLVT (9.95%)
+    wns -531.2
+    tns -63475.5
+    failing 533
+
+As before, the ring's read address sets the WNS and the slices' scan
+outputs follow at -474.4 ps (``scan_out[97]``), with 61 scan outputs
+failing.
+
+Scan ports in func mode
+=======================
+
+The constraints gave the scan ports half the period in func mode (588 ps
+of external delay). No document sets that figure. The architecture's pin
+table budgets the scan and test ports at 5 ns in ``shift`` only, the
+locked limits give them no budget in ``func`` (their shift entry is half
+of the 100 MHz shift period on each side), and in func mode ``scan_en``
+and ``test_mode`` are held low, so no chain data crosses these ports. The
+constraints now give them no external delay in func mode (8893f1a). They
+stay timed against ``clk``, because sign-off's ``constrained`` check wants
+every port bounded. Sign-off's own entry for the scan ports in func mode
+(``signoff/htc.toml``) and the budget table of the specification follow.
+
+The slices' scan ports keep their 400 ps in func mode. With the top's
+budget at 0, that figure is the top's share between the slice pin and the
+south edge, which the slice's budget leaves to the top:
+1,176 - 35 - 400 = 741 ps for the slice's pin after the mean clock
+arrival, and 400 ps for the top's port buffer and wire. The seventh
+pass's budget left the top -188 ps (1,176 - 35 - 588 - 741), so the two
+levels' budgets did not close before this change. On the baseline
+placement the top's run from ``u_slice3`` to ``scan_out[97]`` takes
+540.7 ps (the port buffer beside the slice, 133.5 ps, and the wire to the
+south edge, 407.2 ps), more than the 400 ps. The port passes because the
+slice's pin switches at 486.7 ps, well inside its budget. The top's run
+for the north slice is therefore listed as open against the slice's
+derived budget.
+
+The constraints of 8893f1a, read on the baseline's placed database
+without placing again, give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 588 ps (1fb4e45)
+     - 0 ps (8893f1a)
+   * - WNS (ps)
+     - -531.2
+     - -531.2
+   * - TNS (ns)
+     - -63.5
+     - -49.4
+   * - Failing endpoints
+     - 533
+     - 451
+   * - Failing scan outputs
+     - 61
+     - 0
+   * - Failing slice scan inputs (``u_slice3``, ``u_slice2``)
+     - 21
+     - 0
+   * - ``scan_out[97]`` slack (ps)
+     - -474.4
+     - +113.6
+
+The scan inputs of the two upper slices failed by up to -178.9 ps before,
+since the slices' views time them in func mode and the top's input delay
+of 588 ps took most of the slices' 741 ps. They are the other 21 of the
+82 endpoints that the change clears.
+
+RTL changes
+===========
+
+1. The ring table's read takes three candidate queues and their picks in
+   place of ``r1_qid``: the side op or the prefetch (``r1_side_qid``, a
+   pick among flops by flops), the deferred block (``retry_qid``) and the
+   writeback FIFO's head (``wbq_qid``). ``htc_table_pair`` takes a
+   parameter ``READS`` and looks up the bank flag of each candidate row
+   with its own kept one-hot selects and its own forwarding of the pending
+   flag, and the picks select among the flags and rows. The bank
+   addresses, chip enables and write enables then wait for the picks and a
+   three-way select in place of ``r1_qid``'s priority chain followed by
+   the 256-flag lookup (a7a722e, ``a_read_candidates`` in the ring and
+   ``a_read_bank`` in the pair, which compares with a single lookup of the
+   picked row). The other two pairs keep one read (``READS`` = 1) and the
+   same logic as before.
+2. The prefetch unit's issue check counts the credits in a kept copy of
+   its own (``issue_credits``). The register port's status read held the
+   only count flops at the south edge, and the check's path went from the
+   credit return at the east edge to the south edge and back to the band
+   (336f033, ``a_issue_credits``).
+3. The replenish unit reads the S0 group's maximum, runner-up and
+   maximum's lane through kept one-hot selects (``s0_select``), which the
+   kept levels take too. Before, each bit of ``s0_group`` drove the 64-way
+   multiplexers through a chain of 18 slew and wire buffers to the east edge
+   and back (1537c42, ``a_s0_select``).
+4. D2's flag lookup decodes the write register's stored head and a late
+   link's block (``link_write_next_q``) as two sources, so the late link's
+   compare (``freed_last``, ``link_write_valid_q``, ``late_match``) only
+   picks decoded lines. Before, it reached the lookup through the write
+   register's patched word (2655109, checked by ``a_head_decode``, which
+   compares the picked lines with the decode of ``d2_head``).
+5. The ring's busy row is decoded from the three candidate queues of item
+   1, with the writeback head taken when nothing reads, as ``r1_qid``
+   does, so the row select of the 1,024 busy flags no longer waits on
+   ``r1_qid`` (ad890be, ``a_busy_row``).
+6. The defer store's oldest-entry compares take each candidate queue, and
+   the read's pick selects the matches (0f80c53, ``a_here_match``).
+7. The dequeue's head table takes D1's three candidate queues (the
+   reclaim's head, the buffer drain, the request) and their picks, as the
+   ring table does in item 1 (92cfc96, ``a_head_read_pick``).
+
+No change moves a port, a table access or a decision by a cycle, and every
+new form gives the same values as the old one in every cycle in which they
+are used, so the specification and the reference model stand as they are.
+``signoff run signoff/htc.toml --only lock,design,bench`` passes at every
+commit above (``build/so_bench_2`` to ``so_bench_8`` of this worktree,
+with ``-j 2`` at a7a722e and ``-j 1`` beside a placement for the rest):
+lock 2 of 2, design 14 of 14, bench 16 of 16, and the workload figures
+1.0, 0.9415, 0.5 and 0.4695 with a latency of 8 cycles, as on main. The
+first form of item 1 failed it (section Withdrawn).
+
+Each new assertion was seen to stop a bench run on a changed copy of the
+RTL, built with the sign-off bench's Verilator command (seed 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the copy
+     - Stopped by
+     - Runs
+   * - deferred block's candidate replaced by the writeback head (a7a722e)
+     - ``a_read_candidates``
+     - ``closes`` at 10,167 ns (not ``workload``, ``ring``)
+   * - side op's pick with the close ahead of the probe (a7a722e)
+     - ``a_read_candidates``
+     - ``cache`` at 6,964 ns (not ``closes``, ``drops``, ``hotspot``)
+   * - pending flag forwarded to the first candidate only (a7a722e)
+     - ``a_bank_flag`` (the pair's check against a plain flag array), before ``a_read_bank``
+     - ``workload`` at 442 ns, ``ring``, ``closes``, ``cache``
+   * - the same, with ``a_bank_flag`` taken out of the copy
+     - ``a_read_bank``
+     - ``workload`` at 442 ns
+   * - credit copy without the accepted reads (336f033)
+     - ``a_issue_credits``
+     - ``workload`` at 446 ns
+   * - maximum's lane read through the neighbouring group's select (1537c42)
+     - ``a_s0_select``
+     - ``workload`` at 444 ns
+   * - late link's source decoded from ``link_write_block_q`` (2655109)
+     - ``a_head_decode``
+     - ``ring`` at 9,035 ns, ``sweep`` at 6,476 ns (not ``workload``, ``closes``, ``cache``, ``hotspot``, ``drops``, ``latency``, ``registers``)
+   * - writeback head's busy row also picked in a deferred block's read (ad890be)
+     - ``a_busy_row``
+     - ``closes`` at 10,167 ns (not ``workload``)
+   * - deferred block's match taken against the writeback head (0f80c53)
+     - ``a_here_match``
+     - ``closes`` at 10,167 ns (not ``cache``)
+   * - every valid entry in place of the oldest of its queue (0f80c53)
+     - none
+     - ``closes`` and ``cache`` pass
+   * - drain's candidate row replaced by the request's (92cfc96)
+     - ``a_head_read_pick``
+     - ``workload`` at 466 ns, ``closes`` at 443 ns
+
+The last but one change alters the matches only when a queue holds two
+deferred blocks at the read, which neither run reached, so that case of
+``a_here_match`` was not seen to stop a run.
+
+Results
+=======
+
+The first table gives each placement after the repair and the swap. Cells
+count standard cells with the placement's buffers, without tap cells, as
+the swap counts them, and the SLVT share is the swap's own count. The row
+of 8893f1a reads the baseline's database with the new constraints and was
+not placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+     - Cells
+     - SLVT share
+   * - 1fb4e45
+     - main, baseline
+     - -531.2
+     - -63.5
+     - 533
+     - 90,519
+     - 9.95%
+   * - 8893f1a
+     - scan budgets, not placed
+     - -531.2
+     - -49.4
+     - 451
+     - 90,519
+     - 9.95%
+   * - a7a722e
+     - scan budgets, item 1
+     - -360.1
+     - -49.7
+     - 495
+     - 91,026
+     - 9.66%
+
+The second table gives each group's worst slack and failing endpoints, with
+the groups of the seventh pass. Paths that start at the reset's last stage
+are set aside in the groups and given in the last row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (end)
+     - 1fb4e45 (ps, endpoints)
+     - 8893f1a (ps, endpoints)
+     - a7a722e (ps, endpoints)
+   * - D2 flag lookups (``d3_half``, ``d3_linkvalid``, ``d3_tags``)
+     - -307.0, 2
+     - -307.0, 2
+     - -360.1, 2
+   * - D3 forwarded state (``fwd_half``, ``fwd_linkvalid``, ``fwd_tags``)
+     - -299.9, 5
+     - -299.9, 5
+     - -260.2, 3
+   * - D1 head table address
+     - -120.3, 29
+     - -120.3, 29
+     - -152.4, 29
+   * - lookahead busy flag (``look2_busy``)
+     - met
+     - met
+     - met
+   * - reclaim victim (``victim_qid``, history)
+     - met
+     - met
+     - met
+   * - new-first-block buffer
+     - -106.5, 19
+     - -106.5, 19
+     - -136.3, 13
+   * - D3 decision registers (closes, eligibility, departure, link files)
+     - -117.1, 116
+     - -117.1, 116
+     - -63.2, 52
+   * - free list
+     - -52.8, 3
+     - -52.8, 3
+     - -77.6, 1
+   * - writeback FIFO
+     - met
+     - met
+     - -162.1, 16
+   * - ring table address and write data
+     - -531.2, 129
+     - -531.2, 129
+     - -272.2, 213
+   * - ring, other flops
+     - -439.7, 96
+     - -439.7, 96
+     - -315.8, 118
+   * - replenish eligibility read (``s1_lane_eligible``, ``s1_eligible_group``)
+     - -16.1, 14
+     - -16.1, 14
+     - -115.1, 17
+   * - replenish group maxima and pick
+     - -203.9, 9
+     - -203.9, 9
+     - -159.7, 14
+   * - prefetch
+     - -167.7, 1
+     - -167.7, 1
+     - met
+   * - enqueue
+     - -87.0, 18
+     - -87.0, 18
+     - -16.5, 3
+   * - other (slice scan outputs, clock gate enables)
+     - -474.4, 92
+     - -75.0, 10
+     - -100.7, 14
+   * - paths from the reset's last stage
+     - met
+     - met
+     - met
