@@ -86,10 +86,11 @@ without placing again, give:
      - -474.4
      - +113.6
 
-The scan inputs of the two upper slices failed by up to -178.9 ps before,
-since the slices' views time them in func mode and the top's input delay
-of 588 ps took most of the slices' 741 ps. They are the other 21 of the
-82 endpoints that the change clears.
+The scan inputs of the two upper slices failed by up to -218.5 ps before
+(``scan_in[106]`` to ``u_slice3/scan_in[10]``), since the slices' views
+time them in func mode and the top's input delay of 588 ps left too
+little for the wire from the south edge. They are the other 21 of the 82
+endpoints that the change clears.
 
 RTL changes
 ===========
