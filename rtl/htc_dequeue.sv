@@ -631,6 +631,14 @@ module htc_dequeue #(
   logic [10:0] d2_wreg_head_stored;
   logic        d2_late_head;
 
+  // The late link's block is decoded from a copy of link_write_next_q of
+  // its own, since the 64 tag compares and the link forwarding load that flop
+  (* keep *) logic [10:0] late_head_block;
+
+  always_ff @(posedge clk) begin
+    late_head_block <= link_write_next;
+  end
+
   always_comb begin
     d2_wreg_head_stored = '0;
     for (int k = 0; k < 4; k++) begin
@@ -643,7 +651,7 @@ module htc_dequeue #(
   assign d2_source_block[0] = d2_read_head;
   assign d2_source_block[1] = d2_wreg_head_stored;
   assign d2_source_block[2] = nfb_block;
-  assign d2_source_block[3] = link_write_next_q;
+  assign d2_source_block[3] = late_head_block;
   assign d2_source[0]       = ~nfb_hit & ~(wreg_valid & d2_row_match_head);
   assign d2_source[1]       = ~nfb_hit & wreg_valid & d2_row_match_head & ~d2_late_head;
   assign d2_source[2]       = nfb_hit;
