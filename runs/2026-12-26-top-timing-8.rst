@@ -133,12 +133,25 @@ RTL changes
 7. The dequeue's head table takes D1's three candidate queues (the
    reclaim's head, the buffer drain, the request) and their picks, as the
    ring table does in item 1 (92cfc96, ``a_head_read_pick``).
+8. D3's successor lookup decodes every lane of the three link files, and
+   the link pick selects the decoded lines, so the decoders start at the
+   files' read data in place of after the 12-way pick (abcefac,
+   ``a_link_decode``).
+9. The dequeue's tag compares and fill checks take the busy tags from the
+   held tags and kept copies of the issue (valid, tag and issued block) in
+   the prefetch unit. The issued tag's term compares the copied block, which
+   the issued tag's entry holds in that cycle, so ``issued_last`` no longer
+   reaches the compares of the tag entries in the south rows (064ae17,
+   ``a_busy_here``, which also checks the copied block against the entry).
+10. The late link's source of item 4 decodes a kept copy of
+    ``link_write_next_q`` (``late_head_block``), apart from that flop's 64
+    tag compares and the link forwarding (d27e7b5, ``a_head_decode``).
 
 No change moves a port, a table access or a decision by a cycle, and every
 new form gives the same values as the old one in every cycle in which they
 are used, so the specification and the reference model stand as they are.
 ``signoff run signoff/htc.toml --only lock,design,bench`` passes at every
-commit above (``build/so_bench_2`` to ``so_bench_8`` of this worktree,
+commit above (``build/so_bench_2`` to ``so_bench_11`` of this worktree,
 with ``-j 2`` at a7a722e and ``-j 1`` beside a placement for the rest):
 lock 2 of 2, design 14 of 14, bench 16 of 16, and the workload figures
 1.0, 0.9415, 0.5 and 0.4695 with a latency of 8 cycles, as on main. The
@@ -186,6 +199,15 @@ RTL, built with the sign-off bench's Verilator command (seed 1).
    * - drain's candidate row replaced by the request's (92cfc96)
      - ``a_head_read_pick``
      - ``workload`` at 466 ns, ``closes`` at 443 ns
+   * - link lane's bit lines decoded from the neighbouring lane (abcefac)
+     - ``a_link_decode``
+     - ``workload`` at 1,359 ns
+   * - copied issued block with its lowest bit inverted (064ae17)
+     - ``a_busy_here``
+     - ``workload`` at 443 ns
+   * - late link's copy taken from ``link_write_block`` (d27e7b5)
+     - ``a_head_decode``
+     - ``sweep`` at 6,476 ns, ``ring`` at 9,035 ns
 
 The last but one change alters the matches only when a queue holds two
 deferred blocks at the read, which neither run reached, so that case of
