@@ -209,9 +209,9 @@ RTL, built with the sign-off bench's Verilator command (seed 1).
      - ``a_head_decode``
      - ``sweep`` at 6,476 ns, ``ring`` at 9,035 ns
 
-The last but one change alters the matches only when a queue holds two
-deferred blocks at the read, which neither run reached, so that case of
-``a_here_match`` was not seen to stop a run.
+The change that takes every valid entry alters the matches only when a
+queue holds two deferred blocks at the read, which neither run reached, so
+that case of ``a_here_match`` was not seen to stop a run.
 
 Results
 =======
