@@ -253,6 +253,20 @@ not placed.
      - 495
      - 91,026
      - 9.66%
+   * - ad890be
+     - items 1 to 5
+     - -297.3
+     - -39.3
+     - 454
+     - 91,909
+     - 8.86%
+   * - abcefac
+     - items 1 to 8
+     - -423.8
+     - -49.0
+     - 301
+     - 93,025
+     - 9.10%
 
 The second table gives each group's worst slack and failing endpoints, with
 the groups of the seventh pass. Paths that start at the reset's last stage
@@ -265,19 +279,29 @@ are set aside in the groups and given in the last row.
      - 1fb4e45 (ps, endpoints)
      - 8893f1a (ps, endpoints)
      - a7a722e (ps, endpoints)
+     - ad890be (ps, endpoints)
+     - abcefac (ps, endpoints)
    * - D2 flag lookups (``d3_half``, ``d3_linkvalid``, ``d3_tags``)
      - -307.0, 2
      - -307.0, 2
      - -360.1, 2
+     - -285.4, 9
+     - -412.7, 6
    * - D3 forwarded state (``fwd_half``, ``fwd_linkvalid``, ``fwd_tags``)
      - -299.9, 5
      - -299.9, 5
      - -260.2, 3
+     - -235.3, 10
+     - -272.0, 31
    * - D1 head table address
      - -120.3, 29
      - -120.3, 29
      - -152.4, 29
+     - -69.2, 28
+     - -1.4, 4
    * - lookahead busy flag (``look2_busy``)
+     - met
+     - met
      - met
      - met
      - met
@@ -285,51 +309,77 @@ are set aside in the groups and given in the last row.
      - met
      - met
      - met
+     - met
+     - met
    * - new-first-block buffer
      - -106.5, 19
      - -106.5, 19
      - -136.3, 13
+     - -148.9, 7
+     - -45.2, 3
    * - D3 decision registers (closes, eligibility, departure, link files)
      - -117.1, 116
      - -117.1, 116
      - -63.2, 52
+     - -297.3, 151
+     - -423.8, 152
    * - free list
      - -52.8, 3
      - -52.8, 3
      - -77.6, 1
+     - -135.9, 1
+     - met
    * - writeback FIFO
      - met
      - met
      - -162.1, 16
+     - met
+     - -27.0, 1
    * - ring table address and write data
      - -531.2, 129
      - -531.2, 129
      - -272.2, 213
+     - -128.9, 182
+     - -76.5, 78
    * - ring, other flops
      - -439.7, 96
      - -439.7, 96
      - -315.8, 118
+     - -142.8, 40
+     - -171.1, 10
    * - replenish eligibility read (``s1_lane_eligible``, ``s1_eligible_group``)
      - -16.1, 14
      - -16.1, 14
      - -115.1, 17
+     - -41.3, 17
+     - met
    * - replenish group maxima and pick
      - -203.9, 9
      - -203.9, 9
      - -159.7, 14
+     - -99.9, 8
+     - -73.6, 7
    * - prefetch
      - -167.7, 1
      - -167.7, 1
+     - met
+     - met
      - met
    * - enqueue
      - -87.0, 18
      - -87.0, 18
      - -16.5, 3
+     - met
+     - -4.5, 8
    * - other (slice scan outputs, clock gate enables)
      - -474.4, 92
      - -75.0, 10
      - -100.7, 14
+     - -268.6, 1
+     - -324.5, 1
    * - paths from the reset's last stage
+     - met
+     - met
      - met
      - met
      - met
