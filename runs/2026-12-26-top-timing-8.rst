@@ -383,3 +383,33 @@ are set aside in the groups and given in the last row.
      - met
      - met
      - met
+
+Withdrawn
+=========
+
+- The first form of item 1 also formed the single read's row from its pick
+  in the two pairs that keep one read, so that a pair without a read
+  looked up row 0. The enqueue's tail table then stopped 11 of the 16
+  bench runs on ``a_bank_flag`` (``build/so_bench_1``), which checks the
+  flag of the row in every cycle. The pairs with one read now take the row
+  and flag as before, and ``a_bank_flag`` skips cycles without a read only
+  in a pair with several candidates. This form was never committed.
+
+Not run
+=======
+
+Each commit was placed once, with two placer threads, so the group
+figures mix the changes with the placement's response to each new
+netlist, as the seventh pass found too: abcefac adds items 6 to 8 to
+ad890be and fails 153 fewer endpoints, but its WNS is 126.5 ps worse,
+from the issue flop's paths through the south rows that item 9 is for.
+The clock tree, global route, hold and leakage were not run on these
+databases, and ``make check-slvt`` was not run (the swap's own count is
+given). ``make top-report`` ran after every placement, but its timing is
+in the flow's mode and its trial global route was not read. ``make
+model``, ``make check-flat-timing``, coverage, gatesim and mutants were
+not run, and no change alters the cycle behaviour that the models hold.
+The slice was not placed or routed again, and its sign-off was not run
+with the top's new scan budget, which leaves the slice's own constraints
+as they were. The mutant draw on the RTL of this pass was not run, so
+whether the new select logic leaves survivors is open.
