@@ -413,3 +413,14 @@ The slice was not placed or routed again, and its sign-off was not run
 with the top's new scan budget, which leaves the slice's own constraints
 as they were. The mutant draw on the RTL of this pass was not run, so
 whether the new select logic leaves survivors is open.
+
+Size
+====
+
+``signoff run signoff/htc.toml --only size -j 1`` counts 75,503 cells on
+the netlist of d27e7b5, buffers and ties aside (85,229 in all), against
+72,599 at 3b9780e and the limit of 48,000, so the check stays open and
+this pass adds 2,904 cells (4.0%). The extra flag lookups of items 1 and 7
+(two more candidates in each of the ring's two pairs and in the head
+table), the decoders of items 4 and 8 and the copies of items 2, 9 and
+10 add cells, and no item removes any. The share of each was not counted.
