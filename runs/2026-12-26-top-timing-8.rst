@@ -267,6 +267,13 @@ not placed.
      - 301
      - 93,025
      - 9.10%
+   * - d27e7b5
+     - items 1 to 10
+     - -570.9
+     - -53.3
+     - 461
+     - 96,767
+     - 8.86%
 
 The second table gives each group's worst slack and failing endpoints, with
 the groups of the seventh pass. Paths that start at the reset's last stage
@@ -281,25 +288,30 @@ are set aside in the groups and given in the last row.
      - a7a722e (ps, endpoints)
      - ad890be (ps, endpoints)
      - abcefac (ps, endpoints)
+     - d27e7b5 (ps, endpoints)
    * - D2 flag lookups (``d3_half``, ``d3_linkvalid``, ``d3_tags``)
      - -307.0, 2
      - -307.0, 2
      - -360.1, 2
      - -285.4, 9
      - -412.7, 6
+     - -570.9, 14
    * - D3 forwarded state (``fwd_half``, ``fwd_linkvalid``, ``fwd_tags``)
      - -299.9, 5
      - -299.9, 5
      - -260.2, 3
      - -235.3, 10
      - -272.0, 31
+     - -394.5, 3
    * - D1 head table address
      - -120.3, 29
      - -120.3, 29
      - -152.4, 29
      - -69.2, 28
      - -1.4, 4
+     - met
    * - lookahead busy flag (``look2_busy``)
+     - met
      - met
      - met
      - met
@@ -311,47 +323,55 @@ are set aside in the groups and given in the last row.
      - met
      - met
      - met
+     - met
    * - new-first-block buffer
      - -106.5, 19
      - -106.5, 19
      - -136.3, 13
      - -148.9, 7
      - -45.2, 3
+     - -60.9, 5
    * - D3 decision registers (closes, eligibility, departure, link files)
      - -117.1, 116
      - -117.1, 116
      - -63.2, 52
      - -297.3, 151
      - -423.8, 152
+     - -370.3, 157
    * - free list
      - -52.8, 3
      - -52.8, 3
      - -77.6, 1
      - -135.9, 1
      - met
+     - -120.8, 1
    * - writeback FIFO
      - met
      - met
      - -162.1, 16
      - met
      - -27.0, 1
+     - -151.5, 1
    * - ring table address and write data
      - -531.2, 129
      - -531.2, 129
      - -272.2, 213
      - -128.9, 182
      - -76.5, 78
+     - -265.6, 200
    * - ring, other flops
      - -439.7, 96
      - -439.7, 96
      - -315.8, 118
      - -142.8, 40
      - -171.1, 10
+     - -246.0, 46
    * - replenish eligibility read (``s1_lane_eligible``, ``s1_eligible_group``)
      - -16.1, 14
      - -16.1, 14
      - -115.1, 17
      - -41.3, 17
+     - met
      - met
    * - replenish group maxima and pick
      - -203.9, 9
@@ -359,30 +379,83 @@ are set aside in the groups and given in the last row.
      - -159.7, 14
      - -99.9, 8
      - -73.6, 7
+     - -149.4, 15
    * - prefetch
      - -167.7, 1
      - -167.7, 1
      - met
      - met
      - met
+     - -66.0, 2
    * - enqueue
      - -87.0, 18
      - -87.0, 18
      - -16.5, 3
      - met
      - -4.5, 8
+     - -43.2, 16
    * - other (slice scan outputs, clock gate enables)
      - -474.4, 92
      - -75.0, 10
      - -100.7, 14
      - -268.6, 1
      - -324.5, 1
+     - -236.2, 1
    * - paths from the reset's last stage
      - met
      - met
      - met
      - met
      - met
+     - met
+
+Item 1 took the ring table's address from -531.2 ps to -87.6 ps at
+a7a722e and to -76.5 ps at abcefac, and the ring's flag and pick flops
+from -439.7 ps to -17.4 ps. The table's write data, which the ring's
+decision drives, now leads the ring's group. Item 7 took the D1 head
+table address from -120.3 ps to -1.4 ps at abcefac and met at d27e7b5.
+Item 2 cleared the prefetch group (-167.7 ps at the baseline) and item 3
+took the replenish pick from -203.9 ps to -99.9 ps at ad890be. At
+ad890be, the best placement of the pass, the WNS is -297.3 ps and the
+TNS -39.3 ns on 454 endpoints, against -531.2 ps and -63.5 ns on 533 for
+main.
+
+The later placements are worse, although each change did what it was
+for on its own paths. At abcefac 154 of the 301 failing endpoints start
+at the prefetch unit's ``issued_last``, whose paths run to the tag
+compares in the south rows (x 290 to 390 um, y 5 to 10 um) and back to
+D3's decision registers (-423.8 ps). Item 9 removed every one of them at
+d27e7b5, where none of the 461 failing endpoints starts at that flop. The
+tag compares still stand in the south rows there, and D3's decision
+registers fail by -370.3 ps from ``fwd_tags_moved``, which selects the
+candidate's tags, through the same rows. At d27e7b5 the D2 flag lookups
+set the WNS at -570.9 ps: the head table's read data reaches the decode
+by 417.5 ps and then runs to the channel under the band (x 54 um,
+y 120 um, 1,071.8 ps) and up the west column to the flags (y 286 to
+359 um) before it comes back to ``d3_half``. The D2 group read -307.0 ps
+on the baseline's placement, with the same lookup, so that group moves by
+some 260 ps with the placement of the flag arrays alone. The pass ends at
+-570.9 ps and -53.3 ns on 461 failing endpoints at d27e7b5.
+
+Worst paths left
+================
+
+The block flags (``half`` and ``linkvalid``, 1,536 each) are placed in
+the west edge column and in the channel under the band, wherever the
+placer finds room, and every path through their lookups (the D2 flag
+lookups, D3's forwarded state) crosses 100 to 300 um to them and back.
+Items 4, 8 and 10 shortened the logic ahead of the lookups by a few
+levels, but the wire to the flags sets these groups, and its length
+changed by several hundred ps from one placement to the next. Placing the
+flags by a region near D2 and D3, or keeping the arrays apart from the
+band's spill, was not tried.
+
+The tag entries (``tag_block``, 704 flops) stand partly in the south rows,
+and the compares of D2 and D3 with them run there and back (D3's
+decision registers, -370.3 ps at d27e7b5, and the clock gate enable of
+the ``other`` group). The ring's decision runs from the table's read
+data through cells in the east edge column (x 436 to 439 um) before it
+reaches the table's write data and the units that take it (-265.6 ps).
 
 Withdrawn
 =========
