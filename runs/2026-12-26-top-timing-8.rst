@@ -414,8 +414,11 @@ a7a722e and to -76.5 ps at abcefac, and the ring's flag and pick flops
 from -439.7 ps to -17.4 ps. The table's write data, which the ring's
 decision drives, now leads the ring's group. Item 7 took the D1 head
 table address from -120.3 ps to -1.4 ps at abcefac and met at d27e7b5.
-Item 2 cleared the prefetch group (-167.7 ps at the baseline) and item 3
-took the replenish pick from -203.9 ps to -99.9 ps at ad890be. At
+The prefetch group (-167.7 ps at the baseline) met already at a7a722e,
+before item 2, so item 2's share is not seen, and it fails again by
+-66.0 ps at d27e7b5 (``tag_next``). The replenish pick read -99.9 ps at
+ad890be with item 3, against -203.9 ps at the baseline and -159.7 ps at
+a7a722e. At
 ad890be, the best placement of the pass, the WNS is -297.3 ps and the
 TNS -39.3 ns on 454 endpoints, against -531.2 ps and -63.5 ns on 533 for
 main.
@@ -423,7 +426,7 @@ main.
 The later placements are worse, although each change did what it was
 for on its own paths. At abcefac 154 of the 301 failing endpoints start
 at the prefetch unit's ``issued_last``, whose paths run to the tag
-compares in the south rows (x 290 to 390 um, y 5 to 10 um) and back to
+compares in the south rows (x 300 to 390 um, y 5 to 10 um) and back to
 D3's decision registers (-423.8 ps). Item 9 removed every one of them at
 d27e7b5, where none of the 461 failing endpoints starts at that flop. The
 tag compares still stand in the south rows there, and D3's decision
