@@ -828,6 +828,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 684
      - 69,999 after iteration 0; drc not run
      - 209,125 instances; IR 2.89% VDD, 3.21% VSS; LVS 2,822 shorts
+   * - d27e7b5
+     - htc
+     - placement, eighth RTL pass on the routed slice's final views, with the scan ports' zero func budget (tried on the branch, not merged: sign-off's sdc check wants a func budget above 0); main at 1fb4e45 places at -531.2 ps on the same views, ad890be (items 1 to 5) at -297.3 ps
+     - -570.9 (func)
+     - -53.3
+     - not run
+     - not run
+     - not run
+     - 96,767 cells
 
 Records
 =======
@@ -960,3 +969,7 @@ Records
   repair pass on the global route that was stopped, and sign-off's first
   layout and timing figures on a routed top with the empty slice cell
   that LVS rejected.
+- 2026-12-26-top-timing-8.rst: the scan ports' budget in func mode, the
+  ring and head tables' reads from candidate queues, the copies and
+  decodes that take the issue flop and the late link off the dequeue's
+  lookups, and how far the block flags' placement moves the D2 lookups.
