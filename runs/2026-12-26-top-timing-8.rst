@@ -55,8 +55,8 @@ placement the top's run from ``u_slice3`` to ``scan_out[97]`` takes
 540.7 ps (the port buffer beside the slice, 133.5 ps, and the wire to the
 south edge, 407.2 ps), more than the 400 ps. The port passes because the
 slice's pin switches at 486.7 ps, well inside its budget. The top's run
-for the north slice is therefore listed as open against the slice's
-derived budget.
+for the north slice therefore stays open against the slice's derived
+budget (section Worst paths left).
 
 The constraints of 8893f1a, read on the baseline's placed database
 without placing again, give:
@@ -96,8 +96,8 @@ RTL changes
 ===========
 
 1. The ring table's read takes three candidate queues and their picks in
-   place of ``r1_qid``: the side op or the prefetch (``r1_side_qid``, a
-   pick among flops by flops), the deferred block (``retry_qid``) and the
+   place of ``r1_qid``: the side op or the prefetch (``r1_side_qid``,
+   which flops select among flops), the deferred block (``retry_qid``) and the
    writeback FIFO's head (``wbq_qid``). ``htc_table_pair`` takes a
    parameter ``READS`` and looks up the bank flag of each candidate row
    with its own kept one-hot selects and its own forwarding of the pending
@@ -155,7 +155,9 @@ commit above (``build/so_bench_2`` to ``so_bench_11`` of this worktree,
 with ``-j 2`` at a7a722e and ``-j 1`` beside a placement for the rest):
 lock 2 of 2, design 14 of 14, bench 16 of 16, and the workload figures
 1.0, 0.9415, 0.5 and 0.4695 with a latency of 8 cycles, as on main. The
-first form of item 1 failed it (section Withdrawn).
+first form of item 1 failed it (section Withdrawn). 8893f1a changes no
+RTL and was not run on its own; its constraints and sign-off entry are
+read by every run from a7a722e on.
 
 Each new assertion was seen to stop a bench run on a changed copy of the
 RTL, built with the sign-off bench's Verilator command (seed 1).
@@ -418,10 +420,9 @@ The prefetch group (-167.7 ps at the baseline) met already at a7a722e,
 before item 2, so item 2's share is not seen, and it fails again by
 -66.0 ps at d27e7b5 (``tag_next``). The replenish pick read -99.9 ps at
 ad890be with item 3, against -203.9 ps at the baseline and -159.7 ps at
-a7a722e. At
-ad890be, the best placement of the pass, the WNS is -297.3 ps and the
-TNS -39.3 ns on 454 endpoints, against -531.2 ps and -63.5 ns on 533 for
-main.
+a7a722e. At ad890be, the best placement of the pass, the WNS is
+-297.3 ps and the TNS -39.3 ns on 454 endpoints, against -531.2 ps and
+-63.5 ns on 533 for main.
 
 The later placements are worse, although each change did what it was
 for on its own paths. At abcefac 154 of the 301 failing endpoints start
@@ -435,9 +436,10 @@ candidate's tags, through the same rows. At d27e7b5 the D2 flag lookups
 set the WNS at -570.9 ps: the head table's read data reaches the decode
 by 417.5 ps and then runs to the channel under the band (x 54 um,
 y 120 um, 1,071.8 ps) and up the west column to the flags (y 286 to
-359 um) before it comes back to ``d3_half``. The D2 group read -307.0 ps
-on the baseline's placement, with the same lookup, so that group moves by
-some 260 ps with the placement of the flag arrays alone. The pass ends at
+359 um) before it comes back to ``d3_half``. The decode ends at 417.5 ps
+on that path, against 647.4 ps on the baseline's worst D2 path (-307.0 ps),
+so the wire to the flags and back took more than the group lost. The pass
+ends at
 -570.9 ps and -53.3 ns on 461 failing endpoints at d27e7b5.
 
 Worst paths left
@@ -459,6 +461,13 @@ decision registers, -370.3 ps at d27e7b5, and the clock gate enable of
 the ``other`` group). The ring's decision runs from the table's read
 data through cells in the east edge column (x 436 to 439 um) before it
 reaches the table's write data and the units that take it (-265.6 ps).
+
+The top's port buffer and wire from ``u_slice3``'s scan outputs to the
+south edge take 540.7 ps on the baseline's placement, against the 400 ps
+that the slice's scan budget leaves to the top. The ports pass on the
+slice's own arrival, but a repeated wire or the pins nearer the slices'
+column (flow/htc/pins.tcl) is needed for the budgets to close on their
+own. Neither was tried.
 
 Withdrawn
 =========
