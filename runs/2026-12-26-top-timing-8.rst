@@ -433,12 +433,13 @@ d27e7b5, where none of the 461 failing endpoints starts at that flop. The
 tag compares still stand in the south rows there, and D3's decision
 registers fail by -370.3 ps from ``fwd_tags_moved``, which selects the
 candidate's tags, through the same rows. At d27e7b5 the D2 flag lookups
-set the WNS at -570.9 ps: the head table's read data reaches the decode
-by 417.5 ps and then runs to the channel under the band (x 54 um,
+set the WNS at -570.9 ps: the head table's read data passes its lane
+pick and source select by 417.5 ps and then runs to the channel under the band (x 54 um,
 y 120 um, 1,071.8 ps) and up the west column to the flags (y 286 to
-359 um) before it comes back to ``d3_half``. The decode ends at 417.5 ps
-on that path, against 647.4 ps on the baseline's worst D2 path (-307.0 ps),
-so the wire to the flags and back took more than the group lost. The pass
+359 um) before it comes back to ``d3_half``. The logic ahead of that run
+ends at 417.5 ps, against 647.4 ps on the baseline's worst D2 path
+(-307.0 ps), so the wire to the flags and back took more than the group
+lost. The pass
 ends at
 -570.9 ps and -53.3 ns on 461 failing endpoints at d27e7b5.
 
