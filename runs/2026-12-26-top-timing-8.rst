@@ -157,7 +157,10 @@ lock 2 of 2, design 14 of 14, bench 16 of 16, and the workload figures
 1.0, 0.9415, 0.5 and 0.4695 with a latency of 8 cycles, as on main. The
 first form of item 1 failed it (section Withdrawn). 8893f1a changes no
 RTL and was not run on its own; its constraints and sign-off entry are
-read by every run from a7a722e on.
+read by every run from a7a722e on. With main of a850dde merged into
+a820267 in a scratch worktree (runs/README.rst aside, where both add
+rows), whose bench stages every tag in flight, the same command with
+``-j 1`` passes as well, with the same figures.
 
 Each new assertion was seen to stop a bench run on a changed copy of the
 RTL, built with the sign-off bench's Verilator command (seed 1).
