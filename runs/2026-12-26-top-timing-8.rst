@@ -501,7 +501,10 @@ not run, and no change alters the cycle behaviour that the models hold.
 The slice was not placed or routed again, and its sign-off was not run
 with the top's new scan budget, which leaves the slice's own constraints
 as they were. The mutant draw on the RTL of this pass was not run, so
-whether the new select logic leaves survivors is open.
+whether the new select logic leaves survivors is open. Main's flow of
+2b4e57f holds the west edge column to 10% in global placement, where
+these placements put much of the block flags' lookup. No placement here
+used it, so how the flags' groups fare with it is open.
 
 Size
 ====
