@@ -516,3 +516,9 @@ this pass adds 2,904 cells (4.0%). The extra flag lookups of items 1 and 7
 (two more candidates in each of the ring's two pairs and in the head
 table), the decoders of items 4 and 8 and the copies of items 2, 9 and
 10 add cells, and no item removes any. The share of each was not counted.
+
+``make top-synth-db`` and ``signoff run signoff/htc.toml -D variant=synth
+--only rtl -j 2`` on the netlist of d27e7b5 pass 7 of 8 items in 1,009 s.
+The eighth is the pending row htc:rtl, under which nothing fails any more,
+as at 3b9780e. 8 of 43,283 compare points rest on 20,000 random cycles
+(``u_ring.defer_older``), as before.
