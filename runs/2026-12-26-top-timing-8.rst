@@ -38,14 +38,15 @@ of external delay). No document sets that figure. The architecture's pin
 table budgets the scan and test ports at 5 ns in ``shift`` only, the
 locked limits give them no budget in ``func`` (their shift entry is half
 of the 100 MHz shift period on each side), and in func mode ``scan_en``
-and ``test_mode`` are held low, so no chain data crosses these ports. The
-constraints now give them no external delay in func mode (8893f1a). They
-stay timed against ``clk``, because sign-off's ``constrained`` check wants
-every port bounded. Sign-off's own entry for the scan ports in func mode
-(``signoff/htc.toml``) and the budget table of the specification follow.
+and ``test_mode`` are held low, so no chain data crosses these ports.
+Constraints with no external delay on them in func mode (8893f1a) were
+tried on the branch, not merged: sign-off's sdc check wants a func budget
+above 0. In that form the ports stayed timed against ``clk``, and
+sign-off's own entry for the scan ports in func mode and the budget table
+of the specification followed the constraints.
 
 The slices' scan ports keep their 400 ps in func mode. With the top's
-budget at 0, that figure is the top's share between the slice pin and the
+budget at 0 (8893f1a), that figure is the top's share between the slice pin and the
 south edge, which the slice's budget leaves to the top:
 1,176 - 35 - 400 = 741 ps for the slice's pin after the mean clock
 arrival, and 400 ps for the top's port buffer and wire. The seventh
@@ -156,8 +157,10 @@ with ``-j 2`` at a7a722e and ``-j 1`` beside a placement for the rest):
 lock 2 of 2, design 14 of 14, bench 16 of 16, and the workload figures
 1.0, 0.9415, 0.5 and 0.4695 with a latency of 8 cycles, as on main. The
 first form of item 1 failed it (section Withdrawn). 8893f1a changes no
-RTL and was not run on its own; its constraints and sign-off entry are
-read by every run from a7a722e on. With main of a850dde merged into
+RTL and was not run on its own. Its constraints and sign-off entry, tried
+on the branch and not merged, are read by every run from a7a722e on, so
+every placement of this record from a7a722e on has the scan ports' zero
+func budget. With main of a850dde merged into
 a820267 in a scratch worktree (runs/README.rst aside, where both add
 rows), whose bench stages every tag in flight, the same command with
 ``-j 1`` passes as well, with the same figures.
@@ -224,8 +227,8 @@ Results
 The first table gives each placement after the repair and the swap. Cells
 count standard cells with the placement's buffers, without tap cells, as
 the swap counts them, and the SLVT share is the swap's own count. The row
-of 8893f1a reads the baseline's database with the new constraints and was
-not placed.
+of 8893f1a reads the baseline's database with the constraints of that
+commit (tried on the branch, not merged) and was not placed.
 
 .. list-table::
    :header-rows: 1
@@ -245,14 +248,14 @@ not placed.
      - 90,519
      - 9.95%
    * - 8893f1a
-     - scan budgets, not placed
+     - scan budgets (not merged), not placed
      - -531.2
      - -49.4
      - 451
      - 90,519
      - 9.95%
    * - a7a722e
-     - scan budgets, item 1
+     - scan budgets (not merged), item 1
      - -360.1
      - -49.7
      - 495
@@ -499,7 +502,7 @@ in the flow's mode and its trial global route was not read. ``make
 model``, ``make check-flat-timing``, coverage, gatesim and mutants were
 not run, and no change alters the cycle behaviour that the models hold.
 The slice was not placed or routed again, and its sign-off was not run
-with the top's new scan budget, which leaves the slice's own constraints
+with the top's zero scan budget, which leaves the slice's own constraints
 as they were. The mutant draw on the RTL of this pass was not run, so
 whether the new select logic leaves survivors is open. Main's flow of
 2b4e57f holds the west edge column to 10% in global placement, where
