@@ -170,3 +170,158 @@ and are set aside in the next table:
      - 412
      - -494.0
      - -13.4
+
+The next table gives each group's worst slack and failing endpoints, with
+the groups of the eighth pass. Paths that start at the reset's last stage
+are set aside in the groups and given in the last row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (end)
+     - 191a180 (ps, endpoints)
+     - 95f0ece (ps, endpoints)
+     - 60bad4f (ps, endpoints)
+   * - D2 flag lookups (``d3_half``, ``d3_linkvalid``, ``d3_tags``)
+     - -220.2, 2
+     - -209.5, 21
+     - -288.8, 2
+   * - D3 forwarded state (``fwd_half``, ``fwd_linkvalid``, ``fwd_tags``)
+     - -178.9, 17
+     - -150.1, 21
+     - -179.3, 3
+   * - D1 head table address
+     - -141.7, 29
+     - -94.9, 29
+     - -5.4, 4
+   * - lookahead busy flag (``look2_busy``)
+     - met
+     - -115.8, 1
+     - met
+   * - reclaim victim (``victim_qid``, history)
+     - met
+     - met
+     - met
+   * - new-first-block buffer
+     - -112.7, 27
+     - -355.3, 37
+     - -55.6, 4
+   * - D3 decision registers (closes, eligibility, departure, link files)
+     - -90.0, 95
+     - -203.3, 143
+     - -291.2, 151
+   * - free list
+     - -154.6, 4
+     - -300.9, 7
+     - -170.8, 40
+   * - writeback FIFO
+     - -25.0, 1
+     - met
+     - -285.3, 1
+   * - ring table address and write data
+     - -533.4, 188
+     - -173.8, 268
+     - -213.8, 124
+   * - ring, other flops
+     - -431.3, 75
+     - -360.1, 64
+     - -280.7, 38
+   * - replenish eligibility read (``s1_lane_eligible``, ``s1_eligible_group``)
+     - -86.6, 16
+     - -129.2, 17
+     - met
+   * - replenish group maxima and pick
+     - -306.1, 17
+     - -200.9, 26
+     - -211.6, 13
+   * - prefetch
+     - met
+     - -13.6, 1
+     - -10.6, 1
+   * - enqueue
+     - -54.0, 7
+     - -109.4, 21
+     - -298.4, 29
+   * - other (scan ports, clock gate enables)
+     - -493.9, 88
+     - -494.1, 98
+     - -494.0, 81
+   * - paths from the reset's last stage
+     - met
+     - met
+     - met
+
+On main's flow the head is not worse than the best placement of the
+eighth pass. Without the scan ports its worst endpoint is at -298.4 ps,
+against -297.3 ps for ad890be in the eighth pass (other slice views and
+the zero scan budget), and it is better than 95f0ece, which carries the
+items of ad890be (-360.1 ps, -63.9 ns on 675). The WNS of -494.0 ps
+against -297.3 ps comes from the scan ports alone, under the budget that
+main keeps, and no RTL step of the pass moves it. Items 6 to 10 take the
+new-first-block buffer from -355.3 to -55.6 ps, the ring's other flops
+from -360.1 to -280.7 ps, the free list from -300.9 to -170.8 ps and the
+D1 head table address from -94.9 to -5.4 ps. Four groups fail by more at
+the head than at 95f0ece, and their paths were read on the head's
+database:
+
+- D2 flag lookups, -209.5 to -288.8 ps. The head table's read data
+  (``u_head_table.g_bank[0]`` at x 94 um, y 241 um) passes the lane pick
+  by 417.6 ps, and then one bit of the picked head runs through 18 wire
+  and slew buffers (BUFx2 to BUFx4) to the decoding at x 31 um, y
+  281 um, which it reaches at 923.2 ps. The flags and the forwarding
+  logic bring it back to ``d3_half`` at x 152 um by 1,404.8 ps. Item 4
+  took the late link's compare (``freed_last``, the start of this
+  group's worst path on main) off the path, and item 10 its flop's loads,
+  so the pick and the head's fan-out to the decoders now set it.
+- D3 decision registers, -203.3 to -291.2 ps. The paths start at item 9's
+  copy ``u_prefetch.issue_copy_valid`` (x 391 um, y 123 um), run down to
+  the tag compares in the south rows (y 9 to 10 um) and back, and reach
+  ``close_request_qid`` in the dequeue at y 256 um by 1,388.9 ps. Item 9
+  moved the start of these paths from the issue's flop to its copy, but
+  the tag entries still stand in the south rows.
+- Enqueue, -109.4 to -298.4 ps. The tail table's address runs from
+  ``u_enqueue.skid_valid[0]`` (x 83 um, y 406 um) through cells in the west
+  edge column beside ``u_slice3`` and the band (x 5 um, y 402 to 487 um),
+  which main's flow leaves open, and back to the macro at y 280 um. No
+  item of the pass touches the enqueue unit, so this is the placer's
+  response to the new netlist.
+- Writeback FIFO, met to -285.3 ps, one endpoint (``taken_last``, from the
+  ring table's read data). No item touches the writeback unit either.
+
+D2 lookups
+==========
+
+11. The table's source of D2's flag lookup decodes every lane of the head
+    table's read data, and the lane pick (``d2_lane_pick_read``) selects
+    the decoded lines, as item 8 does for D3's successor lookup. The
+    decoders then start at the macro's output, and the head's bits no
+    longer fan out from the pick to decoders placed beside the flags
+    (6df2cd9, ``a_read_decode``, which compares the picked lines with the
+    decode of ``d2_read_head`` in every cycle). The picked head itself
+    still feeds ``d3_head``, the forwarding compares and the link read.
+
+The change moves no port, table access or decision by a cycle, and the
+lines it forms equal the old decode in every cycle, so the specification
+and the reference model stand. ``signoff run signoff/htc.toml --only
+lock,design,bench -j 2`` passes on 6df2cd9 (``build/so_bench_2``, 120 s)
+with the figures of main. The new assertion was seen to stop a bench run
+on a changed copy of ``rtl/htc_dequeue.sv``, built with the sign-off
+bench's Verilator command (seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the copy
+     - Stopped by
+     - Runs
+   * - bit lines of each lane decoded from the neighbouring lane
+     - ``a_read_decode``
+     - ``workload`` at 458 ns, ``sweep`` at 1,658 ns
+   * - the same
+     - ``a_head_decode``, before ``a_read_decode``
+     - ``ring`` at 451 ns
+
+``make top-synth-db THREADS=2`` and ``signoff run signoff/htc.toml -D
+variant=synth --only rtl -j 2`` on the netlist of 6df2cd9 pass 7 of 8
+items in 922 s, the eighth again being the pending row ``htc:rtl``, with
+the same 8 of 43,283 compare points on random cycles.

@@ -973,3 +973,7 @@ Records
   ring and head tables' reads from candidate queues, the copies and
   decodes that take the issue flop and the late link off the dequeue's
   lookups, and how far the block flags' placement moves the D2 lookups.
+- 2026-12-26-top-timing-9.rst: the eighth pass's RTL on main's flow and
+  constraints, the scan outputs that set its WNS under the half-period
+  budget, the groups that the later items move, and D2's flag lookup
+  decoded lane by lane at the head table's output.
