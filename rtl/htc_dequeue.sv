@@ -622,7 +622,7 @@ module htc_dequeue #(
   // only selects.
   localparam int SOURCES = 4;
 
-  logic [SOURCES-1:1][10:0]             d2_source_block;
+  logic [SOURCES-1:0][10:0]             d2_source_block;
   logic [SOURCES-1:0]                   d2_source;
   (* keep *) logic [SOURCES-1:0][UPPERS-1:0] d2_source_upper;
   (* keep *) logic [SOURCES-1:0][7:0]        d2_source_middle;
@@ -648,6 +648,7 @@ module htc_dequeue #(
 
   assign d2_late_head = late_link & |(late_lane & d2_lane_pick);
 
+  assign d2_source_block[0] = d2_read_head;
   assign d2_source_block[1] = d2_wreg_head_stored;
   assign d2_source_block[2] = nfb_block;
   assign d2_source_block[3] = late_head_block;
@@ -656,28 +657,8 @@ module htc_dequeue #(
   assign d2_source[2]       = nfb_hit;
   assign d2_source[3]       = ~nfb_hit & wreg_valid & d2_row_match_head & d2_late_head;
 
-  // The table's source decodes every lane of the read data, and the lane
-  // pick selects the decoded lines, so the decoders start at the macro's
-  // output in place of after the pick
-  logic [3:0][UPPERS-1:0] read_upper;
-  logic [3:0][7:0]        read_middle;
-  logic [3:0][15:0]       read_bit;
-
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      read_upper[k]  = UPPERS'(1) << head_read_data[16*k+12 +: 4];
-      read_middle[k] = 8'(1) << head_read_data[16*k+9 +: 3];
-      read_bit[k]    = 16'(1) << head_read_data[16*k+5 +: 4];
-    end
-    d2_source_upper[0]  = '0;
-    d2_source_middle[0] = '0;
-    d2_source_bit[0]    = '0;
-    for (int k = 0; k < 4; k++) begin
-      d2_source_upper[0]  = d2_source_upper[0]  | ({UPPERS{d2_lane_pick_read[1][k]}} & read_upper[k]);
-      d2_source_middle[0] = d2_source_middle[0] | ({8{d2_lane_pick_read[0][k]}} & read_middle[k]);
-      d2_source_bit[0]    = d2_source_bit[0]    | ({16{d2_lane_pick_read[0][k]}} & read_bit[k]);
-    end
-    for (int k = 1; k < SOURCES; k++) begin
+    for (int k = 0; k < SOURCES; k++) begin
       d2_source_upper[k]  = UPPERS'(1) << d2_source_block[k][10:7];
       d2_source_middle[k] = 8'(1) << d2_source_block[k][6:4];
       d2_source_bit[k]    = 16'(1) << d2_source_block[k][3:0];
@@ -1909,10 +1890,6 @@ module htc_dequeue #(
   a_head_decode: assert property (@(posedge clk) disable iff (rst)
     look_upper_0 == UPPERS'(1) << look_block[0][10:7] && look_middle_0 == 8'(1) << look_block[0][6:4] &&
     look_bit_0 == 16'(1) << look_block[0][3:0]);
-
-  a_read_decode: assert property (@(posedge clk) disable iff (rst)
-    d2_source_upper[0] == UPPERS'(1) << d2_read_head[10:7] && d2_source_middle[0] == 8'(1) << d2_read_head[6:4] &&
-    d2_source_bit[0] == 16'(1) << d2_read_head[3:0]);
 
   a_busy_here: assert property (@(posedge clk) disable iff (rst)
     busy_here == tag_busy && (!issue_copy_valid || tag_block[issue_copy_tag] == issue_copy_block));

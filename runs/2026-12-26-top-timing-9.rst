@@ -97,7 +97,8 @@ Placement
 =========
 
 Main at 191a180 was placed first, then 95f0ece (items 1 to 5, as ad890be
-in the eighth pass) and the branch head 60bad4f (items 1 to 10). Cells
+in the eighth pass), 60bad4f (items 1 to 10) and 6df2cd9 (item 11, section
+D2 lookups). Cells
 count standard cells with the placement's buffers, without tap cells, as
 the swap counts them, and the SLVT share is the swap's own count.
 
@@ -132,6 +133,13 @@ the swap counts them, and the SLVT share is the swap's own count.
      - 491
      - 95,171
      - 8.22%
+   * - 6df2cd9
+     - items 1 to 11 (item 11 withdrawn)
+     - -494.7
+     - -103.0
+     - 694
+     - 95,258
+     - 9.12%
 
 Main's constraints give the scan ports half the period in func mode, so
 on every placement here the north slice's scan outputs fail by about
@@ -170,6 +178,12 @@ and are set aside in the next table:
      - 412
      - -494.0
      - -13.4
+   * - 6df2cd9
+     - -293.6
+     - -90.2
+     - 615
+     - -494.7
+     - -12.8
 
 The next table gives each group's worst slack and failing endpoints, with
 the groups of the eighth pass. Paths that start at the reset's last stage
@@ -182,23 +196,29 @@ are set aside in the groups and given in the last row.
      - 191a180 (ps, endpoints)
      - 95f0ece (ps, endpoints)
      - 60bad4f (ps, endpoints)
+     - 6df2cd9 (ps, endpoints)
    * - D2 flag lookups (``d3_half``, ``d3_linkvalid``, ``d3_tags``)
      - -220.2, 2
      - -209.5, 21
      - -288.8, 2
+     - -284.3, 2
    * - D3 forwarded state (``fwd_half``, ``fwd_linkvalid``, ``fwd_tags``)
      - -178.9, 17
      - -150.1, 21
      - -179.3, 3
+     - -212.7, 3
    * - D1 head table address
      - -141.7, 29
      - -94.9, 29
      - -5.4, 4
+     - met
    * - lookahead busy flag (``look2_busy``)
      - met
      - -115.8, 1
      - met
+     - -53.9, 1
    * - reclaim victim (``victim_qid``, history)
+     - met
      - met
      - met
      - met
@@ -206,50 +226,62 @@ are set aside in the groups and given in the last row.
      - -112.7, 27
      - -355.3, 37
      - -55.6, 4
+     - -155.2, 37
    * - D3 decision registers (closes, eligibility, departure, link files)
      - -90.0, 95
      - -203.3, 143
      - -291.2, 151
+     - -293.6, 158
    * - free list
      - -154.6, 4
      - -300.9, 7
      - -170.8, 40
+     - -205.4, 4
    * - writeback FIFO
      - -25.0, 1
      - met
      - -285.3, 1
+     - -166.5, 11
    * - ring table address and write data
      - -533.4, 188
      - -173.8, 268
      - -213.8, 124
+     - -218.0, 216
    * - ring, other flops
      - -431.3, 75
      - -360.1, 64
      - -280.7, 38
+     - -233.0, 78
    * - replenish eligibility read (``s1_lane_eligible``, ``s1_eligible_group``)
      - -86.6, 16
      - -129.2, 17
      - met
+     - -146.9, 17
    * - replenish group maxima and pick
      - -306.1, 17
      - -200.9, 26
      - -211.6, 13
+     - -210.6, 26
    * - prefetch
      - met
      - -13.6, 1
      - -10.6, 1
+     - -126.3, 3
    * - enqueue
      - -54.0, 7
      - -109.4, 21
      - -298.4, 29
+     - -161.3, 30
    * - other (scan ports, clock gate enables)
      - -493.9, 88
      - -494.1, 98
      - -494.0, 81
+     - -494.7, 96
    * - paths from the reset's last stage
      - met
      - met
      - met
+     - -20.4, 12
 
 On main's flow the head is not worse than the best placement of the
 eighth pass. Without the scan ports its worst endpoint is at -298.4 ps,
@@ -325,3 +357,27 @@ bench's Verilator command (seed 1):
 variant=synth --only rtl -j 2`` on the netlist of 6df2cd9 pass 7 of 8
 items in 922 s, the eighth again being the pending row ``htc:rtl``, with
 the same 8 of 43,283 compare points on random cycles.
+
+Placed at 6df2cd9, the D2 group reads -284.3 ps against -288.8 ps at
+60bad4f. The buffer chain of the picked head's bit is gone, but the
+decoders, the lane pick and the source select now come before the wire
+and end at 586.5 ps (five levels, RVT and LVT cells, which the SLVT swap
+did not reach), against 417.6 ps for the pick alone. The line then runs
+through four BUFx12 to its select at x 62 um, y 284 um (867.5 ps), to the
+flags at x 31 to 34 um and back to ``d3_half`` by 1,399.2 ps, against
+1,404.8 ps before::
+
+    u_dequeue.u_head_table.g_bank[1].u_ram.u_macro/rd_out[62]  fakeram_256x64   123.8  240.6   239.8
+    _090619_/Y                                                  OA211x2_ASAP7_75t_R  129.8  232.7   586.5
+    _091893_/Y                                                  OR2x2_ASAP7_75t_L     61.5  284.0   867.5
+    u_dequeue.d3_half$_DFF_P_/D                                 SDFHx1_ASAP7_75t_SL  154.1  235.7  1399.2
+
+The rest of the placement is worse: without the scan ports the TNS goes
+from -41.3 to -90.2 ns and the failing endpoints from 412 to 615, spread
+over the D3 decision registers (-293.6 ps, from ``issue_copy_valid`` as
+before), the new-first-block buffer, the ring and the replenish unit,
+and 12 paths from the reset's last stage now fail (-20.4 ps). The change
+adds 87 cells. One placement cannot part its own effect from the placer's
+response to the new netlist, but it gains 4.5 ps on its group and the
+placement loses 48.3 ns, so item 11 was withdrawn: the branch's RTL is
+that of 60bad4f again, and its logic check figures above hold for it.
