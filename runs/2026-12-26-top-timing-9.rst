@@ -63,8 +63,8 @@ so every slack here is an estimate.
 Logic checks
 ============
 
-On the branch head (60bad4f, whose RTL is that of d038ea6),
-``signoff run signoff/htc.toml --only lock,design,bench -j 2`` passes:
+On 96365d6, the last commit taken over, whose RTL is that of d038ea6,
+60bad4f and the branch's head, ``signoff run signoff/htc.toml --only lock,design,bench -j 2`` passes:
 lock 2 of 2, design 14 of 14 and bench 16 of 16 in 118 s, with the same
 figures as main::
 
@@ -73,7 +73,7 @@ figures as main::
       bench_cycles=5753 bench_deq_latency_cycles=8
 
 ``signoff run signoff/htc.toml --only mutants -j 2`` passes on 60bad4f in
-2,171 s, beside two placements: 28 of 30 caught and 20 of 20 in control
+2,171 s, beside a placement: 28 of 30 caught and 20 of 20 in control
 logic. The two survivors are those of the pending row
 ``mutants/htc/survivors``, which are taken as equivalent at the ports of
 ``htc`` there:
@@ -98,9 +98,9 @@ Placement
 
 Main at 191a180 was placed first, then 95f0ece (items 1 to 5, as ad890be
 in the eighth pass), 60bad4f (items 1 to 10) and 6df2cd9 (item 11, section
-D2 lookups). Cells
-count standard cells with the placement's buffers, without tap cells, as
-the swap counts them, and the SLVT share is the swap's own count.
+D2 lookups). Cells count standard cells with the placement's buffers,
+without tap cells, as the swap counts them, and the SLVT share is the
+swap's own count.
 
 .. list-table::
    :header-rows: 1
@@ -144,12 +144,12 @@ the swap counts them, and the SLVT share is the swap's own count.
 Main's constraints give the scan ports half the period in func mode, so
 on every placement here the north slice's scan outputs fail by about
 -494 ps (``scan_out[97]`` from ``u_slice3/scan_out[1]``) and set the WNS
-of both RTL commits. On the head the slice's pin switches at 504.5 ps, and
+of every RTL commit. On 60bad4f the slice's pin switches at 504.5 ps, and
 with the port buffer (x 375 um, y 406 um) and the wire to the south edge
 the port is reached at 1,047.0 ps, where the budget ends at about 553 ps
-(1,176 - 35 - 588). These 79 endpoints
-(``scan_out`` and the scan inputs of ``u_slice3``) stay apart from the RTL
-and are set aside in the next table:
+(1,176 - 35 - 588). These 79 endpoints (``scan_out`` and the scan inputs
+of ``u_slice3``) stay apart from the RTL and are set aside in the next
+table:
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ are set aside in the groups and given in the last row.
      - met
      - -20.4, 12
 
-On main's flow the head is not worse than the best placement of the
+On main's flow 60bad4f is not worse than the best placement of the
 eighth pass. Without the scan ports its worst endpoint is at -298.4 ps,
 against -297.3 ps for ad890be in the eighth pass (other slice views and
 the zero scan budget), and it is better than 95f0ece, which carries the
@@ -293,8 +293,8 @@ main keeps, and no RTL step of the pass moves it. Items 6 to 10 take the
 new-first-block buffer from -355.3 to -55.6 ps, the ring's other flops
 from -360.1 to -280.7 ps, the free list from -300.9 to -170.8 ps and the
 D1 head table address from -94.9 to -5.4 ps. Four groups fail by more at
-the head than at 95f0ece, and their paths were read on the head's
-database:
+60bad4f than at 95f0ece, and their paths were read on the database of
+60bad4f:
 
 - D2 flag lookups, -209.5 to -288.8 ps. The head table's read data
   (``u_head_table.g_bank[0]`` at x 94 um, y 241 um) passes the lane pick
@@ -307,14 +307,16 @@ database:
   so the pick and the head's fan-out to the decoders now set it.
 - D3 decision registers, -203.3 to -291.2 ps. The paths start at item 9's
   copy ``u_prefetch.issue_copy_valid`` (x 391 um, y 123 um), run down to
-  the tag compares in the south rows (y 9 to 10 um) and back, and reach
-  ``close_request_qid`` in the dequeue at y 256 um by 1,388.9 ps. Item 9
+  the tag compares in the south rows (y 9 to 10 um) and back, pass the
+  dequeue's logic at x 155 to 185 um, y 230 to 270 um, and reach
+  ``close_request_qid[6]`` at x 358 um by 1,406.0 ps. Item 9
   moved the start of these paths from the issue's flop to its copy, but
   the tag entries still stand in the south rows.
 - Enqueue, -109.4 to -298.4 ps. The tail table's address runs from
   ``u_enqueue.skid_valid[0]`` (x 83 um, y 406 um) through cells in the west
   edge column beside ``u_slice3`` and the band (x 5 um, y 402 to 487 um),
-  which main's flow leaves open, and back to the macro at y 280 um. No
+  which main's flow leaves open, and down to the macro at x 9 um, y
+  241 um (1,389.4 ps). No
   item of the pass touches the enqueue unit, so this is the placer's
   response to the new netlist.
 - Writeback FIFO, met to -285.3 ps, one endpoint (``taken_last``, from the
@@ -376,8 +378,32 @@ The rest of the placement is worse: without the scan ports the TNS goes
 from -41.3 to -90.2 ns and the failing endpoints from 412 to 615, spread
 over the D3 decision registers (-293.6 ps, from ``issue_copy_valid`` as
 before), the new-first-block buffer, the ring and the replenish unit,
-and 12 paths from the reset's last stage now fail (-20.4 ps). The change
-adds 87 cells. One placement cannot part its own effect from the placer's
-response to the new netlist, but it gains 4.5 ps on its group and the
-placement loses 48.3 ns, so item 11 was withdrawn: the branch's RTL is
-that of 60bad4f again, and its logic check figures above hold for it.
+and 12 paths from the reset's last stage now fail (-20.4 ps). The
+placement has 87 more cells. One placement cannot part the change's own
+effect from the placer's response to the new netlist, but the change
+gains 4.5 ps on its group while the placement loses 48.9 ns of internal
+TNS, so item 11 was withdrawn. The
+branch's RTL is that of 60bad4f again (5ac8219), on which ``signoff run
+signoff/htc.toml --only lock,design,bench -j 2`` passes once more with the
+same figures (``build/so_bench_3``, bench 133 s). A mutant draw on 6df2cd9
+was stopped before its end, when the RTL in its worktree was restored, and
+gives no figure.
+
+Not run
+=======
+
+Each commit was placed once, with two placer threads, so the group
+figures mix the changes with the placement's response to each netlist.
+Commits between 95f0ece and 60bad4f (items 6 to 9) were not placed on
+main's flow, so the share of each of items 6 to 10 is not known here. The
+clock tree, global route, hold and leakage were not run on these databases,
+and ``make check-slvt`` was not run (the swap's own count is given).
+``make top-report`` ran after every placement, but its timing is in the
+flow's mode and its trial global route was not read. ``make model``,
+``make check-flat-timing``, coverage and gatesim were not run, and the
+size check was not run on this branch (the eighth pass counted 75,503
+cells on the same top RTL, against the limit of 48,000). The scan ports'
+func budget was left as main has it, so the 79 scan endpoints stay open,
+and no other budget was derived. The tag entries in the south rows, the
+enqueue's run through the west column beside ``u_slice3``, and a placement
+region for the block flags were not tried.
