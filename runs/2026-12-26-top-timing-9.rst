@@ -8,6 +8,8 @@ ports' zero func budget of 8893f1a, which sign-off's sdc check rejects.
 Main's constraints, with the half-period func budget on the scan ports,
 and main's flow, which holds the west edge column to 10% in global
 placement (flow/htc/post_global_place.tcl), are read by every run here.
+Main's later commits up to 9f0bd8e, merged into the branch, change the
+clock tree stage alone, so the placements stand for its flow as well.
 The commits of the eighth pass map to these:
 
 .. list-table::
