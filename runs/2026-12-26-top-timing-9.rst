@@ -99,8 +99,8 @@ Placement
 =========
 
 Main at 191a180 was placed first, then 95f0ece (items 1 to 5, as ad890be
-in the eighth pass), 60bad4f (items 1 to 10) and 6df2cd9 (item 11, section
-D2 lookups). Cells count standard cells with the placement's buffers,
+in the eighth pass), 011aeda (items 1 to 8, as abcefac), 60bad4f (items 1
+to 10) and 6df2cd9 (item 11, section D2 lookups). Cells count standard cells with the placement's buffers,
 without tap cells, as the swap counts them, and the SLVT share is the
 swap's own count.
 
@@ -128,6 +128,13 @@ swap's own count.
      - 754
      - 93,220
      - 9.90%
+   * - 011aeda
+     - items 1 to 8
+     - -441.7
+     - -28.9
+     - 308
+     - 92,593
+     - 9.04%
    * - 60bad4f
      - items 1 to 10
      - -494.0
@@ -174,6 +181,12 @@ table:
      - 675
      - -494.1
      - -13.3
+   * - 011aeda
+     - -242.9
+     - -16.1
+     - 229
+     - -441.7
+     - -12.7
    * - 60bad4f
      - -298.4
      - -41.3
@@ -197,106 +210,129 @@ are set aside in the groups and given in the last row.
    * - Group (end)
      - 191a180 (ps, endpoints)
      - 95f0ece (ps, endpoints)
+     - 011aeda (ps, endpoints)
      - 60bad4f (ps, endpoints)
      - 6df2cd9 (ps, endpoints)
    * - D2 flag lookups (``d3_half``, ``d3_linkvalid``, ``d3_tags``)
      - -220.2, 2
      - -209.5, 21
+     - -242.9, 2
      - -288.8, 2
      - -284.3, 2
    * - D3 forwarded state (``fwd_half``, ``fwd_linkvalid``, ``fwd_tags``)
      - -178.9, 17
      - -150.1, 21
+     - -104.4, 7
      - -179.3, 3
      - -212.7, 3
    * - D1 head table address
      - -141.7, 29
      - -94.9, 29
+     - -3.2, 3
      - -5.4, 4
      - met
    * - lookahead busy flag (``look2_busy``)
      - met
      - -115.8, 1
      - met
+     - met
      - -53.9, 1
    * - reclaim victim (``victim_qid``, history)
      - met
      - met
+     - -1.7, 2
      - met
      - met
    * - new-first-block buffer
      - -112.7, 27
      - -355.3, 37
+     - -49.6, 3
      - -55.6, 4
      - -155.2, 37
    * - D3 decision registers (closes, eligibility, departure, link files)
      - -90.0, 95
      - -203.3, 143
+     - -169.3, 65
      - -291.2, 151
      - -293.6, 158
    * - free list
      - -154.6, 4
      - -300.9, 7
+     - -26.5, 33
      - -170.8, 40
      - -205.4, 4
    * - writeback FIFO
      - -25.0, 1
+     - met
      - met
      - -285.3, 1
      - -166.5, 11
    * - ring table address and write data
      - -533.4, 188
      - -173.8, 268
+     - -206.2, 65
      - -213.8, 124
      - -218.0, 216
    * - ring, other flops
      - -431.3, 75
      - -360.1, 64
+     - -159.8, 26
      - -280.7, 38
      - -233.0, 78
    * - replenish eligibility read (``s1_lane_eligible``, ``s1_eligible_group``)
      - -86.6, 16
      - -129.2, 17
      - met
+     - met
      - -146.9, 17
    * - replenish group maxima and pick
      - -306.1, 17
      - -200.9, 26
+     - met
      - -211.6, 13
      - -210.6, 26
    * - prefetch
      - met
      - -13.6, 1
+     - met
      - -10.6, 1
      - -126.3, 3
    * - enqueue
      - -54.0, 7
      - -109.4, 21
+     - -55.3, 18
      - -298.4, 29
      - -161.3, 30
    * - other (scan ports, clock gate enables)
      - -493.9, 88
      - -494.1, 98
+     - -441.7, 84
      - -494.0, 81
      - -494.7, 96
    * - paths from the reset's last stage
      - met
      - met
      - met
+     - met
      - -20.4, 12
 
-On main's flow 60bad4f is not worse than the best placement of the
-eighth pass. Without the scan ports its worst endpoint is at -298.4 ps,
-against -297.3 ps for ad890be in the eighth pass (other slice views and
-the zero scan budget), and it is better than 95f0ece, which carries the
-items of ad890be (-360.1 ps, -63.9 ns on 675). The WNS of -494.0 ps
-against -297.3 ps comes from the scan ports alone, under the budget that
-main keeps, and no RTL step of the pass moves it. Items 6 to 10 take the
-new-first-block buffer from -355.3 to -55.6 ps, the ring's other flops
-from -360.1 to -280.7 ps, the free list from -300.9 to -170.8 ps and the
-D1 head table address from -94.9 to -5.4 ps. Four groups fail by more at
-60bad4f than at 95f0ece, and their paths were read on the database of
-60bad4f:
+The WNS of 60bad4f (-494.0 ps against -297.3 ps for ad890be in the eighth
+pass) comes from the scan ports, under the budget that main keeps.
+Without them its worst endpoint is at -298.4 ps, close to ad890be's
+-297.3 ps (other slice views and the zero scan budget), and better than
+95f0ece, which carries the items of ad890be (-360.1 ps, -63.9 ns on 675).
+On main's flow the best placement is 011aeda (items 1 to 8), at -242.9 ps
+and -16.1 ns on 229 internal endpoints, so items 9 and 10 cost 55.5 ps and
+25.2 ns there. The paths point at item 9 (ef9255b): at 60bad4f 154 failing
+endpoints start at its copy ``u_prefetch.issue_copy_valid``, against 67 at
+``u_prefetch.issued_last`` on 011aeda, and the D3 decision registers go
+from -169.3 to -291.2 ps. Items 9 and 10 were not placed apart, so item
+10's own share is not measured. The D2 group, which item 10 is for, goes
+from -242.9 to -288.8 ps. Items 6 to 10 take the new-first-block buffer
+from -355.3 to -55.6 ps, the ring's other flops from -360.1 to -280.7 ps,
+the free list from -300.9 to -170.8 ps and the D1 head table address from
+-94.9 to -5.4 ps against 95f0ece. Four groups fail by more at 60bad4f than
+at 95f0ece, and their paths were read on the database of 60bad4f:
 
 - D2 flag lookups, -209.5 to -288.8 ps. The head table's read data
   (``u_head_table.g_bank[0]`` at x 94 um, y 241 um) passes the lane pick
@@ -396,8 +432,10 @@ Not run
 
 Each commit was placed once, with two placer threads, so the group
 figures mix the changes with the placement's response to each netlist.
-Commits between 95f0ece and 60bad4f (items 6 to 9) were not placed on
-main's flow, so the share of each of items 6 to 10 is not known here. The
+f8c10d9, e9ac4b4 and ef9255b (items 6, 7 and 9) were not placed on
+main's flow, so the shares of items 6 and 7 and of items 9 and 10 apart
+are not measured, and the paths of 011aeda were read only for their
+start points. The
 clock tree, global route, hold and leakage were not run on these databases,
 and ``make check-slvt`` was not run (the swap's own count is given).
 ``make top-report`` ran after every placement, but its timing is in the

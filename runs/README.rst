@@ -848,7 +848,7 @@ violations, or sign-off's drc verdict where that check ran.
      - 96,767 cells
    * - 60bad4f
      - htc
-     - placement, eighth RTL pass on main's flow and constraints with the west column at 10%; main at 191a180 places at -533.4 ps on the same views, and without the scan ports 60bad4f reads -298.4 ps
+     - placement, eighth RTL pass on main's flow and constraints with the west column at 10%; main at 191a180 places at -533.4 ps on the same views; without the scan ports 60bad4f reads -298.4 ps and 011aeda (items 1 to 8) -242.9 ps
      - -494.0 (func, scan_out[97])
      - -54.7
      - not run
