@@ -54,6 +54,10 @@ module htc_dequeue #(
 
   input  logic [63:0]       tag_busy,
   input  logic [63:0][10:0] tag_block,
+  input  logic [63:0]       tag_held,
+  input  logic              issue_copy_valid,
+  input  logic [5:0]        issue_copy_tag,
+  input  logic [10:0]       issue_copy_block,
 
   input  logic          reserve_low,
   input  logic          reserve_spare,
@@ -189,6 +193,10 @@ module htc_dequeue #(
   logic [63:0] wreg_word;
   logic [63:0] wreg_word_now;
   logic        late_link;
+
+  // The lane of a late link is a one-hot copy of its own, since freed_qid
+  // also drives the ring's clear port across the band
+  (* keep *) logic [3:0] late_lane;
 
   // D3 outcome
   logic        dequeue_go;
@@ -369,11 +377,22 @@ module htc_dequeue #(
   assign head_write_row    = init_write ? init_row : wreg_row;
   assign head_write_data   = init_write ? {4{LANE_INIT}} : wreg_word_now;
 
-  htc_table_pair u_head_table (
+  // The table takes D1's three candidate queues and their picks, so the
+  // flag lookup of each candidate runs ahead of the picks, which wait for
+  // the compares with the victim's queue
+  logic [2:0]      head_read_pick;
+  logic [2:0][7:0] head_read_rows;
+
+  assign head_read_pick = {issue_request, issue_drain, issue_reclaim};
+  assign head_read_rows = {request_qid[9:2], nfb_entry_qid[drain_index][9:2], op_head_qid[9:2]};
+
+  htc_table_pair #(
+    .READS (3)
+  ) u_head_table (
     .clk          (clk),
     .rst          (rst),
-    .read_enable  (d1_valid),
-    .read_row     (d1_qid[9:2]),
+    .read_pick    (head_read_pick),
+    .read_rows    (head_read_rows),
     .read_data    (head_read_data),
     .write_enable (head_write_enable),
     .write_row    (head_write_row),
@@ -597,8 +616,11 @@ module htc_dequeue #(
 
   // Lookup 0 decodes the table's read data, the write register's head and
   // the buffer's block apart, and flops pick the decoded lines, so that the
-  // head's selects stay off the path from the table's read data
-  localparam int SOURCES = 3;
+  // head's selects stay off the path from the table's read data. The write
+  // register's head is decoded apart from a late link's block, which
+  // replaces it in the cycle of the link, so that the late link's compare
+  // only selects.
+  localparam int SOURCES = 4;
 
   logic [SOURCES-1:0][10:0]             d2_source_block;
   logic [SOURCES-1:0]                   d2_source;
@@ -606,12 +628,34 @@ module htc_dequeue #(
   (* keep *) logic [SOURCES-1:0][7:0]        d2_source_middle;
   (* keep *) logic [SOURCES-1:0][15:0]       d2_source_bit;
 
+  logic [10:0] d2_wreg_head_stored;
+  logic        d2_late_head;
+
+  // The late link's block is decoded from a copy of link_write_next_q of
+  // its own, since the 64 tag compares and the link forwarding load that flop
+  (* keep *) logic [10:0] late_head_block;
+
+  always_ff @(posedge clk) begin
+    late_head_block <= link_write_next;
+  end
+
+  always_comb begin
+    d2_wreg_head_stored = '0;
+    for (int k = 0; k < 4; k++) begin
+      d2_wreg_head_stored = d2_wreg_head_stored | ({11{d2_lane_pick[k]}} & wreg_word[16*k+5 +: 11]);
+    end
+  end
+
+  assign d2_late_head = late_link & |(late_lane & d2_lane_pick);
+
   assign d2_source_block[0] = d2_read_head;
-  assign d2_source_block[1] = d2_wreg_head;
+  assign d2_source_block[1] = d2_wreg_head_stored;
   assign d2_source_block[2] = nfb_block;
+  assign d2_source_block[3] = late_head_block;
   assign d2_source[0]       = ~nfb_hit & ~(wreg_valid & d2_row_match_head);
-  assign d2_source[1]       = ~nfb_hit & wreg_valid & d2_row_match_head;
+  assign d2_source[1]       = ~nfb_hit & wreg_valid & d2_row_match_head & ~d2_late_head;
   assign d2_source[2]       = nfb_hit;
+  assign d2_source[3]       = ~nfb_hit & wreg_valid & d2_row_match_head & d2_late_head;
 
   always_comb begin
     for (int k = 0; k < SOURCES; k++) begin
@@ -620,6 +664,24 @@ module htc_dequeue #(
       d2_source_bit[k]    = 16'(1) << d2_source_block[k][3:0];
     end
   end
+
+  // Lookup 1 decodes every lane of the three link files, and the link pick
+  // selects the decoded lines, so the decoders start at the files' read
+  // data. Without a pick the lines decode block 0, as the zero read did.
+  logic [11:0][UPPERS-1:0] link_upper;
+  logic [11:0][7:0]        link_middle;
+  logic [11:0][15:0]       link_bit;
+  logic                    link_none;
+
+  always_comb begin
+    for (int s = 0; s < 12; s++) begin
+      link_upper[s]  = UPPERS'(1) << link_rf_data[s / 4][16 * (s % 4) + 7 +: 4];
+      link_middle[s] = 8'(1) << link_rf_data[s / 4][16 * (s % 4) + 4 +: 3];
+      link_bit[s]    = 16'(1) << link_rf_data[s / 4][16 * (s % 4) +: 4];
+    end
+  end
+
+  assign link_none = ~|link_pick;
 
   always_comb begin
     look_upper_0  = '0;
@@ -630,9 +692,14 @@ module htc_dequeue #(
       look_middle_0 = look_middle_0 | ({8{d2_source[k]}} & d2_source_middle[k]);
       look_bit_0    = look_bit_0    | ({16{d2_source[k]}} & d2_source_bit[k]);
     end
-    look_upper_1  = UPPERS'(1) << look_block[1][10:7];
-    look_middle_1 = 8'(1) << look_block[1][6:4];
-    look_bit_1    = 16'(1) << look_block[1][3:0];
+    look_upper_1  = UPPERS'(link_none);
+    look_middle_1 = 8'(link_none);
+    look_bit_1    = 16'(link_none);
+    for (int s = 0; s < 12; s++) begin
+      look_upper_1  = look_upper_1  | ({UPPERS{link_pick[s]}} & link_upper[s]);
+      look_middle_1 = look_middle_1 | ({8{link_pick[s]}} & link_middle[s]);
+      look_bit_1    = look_bit_1    | ({16{link_pick[s]}} & link_bit[s]);
+    end
     for (int w = 0; w < WORDS; w++) begin
       look_word_0[w] = look_upper_0[w / 8] & look_middle_0[w % 8];
       look_word_1[w] = look_upper_1[w / 8] & look_middle_1[w % 8];
@@ -648,6 +715,16 @@ module htc_dequeue #(
     end
     return |(column & bits);
   endfunction
+
+  // Busy tags are the held ones and the tag issued in the cycle before,
+  // taken from the prefetch unit's copies with its block, so that the
+  // issue's flop does not reach the compares of the tag entries at the
+  // south edge. The entry of the issued tag holds the issued block.
+  logic [63:0] issued_here;
+  logic [63:0] busy_here;
+
+  assign issued_here = issue_copy_valid ? 64'(1) << issue_copy_tag : '0;
+  assign busy_here   = tag_held | issued_here;
 
   // Only busy tags are kept. A tag taken in between never names a block
   // that a lookup can see, because a fetched block is appended in the cycle
@@ -668,11 +745,14 @@ module htc_dequeue #(
       end
     end
     for (int t = 0; t < 64; t++) begin
-      look_tags[0][t] = tag_busy[t] & (tag_block[t] == d2_head_tags);
-      look_tags[1][t] = tag_busy[t] & (tag_block[t] == look_block[1]);
+      look_tags[0][t] = (tag_held[t] & (tag_block[t] == d2_head_tags)) |
+                        (issued_here[t] & (issue_copy_block == d2_head_tags));
+      look_tags[1][t] = (tag_held[t] & (tag_block[t] == look_block[1])) |
+                        (issued_here[t] & (issue_copy_block == look_block[1]));
     end
     for (int t = 0; t < 64; t++) begin
-      write_next_tags[t] = tag_busy[t] & (tag_block[t] == link_write_next_q);
+      write_next_tags[t] = (tag_held[t] & (tag_block[t] == link_write_next_q)) |
+                           (issued_here[t] & (issue_copy_block == link_write_next_q));
     end
   end
 
@@ -816,9 +896,9 @@ module htc_dequeue #(
 
   // A read still outstanding leaves the block unfilled. Each candidate's
   // tags are reduced before the pick.
-  assign cand_filled[0] = ~|(cand_tags[0] & tag_busy);
-  assign cand_filled[1] = ~|(cand_tags[1] & tag_busy);
-  assign head_tags      = cand_tags[fwd_queue_tags] & tag_busy;
+  assign cand_filled[0] = ~|(cand_tags[0] & busy_here);
+  assign cand_filled[1] = ~|(cand_tags[1] & busy_here);
+  assign head_tags      = cand_tags[fwd_queue_tags] & busy_here;
 
   assign head_valid     = cand_valid[cand];
   assign head_half      = cand_half[cand];
@@ -968,10 +1048,6 @@ module htc_dequeue #(
   logic [9:0]  freed_qid;
   logic [10:0] freed_block;
   logic        late_match;
-
-  // The lane of a late link is a one-hot copy of its own, since freed_qid
-  // also drives the ring's clear port across the band
-  (* keep *) logic [3:0] late_lane;
 
   assign last_consumed = dequeue_go & consume & ~head_linkvalid;
 
@@ -1806,9 +1882,21 @@ module htc_dequeue #(
     !d2_valid || (d2_head == plain_d2_head && d2_head_tags == plain_d2_head_tags &&
                   d2_from_nfb == ((d2_table_head == NO_BLOCK) & nfb_hit)));
 
+  a_head_read_pick: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(head_read_pick) && (|head_read_pick) == d1_valid &&
+    (!d1_valid || (({8{head_read_pick[0]}} & head_read_rows[0]) | ({8{head_read_pick[1]}} & head_read_rows[1]) |
+                   ({8{head_read_pick[2]}} & head_read_rows[2])) == d1_qid[9:2]));
+
   a_head_decode: assert property (@(posedge clk) disable iff (rst)
     look_upper_0 == UPPERS'(1) << look_block[0][10:7] && look_middle_0 == 8'(1) << look_block[0][6:4] &&
     look_bit_0 == 16'(1) << look_block[0][3:0]);
+
+  a_busy_here: assert property (@(posedge clk) disable iff (rst)
+    busy_here == tag_busy && (!issue_copy_valid || tag_block[issue_copy_tag] == issue_copy_block));
+
+  a_link_decode: assert property (@(posedge clk) disable iff (rst)
+    look_upper_1 == UPPERS'(1) << look_block[1][10:7] && look_middle_1 == 8'(1) << look_block[1][6:4] &&
+    look_bit_1 == 16'(1) << look_block[1][3:0]);
 
   a_scan_select: assert property (@(posedge clk) disable iff (rst)
     scan_select == 64'(1) << scan_group && scan_read == hl_busy[16*scan_group +: 16]);

@@ -267,6 +267,20 @@ module htc_ring #(
                           read_prefetch ? pick_hold_qid :
                           read_defer    ? retry_qid : wbq_qid;
 
+  // The same read as three candidate queues and their picks: a side op or
+  // the prefetch, a deferred block, and the writeback FIFO's head, which is
+  // also r1_qid when nothing reads. The ring table and the busy row take
+  // these in place of r1_qid, whose priority chain spread over the band.
+  logic [9:0]      r1_side_qid;
+  logic [2:0]      r1_pick;
+  logic [2:0][9:0] r1_candidates;
+
+  assign r1_side_qid   = rewind_pending ? rewind_victim :
+                         probe_pending  ? reclaim_victim :
+                         close_pending  ? close_pending_qid : pick_hold_qid;
+  assign r1_pick       = {read_writeback, read_defer, read_probe | read_rewind | read_close | read_prefetch};
+  assign r1_candidates = {wbq_qid, retry_qid, r1_side_qid};
+
   // Busy flags change one cycle after their event, so the R1 lookup and
   // the R2 decision each add the events of the cycle before.
   logic       set_event_valid;
@@ -286,8 +300,16 @@ module htc_ring #(
   logic                   r2_set_hit;
   logic                   r2_clear_hit;
 
+  // Candidate picks for the lookups, the writeback head by default
+  logic [2:0] r1_lookup_pick;
+
+  assign r1_lookup_pick = {~r1_pick[0] & ~r1_pick[1], r1_pick[1:0]};
+
   always_comb begin
-    r1_row       = 32'(1) << r1_qid[9:5];
+    r1_row = '0;
+    for (int c = 0; c < 3; c++) begin
+      r1_row = r1_row | ({32{r1_lookup_pick[c]}} & (32'(1) << r1_candidates[c][9:5]));
+    end
     r1_row_flags = '0;
     for (int r = 0; r < 32; r++) begin
       r1_row_flags = r1_row_flags | ({32{r1_row[r]}} & hl_busy[32 * r +: 32]);
@@ -307,11 +329,24 @@ module htc_ring #(
   logic          r1_defer_here;
   logic [DW-1:0] r1_here_slot;
 
+  // Each candidate queue is compared with the entries, and the read's pick
+  // selects the matches, so the compares do not wait on r1_qid.
+  logic [DEFERS-1:0] r1_here_match;
+
+  always_comb begin
+    r1_here_match = '0;
+    for (int c = 0; c < 3; c++) begin
+      for (int i = 0; i < DEFERS; i++) begin
+        r1_here_match[i] = r1_here_match[i] | (r1_lookup_pick[c] & defer_first[i] & (defer_qid[i] == r1_candidates[c]));
+      end
+    end
+  end
+
   always_comb begin
     r1_defer_here = 1'b0;
     r1_here_slot  = '0;
     for (int i = 0; i < DEFERS; i++) begin
-      if (defer_first[i] && defer_qid[i] == r1_qid) begin
+      if (r1_here_match[i]) begin
         r1_defer_here = 1'b1;
         r1_here_slot  = DW'(i);
       end
@@ -401,12 +436,26 @@ module htc_ring #(
   logic [1:0][63:0] ring_read_data;
   logic [63:0]      ring_write_data;
 
+  // The table takes the read's three candidate queues and their picks in
+  // place of r1_qid, and looks up each candidate's bank flag ahead of the
+  // pick. With r1_qid as the row, the bank addresses waited for the pick,
+  // then for the flag lookup in the 256 flags beside the band.
   for (genvar p = 0; p < 2; p++) begin : g_pair
-    htc_table_pair u_ring_table (
+    logic [2:0]      read_pick;
+    logic [2:0][7:0] read_rows;
+
+    for (genvar c = 0; c < 3; c++) begin : g_candidate
+      assign read_pick[c] = r1_pick[c] & (r1_candidates[c][9] == 1'(p));
+      assign read_rows[c] = r1_candidates[c][8:1];
+    end
+
+    htc_table_pair #(
+      .READS (3)
+    ) u_ring_table (
       .clk          (clk),
       .rst          (rst),
-      .read_enable  (r1_valid & (r1_qid[9] == 1'(p))),
-      .read_row     (r1_qid[8:1]),
+      .read_pick    (read_pick),
+      .read_rows    (read_rows),
       .read_data    (ring_read_data[p]),
       .write_enable (init_write | (r2_valid & (r2_qid[9] == 1'(p)))),
       .write_row    (init_write ? init_row : r2_qid[8:1]),
@@ -1038,6 +1087,33 @@ module htc_ring #(
 
   a_init_done_read: assert property (@(posedge clk) disable iff (rst)
     init_done_read == init_done);
+
+  // The table's picked candidate against r1_qid
+  logic [9:0] r1_picked_qid;
+
+  always_comb begin
+    r1_picked_qid = '0;
+    for (int c = 0; c < 3; c++) begin
+      r1_picked_qid = r1_picked_qid | ({10{r1_pick[c]}} & r1_candidates[c]);
+    end
+  end
+
+  a_read_candidates: assert property (@(posedge clk) disable iff (rst)
+    $onehot0(r1_pick) && (|r1_pick) == r1_valid && (!r1_valid || r1_picked_qid == r1_qid));
+
+  a_busy_row: assert property (@(posedge clk) disable iff (rst)
+    r1_row == 32'(1) << r1_qid[9:5]);
+
+  logic [DEFERS-1:0] plain_here_match;
+
+  always_comb begin
+    for (int i = 0; i < DEFERS; i++) begin
+      plain_here_match[i] = defer_first[i] && defer_qid[i] == r1_qid;
+    end
+  end
+
+  a_here_match: assert property (@(posedge clk) disable iff (rst)
+    r1_here_match == plain_here_match);
 
   a_busy_column: assert property (@(posedge clk) disable iff (rst)
     r2_column == 32'(1) << r2_qid[4:0] && r2_qid_decide == r2_qid);

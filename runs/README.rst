@@ -882,6 +882,24 @@ violations, or sign-off's drc verdict where that check ran.
      - 1,162
      - not run
      - IR 1.39% at placement (estimate); overflow 602 against 413 on main's grid on one placement without the tree
+   * - d27e7b5
+     - htc
+     - placement, eighth RTL pass on the routed slice's final views, with the scan ports' zero func budget (tried on the branch, not merged: sign-off's sdc check wants a func budget above 0); main at 1fb4e45 places at -531.2 ps on the same views, ad890be (items 1 to 5) at -297.3 ps
+     - -570.9 (func)
+     - -53.3
+     - not run
+     - not run
+     - not run
+     - 96,767 cells
+   * - 60bad4f
+     - htc
+     - placement, eighth RTL pass on main's flow and constraints with the west column at 10%; main at 191a180 places at -533.4 ps on the same views; without the scan ports 60bad4f reads -298.4 ps and 011aeda (items 1 to 8) -242.9 ps
+     - -494.0 (func, scan_out[97])
+     - -54.7
+     - not run
+     - not run
+     - not run
+     - 95,171 cells
 
 Records
 =======
@@ -1033,3 +1051,11 @@ Records
   drop analysis feeds a slice at the middle of its pins, the layer
   split, the M7, M8, M9 and M5 straps that bring it to 1.39%, and the
   global-route overflow that the denser straps add.
+- 2026-12-26-top-timing-8.rst: the scan ports' budget in func mode, the
+  ring and head tables' reads from candidate queues, the copies and
+  decodes that take the issue flop and the late link off the dequeue's
+  lookups, and how far the block flags' placement moves the D2 lookups.
+- 2026-12-26-top-timing-9.rst: the eighth pass's RTL on main's flow and
+  constraints, the scan outputs that set its WNS under the half-period
+  budget, the groups that the later items move, and D2's flag lookup
+  decoded lane by lane at the head table's output.
