@@ -318,10 +318,6 @@ module htc (
   logic [39:0]       rd_pending_addr;
   logic [63:0]       tag_busy;
   logic [63:0][10:0] tag_block;
-  logic [63:0]       tag_held;
-  logic              issue_copy_valid;
-  logic [5:0]        issue_copy_tag;
-  logic [10:0]       issue_copy_block;
 
   logic          reserve_low;
   logic          reserve_spare;
@@ -455,10 +451,6 @@ module htc (
     .rd_pending_addr   (rd_pending_addr),
     .tag_busy          (tag_busy),
     .tag_block         (tag_block),
-    .tag_held          (tag_held),
-    .issue_copy_valid  (issue_copy_valid),
-    .issue_copy_tag    (issue_copy_tag),
-    .issue_copy_block  (issue_copy_block),
     .error_disagree    (error_disagree),
     .error_rsp_tag     (error_rsp_tag)
   );
@@ -511,10 +503,6 @@ module htc (
     .block_init_relink      (block_init_relink),
     .tag_busy               (tag_busy),
     .tag_block              (tag_block),
-    .tag_held               (tag_held),
-    .issue_copy_valid       (issue_copy_valid),
-    .issue_copy_tag         (issue_copy_tag),
-    .issue_copy_block       (issue_copy_block),
     .reserve_low            (reserve_low),
     .reserve_spare          (reserve_spare),
     .reclaim_request        (reclaim_request),

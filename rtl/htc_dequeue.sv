@@ -54,10 +54,6 @@ module htc_dequeue #(
 
   input  logic [63:0]       tag_busy,
   input  logic [63:0][10:0] tag_block,
-  input  logic [63:0]       tag_held,
-  input  logic              issue_copy_valid,
-  input  logic [5:0]        issue_copy_tag,
-  input  logic [10:0]       issue_copy_block,
 
   input  logic          reserve_low,
   input  logic          reserve_spare,
@@ -631,14 +627,6 @@ module htc_dequeue #(
   logic [10:0] d2_wreg_head_stored;
   logic        d2_late_head;
 
-  // The late link's block is decoded from a copy of link_write_next_q of
-  // its own, since the 64 tag compares and the link forwarding load that flop
-  (* keep *) logic [10:0] late_head_block;
-
-  always_ff @(posedge clk) begin
-    late_head_block <= link_write_next;
-  end
-
   always_comb begin
     d2_wreg_head_stored = '0;
     for (int k = 0; k < 4; k++) begin
@@ -651,7 +639,7 @@ module htc_dequeue #(
   assign d2_source_block[0] = d2_read_head;
   assign d2_source_block[1] = d2_wreg_head_stored;
   assign d2_source_block[2] = nfb_block;
-  assign d2_source_block[3] = late_head_block;
+  assign d2_source_block[3] = link_write_next_q;
   assign d2_source[0]       = ~nfb_hit & ~(wreg_valid & d2_row_match_head);
   assign d2_source[1]       = ~nfb_hit & wreg_valid & d2_row_match_head & ~d2_late_head;
   assign d2_source[2]       = nfb_hit;
@@ -716,16 +704,6 @@ module htc_dequeue #(
     return |(column & bits);
   endfunction
 
-  // Busy tags are the held ones and the tag issued in the cycle before,
-  // taken from the prefetch unit's copies with its block, so that the
-  // issue's flop does not reach the compares of the tag entries at the
-  // south edge. The entry of the issued tag holds the issued block.
-  logic [63:0] issued_here;
-  logic [63:0] busy_here;
-
-  assign issued_here = issue_copy_valid ? 64'(1) << issue_copy_tag : '0;
-  assign busy_here   = tag_held | issued_here;
-
   // Only busy tags are kept. A tag taken in between never names a block
   // that a lookup can see, because a fetched block is appended in the cycle
   // of its read issue.
@@ -745,14 +723,11 @@ module htc_dequeue #(
       end
     end
     for (int t = 0; t < 64; t++) begin
-      look_tags[0][t] = (tag_held[t] & (tag_block[t] == d2_head_tags)) |
-                        (issued_here[t] & (issue_copy_block == d2_head_tags));
-      look_tags[1][t] = (tag_held[t] & (tag_block[t] == look_block[1])) |
-                        (issued_here[t] & (issue_copy_block == look_block[1]));
+      look_tags[0][t] = tag_busy[t] & (tag_block[t] == d2_head_tags);
+      look_tags[1][t] = tag_busy[t] & (tag_block[t] == look_block[1]);
     end
     for (int t = 0; t < 64; t++) begin
-      write_next_tags[t] = (tag_held[t] & (tag_block[t] == link_write_next_q)) |
-                           (issued_here[t] & (issue_copy_block == link_write_next_q));
+      write_next_tags[t] = tag_busy[t] & (tag_block[t] == link_write_next_q);
     end
   end
 
@@ -896,9 +871,9 @@ module htc_dequeue #(
 
   // A read still outstanding leaves the block unfilled. Each candidate's
   // tags are reduced before the pick.
-  assign cand_filled[0] = ~|(cand_tags[0] & busy_here);
-  assign cand_filled[1] = ~|(cand_tags[1] & busy_here);
-  assign head_tags      = cand_tags[fwd_queue_tags] & busy_here;
+  assign cand_filled[0] = ~|(cand_tags[0] & tag_busy);
+  assign cand_filled[1] = ~|(cand_tags[1] & tag_busy);
+  assign head_tags      = cand_tags[fwd_queue_tags] & tag_busy;
 
   assign head_valid     = cand_valid[cand];
   assign head_half      = cand_half[cand];
@@ -1890,9 +1865,6 @@ module htc_dequeue #(
   a_head_decode: assert property (@(posedge clk) disable iff (rst)
     look_upper_0 == UPPERS'(1) << look_block[0][10:7] && look_middle_0 == 8'(1) << look_block[0][6:4] &&
     look_bit_0 == 16'(1) << look_block[0][3:0]);
-
-  a_busy_here: assert property (@(posedge clk) disable iff (rst)
-    busy_here == tag_busy && (!issue_copy_valid || tag_block[issue_copy_tag] == issue_copy_block));
 
   a_link_decode: assert property (@(posedge clk) disable iff (rst)
     look_upper_1 == UPPERS'(1) << look_block[1][10:7] && look_middle_1 == 8'(1) << look_block[1][6:4] &&

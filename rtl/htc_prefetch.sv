@@ -32,10 +32,6 @@ module htc_prefetch (
 
   output logic [63:0]       tag_busy,
   output logic [63:0][10:0] tag_block,
-  output logic [63:0]       tag_held,
-  output logic              issue_copy_valid,
-  output logic [5:0]        issue_copy_tag,
-  output logic [10:0]       issue_copy_block,
 
   output logic        error_disagree,
   output logic        error_rsp_tag
@@ -86,6 +82,7 @@ module htc_prefetch (
   // flop instead of 64 enables. The other state that an issue changes takes
   // it from the same flop (issued_last), because the credits and the tag
   // offer stand by the register port's status read, far from the ring.
+  logic [63:0] tag_held;
   logic        issued_last;
   logic [5:0]  issued_tag;
   logic        tag_offer;
@@ -104,25 +101,6 @@ module htc_prefetch (
   assign tag_available = tag_offer & ~issued_last;
 
   assign tag_busy = tag_held | (issued_last ? 64'(1) << issued_tag : '0);
-
-  // The dequeue forms its busy flags from the held tags and copies of the
-  // issue with the issued block, so that issued_last stays off the tag
-  // compares, some of whose entries stand in the south rows
-  (* keep *) logic       issue_copy_flop;
-  (* keep *) logic [5:0] issue_copy_tag_flop;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      issue_copy_flop <= 1'b0;
-    end else begin
-      issue_copy_flop <= rd_issue_valid;
-    end
-    issue_copy_tag_flop <= tag_next;
-    issue_copy_block    <= rd_issue_block;
-  end
-
-  assign issue_copy_valid = issue_copy_flop;
-  assign issue_copy_tag   = issue_copy_tag_flop;
 
   always_ff @(posedge clk) begin
     issued_tag <= tag_next;
