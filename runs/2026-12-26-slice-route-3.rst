@@ -144,6 +144,46 @@ On the routed slice with its extracted parasitics (main 191a180):
 The cell area rose 0.8% over 32fa09c and the utilization now stands at
 its limit of 55%, so any ECO that adds cells will exceed it.
 
+Post-route ECO
+==============
+
+``make slice-eco THREADS=10`` ran the scripted repair round on a copy of
+this routed slice (repair_design, setup repair at SS, hold repair at SS
+and FF on the extracted parasitics, legalization of the new cells, their
+detailed route and fill). A first attempt on 3 threads was stopped after
+an hour in its detailed route and started again on 10. The ECO route
+ended with 0 violations. The stage's own report (flow/lib/eco_report.tcl,
+the flow's mode with scan_en free, extracted parasitics) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed slice
+     - After the ECO
+   * - Setup at SS
+     - -85.3 ps, 275 endpoints, -8.39 ns
+     - -73.7 ps, 138 endpoints, -3.42 ns
+   * - Setup at FF
+     - +72.8 ps
+     - +45.9 ps
+   * - Hold at FF
+     - +2.2 ps
+     - +10.0 ps
+   * - Pins over the slew limit
+     - 31, worst 33.9 ps over
+     - 48, worst 80.1 ps over
+   * - Instances
+     - 155,470
+     - 155,591
+
+The round halves the setup misses but leaves more slew misses than it
+found, since the nets that it buffered and rerouted came out longer than
+its estimate before the route (-16.6 ps and no slew miss there). Its worst
+path is now wb_ready through a cloned BUFx4 into the output FIFO's read
+pointer. The result was not signed and the stage stays off
+(``SLICE_ECO=0``); the routed slice above remains the slice of record.
+
 Not run
 =======
 

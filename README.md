@@ -17,52 +17,51 @@ slice's views (made by `make top-image`, commit 862a3d4): the four slices
 and the memories show full, and the control logic sits in the top band
 between `u_slice1` and `u_slice2`, in its two channels and in the edge
 columns. The routed slice is in
-runs/images/2026-12-26-slice-route-tree.png, and the top routed through
+runs/images/2026-12-26-slice-route-3.png, and the top routed through
 the first iteration of its detailed route in
 runs/images/2026-12-26-top-route-5.png.
 
-This revision is not signed off. The slice, with its own clock tree,
-routes clean in five iterations and its whole sign-off run at 32fa09c
-passes DRC, LVS, routing, bench, gatesim, equivalence and power, as do
-the project's clock skew, utilization and scan checks. Setup at SS
-(-145.6 ps on 276 endpoints, in the read crossbar's chain through the
-banks), slew (113 pins at SS), static drop (0.539% on
-VDD and 0.638% on VSS against 0.5%, at a tap buffer of the tree) and the
-clock slew at TT (62.3 ps against 60 on 14 pins) stay open. Hold passes
-at every corner, utilization is 53.60% and the tree reaches the
-registers at 261 to 340 ps at SS (runs/2026-12-26-slice-route-tree.rst).
-Since that run the slice's tree centres its large buffers on supply via
-stacks with leaves of at most 32 registers, and its RTL cuts the
-departure chain in two and takes wb_ready through kept selects; at the
-tree stage, each measured apart, the flow's static drop reads 0.26% and setup -16.3 ps, not
-yet routed (runs/2026-12-26-slice-ir.rst,
-runs/2026-12-26-slice-timing.rst). A post-route ECO stage (`make slice-eco`) exists but has not yet
-finished its route on a slice (runs/2026-12-25-slice-eco.rst).
+This revision is not signed off. The slice, built from an empty folder
+on main's flow at 191a180 (its own clock tree with the large cells on
+supply via stacks, the departure chain cut in two, the output stage's kept
+selects), routes clean in eight iterations, and its whole sign-off run
+passes DRC, LVS, routing, static drop (0.245%), clocks, bench, gatesim,
+equivalence, coverage, mutants and power, as do the project's clock skew,
+utilization and scan checks. Setup at SS misses by 50.7 ps on 150
+endpoints in the odd banks' writeback chain, 12 pins at SS are over the
+slew limit (the arrival buffer's clock gate enables), and the rtl check
+fails on registers that it cannot pair. Hold passes at every corner
+(+1.6 ps at FF), utilization is 55.00% and the tree reaches the registers
+at 274 to 342 ps at SS (runs/2026-12-26-slice-route-3.rst). The rtl
+failure comes from four pointer copies that synthesis left without a
+name. The slice's synthesis now maps its memories first, and rtl passes
+on the globally placed slice of that flow, which is not yet routed
+(runs/2026-12-26-slice-rtl-names.rst). The post-route ECO stage
+(`make slice-eco`) has routed a repair round on a copy of this slice for
+the first time, clean, but it left 48 slew misses against 31 while
+halving the setup misses (its own report, estimate), so it stays off.
 
-The top was built on the seventh timing pass's RTL (1fb4e45) on the
-views of the slice's own tree and routed through the flow's limit of
-iteration 0, which left 69,999 violations after 2 h 53 min on 6 threads
-(runs/2026-12-26-top-route-5.rst). It is the first top with signal
-wires that sign-off has timed. Its placement, grid, structure,
-equivalence, crossings, macros, parasitics, corners, power, sdc,
-constrained and exceptions checks pass. Setup misses by 879.5 ps at SS on 1,967 endpoints, hold by
-208.2 ps at FF on scan inputs, slew on 3,618 pins, and the static drop
-is 2.89% on VDD against 1.5%; the port registers' clock skew is
-197.9 ps against 58.8 ps. The top's GDS had carried an empty slice
-cell, which LVS rejects, and the flow now merges the slices' GDS. Since
-that build the west edge column is held to 10% in global placement,
-which takes the global route's overflow from 684 to 331 gcells
-(runs/2026-12-26-top-congestion-2.rst). The scan ports keep the
-half-period func budget of the constraints: a budget of 0, tried because
-the specification gives them one in shift alone, cleared the scan
-outputs at placement but fails sign-off's sdc check, which wants every
-timed port's budget above 0. The top now builds its own clock tree, a
-trunk to the band with a branch to each slice pin and a tree for each
-strip and edge column, padded to the slices' own insertion. At the tree
-stage every sink of clk comes at 577.0 to 669.3 ps at SS, within 92.3 ps,
-so the skew limit is met there but the insertion limit of 595 ps is not,
-by the slices' registers (runs/2026-12-26-top-clock-tree-2.rst, not
-routed). The RTL is not frozen. Every open item stands in
+The latest routed top was built on the seventh timing pass's RTL
+(1fb4e45) and routed through the flow's limit of iteration 0, which left
+69,999 violations (runs/2026-12-26-top-route-5.rst). Sign-off's
+placement, grid, structure, equivalence, crossings, macros, parasitics,
+corners, power, sdc, constrained and exceptions checks pass on it, and
+setup (-879.5 ps at SS), hold, slew, static drop (2.89%), port skew and
+LVS (from the routing violations) stay open. Since that build the top has
+gained its own clock tree, a trunk to the band with a branch to each slice
+pin and a tree for each strip and edge column, which at the tree stage
+brings every sink of clk within 92.3 ps at SS but not within the insertion
+limit of 595 ps (577.0 to 669.3 ps, runs/2026-12-26-top-clock-tree-2.rst).
+The flow mode no longer times paths from test_mode, long tree nets are
+split, and the slice keep-out ends past the slice's own shapes for
+routing (runs/2026-12-26-top-congestion-3.rst). A denser grid from M5 to
+M9 reads 1.39% of static drop at placement against 3.63% on the older
+grid, at the cost of routing resource (runs/2026-12-26-top-ir.rst). The
+eighth RTL timing pass, without two of its items that cost timing on the
+current flow, places at -242.9 ps away from the scan ports
+(runs/2026-12-26-top-timing-9.rst). These changes have been judged at
+placement, the tree stage or the global route, each on its own, and none
+is routed. The RTL is not frozen. Every open item stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
@@ -81,19 +80,19 @@ abstract, so they are estimates.
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench `+test=latency`, same commit |
 | Bench runs | all pass | 16 of 16 bench items at the top, 15 of 15 at the slice; `closes` passes from seeds 1 to 8 and `cache` from seeds 1 to 7 (seed 8 needs 20,020 of the 20,000 cycles allowed, limitation L1), and `reset_both` from seeds 1 to 200 from random and zero starts; run `registers` from seeds 1 to 40 in a local build; every run also passed on the top's synthesized and final netlists at d239706, before the stages refresh slots and every tag in flight of run `registers` (not run since) | signoff 1.6d bench, commit cf17305 (top); local Verilator build of `registers`, commit cf17305 (runs/2026-12-26-mutant-prefetch.rst); whole slice run, commit f13a72b; gatesim on the top, commit d239706; `reset_both` seeds on a local Verilator build, commit 96ad315 (runs/2026-12-25-reset-both-watchdog.rst) |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | 57,644 without buffers and ties; size passes | whole slice run, signoff 1.6d, commit f13a72b |
-| Slice utilization with scan | about 50% (45 to 55%) | 53.60% after routing (11,386.4 um2 of cells, 63,880 cells); passes | `make check-utilization LEVEL=htc_slice` on the routed slice, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst) |
-| Slice setup WNS at SS | 0 at sign-off | -145.6 ps at SS (276 endpoints, 7.65 ns in all), +39.9 ps at TT, +88.6 ps at FF; hold passes at every corner (+1.0 ps at FF); slew over 0.32 ns on 113 pins at SS (open, estimate: typical-only bank views); with the departure chain cut in two, the output stage's kept selects, x2 drive out of the banks and a slew margin, -16.3 ps on 31 endpoints and no slew miss at the tree stage (estimate, not routed) | whole slice run, signoff 1.6d, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst); runs/2026-12-26-slice-timing.rst |
-| Slice routing | 0 violations | 0: the detailed route closes in iteration 4 (1 h 20 min on 8 threads); routing, LVS and DRC pass | whole slice run, signoff 1.6d, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst) |
+| Slice utilization with scan | about 50% (45 to 55%) | 55.00% after routing (11,682.7 um2 of cells, 67,375 cells); passes at its upper limit | `make check-utilization LEVEL=htc_slice` on the routed slice, commit 191a180 (runs/2026-12-26-slice-route-3.rst) |
+| Slice setup WNS at SS | 0 at sign-off | -50.7 ps at SS (150 endpoints, 1.83 ns in all, the odd banks' writeback chain), +39.3 ps at TT, +73.9 ps at FF; hold passes at every corner (+1.6 ps at FF); slew over 0.32 ns on 12 pins at SS (open, estimate: typical-only bank views) | whole slice run, signoff 1.6d, commit 191a180 (runs/2026-12-26-slice-route-3.rst) |
+| Slice routing | 0 violations | 0: the detailed route closes in iteration 7 (1 h 21 min on 8 threads); routing, LVS and DRC pass | whole slice run, signoff 1.6d, commit 191a180 (runs/2026-12-26-slice-route-3.rst) |
 | Top cells (synthesis) | 32,000 locked (48,000 allowed) | 72,599 without buffers and ties on the netlist of 3b9780e (seventh timing pass), 72,377 at a28c226 (open) | `signoff run --only size`, commits a28c226 and d58bdcf |
-| Top setup WNS at SS | 0 at sign-off | -879.5 ps at SS on the routed top (1,967 endpoints, 309 ns in all), -353.7 ps at TT; hold -208.2 ps at FF on 1,320 endpoints (open, estimates: routed through iteration 0 only, typical-only memory views); -536.2 ps at that build's placement and -530.6 ps for the seventh RTL pass on the older slice's views (runs/2026-12-26-top-timing-7.rst) | `signoff run signoff/htc.toml --only ...`, signoff 1.6d, commit a850dde, on the top of runs/2026-12-26-top-route-5.rst (RTL of 1fb4e45) |
+| Top setup WNS at SS | 0 at sign-off | -879.5 ps at SS on the routed top (1,967 endpoints, 309 ns in all), -353.7 ps at TT; hold -208.2 ps at FF on 1,320 endpoints (open, estimates: routed through iteration 0 only, typical-only memory views); -536.2 ps at that build's placement and -530.6 ps for the seventh RTL pass on the older slice's views (runs/2026-12-26-top-timing-7.rst); the RTL of 25eff7d (the eighth timing pass without its items 9 and 10, as 011aeda) places at -441.7 ps from scan_out[97] and -242.9 ps away from the scan ports, against -533.4 ps for 191a180 on the same views (estimates) | `signoff run signoff/htc.toml --only ...`, signoff 1.6d, commit a850dde, on the top of runs/2026-12-26-top-route-5.rst (RTL of 1fb4e45); `make top-place top-report`, commits 011aeda and 191a180 (runs/2026-12-26-top-timing-9.rst) |
 | Top routing | 0 violations | 69,999 violations after iteration 0 of the detailed route (2 h 53 min on 6 threads) from a global route with 684 overflowing gcells (open); with the west column held, the global route ends with 331 (estimate, not routed) | runs/2026-12-26-top-route-5.rst, commit 1fb4e45; runs/2026-12-26-top-congestion-2.rst |
-| SLVT share | at most 25% per level | 2.16% (routed slice, the tree's cells); 9.87% at the top's placement on main's RTL (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit 32fa09c; `make top-place`, commit 1fb4e45 |
-| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice with its own tree: 260.8 to 339.5 ps at SS, skew 78.7 ps at SS and 71.3 ps at FF (skew passes; the slice's 250 ps budget is missed); sign-off's clock slew limit of 60 ps fails at TT on 14 pins (62.3 ps); top at the tree stage with its own tree 577.0 to 669.3 ps at SS over every clk sink, skew 92.3 ps at SS and 84.5 ps at FF, port registers within 24.7 ps of the top registers' mean and no clk pin over 60 ps of slew at TT (insertion open, estimate); on the routed top port skew 197.9 ps at SS against 58.8 ps and clock slew 153.4 ps at TT on 1,430 pins (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst); `make top-cts-again` and `make top-tree-report`, commit 8196269 (runs/2026-12-26-top-clock-tree-2.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
+| SLVT share | at most 25% per level | 2.18% (routed slice, the tree's cells); 9.87% at the top's placement on main's RTL (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit 191a180; `make top-place`, commit 1fb4e45 |
+| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice with its own tree: 273.8 to 342.1 ps at SS, skew 68.4 ps at SS and 59.1 ps at FF (skew passes; the slice's 250 ps budget is missed); sign-off's clocks check passes on the slice (clock slew 56.4 ps at TT, limit 60); top at the tree stage with its own tree 577.0 to 669.3 ps at SS over every clk sink, skew 92.3 ps at SS and 84.5 ps at FF, port registers within 24.7 ps of the top registers' mean and no clk pin over 60 ps of slew at TT (insertion open, estimate); on the routed top of 1fb4e45 port skew 197.9 ps at SS against 58.8 ps and clock slew 153.4 ps at TT on 1,430 pins (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit 191a180 (runs/2026-12-26-slice-route-3.rst); `make top-cts-again` and `make top-tree-report`, commit 8196269 (runs/2026-12-26-top-clock-tree-2.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
 | Scan | chains of at most 600 flops | slice 24 chains (longest 581) shift clean; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage`, signoff 1.6d, commit 4885d35 |
-| Mutants caught | at least 85% | top 28 of 30 (93.3%) and 20 of 20 on the RTL of the seventh timing pass, where tag 40's term of the prefetch's `response_known` held at 0, which survived at 1fb4e45 (27 of 30), is caught by stage every tag in flight of run `registers` (runs/2026-12-26-mutant-prefetch.rst); on the RTL before that pass 28 of 30 and 20 of 20, where `refresh_go` with `~s0_valid` held high, which survived at 96ad315, is caught by stage refresh slots of run `registers` (runs/2026-12-25-mutant-90-refresh.rst); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | `signoff run --only mutants`, signoff 1.6d, commits cf17305 (top, 1,247 s at -j 2), 1fb4e45 (top, 1,369 s at -j 2), 2c8943c (top, 1,297 s at -j 2) and 9b0e6ce (slice); slice's own bench alone at 3497bb4; the slice's draw passes again in the whole slice run of 5d29b10 with the same three survivors |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.539% VDD and 0.638% VSS (open), worst at the tree's tap buffer clktree_0_0_tap1 west of bank 0, with 0.26% at the tree stage once the tree's large cells sit on via stacks (flow's own analysis, not routed); top 2.89% VDD and 3.21% VSS at the slices' centres (open) (estimates: macros at their stated power) | whole slice run, signoff 1.6d, commit 32fa09c (runs/2026-12-26-slice-route-tree.rst); runs/2026-12-26-slice-ir.rst; top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
-| Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159; top utilization 49.72%, slice 53.60%; channels 10.80 to 11.85 um; slice 425.25 by 101.52 um | `make check-utilization LEVEL=htc` on the top finished without wires, commit 3a2f532; `LEVEL=htc_slice`, commit 32fa09c |
+| Mutants caught | at least 85% | top 28 of 30 and 20 of 20 on the RTL of 25eff7d, with the two survivors of the pending row; top 28 of 30 (93.3%) and 20 of 20 on the RTL of the seventh timing pass, where tag 40's term of the prefetch's `response_known` held at 0, which survived at 1fb4e45 (27 of 30), is caught by stage every tag in flight of run `registers` (runs/2026-12-26-mutant-prefetch.rst); on the RTL before that pass 28 of 30 and 20 of 20, where `refresh_go` with `~s0_valid` held high, which survived at 96ad315, is caught by stage refresh slots of run `registers` (runs/2026-12-25-mutant-90-refresh.rst); slice 27 of 30 and 20 of 20 with the slice's own bench (21 of 30 by the top's bench alone, which is what counts at a release) | a run of .ci/run on a clean clone of 25eff7d (828 s at -j 6); `signoff run --only mutants`, signoff 1.6d, commits cf17305 (top, 1,247 s at -j 2), 1fb4e45 (top, 1,369 s at -j 2), 2c8943c (top, 1,297 s at -j 2) and 9b0e6ce (slice); slice's own bench alone at 3497bb4; the slice's draw passes again in the whole slice run of 5d29b10 with the same three survivors |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.245% (1.715 mV), passes; top 2.89% VDD and 3.21% VSS at the slices' centres on the routed top of 1fb4e45 (open); 1.39% at placement on the denser grid from M5 to M9 against 3.63% on the older grid (estimates: macros at their stated power, default activity) | whole slice run, signoff 1.6d, commit 191a180 (runs/2026-12-26-slice-route-3.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst); `make top-ir`, commit f453ce8 (runs/2026-12-26-top-ir.rst) |
+| Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159; top utilization 49.72%, slice 55.00%; channels 10.80 to 11.85 um; slice 425.25 by 101.52 um | `make check-utilization LEVEL=htc` on the top finished without wires, commit 3a2f532; `LEVEL=htc_slice`, commit 191a180 |
 
 ## Using the repository
 
@@ -109,6 +108,7 @@ ImageMagick `convert`, and `rumur` for the protocol models.
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage, and its abstract and timing views (one session per corner) |
 | `make slice-eco` | the post-route repair round on the routed slice (slew, setup at SS, hold at SS and FF), its detailed route and fill, with the routed slice before it kept beside the result as `pre_eco.*`; `slice-final` runs it with `SLICE_ECO=1` |
 | `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top flow by stage, on the slice's views, and its hand-off views |
+| `make top-ir` | the static drop at TT on the placed top (flow/htc/ir_report.tcl), each slice at its own run's power and the standard cells sharing a given power (estimate) |
 | `make top-cts-again` | the tree and its repair again on the placement in the work folder, after a change to the constraints alone |
 | `make slice-synth-db` | the synthesized slice as an unplaced database in build/htc_slice/synth, which `signoff run signoff/htc_slice.toml -D variant=synth --only rtl` compares with the RTL before placement |
 | `make top-synth-db` | the synthesized top as an unplaced database in build/htc/synth, which `signoff run signoff/htc.toml -D variant=synth --only rtl` compares with the RTL before placement |
