@@ -900,6 +900,24 @@ violations, or sign-off's drc verdict where that check ran.
      - not run
      - not run
      - 95,171 cells
+   * - 9f0bd8e
+     - htc
+     - global route after the top's own tree, on the views of the slice of 2026-12-26-slice-route-3.rst
+     - -849.8
+     - -395.7
+     - -177.6 (SS)
+     - 11,123
+     - not reached
+     - 55,701 total overflow; nine slice M6 obstructions kept in the router view
+   * - 7754f73 + view change
+     - htc
+     - the same tree database routed again with every slice M6 obstruction out of the router view and those outside the keep-out drawn on the top
+     - -685.6
+     - -312.7
+     - -137.0 (SS)
+     - 10,745
+     - not reached
+     - 48,783 total overflow; west band and the east halves of u_slice0 and u_slice1, cause not traced
 
 Records
 =======
@@ -1059,3 +1077,7 @@ Records
   constraints, the scan outputs that set its WNS under the half-period
   budget, the groups that the later items move, and D2's flag lookup
   decoded lane by lane at the head table's output.
+- 2026-12-26-top-grt-slice-3.rst: the top's global route on the rebuilt
+  slice's views, the slice M6 obstructions that the router view kept and
+  copied onto M7, the view that draws them on the top instead, and the
+  overflow in the west band that neither explains.

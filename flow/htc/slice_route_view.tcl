@@ -28,8 +28,12 @@ proc htc_slice_router_master {folder} {
   }
   set slices [htc_macros_of htc_slice]
 
-  # A slice M6 obstruction is left out only where every slice has it inside
-  # the keep-out; any other stays, and the router then blocks M7 above it
+  # Every slice M6 obstruction is left out of the copy. Where a slice has one
+  # outside the keep-out, the top gets an M6 obstruction of the same box
+  # over that slice, because kept in the copy it also closed M7 above it.
+  # A slice routed with dense M6 over two bank columns had nine such boxes
+  # up to 36 by 89 um, and the top's global route then overflowed on
+  # 11,123 gcells.
   set units [$block getDbUnitsPerMicron]
   set source [open $::env(HTC_SLICE_LEF)]
   set lines [split [read $source] "\n"]
@@ -38,7 +42,9 @@ proc htc_slice_router_master {folder} {
   set section ""
   set layer ""
   set dropped 0
-  set kept 0
+  set moved 0
+  set uncovered {}
+  set m6 [[ord::get_db_tech] findLayer M6]
   foreach line $lines {
     if {[regexp {^  OBS} $line]} {
       set section obs
@@ -80,14 +86,18 @@ proc htc_slice_router_master {folder} {
         }
         if {!$covered} {
           set inside 0
-          break
+          lappend uncovered [list $low_x $low_y $high_x $high_y]
         }
       }
-      if {$inside} {
-        incr dropped
-        continue
+      if {!$inside} {
+        foreach box $uncovered {
+          odb::dbObstruction_create $block $m6 {*}$box
+        }
+        set uncovered {}
+        incr moved
       }
-      incr kept
+      incr dropped
+      continue
     }
     if {[regexp {^MACRO htc_slice$} $line]} {
       set line "MACRO htc_slice_grt"
@@ -103,7 +113,7 @@ proc htc_slice_router_master {folder} {
   puts $output [join $text "\n"]
   close $output
   read_lef $path
-  puts "Slice router view: $dropped M6 obstructions left out, $kept kept ($path)"
+  puts "Slice router view: $dropped M6 obstructions left out, $moved of them outside the keep-out drawn on the top ($path)"
 
   # The timer needs a cell of the new name before the slices can change
   # master: without one, swapMaster crashes in its callback
