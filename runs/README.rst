@@ -909,7 +909,7 @@ violations, or sign-off's drc verdict where that check ran.
      - 11,123
      - not reached
      - 55,701 total overflow; nine slice M6 obstructions kept in the router view
-   * - 7754f73 + view change
+   * - 7ee9bb0
      - htc
      - the same tree database routed again with every slice M6 obstruction out of the router view and those outside the keep-out drawn on the top
      - -685.6
