@@ -78,11 +78,34 @@ the east half of u_slice0 and u_slice1. Which nets crowd there, and
 whether the rebuilt slice's abstract, its timing views or the top's own
 tree moved them, was not traced.
 
+Combined flow
+=============
+
+``make top-place top-cts top-grt THREADS=6`` at 965d0b6 (the top's own
+tree, the test_mode exception of the flow mode, the split tree nets, the
+routing keep-out and the denser grid, on main's RTL before the eighth
+timing pass, with the older router view) on the same slice views reads
+-449.4 ps after the SLVT swap and -471.1 ps after the tree, with hold
++7.7 ps and 69 hold buffers (flow's reports). Its global route (20 min 7 s)
+ends with 10,826 overflowing gcells and a total overflow of 25,968 (M2
+4,585, M4 5,440, M6 14,214, M7 440)::
+
+       y    0-   50-  100-  150-  200-  250-  300-  350-  400-
+     350    92   113    18     0     0     0     0     0     2
+     300   987  2256   178     0     0     0     0     0    77
+     250  1312  3956   333     0     7     0     0     0     1
+     200   382   765   331     0     1     0     0     0     0
+     150     0     0     0     0     0     0     0     0     0
+     100     0     0     0     0     0     0    10     5     0
+
+The overflow over u_slice0 and u_slice1 is gone, and the west part of the
+band, x 0 to 150 um, holds nearly all of it. Its timing at the global
+route had not been written when this record was made.
+
 Not run
 =======
 
-No detailed route was started on either global route. The tree database
-predates 7326526, so the placement carries neither the test_mode
-exception of the flow mode nor the split tree nets; a build of the
-combined flow from placement had not reached its global route when this
-record was written.
+No detailed route was started on any of these global routes. The tree
+database of the first two runs predates 7326526, so their placement
+carries neither the test_mode exception of the flow mode nor the split
+tree nets.

@@ -918,6 +918,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 10,745
      - not reached
      - 48,783 total overflow; west band and the east halves of u_slice0 and u_slice1, cause not traced
+   * - 965d0b6
+     - htc
+     - global route of the combined flow (own tree, test_mode exception, split tree nets, routing keep-out, denser grid) on the rebuilt slice's views, main's RTL before the eighth pass
+     - -471.1 (after the tree)
+     - -81.2 (after the tree)
+     - +7.7 (flow's report)
+     - 10,826
+     - not reached
+     - 25,968 total overflow, nearly all in the band west of x 150 um; 69 hold buffers
 
 Records
 =======
