@@ -61,7 +61,10 @@ eighth RTL timing pass, without two of its items that cost timing on the
 current flow, places at -242.9 ps away from the scan ports
 (runs/2026-12-26-top-timing-9.rst). These changes have been judged at
 placement, the tree stage or the global route, each on its own, and none
-is routed. The RTL is not frozen. Every open item stands in
+is routed. Built together on the rebuilt slice's views, they take the
+top to a global route that still overflows on 10,826 gcells, nearly all
+in the west part of the band, for a cause not yet traced
+(runs/2026-12-26-top-grt-slice-3.rst). The RTL is not frozen. Every open item stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
@@ -85,7 +88,7 @@ abstract, so they are estimates.
 | Slice routing | 0 violations | 0: the detailed route closes in iteration 7 (1 h 21 min on 8 threads); routing, LVS and DRC pass | whole slice run, signoff 1.6d, commit 191a180 (runs/2026-12-26-slice-route-3.rst) |
 | Top cells (synthesis) | 32,000 locked (48,000 allowed) | 72,599 without buffers and ties on the netlist of 3b9780e (seventh timing pass), 72,377 at a28c226 (open) | `signoff run --only size`, commits a28c226 and d58bdcf |
 | Top setup WNS at SS | 0 at sign-off | -879.5 ps at SS on the routed top (1,967 endpoints, 309 ns in all), -353.7 ps at TT; hold -208.2 ps at FF on 1,320 endpoints (open, estimates: routed through iteration 0 only, typical-only memory views); -536.2 ps at that build's placement and -530.6 ps for the seventh RTL pass on the older slice's views (runs/2026-12-26-top-timing-7.rst); the RTL of 25eff7d (the eighth timing pass without its items 9 and 10, as 011aeda) places at -441.7 ps from scan_out[97] and -242.9 ps away from the scan ports, against -533.4 ps for 191a180 on the same views (estimates) | `signoff run signoff/htc.toml --only ...`, signoff 1.6d, commit a850dde, on the top of runs/2026-12-26-top-route-5.rst (RTL of 1fb4e45); `make top-place top-report`, commits 011aeda and 191a180 (runs/2026-12-26-top-timing-9.rst) |
-| Top routing | 0 violations | 69,999 violations after iteration 0 of the detailed route (2 h 53 min on 6 threads) from a global route with 684 overflowing gcells (open); with the west column held, the global route ends with 331 (estimate, not routed) | runs/2026-12-26-top-route-5.rst, commit 1fb4e45; runs/2026-12-26-top-congestion-2.rst |
+| Top routing | 0 violations | 69,999 violations after iteration 0 of the detailed route (2 h 53 min on 6 threads) from a global route with 684 overflowing gcells (open); with the west column held, the global route ends with 331 (estimate, not routed); the combined flow of 965d0b6 on the rebuilt slice's views overflows on 10,826 gcells in the west part of the band (open, estimate) | runs/2026-12-26-top-route-5.rst, commit 1fb4e45; runs/2026-12-26-top-congestion-2.rst; runs/2026-12-26-top-grt-slice-3.rst |
 | SLVT share | at most 25% per level | 2.18% (routed slice, the tree's cells); 9.87% at the top's placement on main's RTL (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit 191a180; `make top-place`, commit 1fb4e45 |
 | Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | routed slice with its own tree: 273.8 to 342.1 ps at SS, skew 68.4 ps at SS and 59.1 ps at FF (skew passes; the slice's 250 ps budget is missed); sign-off's clocks check passes on the slice (clock slew 56.4 ps at TT, limit 60); top at the tree stage with its own tree 577.0 to 669.3 ps at SS over every clk sink, skew 92.3 ps at SS and 84.5 ps at FF, port registers within 24.7 ps of the top registers' mean and no clk pin over 60 ps of slew at TT (insertion open, estimate); on the routed top of 1fb4e45 port skew 197.9 ps at SS against 58.8 ps and clock slew 153.4 ps at TT on 1,430 pins (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit 191a180 (runs/2026-12-26-slice-route-3.rst); `make top-cts-again` and `make top-tree-report`, commit 8196269 (runs/2026-12-26-top-clock-tree-2.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
 | Scan | chains of at most 600 flops | slice 24 chains (longest 581) shift clean; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top` |
