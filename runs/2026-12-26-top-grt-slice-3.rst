@@ -99,8 +99,12 @@ ends with 10,826 overflowing gcells and a total overflow of 25,968 (M2
      100     0     0     0     0     0     0    10     5     0
 
 The overflow over u_slice0 and u_slice1 is gone, and the west part of the
-band, x 0 to 150 um, holds nearly all of it. Its timing at the global
-route had not been written when this record was made.
+band, x 0 to 150 um, holds nearly all of it. Timing at the global route
+(its grt_timing.rpt, SS, global-route parasitics)::
+
+    tns max -186266.05
+    wns max -780.77
+    worst slack min -124.10
 
 Not run
 =======

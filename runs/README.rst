@@ -921,9 +921,9 @@ violations, or sign-off's drc verdict where that check ran.
    * - 965d0b6
      - htc
      - global route of the combined flow (own tree, test_mode exception, split tree nets, routing keep-out, denser grid) on the rebuilt slice's views, main's RTL before the eighth pass
-     - -471.1 (after the tree)
-     - -81.2 (after the tree)
-     - +7.7 (flow's report)
+     - -780.8 (-471.1 after the tree)
+     - -186.3
+     - -124.1 (SS)
      - 10,826
      - not reached
      - 25,968 total overflow, nearly all in the band west of x 150 um; 69 hold buffers
