@@ -284,6 +284,9 @@ puts "Clock tree: $::htc_tree_on_stack cells placed over supply via stacks"
 # test enable had 1,036 ps of slew at SS against 320 ps. The dont-use list
 # is set here because cts.tcl sets it only after this hook.
 set_dont_use $::env(DONT_USE_CELLS)
+if {[env_var_exists_and_non_empty HTC_TEST_ENABLE_LEAF]} {
+  source [file join [file dirname [info script]] test_enable.tcl]
+}
 estimate_parasitics -placement
 repair_design
 

@@ -129,6 +129,17 @@ export HTC_TREE_ROOT_REPEATER = BUFx24_ASAP7_75t_SL
 # routed slice (runs/2026-12-26-slice-ir.rst).
 export HTC_TREE_ON_STACKS     = BUFx24_ASAP7_75t_SL
 
+# The gate copies share the test enable, 604 pins. Left to repair, it ended
+# on nets of up to 85 pins over 50 by 84 um, and on the routed slice of
+# 191a180 those of 40 to 85 pins read 1.3 to 2.0 times the slew of their
+# placement estimate, up to 346 ps at SS against 320, where nets of at most
+# 15 pins read 0.8 to 1.1 times. The test enable is therefore rebuilt as a
+# tree (flow/htc_slice/test_enable.tcl): leaves of {pins span_um master}
+# and taps of {leaves span_um master}. The taps hang on the gate of
+# test_mode and scan_en, and the repair in the same hook buffers that net.
+export HTC_TEST_ENABLE_LEAF   = 16 70 BUFx2_ASAP7_75t_R
+export HTC_TEST_ENABLE_TAP    = 8 150 BUFx4_ASAP7_75t_R
+
 # The trim delays branches that arrive more than the tolerance ahead of
 # the latest sink. On the tree builder's own tree a tolerance of 40 ps took
 # 1,682 buffers and moved the latest sink from 626 to 686 ps, and 50 took
