@@ -76,12 +76,21 @@ module htc_slice_output_fifo (
   // enable, synthesis folded ready into their enable and pop logic, four
   // gates ahead of the register. The data word has a copy of the valid flag
   // for each group of 16 bits, which picks its outcome for ready low.
+  //
+  // The word loads when ready is high or the copy is low. Both selects are
+  // kept nets, each from ready and a copy of its own, so the crossbar's
+  // word meets one AND-OR gate ahead of the register and ready two. Through
+  // a hold multiplexer and then a ready select the word met two, 92 ps at
+  // SS on the worst path of the routed slice. From one copy, synthesis
+  // formed the hold select as the inverse of the load select.
   for (genvar g = 0; g < GROUPS; g++) begin : g_load
     logic                   valid_copy;
+    logic                   valid_hold_copy;
     logic                   valid_copy_next;
-    logic [GROUP_WIDTH-1:0] data_if_hold;
     logic [GROUP_WIDTH-1:0] data_next;
     logic [GROUP_WIDTH-1:0] data_plain;
+    (* keep *) logic        data_load;
+    (* keep *) logic        data_hold;
 
     htc_slice_ready_select u_valid_select (
       .ready    (ready),
@@ -92,17 +101,19 @@ module htc_slice_output_fifo (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      valid_copy <= valid_copy_next;
+      valid_copy      <= valid_copy_next;
+      valid_hold_copy <= valid_copy_next;
     end
 
-    assign data_if_hold = valid_copy ? data[g*GROUP_WIDTH +: GROUP_WIDTH]
-                                     : next_data[g*GROUP_WIDTH +: GROUP_WIDTH];
+    assign data_load = ready | ~valid_copy;
+    assign data_hold = ~ready & valid_hold_copy;
 
-    htc_slice_ready_select #(.WIDTH(GROUP_WIDTH)) u_data_select (
-      .ready    (ready),
-      .if_ready (next_data[g*GROUP_WIDTH +: GROUP_WIDTH]),
-      .if_hold  (data_if_hold),
-      .next     (data_next)
+    htc_slice_load_select #(.WIDTH(GROUP_WIDTH)) u_data_select (
+      .load       (data_load),
+      .hold       (data_hold),
+      .load_value (next_data[g*GROUP_WIDTH +: GROUP_WIDTH]),
+      .hold_value (data[g*GROUP_WIDTH +: GROUP_WIDTH]),
+      .next       (data_next)
     );
 
     always_ff @(posedge clk) begin
@@ -118,6 +129,15 @@ module htc_slice_output_fifo (
 
     data_select_form : assert property (@(posedge clk) disable iff (!rst_n)
       data[g*GROUP_WIDTH +: GROUP_WIDTH] == data_plain);
+
+    // Former form of the select: the hold multiplexer, then ready
+    logic [GROUP_WIDTH-1:0] data_if_hold;
+
+    assign data_if_hold = valid_copy ? data[g*GROUP_WIDTH +: GROUP_WIDTH]
+                                     : next_data[g*GROUP_WIDTH +: GROUP_WIDTH];
+
+    data_load_form : assert property (@(posedge clk) disable iff (!rst_n)
+      data_next == (ready ? next_data[g*GROUP_WIDTH +: GROUP_WIDTH] : data_if_hold));
   end
 
   logic valid_next;

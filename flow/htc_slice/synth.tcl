@@ -6,8 +6,9 @@
 setattr -mod -set keep_hierarchy 1 htc_slice_bank*
 
 # The output stage's late selects, so that ready meets one multiplexer
-# ahead of each control register
+# ahead of each control register and the data word's load
 setattr -mod -set keep_hierarchy 1 htc_slice_ready_select*
+setattr -mod -set keep_hierarchy 1 htc_slice_load_select*
 
 # Register arrays
 # The read queues' entry arrays are mapped to flops here, one word for each
