@@ -61,6 +61,13 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/htc_slice/place.tcl
 export HTC_BANK_HALO        = $(MACRO_ROWS_HALO_X)
 export PLACE_DENSITY        = 0.60
 
+# Flops of this fanout or more get x4 drive before the resize step's
+# buffering (flow/htc_slice/resize.tcl). On the globally placed slice of
+# c1d645b that sizes 403 flops, and the step then adds 6,597 buffers where
+# it added 9,508, so the slice comes out of it with 166 um2 less
+export PRE_RESIZE_TCL       = $(PROJECT_ROOT)/flow/htc_slice/resize.tcl
+export HTC_FLOP_SIZE_FANOUT = 16
+
 # The congestion left is the traffic over the banks, on M6 alone, which
 # inflating cells in the columns cannot move, so the routability loop
 # never reached its target and only cost time.
