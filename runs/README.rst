@@ -927,6 +927,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 10,826
      - not reached
      - 25,968 total overflow, nearly all in the band west of x 150 um; 69 hold buffers
+   * - f4dd597
+     - htc_slice
+     - tree stage with the test enable rebuilt as a tree, the output data word through one AND-OR gate and flops of fanout 16 or more at x4; main at c1d645b reads -15.85 ps on the same targets (-13.56 timed again)
+     - -12.41 (flow's report), +1.76 timed again
+     - -0.165
+     - +10.0 (flow's report)
+     - 783 (trial at placement)
+     - not run
+     - 11,419.9 um2 at the tree stage against 11,617.3; 0 slew misses against 35 (estimates)
 
 Records
 =======
@@ -1090,3 +1099,8 @@ Records
   slice's views, the slice M6 obstructions that the router view kept and
   copied onto M7, the view that draws them on the top instead, and the
   overflow in the west band that neither explains.
+- 2026-12-26-slice-fix.rst: the slice's last setup and slew misses
+  traced on the routed slice, the test enable whose many-pin nets the
+  estimate read low, the resize step's buffer chains under flops that no
+  repair may size, and the data word's load select, judged at placement
+  and the tree stage.

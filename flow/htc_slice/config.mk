@@ -138,12 +138,13 @@ export HTC_TREE_ON_STACKS     = BUFx24_ASAP7_75t_SL
 
 # The gate copies share the test enable, 604 pins. Left to repair, it ended
 # on nets of up to 85 pins over 50 by 84 um, and on the routed slice of
-# 191a180 those of 40 to 85 pins read 1.3 to 2.0 times the slew of their
-# placement estimate, up to 346 ps at SS against 320, where nets of at most
-# 15 pins read 0.8 to 1.1 times. The test enable is therefore rebuilt as a
-# tree (flow/htc_slice/test_enable.tcl): leaves of {pins span_um master}
-# and taps of {leaves span_um master}. The taps hang on the gate of
-# test_mode and scan_en, and the repair in the same hook buffers that net.
+# 191a180 the six of 40 to 85 pins read 1.3 to 2.0 times the slew of their
+# placement estimate, up to 346 ps at SS against 320, where those of at
+# most 30 pins stayed at 243 ps or less. The test enable is therefore
+# rebuilt as a tree (flow/htc_slice/test_enable.tcl): leaves of {pins
+# span_um master} and taps of {leaves span_um master}. The taps hang on
+# the gate of test_mode and scan_en, and the repair in the same hook
+# buffers that net.
 export HTC_TEST_ENABLE_LEAF   = 16 70 BUFx2_ASAP7_75t_R
 export HTC_TEST_ENABLE_TAP    = 8 150 BUFx4_ASAP7_75t_R
 
