@@ -1,11 +1,8 @@
 # -----------------------------------------------------------------------------
 # test_enable.tcl  Clock gate test enable rebuilt as a tree
 # -----------------------------------------------------------------------------
-# Sourced by clock_tree.tcl once every gate has its copies, with the tree's
-# group procedures. The buffers that placement's repair put on the test
-# enable are taken out, and the gate pins are grouped under small leaf
-# buffers, the leaves under taps, and the taps left on the source net for the
-# repair that follows.
+# Sourced by clock_tree.tcl once every gate has its copies, for the tree's
+# group procedures.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
