@@ -1,6 +1,6 @@
-=========================================================
+================================================================
 Slice setup and slew misses: test enable, data load, flop drive
-=========================================================
+================================================================
 
 The routed slice of runs/2026-12-26-slice-route-3.rst (main 191a180)
 missed setup at SS by 50.7 ps on 150 endpoints and the slew limit on the
@@ -28,17 +28,17 @@ BUFx24 at (60.2, 84.5) um. Routed, it is 323.8 um long (44.3 um on M2,
 
 The net is neither dont_touch nor ideal. The flow mode leaves test_mode
 and scan_en free and drops only scan_en's setup, so repair sees it. The
-tree builder's repair buffers the test enable once the copies exist, and
-the global route's repair added the BUFx24, which the placed database
-does not hold, and passed the net on its estimate. That estimate reads
-low on nets with many pins. Timed once with placement parasitics and
-once with the extracted SPEF, the six test enable nets of 40 to 85 pins
-read 1.28 to 1.91 times their estimated slew at SS (1.30 to 1.99 at FF).
-The 22 nets of at most 30 pins read 0.79 to 1.35 times, and none came
-within 77 ps of the limit. A fit of the extracted
-resistance against routed length by layer and via count over 11,085 nets
-agrees with the kit's layer values (median ratio 0.93), so the layer
-values are not the cause. The estimate's single wire value and Steiner
+tree builder's repair buffers the test enable once the copies exist, the
+BUFx24 was added after placement (the placed database has no cell of
+that name), and the global route's repair, which works to 256 ps, left
+the net as it was. Its estimate reads low on nets with many pins. Timed
+once with placement parasitics and once with the extracted SPEF, the six
+test enable nets of 40 to 85 pins read 1.28 to 1.91 times their
+estimated slew at SS (1.30 to 1.99 at FF). The 22 nets of at most 30 pins
+read 0.79 to 1.35 times, and none came within 77 ps of the limit. A fit
+of the extracted resistance against routed length by layer and via count
+over 11,085 nets agrees with the kit's layer values (median ratio 0.93),
+so the layer values are not the cause. The estimate's single wire value and Steiner
 tree leave out the pin access and its vias, about 7.0 kOhm of this net's
 15.7 kOhm at the kit's via values.
 
@@ -188,6 +188,9 @@ slice-report``, so they are estimates.
    * - Tree stage, flow's own report after its repair (4_1_cts.log)
      - -15.85 ps, -159.6 ps total, 16 endpoints
      - -12.41 ps, -164.5 ps total, 23 endpoints
+   * - Hold buffers of the repair after the tree, worst hold after it
+     - 1,847, +10.0 ps
+     - 2,055, +10.0 ps
    * - Tree stage, saved database timed again at SS and FF
      - -13.56 ps, -36.7 ps total, 9 endpoints
      - +1.76 ps, 0
@@ -238,8 +241,8 @@ Bench and mutants
 build/so_bench`` at 4ac2894 passes, bench 15 of 15 with main's figures
 (1 cell a cycle in, 0.9415 out, writeback 0.5 blocks a cycle, latency 8).
 On a scratch copy of f4dd597 whose load select took the load value for
-the hold value as well, the same bench stopped all 12 of its runs on
-data_load_form::
+the hold value as well (not committed), the same bench stopped all 12
+of its runs on data_load_form::
 
     %Error: htc_slice_output_fifo.sv:139: Assertion failed in
       htc_tb.dut.u_slice0.u_output_fifo.g_load[0].data_load_form
@@ -254,9 +257,10 @@ ECO or rebuild
 ==============
 
 The data load select changes the synthesized netlist and the flop drive
-acts before the resize step, so both need a rebuild from synthesis. The
-test enable rebuild changes about 65 cells and 70 nets and could in
-principle be made on the routed slice, but the post-route stage
+acts before the resize step, so the first needs a rebuild from synthesis
+and the second from placement. The test enable rebuild takes out 33
+buffers and puts in 65 on about 70 nets of the routed slice, and could in
+principle be made there, but the post-route stage
 (``make slice-eco``) has no hook for it and would need the tree
 builder's grouping procedures, so it was not tried there. All three go
 into the next build.
