@@ -7,9 +7,10 @@ missed setup at SS by 50.7 ps on 150 endpoints and the slew limit on the
 SE pins of the arrival buffer's clock gates, at a utilization of 55.00%.
 Both misses were traced on copies of that slice's databases and its
 sign-off reports. Three changes on branch slicefix (from main c1d645b)
-were then judged at placement, at the tree stage and at the global route
-against main's flow built the same way in a second build folder. No
-change has been routed or signed.
+were then judged at placement and at the tree stage against main's flow
+built the same way in a second build folder, and the branch alone was
+taken through the global route. No change has been routed in detail or
+signed.
 
 Slew on the clock gate test enable
 ==================================
@@ -163,7 +164,8 @@ Judging
 
 Main (c1d645b) and the branch (f4dd597) were each built by
 ``make slice-place slice-report slice-cts slice-tree-report THREADS=3``
-in a build folder of their own. The placed and tree figures use
+in a build folder of their own (the branch's later commits change
+comments and this record only). The placed and tree figures use
 placement parasitics and the trial global route of ``make
 slice-report``, so they are estimates.
 
@@ -234,6 +236,42 @@ sink moved behind a tap of 23 gates with 140.5 ps of slew, and the trim
 then delays more branches. Whether the x4 flops' clock pins or the
 different grouping of 619 gates causes it was not separated.
 
+Global route
+============
+
+The branch's tree database was taken through the flow's global route
+and its repair (ORFS step 5_1_grt on 3 threads, 43 min 41 s). Main's was
+not, for lack of time, so the figures stand beside those of the slice of
+runs/2026-12-26-slice-route-3.rst (191a180) at the same stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 191a180
+     - f4dd597
+   * - Overflow after the global route
+     - 0
+     - 0
+   * - Slew repair on the route's estimate
+     - not recorded
+     - 68 violations, 77 buffers on 39 nets, none on the test enable
+   * - Setup after the repair (flow's report)
+     - -3.1 ps
+     - -11.6 ps, -73.0 ps total, 19 endpoints, worst a FIFO read pointer from wb_ready
+   * - Hold buffers of the repair
+     - 246
+     - 245
+   * - Cell area, utilization (``make check-utilization`` on the database)
+     - 11,682.7 um2, 55.00% after the detailed route
+     - 11,474.6 um2, 54.02%
+
+The test enable keeps its 54 leaf nets of at most 16 pins through the
+route's repair, and the worst SE pin reads 190.3 ps on the placement
+estimate of that database. The detailed route adds no logic cells, so
+the branch would route at about 54.0%, a point under the limit, before
+any post-route repair.
+
 Bench and mutants
 =================
 
@@ -268,7 +306,7 @@ into the next build.
 Not run
 =======
 
-No build of the branch was routed, so sign-off's slack, electrical,
+No build of the branch was routed in detail, so sign-off's slack, electrical,
 utilization and clock checks, gatesim, equivalence, the rtl check and
 coverage were not run on it. The bench's and mutants' figures are the
 only sign-off figures here. The groups from arrival_slot and the capture

@@ -929,13 +929,13 @@ violations, or sign-off's drc verdict where that check ran.
      - 25,968 total overflow, nearly all in the band west of x 150 um; 69 hold buffers
    * - f4dd597
      - htc_slice
-     - tree stage with the test enable rebuilt as a tree, the output data word through one AND-OR gate and flops of fanout 16 or more at x4; main at c1d645b reads -15.85 ps on the same targets (-13.56 timed again)
-     - -12.41 (flow's report), +1.76 timed again
-     - -0.165
+     - global route with the test enable rebuilt as a tree, the output data word through one AND-OR gate and flops of fanout 16 or more at x4; at the tree stage -12.41 ps in the flow's report against -15.85 for main at c1d645b, 0 slew misses against 35
+     - -11.6
+     - -0.073
      - +10.0 (flow's report)
-     - 783 (trial at placement)
+     - 0
      - not run
-     - 11,419.9 um2 at the tree stage against 11,617.3; 0 slew misses against 35 (estimates)
+     - 11,474.6 um2, 54.02% (55.00% routed at 191a180)
 
 Records
 =======
@@ -1103,4 +1103,4 @@ Records
   traced on the routed slice, the test enable whose many-pin nets the
   estimate read low, the resize step's buffer chains under flops that no
   repair may size, and the data word's load select, judged at placement
-  and the tree stage.
+  and the tree stage and taken through the global route.
