@@ -241,7 +241,7 @@ Global route
 
 The branch's tree database was taken through the flow's global route
 and its repair (ORFS step 5_1_grt on 3 threads, 43 min 41 s). Main's was
-not, for lack of time, so the figures stand beside those of the slice of
+not run, so the figures stand beside those of the slice of
 runs/2026-12-26-slice-route-3.rst (191a180) at the same stage.
 
 .. list-table::
