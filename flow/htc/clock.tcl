@@ -131,9 +131,21 @@ puts "Clock pins held out of CTS: [llength $::htc_held_clocks]"
 # and on the untimed placement four flops of the band found no site within
 # it (DPL-0036). Legalization after the tree may move a cell up to 1,000
 # sites across and 100 rows up or down, as in the slice's placement.
+#
+# The first legalization, the tree's own, is followed by the detailed
+# improvement that placement runs, with its displacement limit. The tree's
+# cells land in the band's full west end: on the tree of 965d0b6 this
+# legalization moved 7,258 placed cells there by 27,234 um in all, and
+# their nets gained 30,466 um of horizontal wire. On the tree of c1d645b
+# the improvement takes the legalized wirelength down by 2.3%.
+set ::htc_tree_legalized 0
 if {[info commands ::htc_detailed_placement] eq ""} {
   rename ::detailed_placement ::htc_detailed_placement
   proc ::detailed_placement {args} {
     ::htc_detailed_placement -max_displacement {1000 100} {*}$args
+    if {!$::htc_tree_legalized} {
+      set ::htc_tree_legalized 1
+      improve_placement -max_displacement {5 1}
+    }
   }
 }
