@@ -247,7 +247,8 @@ export HTC_SLVT_ENDPOINTS ?= 200
 # Global route
 # The route is allowed to end with overflow, so that its congestion can be
 # read, and the flow's repair at this stage waits for the same RTL change.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -allow_congestion -verbose
+# The rounds of rip-up and reroute are those of route_report.tcl.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # The router takes M7 over a slice as blocked wherever the slice's abstract

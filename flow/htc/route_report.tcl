@@ -21,7 +21,12 @@ htc_slice_route_keep_out
 source [file join [file dirname [info script]] slice_route_view.tcl]
 htc_slice_view router [file dirname $::env(HTC_GRT_ODB)]
 source [file join [file dirname [info script]] route_capacity.tcl]
-global_route -allow_congestion -verbose -congestion_iterations 10 \
+
+# The router gets 30 rounds of rip-up and reroute. After 10, single band
+# nets still ran across a slice's closed layers and the band's nets to the
+# east column crossed the slice's M6 keep-out; on the tree of 1d31988 the
+# route went from 449 overflowing gcells to 3 (estimate).
+global_route -allow_congestion -verbose -congestion_iterations 30 \
   -congestion_report_file [file rootname $::env(HTC_REPORT)]_congestion.rpt
 htc_slice_view block [file dirname $::env(HTC_GRT_ODB)]
 write_db $::env(HTC_GRT_ODB)
