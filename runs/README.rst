@@ -928,6 +928,16 @@ violations, or sign-off's drc verdict where that check ran.
      - not reached
      - 25,968 total overflow, nearly all in the band west of x 150 um; 69 hold buffers
 
+   * - ed1e0e3
+     - htc
+     - global route of main's placement (c1d645b) with the tree of 1d31988 (detailed improvement after the tree's legalization) and 30 rounds of rip-up and reroute
+     - not read
+     - not read
+     - not read
+     - 3
+     - not reached
+     - total overflow 27 (route without timing); main's own build 355 gcells (387), -500.5 ps, -95.8 ns, hold -30.7 ps; 1d31988 alone 449 gcells, -473.2 ps
+
 Records
 =======
 
@@ -1090,3 +1100,8 @@ Records
   slice's views, the slice M6 obstructions that the router view kept and
   copied onto M7, the view that draws them on the top instead, and the
   overflow in the west band that neither explains.
+- 2026-12-26-top-west-band.rst: the band's west-end overflow of the
+  combined flow traced to its placement and to the tree's legalization
+  rather than the slice's views, main's own build without it, and the
+  detailed improvement after the tree and the longer reroute that clear
+  the rest at the global route.
