@@ -937,6 +937,16 @@ violations, or sign-off's drc verdict where that check ran.
      - not run
      - 11,474.6 um2, 54.02% (55.00% routed at 191a180)
 
+   * - ed1e0e3
+     - htc
+     - global route of main's placement (c1d645b) with the tree of 1d31988 (detailed improvement after the tree's legalization) and 30 rounds of rip-up and reroute
+     - not read
+     - not read
+     - not read
+     - 3
+     - not reached
+     - total overflow 27 (route without timing); main's own build 355 gcells (387), -500.5 ps, -95.8 ns, hold -30.7 ps; 1d31988 alone 449 gcells, -473.2 ps
+
 Records
 =======
 
@@ -1104,3 +1114,8 @@ Records
   estimate read low, the resize step's buffer chains under flops that no
   repair may size, and the data word's load select, judged at placement
   and the tree stage and taken through the global route.
+- 2026-12-26-top-west-band.rst: the band's west-end overflow of the
+  combined flow traced to its placement and to the tree's legalization
+  rather than the slice's views, main's own build without it, and the
+  detailed improvement after the tree and the longer reroute that clear
+  the rest at the global route.
