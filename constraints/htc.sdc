@@ -122,22 +122,26 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 5000 $clk_outputs
   set_output_delay {*}$outside -min 0 $clk_outputs
 } else {
-  # Traffic manager, HBM controller, and the scan ports at half a period.
-  # Each interface prefix names inputs and outputs alike, so the
-  # directions are split before the delays are set.
+  # Traffic manager and HBM controller. Each interface prefix names inputs
+  # and outputs alike, so the directions are split before the delays are set.
   set inputs [all_inputs]
   set outputs [all_outputs]
   set_input_delay {*}$outside -max 530 [delete_from_list [get_ports enq_*] $outputs]
   set_input_delay {*}$outside -max 470 [delete_from_list [get_ports deq_*] $outputs]
   set_input_delay {*}$outside -max 650 [delete_from_list [get_ports hbm_*] $outputs]
-  set_input_delay {*}$outside -max 588 [get_ports {scan_en test_mode scan_in*}]
   set_input_delay {*}$outside -min 0 $clk_inputs
 
   set_output_delay {*}$outside -max 530 [delete_from_list [get_ports enq_*] $inputs]
   set_output_delay {*}$outside -max 470 [delete_from_list [get_ports deq_*] $inputs]
   set_output_delay {*}$outside -max 650 [delete_from_list [get_ports hbm_*] $inputs]
-  set_output_delay {*}$outside -max 588 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 $clk_outputs
+
+  # Scan and test ports at a token 50 ps. In func mode the tester holds
+  # scan_en, test_mode and scan_in static and does not sample scan_out, so
+  # no data crosses them at the functional period. The budget only keeps
+  # the ports bounded against clk, because sign-off wants one above 0.
+  set_input_delay {*}$outside -max 50 [get_ports {scan_en test_mode scan_in*}]
+  set_output_delay {*}$outside -max 50 [get_ports scan_out*]
 }
 
 # Register port, on reg_clk in every mode

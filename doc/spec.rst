@@ -1731,6 +1731,14 @@ registers.
    * - scan, ``shift`` mode
      - 5 ns
      - both clocks at 100 MHz
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` in ``func``
+     - 50 ps
+     - token budget that keeps the ports bounded against ``clk``
+
+In ``func`` mode the tester holds ``scan_en``, ``test_mode`` and ``scan_in``
+static and does not sample ``scan_out``, so no data crosses these ports at the
+functional period. They still take a budget above 0, because every timed port
+must have one, and 50 ps is given to them as a token figure.
 
 The slice budgets follow from the top's. Between a top pin and a slice pin the
 top spends 40 ps in its edge-column buffer and wire, so a slice data pin's
@@ -1763,6 +1771,10 @@ slices, which takes 150 ps more with OCV.
    * - commands, status
      - 400 ps
      - top channel register clock-to-output, a slice-high M7 run and skew
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 400 ps
+     - 50 + 350 for the top's port buffer and run between the south edge
+       and the slice
 
 Limitations
 ===========

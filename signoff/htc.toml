@@ -39,14 +39,14 @@ report = "build/signoff/htc_slice-$variant/report.json"
 # -----------------------------------------------------------------------------
 # Scan ports in functional mode
 # -----------------------------------------------------------------------------
-# The specification gives scan ports a budget only in shift. In func the
-# slices' timing views still time their scan inputs and outputs, so the
-# half-period budget of the constraints is held here.
+# In func the tester holds the scan inputs static and does not sample the
+# scan outputs, so the specification gives them a token budget that only
+# keeps them bounded against clk (Timing budgets).
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
 
 # -----------------------------------------------------------------------------
 # Scan and clock gates

@@ -6,7 +6,7 @@ load_design 3_5_place_dp.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Constraints in func mode. In the flow's own mode scan_en is free, and
-# its 588 ps input delay to every scan flop's SE pin took the repair's
+# its input delay to every scan flop's SE pin took the repair's
 # first passes, for paths that shift only at 10 ns.
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC_FILE)
