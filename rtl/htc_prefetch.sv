@@ -100,9 +100,7 @@ module htc_prefetch (
 
   assign tag_available = tag_offer & ~issued_last;
 
-  logic [63:0] tag_busy_plain;
-
-  assign tag_busy_plain = tag_held | (issued_last ? 64'(1) << issued_tag : '0);
+  assign tag_busy = tag_held | (issued_last ? 64'(1) << issued_tag : '0);
 
   always_ff @(posedge clk) begin
     issued_tag <= tag_next;
@@ -120,32 +118,6 @@ module htc_prefetch (
       end
     end
   end
-
-  // The busy flags leave the unit from flops of their own, loaded with the
-  // next cycle's held tags and issue. Formed from issued_last, they waited
-  // for its run to the dequeue's tag compares, which stand with the tag
-  // entries in the south rows, and the compares' results then ran back to
-  // the band in the same cycle.
-  (* keep *) logic [63:0] tag_busy_q;
-  logic [63:0]            tag_busy_next;
-
-  always_comb begin
-    for (int t = 0; t < 64; t++) begin
-      tag_busy_next[t] = (rd_issue_valid && tag_next == 6'(t)) ||
-                         (issued_last && issued_tag == 6'(t)) ||
-                         (tag_held[t] && !(tag_release && tag_release_tag == 6'(t)));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tag_busy_q <= '0;
-    end else begin
-      tag_busy_q <= tag_busy_next;
-    end
-  end
-
-  assign tag_busy = tag_busy_q;
 
   // The entry of the free tag is written whenever one is offered, issued or
   // not, so the late issue decision does not reach 704 write enables. Only
@@ -373,9 +345,6 @@ module htc_prefetch (
 
   a_done_for_busy_tag: assert property (@(posedge clk) disable iff (rst)
     !done_all || tag_busy[done_tag[5:0]]);
-
-  a_tag_busy: assert property (@(posedge clk) disable iff (rst)
-    tag_busy == tag_busy_plain);
 
   // Issue state registered from the issue itself, for the check of the
   // state taken from issued_last
