@@ -203,28 +203,6 @@ module htc_ring #(
     end
   end
 
-  // Oldest ready entry and oldest entry, each read without wbq_valid, for
-  // the ring table's two deferred candidates
-  logic [DEFERS-1:0] retry_ready_pick;
-  logic [DEFERS-1:0] retry_idle_pick;
-  logic              retry_any_ready;
-  logic              retry_any_valid;
-  logic [9:0]        retry_ready_qid;
-  logic [9:0]        retry_idle_qid;
-
-  always_comb begin
-    retry_ready_pick = retry_ready & (~retry_ready + DEFERS'(1));
-    retry_idle_pick  = defer_valid & (~defer_valid + DEFERS'(1));
-    retry_any_ready  = |retry_ready;
-    retry_any_valid  = |defer_valid;
-    retry_ready_qid  = '0;
-    retry_idle_qid   = '0;
-    for (int i = 0; i < DEFERS; i++) begin
-      retry_ready_qid = retry_ready_qid | ({10{retry_ready_pick[i]}} & defer_qid[i]);
-      retry_idle_qid  = retry_idle_qid | ({10{retry_idle_pick[i]}} & defer_qid[i]);
-    end
-  end
-
   always_comb begin
     retry_found = 1'b0;
     retry_slot  = '0;
@@ -302,21 +280,6 @@ module htc_ring #(
                          close_pending  ? close_pending_qid : pick_hold_qid;
   assign r1_pick       = {read_writeback, read_defer, read_probe | read_rewind | read_close | read_prefetch};
   assign r1_candidates = {wbq_qid, retry_qid, r1_side_qid};
-
-  // The ring table splits the deferred candidate in two, the oldest ready
-  // entry and the oldest entry, so that wbq_valid reaches the table's picks
-  // alone. As part of retry_qid it came ahead of the deferred row's flag
-  // lookup, and its path from the writeback FIFO spread along the east edge.
-  logic            r1_slot_open;
-  logic [3:0]      r1_table_pick;
-  logic [3:0][9:0] r1_table_candidates;
-
-  assign r1_slot_open        = ~phase & ~side_next & init_done_read;
-  assign r1_table_pick       = {r1_slot_open & wbq_valid & ~retry_any_ready,
-                                r1_slot_open & ~wbq_valid & ~retry_any_ready & retry_any_valid,
-                                r1_slot_open & retry_any_ready,
-                                r1_pick[0]};
-  assign r1_table_candidates = {wbq_qid, retry_idle_qid, retry_ready_qid, r1_side_qid};
 
   // Busy flags change one cycle after their event, so the R1 lookup and
   // the R2 decision each add the events of the cycle before.
@@ -478,16 +441,16 @@ module htc_ring #(
   // pick. With r1_qid as the row, the bank addresses waited for the pick,
   // then for the flag lookup in the 256 flags beside the band.
   for (genvar p = 0; p < 2; p++) begin : g_pair
-    logic [3:0]      read_pick;
-    logic [3:0][7:0] read_rows;
+    logic [2:0]      read_pick;
+    logic [2:0][7:0] read_rows;
 
-    for (genvar c = 0; c < 4; c++) begin : g_candidate
-      assign read_pick[c] = r1_table_pick[c] & (r1_table_candidates[c][9] == 1'(p));
-      assign read_rows[c] = r1_table_candidates[c][8:1];
+    for (genvar c = 0; c < 3; c++) begin : g_candidate
+      assign read_pick[c] = r1_pick[c] & (r1_candidates[c][9] == 1'(p));
+      assign read_rows[c] = r1_candidates[c][8:1];
     end
 
     htc_table_pair #(
-      .READS (4)
+      .READS (3)
     ) u_ring_table (
       .clk          (clk),
       .rst          (rst),
@@ -1137,19 +1100,6 @@ module htc_ring #(
 
   a_read_candidates: assert property (@(posedge clk) disable iff (rst)
     $onehot0(r1_pick) && (|r1_pick) == r1_valid && (!r1_valid || r1_picked_qid == r1_qid));
-
-  // The ring table's four candidates against the same read
-  logic [9:0] r1_table_qid;
-
-  always_comb begin
-    r1_table_qid = '0;
-    for (int c = 0; c < 4; c++) begin
-      r1_table_qid = r1_table_qid | ({10{r1_table_pick[c]}} & r1_table_candidates[c]);
-    end
-  end
-
-  a_table_candidates: assert property (@(posedge clk) disable iff (rst)
-    $onehot0(r1_table_pick) && (|r1_table_pick) == r1_valid && (!r1_valid || r1_table_qid == r1_qid));
 
   a_busy_row: assert property (@(posedge clk) disable iff (rst)
     r1_row == 32'(1) << r1_qid[9:5]);
