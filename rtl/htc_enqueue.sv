@@ -219,23 +219,11 @@ module htc_enqueue (
   logic        e2_close;
   arrival_t    e2;
 
-  // The table reads the three candidate queues, the close, the skid's head
-  // and the port, with their picks, so that each candidate row's bank flag
-  // is looked up from flops. As a row of e1_qid the lookup waited for the
-  // skid's picks, and the flags stand beside u_slice3.
-  logic [2:0]      tail_read_pick;
-  logic [2:0][7:0] tail_read_rows;
-
-  assign tail_read_pick = {serve_port, serve_skid, take_close};
-  assign tail_read_rows = {port.qid[9:2], skid[0].qid[9:2], close_entry[0][9:2]};
-
-  htc_table_pair #(
-    .READS (3)
-  ) u_tail_table (
+  htc_table_pair u_tail_table (
     .clk          (clk),
     .rst          (rst),
-    .read_pick    (tail_read_pick),
-    .read_rows    (tail_read_rows),
+    .read_pick    (take_close | serve_skid | serve_port),
+    .read_rows    (e1_qid[9:2]),
     .read_data    (table_data),
     .write_enable (table_write),
     .write_row    (table_write_row),
@@ -456,18 +444,5 @@ module htc_enqueue (
 
   a_skid_kept: assert property (@(posedge clk) disable iff (rst)
     !skid_overflow);
-
-  // The tail table's picked row against e1_qid
-  logic [7:0] tail_picked_row;
-
-  always_comb begin
-    tail_picked_row = '0;
-    for (int c = 0; c < 3; c++) begin
-      tail_picked_row = tail_picked_row | ({8{tail_read_pick[c]}} & tail_read_rows[c]);
-    end
-  end
-
-  a_tail_read_candidates: assert property (@(posedge clk) disable iff (rst)
-    $onehot0(tail_read_pick) && (tail_read_pick == '0 || tail_picked_row == e1_qid[9:2]));
 
 endmodule
