@@ -947,6 +947,34 @@ violations, or sign-off's drc verdict where that check ran.
      - not reached
      - total overflow 27 (route without timing); main's own build 355 gcells (387), -500.5 ps, -95.8 ns, hold -30.7 ps; 1d31988 alone 449 gcells, -473.2 ps
 
+   * - a6dbcc4
+     - htc
+     - placement with the scan and test ports at a token 50 ps in func (main's RTL of c1d645b, views of the slice of 2026-12-26-slice-route-3.rst); items 1 to 3 of the tenth pass placed worse and were withdrawn
+     - -283.5
+     - -17.2
+     - not run
+     - not run
+     - not run
+     - 93,913 cells, 8.55% SLVT
+   * - c1d645b
+     - htc_slice
+     - routed clean and whole sign-off run, built from an empty folder; rtl passes once its pending row is removed
+     - -68.7 (sign-off)
+     - -2.059
+     - -5.0 (FF, scan_in[16])
+     - 0
+     - 0 after iteration 7; drc passes
+     - 67,312 cells, 11,677.7 um2, 54.97%; 9 slew misses at SS
+   * - c1d645b
+     - htc
+     - global route of the placement and tree of 2026-12-26-top-west-band.rst (section 4) on the views of the slice of 2026-12-26-slice-route-4.rst; detailed route started, not ended
+     - -609.1
+     - -90.8
+     - -17.5 (SS)
+     - 420 total
+     - not reached
+     - as in 2026-12-26-top-west-band.rst
+
 Records
 =======
 
@@ -1119,3 +1147,11 @@ Records
   rather than the slice's views, main's own build without it, and the
   detailed improvement after the tree and the longer reroute that clear
   the rest at the global route.
+- 2026-12-26-slice-route-4.rst: the slice of c1d645b built from an
+  empty folder, routed clean and signed: rtl passes, setup, one port
+  hold path and nine slew misses stay open.
+- 2026-12-26-top-route-6.rst: the top's global route on that slice's
+  views, and a detailed route that did not end.
+- 2026-12-26-top-timing-10.rst: the scan and test ports' token budget
+  in func mode, and three RTL items on the paths that it left, placed
+  one by one and withdrawn.
