@@ -58,7 +58,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/htc/config.mk DONT_USE_CELLS="$(TO
 
 .PHONY: slice-synth slice-synth-db slice-floorplan slice-gp slice-resized slice-place slice-cts slice-route slice-final \
   slice-droute slice-finish slice-copy slice-eco \
-  slice-checks slice-report slice-tree-report slice-views slice-image top-synth top-synth-db top-floorplan top-place top-cts top-cts-again top-tree-report top-ir top-grt top-route top-final top-views top-report top-image top-checks ci-flow clean-slice clean-top
+  slice-checks slice-report slice-tree-report slice-views slice-image top-synth top-synth-db top-floorplan top-place top-cts top-cts-again top-tree-report top-ir top-grt top-route top-final top-abstract top-views top-report top-image top-checks ci-flow clean-slice clean-top
 
 # -----------------------------------------------------------------------------
 # Slice
@@ -395,6 +395,15 @@ endif
 	cp $(TOP_OUT)/6_final.odb $(TOP_FILES)/final.odb
 	cp $(TOP_OUT)/6_final.gds $(TOP_FILES)/final.gds
 	if [ -f $(TOP_OUT)/6_final.spef ]; then cp $(TOP_OUT)/6_final.spef $(TOP_FILES)/final.spef; fi
+
+# The routed top's slices moved to the slice's current abstract, for a top
+# whose route ran on the abstract of an earlier slice database (the pins
+# are the same; sign-off compares the master with the routed slice's)
+top-abstract:
+	@test -f $(TOP_FILES)/final.odb || { echo "FAIL no $(TOP_FILES)/final.odb; run make top-final"; exit 1; }
+	HTC_ODB=$(TOP_FILES)/final.odb HTC_SLICE_LEF=$(SLICE_FILES)/views/htc_slice.lef \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 -log $(TOP_FILES)/slice_abstract_final.log \
+	  $(ROOT)/flow/htc/slice_abstract.tcl > /dev/null
 
 # Hand-off views of the routed top: GDS, abstract, Liberty per corner (one
 # session each), netlist, parasitics and constraints
