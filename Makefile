@@ -139,8 +139,10 @@ slice-copy:
 # corners; a sign-off run's parasitics/slow.spef and fast.spef can be given
 # instead (SLICE_ECO_SPEF_SLOW, _FAST). SLICE_ECO=1 adds the stage to
 # slice-final, slice-finish and so to signoff. It stays off by default:
-# on the routed slice of runs/2026-12-26-slice-route-3.rst it halved the
-# setup misses and raised the slew misses from 31 to 48.
+# on the routed slices of runs/2026-12-26-slice-route-3.rst and
+# runs/2026-12-26-slice-route-5.rst it cut the setup misses and raised
+# hold, but the nets behind its design repair's buffers came out longer
+# than their estimate and left 48 and 21 slew misses.
 SLICE_ECO          ?= 0
 SLICE_ECO_OUT       = $(SLICE_WORK)/results/asap7/htc_slice/eco
 SLICE_ECO_LOGS      = $(SLICE_WORK)/logs/asap7/htc_slice/eco

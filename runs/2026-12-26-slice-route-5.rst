@@ -109,6 +109,50 @@ hold misses are all paths from ``scan_in`` ports straight into a bank's
 first scan flop, with no cell of their own between port and flop; no
 stage of the flow repairs hold on them after the route.
 
+Post-route ECO
+==============
+
+``make slice-eco THREADS=4`` ran the scripted repair round on a copy of
+this routed slice (55 min): the design repair put 48 buffers on 32 nets,
+the setup repair 23 buffers, 8 resizes and one clone, the hold repair
+100 hold buffers, on 340 changed nets in all. Its detailed route went
+from 2,258 violations after iteration 0 to 0 after iteration 6 (2,258,
+106, 63, 10, 6, 6, 0). The stage's own report (flow mode, extracted
+parasitics, so estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed slice
+     - After the ECO
+   * - Setup at SS
+     - -35.8 ps, 20 endpoints, -341.9 ps
+     - -27.0 ps, 26 endpoints, -252.9 ps
+   * - Hold at FF
+     - -8.6 ps, 9 endpoints
+     - +9.8 ps, none
+   * - Pins over the slew limit
+     - 0
+     - 21, worst 567.5 ps
+   * - Pins over the capacitance limit
+     - 0
+     - 2
+   * - Instances
+     - 151,312
+     - 151,494
+
+The round clears every hold miss but leaves 21 slew misses: the enables
+of the fill buffer's clock gates in entries 2 and 7 (545 to 568 ps) and
+of the arrival buffer's entry 5 (360 to 370 ps), all behind buffers that
+the design repair had put on those nets (``wire10603``, ``wire10604``,
+``wire10610``), the first driving 29.0 fF against its 23.0 fF limit. The
+routed nets behind those buffers came out longer than the estimate on
+which the repair sized them, as in runs/2026-12-26-slice-route-3.rst.
+Signed as it is, the ECO's slice would fail electrical, which the
+routed slice passes, so its result was not kept: the routed slice of
+record is the one signed above, and the stage stays off.
+
 Own checks
 ==========
 
