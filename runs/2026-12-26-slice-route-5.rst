@@ -62,7 +62,13 @@ and mutants, the last check, at 2,787 s::
 electrical fails only because its pending row was still listed
 (``nothing fails under the pending row htc_slice:electrical: remove the
 row``): no pin is over the slew limit at any corner (worst 295.5 ps at
-SS on ``_15711_/A`` against 320 ps), so the row is removed. drc, lvs,
+SS on ``_15711_/A`` against 320 ps), so the row is removed. The same
+command at b757a9b, with the row removed and the same layout, ended in
+69 min (beside the top's detailed route)::
+
+    SIGNOFF OPEN htc_slice-base (not signed off): 26 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+In both runs drc, lvs,
 routing, rtl, equiv, clocks (clock pin slew 46.1 ps at TT against 60),
 ir (0.209% on VDD), power (82.8 mW at TT), sdc, constrained, exceptions,
 bench (15 of 15), gatesim (24 of 24), coverage and mutants pass. The

@@ -975,6 +975,25 @@ violations, or sign-off's drc verdict where that check ran.
      - not reached
      - as in 2026-12-26-top-west-band.rst
 
+   * - e98f651
+     - htc_slice
+     - routed clean and whole sign-off run with the test enable tree, the data word's load select and x4 scan flops, built from an empty folder; SIGNOFF OPEN with slack alone open (b757a9b); the post-route ECO's result not kept (21 slew misses)
+     - -35.8 (sign-off)
+     - -0.342
+     - -7.7 (FF, scan_in ports)
+     - 0
+     - 0 after iteration 6; drc passes
+     - 64,308 cells, 11,474.6 um2, 54.02%; IR 0.209%; no slew miss
+   * - e98f651
+     - htc
+     - global route on the routed slice's abstract, built from an empty folder (scan budget of a6dbcc4, improvement after the tree, 30 reroute rounds); detailed route iteration 0 not ended at the last commit
+     - -495.8 (-290.7 placed)
+     - -137.9
+     - -87.1 (SS)
+     - 65 total
+     - 59,871 at 60% of iteration 0
+     - 94,453 cells, 50.26% at placement, 8.75% SLVT
+
 Records
 =======
 
@@ -1155,3 +1174,8 @@ Records
 - 2026-12-26-top-timing-10.rst: the scan and test ports' token budget
   in func mode, and three RTL items on the paths that it left, placed
   one by one and withdrawn.
+- 2026-12-26-slice-route-5.rst: the slice with the test enable tree
+  built from an empty folder, routed clean and signed with setup and
+  port hold open, and the post-route ECO whose slew misses kept it out.
+- 2026-12-26-top-route-7.rst: the top built from an empty folder on that
+  slice's views, through its global route and into its detailed route.
