@@ -63,6 +63,12 @@ ends with 65 overflowing units against 420 on main's tree of c1d645b
 (runs/2026-12-26-top-route-6.rst) and 684 before the route of
 runs/2026-12-26-top-route-5.rst.
 
+.. figure:: images/2026-12-26-top-route-7-placed.png
+
+   Placed top (``make top-image``, placement density, reduced to 480
+   pixels): the four slices and the memories full, the band's logic
+   between ``u_slice1`` and ``u_slice2``.
+
 Tree
 ====
 

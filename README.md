@@ -10,7 +10,7 @@ for 850 MHz at SS, 0.63 V, 100 C, as four 128-bit slice partitions
 (`htc_slice`, 12 banks of 256x128 each) and the top (`htc`) that holds all
 queue state.
 
-![Placed top, placement density](doc/images/htc_placed.png)
+![Placed top, placement density](runs/images/2026-12-26-top-route-7-placed.png)
 
 The picture shows the placement density of the top `htc` on the routed
 slice's views (made by `make top-image` on the placement of
