@@ -54,7 +54,7 @@ Stages
      - 36 min 28 s
    * - Detailed route, iteration 0
      - not timed
-     - 60% with 59,871 violations at the last commit
+     - 70% with 64,531 violations at the last commit
      - started after 21:05 on 10 threads; pin access 2 min
 
 The placement reads within 7.2 ps of a6dbcc4's in the tenth timing pass
@@ -132,7 +132,7 @@ Detailed route
 
 ``make top-final`` first moved the slices to the routed slice's abstract
 (flow/htc/slice_abstract.tcl) and then started the detailed route with
-the flow's limit of iteration 0. Its tenths came every 9 to 23 minutes::
+the flow's limit of iteration 0. Its tenths came every 9 to 33 minutes, the later ones beside a run of .ci/run::
 
     Completing 10% with 13195 violations.
     Completing 20% with 18517 violations.
@@ -140,6 +140,7 @@ the flow's limit of iteration 0. Its tenths came every 9 to 23 minutes::
     Completing 40% with 43628 violations.
     Completing 50% with 47370 violations.
     Completing 60% with 59871 violations.
+    Completing 70% with 64531 violations.
 
 The iteration had not ended at the last commit, so the top has no
 database, GDS or sign-off run from this build. Route-5's iteration 0

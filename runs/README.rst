@@ -991,7 +991,7 @@ violations, or sign-off's drc verdict where that check ran.
      - -137.9
      - -87.1 (SS)
      - 65 total
-     - 59,871 at 60% of iteration 0
+     - 64,531 at 70% of iteration 0
      - 94,453 cells, 50.26% at placement, 8.75% SLVT
 
 Records
