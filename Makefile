@@ -148,7 +148,7 @@ SLICE_ECO_OUT       = $(SLICE_WORK)/results/asap7/htc_slice/eco
 SLICE_ECO_LOGS      = $(SLICE_WORK)/logs/asap7/htc_slice/eco
 SLICE_ECO_SPEF_SLOW ?= $(SLICE_OUT)/6_final.spef
 SLICE_ECO_SPEF_FAST ?= $(SLICE_OUT)/6_final.spef
-ORFS_SLICE_ECO      = $(ORFS_SLICE) FLOW_VARIANT=eco
+ORFS_SLICE_ECO      = HTC_ROUTED=1 $(ORFS_SLICE) FLOW_VARIANT=eco
 eco_figures = @awk 'NR == FNR { before[$$1] = $$2; next } \
   { printf "ECO %-20s %12s %12s\n", $$1, before[$$1], $$2 }' $(1) $(2)
 

@@ -98,7 +98,9 @@ if {$mode eq "shift"} {
 # against an arrival 30 ps earlier than the sign-off's, since no stage
 # after the detailed route repairs port paths, and the route of the slice
 # of e98f651 took up to 17.7 ps of the flow's 10 ps hold margin on them
-# (-7.7 ps at FF in sign-off).
-if {$mode eq "flow" && !$view} {
+# (-7.7 ps at FF in sign-off). The post-route ECO times them as sign-off
+# does (HTC_ROUTED=1), since its repair is the last.
+set routed [expr {[info exists ::env(HTC_ROUTED)] && $::env(HTC_ROUTED)}]
+if {$mode eq "flow" && !$view && !$routed} {
   set_input_delay {*}$outside -min -30 [get_ports scan_in*]
 }

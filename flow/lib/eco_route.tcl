@@ -12,8 +12,10 @@ set route_args [list -output_drc $::env(HTC_ECO_DRC) -verbose 1]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # The router can stop with DRT-1231 on a pin without an access point, on
-# nets that the repair did not touch. Those nets lose their wires too and
-# the route runs again.
+# nets that the repair did not touch. The stage then ends, and make runs
+# it again in a new session with those nets' wires destroyed too. A second
+# detailed_route in the session that failed, on the slice of 38df529,
+# ended with 55 violations.
 proc pin_net {block name} {
   set slash [string last / $name]
   set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
@@ -27,39 +29,32 @@ proc pin_net {block name} {
   return [$term getNet]
 }
 
-proc unroute {nets} {
-  foreach net $nets {
+if {[info exists ::env(HTC_ECO_PINS)]} {
+  foreach name [regexp -all -inline {\S+} $::env(HTC_ECO_PINS)] {
+    set net [pin_net $block $name]
+    if {$net eq "NULL"} {
+      error "eco_route.tcl: no net on pin $name"
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "DRT-1231 on [$net getName]: its wires go"
+    puts "DRT-1231 on $name before: the wires of [$net getName] go"
   }
 }
+detailed_route {*}$route_args
 
-set pins_done {}
-if {[info exists ::env(HTC_ECO_PINS)]} {
-  set pins_done [regexp -all -inline {\S+} $::env(HTC_ECO_PINS)]
-  unroute [lsort -unique [lsearch -all -inline -not [lmap name $pins_done {pin_net $block $name}] NULL]]
+# Violations left
+set violations 0
+set report [open $::env(HTC_ECO_DRC)]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
 }
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-
-  set nets {}
-  foreach {match name} [regexp -all -inline -- {Pin (\S+) does not have access point} $output] {
-    if {$name in $pins_done} continue
-    lappend pins_done $name
-    set net [pin_net $block $name]
-    if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
-    }
-  }
-  if {$attempt > 3 || ![llength $nets]} {
-    error "eco_route.tcl: detailed route failed: $message"
-  }
-  unroute $nets
+close $report
+puts "Routing violations left: $violations"
+if {$violations > 0} {
+  error "eco_route.tcl: $violations routing violations left, see $::env(HTC_ECO_DRC)"
 }
 
 if {![design_is_routed]} {
