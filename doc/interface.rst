@@ -55,7 +55,9 @@ The clock, reset and test pins are listed below.
    * - ``test_mode``
      - in
      - 1
-     - test mode, the raw port resets replace the synchronized ones
+     - test mode, the raw port resets replace the synchronized ones; held
+       low in functional operation, because with it high only scan shift
+       and capture are supported
    * - ``scan_in``
      - in
      - 120
@@ -310,7 +312,7 @@ The TM follows the rules below. A testbench checks them as assumptions.
        and was not reported on ``enq_drop``.
    * - T3
      - At most 16 requests are outstanding, counting from the cycle a request
-       is taken to the cycle its cell leaves on ``deq_valid``.
+       is taken to the cycle before its cell leaves on ``deq_valid``.
 
 The block answers every request with exactly one cell on ``deq_valid``, and
 answers in request order. Cells of one queue therefore leave in arrival order.
@@ -469,7 +471,8 @@ Registers are 32 bits wide. Unlisted addresses read 0 and ignore writes.
      - ``RESERVE``
      - RW
      - ``[10:0]`` prefetch reserve in blocks, above those that arrivals can
-       still take, reset 32
+       still take, reset 32, at most 476; a larger value can stop every
+       fetch
    * - ``0x04``
      - ``CREDITS``
      - RO
