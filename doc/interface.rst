@@ -271,7 +271,8 @@ An arrival needs a new block when its queue has no open tail block. It is
 dropped when no block is free, when tail and pending blocks number ``WB_CAP``
 (1,031), or when its queue holds 1,023 ring reservations. Every later cell of
 the same queue is then dropped up to and including the cell with ``enq_eop``,
-even if blocks or reservations become free meanwhile. A
+even if blocks or reservations become free meanwhile. A dropped cell with
+``enq_eop`` ends its own drop. A
 cell arriving while its queue is dropping, with ``enq_eop`` high, is dropped and
 ends the drop. Each dropped cell gives one ``enq_drop`` pulse with its
 ``enq_drop_qid``, in arrival order, at most 8 cycles after its ``enq_valid``,

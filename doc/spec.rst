@@ -268,7 +268,8 @@ Drops
 An arrival that needs a new block is dropped when no block is free, when TB
 equals ``WB_CAP``, or when its queue holds ``RING_HELD`` ring reservations.
 Every later cell of the same queue is then dropped up to and including the
-cell with ``enq_eop``. Each dropped cell is reported on
+cell with ``enq_eop``. A dropped cell with ``enq_eop`` ends its own drop.
+Each dropped cell is reported on
 ``enq_drop`` and counted in ``DROP_COUNT``.
 
 Prefetch reserve and reclaim
