@@ -81,7 +81,7 @@ least 40 ns with both clocks running. ``reg_rst_n`` may be asserted alone at any
 time, and then leaves the queues, the HBM traffic and the registers as they
 are.
 
-After ``rst_n`` rises the block runs an init sweep of about 320 cycles.
+After ``rst_n`` rises the block runs an init sweep of about 265 cycles.
 ``enq_ready`` and ``deq_req_ready`` rise when it ends, and the traffic manager
 must send nothing while they are low. The block sends nothing on the HBM ports
 before then.

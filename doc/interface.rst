@@ -513,7 +513,7 @@ low. Every cell held, every request outstanding and every HBM transfer in
 flight is lost. The other outputs may still change for three more edges while
 the reset passes the reset tree, and ``deq_valid``, ``enq_drop``,
 ``hbm_wr_valid`` and ``hbm_rd_valid`` then stay low until the sweep ends. After ``rst_n`` rises the block runs its
-init sweep of about 320 cycles, after which ``enq_ready`` and ``deq_req_ready``
+init sweep of about 265 cycles, after which ``enq_ready`` and ``deq_req_ready``
 rise. A cell or request may be sent in the first cycle in which they are high.
 The registers return to their reset values.
 

@@ -1645,7 +1645,7 @@ synchronizers. ``test_mode`` selects the raw port resets. The synchronized
 through two top stages and one stage inside the slice, so every unit leaves
 reset on the same edge and the slices' arrival buffer counters agree with the
 top's. After ``rst_n`` the init sweep clears every table and fills the free
-list in about 320 cycles, and ``enq_ready`` and ``deq_req_ready`` rise when it
+list in about 265 cycles, and ``enq_ready`` and ``deq_req_ready`` rise when it
 ends. ``phase`` starts at 0 in the first cycle after the sweep.
 
 Each reset must be held for at least 40 ns (4 ``reg_clk`` cycles). That covers
