@@ -399,8 +399,10 @@ tag that has no outstanding read sets ``ERROR[3]`` and is dropped.
 Credits
 -------
 
-Credits start at 0 after reset. Each cycle with ``hbm_credit_return`` high adds
-one. The controller never returns a credit that would make the held count
+Credits start at 0 after reset. A credit returned in the first 8 ``clk``
+cycles after ``rst_n`` rises may be lost, so the controller returns none then.
+Each cycle with ``hbm_credit_return`` high adds one. The controller never
+returns a credit that would make the held count
 exceed 64. A return and an accepted read in one cycle leave the count as it
 was. ``CREDITS`` shows the count.
 
@@ -440,7 +442,8 @@ A transfer starts with a one-cycle ``reg_req`` pulse. The master holds
 which is a one-cycle pulse, and sends no new ``reg_req`` until after it.
 ``reg_rdata`` is valid in the ``reg_ack`` cycle. A write has taken effect when
 ``reg_ack`` is seen. The access itself is made in the ``clk`` domain, so a
-transfer takes about 6 ``reg_clk`` cycles.
+transfer takes about 6 ``reg_clk`` cycles. A read samples its register in one
+``clk`` cycle between ``reg_req`` and ``reg_ack``, which may be any of them.
 
 Map
 ---
