@@ -570,9 +570,9 @@ either order, and a testbench must accept both.
      - Merged into one.
    * - Close of a queue whose tail was completed in the meantime
      - Does nothing.
-   * - Arrival needing a block in the cycle another block is freed
-     - The freed block is not available to it. With no other block free the
-       arrival is dropped.
+   * - Arrival needing a block, with none free, while a departure frees one
+     - A block freed by a departure serves arrivals from the cycle of its
+       ``deq_valid`` on. For earlier arrivals the order is free.
    * - Arrival while the queue is dropping and blocks are free again
      - Dropped until ``enq_eop``.
    * - Half block closed while an older block of its queue is pending
