@@ -77,9 +77,9 @@ Resets
 ``rst_n`` must be asserted only together with the HBM controller's port reset,
 because a reset of the block loses every read and write in flight and restarts
 its tags and credits. Each of ``rst_n`` and ``reg_rst_n`` must stay low for at
-least 40 ns with both clocks running. ``reg_rst_n`` may be asserted alone at any
-time, and then leaves the queues, the HBM traffic and the registers as they
-are.
+least 40 ns and at least 4 ``reg_clk`` cycles with both clocks running.
+``reg_rst_n`` may be asserted alone at any time, and then leaves the queues,
+the HBM traffic and the registers as they are.
 
 After ``rst_n`` rises the block runs an init sweep of about 265 cycles.
 ``enq_ready`` and ``deq_req_ready`` rise when it ends, and the traffic manager

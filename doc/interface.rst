@@ -43,7 +43,7 @@ The clock, reset and test pins are listed below.
    * - ``reg_clk``
      - in
      - 1
-     - 100 MHz register clock, asynchronous to ``clk``
+     - register clock, 100 MHz or below, asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -505,8 +505,9 @@ Resets
 Minimum lengths
 ---------------
 
-Each reset must be held low for at least 40 ns (4 ``reg_clk`` cycles), alone or
-together, with both clocks running.
+``reg_clk`` runs at 100 MHz or below. Each reset must be held low for at least
+40 ns and at least 4 ``reg_clk`` cycles, alone or together, with both clocks
+running.
 
 Reset of clk alone
 ------------------
@@ -522,7 +523,9 @@ The registers return to their reset values.
 
 A register transfer in progress is kept. The request is made again after the
 init sweep and ``reg_ack`` comes then, once. A write that had already been made
-before the reset is made again, on the reset registers.
+before the reset is made again, on the reset registers. A transfer whose
+``reg_ack`` is high when ``rst_n`` falls ends with that ``reg_ack``, and a write
+it made is cleared by the reset.
 
 Reset of reg_clk alone
 ----------------------

@@ -1648,8 +1648,8 @@ top's. After ``rst_n`` the init sweep clears every table and fills the free
 list in about 265 cycles, and ``enq_ready`` and ``deq_req_ready`` rise when it
 ends. ``phase`` starts at 0 in the first cycle after the sweep.
 
-Each reset must be held for at least 40 ns (4 ``reg_clk`` cycles). That covers
-the two synchronizer stages of the register-port link reset in the
+Each reset must be held for at least 40 ns and at least 4 ``reg_clk`` cycles.
+That covers the two synchronizer stages of the register-port link reset in the
 ``reg_clk`` domain (20 ns) with one more edge for the synchronously reset
 flops behind it, and far more than the five ``clk`` edges of the clk-domain
 reset path.
