@@ -422,6 +422,130 @@ writeback read crossbar, the departure output register (west) and the
 writeback output FIFO of 9 beats (east), 4 per cell behind the output stage,
 popped directly by ``wb_ready``.
 
+The slice's pins are listed below. Cycles are ``clk`` cycles at the slice
+pins, and ``u`` counts them from 0 in the first cycle after ``rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Pin
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset from the top's reset tree, registered once in the slice, which
+       then resets synchronously
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also opens every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode, which opens every clock gate; held low in functional
+       operation
+   * - ``scan_in``
+     - in
+     - 24
+     - chain inputs, stitched after synthesis
+   * - ``scan_out``
+     - out
+     - 24
+     - chain outputs
+   * - ``arr_data``
+     - in
+     - 128
+     - arrival data of cycle ``u``, held in capture entry ``u mod 8``
+   * - ``arr_cmd_valid``
+     - in
+     - 1
+     - arrival write this cycle
+   * - ``arr_cmd_slot``
+     - in
+     - 12
+     - slot of the arrival write
+   * - ``arr_cmd_tag``
+     - in
+     - 3
+     - capture entry of the write's data, in the data's cycle or up to 7
+       cycles later
+   * - ``fill_data``
+     - in
+     - 128
+     - response beat data of cycle ``u``, held in capture entry ``u mod 8``
+   * - ``fill_cmd_valid``
+     - in
+     - 1
+     - fill write this cycle
+   * - ``fill_cmd_slot``
+     - in
+     - 12
+     - slot of the fill write
+   * - ``fill_cmd_tag``
+     - in
+     - 6
+     - read tag of the fill, returned on ``fill_done_tag``
+   * - ``fill_cmd_buf``
+     - in
+     - 3
+     - capture entry of the write's data, in the data's cycle or up to 7
+       cycles later
+   * - ``fill_done_valid``
+     - out
+     - 1
+     - one pulse per response, 2 cycles after the fill command of cell 1
+   * - ``fill_done_tag``
+     - out
+     - 6
+     - ``fill_cmd_tag`` of that command, valid with ``fill_done_valid``
+   * - ``dep_cmd_valid``
+     - in
+     - 1
+     - departure read this cycle
+   * - ``dep_cmd_slot``
+     - in
+     - 12
+     - slot of the departure read
+   * - ``dep_data``
+     - out
+     - 128
+     - the slot's newest write commanded in the read's cycle or earlier,
+       4 cycles after the read, held until the next departure
+   * - ``wbr_cmd_valid``
+     - in
+     - 1
+     - writeback read this cycle, queued in order for its cell
+   * - ``wbr_cmd_slot``
+     - in
+     - 12
+     - slot of the writeback read
+   * - ``wb_valid``
+     - out
+     - 1
+     - writeback beat valid, cell 0 then cell 1 of each block. With the two
+       commands in consecutive cycles the beats come 5 and 6 cycles after
+       the first, unless a read is held back or ``wb_ready`` is low
+   * - ``wb_data``
+     - out
+     - 128
+     - writeback beat data, held with ``wb_valid`` until accepted
+   * - ``wb_ready``
+     - in
+     - 1
+     - beat accepted when ``wb_valid`` and ``wb_ready`` are high
+   * - ``staging_overflow``
+     - out
+     - 1
+     - high in the cycle after a write found its bank's staging full and
+       was lost (the top sets ``ERROR[0]``)
+
 Memories
 ========
 
