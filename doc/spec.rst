@@ -349,7 +349,8 @@ with its writeback waiting until the block is fetched again.
 Final revision
 --------------
 
-In the final revision a full block at the writeback slot whose queue's ring
+This section describes a revision not yet built. In the final revision a full
+block at the writeback slot whose queue's ring
 is empty, with no deferred half block of the queue, is relinked instead of
 written. Its departures are not counted in the deficits. A relink goes ahead
 only when the replenish loop has a free slot or merges with a departure of

@@ -51,8 +51,10 @@ is that of runs/2026-12-26-top-route-5.rst (1fb4e45, 69,999 violations
 after iteration 0), on which placement, grid, structure, equivalence,
 crossings, macros, parasitics, corners, power, sdc, constrained and
 exceptions pass and setup, hold, slew, static drop, port skew and LVS
-stay open; its DRC has never run. The RTL is not frozen. Every open
-item stands in `signoff/pending` with its figure and cause.
+stay open; its DRC has never run. The RTL is not frozen. The final
+(cut-through) revision is not built, so the RTL has no cut-through and
+`STATUS[1]` is always 0. Every open item stands in `signoff/pending` with
+its figure and cause.
 
 ## Targets and measured results
 
