@@ -43,7 +43,7 @@ The clock, reset and test pins are listed below.
    * - ``reg_clk``
      - in
      - 1
-     - 100 MHz register clock, asynchronous to ``clk``
+     - register clock, 100 MHz or below, asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -55,7 +55,9 @@ The clock, reset and test pins are listed below.
    * - ``test_mode``
      - in
      - 1
-     - test mode, the raw port resets replace the synchronized ones
+     - test mode, the raw port resets replace the synchronized ones; held
+       low in functional operation, because with it high only scan shift
+       and capture are supported
    * - ``scan_in``
      - in
      - 120
@@ -269,7 +271,8 @@ An arrival needs a new block when its queue has no open tail block. It is
 dropped when no block is free, when tail and pending blocks number ``WB_CAP``
 (1,031), or when its queue holds 1,023 ring reservations. Every later cell of
 the same queue is then dropped up to and including the cell with ``enq_eop``,
-even if blocks or reservations become free meanwhile. A
+even if blocks or reservations become free meanwhile. A dropped cell with
+``enq_eop`` ends its own drop. A
 cell arriving while its queue is dropping, with ``enq_eop`` high, is dropped and
 ends the drop. Each dropped cell gives one ``enq_drop`` pulse with its
 ``enq_drop_qid``, in arrival order, at most 8 cycles after its ``enq_valid``,
@@ -310,7 +313,7 @@ The TM follows the rules below. A testbench checks them as assumptions.
        and was not reported on ``enq_drop``.
    * - T3
      - At most 16 requests are outstanding, counting from the cycle a request
-       is taken to the cycle its cell leaves on ``deq_valid``.
+       is taken to the cycle before its cell leaves on ``deq_valid``.
 
 The block answers every request with exactly one cell on ``deq_valid``, and
 answers in request order. Cells of one queue therefore leave in arrival order.
@@ -396,8 +399,10 @@ tag that has no outstanding read sets ``ERROR[3]`` and is dropped.
 Credits
 -------
 
-Credits start at 0 after reset. Each cycle with ``hbm_credit_return`` high adds
-one. The controller never returns a credit that would make the held count
+Credits start at 0 after reset. A credit returned in the first 8 ``clk``
+cycles after ``rst_n`` rises may be lost, so the controller returns none then.
+Each cycle with ``hbm_credit_return`` high adds one. The controller never
+returns a credit that would make the held count
 exceed 64. A return and an accepted read in one cycle leave the count as it
 was. ``CREDITS`` shows the count.
 
@@ -437,7 +442,8 @@ A transfer starts with a one-cycle ``reg_req`` pulse. The master holds
 which is a one-cycle pulse, and sends no new ``reg_req`` until after it.
 ``reg_rdata`` is valid in the ``reg_ack`` cycle. A write has taken effect when
 ``reg_ack`` is seen. The access itself is made in the ``clk`` domain, so a
-transfer takes about 6 ``reg_clk`` cycles.
+transfer takes about 6 ``reg_clk`` cycles. A read samples its register in one
+``clk`` cycle between ``reg_req`` and ``reg_ack``, which may be any of them.
 
 Map
 ---
@@ -469,7 +475,8 @@ Registers are 32 bits wide. Unlisted addresses read 0 and ignore writes.
      - ``RESERVE``
      - RW
      - ``[10:0]`` prefetch reserve in blocks, above those that arrivals can
-       still take, reset 32
+       still take, reset 32, at most 476; a larger value can stop every
+       fetch
    * - ``0x04``
      - ``CREDITS``
      - RO
@@ -498,8 +505,9 @@ Resets
 Minimum lengths
 ---------------
 
-Each reset must be held low for at least 40 ns (4 ``reg_clk`` cycles), alone or
-together, with both clocks running.
+``reg_clk`` runs at 100 MHz or below. Each reset must be held low for at least
+40 ns and at least 4 ``reg_clk`` cycles, alone or together, with both clocks
+running.
 
 Reset of clk alone
 ------------------
@@ -509,13 +517,15 @@ low. Every cell held, every request outstanding and every HBM transfer in
 flight is lost. The other outputs may still change for three more edges while
 the reset passes the reset tree, and ``deq_valid``, ``enq_drop``,
 ``hbm_wr_valid`` and ``hbm_rd_valid`` then stay low until the sweep ends. After ``rst_n`` rises the block runs its
-init sweep of about 320 cycles, after which ``enq_ready`` and ``deq_req_ready``
+init sweep of about 265 cycles, after which ``enq_ready`` and ``deq_req_ready``
 rise. A cell or request may be sent in the first cycle in which they are high.
 The registers return to their reset values.
 
 A register transfer in progress is kept. The request is made again after the
 init sweep and ``reg_ack`` comes then, once. A write that had already been made
-before the reset is made again, on the reset registers.
+before the reset is made again, on the reset registers. A transfer whose
+``reg_ack`` is high when ``rst_n`` falls ends with that ``reg_ack``, and a write
+it made is cleared by the reset.
 
 Reset of reg_clk alone
 ----------------------
@@ -563,9 +573,9 @@ either order, and a testbench must accept both.
      - Merged into one.
    * - Close of a queue whose tail was completed in the meantime
      - Does nothing.
-   * - Arrival needing a block in the cycle another block is freed
-     - The freed block is not available to it. With no other block free the
-       arrival is dropped.
+   * - Arrival needing a block, with none free, while a departure frees one
+     - A block freed by a departure serves arrivals from the cycle of its
+       ``deq_valid`` on. For earlier arrivals the order is free.
    * - Arrival while the queue is dropping and blocks are free again
      - Dropped until ``enq_eop``.
    * - Half block closed while an older block of its queue is pending
