@@ -272,7 +272,7 @@ the same queue is then dropped up to and including the cell with ``enq_eop``,
 even if blocks or reservations become free meanwhile. A
 cell arriving while its queue is dropping, with ``enq_eop`` high, is dropped and
 ends the drop. Each dropped cell gives one ``enq_drop`` pulse with its
-``enq_drop_qid``, in arrival order, at most 8 cycles after its ``enq_valid``,
+``enq_drop_qid``, in arrival order, exactly 5 cycles after its ``enq_valid``,
 and is counted in ``DROP_COUNT``.
 
 A queue takes a ring reservation with every arrival that opens a block and

@@ -802,7 +802,12 @@ The enqueue pipeline has four stages.
 A close takes the E1 slot and holds at most two arrivals in a skid, so an
 arrival command leaves at most two cycles late and still names its data in
 the slices' 8-entry arrival buffers. The TM asks for a cell only 8 cycles after
-its arrival, so the cell is in the tail table or beyond by then.
+its arrival, so the cell is in the tail table or beyond by then. The drop of
+an arrival that waited ``w`` cycles in the skid passes ``2 - w`` more
+registers after E3, because the TM tells drops of one queue apart only by
+their time. Its wait is the distance from its arrival buffer index to the
+free-running count, so every ``enq_drop`` pulse comes 5 cycles after its
+``enq_valid``.
 
 The count file is written in E3, in the cycle in which the next op reads it
 in E1, and that read returns the old word. An op right behind one of the same

@@ -420,15 +420,39 @@ module htc_enqueue (
   always_ff @(posedge clk) begin
     arr_cmd_slot <= tail_valid ? {tail_block, 1'b1} : {enq_alloc_block, 1'b0};
     arr_cmd_tag  <= e2.tag;
-    enq_drop_qid <= e2.qid;
     if (rst) begin
       arr_cmd_valid <= 1'b0;
-      enq_drop      <= 1'b0;
       fifo_error    <= 1'b0;
     end else begin
       arr_cmd_valid <= e2_arrival & ~drop;
-      enq_drop      <= drop;
       fifo_error    <= close_overflow | skid_overflow;
+    end
+  end
+
+  // A drop is reported 5 cycles after its enq_valid whatever its wait in the
+  // skid, so the TM can tell two drops of one queue apart. The wait is the
+  // distance from the cell's buffer index to the free-running count, which
+  // runs two ahead of the index in E2 for an arrival that never waited.
+  logic [2:0] drop_wait;
+  logic [2:0] drop_at;
+  logic [1:0] drop_delay_valid;
+  logic [9:0] drop_delay_qid [2];
+
+  assign drop_wait = arrival_counter - e2.tag - 3'd2;
+  assign drop_at   = {3{drop}} & {drop_wait == 3'd2, drop_wait == 3'd1, drop_wait == 3'd0};
+
+  always_ff @(posedge clk) begin
+    drop_delay_qid[0] <= e2.qid;
+    drop_delay_qid[1] <= drop_at[1] ? e2.qid : drop_delay_qid[0];
+    enq_drop_qid      <= drop_at[2] ? e2.qid : drop_delay_qid[1];
+    if (rst) begin
+      drop_delay_valid[0] <= 1'b0;
+      drop_delay_valid[1] <= 1'b0;
+      enq_drop            <= 1'b0;
+    end else begin
+      drop_delay_valid[0] <= drop_at[0];
+      drop_delay_valid[1] <= drop_at[1] | drop_delay_valid[0];
+      enq_drop            <= drop_at[2] | drop_delay_valid[1];
     end
   end
 
@@ -444,5 +468,8 @@ module htc_enqueue (
 
   a_skid_kept: assert property (@(posedge clk) disable iff (rst)
     !skid_overflow);
+
+  a_drop_wait: assert property (@(posedge clk) disable iff (rst)
+    !e2_arrival || drop_wait <= 3'd2);
 
 endmodule
