@@ -262,6 +262,7 @@ module htc_prefetch (
   (* keep *) logic [63:0] response_select;
   logic [10:0]            response_block;
   logic                   response_known;
+  logic [63:0]            response_due;
 
   always_comb begin
     response_low   = 8'(1) << response_tag[2:0];
@@ -271,7 +272,24 @@ module htc_prefetch (
     for (int t = 0; t < 64; t++) begin
       response_select[t] = response_low[t % 8] & response_high[t / 8];
       response_block     = response_block | ({11{response_select[t]}} & tag_block[t]);
-      response_known     = response_known | (response_select[t] & tag_busy[t]);
+      response_known     = response_known | (response_select[t] & response_due[t]);
+    end
+  end
+
+  // A tag stays busy until the slices report its fill, several cycles after
+  // its last beat, so a beat is matched against a flag of its own instead:
+  // set when the tag is issued, cleared by the tag's last beat.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_due <= '0;
+    end else begin
+      for (int t = 0; t < 64; t++) begin
+        if (issued_last && issued_tag == 6'(t)) begin
+          response_due[t] <= 1'b1;
+        end else if (response_valid && response_last && response_select[t]) begin
+          response_due[t] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -345,6 +363,9 @@ module htc_prefetch (
 
   a_done_for_busy_tag: assert property (@(posedge clk) disable iff (rst)
     !done_all || tag_busy[done_tag[5:0]]);
+
+  a_due_tag_busy: assert property (@(posedge clk) disable iff (rst)
+    (response_due & ~tag_busy) == '0);
 
   // Issue state registered from the issue itself, for the check of the
   // state taken from issued_last
