@@ -229,6 +229,12 @@ module htc_slice #(
   assign writeback_chain[1]     = '0;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    // Icarus cannot bind the chain outputs while this select stands in the
+    // port list, so it is named here
+    logic [127:0] departure_in;
+
+    assign departure_in = b == DEPARTURE_SPLIT - 1 ? departure_west_in : departure_chain[b + 1];
+
     htc_slice_bank u_bank (
       .clk                  (clk),
       .reset_n              (reset_n),
@@ -247,7 +253,7 @@ module htc_slice #(
       .writeback_row        (writeback_row[b % 2]),
       .departure_data_valid (departure_data_valid[b]),
       .writeback_data_valid (writeback_data_valid[b]),
-      .departure_chain_in   (b == DEPARTURE_SPLIT - 1 ? departure_west_in : departure_chain[b + 1]),
+      .departure_chain_in   (departure_in),
       .writeback_chain_in   (writeback_chain[b]),
       .departure_chain_out  (departure_chain[b]),
       .writeback_chain_out  (writeback_chain[b + 2])
