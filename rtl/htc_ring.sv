@@ -308,7 +308,7 @@ module htc_ring #(
   always_comb begin
     r1_row = '0;
     for (int c = 0; c < 3; c++) begin
-      r1_row = r1_row | ({32{r1_lookup_pick[c]}} & (32'(1) << r1_candidates[c][9:5]));
+      r1_row = r1_row | ({32{r1_lookup_pick[c]}} & (32'(1) << 5'(r1_candidates[c] >> 5)));
     end
     r1_row_flags = '0;
     for (int r = 0; r < 32; r++) begin
