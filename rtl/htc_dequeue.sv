@@ -216,6 +216,7 @@ module htc_dequeue #(
   logic [10:0]       nfb_block;
   logic [15:0]       nfb_entry_valid;
   logic [15:0][9:0]  nfb_entry_qid;
+  logic [9:0]        d1_qid;
 
   htc_nfb #(
     .DEPTH (16)
@@ -250,7 +251,6 @@ module htc_dequeue #(
   logic        issue_drain;
   logic        issue_request;
   logic        d1_valid;
-  logic [9:0]  d1_qid;
 
   assign request_pending = (issue_ptr != tail_ptr) | fifo_push;
   assign request_qid     = (issue_ptr == tail_ptr) ? port_qid : fifo_qid[issue_ptr[3:0]];
@@ -380,7 +380,7 @@ module htc_dequeue #(
   logic [2:0][7:0] head_read_rows;
 
   assign head_read_pick = {issue_request, issue_drain, issue_reclaim};
-  assign head_read_rows = {request_qid[9:2], nfb_entry_qid[drain_index][9:2], op_head_qid[9:2]};
+  assign head_read_rows = {request_qid[9:2], 8'(nfb_entry_qid[drain_index] >> 2), op_head_qid[9:2]};
 
   htc_table_pair #(
     .READS (3)
@@ -647,9 +647,9 @@ module htc_dequeue #(
 
   always_comb begin
     for (int k = 0; k < SOURCES; k++) begin
-      d2_source_upper[k]  = UPPERS'(1) << d2_source_block[k][10:7];
-      d2_source_middle[k] = 8'(1) << d2_source_block[k][6:4];
-      d2_source_bit[k]    = 16'(1) << d2_source_block[k][3:0];
+      d2_source_upper[k]  = UPPERS'(1) << 4'(d2_source_block[k] >> 7);
+      d2_source_middle[k] = 8'(1) << 3'(d2_source_block[k] >> 4);
+      d2_source_bit[k]    = 16'(1) << 4'(d2_source_block[k]);
     end
   end
 
@@ -663,9 +663,9 @@ module htc_dequeue #(
 
   always_comb begin
     for (int s = 0; s < 12; s++) begin
-      link_upper[s]  = UPPERS'(1) << link_rf_data[s / 4][16 * (s % 4) + 7 +: 4];
-      link_middle[s] = 8'(1) << link_rf_data[s / 4][16 * (s % 4) + 4 +: 3];
-      link_bit[s]    = 16'(1) << link_rf_data[s / 4][16 * (s % 4) +: 4];
+      link_upper[s]  = UPPERS'(1) << 4'(link_rf_data[s / 4] >> (16 * (s % 4) + 7));
+      link_middle[s] = 8'(1) << 3'(link_rf_data[s / 4] >> (16 * (s % 4) + 4));
+      link_bit[s]    = 16'(1) << 4'(link_rf_data[s / 4] >> (16 * (s % 4)));
     end
   end
 
