@@ -35,3 +35,30 @@ ci-mutants-slice:
 
 ci-mutants-top:
 	signoff run $(MUTANT_TOP) -j $(MUTANT_CORES_TOP) --only mutants --out $(CI_OUT)/top-mutants
+
+# -----------------------------------------------------------------------------
+# Bench tests outside the design description's runs
+# -----------------------------------------------------------------------------
+# The bench of designs/htc.json built as the sign-off command builds it, and
+# each test below run alone with the sign-off's first seed. Every run's last
+# line is printed, and the target fails unless each one is BENCH PASS.
+# line_rate also takes +line_queues=N, +line_order=aged, +line_start=C and
+# +line_window=C, stray_beats +stray_delay=D and deadlock
+# +deadlock_part=cap, defers or random.
+BENCH_TESTS ?= drop_latency deadlock stray_beats line_rate pair_fills tails_under_load
+BENCH_OUT   ?= build/bench-tests
+BENCH_ARGS  ?=
+
+.PHONY: bench-tests
+
+bench-tests:
+	cd $(ROOT) && mkdir -p $(BENCH_OUT)
+	cd $(ROOT) && verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module htc_tb -o bench --Mdir $(BENCH_OUT)/obj \
+	  rtl/*.sv tb/models/*.v tb/htc_model.sv tb/htc_hbm.sv tb/htc_tm.sv tb/htc_tb.sv > $(BENCH_OUT)/build.log 2>&1
+	@cd $(ROOT) && status=0; for test in $(BENCH_TESTS); do \
+	  $(BENCH_OUT)/obj/bench +verilator+seed+1 +test=$$test $(BENCH_ARGS) +period_ns=1.176 > $(BENCH_OUT)/$$test.log 2>&1; \
+	  last=$$(grep -v '^- \|^$$' $(BENCH_OUT)/$$test.log | tail -1); \
+	  echo "$$test: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status

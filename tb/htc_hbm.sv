@@ -48,6 +48,16 @@ module htc_hbm (
   int hold_rate = 0;
   int hold_cycles = 0;
 
+  // Credits owed are kept back while credits_hold is set
+  bit credits_hold = 0;
+
+  // A stray two-beat response with stray_tag, its first beat stray_delay
+  // cycles after the last beat of the next response to that tag
+  bit            stray_armed = 0;
+  logic [5:0]    stray_tag = '0;
+  int            stray_delay = 1;
+  logic [1023:0] stray_data = '0;
+
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
@@ -72,6 +82,10 @@ module htc_hbm (
   int            hold = 0;
   bit            tag_to_free = 0;
   logic [5:0]    tag_freed = '0;
+  bit            stray_due = 0;
+  bit            stray_second = 0;
+  longint        stray_at = 0;
+  longint        strays_sent = 0;
 
   // Payload of an offer that was not taken, which must stay put
   bit            wr_stalled = 0;
@@ -131,6 +145,9 @@ module htc_hbm (
     tag_to_free = 0;
     wr_stalled = 0;
     rd_stalled = 0;
+    stray_armed = 0;
+    stray_due = 0;
+    stray_second = 0;
   endtask
 
   function automatic string block_name(input logic [19:0] addr);
@@ -299,8 +316,8 @@ module htc_hbm (
       credits_owed += credit_pool;
       pool_given = 1;
     end
-    hbm_credit_return <= credits_owed > 0;
-    if (credits_owed > 0)
+    hbm_credit_return <= credits_owed > 0 && !credits_hold;
+    if (credits_owed > 0 && !credits_hold)
       credits_owed--;
 
     // Responses: two beats on consecutive cycles, tags in any order
@@ -312,6 +329,25 @@ module htc_hbm (
       second_due = 0;
       tag_to_free = 1;
       tag_freed = current.tag;
+      if (stray_armed && current.tag == stray_tag) begin
+        stray_armed = 0;
+        stray_due = 1;
+        stray_at = cycle + stray_delay;
+      end
+    end else if (stray_second) begin
+      hbm_rsp_valid <= 1;
+      hbm_rsp_last <= 1;
+      hbm_rsp_tag <= stray_tag;
+      hbm_rsp_data <= stray_data[1023:512];
+      stray_second = 0;
+      strays_sent++;
+    end else if (stray_due && cycle >= stray_at) begin
+      hbm_rsp_valid <= 1;
+      hbm_rsp_last <= 0;
+      hbm_rsp_tag <= stray_tag;
+      hbm_rsp_data <= stray_data[511:0];
+      stray_due = 0;
+      stray_second = 1;
     end else begin
       ready_count = 0;
       choice = -1;
@@ -349,7 +385,7 @@ module htc_hbm (
 
   function automatic bit idle();
     return reads.size() == 0 && !second_due && !tag_to_free && credits_owed == 0 && !hbm_credit_return
-           && beat == 0;
+           && beat == 0 && !stray_due && !stray_second;
   endfunction
 
   function automatic string ring_state(input int qid);

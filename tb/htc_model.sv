@@ -49,6 +49,7 @@ module htc_model (
   typedef struct {
     logic [511:0] data;
     int           seq;
+    longint       arrival;
     longint       fill_cycle;
     bit           fetched;
   } cell_t;
@@ -87,6 +88,11 @@ module htc_model (
   longint   drops_total = 0;
   int       last_drop_latency = -1;
   longint   last_drop_cycle = -1;
+  longint   last_arrival [QUEUES];
+
+  // Drops by latency from enq_valid, and those that missed drop_latency
+  longint   drop_latencies [DROP_WINDOW + 1];
+  longint   drop_off_latency = 0;
 
   // Outcome of recent arrivals, for directed checks: {qid, seq} -> dropped
   bit       fate_known [int];
@@ -95,6 +101,13 @@ module htc_model (
   // Test controls
   bit       drops_allowed = 0;
   int       request_timeout = 4000;
+
+  // With drop_latency set, every enq_drop must come exactly that many
+  // cycles after its cell, and with head_timeout set, no request may stay
+  // the oldest for longer than that
+  int       drop_latency = -1;
+  int       head_timeout = 0;
+  longint   head_since = 0;
 
   // Latency
   int       hit_latency_max = -1;
@@ -150,6 +163,7 @@ module htc_model (
       fetched_held[q] = 0;
       tail[q] = TAIL_EMPTY;
       dropping[q] = 0;
+      last_arrival[q] = -1_000_000;
     end
     pending.delete();
     requests.delete();
@@ -198,6 +212,7 @@ module htc_model (
       tail[q] = TAIL_UNKNOWN;
     c.data = a.data;
     c.seq = a.seq;
+    c.arrival = a.cycle;
     c.fill_cycle = -1;
     c.fetched = 0;
     cells[q].push_back(c);
@@ -247,6 +262,41 @@ module htc_model (
     return 0;
   endfunction
 
+  task automatic count_drop(input arrival_t a);
+    int latency;
+    latency = int'(cycle - a.cycle);
+    if (latency >= 0 && latency <= DROP_WINDOW)
+      drop_latencies[latency]++;
+  endtask
+
+  // The arrival exactly drop_latency cycles back, if the drop rule lets it drop
+  function automatic int exact_drop(input logic [9:0] qid);
+    tail_t state [int];
+    bit    drop_state [int];
+    int    q;
+    for (int i = 0; i < pending.size(); i++) begin
+      q = int'(pending[i].qid);
+      if (!state.exists(q)) begin
+        state[q] = tail[q];
+        drop_state[q] = dropping[q];
+      end
+      if (int'(cycle - pending[i].cycle) == drop_latency)
+        return (pending[i].qid == qid && classify(state[q], drop_state[q]) != FORCED_ACCEPT) ? i : -1;
+      state[q] = (state[q] == TAIL_EMPTY) ? TAIL_OPEN : (state[q] == TAIL_OPEN) ? TAIL_EMPTY : TAIL_UNKNOWN;
+      drop_state[q] = 0;
+    end
+    return -1;
+  endfunction
+
+  function automatic string recent_arrivals(input logic [9:0] qid);
+    string text;
+    text = "";
+    foreach (pending[i])
+      if (pending[i].qid == qid)
+        text = {text, $sformatf(" %0d", cycle - pending[i].cycle)};
+    return (text == "") ? " none" : text;
+  endfunction
+
   task automatic match_drop(input logic [9:0] qid);
     arrival_t a;
     fate_t    fate;
@@ -255,6 +305,25 @@ module htc_model (
     bit       unclear;
     bit       found;
     found = 0;
+    if (drop_latency >= 0) begin
+      pick = exact_drop(qid);
+      if (pick >= 0) begin
+        for (int i = 0; i < pick; i++) begin
+          a = pending.pop_front();
+          resolve_accept(a);
+        end
+        a = pending.pop_front();
+        count_drop(a);
+        last_drop_latency = drop_latency;
+        last_drop_cycle = cycle;
+        resolve_drop(a);
+        return;
+      end
+      drop_off_latency++;
+      if (drop_off_latency <= 4)
+        $display("error cycle %0d: enq_drop for queue %0d matches no arrival %0d cycles back that the drop rule allows to drop; arrivals of that queue came%s cycles back",
+                 cycle, qid, drop_latency, recent_arrivals(qid));
+    end
     while (pending.size() > 0 && !found) begin
       a = pending[0];
       fate = classify(tail[a.qid], dropping[a.qid]);
@@ -288,6 +357,7 @@ module htc_model (
           last_drop_latency = int'(cycle - a.cycle);
           last_drop_cycle = cycle;
         end
+        count_drop(a);
         resolve_drop(a);
         found = 1;
       end
@@ -310,6 +380,8 @@ module htc_model (
       fail("bench: more than 16 dequeue requests outstanding");
     avail[q]--;
     total_avail--;
+    if (requests.size() == 0)
+      head_since = cycle;
     r.qid = qid;
     r.seq = cells[q][requested[q]].seq;
     r.cycle = cycle;
@@ -329,6 +401,7 @@ module htc_model (
     if (requests.size() == 0)
       fail($sformatf("deq_valid for queue %0d with no outstanding request", deq_qid));
     r = requests.pop_front();
+    head_since = cycle;
     if (deq_qid != r.qid)
       fail($sformatf("deq_qid %0d, expected %0d (request of cycle %0d; departures follow request order)",
                      deq_qid, r.qid, r.cycle));
@@ -439,6 +512,7 @@ module htc_model (
       pending.push_back(a);
       arrivals_total++;
       last_arrival_cycle = cycle;
+      last_arrival[enq_qid] = cycle;
       if (first_arrival_cycle < 0)
         first_arrival_cycle = cycle;
     end
@@ -462,11 +536,30 @@ module htc_model (
       fail($sformatf("request for queue %0d (cell %0d) accepted at cycle %0d is not served after %0d cycles; %0d requests outstanding, %0d cells held",
                      requests[0].qid, requests[0].seq, requests[0].cycle, request_timeout,
                      requests.size(), total_cells));
+    if (head_timeout > 0 && requests.size() > 0 && cycle - head_since > head_timeout)
+      fail($sformatf("request for queue %0d (cell %0d) accepted at cycle %0d has been the oldest for %0d cycles; %0d requests outstanding, %0d cells held",
+                     requests[0].qid, requests[0].seq, requests[0].cycle, head_timeout, requests.size(),
+                     total_cells));
   endtask
 
   // ---------------------------------------------------------------------------
   // Queries for the stimulus
   // ---------------------------------------------------------------------------
+  function automatic string drop_histogram();
+    string text;
+    text = "";
+    for (int i = 0; i <= DROP_WINDOW; i++)
+      if (drop_latencies[i] > 0)
+        text = {text, $sformatf(", %0d at %0d cycles", drop_latencies[i], i)};
+    return (text == "") ? "no drops" : text.substr(2, text.len() - 1);
+  endfunction
+
+  task automatic clear_drop_histogram();
+    for (int i = 0; i <= DROP_WINDOW; i++)
+      drop_latencies[i] = 0;
+    drop_off_latency = 0;
+  endtask
+
   function automatic bit idle();
     return pending.size() == 0 && requests.size() == 0 && total_cells == 0;
   endfunction

@@ -35,6 +35,9 @@ module htc_tb;
   localparam int PAT_ROUND  = 1;
   localparam int PAT_BURST  = 2;
   localparam int PAT_PAIRS  = 3;
+  localparam int PAT_OLDEST = 4;
+  localparam int PAT_AGED   = 5;
+  localparam int PAT_QUIET  = 6;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -2287,6 +2290,580 @@ module htc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Tests that start from reset
+  // ---------------------------------------------------------------------------
+  // A test that sets the credit pool or the free list order starts from both
+  // resets, and gives the next test the pool it had
+  task automatic restart(input int pool);
+    hbm.credit_pool = pool;
+    reg_phase();
+    pulse_reset(1, 1, 100.0);
+    wait_ready();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Drop reports at one latency
+  // ---------------------------------------------------------------------------
+  // Every drop must be reported exactly DROP_LATENCY cycles after its
+  // enq_valid, under arrivals in every cycle. Two one-cell tails are asked
+  // for first, so that two closes pass through the enqueue skid, and the
+  // write port is then stalled until TB reaches WB_CAP. Idle cycles let the
+  // skid empty, and a request for a third tail sends one close into it
+  // again. In between, queue A sends two cells in consecutive cycles: the
+  // first completes its tail and the second is dropped. Later the first is
+  // dropped and the second takes the block that one write frees, the write
+  // being let through 0 to DROP_SWEEP - 1 cycles after the first cell, so
+  // that some offset frees the block between the two. The round robin has
+  // by then passed every queue once at WB_CAP, so every other arrival needs
+  // a block and takes one that is freed before queue A.
+  localparam int DROP_LATENCY = 5;
+  localparam int DROP_STAGE   = 64;
+  localparam int DROP_FLOOD   = 256;
+  localparam int DROP_SWEEP   = 4;
+  localparam int DROP_SWEEP_Q = 120;
+
+  task automatic drop_stage(input string label, input int drops);
+    longint first;
+    longint start;
+    first = model.drops_total;
+    start = cycle;
+    stage = $sformatf("drop latency, %s", label);
+    while (model.drops_total < first + drops) begin
+      @(negedge clk);
+      if (cycle - start > 4000)
+        fail($sformatf("%s: %0d drops in 4,000 cycles with the write port stalled", stage, model.drops_total - first));
+    end
+    $display("note cycle %0d: %s, drop latencies so far: %s", cycle, stage, model.drop_histogram());
+  endtask
+
+  task automatic test_drop_latency();
+    int     queue;
+    int     first;
+    int     reached;
+    bit     dropped [2];
+    longint count;
+    model.drops_allowed = 1;
+    model.drop_latency = DROP_LATENCY;
+    model.clear_drop_histogram();
+    hbm.wr_rate = 1000;
+    hbm.rd_rate = 1000;
+
+    stage = "drop latency, one-cell tails";
+    for (int q = 200; q < 204; q++)
+      enqueue_packet(q, 1, 1);
+    wait_scripts(100);
+    cycles(12);
+
+    // Arrivals in every cycle from here to the drain
+    set_list(tm.enq_set, 300, DROP_FLOOD);
+    tm.enq_pattern = PAT_ROUND;
+    tm.pkt_min = 1;
+    tm.pkt_max = 1;
+    tm.pkt_even = 0;
+    tm.min_gap = 0;
+    tm.backlog_limit = 1_000_000;
+    tm.enq_rate = 1000;
+    cycles(20);
+
+    stage = "drop latency, two closes under unbroken arrivals";
+    for (int q = 200; q < 202; q++) begin
+      count = model.departures_total;
+      tm.deq_script.push_back(q);
+      wait_departures(count + 1, 1000);
+    end
+    hbm.wr_rate = 0;
+    drop_stage("two closes through the skid", DROP_STAGE);
+
+    // Idle cycles empty the skid
+    tm.enq_rate = 0;
+    cycles(4);
+    tm.enq_rate = 1000;
+    drop_stage("no close since idle cycles", DROP_STAGE);
+
+    // Queue A completes its tail, then needs a block at WB_CAP
+    stage = "drop latency, queue A completes, then dropped";
+    first = tm.next_seq(203);
+    tm.enq_script.push_back('{1, 10'd203, 0});
+    tm.enq_script.push_back('{1, 10'd203, 1});
+    wait_scripts(100);
+    cycles(20);
+    for (int i = 0; i < 2; i++)
+      if (!model.fate_of(10'd203, first + i, dropped[i]))
+        fail($sformatf("%s: outcome of cell %0d unknown", stage, first + i));
+    if (dropped[0] || !dropped[1])
+      defer_fail($sformatf("%s: drops of the two cells %0d%0d, expected 01 with TB at WB_CAP", stage, dropped[0],
+                           dropped[1]));
+
+    // One close into the skid, then a whole round at WB_CAP
+    tm.deq_script.push_back(202);
+    drop_stage("one close through the skid", DROP_FLOOD);
+
+    // Queue A dropped, then given the block of the one write let through.
+    // The writeback issues in every other cycle, so each offset is tried
+    // with the first cell in both phases.
+    stage = "drop latency, queue A dropped, then opens a block";
+    reached = 0;
+    queue = DROP_SWEEP_Q;
+    for (int parity = 0; parity < 2; parity++)
+      for (int offset = 0; offset < DROP_SWEEP; offset++) begin
+        while ((cycle - model.init_done_cycle) % 2 != parity)
+          @(negedge clk);
+        first = tm.next_seq(queue);
+        tm.enq_script.push_back('{1, 10'(queue), 1});
+        tm.enq_script.push_back('{1, 10'(queue), 1});
+        cycles(offset);
+        hbm.wr_budget = 2;
+        hbm.wr_rate = 1000;
+        wait_scripts(100);
+        cycles(30);
+        for (int i = 0; i < 2; i++)
+          if (!model.fate_of(10'(queue), first + i, dropped[i]))
+            fail($sformatf("%s: outcome of queue %0d cell %0d unknown", stage, queue, first + i));
+        if (dropped[0] && !dropped[1])
+          reached++;
+        $display("note cycle %0d: %s, write let through %0d cycles after the first cell in phase %0d, drops %0d%0d",
+                 cycle, stage, offset, parity, dropped[0], dropped[1]);
+        queue++;
+      end
+    if (reached == 0)
+      defer_fail($sformatf("%s: no offset gave a drop and then a new block", stage));
+    $display("note cycle %0d: drop latency, %0d drops: %s", cycle, model.drops_total, model.drop_histogram());
+    if (model.drop_off_latency > 0)
+      defer_fail($sformatf("drop latency: %0d of %0d drops not reported %0d cycles after their enq_valid (%s)",
+                           model.drop_off_latency, model.drops_total, DROP_LATENCY, model.drop_histogram()));
+
+    // The last close's request waits behind the whole writeback FIFO
+    stage = "drop latency, drain";
+    model.request_timeout = 8000;
+    hbm.wr_budget = -1;
+    hbm.wr_rate = 1000;
+    drain(12000);
+    model.drop_latency = -1;
+    quiet_check("drop latency");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Every request answered under random traffic over many queues
+  // ---------------------------------------------------------------------------
+  // Arrivals at 0.6 to 1.0 a cycle go to a quarter of the queues that
+  // changes every DEADLOCK_PERIOD cycles, with pauses now and then and
+  // while the block holds four cells a queue. A request is sent whenever
+  // allowed, half the time for a queue with no arrival in the last 9
+  // cycles. No queue is left without requests.
+  localparam int DEADLOCK_PERIOD = 250;
+  localparam int DEADLOCK_ROUNDS = 12;
+  localparam int DEADLOCK_WAIT   = 3000;
+
+  task automatic deadlock_random(input int queues);
+    int all [$];
+    stage = $sformatf("random traffic over %0d queues", queues);
+    model.drops_allowed = 1;
+    set_list(all, 0, queues);
+    tm.deq_set = all;
+    tm.deq_pattern = PAT_QUIET;
+    tm.deq_age = 9;
+    tm.deq_rate = 1000;
+    tm.enq_pattern = PAT_RANDOM;
+    tm.pkt_min = 1;
+    tm.pkt_max = 6;
+    tm.pkt_even = 0;
+    tm.min_gap = 0;
+    tm.backlog_limit = 4 * queues;
+    for (int round = 0; round < DEADLOCK_ROUNDS; round++) begin
+      all.shuffle();
+      tm.enq_set.delete();
+      for (int i = 0; i < queues / 4; i++)
+        tm.enq_set.push_back(all[i]);
+      tm.enq_rate = $urandom_range(1000, 600);
+      cycles(DEADLOCK_PERIOD);
+      if ($urandom_range(2) == 0) begin
+        tm.enq_rate = 0;
+        cycles($urandom_range(30, 1));
+      end
+    end
+    $display("note cycle %0d: %s, %0d arrivals, %0d departures, %0d drops, worst request-to-cell %0d cycles", cycle,
+             stage, model.arrivals_total, model.departures_total, model.drops_total, model.latency_max);
+    drain(20000);
+    quiet_check(stage);
+  endtask
+
+  // A queue with a full block waiting for writeback behind a full write
+  // output, and one cell in its tail, has cell 0 asked for. The miss closes
+  // the tail behind the full block, and the half block is deferred until
+  // the block is fetched and cell 0 has left.
+  task automatic deferred_behind(input int queue, input int cells, input int helpers);
+    longint count;
+    hbm.wr_rate = 0;
+    count = model.departures_total;
+    for (int other = 0; other < 5; other++)
+      enqueue_packet(helpers + other, 2, 1);
+    enqueue_packet(queue, cells, 1);
+    wait_scripts(100);
+    cycles(12);
+    tm.deq_script.push_back(queue);
+    cycles(100);
+    hbm.wr_rate = 1000;
+    wait_departures(count + 1, 2000);
+    cycles(100);
+  endtask
+
+  // Eight lists hold a relinked half block behind a fetched block, so that
+  // RELINK_CAP half blocks are on head lists. The half blocks of two more
+  // queues are then due with their lists busy, so their relinks wait, and
+  // two more blocks of each are written behind them. Blocks of queues whose
+  // lookahead is already fetched then wait in the writeback FIFO, and a
+  // one-cell tail of another queue is asked for, with every other cell
+  // after it.
+  localparam int CAP_FIRST   = 540;
+  localparam int CAP_HELPERS = 550;
+  localparam int CAP_LAST    = 600;
+  localparam int CAP_BLOCKS  = 8;
+
+  task automatic deadlock_relink_cap();
+    stage = "relinks held at RELINK_CAP, then a one-cell tail asked for";
+    hbm.rd_rate = 1000;
+    for (int q = CAP_FIRST; q < CAP_FIRST + 10; q++)
+      deferred_behind(q, 3, CAP_HELPERS + 5 * (q - CAP_FIRST));
+    for (int q = CAP_LAST + 1; q < CAP_LAST + 1 + CAP_BLOCKS; q++)
+      enqueue_packet(q, 4, 1);
+    wait_scripts(100);
+    cycles(300);
+    enqueue_packet(CAP_FIRST + 8, 4, 1);
+    enqueue_packet(CAP_FIRST + 9, 4, 1);
+    wait_scripts(100);
+    cycles(200);
+    for (int q = CAP_LAST + 1; q < CAP_LAST + 1 + CAP_BLOCKS; q++)
+      enqueue_packet(q, 2, 1);
+    enqueue_packet(CAP_LAST, 1, 1);
+    wait_scripts(100);
+    cycles(12);
+    tm.deq_script.push_back(CAP_LAST);
+    cycles(20);
+    for (int q = CAP_FIRST; q < CAP_LAST + 1 + CAP_BLOCKS; q++)
+      repeat (model.avail[q])
+        tm.deq_script.push_back(q);
+    hbm_random();
+    drain(8000);
+    quiet_check(stage);
+  endtask
+
+  // Nine queues each have a half block deferred behind six full blocks,
+  // with only cell 0 asked for. The first eight take every defer entry, and
+  // the ninth half block waits at the head of the writeback FIFO with its
+  // ring not empty. A one-cell tail of another queue is then asked for,
+  // and every other cell after it.
+  localparam int DEFER_FIRST   = 870;
+  localparam int DEFER_HELPERS = 700;
+  localparam int DEFER_LAST    = 960;
+
+  task automatic deadlock_defers_full();
+    stage = "every defer entry held, then a one-cell tail asked for";
+    hbm.rd_rate = 1000;
+    for (int q = DEFER_FIRST; q < DEFER_FIRST + 9; q++)
+      deferred_behind(q, 13, DEFER_HELPERS + 5 * (q - DEFER_FIRST));
+    enqueue_packet(DEFER_LAST, 1, 1);
+    wait_scripts(100);
+    cycles(12);
+    tm.deq_script.push_back(DEFER_LAST);
+    cycles(20);
+    for (int q = DEFER_FIRST; q < DEFER_FIRST + 9; q++)
+      repeat (model.avail[q])
+        tm.deq_script.push_back(q);
+    hbm_random();
+    drain(8000);
+    quiet_check(stage);
+  endtask
+
+  task automatic test_deadlock();
+    string part;
+    int    wait_limit;
+    if (!$value$plusargs("deadlock_part=%s", part))
+      part = "all";
+    if (!$value$plusargs("deadlock_wait=%d", wait_limit))
+      wait_limit = DEADLOCK_WAIT;
+    model.request_timeout = wait_limit;
+    if (part == "all" || part == "cap")
+      deadlock_relink_cap();
+    if (part == "all" || part == "defers")
+      deadlock_defers_full();
+    if (part == "all" || part == "random") begin
+      hbm_random();
+      deadlock_random(300);
+      deadlock_random(QUEUES);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Response beats with the tag of a read that has ended
+  // ---------------------------------------------------------------------------
+  // One credit, so one read. Its response comes with tag T, and the credit
+  // it frees is kept back, so no read can take T again. A two-beat response
+  // with T then follows its last beat after d cycles. It must be dropped
+  // with ERROR[3] set, and both cells of the block must leave with their
+  // own data. +stray_delay=D runs d = D alone.
+  localparam int STRAY_FIRST = 1;
+  localparam int STRAY_LAST  = 6;
+  localparam int STRAY_QUEUE = 300;
+
+  task automatic test_stray_beats();
+    logic [31:0] error;
+    bit          ok;
+    int          pool;
+    int          first;
+    int          last;
+    int          queue;
+    int          tag;
+    longint      start;
+    longint      count;
+    if ($value$plusargs("stray_delay=%d", first))
+      last = first;
+    else begin
+      first = STRAY_FIRST;
+      last = STRAY_LAST;
+    end
+    pool = hbm.credit_pool;
+    restart(1);
+    hbm.wr_rate = 1000;
+    hbm.rd_rate = 1000;
+    hbm.latency_min = 20;
+    hbm.latency_max = 20;
+    for (int d = first; d <= last; d++) begin
+      stage = $sformatf("stray beats %0d cycles after the last beat", d);
+      queue = STRAY_QUEUE + d;
+      reg_write_word(REG_ERROR, 32'hF);
+      enqueue_packet(queue, 2, 1);
+      wait_scripts(100);
+      start = cycle;
+      while (hbm.reads.size() == 0) begin
+        @(negedge clk);
+        if (cycle - start > 500)
+          fail($sformatf("%s: the block of queue %0d was not read", stage, queue));
+      end
+      tag = int'(hbm.reads[0].tag);
+      hbm.credits_hold = 1;
+      hbm.stray_tag = 6'(tag);
+      hbm.stray_delay = d;
+      hbm.stray_data = {tm.make_cell(queue, 20'hFFFFF), tm.make_cell(queue, 20'hFFFFE)};
+      hbm.stray_armed = 1;
+      count = hbm.strays_sent;
+      while (hbm.strays_sent == count) begin
+        @(negedge clk);
+        if (cycle - start > 500)
+          fail($sformatf("%s: the stray response was not sent", stage));
+      end
+      cycles(30);
+      reg_read(REG_ERROR, error, ok);
+      if (ok && !error[3])
+        defer_fail($sformatf("%s: ERROR[3] clear after two beats with tag %0d, whose read had ended", stage, tag));
+      count = model.departures_total;
+      repeat (2)
+        tm.deq_script.push_back(queue);
+      wait_departures(count + 2, 500);
+      hbm.credits_hold = 0;
+      while (!hbm.idle())
+        @(negedge clk);
+    end
+    reg_write_word(REG_ERROR, 32'h8);
+    quiet_check("stray beats");
+    restart(pool);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Arrivals and fills of one bank pair
+  // ---------------------------------------------------------------------------
+  // From reset allocation k takes a block of pair k mod 6. Queues 0 to 899
+  // open tails of pair q mod 6, the 150 queues of pair 0 complete theirs,
+  // and 636 two-cell packets on those queues use up the blocks never taken,
+  // so the pair 0 blocks freed by the writeback are next in the free list.
+  // No credit is given until one cell of each of the 150 queues arrives, one
+  // a cycle, and each arrival and each fetch of those queues then takes a
+  // pair 0 block. Every cell must leave with its data and ERROR[0] stay clear.
+  localparam int PAIR_OPEN    = 900;
+  localparam int PAIR_STRIDE  = 6;
+  localparam int PAIR_PACKETS = BLOCKS - PAIR_OPEN;
+
+  task automatic test_pair_fills();
+    logic [31:0] error;
+    bit          ok;
+    int          pool;
+    int          queues;
+    longint      start;
+    pool = hbm.credit_pool;
+    hbm.credits_hold = 1;
+    restart(64);
+    hbm.wr_rate = 1000;
+    hbm.rd_rate = 1000;
+    hbm.latency_min = 40;
+    hbm.latency_max = 40;
+    queues = PAIR_OPEN / PAIR_STRIDE;
+
+    stage = "bank pair fills, tails of every pair";
+    for (int q = 0; q < PAIR_OPEN; q++)
+      tm.enq_script.push_back('{1, 10'(q), 0});
+    for (int q = 0; q < PAIR_OPEN; q += PAIR_STRIDE)
+      tm.enq_script.push_back('{1, 10'(q), 1});
+    for (int i = 0; i < PAIR_PACKETS; i++) begin
+      tm.enq_script.push_back('{1, 10'(PAIR_STRIDE * (i % queues)), 0});
+      tm.enq_script.push_back('{1, 10'(PAIR_STRIDE * (i % queues)), 1});
+    end
+    wait_scripts(4000);
+    start = cycle;
+    while (hbm.blocks_written < queues + PAIR_PACKETS || hbm_wr_valid) begin
+      @(negedge clk);
+      if (cycle - start > 2000)
+        fail($sformatf("%s: %0d blocks written, expected %0d", stage, hbm.blocks_written, queues + PAIR_PACKETS));
+    end
+    cycles(20);
+
+    stage = "bank pair fills, arrivals and fills of pair 0";
+    hbm.credits_hold = 0;
+    for (int q = 0; q < PAIR_OPEN; q += PAIR_STRIDE)
+      tm.enq_script.push_back('{1, 10'(q), 1});
+    wait_scripts(200);
+    cycles(400);
+    reg_read(REG_ERROR, error, ok);
+    if (ok && error[0])
+      defer_fail($sformatf("%s: ERROR[0] set", stage));
+    drain(12000);
+    quiet_check("arrivals and fills of one bank pair");
+    restart(pool);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One-cell tails asked for under line-rate arrivals
+  // ---------------------------------------------------------------------------
+  // Queues 200 to 205 each hold one cell in an open tail. One cell a cycle
+  // then arrives, round robin over queues 600 to 899 in 3-cell packets, and
+  // the six tails are asked for at once. Every request must be answered
+  // while the arrivals go on, each within TAIL_WAIT cycles of becoming the
+  // oldest.
+  localparam int TAIL_FIRST = 200;
+  localparam int TAIL_COUNT = 6;
+  localparam int TAIL_WAIT  = 300;
+
+  task automatic test_tails_under_load();
+    longint count;
+    stage = "one-cell tails under line-rate arrivals";
+    hbm.wr_rate = 1000;
+    hbm.rd_rate = 1000;
+    for (int q = TAIL_FIRST; q < TAIL_FIRST + TAIL_COUNT; q++)
+      enqueue_packet(q, 1, 1);
+    wait_scripts(100);
+    cycles(12);
+    set_list(tm.enq_set, 600, 300);
+    tm.enq_pattern = PAT_ROUND;
+    tm.pkt_min = 3;
+    tm.pkt_max = 3;
+    tm.pkt_even = 0;
+    tm.min_gap = 0;
+    tm.backlog_limit = 1_000_000;
+    tm.enq_rate = 1000;
+    cycles(20);
+    model.head_timeout = TAIL_WAIT;
+    count = model.departures_total;
+    for (int q = TAIL_FIRST; q < TAIL_FIRST + TAIL_COUNT; q++)
+      tm.deq_script.push_back(q);
+    wait_departures(count + TAIL_COUNT, TAIL_COUNT * TAIL_WAIT);
+    $display("note cycle %0d: %s, all %0d answered, the last %0d cycles after its request", cycle, stage, TAIL_COUNT,
+             model.last_latency);
+    model.head_timeout = 0;
+    tm.enq_rate = 0;
+    hbm_random();
+    drain(8000);
+    quiet_check("one-cell tails under line-rate arrivals");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Line rate in both directions
+  // ---------------------------------------------------------------------------
+  // From reset one cell arrives every cycle, round robin over LINE_QUEUES
+  // queues spread over the queue numbers in 8-cell packets. From
+  // LINE_REQUESTS cycles on, one request a cycle goes to the queue whose
+  // next cell is oldest (+line_order=aged: a random queue whose next cell
+  // is at least 1,000 cycles old). The HBM takes every beat and read and
+  // answers after 40 cycles, with 64 credits. The writeback must take one
+  // block every two cycles over the window, less LINE_SLACK blocks for the
+  // writeback FIFO's fill at its ends, and no cell may be dropped.
+  localparam int LINE_QUEUES   = 128;
+  localparam int LINE_REQUESTS = 6000;
+  localparam int LINE_START    = 9300;
+  localparam int LINE_WINDOW   = 5000;
+  localparam int LINE_SLACK    = 4;
+
+  task automatic test_line_rate();
+    string  order;
+    int     queues;
+    int     requests;
+    int     start;
+    int     window;
+    int     pool;
+    longint arrivals;
+    longint departures;
+    longint writes;
+    longint reads;
+    longint written;
+    longint slow;
+    if (!$value$plusargs("line_queues=%d", queues))
+      queues = LINE_QUEUES;
+    if (!$value$plusargs("line_order=%s", order))
+      order = "oldest";
+    if (!$value$plusargs("line_requests=%d", requests))
+      requests = LINE_REQUESTS;
+    if (!$value$plusargs("line_start=%d", start))
+      start = LINE_START;
+    if (!$value$plusargs("line_window=%d", window))
+      window = LINE_WINDOW;
+    stage = $sformatf("line rate over %0d queues, %s first", queues, order);
+    pool = hbm.credit_pool;
+    restart(64);
+    hbm.wr_rate = 1000;
+    hbm.rd_rate = 1000;
+    hbm.latency_min = 40;
+    hbm.latency_max = 40;
+    tm.enq_set.delete();
+    for (int i = 0; i < queues; i++)
+      tm.enq_set.push_back(i * (QUEUES / queues));
+    tm.deq_set = tm.enq_set;
+    tm.enq_pattern = PAT_ROUND;
+    tm.deq_pattern = (order == "aged") ? PAT_AGED : PAT_OLDEST;
+    tm.deq_age = 1000;
+    tm.pkt_min = 8;
+    tm.pkt_max = 8;
+    tm.pkt_even = 0;
+    tm.min_gap = 0;
+    tm.backlog_limit = 1_000_000;
+    tm.enq_rate = 1000;
+    cycles(requests);
+    tm.deq_rate = 1000;
+    cycles(start - requests);
+
+    arrivals = model.arrivals_total;
+    departures = model.departures_total;
+    writes = hbm.blocks_written;
+    reads = hbm.reads_accepted;
+    slow = model.slow_count;
+    rd_idle = 0;
+    wr_idle = 0;
+    window_watch = 1;
+    cycles(window);
+    window_watch = 0;
+    written = hbm.blocks_written - writes;
+    $display("note: %s, cycles %0d to %0d of the load: hbm_rd_valid low %0d cycles, hbm_wr_valid low %0d cycles, %0d requests took over 8 cycles",
+             stage, start, start + window, rd_idle, wr_idle, model.slow_count - slow);
+    $display("FIGURE line_rate_enq_cells_per_cycle %0.4f", real'(model.arrivals_total - arrivals) / window);
+    $display("FIGURE line_rate_deq_cells_per_cycle %0.4f", real'(model.departures_total - departures) / window);
+    $display("FIGURE line_rate_wb_blocks_per_cycle %0.4f", real'(written) / window);
+    $display("FIGURE line_rate_pf_blocks_per_cycle %0.4f", real'(hbm.reads_accepted - reads) / window);
+    if (written < window / 2 - LINE_SLACK)
+      defer_fail($sformatf("%s: %0d blocks written in %0d cycles (%0.4f a cycle), below one every two cycles",
+                           stage, written, window, real'(written) / window));
+    traffic_off();
+    restart(pool);
+    cycles(100);
+    quiet_check(stage);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
   task automatic run_test(input string name);
@@ -2300,6 +2877,7 @@ module htc_tb;
       "sweep":                                        budget = 100_000;
       "registers":                                    budget = 40_000;
       "reset_clk", "reset_reg", "reset_both":         budget = 30_000;
+      "line_rate":                                    budget = 120_000;
       default:                                        budget = 50_000;
     endcase
     watchdog_limit = cycle + budget;
@@ -2320,6 +2898,12 @@ module htc_tb;
       "cache":      test_cache();
       "ring":       test_ring();
       "hotspot":    test_hotspot();
+      "drop_latency":    test_drop_latency();
+      "deadlock":        test_deadlock();
+      "stray_beats":     test_stray_beats();
+      "line_rate":       test_line_rate();
+      "pair_fills":      test_pair_fills();
+      "tails_under_load": test_tails_under_load();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -23,6 +23,9 @@ module htc_tm (
   localparam int PAT_ROUND  = 1;
   localparam int PAT_BURST  = 2;
   localparam int PAT_PAIRS  = 3;
+  localparam int PAT_OLDEST = 4;
+  localparam int PAT_AGED   = 5;
+  localparam int PAT_QUIET  = 6;
 
   typedef struct {
     bit         valid;
@@ -45,6 +48,10 @@ module htc_tm (
   int        deq_pattern = PAT_RANDOM;
   int        deq_set [$];
   int        deq_limit = DEQ_OUTSTANDING;
+
+  // PAT_AGED asks only for a next cell at least this old, PAT_QUIET half
+  // the time only for a queue with no arrival in the last deq_age cycles
+  int        deq_age = 1000;
 
   // Generated arrivals pause while the block holds this many cells, as a
   // traffic manager does once its own queues run short
@@ -216,11 +223,54 @@ module htc_tm (
     return -1;
   endfunction
 
+  // Queue whose next unrequested cell arrived first
+  function automatic int scan_oldest();
+    int     count;
+    int     qid;
+    int     best;
+    longint first;
+    count = set_size(deq_set);
+    best = -1;
+    first = 0;
+    for (int i = 0; i < count; i++) begin
+      qid = set_item(deq_set, i);
+      if (model.avail[qid] > 0 && (best < 0 || model.cells[qid][model.requested[qid]].arrival < first)) begin
+        best = qid;
+        first = model.cells[qid][model.requested[qid]].arrival;
+      end
+    end
+    return best;
+  endfunction
+
+  // Random queue whose next cell, or whose youngest cell, is old enough
+  function automatic int scan_aged(input bit youngest);
+    int count;
+    int start;
+    int qid;
+    count = set_size(deq_set);
+    start = $urandom_range(count - 1);
+    for (int i = 0; i < count; i++) begin
+      qid = set_item(deq_set, start + i);
+      if (model.avail[qid] > 0) begin
+        if (youngest ? cycle - model.last_arrival[qid] >= deq_age
+                     : cycle - model.cells[qid][model.requested[qid]].arrival >= deq_age)
+          return qid;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic int pick_dequeue();
     int qid;
     if (model.total_avail == 0)
       return -1;
     case (deq_pattern)
+      PAT_OLDEST:
+        return scan_oldest();
+      PAT_AGED:
+        return scan_aged(0);
+      PAT_QUIET:
+        return $urandom_range(1) ? scan_aged(1) : scan($urandom_range(set_size(deq_set) - 1), 1);
       PAT_ROUND:
         return scan(deq_pointer, 1);
       PAT_PAIRS: begin
