@@ -40,8 +40,9 @@ ci-mutants-top:
 # Bench tests outside the design description's runs
 # -----------------------------------------------------------------------------
 # The bench of designs/htc.json built as the sign-off command builds it, and
-# each test below run alone with the sign-off's first seed. Every run's last
-# line is printed, and the target fails unless each one is BENCH PASS.
+# each test below run alone with the sign-off's first seed. Each run's
+# BENCH PASS, or its first failure, is printed, and the target fails unless
+# every run passes.
 # line_rate also takes +line_queues=N, +line_order=aged, +line_start=C and
 # +line_window=C, stray_beats +stray_delay=D and deadlock
 # +deadlock_part=cap, defers or random.
@@ -59,6 +60,6 @@ bench-tests:
 	@cd $(ROOT) && status=0; for test in $(BENCH_TESTS); do \
 	  $(BENCH_OUT)/obj/bench +verilator+seed+1 +test=$$test $(BENCH_ARGS) +period_ns=1.176 > $(BENCH_OUT)/$$test.log 2>&1; \
 	  last=$$(grep -v '^- \|^$$' $(BENCH_OUT)/$$test.log | tail -1); \
-	  echo "$$test: $$last"; \
-	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "$$test: $$last"; \
+	  else echo "$$test: $$(grep -m1 'BENCH FAIL\|%Error' $(BENCH_OUT)/$$test.log)"; status=1; fi; \
 	done; exit $$status
