@@ -537,51 +537,37 @@ module htc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Sustained workload: throughput window with ready always high
+  // Sustained workload: line rate over the fewest queues allowed
   // ---------------------------------------------------------------------------
+  // The load of test line_rate over 16 queues, the fewest over which the
+  // specification's Throughput section allows line-rate departures, with
+  // the requests spread evenly (oldest next cell first). The window starts
+  // once every ring holds a backlog, and the run fails below the figures
+  // that it states.
+  localparam int  WORKLOAD_QUEUES   = 16;
+  localparam int  WORKLOAD_REQUESTS = 1500;
+  localparam int  WORKLOAD_START    = 3000;
+  localparam int  WORKLOAD_WINDOW   = 5000;
+  localparam real WORKLOAD_DEQ      = 0.66;
+  localparam real WORKLOAD_WB       = 0.49;
+  localparam real WORKLOAD_PF       = 0.33;
+
   task automatic test_workload();
-    longint arrivals;
-    longint departures;
-    longint writes;
-    longint reads;
-    longint slow;
-    int     window;
-    window = 2000;
-    hbm.wr_rate = 1000;
-    hbm.rd_rate = 1000;
-    hbm.latency_min = 40;
-    hbm.latency_max = 40;
-    set_list(tm.enq_set, 0, 64);
-    set_list(tm.deq_set, 0, 64);
-    tm.enq_pattern = PAT_BURST;
-    tm.pkt_min = 2;
-    tm.pkt_max = 8;
-    tm.pkt_even = 1;
-    tm.enq_rate = 1000;
-    cycles(800);
-
-    tm.deq_pattern = PAT_PAIRS;
-    tm.deq_rate = 1000;
-    cycles(600);
-
-    arrivals = model.arrivals_total;
-    departures = model.departures_total;
-    writes = hbm.blocks_written;
-    reads = hbm.reads_accepted;
-    window_watch = 1;
-    cycles(window);
-    window_watch = 0;
-    $display("note: in the window hbm_rd_valid was low %0d cycles, hbm_wr_valid low %0d cycles, %0d requests took over 8 cycles",
-             rd_idle, wr_idle, model.slow_count - slow);
-    figures.push_back($sformatf("FIGURE enq_cells_per_cycle %0.4f", real'(model.arrivals_total - arrivals) / window));
-    figures.push_back($sformatf("FIGURE deq_cells_per_cycle %0.4f", real'(model.departures_total - departures) / window));
-    figures.push_back($sformatf("FIGURE wb_blocks_per_cycle %0.4f", real'(hbm.blocks_written - writes) / window));
-    figures.push_back($sformatf("FIGURE pf_blocks_per_cycle %0.4f", real'(hbm.reads_accepted - reads) / window));
-
-    // Random ready again for the tail of the run
-    hbm_random();
-    cycles(400);
-    drain(8000);
+    real enq;
+    real deq;
+    real wb;
+    real pf;
+    stage = "workload";
+    line_load(WORKLOAD_QUEUES, "oldest", WORKLOAD_REQUESTS, WORKLOAD_START, WORKLOAD_WINDOW, enq, deq, wb, pf);
+    figures.push_back($sformatf("FIGURE enq_cells_per_cycle %0.4f", enq));
+    figures.push_back($sformatf("FIGURE deq_cells_per_cycle %0.4f", deq));
+    figures.push_back($sformatf("FIGURE wb_blocks_per_cycle %0.4f", wb));
+    figures.push_back($sformatf("FIGURE pf_blocks_per_cycle %0.4f", pf));
+    if (enq < 1.0 || deq < WORKLOAD_DEQ || wb < WORKLOAD_WB || pf < WORKLOAD_PF)
+      defer_fail($sformatf("workload: %0.4f cells in, %0.4f out, %0.4f blocks written and %0.4f fetched a cycle, below 1.0, %0.2f, %0.2f and %0.2f",
+                           enq, deq, wb, pf, WORKLOAD_DEQ, WORKLOAD_WB, WORKLOAD_PF));
+    restart(64);
+    cycles(100);
     quiet_check("workload");
   endtask
 
@@ -2790,31 +2776,14 @@ module htc_tb;
   localparam int LINE_WINDOW   = 5000;
   localparam int LINE_SLACK    = 4;
 
-  task automatic test_line_rate();
-    string  order;
-    int     queues;
-    int     requests;
-    int     start;
-    int     window;
-    int     pool;
+  // Runs the load from reset and gives the figures of its window
+  task automatic line_load(input int queues, input string order, input int requests, input int start,
+                           input int window, output real enq, output real deq, output real wb, output real pf);
     longint arrivals;
     longint departures;
     longint writes;
     longint reads;
-    longint written;
     longint slow;
-    if (!$value$plusargs("line_queues=%d", queues))
-      queues = LINE_QUEUES;
-    if (!$value$plusargs("line_order=%s", order))
-      order = "oldest";
-    if (!$value$plusargs("line_requests=%d", requests))
-      requests = LINE_REQUESTS;
-    if (!$value$plusargs("line_start=%d", start))
-      start = LINE_START;
-    if (!$value$plusargs("line_window=%d", window))
-      window = LINE_WINDOW;
-    stage = $sformatf("line rate over %0d queues, %s first", queues, order);
-    pool = hbm.credit_pool;
     restart(64);
     hbm.wr_rate = 1000;
     hbm.rd_rate = 1000;
@@ -2847,17 +2816,46 @@ module htc_tb;
     window_watch = 1;
     cycles(window);
     window_watch = 0;
-    written = hbm.blocks_written - writes;
+    enq = real'(model.arrivals_total - arrivals) / window;
+    deq = real'(model.departures_total - departures) / window;
+    wb = real'(hbm.blocks_written - writes) / window;
+    pf = real'(hbm.reads_accepted - reads) / window;
     $display("note: %s, cycles %0d to %0d of the load: hbm_rd_valid low %0d cycles, hbm_wr_valid low %0d cycles, %0d requests took over 8 cycles",
              stage, start, start + window, rd_idle, wr_idle, model.slow_count - slow);
-    $display("FIGURE line_rate_enq_cells_per_cycle %0.4f", real'(model.arrivals_total - arrivals) / window);
-    $display("FIGURE line_rate_deq_cells_per_cycle %0.4f", real'(model.departures_total - departures) / window);
-    $display("FIGURE line_rate_wb_blocks_per_cycle %0.4f", real'(written) / window);
-    $display("FIGURE line_rate_pf_blocks_per_cycle %0.4f", real'(hbm.reads_accepted - reads) / window);
-    if (written < window / 2 - LINE_SLACK)
-      defer_fail($sformatf("%s: %0d blocks written in %0d cycles (%0.4f a cycle), below one every two cycles",
-                           stage, written, window, real'(written) / window));
     traffic_off();
+  endtask
+
+  task automatic test_line_rate();
+    string order;
+    int    queues;
+    int    requests;
+    int    start;
+    int    window;
+    int    pool;
+    real   enq;
+    real   deq;
+    real   wb;
+    real   pf;
+    if (!$value$plusargs("line_queues=%d", queues))
+      queues = LINE_QUEUES;
+    if (!$value$plusargs("line_order=%s", order))
+      order = "oldest";
+    if (!$value$plusargs("line_requests=%d", requests))
+      requests = LINE_REQUESTS;
+    if (!$value$plusargs("line_start=%d", start))
+      start = LINE_START;
+    if (!$value$plusargs("line_window=%d", window))
+      window = LINE_WINDOW;
+    stage = $sformatf("line rate over %0d queues, %s first", queues, order);
+    pool = hbm.credit_pool;
+    line_load(queues, order, requests, start, window, enq, deq, wb, pf);
+    $display("FIGURE line_rate_enq_cells_per_cycle %0.4f", enq);
+    $display("FIGURE line_rate_deq_cells_per_cycle %0.4f", deq);
+    $display("FIGURE line_rate_wb_blocks_per_cycle %0.4f", wb);
+    $display("FIGURE line_rate_pf_blocks_per_cycle %0.4f", pf);
+    if (int'(wb * window) < window / 2 - LINE_SLACK)
+      defer_fail($sformatf("%s: %0d blocks written in %0d cycles (%0.4f a cycle), below one every two cycles",
+                           stage, int'(wb * window), window, wb));
     restart(pool);
     cycles(100);
     quiet_check(stage);
