@@ -2328,9 +2328,11 @@ module htc_tb;
     int     reached;
     bit     dropped [2];
     longint count;
+    longint drops;
     model.drops_allowed = 1;
     model.drop_latency = DROP_LATENCY;
     model.clear_drop_histogram();
+    drops = model.drops_total;
     hbm.wr_rate = 1000;
     hbm.rd_rate = 1000;
 
@@ -2413,10 +2415,11 @@ module htc_tb;
       end
     if (reached == 0)
       defer_fail($sformatf("%s: no offset gave a drop and then a new block", stage));
-    $display("note cycle %0d: drop latency, %0d drops: %s", cycle, model.drops_total, model.drop_histogram());
+    drops = model.drops_total - drops;
+    $display("note cycle %0d: drop latency, %0d drops: %s", cycle, drops, model.drop_histogram());
     if (model.drop_off_latency > 0)
       defer_fail($sformatf("drop latency: %0d of %0d drops not reported %0d cycles after their enq_valid (%s)",
-                           model.drop_off_latency, model.drops_total, DROP_LATENCY, model.drop_histogram()));
+                           model.drop_off_latency, drops, DROP_LATENCY, model.drop_histogram()));
 
     // The last close's request waits behind the whole writeback FIFO
     stage = "drop latency, drain";
