@@ -1204,3 +1204,6 @@ Records
   covering slice abstract tried again for the detailed route and
   withdrawn, and the tree's setup repair that took the HB delay cells as
   buffers.
+- 2026-12-27-line-rate.rst: dequeue, writeback and prefetch at line
+  rate over 16 to 256 queues, asked in turn and at random, and the load
+  that run workload now measures.
