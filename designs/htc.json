@@ -43,13 +43,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency+stray_beats",
       "+test=registers",
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=closes",
-      "+test=drops",
+      "+test=drops+drop_latency",
       "+test=sweep",
       "+test=cache",
       "+test=ring",

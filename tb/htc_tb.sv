@@ -2427,7 +2427,6 @@ module htc_tb;
     hbm.wr_budget = -1;
     hbm.wr_rate = 1000;
     drain(12000);
-    model.drop_latency = -1;
     quiet_check("drop latency");
   endtask
 
@@ -2884,6 +2883,7 @@ module htc_tb;
     watchdog_limit = cycle + budget;
     model.drops_allowed = 0;
     model.request_timeout = 4000;
+    model.drop_latency = DROP_LATENCY;
     hbm_random();
     traffic_off();
     case (name)
