@@ -157,6 +157,7 @@ module htc (
 
   logic        close_valid;
   logic [9:0]  close_qid;
+  logic [9:0]  close_reserved;
   logic        close_idle;
   logic        enq_alloc;
   logic        enq_alloc_available;
@@ -185,6 +186,7 @@ module htc (
     .enq_drop_qid        (enq_drop_qid),
     .close_valid         (close_valid),
     .close_qid           (close_qid),
+    .close_reserved      (close_reserved),
     .close_idle          (close_idle),
     .enq_alloc           (enq_alloc),
     .enq_alloc_available (enq_alloc_available),
@@ -266,7 +268,6 @@ module htc (
   logic [10:0] pf_alloc_block;
   logic        dq_free_valid;
   logic [10:0] dq_free_block;
-  logic        half_free_valid;
 
   htc_free_list u_free_list (
     .clk                 (clk),
@@ -393,7 +394,6 @@ module htc (
     .link_write_valid   (link_write_valid),
     .link_write_block   (link_write_block),
     .link_write_next    (link_write_next),
-    .half_free_valid    (half_free_valid),
     .block_init_valid   (block_init_valid),
     .block_init_block   (block_init_block),
     .block_init_relink  (block_init_relink),
@@ -415,7 +415,8 @@ module htc (
     .close_request_qid  (close_request_qid),
     .close_busy         (close_busy),
     .close_valid        (close_valid),
-    .close_qid          (close_qid)
+    .close_qid          (close_qid),
+    .close_reserved     (close_reserved)
   );
 
   logic        fill_cmd_valid;
@@ -480,7 +481,6 @@ module htc (
     .departure_hold         (departure_hold),
     .dq_free_valid          (dq_free_valid),
     .dq_free_block          (dq_free_block),
-    .half_free_valid        (half_free_valid),
     .dep_valid              (dep_valid),
     .dep_qid                (dep_qid),
     .dep_count              (dep_count),

@@ -24,7 +24,6 @@ module htc_dequeue #(
 
   output logic          dq_free_valid,
   output logic [10:0]   dq_free_block,
-  output logic          half_free_valid,
 
   output logic          dep_valid,
   output logic [9:0]    dep_qid,
@@ -1091,8 +1090,9 @@ module htc_dequeue #(
   // The oldest request starves when its queue has no block on its list and
   // none on the way. D3 always holds the oldest request, so one close
   // request is sent for it until it departs. The ring passes a close on
-  // only while the queue holds nothing in HBM, in a write or in the defer
-  // store.
+  // only while the queue holds nothing in HBM or in a write, and the
+  // enqueue executes it only while nothing of the queue waits for
+  // writeback.
   logic        starve_valid;
   logic [9:0]  starve_qid;
   logic        starve_now;
@@ -1209,15 +1209,21 @@ module htc_dequeue #(
           if (window_elig && look2_ptr[3:0] == 4'(i)) begin
             elig_marked[i] <= 1'b1;
           end
-          if ((window_close && close_index == 4'(i)) || (own_close && head_ptr[3:0] == 4'(i))) begin
-            close_marked[i] <= 1'b1;
-          end
+          // A close that the enqueue refused, because blocks of the queue
+          // were ahead of its tail, is sent again once a block has come to
+          // the list and the list is found empty again
           if (push_seen_valid && push_seen_qid == fifo_qid[i]) begin
-            empty_seen[i]  <= 1'b0;
-            empty_twice[i] <= 1'b0;
-          end else if (look_found && look2_ptr[3:0] == 4'(i)) begin
-            empty_seen[i]  <= 1'b1;
-            empty_twice[i] <= empty_seen[i];
+            close_marked[i] <= 1'b0;
+            empty_seen[i]   <= 1'b0;
+            empty_twice[i]  <= 1'b0;
+          end else begin
+            if ((window_close && close_index == 4'(i)) || (own_close && head_ptr[3:0] == 4'(i))) begin
+              close_marked[i] <= 1'b1;
+            end
+            if (look_found && look2_ptr[3:0] == 4'(i)) begin
+              empty_seen[i]  <= 1'b1;
+              empty_twice[i] <= empty_seen[i];
+            end
           end
         end
       end
@@ -1754,11 +1760,6 @@ module htc_dequeue #(
     dep_qid       <= d3_qid;
     dep_count     <= new_dep;
   end
-
-  // A consumed half block, taken from registers that hold the D3 head's
-  // half flag and the reclaim decision every cycle, to keep a load off the
-  // departure decision
-  assign half_free_valid = dq_free_valid & rewind_tail_half & ~rewind_ok;
 
   // ---------------------------------------------------------------------------
   // Departure command and delivery

@@ -21,6 +21,7 @@ module htc_enqueue (
 
   input  logic        close_valid,
   input  logic [9:0]  close_qid,
+  input  logic [9:0]  close_reserved,
   output logic        close_idle,
 
   // Allocation from free list port 0, cap from writeback
@@ -106,8 +107,11 @@ module htc_enqueue (
 
   logic       close_in_valid;
   logic [9:0] close_in_qid;
+  logic [9:0] close_in_reserved;
   logic [2:0] close_count;
   logic [9:0] close_entry [4];
+  logic [9:0] close_entry_reserved [4];
+  logic [3:0] close_same;
   logic       close_pending;
   logic       close_match;
   logic       close_push;
@@ -116,7 +120,8 @@ module htc_enqueue (
   logic       close_overflow;
 
   always_ff @(posedge clk) begin
-    close_in_qid <= close_qid;
+    close_in_qid      <= close_qid;
+    close_in_reserved <= close_reserved;
     if (rst) begin
       close_in_valid <= 1'b0;
     end else begin
@@ -124,11 +129,15 @@ module htc_enqueue (
     end
   end
 
-  // Requests for a queue already waiting are merged
+  // Requests for a queue already waiting are merged, and the entry takes the
+  // newer count, since a close checked against an older ring write index
+  // would be refused. An entry that leaves in this cycle has been read with
+  // its count already, so the request goes in as an entry of its own.
   always_comb begin
     close_match = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if ((3'(i) < close_count) & (close_entry[i] == close_in_qid)) begin
+      close_same[i] = (3'(i) < close_count) & ~(close_pop & (i == 0)) & (close_entry[i] == close_in_qid);
+      if (close_same[i]) begin
         close_match = 1'b1;
       end
     end
@@ -143,10 +152,15 @@ module htc_enqueue (
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (close_pop & (i < 3)) begin
-        close_entry[i] <= close_entry[(i + 1) % 4];
+        close_entry[i]          <= close_entry[(i + 1) % 4];
+        close_entry_reserved[i] <= close_entry_reserved[(i + 1) % 4];
+      end
+      if (close_in_valid & close_same[(i + 32'(close_pop)) % 4] & ((i < 3) | ~close_pop)) begin
+        close_entry_reserved[i] <= close_in_reserved;
       end
       if (close_push & (close_push_index == 3'(i))) begin
-        close_entry[i] <= close_in_qid;
+        close_entry[i]          <= close_in_qid;
+        close_entry_reserved[i] <= close_in_reserved;
       end
     end
     if (rst) begin
@@ -217,6 +231,7 @@ module htc_enqueue (
   logic [63:0] table_data;
   logic        e2_arrival;
   logic        e2_close;
+  logic [9:0]  e2_close_reserved;
   arrival_t    e2;
 
   htc_table_pair u_tail_table (
@@ -234,6 +249,7 @@ module htc_enqueue (
     e2.qid <= e1_qid;
     e2.eop <= e1_arrival.eop;
     e2.tag <= e1_arrival.tag;
+    e2_close_reserved <= close_entry_reserved[0];
     if (rst) begin
       e2_arrival <= 1'b0;
       e2_close   <= 1'b0;
@@ -338,8 +354,8 @@ module htc_enqueue (
   logic [7:0]  count_high;
   logic [7:0]  limit;
   logic        ring_full;
+  logic        close_go;
   logic        reserve;
-  logic        release_entry;
   logic [1:0]  next_low;
   logic        drop;
   logic        next_valid;
@@ -358,10 +374,16 @@ module htc_enqueue (
   assign enq_alloc = e2_arrival & ~dropping & ~tail_valid & enq_alloc_available & wb_cap_ok & ~ring_full;
   assign drop      = e2_arrival & (dropping | (~tail_valid & ~enq_alloc));
 
-  // A half block never takes a ring entry, so its close returns one
-  assign reserve       = enq_alloc;
-  assign release_entry = e2_close & tail_valid;
-  assign count_write   = e2_arrival | e2_close;
+  // A close makes a half block only while no completed block of the queue
+  // waits for writeback, which is when the reservation count is one past
+  // the ring write index that the close check read. The half block then
+  // relinks when it reaches the writeback slot. Otherwise the request's
+  // cell is in a block ahead of the tail, or its close comes again once
+  // those blocks have reached the list. A half block never takes a ring
+  // entry, so its close returns one.
+  assign close_go    = e2_close & tail_valid & ({count_high, count_low} == e2_close_reserved);
+  assign reserve     = enq_alloc;
+  assign count_write = e2_arrival | e2_close;
 
   always_comb begin
     next_low   = count_low;
@@ -371,7 +393,7 @@ module htc_enqueue (
       if (count_low == 2'b11) begin
         count_next = count_high + 8'd1;
       end
-    end else if (release_entry) begin
+    end else if (close_go) begin
       next_low = count_low - 2'd1;
       if (count_low == 2'b00) begin
         count_next = count_high - 8'd1;
@@ -388,12 +410,12 @@ module htc_enqueue (
     end else if (e2_arrival & ~tail_valid) begin
       next_valid = 1'b1;
       next_block = enq_alloc_block;
-    end else if (e2_arrival | e2_close) begin
+    end else if (e2_arrival | close_go) begin
       next_valid = 1'b0;
     end
   end
 
-  assign complete_valid = (e2_arrival & ~dropping & tail_valid) | (e2_close & tail_valid);
+  assign complete_valid = (e2_arrival & ~dropping & tail_valid) | close_go;
   assign complete_block = tail_block;
   assign complete_qid   = e2.qid;
   assign complete_half  = e2_close;

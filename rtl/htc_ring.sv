@@ -3,10 +3,8 @@
 // -----------------------------------------------------------------------------
 
 module htc_ring #(
-  parameter int DEFERS     = 8,
-  parameter int RELINK_CAP = 8,
-  parameter int WB_CAP     = 1031,
-  parameter int RECLAIMS   = 2
+  parameter int WB_CAP   = 1031,
+  parameter int RECLAIMS = 2
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -61,7 +59,6 @@ module htc_ring #(
   output logic          link_write_valid,
   output logic [10:0]   link_write_block,
   output logic [10:0]   link_write_next,
-  input  logic          half_free_valid,
   output logic          block_init_valid,
   output logic [10:0]   block_init_block,
   output logic          block_init_relink,
@@ -86,7 +83,8 @@ module htc_ring #(
   input  logic [9:0]    close_request_qid,
   output logic          close_busy,
   output logic          close_valid,
-  output logic [9:0]    close_qid
+  output logic [9:0]    close_qid,
+  output logic [9:0]    close_reserved
 );
 
   // Ring entry lane: {tail_relinked, hl_tail[10:0], R[9:0], W[9:0]}, pair
@@ -136,99 +134,6 @@ module htc_ring #(
   end
 
   // ---------------------------------------------------------------------------
-  // Defer store
-  // ---------------------------------------------------------------------------
-
-  // Each entry holds a closed half block whose ring still has older blocks
-  // to fetch, with the ring write index at its deferral. Later blocks of
-  // the queue are written or deferred behind it, and the prefetch of that
-  // queue stops at the held index until the block is relinked. Holding the
-  // writeback FIFO instead would tie every queue to this queue's
-  // departures, which can deadlock behind the in-order request FIFO. A half
-  // block still waits when every entry is taken. Entries of one queue
-  // relink in the order they were taken.
-  localparam int DW = $clog2(DEFERS);
-
-  logic [DEFERS-1:0]             defer_valid;
-  logic [DEFERS-1:0]             defer_ready;
-  logic [DEFERS-1:0][9:0]        defer_qid;
-  logic [DEFERS-1:0][10:0]       defer_block;
-  logic [DEFERS-1:0][9:0]        defer_index;
-  logic [DEFERS-1:0]             defer_older [DEFERS];
-  logic [DEFERS-1:0]             defer_same [DEFERS];
-  logic [DEFERS-1:0]             defer_first;
-
-  // Oldest entry of its queue. Entries of one queue are marked in flops when
-  // an entry is taken, which keeps the queue compares off the read address.
-  always_comb begin
-    for (int i = 0; i < DEFERS; i++) begin
-      defer_first[i] = defer_valid[i];
-      for (int j = 0; j < DEFERS; j++) begin
-        if (defer_valid[j] && defer_older[j][i] && defer_same[j][i]) begin
-          defer_first[i] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // Entry to retry: a ready one, else any when the writeback FIFO is idle.
-  // The entry's fields are read through the one-hot retry_pick, since the
-  // slot number as a select fanned out to every field bit of every entry.
-  logic          retry_found;
-  logic [DW-1:0] retry_slot;
-  logic          free_found;
-  logic [DW-1:0] free_slot;
-  logic [DEFERS-1:0]  retry_ready;
-  logic [DEFERS-1:0]  retry_idle;
-  (* keep *) logic [DEFERS-1:0] retry_pick;
-  logic [9:0]    retry_qid;
-  logic [10:0]   retry_block;
-  logic [9:0]    retry_index;
-  logic          retry_first;
-
-  always_comb begin
-    retry_ready = defer_valid & defer_ready;
-    retry_idle  = wbq_valid ? '0 : defer_valid;
-    retry_pick  = (retry_ready != '0) ? retry_ready & (~retry_ready + DEFERS'(1)) :
-                                        retry_idle & (~retry_idle + DEFERS'(1));
-    retry_qid   = '0;
-    retry_block = '0;
-    retry_index = '0;
-    retry_first = 1'b0;
-    for (int i = 0; i < DEFERS; i++) begin
-      retry_qid   = retry_qid | ({10{retry_pick[i]}} & defer_qid[i]);
-      retry_block = retry_block | ({11{retry_pick[i]}} & defer_block[i]);
-      retry_index = retry_index | ({10{retry_pick[i]}} & defer_index[i]);
-      retry_first = retry_first | (retry_pick[i] & defer_first[i]);
-    end
-  end
-
-  always_comb begin
-    retry_found = 1'b0;
-    retry_slot  = '0;
-    for (int i = DEFERS - 1; i >= 0; i--) begin
-      if (defer_valid[i] && !wbq_valid) begin
-        retry_found = 1'b1;
-        retry_slot  = DW'(i);
-      end
-    end
-    for (int i = DEFERS - 1; i >= 0; i--) begin
-      if (defer_valid[i] && defer_ready[i]) begin
-        retry_found = 1'b1;
-        retry_slot  = DW'(i);
-      end
-    end
-    free_found = 1'b0;
-    free_slot  = '0;
-    for (int i = DEFERS - 1; i >= 0; i--) begin
-      if (!defer_valid[i]) begin
-        free_found = 1'b1;
-        free_slot  = DW'(i);
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // R1 ring read
   // ---------------------------------------------------------------------------
 
@@ -243,9 +148,7 @@ module htc_ring #(
   logic       read_rewind;
   logic       read_close;
   logic       read_prefetch;
-  logic       defer_select;
   logic       read_writeback;
-  logic       read_defer;
   logic       r1_valid;
   logic [9:0] r1_qid;
 
@@ -257,29 +160,26 @@ module htc_ring #(
   assign read_probe     = (phase | side_next) & probe_pending & ~rewind_pending;
   assign read_close     = (phase | side_next) & close_pending & ~probe_pending & ~rewind_pending;
   assign read_prefetch  = phase & pick_hold_valid & ~close_pending & ~probe_pending & ~rewind_pending;
-  assign defer_select   = retry_found;
-  assign read_writeback = ~phase & ~side_next & init_done_read & wbq_valid & ~defer_select;
-  assign read_defer     = ~phase & ~side_next & init_done_read & defer_select;
-  assign r1_valid       = read_prefetch | read_writeback | read_defer | read_probe | read_rewind | read_close;
+  assign read_writeback = ~phase & ~side_next & init_done_read & wbq_valid;
+  assign r1_valid       = read_prefetch | read_writeback | read_probe | read_rewind | read_close;
   assign r1_qid         = read_probe    ? reclaim_victim :
                           read_rewind   ? rewind_victim :
                           read_close    ? close_pending_qid :
-                          read_prefetch ? pick_hold_qid :
-                          read_defer    ? retry_qid : wbq_qid;
+                          read_prefetch ? pick_hold_qid : wbq_qid;
 
-  // The same read as three candidate queues and their picks: a side op or
-  // the prefetch, a deferred block, and the writeback FIFO's head, which is
-  // also r1_qid when nothing reads. The ring table and the busy row take
-  // these in place of r1_qid, whose priority chain spread over the band.
+  // The same read as two candidate queues and their picks: a side op or
+  // the prefetch, and the writeback FIFO's head, which is also r1_qid when
+  // nothing reads. The ring table and the busy row take these in place of
+  // r1_qid, whose priority chain spread over the band.
   logic [9:0]      r1_side_qid;
-  logic [2:0]      r1_pick;
-  logic [2:0][9:0] r1_candidates;
+  logic [1:0]      r1_pick;
+  logic [1:0][9:0] r1_candidates;
 
   assign r1_side_qid   = rewind_pending ? rewind_victim :
                          probe_pending  ? reclaim_victim :
                          close_pending  ? close_pending_qid : pick_hold_qid;
-  assign r1_pick       = {read_writeback, read_defer, read_probe | read_rewind | read_close | read_prefetch};
-  assign r1_candidates = {wbq_qid, retry_qid, r1_side_qid};
+  assign r1_pick       = {read_writeback, read_probe | read_rewind | read_close | read_prefetch};
+  assign r1_candidates = {wbq_qid, r1_side_qid};
 
   // Busy flags change one cycle after their event, so the R1 lookup and
   // the R2 decision each add the events of the cycle before.
@@ -301,13 +201,13 @@ module htc_ring #(
   logic                   r2_clear_hit;
 
   // Candidate picks for the lookups, the writeback head by default
-  logic [2:0] r1_lookup_pick;
+  logic [1:0] r1_lookup_pick;
 
-  assign r1_lookup_pick = {~r1_pick[0] & ~r1_pick[1], r1_pick[1:0]};
+  assign r1_lookup_pick = {~r1_pick[0], r1_pick[0]};
 
   always_comb begin
     r1_row = '0;
-    for (int c = 0; c < 3; c++) begin
+    for (int c = 0; c < 2; c++) begin
       r1_row = r1_row | ({32{r1_lookup_pick[c]}} & (32'(1) << r1_candidates[c][9:5]));
     end
     r1_row_flags = '0;
@@ -323,49 +223,12 @@ module htc_ring #(
     r2_clear_hit <= clear_event_valid & (clear_event_qid == r1_qid);
   end
 
-  // Oldest deferred block of the queue, looked up at the read. An entry
-  // taken or relinked in the cycle of the read belongs to the other op
-  // type and cannot be due in the next cycle, so the lookup stays valid.
-  logic          r1_defer_here;
-  logic [DW-1:0] r1_here_slot;
-
-  // Each candidate queue is compared with the entries, and the read's pick
-  // selects the matches, so the compares do not wait on r1_qid.
-  logic [DEFERS-1:0] r1_here_match;
-
-  always_comb begin
-    r1_here_match = '0;
-    for (int c = 0; c < 3; c++) begin
-      for (int i = 0; i < DEFERS; i++) begin
-        r1_here_match[i] = r1_here_match[i] | (r1_lookup_pick[c] & defer_first[i] & (defer_qid[i] == r1_candidates[c]));
-      end
-    end
-  end
-
-  always_comb begin
-    r1_defer_here = 1'b0;
-    r1_here_slot  = '0;
-    for (int i = 0; i < DEFERS; i++) begin
-      if (r1_here_match[i]) begin
-        r1_defer_here = 1'b1;
-        r1_here_slot  = DW'(i);
-      end
-    end
-  end
-
   logic          r2_valid;
   logic          r2_prefetch;
   logic          r2_probe;
   logic          r2_rewind;
   logic          r2_close;
   logic          r2_busy;
-  logic          r2_defer_here;
-  logic [DW-1:0] r2_here_slot;
-  logic [9:0]    r2_here_index;
-  logic          r2_retry_first;
-  logic [9:0]    r2_retry_index;
-  logic          r2_defer;
-  logic [DW-1:0] r2_slot;
   logic [9:0]    r2_qid;
   logic [10:0]   r2_block;
   logic          r2_half;
@@ -407,13 +270,6 @@ module htc_ring #(
     r2_probe    <= read_probe;
     r2_rewind   <= read_rewind;
     r2_close    <= read_close;
-    r2_defer_here  <= r1_defer_here;
-    r2_here_slot   <= r1_here_slot;
-    r2_here_index  <= defer_index[r1_here_slot];
-    r2_retry_first <= retry_first;
-    r2_retry_index <= retry_index;
-    r2_defer    <= read_defer;
-    r2_slot     <= retry_slot;
     r2_qid      <= r1_qid;
     r2_qid_decide <= r1_qid;
     r2_pick_w    <= 4'(1) << {r1_qid[9], r1_qid[0]};
@@ -421,8 +277,8 @@ module htc_ring #(
     r2_pick_tail <= 4'(1) << {r1_qid[9], r1_qid[0]};
     r2_set_same   <= r1_same_qid;
     r2_clear_same <= hl_clear_qid == r1_qid;
-    r2_block    <= read_defer ? retry_block : wbq_block;
-    r2_half     <= read_defer | wbq_half;
+    r2_block    <= wbq_block;
+    r2_half     <= wbq_half;
   end
 
   assign r2_busy = r2_set_hit | (|(r2_row_flags & r2_column) & ~r2_clear_hit);
@@ -436,21 +292,21 @@ module htc_ring #(
   logic [1:0][63:0] ring_read_data;
   logic [63:0]      ring_write_data;
 
-  // The table takes the read's three candidate queues and their picks in
+  // The table takes the read's two candidate queues and their picks in
   // place of r1_qid, and looks up each candidate's bank flag ahead of the
   // pick. With r1_qid as the row, the bank addresses waited for the pick,
   // then for the flag lookup in the 256 flags beside the band.
   for (genvar p = 0; p < 2; p++) begin : g_pair
-    logic [2:0]      read_pick;
-    logic [2:0][7:0] read_rows;
+    logic [1:0]      read_pick;
+    logic [1:0][7:0] read_rows;
 
-    for (genvar c = 0; c < 3; c++) begin : g_candidate
+    for (genvar c = 0; c < 2; c++) begin : g_candidate
       assign read_pick[c] = r1_pick[c] & (r1_candidates[c][9] == 1'(p));
       assign read_rows[c] = r1_candidates[c][8:1];
     end
 
     htc_table_pair #(
-      .READS (3)
+      .READS (2)
     ) u_ring_table (
       .clk          (clk),
       .rst          (rst),
@@ -562,10 +418,10 @@ module htc_ring #(
   logic write_go;
   logic relink_go;
 
-  // Arrival blocks: tail blocks, the writeback FIFO and deferred half
-  // blocks, counted as the writeback engine counts them for WB_CAP. The
-  // prefetch leaves free the blocks that arrivals may still take up to
-  // WB_CAP, and RESERVE above them.
+  // Arrival blocks: tail blocks and the writeback FIFO, counted as the
+  // writeback engine counts them for WB_CAP. The prefetch leaves free the
+  // blocks that arrivals may still take up to WB_CAP, and RESERVE above
+  // them.
   logic [10:0] arrival_settled;
   logic        arrival_taken;
   logic        arrival_alloc_last;
@@ -606,17 +462,6 @@ module htc_ring #(
   end
 
   assign reserve_low = ~reserve_ok;
-
-  // Whether the turn of a deferred block has come
-  logic          defer_here;
-  logic [DW-1:0] here_slot;
-  logic          defer_due;
-  logic          retry_due;
-
-  assign defer_here = r2_defer_here;
-  assign here_slot  = r2_here_slot;
-  assign defer_due  = ring_r == r2_here_index;
-  assign retry_due  = r2_retry_first & (ring_r == r2_retry_index);
 
   // A queue under reclaim takes no append and no write from its probe to
   // its rewind. The lock is matched at the read, with a lock taken by the
@@ -673,9 +518,9 @@ module htc_ring #(
   assign prefetch_op       = r2_valid & r2_prefetch;
   assign prefetch_op_issue = r2_valid & r2_issue_prefetch;
   assign data_ready        = ~ring_empty & ~r_in_flight;
-  assign prefetch_go       = prefetch_op & pick_ok & data_ready & ~(defer_here & defer_due) &
+  assign prefetch_go       = prefetch_op & pick_ok & data_ready &
                              rd_issue_ok & reserve_ok & pf_alloc_available & nfb_room & ~locked;
-  assign prefetch_issue    = prefetch_op_issue & pick_ok & data_ready & ~(defer_here & defer_due) &
+  assign prefetch_issue    = prefetch_op_issue & pick_ok & data_ready &
                              rd_issue_ok & reserve_ok & pf_alloc_available & nfb_room & ~locked;
 
   // A write to a ring slot whose previous read is not yet accepted would
@@ -691,55 +536,15 @@ module htc_ring #(
     end
   end
 
-  // A half block relinked behind other blocks hides them from a reclaim,
-  // which takes only a list's last block. Such a relink therefore waits while
-  // RELINK_CAP half blocks are on head lists, and a direct one is deferred.
-  logic [10:0] relinked_count;
-  logic        relink_room;
-  logic        relink_held;
-
-  (* keep *) logic [10:0] relinked_up;
-  (* keep *) logic [10:0] relinked_down;
-
-  always_comb begin
-    logic ones;
-    logic zeros;
-    ones  = 1'b1;
-    zeros = 1'b1;
-    for (int i = 0; i < 11; i++) begin
-      relinked_up[i]   = ones;
-      relinked_down[i] = zeros;
-      ones  = ones & relinked_count[i];
-      zeros = zeros & ~relinked_count[i];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      relinked_count <= '0;
-    end else if (relink_go & ~half_free_valid) begin
-      relinked_count <= relinked_count ^ relinked_up;
-    end else if (~relink_go & half_free_valid) begin
-      relinked_count <= relinked_count ^ relinked_down;
-    end
-  end
-
-  assign relink_room = relinked_count < 11'(RELINK_CAP);
-  assign relink_held = busy & ~relink_room;
-
-  // Writeback op
+  // Writeback op. A close is executed only while no completed block of the
+  // queue waits for writeback, so a half block always meets an empty ring
+  // here, with nothing on its list but relinked half blocks, and waits for
+  // no departure.
   logic writeback_op;
-  logic head_op;
-  logic behind;
-  logic defer_load;
 
   assign writeback_op = r2_valid & ~r2_prefetch & ~r2_probe & ~r2_rewind & ~r2_close;
-  assign head_op      = writeback_op & ~r2_defer;
-  assign behind       = head_op & r2_half & defer_here;
-  assign write_go     = head_op & ~r2_half & ~ring_full & ~read_pending & ~locked & wb_space_ok;
-  assign relink_go    = nfb_room & ~locked & ~relink_held &
-                        (r2_defer ? (writeback_op & retry_due) : (head_op & ~behind & r2_half & ring_empty));
-  assign defer_load   = head_op & r2_half & (behind | ~ring_empty | relink_held) & free_found;
+  assign write_go     = writeback_op & ~r2_half & ~ring_full & ~read_pending & ~locked & wb_space_ok;
+  assign relink_go    = writeback_op & r2_half & ring_empty & nfb_room & ~locked;
 
   // ---------------------------------------------------------------------------
   // Entry update
@@ -855,63 +660,11 @@ module htc_ring #(
                             rewind_go;
   assign elig_clear_qid   = r2_qid;
 
-  assign wbq_take         = write_go | (relink_go & ~r2_defer) | defer_load;
+  assign wbq_take         = write_go | relink_go;
   assign wb_issue_valid   = write_go;
   assign wb_issue_block   = r2_block;
   assign wb_issue_addr    = {r2_qid, ring_w};
   assign wb_relink_valid  = relink_go;
-
-  // ---------------------------------------------------------------------------
-  // Defer store update
-  // ---------------------------------------------------------------------------
-
-  logic defer_seen_due;
-
-  assign defer_seen_due = prefetch_op & defer_here & (prefetch_go ? one_past(ring_r, r2_here_index) : defer_due);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      defer_valid <= '0;
-      defer_ready <= '0;
-    end else begin
-      for (int i = 0; i < DEFERS; i++) begin
-        if (defer_load && free_slot == DW'(i)) begin
-          defer_valid[i] <= 1'b1;
-          defer_ready[i] <= 1'b0;
-        end else if (relink_go && r2_defer && r2_slot == DW'(i)) begin
-          defer_valid[i] <= 1'b0;
-          defer_ready[i] <= 1'b0;
-        end else if (relink_go && r2_defer && defer_qid[i] == r2_qid) begin
-          defer_ready[i] <= 1'b1;
-        end else if (defer_seen_due && here_slot == DW'(i)) begin
-          defer_ready[i] <= 1'b1;
-        end else if (writeback_op && r2_defer && r2_slot == DW'(i)) begin
-          defer_ready[i] <= 1'b0;
-        end
-      end
-    end
-    for (int i = 0; i < DEFERS; i++) begin
-      for (int j = 0; j < DEFERS; j++) begin
-        if (defer_load && free_slot == DW'(j)) begin
-          defer_older[i][j] <= defer_valid[i];
-        end else if (defer_load && free_slot == DW'(i)) begin
-          defer_older[i][j] <= 1'b0;
-        end
-      end
-      for (int j = 0; j < DEFERS; j++) begin
-        if (defer_load && free_slot == DW'(i)) begin
-          defer_same[i][j] <= r2_qid == defer_qid[j];
-        end else if (defer_load && free_slot == DW'(j)) begin
-          defer_same[i][j] <= r2_qid == defer_qid[i];
-        end
-      end
-      if (defer_load && free_slot == DW'(i)) begin
-        defer_qid[i]   <= r2_qid;
-        defer_block[i] <= r2_block;
-        defer_index[i] <= ring_w;
-      end
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Reclaim of a head list
@@ -1043,13 +796,13 @@ module htc_ring #(
   end
 
   // A writeback slot goes to the reclaim and close ops when, a cycle ahead,
-  // the writeback FIFO and the defer store have nothing to offer and an op
-  // will still wait after the prefetch slot
+  // the writeback FIFO has nothing to offer and an op will still wait after
+  // the prefetch slot
   always_ff @(posedge clk) begin
     if (rst) begin
       side_next <= 1'b0;
     end else begin
-      side_next <= phase & init_done_read & ~wbq_valid & ~retry_found &
+      side_next <= phase & init_done_read & ~wbq_valid &
                    ((rewind_pending & ~read_rewind) | (rewind_valid & rewind_ok) |
                     (probe_pending & ~read_probe) | reclaim_request |
                     (close_pending & ~read_close) | close_request);
@@ -1060,10 +813,10 @@ module htc_ring #(
   // Close check
   // ---------------------------------------------------------------------------
 
-  // A close is passed to the enqueue only while the queue's ring is empty,
-  // none of its half blocks is deferred and its list is idle. A refused
-  // request needs no retry, because the requested cell is then on its way
-  // to the head list.
+  // A close is passed to the enqueue only while the queue's ring is empty
+  // and its list is idle, with W + 1, which is the reservation count of a
+  // queue whose open tail is its only reserved block not yet written. The
+  // enqueue closes the tail only at that count.
   always_ff @(posedge clk) begin
     if (rst) begin
       close_pending <= 1'b0;
@@ -1077,8 +830,9 @@ module htc_ring #(
     end
   end
 
-  assign close_valid = r2_valid & r2_close & ring_empty & ~busy & ~r2_defer_here;
+  assign close_valid = r2_valid & r2_close & ring_empty & ~busy;
   assign close_qid   = r2_qid;
+  assign close_reserved = ring_w_next;
   assign close_busy  = close_pending;
 
   // ---------------------------------------------------------------------------
@@ -1093,7 +847,7 @@ module htc_ring #(
 
   always_comb begin
     r1_picked_qid = '0;
-    for (int c = 0; c < 3; c++) begin
+    for (int c = 0; c < 2; c++) begin
       r1_picked_qid = r1_picked_qid | ({10{r1_pick[c]}} & r1_candidates[c]);
     end
   end
@@ -1104,23 +858,11 @@ module htc_ring #(
   a_busy_row: assert property (@(posedge clk) disable iff (rst)
     r1_row == 32'(1) << r1_qid[9:5]);
 
-  logic [DEFERS-1:0] plain_here_match;
-
-  always_comb begin
-    for (int i = 0; i < DEFERS; i++) begin
-      plain_here_match[i] = defer_first[i] && defer_qid[i] == r1_qid;
-    end
-  end
-
-  a_here_match: assert property (@(posedge clk) disable iff (rst)
-    r1_here_match == plain_here_match);
-
   a_busy_column: assert property (@(posedge clk) disable iff (rst)
     r2_column == 32'(1) << r2_qid[4:0] && r2_qid_decide == r2_qid);
 
   a_one_past: assert property (@(posedge clk) disable iff (rst)
-    ring_full == (ring_w_next == ring_r) && one_past(ring_r, ring_w) == (ring_r_next == ring_w) &&
-    one_past(ring_r, r2_here_index) == (ring_r_next == r2_here_index));
+    ring_full == (ring_w_next == ring_r) && one_past(ring_r, ring_w) == (ring_r_next == ring_w));
 
   a_prefetch_in_phase_zero: assert property (@(posedge clk) disable iff (rst)
     !prefetch_op || !phase);
@@ -1171,9 +913,6 @@ module htc_ring #(
   a_nfb_room_on_push: assert property (@(posedge clk) disable iff (rst)
     !nfb_push_valid || (nfb_count != 5'd16));
 
-  a_prefetch_stops_at_deferred: assert property (@(posedge clk) disable iff (rst)
-    !(prefetch_go && defer_here) || !defer_due);
-
   a_prefetch_issue: assert property (@(posedge clk) disable iff (rst)
     prefetch_issue == prefetch_go);
 
@@ -1181,7 +920,13 @@ module htc_ring #(
     !append || append_block == (prefetch_go ? pf_alloc_block : r2_block));
 
   a_one_decision: assert property (@(posedge clk) disable iff (rst)
-    $onehot0({prefetch_go, write_go, relink_go, defer_load}));
+    $onehot0({prefetch_go, write_go, relink_go}));
+
+  // A half block at the writeback slot finds its ring empty, no lock, and
+  // no fetched block at the end of its list, which it would hide from a
+  // reclaim
+  a_half_relinks: assert property (@(posedge clk) disable iff (rst)
+    !(writeback_op && r2_half) || (ring_empty && !locked && (!busy || ring_tail_relinked)));
 
   a_lane_pick: assert property (@(posedge clk) disable iff (rst)
     !r2_valid || (r2_pick_w == 4'(1) << {r2_qid[9], r2_qid[0]} && r2_pick_r == r2_pick_w &&
@@ -1204,9 +949,6 @@ module htc_ring #(
   a_arrival_count: assert property (@(posedge clk) disable iff (rst)
     arrival_blocks == 11'(arrival_settled + 11'(arrival_alloc_last) - 11'(arrival_taken_last)));
 
-  a_retry_pick: assert property (@(posedge clk) disable iff (rst)
-    retry_pick == (retry_found ? DEFERS'(1) << retry_slot : '0));
-
   // Busy flag as a single-cycle lookup, for the check of the split one
   logic r2_busy_plain;
 
@@ -1217,20 +959,5 @@ module htc_ring #(
 
   a_busy_lookup: assert property (@(posedge clk) disable iff (rst)
     r2_busy == r2_busy_plain);
-
-  a_relinked_count: assert property (@(posedge clk) disable iff (rst)
-    !(half_free_valid && relinked_count == '0));
-
-  for (genvar i = 0; i < DEFERS; i++) begin : same_check
-    for (genvar j = 0; j < DEFERS; j++) begin : pair
-      if (i != j) begin : other
-        a_defer_same: assert property (@(posedge clk) disable iff (rst)
-          !(defer_valid[i] && defer_valid[j]) || defer_same[i][j] == (defer_qid[i] == defer_qid[j]));
-      end
-    end
-  end
-
-  a_relink_behind_capped: assert property (@(posedge clk) disable iff (rst)
-    !(relink_go && busy) || relinked_count < 11'(RELINK_CAP));
 
 endmodule
