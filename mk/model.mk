@@ -40,12 +40,8 @@ $(MODEL_OUT)/htc_pipeline.m: $(MODEL_SRC)/htc_pipeline.m
 
 CUT_THROUGH := -e 's/^  CUT_THROUGH : false;/  CUT_THROUGH : true; /'
 
-# Two queues in the final revision with one request waiting at a time, which
-# keeps the run under five minutes
-ONE_REQUEST := -e 's/^  REQUESTS    : 2;/  REQUESTS    : 1;/'
-
-# One queue with eight cells, so later blocks follow a deferred half block
-# and a queue reaches its reservation limit
+# One queue with eight cells, so a close meets a completed block waiting for
+# writeback and a queue reaches its reservation limit
 ONE_QUEUE := -e 's/^  QUEUES      : 2;/  QUEUES      : 1;/' \
              -e 's/^  CELLS       : 4;/  CELLS       : 8;/' \
              -e 's/^  LATE_RETURN : false;/  LATE_RETURN : true; /'
@@ -62,10 +58,16 @@ cover "a full block relinked"
   exists b : block_t do place[b] = HEAD & !half[b] & relinked[b] end;
 endef
 
-define DEFER_COVER
-cover "a block written behind a deferred half block"
-  exists i : 0..DEFERS-1 do
-    i < dcount & defers[i].index != ring_w[defers[i].queue]
+define CLOSE_COVERS
+cover "a close does nothing while the tail is open"
+  exists i : 0..QUEUES-1 do
+    i < ccount & tail_valid[closes[i]] & reserved[closes[i]] != close_at[i]
+  end;
+
+cover "a half block relinked behind a relinked half block"
+  exists q : queue_t do
+    hcount[q] >= 2 & half[heads[q][0]] & relinked[heads[q][0]] &
+    half[heads[q][1]] & relinked[heads[q][1]]
   end;
 endef
 
@@ -85,25 +87,25 @@ cover "a late return holds back an opening arrival"
   end;
 endef
 
-export FULL_RELINK_COVER DEFER_COVER RING_COVERS
+export FULL_RELINK_COVER CLOSE_COVERS RING_COVERS
 
 $(MODEL_OUT)/htc_messages_final.m: $(MODEL_SRC)/htc_messages.m
 	mkdir -p $(MODEL_OUT)
-	sed $(CUT_THROUGH) $(ONE_REQUEST) $< > $@
-	test $$(grep -c '^  CUT_THROUGH : true;\|^  REQUESTS    : 1;' $@) = 2
+	sed $(CUT_THROUGH) $< > $@
+	grep -q '^  CUT_THROUGH : true;' $@
 	printf '\n%s\n' "$$FULL_RELINK_COVER" >> $@
 
 $(MODEL_OUT)/htc_messages_one.m: $(MODEL_SRC)/htc_messages.m
 	mkdir -p $(MODEL_OUT)
 	sed $(ONE_QUEUE) $< > $@
 	test $$(grep -c '^  QUEUES      : 1;\|^  CELLS       : 8;\|^  LATE_RETURN : true;' $@) = 3
-	printf '\n%s\n' "$$DEFER_COVER" "$$RING_COVERS" >> $@
+	printf '\n%s\n' "$$CLOSE_COVERS" "$$RING_COVERS" >> $@
 
 $(MODEL_OUT)/htc_messages_one_final.m: $(MODEL_SRC)/htc_messages.m
 	mkdir -p $(MODEL_OUT)
 	sed $(ONE_QUEUE) $(CUT_THROUGH) $< > $@
 	test $$(grep -c '^  QUEUES      : 1;\|^  CELLS       : 8;\|^  LATE_RETURN : true;\|^  CUT_THROUGH : true;' $@) = 4
-	printf '\n%s\n' "$$DEFER_COVER" "$$RING_COVERS" "$$FULL_RELINK_COVER" >> $@
+	printf '\n%s\n' "$$CLOSE_COVERS" "$$RING_COVERS" "$$FULL_RELINK_COVER" >> $@
 
 $(MODEL_OUT)/htc_messages_short.m: $(MODEL_SRC)/htc_messages.m
 	mkdir -p $(MODEL_OUT)
@@ -130,7 +132,8 @@ $(MODEL_OUT)/%.pass: $(MODEL_OUT)/%.bin
 # Known bad designs, each must fail
 # -----------------------------------------------------------------------------
 
-# relink_any: a half block relinks over a non-empty ring
+# close_any: a close makes a half block while a completed block of its
+#   queue waits for writeback
 # cache_5: five blocks, a half-read head block starves the prefetch
 # row_lane: D3 forwards its own lane only
 # no_steal: requests keep every D1 slot from a full buffer
@@ -140,15 +143,14 @@ $(MODEL_OUT)/%.pass: $(MODEL_OUT)/%.bin
 # close_keeps: a close keeps the reservation of its half block
 # relink_keeps: a relinked full block keeps its reservation
 
-MODEL_FAULTS := relink_any cache_5 row_lane no_steal no_keep \
+MODEL_FAULTS := close_any cache_5 row_lane no_steal no_keep \
                 no_reserve close_keeps relink_keeps
 
 model-faults: $(patsubst %,$(MODEL_OUT)/fault_%.caught,$(MODEL_FAULTS))
 
-$(MODEL_OUT)/fault_relink_any.m: $(MODEL_SRC)/htc_messages.m
+$(MODEL_OUT)/fault_close_any.m: $(MODEL_SRC)/htc_messages.m
 	mkdir -p $(MODEL_OUT)
-	sed -e '/^rule "writeback relinks"/,/==>/s/^  ring_empty(wb\[0\].queue)$$/  true/' \
-	    -e '/relink over a non-empty ring/d' $< > $@
+	sed 's/^  if tail_valid\[q\] & reserved\[q\] = c then$$/  if tail_valid[q] then/' $< > $@
 	! cmp -s $< $@
 
 $(MODEL_OUT)/fault_cache_5.m: $(MODEL_SRC)/htc_messages.m
@@ -188,9 +190,9 @@ $(MODEL_OUT)/fault_close_keeps.m: $(MODEL_SRC)/htc_messages.m
 
 $(MODEL_OUT)/fault_relink_keeps.m: $(MODEL_SRC)/htc_messages.m
 	mkdir -p $(MODEL_OUT)
-	sed $(CUT_THROUGH) -e '/^  if !e.half then$$/,/^  end;$$/d' $< > $@
+	sed $(CUT_THROUGH) -e '/^rule "writeback relinks a full block"$$/,/^end;$$/{/^  ring_w\[e.queue\] := /d;/^  advance_read(e.queue);$$/d;}' $< > $@
 	grep -q '^  CUT_THROUGH : true;' $@
-	! grep -q '^  if !e.half then$$' $@
+	! grep -q '^  advance_read(e.queue);$$' $@
 
 $(MODEL_OUT)/%.caught: $(MODEL_OUT)/%.bin
 	! $< > $(MODEL_OUT)/$*.log 2>&1

@@ -19,7 +19,6 @@ const
   OUTSTANDING : 2;
   REQUESTS    : 2;      -- requests the TM keeps waiting, at most OUTSTANDING
   LOOKAHEAD   : 4;
-  DEFERS      : 1;      -- deferred half blocks held at once
   CUT_THROUGH : false;  -- final revision, full blocks relink on an empty ring
   LATE_RETURN : false;  -- reservations come back after the read, not with it
 
@@ -41,7 +40,7 @@ type
     seq   : seq_t;
   end;
 
-  place_t : enum {FREE, TAIL, WAITING, DEFERRED, WRITING, HEAD};
+  place_t : enum {FREE, TAIL, WAITING, WRITING, HEAD};
   fate_t  : enum {UNSENT, HELD, DROPPED, REQUESTED, DEPARTED};
   tagst_t : enum {IDLE, READING};
 
@@ -49,12 +48,6 @@ type
     block : block_t;
     queue : queue_t;
     half  : boolean;
-  end;
-
-  defer_t : record
-    block : block_t;
-    queue : queue_t;
-    index : index_t;      -- ring write index when deferred
   end;
 
   flight_t : record
@@ -91,6 +84,7 @@ var
   dropping   : array[queue_t] of boolean;
   pending    : 0..BLOCKS;
   closes     : array[0..QUEUES-1] of queue_t;
+  close_at   : array[0..QUEUES-1] of index_t;   -- W + 1 at the close check
   ccount     : 0..QUEUES;
 
   -- blocks and slice contents
@@ -103,8 +97,6 @@ var
   -- writeback
   wb       : array[0..BLOCKS-1] of entry_t;
   wbcount  : 0..BLOCKS;
-  defers   : array[0..DEFERS-1] of defer_t;
-  dcount   : 0..DEFERS;
   flight   : array[0..BLOCKS-1] of flight_t;
   fcount   : 0..BLOCKS;
 
@@ -212,31 +204,21 @@ begin
   undefine wb[wbcount];
 end;
 
+-- A block that comes to an empty list lets every waiting request of the
+-- queue send its close again, as a push to the new-first-block buffer does
+-- in the dequeue's lookahead
 procedure append_head(q : queue_t; b : block_t);
 begin
+  if hcount[q] = 0 then
+    for i : 0..OUTSTANDING-1 do
+      if i < rcount then
+        if requests[i].queue = q then requests[i].closed := false; end;
+      end;
+    end;
+  end;
   heads[q][hcount[q]] := b;
   hcount[q] := hcount[q] + 1;
   place[b] := HEAD;
-end;
-
-function oldest_defer(q : queue_t) : 0..DEFERS;
-var n : 0..DEFERS;
-begin
-  n := DEFERS;
-  for i : 0..DEFERS-1 do
-    if i < dcount & n = DEFERS then
-      if defers[i].queue = q then n := i; end;
-    end;
-  end;
-  return n;
-end;
-
-function defer_due(q : queue_t) : boolean;
-var i : 0..DEFERS;
-begin
-  i := oldest_defer(q);
-  if i = DEFERS then return false; end;
-  return defers[i].index = ring_r[q];
 end;
 
 procedure relink(e : entry_t);
@@ -255,17 +237,22 @@ begin
   end;
 end;
 
-procedure send_close(q : queue_t);
+-- A close of a queue already waiting takes the newer count
+procedure send_close(q : queue_t; c : index_t);
 var seen : boolean;
 begin
   seen := false;
   for i : 0..QUEUES-1 do
     if i < ccount then
-      if closes[i] = q then seen := true; end;
+      if closes[i] = q then
+        seen := true;
+        close_at[i] := c;
+      end;
     end;
   end;
   if !seen then
     closes[ccount] := q;
+    close_at[ccount] := c;
     ccount := ccount + 1;
   end;
 end;
@@ -298,12 +285,11 @@ begin
   end;
   pending := 0;
   undefine closes;
+  undefine close_at;
   ccount := 0;
   for b : block_t do free_block(b); end;
   undefine wb;
   wbcount := 0;
-  undefine defers;
-  dcount := 0;
   undefine flight;
   fcount := 0;
   for t : tag_t do
@@ -401,18 +387,28 @@ ruleset q : queue_t; eop : boolean do
   end;
 end;
 
+-- The tail is closed only while the reservation count is one past the ring
+-- write index that the check read, so no completed block of the queue
+-- waits for writeback
+
 rule "close executes"
   ccount > 0
 ==>
 var q : queue_t;
+    c : index_t;
 begin
   q := closes[0];
+  c := close_at[0];
   ccount := ccount - 1;
   for i : 0..QUEUES-1 do
-    if i < ccount then closes[i] := closes[i+1]; end;
+    if i < ccount then
+      closes[i] := closes[i+1];
+      close_at[i] := close_at[i+1];
+    end;
   end;
   undefine closes[ccount];
-  if tail_valid[q] then
+  undefine close_at[ccount];
+  if tail_valid[q] & reserved[q] = c then
     reserved[q] := (reserved[q] + RING - 1) % RING;
     half[tail_block[q]] := true;
     push_wb(tail_block[q], q, true);
@@ -424,10 +420,6 @@ end;
 -- -----------------------------------------------------------------------------
 -- Writeback slot
 -- -----------------------------------------------------------------------------
-
--- A deferred half block keeps the ring write index of its deferral. Later
--- blocks of its queue are written as usual, and the queue's prefetch stops
--- at that index until the half block has relinked.
 
 rule "writeback issues a write"
   wbcount > 0 & !wb[0].half
@@ -449,58 +441,36 @@ begin
   pop_wb();
 end;
 
-rule "writeback relinks"
-  wbcount > 0 & (wb[0].half | CUT_THROUGH) &
-  oldest_defer(wb[0].queue) = DEFERS &
-  ring_empty(wb[0].queue)
+-- A half block waits for no departure. It finds its ring empty and
+-- nothing on its list but relinked half blocks.
+
+rule "writeback relinks a half block"
+  wbcount > 0 & wb[0].half
 ==>
 var e : entry_t;
 begin
   e := wb[0];
   assert place[e.block] = WAITING "relink of a block not pending";
-  assert ring_empty(e.queue) "relink over a non-empty ring";
+  assert ring_empty(e.queue) "half block behind a block in its ring";
+  assert hcount[e.queue] = 0 | relinked[heads[e.queue][hcount[e.queue]-1]]
+         "half block behind a fetched block";
   pop_wb();
   relink(e);
-
-  -- A full block returns its reservation as a read of index W would
-  if !e.half then
-    ring_w[e.queue] := (ring_w[e.queue] + 1) % RING;
-    advance_read(e.queue);
-  end;
 end;
 
-rule "writeback defers a half block"
-  wbcount > 0 & wb[0].half & dcount < DEFERS &
-  (!ring_empty(wb[0].queue) | oldest_defer(wb[0].queue) < DEFERS)
+-- A full block returns its reservation as a read of index W would
+
+rule "writeback relinks a full block"
+  CUT_THROUGH & wbcount > 0 & !wb[0].half & ring_empty(wb[0].queue)
 ==>
+var e : entry_t;
 begin
-  defers[dcount].block := wb[0].block;
-  defers[dcount].queue := wb[0].queue;
-  defers[dcount].index := ring_w[wb[0].queue];
-  place[wb[0].block] := DEFERRED;
-  dcount := dcount + 1;
+  e := wb[0];
+  assert place[e.block] = WAITING "relink of a block not pending";
   pop_wb();
-end;
-
-ruleset q : queue_t do
-  rule "deferred half block relinks"
-    defer_due(q)
-  ==>
-  var i : 0..DEFERS;
-      e : entry_t;
-  begin
-    i := oldest_defer(q);
-    e.block := defers[i].block;
-    e.queue := q;
-    e.half := true;
-    assert place[e.block] = DEFERRED "relink of a block not deferred";
-    dcount := dcount - 1;
-    for j : 0..DEFERS-1 do
-      if j >= i & j < dcount then defers[j] := defers[j+1]; end;
-    end;
-    undefine defers[dcount];
-    relink(e);
-  end;
+  relink(e);
+  ring_w[e.queue] := (ring_w[e.queue] + 1) % RING;
+  advance_read(e.queue);
 end;
 
 -- The enqueue sees a group's return some time after the read of its last
@@ -538,7 +508,7 @@ end;
 
 ruleset q : queue_t do
   rule "prefetch issues a read"
-    eligible[q] & deficit(q) >= 2 & !defer_due(q) &
+    eligible[q] & deficit(q) >= 2 &
     free_blocks() > RESERVE & idle_tags() > 0
   ==>
   var r : index_t;
@@ -643,15 +613,20 @@ begin
 end;
 
 -- Any waiting request whose list is empty sends its close once, as the
--- dequeue's lookahead does for the requests behind the oldest
+-- dequeue's lookahead does for the requests behind the oldest. The ring's
+-- check in the same step passes it on with W + 1 while the ring is empty.
 ruleset i : 0..OUTSTANDING-1 do
   rule "head miss sends close"
     i < rcount & hcount[requests[i].queue] = 0 &
     !eligible[requests[i].queue] & !requests[i].closed
   ==>
+  var q : queue_t;
   begin
+    q := requests[i].queue;
     requests[i].closed := true;
-    send_close(requests[i].queue);
+    if ring_empty(q) then
+      send_close(q, (ring_w[q] + 1) % RING);
+    end;
   end;
 end;
 
@@ -676,7 +651,7 @@ end;
 -- One pass over every list, counting each block found
 
 function lists_agree() : boolean;
-var n : array[block_t] of 0..QUEUES*(BLOCKS+1)+2*BLOCKS+DEFERS;
+var n : array[block_t] of 0..QUEUES*(BLOCKS+1)+2*BLOCKS;
 begin
   for b : block_t do n[b] := 0; end;
   for q : queue_t do
@@ -691,9 +666,6 @@ begin
     if i < wbcount then n[wb[i].block] := n[wb[i].block] + 1; end;
     if i < fcount then n[flight[i].block] := n[flight[i].block] + 1; end;
   end;
-  for i : 0..DEFERS-1 do
-    if i < dcount then n[defers[i].block] := n[defers[i].block] + 1; end;
-  end;
   return forall b : block_t do
            place[b] = FREE ? n[b] = 0 : n[b] = 1
          end;
@@ -707,7 +679,7 @@ var n : 0..BLOCKS;
 begin
   n := 0;
   for b : block_t do
-    if place[b] = TAIL | place[b] = WAITING | place[b] = DEFERRED then n := n + 1; end;
+    if place[b] = TAIL | place[b] = WAITING then n := n + 1; end;
   end;
   return n;
 end;
