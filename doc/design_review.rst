@@ -24,9 +24,9 @@ and the testbench run (``+test=...``) or other run that covers it.
      - A 3-cell packet leaves its last cell alone in a tail block that is
        never written back, so its dequeue misses for ever.
      - serious
-     - A miss with an empty head list and no accepted block closes the tail.
-       The half block relinks when its ring is empty, or is deferred with
-       its ring index.
+     - A miss with an empty head list and no accepted block closes the tail
+       while no completed block of the queue waits for writeback. The half
+       block relinks at the writeback slot, where its ring is empty.
      - ``closes``, message model
    * - R2
      - With ``hbm_wr_ready`` low and one-cell packets on every queue, the free
@@ -149,19 +149,18 @@ A second review of the plan worked the cases below.
        queue, whose read index steps back (offset kept, a full ring is not
        reclaimed). ``WB_CAP`` is 1,031, the writeback FIFO's capacity, so
        1,024 half tails leave room for 7 pending blocks. A close is passed on
-       only while the queue's ring is empty and none of its half blocks is
-       deferred, and a relink behind other blocks waits at ``RELINK_CAP``
-       (M10). A lookahead over the request FIFO sets eligibility, sends
-       closes and steers picks for every waiting request whose list is
-       empty, and up to four reclaims run ahead of the oldest request.
-       Open: the run ``cache`` takes 19,560 to 20,020 cycles for its 5,120
-       requests from random starts 1 to 8, where the bench allows 20,000,
-       because every request that finds its list empty waits for a reclaim
-       or an HBM read with at most 15 requests ahead of it (L1), and the
-       close check cannot see the writeback FIFO (L6). A trial that gave
-       probes the ring slot ahead of rewinds, to shorten the probe loop,
-       made the run slower (the first round of seed 8 took 8,280 cycles
-       instead of 4,823) and was not kept.
+       only while the queue's ring is empty and its list idle (M10), and
+       makes a half block only while no completed block of the queue waits
+       for writeback (M6). A lookahead over the request FIFO sets
+       eligibility, sends closes and steers picks for every waiting request
+       whose list is empty, and up to four reclaims run ahead of the oldest
+       request. Open: the run ``cache`` takes 19,560 to 20,020 cycles for
+       its 5,120 requests from random starts 1 to 8, where the bench allows
+       20,000, because every request that finds its list empty waits for a
+       reclaim or an HBM read with at most 15 requests ahead of it (L1). A
+       trial that gave probes the ring slot ahead of rewinds, to shorten the
+       probe loop, made the run slower (the first round of seed 8 took 8,280
+       cycles instead of 4,823) and was not kept.
      - open; ``cache``, ``closes``, model fault ``cache_5``
    * - 2
      - A full HBM ring loses data or deadlocks all queues.
@@ -183,9 +182,10 @@ A second review of the plan worked the cases below.
      - Cut-through or a half-block close overtakes an older block still
        waiting for writeback.
      - serious
-     - Relink only when the queue's ring is empty at the writeback slot, or
-       when it has been fetched up to a deferred half block's index.
-     - ``closes`` (all three case-4 checks pass), model fault ``relink_any``
+     - Relink only when the queue's ring is empty at the writeback slot. A
+       close makes a half block only while no completed block of its queue
+       waits for writeback.
+     - ``closes`` (all three case-4 checks pass), model fault ``close_any``
    * - 5
      - The traffic manager cannot see drops.
      - serious
@@ -247,9 +247,10 @@ in part, as their rows say.
      - A single defer register that stalls the writeback FIFO deadlocks
        three queues when the TM pauses one of them.
      - serious
-     - Defer store of 8 entries by ring index. Still open with 9 paused
-       queues.
-     - ``closes``; open beyond 8
+     - No half block waits at the writeback slot: a close makes one only
+       while no completed block of its queue waits for writeback, and it
+       then meets an empty ring.
+     - ``closes``, model fault ``close_any``, assertion ``a_half_relinks``
    * - L4
      - Under unbroken arrivals a close waits for a gap in ``enq_valid``.
        Until commit e5faa0d a close that reached a full close FIFO was

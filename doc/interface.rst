@@ -350,12 +350,14 @@ overlap.
    * - writeback FIFO
      - the writeback, then as above
    * - open tail block, alone
-     - a close of the tail, sent once for the request when the queue holds
+     - a close of the tail, sent for the request when the queue holds
        nothing in HBM or in a write (for a request behind the oldest, only
-       after 8 cycles with ``enq_valid`` low), then a relink onto the head list when
-       the half block reaches the writeback slot (or, if an older block of
-       the queue was still in the writeback FIFO, when the ring has been
-       fetched up to the half block)
+       after 8 cycles with ``enq_valid`` low), then a relink onto the head
+       list when the half block reaches the writeback slot. The close makes
+       a half block only while no completed block of the queue waits for
+       writeback. Otherwise it does nothing, and the request sends another
+       once such a block has reached its empty head list and the list is
+       empty again
    * - read from HBM in flight
      - the response and its fill
 
@@ -568,11 +570,11 @@ either order, and a testbench must accept both.
        arrival is dropped.
    * - Arrival while the queue is dropping and blocks are free again
      - Dropped until ``enq_eop``.
-   * - Half block closed while an older block of its queue is pending
-       writeback
-     - The older block departs first. The half block is relinked when its
-       ring has been fetched up to it, behind the fetched blocks only while
-       fewer than 8 half blocks are relinked, else once they have departed.
+   * - Close of a queue whose open tail has an older completed block of
+       the queue pending writeback
+     - The tail is not closed. The older block departs first, and the
+       request's close is sent again once that block has reached the head
+       list and the list is empty.
    * - Prefetch of a ring slot whose write is in flight
      - Not issued before the last beat of the write is accepted.
    * - Write to a ring slot whose previous block's read is not yet accepted

@@ -116,13 +116,6 @@ The constants below fix every field width in the design.
    * - ``NFB_DEPTH``
      - 16
      - new-first-block buffer entries
-   * - ``DEFERS``
-     - 8
-     - deferred half blocks held at once
-   * - ``RELINK_CAP``
-     - 8
-     - relinked half blocks on head lists at which a relink behind other
-       blocks waits
 
 Operation
 =========
@@ -238,29 +231,36 @@ holds 4. The lookahead takes the oldest of these requests first. The oldest
 request sends no close of its own when the lookahead has already sent one
 for it, and the lookahead sends none after the oldest request's own. The ring pipeline checks it in a prefetch slot, or
 in a writeback slot that the writeback leaves idle, and passes
-``close(q)`` to the enqueue only when the queue's ring is empty (``W = R``,
-which also covers writes in flight), none of its half blocks is deferred and
-its head list is still idle. A refused request needs no retry, because the
-requested cell is then in HBM, in a write, in the defer store or on the head
-list. The enqueue pipeline executes the close in an E1 slot without an
-arrival. Every close, the oldest request's too, is sent only while the
-enqueue's close FIFO is empty or its last entry leaves in that cycle. Up to
+``close(q)`` to the enqueue with ``W + 1`` only when the queue's ring is
+empty (``W = R``, which also covers writes in flight) and its head list is
+still idle. The enqueue pipeline executes the close in an E1 slot without an
+arrival, and closes the tail only when the queue's ring reservation count
+``A`` equals that ``W + 1``. The open tail is then the only reserved block
+of the queue not yet written, so no completed block of the queue waits in
+the writeback FIFO. Otherwise the close does nothing, and the requested cell
+is in HBM, in a write, on the head list or in a completed block ahead of the
+tail. The cell of the oldest request, when it is in the tail, is the last
+cell that its queue holds, so that close always executes. The close FIFO
+merges a close into a waiting one of the same queue and keeps the newer
+``W + 1``. Every close mark of a request is cleared when a block of its
+queue is pushed to the new-first-block buffer, so a request whose close did
+nothing sends another once the blocks ahead of its cell have reached the
+list and the list is found empty again. Every close, the oldest request's
+too, is sent only while the enqueue's close FIFO is empty or its last entry leaves in that cycle. Up to
 three closes sent earlier can then still be in the ring pipeline and the
 enqueue's input register, and together with the new one they fit the FIFO's
 4 entries. A close that found the FIFO full would be lost, and the request
-that sent it would never send another. If the tail is open, it is pushed to the writeback FIFO as a half
-(one-cell) block. At the writeback slot a half block is relinked onto the
-head list, already filled, when the queue's ring is empty and no older half
-block of the queue is deferred. Otherwise it is deferred (decision M6). A
-relinked half block's cell is not counted in the deficits, because no pick
-fetched it.
+that sent it might never send another. A closed tail is pushed to the
+writeback FIFO as a half (one-cell) block. At the writeback slot it finds
+the queue's ring empty and is relinked onto the head list, already filled,
+behind no block but relinked half blocks of its queue, so the writeback FIFO
+never waits for a departure (decision M6). A relinked half block's cell is
+not counted in the deficits, because no pick fetched it.
 
-The check cannot see the writeback FIFO, which holds no state per queue. A
-request that misses while the queue's next block still waits there closes
-the tail, and the half block is deferred behind that block. A half block
-that would relink behind other blocks of its list waits while ``RELINK_CAP``
-half blocks are on head lists, and one at the writeback slot is deferred
-instead (decision M10).
+The check cannot see the writeback FIFO, which holds no state per queue.
+The reservation count stands in for it, because it counts the open tail and
+every completed block of the queue that has not been written (section Ring
+reservations).
 
 Drops
 -----
@@ -279,13 +279,10 @@ free the ``WB_CAP - TB`` blocks that arrivals may still need, and ``RESERVE``
 above them. With ``BANKS`` = 12 this limits blocks fetched into head lists,
 relinked blocks and writes in flight to ``BLOCKS - WB_CAP - RESERVE`` = 473.
 Relinked half blocks and up to 4 written blocks waiting for their last beat
-also hold blocks on that side. A half block relinked onto an empty list holds
-the cell of the oldest request of its queue, so there are at most
-``DEQ_OUTSTANDING`` of them, and at most ``RELINK_CAP`` are relinked behind
-other blocks. Relinked blocks then number at most 24, and while ``RESERVE`` is
-at least 28 an arrival finds a free block whenever TB is below ``WB_CAP``.
-Half blocks deferred behind a block that was still in the writeback FIFO at
-the close are outside this bound (limitation L6).
+also hold blocks on that side. Every half block holds the cell of the
+waiting request that closed it, so relinked blocks number at most
+``DEQ_OUTSTANDING``, and while ``RESERVE`` is at least 20 an arrival finds a
+free block whenever TB is below ``WB_CAP``.
 
 A fetched block can wait on its head list for as long as the TM leaves its
 queue alone. While the prefetch is held by the reserve and a look of the
@@ -349,13 +346,12 @@ Final revision
 --------------
 
 In the final revision a full block at the writeback slot whose queue's ring
-is empty, with no deferred half block of the queue, is relinked instead of
-written. Its departures are not counted in the deficits. A relink goes ahead
-only when the replenish loop has a free slot or merges with a departure of
-the same queue, and while relinked blocks on head lists number fewer than
-``DEQ_OUTSTANDING`` plus ``DEFERS``. Otherwise the block is written as in the
-base. The cap keeps the prefetch reserve rule above, and a relinked block is
-never reclaimed.
+is empty is relinked instead of written. Its departures are not counted in
+the deficits. A relink goes ahead only when the replenish loop has a free
+slot or merges with a departure of the same queue, and while relinked blocks
+on head lists number fewer than 24. Otherwise the block is written as in the
+base. The cap keeps the prefetch reserve rule above with ``RESERVE`` at
+least 28, and a relinked block is never reclaimed.
 A relinked full block holds the ring reservation of its allocation and takes
 no ring entry, so the relink must return it. It advances ``W`` and ``R``
 together and writes the limit file as a read of that index would.
@@ -383,10 +379,10 @@ and serves the other units' accesses.
      - offers the FIFO head to the ring pipeline, issues writeback reads,
        drives the HBM write address stage, frees written blocks
    * - ``htc_ring``
-     - ring table, defer store
+     - ring table
      - alternates prefetch and writeback operations on the ring table,
-       relinks and their cap, appends to head lists, reclaim probe, lock and
-       rewind, close check
+       relinks, appends to head lists, reclaim probe, lock and rewind, close
+       check
    * - ``htc_prefetch``
      - tag table, credits
      - HBM read stage, fill commands, fill-done collection
@@ -564,8 +560,8 @@ per-queue flags ``hl_busy`` and ``eligible`` (1,024 each), the 64
 thermometer-coded group maxima and the 64 runner-ups (levels 2 to
 ``LOOKAHEAD``, 3 bits each) with their 4-bit lanes,
 the live-value flops, the new-first-block buffer (16 x {``qid``, block}), the
-defer store (8 x {``qid``, block, ring index}), the tag table (64 x block) and
-the in-flight write FIFO (4 x {``qid``, ring index, block}) are flops.
+tag table (64 x block) and the in-flight write FIFO (4 x {``qid``, ring
+index, block}) are flops.
 
 Writeback FIFO capacity
 -----------------------
@@ -577,11 +573,11 @@ the head buffer can therefore sit at 4 entries while the tail buffer is full,
 and the push of entry 1,032 then overflows the tail buffer. ``WB_CAP`` is set
 to 1,031, the most entries that the FIFO holds in every state of its buffers.
 
-TB counts open tail blocks, blocks in the FIFO and deferred half blocks, and
-every one of them can be a completed or closed block in the FIFO at once, so
-the FIFO never holds more than ``WB_CAP``. With every queue holding a tail
-block, 7 more blocks can wait for writeback before an arrival is dropped. The
-writeback unit asserts in every bench run that its FIFO never overflows.
+TB counts open tail blocks and blocks in the FIFO, and every one of them can
+be a completed or closed block in the FIFO at once, so the FIFO never holds
+more than ``WB_CAP``. With every queue holding a tail block, 7 more blocks
+can wait for writeback before an arrival is dropped. The writeback unit
+asserts in every bench run that its FIFO never overflows.
 
 Access schedule
 ---------------
@@ -610,8 +606,8 @@ port. No client uses a port more than once a cycle.
      - write register of the same op
      - write register of the same op
    * - Ring table
-     - writeback or deferred relink, else rewind, reclaim probe or close
-       check (chosen a cycle ahead)
+     - writeback, else rewind, reclaim probe or close check (chosen a cycle
+       ahead)
      - rewind, else reclaim probe, else close check, else prefetch
      - prefetch, probe, close check or rewind decide
      - writeback, probe, close check or rewind decide
@@ -945,8 +941,8 @@ forwarding.
 A prefetch issues when ``R != W``, the block at ``R`` is not in the in-flight
 write FIFO, a credit and a tag are free, free blocks exceed ``RESERVE`` plus
 the blocks that arrivals may still take, the queue is not locked by a reclaim, the
-read stage is free, the new-first-block buffer has room (below), no deferred
-half block of the queue is due at ``R``, and the pick is still valid.
+read stage is free, the new-first-block buffer has room (below), and the pick
+is still valid.
 
 A block is appended to queue ``q`` in the decide cycle. If ``hl_busy[q]`` is set
 and no clear of ``q`` from the dequeue arrives in the same cycle, the
@@ -1022,6 +1018,13 @@ At most 8 are in flight after an issue, which the 9-beat output FIFO holds
 with ``wb_ready`` low, and they belong to at most 4 blocks, which the 4-entry
 in-flight write FIFO holds until each last beat is accepted. In the steady
 state 6 beats are in flight at the decide, so every slot issues.
+
+A completed block at the FIFO head waits only for room on the write port, for
+the read of its ring slot to be accepted and for a reclaim lock of its queue,
+and a half block only for room in the new-first-block buffer. None of these
+waits for a departure, so a block that the oldest request needs always
+reaches the ring. The exception is a queue whose ring a reclaim has left
+full (interface specification, section Enqueue rules).
 
 Replenish loop
 ==============
@@ -1135,8 +1138,8 @@ Both models check the same four properties.
      - Check
    * - Ownership
      - every block is on exactly one list (free, tail, writeback FIFO,
-       deferred, write in flight, head list), and a block is allocated only
-       off every list
+       write in flight, head list), and a block is allocated only off every
+       list
    * - Data
      - every departure reads the cell of the requested queue and sequence
        number (message model) or the expected block and offset (pipeline
@@ -1153,17 +1156,22 @@ The message model also checks the ring reservations. A queue's reservation
 count must equal, modulo the ring size, its ring write index plus its open
 tail block and its full blocks waiting for writeback. A message that a state
 does not expect (a response, a fill-done or a write acceptance for a block in
-another state, a relink over a ring that is not empty) fails an assertion, and
-so does a completed block that finds its ring full at the writeback slot,
-because without a reclaim the writeback never waits for a ring entry.
+another state) fails an assertion. So do a completed block that finds its
+ring full at the writeback slot, because without a reclaim the writeback
+never waits for a ring entry, and a half block at the writeback slot whose
+ring is not empty or whose list ends in a fetched block, because a half block
+never waits there.
 
 Message model
 -------------
 
 ``model/htc_messages.m`` follows the cells of two queues through tail,
-writeback FIFO, deferral, write in flight, HBM ring, read in flight, head list
-and departure, with closes (sent once by any waiting request whose list is
-empty), relinks, drops and the TM's request rule. Units
+writeback FIFO, write in flight, HBM ring, read in flight, head list and
+departure, with closes, relinks, drops and the TM's request rule. Any
+waiting request whose list is empty sends a close, once until a block comes
+to that list, and the ring's check in the same step passes it on with the
+ring write index plus one while the ring is empty. The close makes a half
+block only at that reservation count. Units
 act atomically and in any order, so every interleaving of their messages is
 explored. A read response and its fill-done are one step. No rule reads the
 cells of a block before its fill is done, so this leaves out only the states
@@ -1184,11 +1192,11 @@ with one queue of eight cells, and with two queues on a ring of two entries,
 where a queue at its limit runs beside the traffic of the other. In these
 configurations the enqueue sees a group's return at any later step
 (``LATE_RETURN``), which stands for the limit file written a cycle after the
-read. One queue of eight cells also has later blocks written while a half
-block of the queue is deferred, which the two-queue cell budget cannot reach.
-The message model runs in the five configurations below, each with a cover
-property for every case in its last column and one for a relinked half
-block. Requests are those that the TM keeps waiting at once.
+read. The one-queue configurations also reach a close that finds a completed
+block of its queue waiting for writeback while the tail is open, and a half
+block relinked behind another. The message model runs in the five
+configurations below, each with a cover property for every case in its last
+column and one for a relinked half block. Requests are those that the TM keeps waiting at once.
 
 .. list-table::
    :header-rows: 1
@@ -1205,7 +1213,7 @@ block. Requests are those that the TM keeps waiting at once.
      - base
      - none
    * - Final
-     - 2, 4, 1
+     - 2, 4, 2
      - 4, 3, 2
      - final
      - a relinked full block
@@ -1213,26 +1221,20 @@ block. Requests are those that the TM keeps waiting at once.
      - 1, 8, 2
      - 4, 3, 2
      - base
-     - a block written behind a deferred half block, every usable ring entry
+     - a close that does nothing while the tail is open, a half block
+       relinked behind a relinked half block, every usable ring entry
        written, an arrival that needs a block meeting a full ring, a late
        return holding such an arrival back
    * - One queue, final
      - 1, 8, 2
      - 4, 3, 2
      - final
-     - the four above and a relinked full block
+     - the five above and a relinked full block
    * - Short ring
      - 2, 4, 2
      - 2, 1, 1
      - base
      - every usable ring entry written, the full ring, the late return
-
-The final configuration keeps one request waiting, because with two it ran
-for more than seven minutes on two threads. It therefore leaves out, in the
-final revision with two queues, a request waiting behind the oldest and the
-close that such a request sends. The base and short-ring configurations
-check those in the base revision, and the one-queue final configuration
-checks two requests of one queue in the final revision.
 
 The model's sizes are given below with the design's in parentheses.
 
@@ -1253,9 +1255,7 @@ The model's sizes are given below with the design's in parentheses.
    * - ``RESERVE``, ``WB_CAP``
      - 1 (32), 2 (1,024)
    * - Requests outstanding, ``LOOKAHEAD``
-     - 2 (16), 1 waiting in the final configuration; 4 (4)
-   * - Deferred half blocks
-     - 1 (8)
+     - 2 (16); 4 (4)
 
 Pipeline model
 --------------
@@ -1288,68 +1288,49 @@ block after a consumed block, which only delays a departure.
 Results
 -------
 
-The runs below are from ``make model`` on two threads, on a shared machine
-with a load average of 10 to 16, before the cuts above (commit 9a4f4a4) and
-with them (commit da57196). With the cuts ``make model`` took 10 min 1 s in
-all and ``make model-faults`` 2 min 42 s. Before them the six runs took
-19 min 25 s, and the final configuration alone more than seven minutes. On
-one thread the message model of commit 69806e2 took 27 min 43 s, with the
-base, final and short-ring configurations past five minutes each.
-Times are the verifiers' own, leave out about 15 s of compilation each and
-vary with the load.
+The runs below are from ``make model`` on two threads at commit e52487a, on
+a shared machine with a load average of 9 to 12. ``make model`` took 6 min
+16 s in all and ``make model-faults`` 1 min 9 s. Times are the verifiers'
+own, leave out about 15 s of compilation each and vary with the load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 13 9 13 13 9 19
+   :widths: 30 16 18 12 24
 
    * - Model
-     - States before
-     - Time before
      - States
      - Rules fired
      - Time
      - Result
    * - Message, base
-     - 1,505,275
-     - 245 s
-     - 1,153,999
-     - 3,878,236
-     - 169 s
+     - 719,289
+     - 2,490,063
+     - 76 s
      - no error, cover hit
    * - Message, final
-     - 2,987,441
-     - 459 s
-     - 456,499
-     - 1,318,312
-     - 59 s
+     - 1,312,983
+     - 4,620,324
+     - 137 s
      - no error, both covers hit
    * - Message, one queue
-     - 261,637
-     - 29 s
-     - 185,990
-     - 602,284
-     - 20 s
-     - no error, all 5 covers hit
-   * - Message, one queue, final
-     - 556,939
-     - 58 s
-     - 416,292
-     - 1,352,288
-     - 49 s
+     - 67,776
+     - 220,101
+     - 5 s
      - no error, all 6 covers hit
+   * - Message, one queue, final
+     - 144,048
+     - 484,950
+     - 10 s
+     - no error, all 7 covers hit
    * - Message, short ring
-     - 1,575,736
-     - 263 s
-     - 1,087,098
-     - 4,207,033
-     - 185 s
+     - 867,552
+     - 3,479,981
+     - 96 s
      - no error, all 4 covers hit
    * - Pipeline
      - 372,890
-     - 40 s
-     - 372,890
      - 2,243,266
-     - 45 s
+     - 26 s
      - no error
 
 The faults below each fail in ``make model-faults``. F1 to F5 are designs that
@@ -1384,11 +1365,13 @@ reservations, and each is caught by the check named in its counterexample.
        prefetch append to B, while the buffer is full with queue A's first
        block. The append must go to the buffer and overflows it.
    * - F4
-     - ``relink_any``: a half block relinks over a non-empty ring
-     - Queue B's cells 0 and 1 are written to HBM, cell 2 is dropped and
-       cell 3 opens a tail block. The TM asks for cell 0 before the write is
-       accepted, the miss closes the tail, and the half block relinks ahead
-       of the block in the ring. Cell 3 departs in place of cell 0.
+     - ``close_any``: a close makes a half block without the reservation
+       check
+     - Queue B's cells 0 and 1 complete a block, which waits for writeback,
+       and cell 2 opens a tail block. The TM asks for cell 0, the miss finds
+       the ring empty and closes the tail behind the waiting block. That
+       block is written, and the half block reaches the writeback slot with
+       it in the ring.
    * - F5
      - ``cache_5``: five blocks instead of six
      - Queue B holds a fetched block read up to its offset 1 and a relinked
@@ -1449,17 +1432,15 @@ micro-architecture notes left open or stated differently.
      - A buffer entry is kept back for a list whose clear arrives in the
        cycle of its append (F3).
    * - M6
-     - A half block whose ring is not empty is held in a store of 8 entries
-       with the ring write index of its deferral. Later blocks of the queue
-       are written as usual, and the queue's prefetch stops at that index
-       until the half block relinks. A single defer register that stalls the
-       writeback FIFO when full deadlocks three queues. The register holds
-       queue Q's half block while the TM has paused Q, queue P's half block
-       stalls the FIFO head, and the request FIFO head waits on queue S's
-       full block behind it, so P's departures, which would drain P's ring,
-       never come. This case needs more than the model's two queues and was
-       found by hand. It is still possible with 9 paused queues (limitation
-       L5).
+     - A close makes a half block only while the queue's reservation count
+       is one past the ring write index that its check read, so that no
+       completed block of the queue waits for writeback (F4). A half block
+       behind such a block would have to wait at the writeback slot, or in a
+       store beside it, for the departures of that block, and those wait in
+       request order behind the oldest request, whose block can be behind
+       it in the writeback FIFO. Any bounded store deadlocks this way once
+       it is full, and a store entry whose relink waits for relinked blocks
+       to depart does so too if it takes the writeback slot.
    * - M7
      - A write to a ring slot waits until a read of that slot is accepted,
        so the HBM controller sees a read and a later write to one address in
@@ -1476,18 +1457,16 @@ micro-architecture notes left open or stated differently.
        its own lock. This decision was made in the RTL and is not in either
        model (see below).
    * - M10
-     - A close is checked in the ring pipeline against the ring entry, the
-       defer store and the list's busy flag, in a prefetch slot, because the
-       dequeue holds none of that state per queue. A close sent while the
-       ring still held the requested cell relinked its half block behind the
-       fetched blocks, out of reach of a reclaim, and such blocks held the
-       cache in the bench run ``cache``. A relink behind other blocks waits
-       at ``RELINK_CAP``, because the check cannot see the writeback FIFO.
-       A relink onto an empty list never waits, because its cell may be the
-       one that the oldest request needs. This decision was made in the RTL
-       and is not in either model. The message model still closes on the
-       queue's eligibility, for any waiting request, as the dequeue's
-       lookahead does.
+     - A close is checked in the ring pipeline against the ring entry and
+       the list's busy flag, in a prefetch slot, because the dequeue holds
+       none of that state per queue, and the enqueue checks the reservation
+       count (M6). A close sent while the ring still held the requested cell
+       relinked its half block behind the fetched blocks, out of reach of a
+       reclaim, and such blocks held the cache in the bench run ``cache``.
+       This decision was made in the RTL. The message model checks the ring
+       in the step that sends the close, and it still closes on the queue's
+       eligibility, for any waiting request, as the dequeue's lookahead
+       does.
    * - M11
      - The dequeue's clear of a list reaches the ring pipeline one cycle
        after the decision, from a register, to keep the decision off the
@@ -1780,8 +1759,10 @@ Limitations
 ===========
 
 The cases below are known and not fixed in this revision. Numbers are not
-reused, and L2 (a full ring that stalled every queue, case 2) is fixed by the
-ring reservations.
+reused. L2 (a full ring that stalled every queue, case 2) is fixed by the
+ring reservations, and L5 (a writeback stall behind deferred half blocks)
+and L6 (half blocks closed behind a block waiting for writeback) by the
+close's reservation check (M6).
 
 .. list-table::
    :header-rows: 1
@@ -1833,17 +1814,3 @@ ring reservations.
        random full load of that run, in which the TM pauses at 1,024 held
        cells, the last cell of a packet departs at most 989 cycles after its
        request.
-   * - L5
-     - With all 8 defer entries held by queues whose departures the TM has
-       paused, a ninth half block whose ring is not empty, or whose list is
-       busy while ``RELINK_CAP`` half blocks are relinked, stalls the
-       writeback FIFO (M6, M10).
-   * - L6
-     - The close check cannot see the writeback FIFO. A request that misses
-       while its queue's next block still waits there closes the tail, and
-       the half block is deferred behind that block. It relinks behind the
-       fetched blocks only below ``RELINK_CAP``, so at most 8 lists hide
-       fetched blocks from a reclaim, but otherwise it relinks onto the
-       empty list once they have departed and holds a block until its cell
-       is asked for. The number of such blocks is not bounded by the design
-       (case 1, bench run ``closes`` reaches the deferral).
