@@ -240,7 +240,8 @@ of the queue not yet written, so no completed block of the queue waits in
 the writeback FIFO. Otherwise the close does nothing, and the requested cell
 is in HBM, in a write, on the head list or in a completed block ahead of the
 tail. The cell of the oldest request, when it is in the tail, is the last
-cell that its queue holds, so that close always executes. The close FIFO
+cell that its queue holds, so its close is never refused while the cell is
+still there. The close FIFO
 merges a close into a waiting one of the same queue and keeps the newer
 ``W + 1``. Every close mark of a request is cleared when a block of its
 queue is pushed to the new-first-block buffer, so a request whose close did
