@@ -960,39 +960,78 @@ module htc_tb;
   endtask
 
   // A reclaim takes only a list of one block, or of two ending in the
-  // probed block. Queue 690 closes its one-cell tail while its first block
-  // waits in the writeback FIFO behind a write output full of other blocks,
-  // so its list becomes a fetched block, the relinked half block and the
-  // next fetched block. Once its cell 0 has left, the prefetch is held and
-  // queue 691 starves, so the reclaims take the busy lists of 690 and of
-  // the five queues ahead of it, and the op on 690 must leave its list
-  // whole.
-  localparam int THREE_BLOCKS = 690;
-  localparam int STARVING_TOO = 691;
+  // probed block, and leaves any other list whole. A queue holds at most
+  // LOOKAHEAD fetched cells, and a half block is closed only for a waiting
+  // request whose cell it then holds, ahead of every fetched block, so the
+  // only list of three is a relinked half block with two fetched blocks
+  // behind it. Queue 690 builds it behind a request of queue 697, whose read
+  // has a long latency, and its half block holds the cell that its own
+  // request waits for. Queue 691 then starves with the prefetch held, so
+  // the reclaims take the one-block lists of queues 692 to 696, all five,
+  // because they go on until more than SPARE blocks are free. No block of
+  // 690 may be read again, whether its request passes it over or the op
+  // leaves its list whole, and none of 697, whose fill is still due.
+  localparam int THREE_BLOCKS  = 690;
+  localparam int STARVING_TOO  = 691;
+  localparam int SINGLE_FIRST  = 692;
+  localparam int SINGLES       = 5;
+  localparam int HELD_READ     = 697;
+  localparam int HELD_LATENCY  = 2500;
 
   task automatic reclaim_three_blocks();
     longint count;
+    longint held_due;
+    int     first;
     int     first_again;
+    int     queue;
+    int     seen [int];
+    string  fetched;
+    string  again;
     stage = "reclaim of a list of three";
-    hbm.wr_rate = 0;
-    count = model.departures_total;
-    for (int q = 692; q < 697; q++)
+
+    // Lists of one block
+    for (int q = SINGLE_FIRST; q < SINGLE_FIRST + SINGLES; q++)
       enqueue_packet(q, 2, 1);
-    enqueue_packet(THREE_BLOCKS, 3, 1);
     wait_scripts(100);
-    cycles(12);
-    tm.deq_script.push_back(THREE_BLOCKS);
-    cycles(100);
-    enqueue_packet(THREE_BLOCKS, 2, 1);
-    wait_scripts(100);
-    cycles(12);
-    hbm.wr_rate = 750;
-    wait_departures(count + 1, 2000);
     cycles(300);
 
+    // Oldest request held by a long read
+    first = hbm.read_log.size();
+    hbm.latency_min = HELD_LATENCY;
+    hbm.latency_max = HELD_LATENCY;
+    enqueue_packet(HELD_READ, 2, 1);
+    wait_reads(first, 1, 500);
+    held_due = cycle + HELD_LATENCY;
+    hbm.latency_min = 20;
+    hbm.latency_max = 60;
+    if (hbm.read_log[first] != HELD_READ)
+      fail($sformatf("%s: the read after the arrivals of queue %0d is of queue %0d", stage, HELD_READ,
+                     hbm.read_log[first]));
+
+    // Half block for a waiting request, then two fetched blocks
+    count = model.departures_total;
+    enqueue_packet(THREE_BLOCKS, 1, 1);
+    wait_scripts(100);
+    cycles(12);
+    tm.deq_script.push_back(HELD_READ);
+    tm.deq_script.push_back(THREE_BLOCKS);
+    wait_scripts(100);
+    cycles(100);
+    enqueue_packet(THREE_BLOCKS, 4, 1);
+    wait_scripts(100);
+    cycles(300);
+    fetched = "";
+    foreach (model.cells[THREE_BLOCKS][i])
+      fetched = $sformatf("%s %0d", fetched, model.cells[THREE_BLOCKS][i].fetched);
+    if (model.cells[THREE_BLOCKS].size() != 5 || model.cells[THREE_BLOCKS][0].fetched ||
+        !model.cells[THREE_BLOCKS][1].fetched || !model.cells[THREE_BLOCKS][2].fetched ||
+        !model.cells[THREE_BLOCKS][3].fetched || !model.cells[THREE_BLOCKS][4].fetched)
+      fail($sformatf("%s: queue %0d holds cells fetched%s, expected 0 1 1 1 1 for a half block and two fetched blocks",
+                     stage, THREE_BLOCKS, fetched));
+
+    // Starving request with the prefetch held
     allow_fetches(0);
     first_again = hbm.again_log.size();
-    count = model.departures_total;
     enqueue_packet(STARVING_TOO, 2, 1);
     wait_scripts(200);
     cycles(200);
@@ -1000,14 +1039,41 @@ module htc_tb;
     tm.deq_script.push_back(STARVING_TOO);
     wait_scripts(200);
     cycles(300);
+    if (model.departures_total != count || cycle >= held_due)
+      fail($sformatf("%s: %0d cells departed by cycle %0d, while the reclaims ran, and the read of queue %0d that holds them back is due at cycle %0d",
+                     stage, model.departures_total - count, cycle, HELD_READ, held_due));
     reg_write_word(REG_RESERVE, RESERVE_BASE);
     hbm_random();
-    wait_departures(count + 1, 2000);
+    wait_departures(count + 3, HELD_LATENCY + 1000);
+
+    // Every cell left, and only the lists of one block read again
     repeat (model.avail[THREE_BLOCKS])
       tm.deq_script.push_back(THREE_BLOCKS);
     drain(3000);
+    again = "";
+    for (int i = first_again; i < hbm.again_log.size(); i++)
+      again = $sformatf("%s %0d", again, hbm.again_log[i]);
+    $display("note cycle %0d: %s, %0d blocks read again, of queues%s", cycle, stage,
+             hbm.again_log.size() - first_again, again);
     if (hbm.again_log.size() == first_again)
-      fail("reclaim of a list of three: no block was read again while queue 691 starved");
+      fail($sformatf("%s: no block was read again while queue %0d starved", stage, STARVING_TOO));
+    for (int i = first_again; i < hbm.again_log.size(); i++) begin
+      queue = hbm.again_log[i];
+      if (queue == THREE_BLOCKS)
+        defer_fail($sformatf("%s: a block of queue %0d was read again, but its list of a half block and two fetched blocks must stay whole",
+                             stage, THREE_BLOCKS));
+      else if (queue < SINGLE_FIRST || queue >= SINGLE_FIRST + SINGLES)
+        defer_fail($sformatf("%s: a block of queue %0d was read again, but the victims are queues %0d to %0d",
+                             stage, queue, SINGLE_FIRST, SINGLE_FIRST + SINGLES - 1));
+      else begin
+        if (seen.exists(queue))
+          defer_fail($sformatf("%s: the one block of queue %0d was read again twice", stage, queue));
+        seen[queue] = 1;
+      end
+    end
+    if (seen.num() != SINGLES)
+      defer_fail($sformatf("%s: %0d of the %0d lists of one block were read again, but the reclaims go on until more than SPARE blocks are free above the reserve, and only these lists can give them",
+                           stage, seen.num(), SINGLES));
     quiet_check("reclaim of a list of three");
   endtask
 
