@@ -178,7 +178,8 @@ while the load lasts. The table below gives what holds each rate.
    * - Writeback
      - one block a writeback slot (phase 1)
      - the ring issues in every slot while at most 6 beats are in flight,
-       which is the steady state, and the slices read each beat in time
+       which is the steady state, and one more for each cycle that the
+       write port has fallen behind through a late writeback read, up to 4
        (section Writeback pipeline)
    * - Prefetch
      - one pick a prefetch slot (phase 0)
@@ -416,10 +417,10 @@ and serves the other units' accesses.
 
 Each slice contains arrival and fill capture buffers (8 entries each),
 ``BANKS`` banks of ``fakeram_256x128`` with a 6-entry write staging FIFO per
-bank, a writeback read queue for each cell (4 entries each), the departure and
+bank, a writeback read queue for each cell (6 entries each), the departure and
 writeback read crossbar, the departure output register (west) and the
-writeback output FIFO of 9 beats (east), 4 per cell behind the output stage,
-popped directly by ``wb_ready``.
+writeback output FIFO of 12 beats (east), 5 of cell 0 and 6 of cell 1 behind
+the output stage, popped directly by ``wb_ready``.
 
 Memories
 ========
@@ -565,7 +566,7 @@ thermometer-coded group maxima and the 64 runner-ups (levels 2 to
 ``LOOKAHEAD``, 3 bits each) with their 4-bit lanes,
 the live-value flops, the new-first-block buffer (16 x {``qid``, block}), the
 defer store (8 x {``qid``, block, ring index}), the tag table (64 x block) and
-the in-flight write FIFO (4 x {``qid``, ring index, block}) are flops.
+the in-flight write FIFO (6 x {``qid``, ring index, block}) are flops.
 
 Writeback FIFO capacity
 -----------------------
@@ -764,10 +765,10 @@ raise the staging to three writes, and the bank's departures are then held
 until its writes stop, with every later request waiting behind them. Its
 writeback reads wait too, and the writeback issue stops when its beats in
 flight reach the limit (section Writeback pipeline). Once
-the bank receives no more writes, its hold ends within 10 cycles of the last
+the bank receives no more writes, its hold ends within 12 cycles of the last
 write command in the slice command registers, even while writeback reads of
 the bank keep coming (they take it only at two staged writes or fewer, and
-at most one every other cycle beyond the four that a queue holds). The held
+at most one every other cycle beyond the six that a queue holds). The held
 request then issues at its next decision. A run of one arrival a cycle into
 one bank lasts at most 1,024 cycles, because each of those arrivals opens a
 block for a queue that had none (limitation L3).
@@ -977,10 +978,10 @@ on the HBM write port in cycles ``c+6`` and ``c+7`` when nothing delays it.
      - Work
    * - ``c-1``
      - ring read of the writeback FIFO head, taken only while at most 7 beats
-       are in flight
+       and the late beats (below) are in flight
    * - ``c``
-     - decide; issued only while at most 6 beats are in flight; in-flight
-       write FIFO entry
+     - decide; issued only while at most 6 beats and the late beats are in
+       flight; in-flight write FIFO entry
    * - ``c+1``, ``c+2``
      - cell 0 and cell 1 read commands at the slice pins
    * - ``c+2``, ``c+3``
@@ -1000,10 +1001,12 @@ holding three writes or more, waits in its queue.
 Each queue is offered one read every two cycles and can serve one a cycle, so
 a read held back for a cycle is caught up in the next. The output FIFO keeps
 the beats of each cell in order and gives cell 0 and cell 1 in turn. An empty
-output stage starts a block only when both of its beats are in, so every beat
-waits a cycle in the FIFO and a read held back for one cycle still reaches the
-stage in time. A read held back for two cycles or more costs a cycle on the
-write port.
+output stage starts a block when both of its beats are in (or its cell 0 side
+is full, below), so every beat waits a cycle in the FIFO and a read held back
+for one cycle still reaches the stage in time. A read held back for two
+cycles or more costs a cycle on the write port, and the port stays that cycle
+behind while the load lasts, because it carries one beat a cycle, the
+writeback's own rate.
 
 No register stands between the read crossbar and the output FIFO. One there
 would move every beat a cycle later on the write port and would take away
@@ -1018,10 +1021,23 @@ The data word has no clock gate, because a gate's enable is due before the
 clock reaches the gate, ahead of the registers behind it.
 
 Beats in flight, from the issue to their acceptance, are counted in the top.
-At most 8 are in flight after an issue, which the 9-beat output FIFO holds
-with ``wb_ready`` low, and they belong to at most 4 blocks, which the 4-entry
-in-flight write FIFO holds until each last beat is accepted. In the steady
-state 6 beats are in flight at the decide, so every slot issues.
+In the steady state 6 beats are in flight at the decide. A cycle in which the
+top's write stage holds a due beat (6 cycles after its issue for cell 0, 7
+for cell 1) while the slices' output stage is empty is a late beat. The port
+then runs a cycle behind, and one more beat is in flight at every later
+decide. The top counts late beats up to 4, and the issue and the ring read
+allow that many beats more, so the first four late beats cost no writeback
+slot and a fifth does. The count clears in the first cycle in which the stage
+holds no due beat. A beat held by ``hbm_wr_ready`` is in the output stage and
+is never late, so a stalled write port adds no room.
+
+At most 12 beats are in flight after an issue, and they belong to at most 6
+blocks. The output FIFO holds them with ``wb_ready`` low: the cell 1 side
+holds 6 behind a cell 0 in the stage, and the cell 0 side 5 behind a cell 1.
+While a block's cell 1 read waits, a full cell 0 side starts the block with
+its cell 0 alone, which makes room for the cell 0 of the sixth block. The
+read queues hold 6 reads each, and the 6-entry in-flight write FIFO holds the
+blocks until each last beat is accepted.
 
 Replenish loop
 ==============
@@ -1813,7 +1829,7 @@ ring reservations.
    * - L3
      - Fixed bank placement cannot sustain one cell in and one out every
        cycle under bank hot spots. While a bank receives a write in every
-       cycle its departures are held, until at most 10 cycles after the
+       cycle its departures are held, until at most 12 cycles after the
        last write, and every later request waits. Its writeback reads wait
        as well. A run of one arrival a cycle into one bank lasts at most
        1,024 cycles.

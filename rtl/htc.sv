@@ -64,6 +64,11 @@ module htc (
   // The writeback FIFO holds 1,031 entries in every state of its buffers
   localparam int WB_CAP       = 1031;
 
+  // Writeback beats in flight after an issue, which the slices' output
+  // FIFOs hold with wb_ready low, and the blocks they belong to
+  localparam int SLICE_BEATS  = 12;
+  localparam int WRITES       = SLICE_BEATS / 2;
+
   // Head lists reclaimed at once
   localparam int RECLAIMS     = 4;
 
@@ -212,9 +217,9 @@ module htc (
   logic [10:0] wb_issue_block;
   logic [19:0] wb_issue_addr;
   logic        wb_relink_valid;
-  logic [3:0]  inflight_valid;
-  logic [39:0] inflight_qid;
-  logic [39:0] inflight_index;
+  logic [WRITES-1:0]    inflight_valid;
+  logic [10*WRITES-1:0] inflight_qid;
+  logic [10*WRITES-1:0] inflight_index;
   logic        wbr_cmd_valid;
   logic [11:0] wbr_cmd_slot;
   logic        wb_free_valid;
@@ -223,7 +228,9 @@ module htc (
   logic [9:0]  accept_qid;
 
   htc_writeback #(
-    .WB_CAP (WB_CAP)
+    .WB_CAP      (WB_CAP),
+    .SLICE_BEATS (SLICE_BEATS),
+    .WRITES      (WRITES)
   ) u_writeback (
     .clk             (clk),
     .rst             (rst[3]),
@@ -343,7 +350,8 @@ module htc (
 
   htc_ring #(
     .WB_CAP   (WB_CAP),
-    .RECLAIMS (RECLAIMS)
+    .RECLAIMS (RECLAIMS),
+    .WRITES   (WRITES)
   ) u_ring (
     .clk                (clk),
     .rst                (rst[5]),
@@ -526,7 +534,9 @@ module htc (
   );
 
   // The slices' bank schedule, run one cycle ahead of them
-  htc_staging_mirror u_staging_mirror (
+  htc_staging_mirror #(
+    .QUEUE (WRITES)
+  ) u_staging_mirror (
     .clk            (clk),
     .rst            (rst[8]),
     .arr_cmd_valid  (arr_cmd_valid),

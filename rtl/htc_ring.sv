@@ -6,7 +6,8 @@ module htc_ring #(
   parameter int DEFERS     = 8,
   parameter int RELINK_CAP = 8,
   parameter int WB_CAP     = 1031,
-  parameter int RECLAIMS   = 2
+  parameter int RECLAIMS   = 2,
+  parameter int WRITES     = 6
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -24,9 +25,9 @@ module htc_ring #(
   output logic [10:0]   wb_issue_block,
   output logic [19:0]   wb_issue_addr,
   output logic          wb_relink_valid,
-  input  logic [3:0]    inflight_valid,
-  input  logic [39:0]   inflight_qid,
-  input  logic [39:0]   inflight_index,
+  input  logic [WRITES-1:0]    inflight_valid,
+  input  logic [10*WRITES-1:0] inflight_qid,
+  input  logic [10*WRITES-1:0] inflight_index,
 
   input  logic          pick_valid,
   input  logic [9:0]    pick_qid,
@@ -529,7 +530,7 @@ module htc_ring #(
   always_comb begin
     r_in_flight      = 1'b0;
     r_next_in_flight = 1'b0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < WRITES; i++) begin
       if (inflight_valid[i] && inflight_qid[10*i +: 10] == r2_qid_decide) begin
         if (inflight_index[10*i +: 10] == ring_r) begin
           r_in_flight = 1'b1;

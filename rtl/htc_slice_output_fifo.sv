@@ -16,11 +16,13 @@ module htc_slice_output_fifo (
 );
 
   // Cell 0 and cell 1 beats arrive on their own ports, each in order, and
-  // leave in turn: cell 0, then cell 1 of the same block. Four entries per
-  // cell and the output stage hold nine consecutive beats.
-  localparam int DEPTH = 4;
+  // leave in turn: cell 0, then cell 1 of the same block. The stage and the
+  // entries hold the twelve beats that can be in flight: DEPTH of cell 1
+  // behind a cell 0 in the stage, and one fewer of cell 0 behind a cell 1.
+  localparam int DEPTH = 6;
 
   logic [1:0]              stored;
+  logic                    first_full;
   logic [1:0]              available;
   logic [1:0][127:0]       head_data;
   logic                    next_cell;
@@ -56,9 +58,11 @@ module htc_slice_output_fifo (
   (* keep *) logic [1:0] take_head;
   (* keep *) logic [1:0] take_push;
 
+  // A full cell 0 side starts its block alone, so that the beats of the
+  // blocks behind it find room while the block's cell 1 read waits.
   assign available   = stored | push;
   assign next_ready  = available[next_cell];
-  assign start_ready = next_cell ? available[1] : &available;
+  assign start_ready = next_cell ? available[1] : (&available | first_full);
 
   assign take_head[0] = ~next_cell & stored[0];
   assign take_head[1] = next_cell & stored[1];
@@ -189,10 +193,12 @@ module htc_slice_output_fifo (
   // stage takes at once is popped in the same cycle. The pointers are one-hot
   // with a lap bit, so the read pointer's two next values need no adder.
   for (genvar c = 0; c < 2; c++) begin : g_cell
-    logic [127:0]     entry [DEPTH];
-    logic [DEPTH-1:0] write_select;
+    localparam int SIDE = (c == 0) ? DEPTH - 1 : DEPTH;
+
+    logic [127:0]     entry [SIDE];
+    logic [SIDE-1:0]  write_select;
     logic             write_lap;
-    logic [DEPTH-1:0] read_select;
+    logic [SIDE-1:0]  read_select;
     logic             read_lap;
     logic             same_slot;
     logic             full;
@@ -204,11 +210,15 @@ module htc_slice_output_fifo (
     assign stored[c] = ~same_slot | (write_lap != read_lap);
     assign full      = same_slot & (write_lap != read_lap);
 
+    if (c == 0) begin : g_first
+      assign first_full = full;
+    end
+
     logic [127:0]     head;
 
     always_comb begin
       head = '0;
-      for (int k = 0; k < DEPTH; k++) begin
+      for (int k = 0; k < SIDE; k++) begin
         head = head | ({128{read_select[k]}} & entry[k]);
       end
     end
@@ -222,26 +232,26 @@ module htc_slice_output_fifo (
     // Read pointer for either value of ready, as in the output stage. The
     // two outcomes are kept nets, because synthesis otherwise merged ready
     // into the pop logic, seven gates ahead of the pointer.
-    logic [DEPTH-1:0]            read_next;
-    (* keep *) logic [DEPTH-1:0] select_if_ready;
-    (* keep *) logic [DEPTH-1:0] select_if_hold;
-    (* keep *) logic             lap_if_ready;
-    (* keep *) logic             lap_if_hold;
+    logic [SIDE-1:0]            read_next;
+    (* keep *) logic [SIDE-1:0] select_if_ready;
+    (* keep *) logic [SIDE-1:0] select_if_hold;
+    (* keep *) logic            lap_if_ready;
+    (* keep *) logic            lap_if_hold;
 
-    assign read_next       = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    assign read_next       = {read_select[SIDE-2:0], read_select[SIDE-1]};
     assign select_if_ready = pop_ready ? read_next : read_select;
     assign select_if_hold  = pop_hold ? read_next : read_select;
-    assign lap_if_ready    = read_lap ^ (pop_ready & read_select[DEPTH-1]);
-    assign lap_if_hold     = read_lap ^ (pop_hold & read_select[DEPTH-1]);
+    assign lap_if_ready    = read_lap ^ (pop_ready & read_select[SIDE-1]);
+    assign lap_if_hold     = read_lap ^ (pop_hold & read_select[SIDE-1]);
 
-    logic [DEPTH:0] read_next_ready;
-    logic [DEPTH:0] read_next_hold;
-    logic [DEPTH:0] read_next_value;
+    logic [SIDE:0]  read_next_ready;
+    logic [SIDE:0]  read_next_hold;
+    logic [SIDE:0]  read_next_value;
 
-    assign read_next_ready = reset_n ? {lap_if_ready, select_if_ready} : {1'b0, DEPTH'(1)};
-    assign read_next_hold  = reset_n ? {lap_if_hold, select_if_hold} : {1'b0, DEPTH'(1)};
+    assign read_next_ready = reset_n ? {lap_if_ready, select_if_ready} : {1'b0, SIDE'(1)};
+    assign read_next_hold  = reset_n ? {lap_if_hold, select_if_hold} : {1'b0, SIDE'(1)};
 
-    htc_slice_ready_select #(.WIDTH(DEPTH + 1)) u_read_select (
+    htc_slice_ready_select #(.WIDTH(SIDE + 1)) u_read_select (
       .ready    (ready),
       .if_ready (read_next_ready),
       .if_hold  (read_next_hold),
@@ -250,11 +260,11 @@ module htc_slice_output_fifo (
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        write_select <= DEPTH'(1);
+        write_select <= SIDE'(1);
         write_lap    <= 1'b0;
       end else if (push[c]) begin
-        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
-        write_lap    <= write_lap ^ write_select[DEPTH-1];
+        write_select <= {write_select[SIDE-2:0], write_select[SIDE-1]};
+        write_lap    <= write_lap ^ write_select[SIDE-1];
       end
     end
 
@@ -263,11 +273,11 @@ module htc_slice_output_fifo (
     end
 
     // Plain form of the read pointer, for the checks alone
-    logic [DEPTH:0] read_plain;
+    logic [SIDE:0]  read_plain;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        read_plain <= {1'b0, DEPTH'(1)};
+        read_plain <= {1'b0, SIDE'(1)};
       end else begin
         read_plain <= ready ? {lap_if_ready, select_if_ready} : {lap_if_hold, select_if_hold};
       end
@@ -276,7 +286,7 @@ module htc_slice_output_fifo (
     read_select_form : assert property (@(posedge clk) disable iff (!rst_n)
       {read_lap, read_select} == read_plain);
 
-    for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    for (genvar k = 0; k < SIDE; k++) begin : g_entry
       logic         entry_clk;
       logic [127:0] value;
 

@@ -2,7 +2,7 @@
 // htc_slice_read_queue.sv  In-order queue of writeback reads
 // -----------------------------------------------------------------------------
 module htc_slice_read_queue #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 6
 ) (
   input  logic        clk,
   input  logic        reset_n,

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 module htc_staging_mirror #(
   parameter int BANKS = 12,
-  parameter int QUEUE = 4
+  parameter int QUEUE = 6
 ) (
   input  logic        clk,
   input  logic        rst,

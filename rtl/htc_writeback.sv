@@ -3,8 +3,10 @@
 // -----------------------------------------------------------------------------
 
 module htc_writeback #(
-  parameter int WB_CAP      = 1031,
-  parameter int SLICE_BEATS = 8
+  parameter int WB_CAP       = 1031,
+  parameter int SLICE_BEATS  = 12,
+  parameter int WRITES       = SLICE_BEATS / 2,
+  parameter int STREAM_BEATS = 6
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -28,9 +30,9 @@ module htc_writeback #(
   input  logic [10:0]  wb_issue_block,
   input  logic [19:0]  wb_issue_addr,
   input  logic         wb_relink_valid,
-  output logic [3:0]   inflight_valid,
-  output logic [39:0]  inflight_qid,
-  output logic [39:0]  inflight_index,
+  output logic [WRITES-1:0]    inflight_valid,
+  output logic [10*WRITES-1:0] inflight_qid,
+  output logic [10*WRITES-1:0] inflight_index,
 
   // Slice writeback reads
   output logic         wbr_cmd_valid,
@@ -157,9 +159,14 @@ module htc_writeback #(
   logic        issue_clash;
 
   // The ring reads the FIFO head a cycle before it issues, so the read
-  // allows one beat more and the issue checks the room again.
-  assign read_space_ok = (beats_out <= 4'(SLICE_BEATS - 1));
-  assign wb_space_ok   = (beats_out <= 4'(SLICE_BEATS - 2));
+  // allows one beat more and the issue checks the room again. While every
+  // beat reaches the write port in time, STREAM_BEATS are in flight at the
+  // decide, and each late beat (below) adds one to both rooms.
+  logic [3:0]  issue_room;
+  logic [3:0]  read_room;
+
+  assign read_space_ok = (beats_out <= read_room);
+  assign wb_space_ok   = (beats_out <= issue_room);
   assign beats_issued = beats_out + (wb_issue_valid ? 4'd2 : 4'd0);
   assign issue_clash = wb_issue_valid & second_pending;
 
@@ -183,21 +190,29 @@ module htc_writeback #(
   // In-flight writes
   // ---------------------------------------------------------------------------
 
-  logic [19:0] inflight_addr [4];
-  logic [10:0] inflight_block [4];
-  logic [2:0]  inflight_tail;
-  logic [2:0]  inflight_head;
+  // Pointers are {lap, entry}, and the entry counts to WRITES - 1
+  function automatic logic [3:0] next_write(input logic [3:0] pointer);
+    if (pointer[2:0] == 3'(WRITES - 1)) begin
+      return {~pointer[3], 3'd0};
+    end
+    return {pointer[3], pointer[2:0] + 3'd1};
+  endfunction
+
+  logic [19:0] inflight_addr [WRITES];
+  logic [10:0] inflight_block [WRITES];
+  logic [3:0]  inflight_tail;
+  logic [3:0]  inflight_head;
   logic        inflight_overflow;
   logic        last_popped;
 
   // An entry stays visible for the cycle after its last beat is accepted, and
   // an issue in that cycle may take its place.
-  assign inflight_overflow = wb_issue_valid & inflight_valid[inflight_tail[1:0]] & ~last_popped;
+  assign inflight_overflow = wb_issue_valid & inflight_valid[inflight_tail[2:0]] & ~last_popped;
 
   always_ff @(posedge clk) begin
     if (wb_issue_valid) begin
-      inflight_addr[inflight_tail[1:0]]  <= wb_issue_addr;
-      inflight_block[inflight_tail[1:0]] <= wb_issue_block;
+      inflight_addr[inflight_tail[2:0]]  <= wb_issue_addr;
+      inflight_block[inflight_tail[2:0]] <= wb_issue_block;
     end
     if (rst) begin
       inflight_valid <= '0;
@@ -205,18 +220,18 @@ module htc_writeback #(
       inflight_head  <= '0;
     end else begin
       if (last_popped) begin
-        inflight_valid[inflight_head[1:0]] <= 1'b0;
-        inflight_head <= inflight_head + 3'd1;
+        inflight_valid[inflight_head[2:0]] <= 1'b0;
+        inflight_head <= next_write(inflight_head);
       end
       if (wb_issue_valid) begin
-        inflight_valid[inflight_tail[1:0]] <= 1'b1;
-        inflight_tail <= inflight_tail + 3'd1;
+        inflight_valid[inflight_tail[2:0]] <= 1'b1;
+        inflight_tail <= next_write(inflight_tail);
       end
     end
   end
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < WRITES; i++) begin
       inflight_qid[10*i +: 10]   = inflight_addr[i][19:10];
       inflight_index[10*i +: 10] = inflight_addr[i][9:0];
     end
@@ -227,13 +242,14 @@ module htc_writeback #(
   // ---------------------------------------------------------------------------
 
   // The stage holds the address of the oldest beat not yet accepted, so it
-  // matches the slices' output stage whenever wb_valid_slice0 is high.
-  logic [3:0] beat_pointer;
+  // matches the slices' output stage whenever wb_valid_slice0 is high. The
+  // beat pointer is {write pointer, beat}.
+  logic [4:0] beat_pointer;
   logic       stage_valid;
   logic       next_beat;
   logic       stage_load;
 
-  assign next_beat   = (beat_pointer[3:1] != inflight_tail);
+  assign next_beat   = (beat_pointer[4:1] != inflight_tail);
   assign beat_accept = wb_valid_slice0 & hbm_wr_ready;
   assign stage_load  = next_beat & (~stage_valid | beat_accept);
 
@@ -247,18 +263,55 @@ module htc_writeback #(
       last_popped  <= 1'b0;
     end else begin
       if (stage_load) begin
-        hbm_wr_addr  <= inflight_addr[beat_pointer[2:1]];
+        hbm_wr_addr  <= inflight_addr[beat_pointer[3:1]];
         hbm_wr_last  <= beat_pointer[0];
-        beat_pointer <= beat_pointer + 4'd1;
+        beat_pointer <= beat_pointer[0] ? {next_write(beat_pointer[4:1]), 1'b0} : {beat_pointer[4:1], 1'b1};
       end
       stage_valid <= next_beat | (stage_valid & ~beat_accept);
       last_popped <= beat_accept & hbm_wr_last;
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Late beats
+  // ---------------------------------------------------------------------------
+
+  // A block's beats are due at the write port 6 and 7 cycles after its
+  // issue. A cycle in which the stage holds a due beat that is missing from
+  // the slices' output stage means that a writeback read was held back too
+  // long, and the port stays a cycle behind while the load lasts. Each such
+  // cycle lets the issue hold one beat more in flight, up to SLICE_BEATS
+  // after an issue, so the late read costs no writeback slot. The rooms
+  // return to STREAM_BEATS once the stage holds no due beat.
+  logic [2:0] entry_age [WRITES];
+  logic [2:0] stage_age;
+  logic       stage_due;
+  logic       beat_late;
+
+  function automatic logic [2:0] older(input logic [2:0] age);
+    return (age == 3'd7) ? age : age + 3'd1;
+  endfunction
+
+  assign stage_due = stage_valid & (stage_age >= (hbm_wr_last ? 3'd7 : 3'd6));
+  assign beat_late = stage_due & ~wb_valid_slice0;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WRITES; i++) begin
+      entry_age[i] <= (wb_issue_valid && inflight_tail[2:0] == 3'(i)) ? 3'd1 : older(entry_age[i]);
+    end
+    stage_age <= stage_load ? older(entry_age[beat_pointer[3:1]]) : older(stage_age);
+    if (rst || !stage_due) begin
+      issue_room <= 4'(STREAM_BEATS);
+      read_room  <= 4'(STREAM_BEATS + 1);
+    end else if (beat_late && issue_room < 4'(SLICE_BEATS - 2)) begin
+      issue_room <= issue_room + 4'd1;
+      read_room  <= read_room + 4'd1;
+    end
+  end
+
   assign accept_valid  = last_popped;
   assign wb_free_valid = last_popped;
-  assign wb_free_block = inflight_block[inflight_head[1:0]];
+  assign wb_free_block = inflight_block[inflight_head[2:0]];
 
   // ---------------------------------------------------------------------------
   // Errors
@@ -293,6 +346,10 @@ module htc_writeback #(
 
   a_cap_flag: assert property (@(posedge clk) disable iff (rst)
     wb_cap_ok == (held_blocks < 11'(WB_CAP)));
+
+  // The slices' output FIFOs hold every beat in flight
+  a_beats_held: assert property (@(posedge clk) disable iff (rst)
+    beats_out <= 4'(SLICE_BEATS));
 
   // WB_CAP keeps the FIFO below the count at which its tail buffer overflows
   a_no_fifo_error: assert property (@(posedge clk) disable iff (rst)
