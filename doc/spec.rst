@@ -1834,10 +1834,13 @@ ring reservations.
        as well. A run of one arrival a cycle into one bank lasts at most
        1,024 cycles.
        The staging overflows only if a bank receives, over some run of
-       cycles, three or more writes beyond one a cycle, which needs
-       arrivals that open blocks of one pair while fills of blocks of the
-       same pair come in. The free list order allows it. The write is then
-       lost and sets ``ERROR[0]`` (case 6).
+       cycles, three or more writes beyond one a cycle. That happens when
+       arrivals into one pair come one a cycle while fills of blocks of the
+       same pair come in: arrivals that open blocks, while the free list
+       hands out a run of one pair, or arrivals that complete tail blocks
+       of one pair, which no allocation order rules out, because a block's
+       cell 1 bank is fixed when it opens. The write is then lost and sets
+       ``ERROR[0]`` (case 6).
    * - L4
      - Under unbroken arrivals the enqueue executes at most two closes,
        through its skid. The next close waits in the close FIFO, and later
