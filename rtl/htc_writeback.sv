@@ -161,12 +161,19 @@ module htc_writeback #(
   // The ring reads the FIFO head a cycle before it issues, so the read
   // allows one beat more and the issue checks the room again. While every
   // beat reaches the write port in time, STREAM_BEATS are in flight at the
-  // decide, and each late beat (below) adds one to both rooms.
-  logic [3:0]  issue_room;
-  logic [3:0]  read_room;
+  // decide, and each late beat (below) adds one to the room. Both checks
+  // are the sign bits of registered room less beats in flight, because the
+  // FIFO head's valid starts a long path into the ring table.
+  logic [3:0]        issue_room;
+  logic [3:0]        room_next;
+  logic signed [4:0] issue_slack;
+  logic signed [4:0] read_slack;
+  logic signed [4:0] slack_base;
+  logic signed [4:0] slack_issued;
+  logic signed [4:0] read_issued;
 
-  assign read_space_ok = (beats_out <= read_room);
-  assign wb_space_ok   = (beats_out <= issue_room);
+  assign read_space_ok = ~read_slack[4];
+  assign wb_space_ok   = ~issue_slack[4];
   assign beats_issued = beats_out + (wb_issue_valid ? 4'd2 : 4'd0);
   assign issue_clash = wb_issue_valid & second_pending;
 
@@ -177,10 +184,14 @@ module htc_writeback #(
     wbr_cmd_slot <= second_pending ? {second_block, 1'b1} : {wb_issue_block, 1'b0};
     if (rst) begin
       beats_out      <= '0;
+      issue_slack    <= 5'(STREAM_BEATS);
+      read_slack     <= 5'(STREAM_BEATS + 1);
       second_pending <= 1'b0;
       wbr_cmd_valid  <= 1'b0;
     end else begin
       beats_out      <= beat_accept ? beats_issued - 4'd1 : beats_issued;
+      issue_slack    <= beat_accept ? slack_issued + 5'sd1 : slack_issued;
+      read_slack     <= beat_accept ? read_issued + 5'sd1 : read_issued;
       second_pending <= wb_issue_valid & ~second_pending;
       wbr_cmd_valid  <= wb_issue_valid | second_pending;
     end
@@ -295,17 +306,28 @@ module htc_writeback #(
   assign stage_due = stage_valid & (stage_age >= (hbm_wr_last ? 3'd7 : 3'd6));
   assign beat_late = stage_due & ~wb_valid_slice0;
 
+  always_comb begin
+    room_next = issue_room;
+    if (!stage_due) begin
+      room_next = 4'(STREAM_BEATS);
+    end else if (beat_late && issue_room < 4'(SLICE_BEATS - 2)) begin
+      room_next = issue_room + 4'd1;
+    end
+  end
+
+  assign slack_base   = $signed(5'(room_next)) - $signed(5'(beats_out));
+  assign slack_issued = wb_issue_valid ? slack_base - 5'sd2 : slack_base;
+  assign read_issued  = wb_issue_valid ? slack_base - 5'sd1 : slack_base + 5'sd1;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < WRITES; i++) begin
       entry_age[i] <= (wb_issue_valid && inflight_tail[2:0] == 3'(i)) ? 3'd1 : older(entry_age[i]);
     end
     stage_age <= stage_load ? older(entry_age[beat_pointer[3:1]]) : older(stage_age);
-    if (rst || !stage_due) begin
+    if (rst) begin
       issue_room <= 4'(STREAM_BEATS);
-      read_room  <= 4'(STREAM_BEATS + 1);
-    end else if (beat_late && issue_room < 4'(SLICE_BEATS - 2)) begin
-      issue_room <= issue_room + 4'd1;
-      read_room  <= read_room + 4'd1;
+    end else begin
+      issue_room <= room_next;
     end
   end
 
@@ -347,9 +369,13 @@ module htc_writeback #(
   a_cap_flag: assert property (@(posedge clk) disable iff (rst)
     wb_cap_ok == (held_blocks < 11'(WB_CAP)));
 
-  // The slices' output FIFOs hold every beat in flight
+  // The slices' output FIFOs hold every beat in flight, and the sign bits
+  // give the plain compares
   a_beats_held: assert property (@(posedge clk) disable iff (rst)
     beats_out <= 4'(SLICE_BEATS));
+
+  a_room_form: assert property (@(posedge clk) disable iff (rst)
+    (wb_space_ok == (beats_out <= issue_room)) & (read_space_ok == (beats_out <= issue_room + 4'd1)));
 
   // WB_CAP keeps the FIFO below the count at which its tail buffer overflows
   a_no_fifo_error: assert property (@(posedge clk) disable iff (rst)
