@@ -318,7 +318,7 @@ A request taken at clock edge ``k`` whose cell is in a filled head block, with
 no request ahead of it, gives ``deq_valid`` in the cycle after edge ``k+7`` (8
 cycles). A cell in a slice bank that receives a write in every cycle (a bank
 hot spot) departs later. Its departure is held until the bank's writes stop
-and for at most 12 cycles after the last of them is registered in the slices,
+and for at most 10 cycles after the last of them is registered in the slices,
 and every later request waits behind it (specification, section Slice bank
 schedule). ``deq_req_ready`` does not fall after the init sweep, and a 17th
 outstanding request sets ``ERROR[2]`` and is lost.

@@ -417,7 +417,7 @@ and serves the other units' accesses.
 
 Each slice contains arrival and fill capture buffers (8 entries each),
 ``BANKS`` banks of ``fakeram_256x128`` with a 6-entry write staging FIFO per
-bank, a writeback read queue for each cell (6 entries each), the departure and
+bank, a writeback read queue for each cell (4 entries each), the departure and
 writeback read crossbar, the departure output register (west) and the
 writeback output FIFO of 12 beats (east), 5 of cell 0 and 6 of cell 1 behind
 the output stage, popped directly by ``wb_ready``.
@@ -763,12 +763,12 @@ above. Arrivals alone never stage more than four writes in a bank.
 Under a hot spot of one write a cycle the first reads
 raise the staging to three writes, and the bank's departures are then held
 until its writes stop, with every later request waiting behind them. Its
-writeback reads wait too, and the writeback issue stops when its beats in
-flight reach the limit (section Writeback pipeline). Once
-the bank receives no more writes, its hold ends within 12 cycles of the last
+writeback reads wait too, and the writeback issue stops when four of them
+wait in the bank's read queue (section Writeback pipeline). Once
+the bank receives no more writes, its hold ends within 10 cycles of the last
 write command in the slice command registers, even while writeback reads of
 the bank keep coming (they take it only at two staged writes or fewer, and
-at most one every other cycle beyond the six that a queue holds). The held
+at most one every other cycle beyond the four that a queue holds). The held
 request then issues at its next decision. A run of one arrival a cycle into
 one bank lasts at most 1,024 cycles, because each of those arrivals opens a
 block for a queue that had none (limitation L3).
@@ -981,7 +981,8 @@ on the HBM write port in cycles ``c+6`` and ``c+7`` when nothing delays it.
        and the late beats (below) are in flight
    * - ``c``
      - decide; issued only while at most 6 beats and the late beats are in
-       flight; in-flight write FIFO entry
+       flight and the read queues have room (below); in-flight write FIFO
+       entry
    * - ``c+1``, ``c+2``
      - cell 0 and cell 1 read commands at the slice pins
    * - ``c+2``, ``c+3``
@@ -1001,12 +1002,11 @@ holding three writes or more, waits in its queue.
 Each queue is offered one read every two cycles and can serve one a cycle, so
 a read held back for a cycle is caught up in the next. The output FIFO keeps
 the beats of each cell in order and gives cell 0 and cell 1 in turn. An empty
-output stage starts a block when both of its beats are in (or its cell 0 side
-is full, below), so every beat waits a cycle in the FIFO and a read held back
-for one cycle still reaches the stage in time. A read held back for two
-cycles or more costs a cycle on the write port, and the port stays that cycle
-behind while the load lasts, because it carries one beat a cycle, the
-writeback's own rate.
+output stage starts a block only when both of its beats are in, so every beat
+waits a cycle in the FIFO and a read held back for one cycle still reaches the
+stage in time. A read held back for two cycles or more costs a cycle on the
+write port, and the port stays that cycle behind while the load lasts,
+because it carries one beat a cycle, the writeback's own rate.
 
 No register stands between the read crossbar and the output FIFO. One there
 would move every beat a cycle later on the write port and would take away
@@ -1031,13 +1031,19 @@ slot and a fifth does. The count clears in the first cycle in which the stage
 holds no due beat. A beat held by ``hbm_wr_ready`` is in the output stage and
 is never late, so a stalled write port adds no room.
 
+A writeback is also issued only while the staging mirror's copy of the read
+queues, at the decide, leaves room for its reads: at most 3 reads of cell 0
+and 2 of cell 1 wait, because the cell 1 read of the writeback before is
+still on its way to the copy. Each read queue therefore holds at most 4
+reads.
+
 At most 12 beats are in flight after an issue, and they belong to at most 6
 blocks. The output FIFO holds them with ``wb_ready`` low: the cell 1 side
 holds 6 behind a cell 0 in the stage, and the cell 0 side 5 behind a cell 1.
-While a block's cell 1 read waits, a full cell 0 side starts the block with
-its cell 0 alone, which makes room for the cell 0 of the sixth block. The
-read queues hold 6 reads each, and the 6-entry in-flight write FIFO holds the
-blocks until each last beat is accepted.
+While the stage waits for a block's cell 1 beat, that read and the cell 1
+reads behind it wait in order, so at most 4 blocks are in flight and the cell
+0 side holds at most 4. The 6-entry in-flight write FIFO holds the blocks
+until each last beat is accepted.
 
 Replenish loop
 ==============
@@ -1829,7 +1835,7 @@ ring reservations.
    * - L3
      - Fixed bank placement cannot sustain one cell in and one out every
        cycle under bank hot spots. While a bank receives a write in every
-       cycle its departures are held, until at most 12 cycles after the
+       cycle its departures are held, until at most 10 cycles after the
        last write, and every later request waits. Its writeback reads wait
        as well. A run of one arrival a cycle into one bank lasts at most
        1,024 cycles.

@@ -222,6 +222,7 @@ module htc (
   logic [10*WRITES-1:0] inflight_index;
   logic        wbr_cmd_valid;
   logic [11:0] wbr_cmd_slot;
+  logic        writeback_room;
   logic        wb_free_valid;
   logic [10:0] wb_free_block;
   logic        accept_valid;
@@ -255,6 +256,7 @@ module htc (
     .inflight_index  (inflight_index),
     .wbr_cmd_valid   (wbr_cmd_valid),
     .wbr_cmd_slot    (wbr_cmd_slot),
+    .writeback_room  (writeback_room),
     .wb_valid_slice0 (slice_wb_valid[0]),
     .hbm_wr_ready    (hbm_wr_ready),
     .hbm_wr_addr     (hbm_wr_addr),
@@ -534,9 +536,7 @@ module htc (
   );
 
   // The slices' bank schedule, run one cycle ahead of them
-  htc_staging_mirror #(
-    .QUEUE (WRITES)
-  ) u_staging_mirror (
+  htc_staging_mirror u_staging_mirror (
     .clk            (clk),
     .rst            (rst[8]),
     .arr_cmd_valid  (arr_cmd_valid),
@@ -547,7 +547,8 @@ module htc (
     .dep_cmd_slot   (dep_cmd_slot),
     .wbr_cmd_valid  (wbr_cmd_valid),
     .wbr_cmd_slot   (wbr_cmd_slot),
-    .departure_hold (departure_hold)
+    .departure_hold (departure_hold),
+    .writeback_room (writeback_room)
   );
 
   // ---------------------------------------------------------------------------

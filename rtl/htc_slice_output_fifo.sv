@@ -19,10 +19,11 @@ module htc_slice_output_fifo (
   // leave in turn: cell 0, then cell 1 of the same block. The stage and the
   // entries hold the twelve beats that can be in flight: DEPTH of cell 1
   // behind a cell 0 in the stage, and one fewer of cell 0 behind a cell 1.
+  // A cell 0 side that waits for its block's cell 1 holds at most four,
+  // because the top issues no block while four cell 1 reads wait.
   localparam int DEPTH = 6;
 
   logic [1:0]              stored;
-  logic                    first_full;
   logic [1:0]              available;
   logic [1:0][127:0]       head_data;
   logic                    next_cell;
@@ -58,11 +59,9 @@ module htc_slice_output_fifo (
   (* keep *) logic [1:0] take_head;
   (* keep *) logic [1:0] take_push;
 
-  // A full cell 0 side starts its block alone, so that the beats of the
-  // blocks behind it find room while the block's cell 1 read waits.
   assign available   = stored | push;
   assign next_ready  = available[next_cell];
-  assign start_ready = next_cell ? available[1] : (&available | first_full);
+  assign start_ready = next_cell ? available[1] : &available;
 
   assign take_head[0] = ~next_cell & stored[0];
   assign take_head[1] = next_cell & stored[1];
@@ -190,13 +189,16 @@ module htc_slice_output_fifo (
   // Cell FIFOs
   // -----------------------------------------------------------------------------
   // Every incoming beat is written at its write pointer, and a beat that the
-  // stage takes at once is popped in the same cycle. The pointers are one-hot
-  // with a lap bit, so the read pointer's two next values need no adder.
+  // stage takes at once is popped in the same cycle. The read pointer is
+  // one-hot with a lap bit, so its two next values need no adder. The write
+  // pointer is an index with a lap bit, which saves flops of the slice's scan
+  // chains.
   for (genvar c = 0; c < 2; c++) begin : g_cell
     localparam int SIDE = (c == 0) ? DEPTH - 1 : DEPTH;
 
     logic [127:0]     entry [SIDE];
-    logic [SIDE-1:0]  write_select;
+    logic [2:0]       write_index;
+    logic             write_last;
     logic             write_lap;
     logic [SIDE-1:0]  read_select;
     logic             read_lap;
@@ -206,13 +208,10 @@ module htc_slice_output_fifo (
     logic             pop_hold;
     logic             pop;
 
-    assign same_slot = write_select == read_select;
+    assign same_slot  = read_select[write_index];
+    assign write_last = write_index == 3'(SIDE - 1);
     assign stored[c] = ~same_slot | (write_lap != read_lap);
     assign full      = same_slot & (write_lap != read_lap);
-
-    if (c == 0) begin : g_first
-      assign first_full = full;
-    end
 
     logic [127:0]     head;
 
@@ -260,11 +259,11 @@ module htc_slice_output_fifo (
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        write_select <= SIDE'(1);
-        write_lap    <= 1'b0;
+        write_index <= '0;
+        write_lap   <= 1'b0;
       end else if (push[c]) begin
-        write_select <= {write_select[SIDE-2:0], write_select[SIDE-1]};
-        write_lap    <= write_lap ^ write_select[SIDE-1];
+        write_index <= write_last ? '0 : write_index + 3'd1;
+        write_lap   <= write_lap ^ write_last;
       end
     end
 
@@ -292,7 +291,7 @@ module htc_slice_output_fifo (
 
       htc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (push[c] & write_select[k]),
+        .enable      (push[c] & (write_index == 3'(k))),
         .test_enable (clock_test),
         .gated_clk   (entry_clk)
       );

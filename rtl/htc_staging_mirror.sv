@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 module htc_staging_mirror #(
   parameter int BANKS = 12,
-  parameter int QUEUE = 6
+  parameter int QUEUE = 4
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -17,7 +17,8 @@ module htc_staging_mirror #(
   input  logic        wbr_cmd_valid,
   input  logic [11:0] wbr_cmd_slot,
 
-  output logic [15:0] departure_hold
+  output logic [15:0] departure_hold,
+  output logic        writeback_room
 );
 
   // The slices register these commands one cycle later and then run the
@@ -57,6 +58,7 @@ module htc_staging_mirror #(
     logic [POINTER_BITS-1:0] write_pointer;
     logic [POINTER_BITS-1:0] read_pointer;
     logic [COUNT_BITS-1:0]   count;
+    logic [COUNT_BITS-1:0]   count_next;
     logic                    command_valid;
     logic                    empty;
     logic                    head_valid;
@@ -92,8 +94,22 @@ module htc_staging_mirror #(
         if (dequeue) begin
           read_pointer <= (read_pointer == POINTER_BITS'(QUEUE - 1)) ? '0 : read_pointer + 1'b1;
         end
-        count <= count + COUNT_BITS'(push) - COUNT_BITS'(dequeue);
+        count <= count_next;
       end
+    end
+
+    assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(dequeue);
+  end
+
+  // A writeback decided in the next cycle sends its cell 0 read after the
+  // cell 1 read of the writeback before it, which this copy has not seen
+  // yet, so the decide needs one free entry for cell 0 and two for cell 1.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writeback_room <= 1'b1;
+    end else begin
+      writeback_room <= (g_queue[0].count_next <= COUNT_BITS'(QUEUE - 1)) &
+                        (g_queue[1].count_next <= COUNT_BITS'(QUEUE - 2));
     end
   end
 

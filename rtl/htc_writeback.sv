@@ -37,6 +37,7 @@ module htc_writeback #(
   // Slice writeback reads
   output logic         wbr_cmd_valid,
   output logic [11:0]  wbr_cmd_slot,
+  input  logic         writeback_room,
 
   // HBM write port
   input  logic         wb_valid_slice0,
@@ -173,7 +174,7 @@ module htc_writeback #(
   logic signed [4:0] read_issued;
 
   assign read_space_ok = ~read_slack[4];
-  assign wb_space_ok   = ~issue_slack[4];
+  assign wb_space_ok   = ~issue_slack[4] & writeback_room;
   assign beats_issued = beats_out + (wb_issue_valid ? 4'd2 : 4'd0);
   assign issue_clash = wb_issue_valid & second_pending;
 
@@ -375,7 +376,7 @@ module htc_writeback #(
     beats_out <= 4'(SLICE_BEATS));
 
   a_room_form: assert property (@(posedge clk) disable iff (rst)
-    (wb_space_ok == (beats_out <= issue_room)) & (read_space_ok == (beats_out <= issue_room + 4'd1)));
+    (wb_space_ok == ((beats_out <= issue_room) & writeback_room)) & (read_space_ok == (beats_out <= issue_room + 4'd1)));
 
   // WB_CAP keeps the FIFO below the count at which its tail buffer overflows
   a_no_fifo_error: assert property (@(posedge clk) disable iff (rst)
