@@ -398,7 +398,8 @@ and serves the other units' accesses.
        reclaim ops
    * - ``htc_staging_mirror``
      - staging counts and writeback read queues of the slice banks (flops)
-     - copy of the slices' bank schedule, departure hold per bank
+     - copy of the slices' bank schedule, departure hold per bank, room in
+       the writeback read queues
    * - ``htc_replenish``
      - deficit banks, eligibility, group maxima
      - pick every two cycles
