@@ -293,8 +293,8 @@ module htc_writeback #(
   // the slices' output stage means that a writeback read was held back too
   // long, and the port stays a cycle behind while the load lasts. Each such
   // cycle lets the issue hold one beat more in flight, up to SLICE_BEATS
-  // after an issue, so the late read costs no writeback slot. The rooms
-  // return to STREAM_BEATS once the stage holds no due beat.
+  // after an issue, so the late read costs no writeback slot. The room
+  // returns to STREAM_BEATS once the stage holds no due beat.
   logic [2:0] entry_age [WRITES];
   logic [2:0] stage_age;
   logic       stage_due;
