@@ -171,7 +171,8 @@ while the load lasts. The table below gives what holds each rate.
    * - Writeback
      - one block a writeback slot (phase 1)
      - the ring issues in every slot while at most 6 beats are in flight,
-       which is the steady state, and the slices read each beat in time
+       which is the steady state, and one more for each cycle that the
+       write port has fallen behind through a late writeback read, up to 4
        (section Writeback pipeline)
    * - Prefetch
      - one pick a prefetch slot (phase 0)
@@ -395,7 +396,8 @@ and serves the other units' accesses.
        reclaim ops
    * - ``htc_staging_mirror``
      - staging counts and writeback read queues of the slice banks (flops)
-     - copy of the slices' bank schedule, departure hold per bank
+     - copy of the slices' bank schedule, departure hold per bank, room in
+       the writeback read queues
    * - ``htc_replenish``
      - deficit banks, eligibility, group maxima
      - pick every two cycles
@@ -416,8 +418,8 @@ Each slice contains arrival and fill capture buffers (8 entries each),
 ``BANKS`` banks of ``fakeram_256x128`` with a 6-entry write staging FIFO per
 bank, a writeback read queue for each cell (4 entries each), the departure and
 writeback read crossbar, the departure output register (west) and the
-writeback output FIFO of 9 beats (east), 4 per cell behind the output stage,
-popped directly by ``wb_ready``.
+writeback output FIFO of 12 beats (east), 5 of cell 0 and 6 of cell 1 behind
+the output stage, popped directly by ``wb_ready``.
 
 The slice's pins are listed below. Cycles are ``clk`` cycles at the slice
 pins, and ``u`` counts them from 0 in the first cycle after ``rst_n`` rises.
@@ -686,7 +688,7 @@ per-queue flags ``hl_busy`` and ``eligible`` (1,024 each), the 64
 thermometer-coded group maxima and the 64 runner-ups (levels 2 to
 ``LOOKAHEAD``, 3 bits each) with their 4-bit lanes,
 the live-value flops, the new-first-block buffer (16 x {``qid``, block}), the
-tag table (64 x block) and the in-flight write FIFO (4 x {``qid``, ring
+tag table (64 x block) and the in-flight write FIFO (6 x {``qid``, ring
 index, block}) are flops.
 
 Writeback FIFO capacity
@@ -884,8 +886,8 @@ above. Arrivals alone never stage more than four writes in a bank.
 Under a hot spot of one write a cycle the first reads
 raise the staging to three writes, and the bank's departures are then held
 until its writes stop, with every later request waiting behind them. Its
-writeback reads wait too, and the writeback issue stops when its beats in
-flight reach the limit (section Writeback pipeline). Once
+writeback reads wait too, and the writeback issue stops when four of them
+wait in the bank's read queue (section Writeback pipeline). Once
 the bank receives no more writes, its hold ends within 10 cycles of the last
 write command in the slice command registers, even while writeback reads of
 the bank keep coming (they take it only at two staged writes or fewer, and
@@ -1104,10 +1106,11 @@ on the HBM write port in cycles ``c+6`` and ``c+7`` when nothing delays it.
      - Work
    * - ``c-1``
      - ring read of the writeback FIFO head, taken only while at most 7 beats
-       are in flight
+       and the late beats (below) are in flight
    * - ``c``
-     - decide; issued only while at most 6 beats are in flight; in-flight
-       write FIFO entry
+     - decide; issued only while at most 6 beats and the late beats are in
+       flight and the read queues have room (below); in-flight write FIFO
+       entry
    * - ``c+1``, ``c+2``
      - cell 0 and cell 1 read commands at the slice pins
    * - ``c+2``, ``c+3``
@@ -1130,7 +1133,8 @@ the beats of each cell in order and gives cell 0 and cell 1 in turn. An empty
 output stage starts a block only when both of its beats are in, so every beat
 waits a cycle in the FIFO and a read held back for one cycle still reaches the
 stage in time. A read held back for two cycles or more costs a cycle on the
-write port.
+write port, and the port stays that cycle behind while the load lasts,
+because it carries one beat a cycle, the writeback's own rate.
 
 No register stands between the read crossbar and the output FIFO. One there
 would move every beat a cycle later on the write port and would take away
@@ -1145,10 +1149,29 @@ The data word has no clock gate, because a gate's enable is due before the
 clock reaches the gate, ahead of the registers behind it.
 
 Beats in flight, from the issue to their acceptance, are counted in the top.
-At most 8 are in flight after an issue, which the 9-beat output FIFO holds
-with ``wb_ready`` low, and they belong to at most 4 blocks, which the 4-entry
-in-flight write FIFO holds until each last beat is accepted. In the steady
-state 6 beats are in flight at the decide, so every slot issues.
+In the steady state 6 beats are in flight at the decide. A cycle in which the
+top's write stage holds a due beat (6 cycles after its issue for cell 0, 7
+for cell 1) while the slices' output stage is empty is a late beat. The port
+then runs a cycle behind, and one more beat is in flight at every later
+decide. The top counts late beats up to 4, and the issue and the ring read
+allow that many beats more, so the first four late beats cost no writeback
+slot and a fifth does. The count clears in the first cycle in which the stage
+holds no due beat. A beat held by ``hbm_wr_ready`` is in the output stage and
+is never late, so a stalled write port adds no room.
+
+A writeback is also issued only while the staging mirror's copy of the read
+queues, at the decide, leaves room for its reads: at most 3 reads of cell 0
+and 2 of cell 1 wait, because the cell 1 read of the writeback before is
+still on its way to the copy. Each read queue therefore holds at most 4
+reads.
+
+At most 12 beats are in flight after an issue, and they belong to at most 6
+blocks. The output FIFO holds them with ``wb_ready`` low: the cell 1 side
+holds 6 behind a cell 0 in the stage, and the cell 0 side 5 behind a cell 1.
+While the stage waits for a block's cell 1 beat, that read and the cell 1
+reads behind it wait in order, so at most 4 blocks are in flight and the cell
+0 side holds at most 4. The 6-entry in-flight write FIFO holds the blocks
+until each last beat is accepted.
 
 A completed block at the FIFO head waits only for room on the write port, for
 the read of its ring slot to be accepted and for a reclaim lock of its queue,
@@ -1930,10 +1953,13 @@ close's reservation check (M6).
        as well. A run of one arrival a cycle into one bank lasts at most
        1,024 cycles.
        The staging overflows only if a bank receives, over some run of
-       cycles, three or more writes beyond one a cycle, which needs
-       arrivals that open blocks of one pair while fills of blocks of the
-       same pair come in. The free list order allows it. The write is then
-       lost and sets ``ERROR[0]`` (case 6).
+       cycles, three or more writes beyond one a cycle. That happens when
+       arrivals into one pair come one a cycle while fills of blocks of the
+       same pair come in: arrivals that open blocks, while the free list
+       hands out a run of one pair, or arrivals that complete tail blocks
+       of one pair, which no allocation order rules out, because a block's
+       cell 1 bank is fixed when it opens. The write is then lost and sets
+       ``ERROR[0]`` (case 6).
    * - L4
      - Under unbroken arrivals the enqueue executes at most two closes,
        through its skid. The next close waits in the close FIFO, and later

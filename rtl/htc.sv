@@ -64,6 +64,11 @@ module htc (
   // The writeback FIFO holds 1,031 entries in every state of its buffers
   localparam int WB_CAP       = 1031;
 
+  // Writeback beats in flight after an issue, which the slices' output
+  // FIFOs hold with wb_ready low, and the blocks they belong to
+  localparam int SLICE_BEATS  = 12;
+  localparam int WRITES       = SLICE_BEATS / 2;
+
   // Head lists reclaimed at once
   localparam int RECLAIMS     = 4;
 
@@ -214,18 +219,21 @@ module htc (
   logic [10:0] wb_issue_block;
   logic [19:0] wb_issue_addr;
   logic        wb_relink_valid;
-  logic [3:0]  inflight_valid;
-  logic [39:0] inflight_qid;
-  logic [39:0] inflight_index;
+  logic [WRITES-1:0]    inflight_valid;
+  logic [10*WRITES-1:0] inflight_qid;
+  logic [10*WRITES-1:0] inflight_index;
   logic        wbr_cmd_valid;
   logic [11:0] wbr_cmd_slot;
+  logic        writeback_room;
   logic        wb_free_valid;
   logic [10:0] wb_free_block;
   logic        accept_valid;
   logic [9:0]  accept_qid;
 
   htc_writeback #(
-    .WB_CAP (WB_CAP)
+    .WB_CAP      (WB_CAP),
+    .SLICE_BEATS (SLICE_BEATS),
+    .WRITES      (WRITES)
   ) u_writeback (
     .clk             (clk),
     .rst             (rst[3]),
@@ -250,6 +258,7 @@ module htc (
     .inflight_index  (inflight_index),
     .wbr_cmd_valid   (wbr_cmd_valid),
     .wbr_cmd_slot    (wbr_cmd_slot),
+    .writeback_room  (writeback_room),
     .wb_valid_slice0 (slice_wb_valid[0]),
     .hbm_wr_ready    (hbm_wr_ready),
     .hbm_wr_addr     (hbm_wr_addr),
@@ -344,7 +353,8 @@ module htc (
 
   htc_ring #(
     .WB_CAP   (WB_CAP),
-    .RECLAIMS (RECLAIMS)
+    .RECLAIMS (RECLAIMS),
+    .WRITES   (WRITES)
   ) u_ring (
     .clk                (clk),
     .rst                (rst[5]),
@@ -537,7 +547,8 @@ module htc (
     .dep_cmd_slot   (dep_cmd_slot),
     .wbr_cmd_valid  (wbr_cmd_valid),
     .wbr_cmd_slot   (wbr_cmd_slot),
-    .departure_hold (departure_hold)
+    .departure_hold (departure_hold),
+    .writeback_room (writeback_room)
   );
 
   // ---------------------------------------------------------------------------
