@@ -48,10 +48,10 @@
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=closes",
+      "+test=closes+deadlock",
       "+test=drops+drop_latency",
       "+test=sweep",
-      "+test=cache",
+      "+test=cache+line_rate",
       "+test=ring",
       "+test=hotspot"
     ]

@@ -549,7 +549,7 @@ module htc_tb;
   localparam int  WORKLOAD_START    = 3000;
   localparam int  WORKLOAD_WINDOW   = 5000;
   localparam real WORKLOAD_DEQ      = 0.66;
-  localparam real WORKLOAD_WB       = 0.49;
+  localparam real WORKLOAD_WB       = 0.499;
   localparam real WORKLOAD_PF       = 0.33;
 
   task automatic test_workload();
