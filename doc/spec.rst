@@ -189,7 +189,58 @@ cycle in which no pick reads the deficit banks. At line rate the picks
 therefore keep a few deficits waiting. Each queue has at most ``LOOKAHEAD``
 cells fetched ahead, and a block takes about 60 cycles from the departure that
 calls for it to its fill at a 40-cycle HBM read latency, so line-rate
-departures must be spread over about 15 queues or more. A cell of a queue
+departures must be spread over about 128 queues or more, asked in turn.
+
+The table below gives the rates of bench test ``line_rate`` with one arrival
+in every cycle round robin over N queues spread over the queue numbers
+(``enq_eop`` on one cell in eight), one request in every cycle from cycle
+6,000, a 40-cycle HBM read latency and both HBM ports always ready, over
+20,000 cycles from cycle 9,300. In turn means that each request asks for the
+queue whose next cell is oldest; random means a random queue whose next cell
+is at least 1,000 cycles old. No cell is dropped in any row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - N
+     - Dequeue, in turn
+     - Prefetch, in turn
+     - Writeback, in turn
+     - Dequeue, random
+     - Writeback, random
+   * - 16
+     - 0.666
+     - 0.334
+     - 0.500
+     - 0.326
+     - 0.500
+   * - 32
+     - 0.837
+     - 0.418
+     - 0.500
+     - 0.442
+     - 0.500
+   * - 64
+     - 0.905
+     - 0.454
+     - 0.500
+     - 0.543
+     - 0.500
+   * - 128
+     - 0.997
+     - 0.498
+     - 0.500
+     - 0.734
+     - 0.500
+   * - 256
+     - 0.987
+     - 0.493
+     - 0.500
+     - 0.424
+     - 0.490
+
+A cell of a queue
 whose head list and ring were empty when it arrived must be written back and
 read again before it can depart, about 70 cycles at that latency. A request
 for it before then misses, and every later request waits behind it (interface
