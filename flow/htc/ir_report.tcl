@@ -33,7 +33,8 @@ if {$placed} {
 # HTC_CELL_MW in proportion to their power at the tool's default activity.
 # A memory draws its Liberty power at that activity plus the power that the
 # specification adds for the static drop.
-set macro_watts [dict create fakeram_256x128 3.0e-3 fakeram_256x64 1.8e-3 fakeregfile_64x64 1.2e-3]
+set macro_watts [dict create fakeram_256x128 3.0e-3 fakeram_256x64 1.8e-3 fakeregfile_128x64 1.2e-3 \
+  fakeregfile_64x64 1.2e-3]
 set slice_watts [expr {1e-3 * $::env(HTC_SLICE_MW)}]
 set cell_watts [expr {1e-3 * $::env(HTC_CELL_MW)}]
 set slices {}
