@@ -316,8 +316,8 @@ top-cts-again:
 	$(ORFS_TOP) do-cts
 	cp $(TOP_OUT)/4_cts.odb $(TOP_FILES)/cts.odb
 
-# Tree insertion and skew at SS, FF and TT on the tree's database, with
-# placement parasitics (flow/htc/tree_report.tcl)
+# Tree insertion, skew and slack at SS, FF and TT on the tree's database,
+# with placement parasitics (flow/htc/tree_report.tcl)
 TREE_DB ?= $(TOP_OUT)/4_cts.odb
 top-tree-report:
 	@for corner in slow:WC fast:BC typical:TC; do \
@@ -349,13 +349,19 @@ top-ir:
 	    $(ROOT)/flow/htc/ir_report.tcl > /dev/null
 	@grep -E '^(Power:|Net  Kind|VDD  |VSS  )' $(TOP_IR_OUT)/ir_report.log
 
-# Global route and timing of the tree's database, in a session of its own
+# The top's Liberty at the slow and the fast corner, in the shell variables
+# slow and fast
+top_corner_libs = slow="$$($(ORFS_TOP) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+  fast="$$($(ORFS_TOP) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')";
+
+# Global route and timing of the tree's database at SS and FF, in a session
+# of its own
 top-grt:
-	@libs="$$($(ORFS_TOP) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')"; \
+	@$(top_corner_libs) \
 	margin="$$($(ORFS_TOP) print-HTC_SLICE_ROUTING_MARGIN | sed -n 's/^HTC_SLICE_ROUTING_MARGIN: //p')"; \
 	gap="$$($(ORFS_TOP) print-HTC_SLICE_SHAPE_GAP | sed -n 's/^HTC_SLICE_SHAPE_GAP: //p')"; \
 	HTC_SLICE_ROUTING_MARGIN=$$margin HTC_SLICE_SHAPE_GAP=$$gap \
-	HTC_ODB=$(TOP_FILES)/cts.odb HTC_SDC=$(ROOT)/constraints/htc.sdc HTC_LIBS="$$libs" \
+	HTC_ODB=$(TOP_FILES)/cts.odb HTC_SDC=$(ROOT)/constraints/htc.sdc HTC_LIBS="$$slow" HTC_FAST_LIBS="$$fast" \
 	  HTC_REPORT=$(TOP_FILES)/grt_timing.rpt HTC_GRT_ODB=$(TOP_FILES)/grt.odb FLOW_HOME=$(FLOW_HOME) \
 	  HTC_SLICE_LEF=$(SLICE_FILES)/views/htc_slice.lef HTC_SLICE_LIB=$(SLICE_FILES)/views/htc_slice_slow.lib \
 	  HTC_FLOW_LIB=$(ROOT)/flow/lib/htc_procs.tcl \
@@ -426,9 +432,10 @@ top-views:
 	cp $(ROOT)/constraints/htc.sdc $(TOP_FILES)/views/htc.sdc
 	@ls $(TOP_FILES)/views
 
+# Timing of the placed top at SS and FF, and a trial global route
 top-report:
-	@libs="$$($(ORFS_TOP) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')"; \
-	HTC_ODB=$(TOP_FILES)/placed.odb HTC_SDC=$(ROOT)/constraints/htc.sdc HTC_LIBS="$$libs" \
+	@$(top_corner_libs) \
+	HTC_ODB=$(TOP_FILES)/placed.odb HTC_SDC=$(ROOT)/constraints/htc.sdc HTC_LIBS="$$slow" HTC_FAST_LIBS="$$fast" \
 	  HTC_REPORT=$(TOP_FILES)/placed_timing.rpt HTC_TOP_LAYER=M7 FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_FILES)/placed_report.log \
 	  $(ROOT)/flow/lib/placed_report.tcl > /dev/null

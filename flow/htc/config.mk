@@ -47,6 +47,15 @@ ifeq ($(filter do-yosys%,$(MAKECMDGOALS))$(HTC_SYNTH_ONLY),)
 export ADDITIONAL_LIBS += $(HTC_SLICE_LIB)
 endif
 
+# Corners
+# Repair sees setup at SS and hold at SS and FF in one session, as in the
+# slice. The memories have a typical view only, which serves both corners,
+# and each corner reads the slice's view of that corner.
+HTC_SLICE_FAST_LIB    = $(SLICE_VIEWS)/htc_slice_fast.lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst $(HTC_SLICE_LIB),$(HTC_SLICE_FAST_LIB),$(ADDITIONAL_LIBS))
+
 # Outline
 # Slices 425.25 um wide between 6.48 um edge columns for the port buffers.
 # South to north: 10.8 um of south rows, four slices of 101.52 um (the

@@ -339,12 +339,13 @@ report_clock_skew -setup
 report_tns
 report_wns
 report_worst_slack -min
+puts [htc_corner_slack]
 
 # Repair, bounded
 # Most failing endpoints miss by logic depth, which sizing cannot mend, so
 # setup repair works on the worst HTC_REPAIR_TNS percent of them for at
-# most HTC_REPAIR_PASSES passes each. Hold repair may add buffers up to
-# HTC_HOLD_BUFFERS percent of the cells. The banks want 50 ps of hold on
+# most HTC_REPAIR_PASSES passes each. Hold repair works at SS and FF and
+# may add buffers up to HTC_HOLD_BUFFERS percent of the cells. The banks want 50 ps of hold on
 # every input, and at FF a BUFx2 gives about 14 ps and HB4xp67 about 35
 # ps in 1.4 times the area, so the platform's ban on xp cells is lifted
 # for the HB delay cells, for hold repair alone. Lifted before setup repair
@@ -369,3 +370,4 @@ report_clock_skew -hold
 report_tns
 report_wns
 report_worst_slack -min
+puts [htc_corner_slack]

@@ -1,21 +1,21 @@
 # -----------------------------------------------------------------------------
 # route_report.tcl  Global route and timing of the top after CTS
 # -----------------------------------------------------------------------------
-# Environment: HTC_ODB (database after CTS), HTC_SDC, HTC_LIBS, HTC_REPORT,
-# HTC_GRT_ODB (routed result), HTC_SLICE_LEF (the slice's abstract). The flow's own global route stage first runs
-# pin access, which took over 10 minutes at the top; the global router does
-# not need it, so this session routes the tree's database directly.
+# Environment: HTC_ODB (database after CTS), HTC_SDC, HTC_LIBS (slow),
+# HTC_FAST_LIBS (fast), HTC_REPORT, HTC_GRT_ODB (routed result),
+# HTC_SLICE_LEF (the slice's abstract). The flow's own global route stage
+# first runs pin access, which took over 10 minutes at the top; the global
+# router does not need it, so this session routes the tree's database
+# directly.
+source $::env(HTC_FLOW_LIB)
 read_db $::env(HTC_ODB)
-foreach lib $::env(HTC_LIBS) {
-  read_liberty $lib
-}
+htc_read_libraries
 set ::clock_tree_built 1
 read_sdc $::env(HTC_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # Route on the router's view of the slices (flow/htc/slice_route_view.tcl)
-source $::env(HTC_FLOW_LIB)
 source [file join [file dirname [info script]] slice_keep_out.tcl]
 htc_slice_route_keep_out
 source [file join [file dirname [info script]] slice_route_view.tcl]
@@ -37,8 +37,13 @@ set report $::env(HTC_REPORT)
 report_tns > $report
 report_wns >> $report
 report_worst_slack -min >> $report
+set handle [open $report a]
+puts $handle [htc_corner_slack]
+close $handle
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -unique_paths_to_endpoint -format end >> $report
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-  -unique_paths_to_endpoint -format end >> $report
+foreach corner [sta::scenes] {
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -format end >> $report
+}
 report_clock_skew -setup >> $report

@@ -95,5 +95,7 @@ while {$slvt < $limit} {
 puts [format "SLVT swap: %d of %d cells SLVT (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 report_tns
 report_wns
+source $::env(HTC_FLOW_LIB)
+puts [htc_corner_slack]
 
 orfs_write_db $::env(RESULTS_DIR)/3_7_slvt_swap.odb

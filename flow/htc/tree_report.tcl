@@ -14,8 +14,13 @@ read_sdc $::env(HTC_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-unset_timing_derate
 set corner $::env(HTC_CORNER)
+
+# Slack at this corner, with the derates; the arrivals below are read
+# without them
+source [file join [file dirname [info script]] .. lib htc_procs.tcl]
+puts [htc_corner_slack $corner]
+unset_timing_derate
 
 # Slice insertion from the view's clock tree arcs
 set lib_file [open $::env(HTC_SLICE_LIB)]

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# htc_procs.tcl  Pin, macro and cell placement procedures for both levels
+# htc_procs.tcl  Placement and timing procedures for both levels
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
@@ -315,4 +315,43 @@ proc htc_place_on_stack {inst x y} {
   $inst setOrient [$row getOrient]
   $inst setLocation $left [[$row getBBox] yMin]
   return $best_cost
+}
+
+# -----------------------------------------------------------------------------
+# Timing
+# -----------------------------------------------------------------------------
+
+# Liberty of one corner (HTC_LIBS), or of the slow and the fast corner in
+# one session (HTC_LIBS and HTC_FAST_LIBS)
+proc htc_read_libraries {} {
+  if {![info exists ::env(HTC_FAST_LIBS)] || $::env(HTC_FAST_LIBS) eq ""} {
+    foreach lib $::env(HTC_LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners slow fast
+  foreach lib $::env(HTC_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(HTC_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Setup and hold slack at each corner, one line a corner (ps). A session
+# of one corner may name it.
+proc htc_corner_slack {{name ""}} {
+  set lines {}
+  set corners [sta::scenes]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    set label [expr {$name ne "" && [llength $corners] == 1 ? $name : $corner}]
+    lappend lines [format "Corner %-7s setup wns %9.1f tns %12.1f   hold wns %8.1f tns %10.1f" $label \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  return [join $lines "\n"]
 }

@@ -1,13 +1,13 @@
 # -----------------------------------------------------------------------------
 # placed_report.tcl  Timing and congestion of a placed block
 # -----------------------------------------------------------------------------
-# Environment: HTC_ODB, HTC_SDC, HTC_LIBS, HTC_REPORT (output file). Reads
+# Environment: HTC_ODB, HTC_SDC, HTC_LIBS, HTC_FAST_LIBS (optional, for
+# the fast corner beside the slow one), HTC_REPORT (output file). Reads
 # the committed SDC as the flow does (no mode), estimates placement
 # parasitics, then routes globally in this session only, for congestion.
+source [file join [file dirname [info script]] htc_procs.tcl]
 read_db $::env(HTC_ODB)
-foreach lib $::env(HTC_LIBS) {
-  read_liberty $lib
-}
+htc_read_libraries
 read_sdc $::env(HTC_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
@@ -15,9 +15,12 @@ estimate_parasitics -placement
 set report $::env(HTC_REPORT)
 set block [ord::get_db_block]
 
-# Timing at the slow corner
+# Timing, worst of the corners, then by corner
 report_tns > $report
 report_wns >> $report
+set handle [open $report a]
+puts $handle [htc_corner_slack]
+close $handle
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
   -unique_paths_to_endpoint -format end >> $report
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
