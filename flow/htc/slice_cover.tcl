@@ -63,7 +63,7 @@ proc htc_slice_cover_master {folder} {
     set output [open $path w]
     puts -nonewline $output $liberty
     close $output
-    read_liberty $path
+    htc_read_liberty_every_corner $path
   }
   return [$db findMaster htc_slice_cover]
 }

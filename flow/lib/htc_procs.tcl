@@ -339,6 +339,19 @@ proc htc_read_libraries {} {
   }
 }
 
+# One Liberty file in every corner of the session, as for a cell whose
+# timing is never reported
+proc htc_read_liberty_every_corner {path} {
+  set corners [sta::scenes]
+  if {[llength $corners] < 2} {
+    read_liberty $path
+    return
+  }
+  foreach corner $corners {
+    read_liberty -corner $corner $path
+  }
+}
+
 # Setup and hold slack at each corner, one line a corner (ps). A session
 # of one corner may name it.
 proc htc_corner_slack {{name ""}} {
