@@ -58,7 +58,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/htc/config.mk DONT_USE_CELLS="$(TO
 
 .PHONY: slice-synth slice-synth-db slice-floorplan slice-gp slice-resized slice-place slice-cts slice-route slice-final \
   slice-droute slice-finish slice-copy slice-eco \
-  slice-checks slice-report slice-tree-report slice-views slice-image top-synth top-synth-db top-floorplan top-place top-cts top-cts-again top-tree-report top-ir top-grt top-route top-final top-abstract top-views top-report top-image top-checks ci-flow clean-slice clean-top
+  slice-checks slice-report slice-tree-report slice-views slice-view-sdc slice-image top-synth top-synth-db top-floorplan top-place top-cts top-cts-again top-tree-report top-ir top-grt top-route top-final top-abstract top-view-sdc top-views top-report top-image top-checks ci-flow clean-slice clean-top
 
 # -----------------------------------------------------------------------------
 # Slice
@@ -224,7 +224,8 @@ slice-tree-report:
 	done
 
 # Abstract and timing views, one session per corner, from the placed slice
-# until the routed one exists; the routed one brings its extracted SPEF
+# until the routed one exists; the routed one brings its extracted SPEF.
+# The SDC of each mode follows, with its check (make check-view-sdc).
 SLICE_VIEW_DB   ?= $(firstword $(wildcard $(SLICE_FILES)/final.odb) $(SLICE_FILES)/placed.odb)
 SLICE_VIEW_SPEF ?= $(if $(filter %final.odb,$(SLICE_VIEW_DB)),$(wildcard $(SLICE_FILES)/final.spef))
 SLICE_VIEW_TREE ?= $(if $(filter %cts.odb,$(SLICE_VIEW_DB)),1,0)
@@ -238,13 +239,38 @@ slice-views:
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
 	    -log $(SLICE_FILES)/views_$${corner%:*}.log $(ROOT)/flow/lib/write_views.tcl > /dev/null || exit 1; \
 	done
+	$(MAKE) --no-print-directory slice-view-sdc
 	@if [ "$(SLICE_VIEW_DB)" = "$(SLICE_FILES)/final.odb" ]; then \
 	  cp $(SLICE_FILES)/final.gds $(SLICE_FILES)/views/htc_slice.gds; \
 	  cp $(SLICE_FILES)/final.spef $(SLICE_FILES)/views/htc_slice.spef; \
 	  cp $(SLICE_FILES)/final.v $(SLICE_FILES)/views/htc_slice.v; \
-	  cp $(ROOT)/constraints/htc_slice.sdc $(SLICE_FILES)/views/htc_slice.sdc; \
 	fi
+	$(MAKE) --no-print-directory check-view-sdc LEVEL=htc_slice
 	@ls $(SLICE_FILES)/views
+
+# Hand-off SDC of each mode (flow/lib/write_mode_sdc.tcl), written from the
+# committed SDC on the views' database in one session a mode, with SS and
+# FF loaded so that the port delays' reference register is the one nearest
+# the mean at both. The func session also writes the netlist that make
+# check-view-sdc reads. Arguments: level, its ORFS command, database, SPEF
+# (may be empty), 1 for a database with its tree, views folder.
+define mode_sdcs
+	@mkdir -p $(6)
+	@slow="$$($(2) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	fast="$$($(2) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')"; \
+	for mode in func shift; do \
+	  netlist=; [ $$mode = func ] && netlist=$(6)/$(1).v; \
+	  HTC_ODB=$(3) HTC_LIBS="$$slow" HTC_FAST_LIBS="$$fast" HTC_SPEF=$(4) HTC_PROPAGATED=$(5) \
+	  HTC_SDC=$(ROOT)/constraints/$(1).sdc HTC_MODE=$$mode HTC_MODE_SDC=$(6)/$(1)_$$mode.sdc \
+	  HTC_NETLIST=$$netlist FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+	    -log $(6)/../mode_sdc_$$mode.log $(ROOT)/flow/lib/write_mode_sdc.tcl > /dev/null || \
+	    { grep -E 'Error|ERROR' $(6)/../mode_sdc_$$mode.log; exit 1; }; \
+	done
+endef
+
+slice-view-sdc:
+	$(call mode_sdcs,htc_slice,$(ORFS_SLICE),$(SLICE_VIEW_DB),$(SLICE_VIEW_SPEF),$(SLICE_VIEW_TREE),$(SLICE_FILES)/views)
 
 # Picture of the routed slice once it exists, else of the placed one
 SLICE_IMAGE_DB ?= $(firstword $(wildcard $(SLICE_FILES)/final.odb) $(SLICE_FILES)/placed.odb)
@@ -413,8 +439,16 @@ top-abstract:
 	  $(OPENROAD) -exit -no_init -no_splash -threads 1 -log $(TOP_FILES)/slice_abstract_final.log \
 	  $(ROOT)/flow/htc/slice_abstract.tcl > /dev/null
 
+# Hand-off SDC of each mode of the top, from the routed top unless
+# TOP_VIEW_DB names another database
+TOP_VIEW_DB   ?= $(TOP_FILES)/final.odb
+TOP_VIEW_SPEF ?= $(if $(filter %final.odb,$(TOP_VIEW_DB)),$(TOP_FILES)/final.spef)
+TOP_VIEW_TREE ?= $(if $(filter %final.odb %cts.odb %grt.odb %route.odb,$(TOP_VIEW_DB)),1,0)
+top-view-sdc:
+	$(call mode_sdcs,htc,$(ORFS_TOP),$(TOP_VIEW_DB),$(TOP_VIEW_SPEF),$(TOP_VIEW_TREE),$(TOP_FILES)/views)
+
 # Hand-off views of the routed top: GDS, abstract, Liberty per corner (one
-# session each), netlist, parasitics and constraints
+# session each), netlist, parasitics and the SDC of each mode
 top-views:
 	@test -f $(TOP_FILES)/final.odb || { echo "FAIL no $(TOP_FILES)/final.odb; run make top-final"; exit 1; }
 	@for corner in slow:WC typical:TC fast:BC; do \
@@ -426,10 +460,11 @@ top-views:
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
 	    -log $(TOP_FILES)/views_$${corner%:*}.log $(ROOT)/flow/lib/write_views.tcl > /dev/null || exit 1; \
 	done
+	$(MAKE) --no-print-directory top-view-sdc
 	cp $(TOP_FILES)/final.gds $(TOP_FILES)/views/htc.gds
 	cp $(TOP_FILES)/final.spef $(TOP_FILES)/views/htc.spef
 	cp $(TOP_OUT)/6_final.v $(TOP_FILES)/views/htc.v
-	cp $(ROOT)/constraints/htc.sdc $(TOP_FILES)/views/htc.sdc
+	$(MAKE) --no-print-directory check-view-sdc LEVEL=htc
 	@ls $(TOP_FILES)/views
 
 # Timing of the placed top at SS and FF, and a trial global route

@@ -139,11 +139,18 @@ Each level is handed over in both revisions with the views below.
      - slow and fast extraction
      - slow and fast extraction
    * - SDC
-     - ``func`` and ``shift`` modes
-     - ``func`` and ``shift`` modes
+     - ``htc_func.sdc`` and ``htc_shift.sdc``
+     - ``htc_slice_func.sdc`` and ``htc_slice_shift.sdc``
 
 The timing views are written from an SDC without driving cells, so that the
 integrating tool adds its own.
+
+Each SDC holds one mode. Its case analysis on ``scan_en`` and ``test_mode``
+and its clock periods are fixed in the file, and the constraints that only
+the layout flow uses are left out. Every object is named, and the port
+delays count from the clock pin of the register nearest the mean clock
+arrival at SS and FF, so the file can be read without the project's
+scripts. It keeps the block's driving cells and output loads.
 
 Estimates
 =========

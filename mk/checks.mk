@@ -4,7 +4,8 @@
 # make check-flat-timing check-clocks check-utilization check-slvt, on the
 # routed databases by default; CHECK_STAGE=placed times the placed ones
 # with placement parasitics and ideal clocks, and marks every figure an
-# estimate. LEVEL is htc or htc_slice.
+# estimate. make check-view-sdc reads the hand-off SDC of each mode from a
+# level's views. LEVEL is htc or htc_slice.
 
 CHECK_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECK_OUT      = $(CHECK_ROOT)/build/checks
@@ -50,7 +51,7 @@ corner_libs = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LV
 SLOW_LIBS = $(call corner_libs,SS)
 FAST_LIBS = $(call corner_libs,FF)
 
-.PHONY: check-flat-timing check-clocks check-utilization check-slvt checks checks-bad-inputs
+.PHONY: check-flat-timing check-clocks check-utilization check-slvt check-view-sdc checks checks-bad-inputs
 
 checks: check-flat-timing check-clocks check-utilization check-slvt
 
@@ -151,6 +152,28 @@ check-slvt:
 	  $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/check_slvt.tcl)
 
 # -----------------------------------------------------------------------------
+# Hand-off SDC of each mode, read alone on the level's netlist at SS
+# -----------------------------------------------------------------------------
+# VIEW_SDC names the files with % for the mode. The top's netlist links its
+# slices to their own slow view.
+VIEWS          ?= $(CHECK_ROOT)/build/$(LEVEL)/$(VARIANT)/views
+VIEW_SDC       ?= $(VIEWS)/$(LEVEL)_%.sdc
+VIEW_NETLIST   ?= $(VIEWS)/$(LEVEL).v
+VIEW_TOP       ?= $(LEVEL)
+VIEW_SDC_MODES ?= func shift
+VIEW_LIBS      ?= $(SLOW_LIBS) $(if $(filter htc,$(LEVEL)),$(CHECK_ROOT)/build/htc_slice/$(VARIANT)/views/htc_slice_slow.lib)
+
+check-view-sdc:
+	@status=0; \
+	for mode in $(VIEW_SDC_MODES); do \
+	  echo "== hand-off SDC of $(VIEW_TOP), $$mode mode"; \
+	  $(call check_session,check-view-sdc $$mode,$(CHECK_OUT)/$(VIEW_TOP)/view_sdc_$$mode.log, \
+	    env CHECK_SDC=$(subst %,$$mode,$(VIEW_SDC)) CHECK_MODE=$$mode CHECK_NETLIST=$(VIEW_NETLIST) \
+	    CHECK_TOP=$(VIEW_TOP) CHECK_LIBS="$(VIEW_LIBS)" $(CHECK_STA) $(CHECK_ROOT)/scripts/check_view_sdc.tcl) || status=1; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Bad inputs, each of which must fail its check for the stated reason
 # -----------------------------------------------------------------------------
 CASES     = $(CHECK_ROOT)/tests/cases
@@ -177,6 +200,10 @@ FLAT_CASE_FILES = SLICE_NETLIST=$(FLAT_CASE)/htc_slice.v SLICE_SPEF=$(FLAT_CASE)
   TOP_NETLIST=$(FLAT_CASE)/htc.v TOP_SPEF=$(FLAT_CASE)/htc.spef \
   CHECK_PARASITICS=estimated CHECK_CLOCKS=propagated
 
+# The view SDC cases: two scan flops and a func SDC, VIEW_SDC last
+VIEW_SDC_CASE = VIEW_NETLIST=$(CASES)/view_sdc_bad/block.v VIEW_TOP=block VIEW_SDC_MODES=func \
+  VIEW_LIBS="$(SLOW_LIBS)" VIEW_SDC=$(CASES)/view_sdc_bad/block
+
 checks-bad-inputs: $(FLAT_CASE)/htc_slice.spef $(FLAT_CASE)/htc.spef
 	$(call expect_failure,check-flat-timing,FAIL   edge_setup_wns_func_slow,$(CASE_OUT)/flat_timing.log,$(FLAT_CASE_FILES))
 	$(call expect_failure,check-clocks,FAIL   skew_slow,$(CASE_OUT)/clocks.log,LEVEL=htc $(FLAT_CASE_FILES))
@@ -184,3 +211,7 @@ checks-bad-inputs: $(FLAT_CASE)/htc_slice.spef $(FLAT_CASE)/htc.spef
 	  LEVEL=htc CHECK_DB=$(CASES)/utilization_bad/htc.def CHECK_CONFIG=$(CASES)/utilization_bad/config.mk \
 	  CHECK_LEFS=$(CASES)/utilization_bad/htc_slice.lef)
 	$(call expect_failure,check-slvt,FAIL   slvt_cells_pct,$(CASE_OUT)/slvt.log,CHECK_DB=$(CASES)/slvt_bad/htc_slice.def)
+	$(call expect_failure,check-view-sdc,FAIL   view_sdc_unmatched,$(CASE_OUT)/view_sdc_unmatched.log,$(VIEW_SDC_CASE)_unmatched.sdc)
+	$(call expect_failure,check-view-sdc,FAIL   case_test_mode,$(CASE_OUT)/view_sdc_case.log,$(VIEW_SDC_CASE)_unmatched.sdc)
+	$(call expect_failure,check-view-sdc,FAIL   view_sdc_self_contained,$(CASE_OUT)/view_sdc_installed.log,$(VIEW_SDC_CASE)_installed.sdc)
+	$(call expect_failure,check-view-sdc,FAIL   view_sdc_flow_exceptions,$(CASE_OUT)/view_sdc_flow.log,$(VIEW_SDC_CASE)_installed.sdc)

@@ -95,9 +95,9 @@ ImageMagick `convert`, and `rumur` for the protocol models.
 |---|---|
 | `make ci` | the test command: function checks and mutants of both levels, the slice through global placement and buffering with its checks, and the early sign-off of both levels on slice views written from that placement |
 | `make model`, `make model-faults` | the Murphi models of the queue protocol and its pipelines, and their seeded faults (outside CI, about 10 and 3 minutes on two threads) |
-| `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage, and its abstract and timing views (one session per corner) |
+| `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage, and its abstract and timing views (one session per corner) with the SDC of each mode (`slice-view-sdc`) |
 | `make slice-eco` | the post-route repair round on the routed slice (setup at SS by sizing, pin and threshold-voltage swaps; hold at SS and FF; design repair and buffering only with `HTC_ECO_BUFFERS=1`), its detailed route and fill, with the routed slice before it kept beside the result as `pre_eco.*`; `slice-final` runs it with `SLICE_ECO=1` |
-| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top flow by stage, on the slice's views, and its hand-off views |
+| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top flow by stage, on the slice's views, and its hand-off views with the SDC of each mode (`top-view-sdc`) |
 | `make top-ir` | the static drop at TT on the placed top (flow/htc/ir_report.tcl), each slice at its own run's power and the standard cells sharing a given power (estimate) |
 | `make top-cts-again` | the tree and its repair again on the placement in the work folder, after a change to the constraints alone |
 | `make slice-synth-db` | the synthesized slice as an unplaced database in build/htc_slice/synth, which `signoff run signoff/htc_slice.toml -D variant=synth --only rtl` compares with the RTL before placement |
@@ -127,6 +127,7 @@ target is missed or when it cannot run.
 | `make check-clocks LEVEL=htc` | clock insertion and skew from flat timing | 595 ps; 100 ps block-wide, 80 ps within each slice |
 | `make check-utilization LEVEL=...` | utilization over the core less macros and halos, die and core area, aspect ratio, channels | slices 50% (base), channels at most 12 um |
 | `make check-slvt LEVEL=...` | share of SLVT cells | at most 25% per level |
+| `make check-view-sdc LEVEL=...` | each hand-off SDC read alone on the level's netlist at SS | no error or unmatched object, no sourced file, the mode's case analysis and clk period |
 | `make scan-sim-slice` | a pattern shifted through every chain of the scanned netlist | every bit back, every chain present |
 | `make icarus-check` | four-state run of the top from both resets | no unknown control output after reset |
 
