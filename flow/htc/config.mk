@@ -50,7 +50,9 @@ endif
 # Corners
 # Repair sees setup at SS and hold at SS and FF in one session, as in the
 # slice. The memories have a typical view only, which serves both corners,
-# and each corner reads the slice's view of that corner.
+# and each corner reads the slice's view of that corner. The stock final
+# report reads its SPEF once for both corners, so its hold at FF can
+# differ from sign-off's by a few ps.
 HTC_SLICE_FAST_LIB    = $(SLICE_VIEWS)/htc_slice_fast.lib
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
