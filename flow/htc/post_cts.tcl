@@ -364,6 +364,11 @@ detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 
 # Tree and slack after repair
+# The wires are estimated again, since legalization moves the repair's
+# buffers and their neighbours. On the tree of d1db05c hold at FF read
+# +5.0 ps on the estimate from before it and -6.3 ps on the legalized
+# cells.
+estimate_parasitics -placement
 report_clock_latency -clocks [all_clocks]
 report_clock_skew -setup
 report_clock_skew -hold
