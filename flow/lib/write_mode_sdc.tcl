@@ -16,9 +16,12 @@ read_db $::env(HTC_ODB)
 htc_read_libraries
 
 # Parasitics come first, because the port budgets count from the
-# registers' mean clock arrival
+# registers' mean clock arrival. ASAP7 has one set of extraction rules, so
+# the one SPEF is read for each corner.
 if {[info exists ::env(HTC_SPEF)] && $::env(HTC_SPEF) ne ""} {
-  read_spef $::env(HTC_SPEF)
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(HTC_SPEF)
+  }
   set ::clock_tree_built 1
 } else {
   if {[info exists ::env(HTC_PROPAGATED)] && $::env(HTC_PROPAGATED)} {
