@@ -103,8 +103,8 @@ ImageMagick `convert`, and `rumur` for the protocol models.
 | `make slice-synth-db` | the synthesized slice as an unplaced database in build/htc_slice/synth, which `signoff run signoff/htc_slice.toml -D variant=synth --only rtl` compares with the RTL before placement |
 | `make top-synth-db` | the synthesized top as an unplaced database in build/htc/synth, which `signoff run signoff/htc.toml -D variant=synth --only rtl` compares with the RTL before placement |
 | `make signoff`, `make views` | both levels to GDS with every sign-off run and own check, and the hand-off views of both levels (outside CI) |
-| `make slice-report`, `top-report`, `slice-checks`, `top-checks` | slow-corner timing with a trial global route, and the floorplan and constraint checks of a placed level |
-| `make slice-tree-report`, `top-tree-report` | clock arrivals, skew and tree cells of a level's tree database at SS and FF, with placement parasitics |
+| `make slice-report`, `top-report`, `slice-checks`, `top-checks` | timing (the slice's at SS, the top's at SS and FF) with a trial global route, and the floorplan and constraint checks of a placed level |
+| `make slice-tree-report`, `top-tree-report` | clock arrivals, skew and tree cells of a level's tree database at SS and FF, with placement parasitics, and the top's slack at each corner |
 | `make icarus-check` | the four-state reset simulation in Icarus |
 | `make scan-sim-slice`, `scan-sim-top`, `scan-sim-cases` | the scan shift simulation through every chain (needs a flow run with `HTC_SCAN=1`), and its cases |
 | `make checks`, `checks-bad-inputs` | the project's own checks below, and each of them on its bad input |
