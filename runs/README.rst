@@ -1011,6 +1011,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 11 total
      - not run (covering abstract: 1,070,357 at 10% of iteration 0)
      - 95,008 cells at placement, 9.32% SLVT
+   * - 9dc29d2
+     - htc
+     - tree on the slice tree database's views, placed on the placed slice's views, slow and fast corners loaded (RTL of e98f651); no route
+     - -377.4 (-364.2 placed)
+     - -54.6
+     - +8.8 (SS), +2.9 (FF)
+     - not run
+     - not run
+     - 94,364 cells after the tree, 11.63% SLVT; 91,683 at placement; IR 1.385% at placement
 
 Records
 =======
@@ -1204,3 +1213,8 @@ Records
   covering slice abstract tried again for the detailed route and
   withdrawn, and the tree's setup repair that took the HB delay cells as
   buffers.
+- 2026-12-27-top-corners.rst: the top placed and its tree built with the
+  slow and fast corners loaded, the hold misses at FF that its repair now
+  sees, the tree stage's slack read after legalization, the static drop
+  with the 128x64 register files at 1.2 mW, and the hand-off SDC of each
+  mode read back against the committed one.
