@@ -168,6 +168,14 @@ set file [open $::env(HTC_SDC)]
 set source_lines [split [read $file] "\n"]
 close $file
 
+# A constraint command that is not recorded would be missing from the file
+foreach line $source_lines {
+  if {[regexp {^\s*((set|create|remove|reset|unset)_[a-z_]+|group_path)\M} $line -> command]
+      && $command ni $htc_sdc::commands} {
+    error "write_mode_sdc.tcl: $command in $::env(HTC_SDC) is not recorded"
+  }
+}
+
 # Blocks of comment lines: {first last top}, top for a block at column 0
 set blocks {}
 set first 0
