@@ -15,7 +15,8 @@ SLICE_VIEW_DB=.../4_cts.odb``). The top was synthesized beside the slice
 (``make top-synth THREADS=1``, 9 min), placed on the placed slice's views
 (``make top-place THREADS=3``, about 26 min from the floorplan), and its tree was
 built twice on that placement with ``make top-cts-again THREADS=3``: first
-on the placed slice's views, then on the tree views. The slice is its
+on the placed slice's views, then on the tree views, and the second tree
+was routed globally. The slice is its
 abstract and timing views and the memories have typical views only, so
 every figure here is an estimate.
 
@@ -119,7 +120,43 @@ against slice pins at 704.5 to 715.9 ps; that offset is behind the 1,918
 hold buffers and the worse setup of that tree. The tree views give arcs of
 276.7 to 337.4 ps, as in the last record, and 252 delay buffers.
 
-3 Static drop
+3 Global route
+==============
+
+``make top-grt THREADS=4`` on the second tree (both corners, about 31 min,
+24 min 31 s of it in the router) ends with a total overflow of 10 (M6 6,
+M5 2, M4 1, M7 1) and 1,782,067 um of wire. On the routes' parasitics it
+reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Hold TNS (ns)
+   * - SS
+     - -763.9
+     - -123.7
+     - +9.3
+     - 0
+   * - FF
+     - -121.4
+     - -0.260
+     - -43.8
+     - -1.428
+
+The worst setup endpoint is ``u_dequeue.d3_linkvalid`` (2,522.7 ps of
+arrival at SS), which was also the worst after placement repair and after
+the tree, followed by the address pins of the ring table's memories of
+``g_pair[1]`` at about -400 ps, as in the last record (-454.4 ps there). It
+misses at FF too. Hold misses only at FF, on the enqueue's ``port``
+registers (-34.5 to -43.8 ps) and a ring table flag row, where the tree
+had left -6.3 ps. The top's global route runs no repair
+(``SKIP_INCREMENTAL_REPAIR = 1``), so these stay for a later stage.
+
+4 Static drop
 =============
 
 ``make top-ir THREADS=1`` (flow/htc/ir_report.tcl of 63a9adf) on the placed
@@ -152,7 +189,7 @@ The 6.0 mW of the five files raise their own drop by about 0.6 mV and leave
 the top's worst, at the slices, unchanged. The drop stays under the top's
 1.5% on both rails at placement; the routed top was not measured.
 
-4 Hand-off SDC
+5 Hand-off SDC
 ==============
 
 ``make slice-views`` wrote ``htc_slice_func.sdc`` and
@@ -183,8 +220,8 @@ The committed SDC takes the port delays' reference register nearest the
 mean at the corner loaded, the written one the register nearest the mean
 at SS and FF together, which accounts for the differences of up to 1 ps.
 
-5 Not run
+6 Not run
 =========
 
-The top's global and detailed routes, its views from a routed database and
-a sign-off run were not run in this build.
+The top's detailed route, its views from a routed database and a sign-off
+run were not run in this build.

@@ -1013,11 +1013,11 @@ violations, or sign-off's drc verdict where that check ran.
      - 95,008 cells at placement, 9.32% SLVT
    * - 9dc29d2
      - htc
-     - tree on the slice tree database's views, placed on the placed slice's views, slow and fast corners loaded (RTL of e98f651); no route
-     - -377.4 (-364.2 placed)
-     - -54.6
-     - +8.8 (SS), +2.9 (FF)
-     - not run
+     - global route of the tree built on the slice tree database's views, placed on the placed slice's views, slow and fast corners loaded (RTL of e98f651); no detailed route
+     - -763.9 (-364.2 placed, -377.4 tree)
+     - -123.7
+     - +9.3 (SS), -43.8 (FF); tree +8.8 (SS), +2.9 (FF)
+     - 10 total
      - not run
      - 94,364 cells after the tree, 11.63% SLVT; 91,683 at placement; IR 1.385% at placement
 
