@@ -1221,3 +1221,6 @@ Records
   sees, the tree stage's slack read after legalization, the static drop
   with the 128x64 register files at 1.2 mW, and the hand-off SDC of each
   mode read back against the committed one.
+- 2026-12-27-rtl-faults.rst: six faults at the ports with a test each,
+  four mended (fixed drop latency, stray beats, the writeback deadlock,
+  the writeback rate at line rate) and two still failing (L3, L4).
