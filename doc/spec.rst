@@ -188,8 +188,9 @@ refresh or a pick of its group, and the refresh serves one dirty group in each
 cycle in which no pick reads the deficit banks. At line rate the picks
 therefore keep a few deficits waiting. Each queue has at most ``LOOKAHEAD``
 cells fetched ahead, and a block takes about 60 cycles from the departure that
-calls for it to its fill at a 40-cycle HBM read latency, so line-rate
-departures must be spread over about 128 queues or more, asked in turn.
+calls for it to its fill at a 40-cycle HBM read latency, so departures come
+near line rate only when spread over about 128 queues or more, asked in turn
+(0.997 cells a cycle over 128 queues and 0.987 over 256 in the table below).
 
 The table below gives the rates of bench test ``line_rate`` with one arrival
 in every cycle round robin over N queues spread over the queue numbers
