@@ -48,7 +48,7 @@ ci-mutants-top:
 # design description.
 # line_rate also takes +line_queues=N, +line_order=aged, +line_start=C and
 # +line_window=C, stray_beats +stray_delay=D and deadlock
-# +deadlock_part=cap, defers or random.
+# +deadlock_part=heads, backlogs or random.
 BENCH_TESTS ?= pair_fills tails_under_load
 BENCH_OUT   ?= build/bench-tests
 BENCH_ARGS  ?=

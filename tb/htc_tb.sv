@@ -1400,6 +1400,7 @@ module htc_tb;
     int     qid;
     longint start;
     longint count;
+    longint writes [8];
 
     // Odd-length packets to idle queues
     stage = "R1 odd packets";
@@ -1533,10 +1534,12 @@ module htc_tb;
       tm.deq_script.push_back(520);
     drain(3000);
 
-    // Eight half blocks deferred at once: each queue's close comes while its
-    // six full blocks wait for writeback, and only its first cell is
-    // requested, so the prefetch stops at LOOKAHEAD short of the half block
-    stage = "case 4, eight deferred";
+    // Cell 0 of each queue is asked for while its first full blocks are in
+    // writes that the write port holds, so the close check finds the ring
+    // not empty and the tail stays open. With only cell 0 asked for, the
+    // prefetch stops at LOOKAHEAD, and each last cell leaves later through a
+    // close once its ring is empty.
+    stage = "case 4, eight closes refused behind writes";
     for (int q = 530; q < 538; q++) begin
       hbm.wr_rate = 0;
       count = model.departures_total;
@@ -1553,17 +1556,16 @@ module htc_tb;
         tm.deq_script.push_back(q);
     drain(6000);
 
-    // Eight half blocks held at once behind a full write output. Five full
-    // blocks of other queues fill the output first, so the ring of each
-    // queue is still empty when the miss of its cell 0 closes the tail
-    // behind six full blocks. The half block is then deferred at ring index
-    // 6, and the lookahead after cell 0 stops the prefetch short of it, so
-    // all eight defer entries stay taken until the last requests. Each cell
-    // must then leave on its own queue and in order.
-    stage = "case 4, eight held behind a full output";
+    // Five full blocks of other queues fill the write output first, so each
+    // queue's ring is still empty when cell 0 is asked for, and its six full
+    // blocks wait in the writeback FIFO. The enqueue must refuse the close at
+    // the reservation count. One more cell then completes the open tail, so
+    // each queue writes exactly seven blocks.
+    stage = "case 4, eight closes refused at the reservation count";
     for (int q = 870; q < 878; q++) begin
       hbm.wr_rate = 0;
       count = model.departures_total;
+      writes[q - 870] = hbm.queue_writes[q];
       for (int other = 0; other < 5; other++)
         enqueue_packet(880 + 5 * (q - 870) + other, 2, 1);
       enqueue_packet(q, 13, 1);
@@ -1575,18 +1577,24 @@ module htc_tb;
       wait_departures(count + 1, 2000);
       cycles(100);
     end
+    for (int q = 870; q < 878; q++)
+      enqueue_packet(q, 1, 1);
+    wait_scripts(100);
+    cycles(12);
     for (int q = 877; q >= 870; q--)
-      repeat (12)
+      repeat (13)
         tm.deq_script.push_back(q);
     drain(6000);
+    for (int q = 870; q < 878; q++)
+      if (hbm.queue_writes[q] - writes[q - 870] != 7)
+        defer_fail($sformatf("%s: queue %0d wrote %0d blocks, expected 7 with its tail still open after the close",
+                             stage, q, hbm.queue_writes[q] - writes[q - 870]));
 
-    // L6 at RELINK_CAP: a request that misses while its queue's full block
-    // still waits in the writeback FIFO, behind a write output full of other
-    // blocks, closes the 1-cell tail behind it,
-    // and the half block relinks behind the fetched block. With only cell 0
-    // asked for, eight such lists hold the cap, and the ninth half block
-    // waits until a list empties. Every cell then leaves in order.
-    stage = "L6 relink cap";
+    // Each queue's close is refused while its one full block waits behind a
+    // full write output, and the block is then fetched and left half read
+    // with the tail open. Cells 1 and 2 of all nine are then asked for, and
+    // each last cell leaves through a close once its list is empty.
+    stage = "case 4, nine half-read heads with open tails";
     for (int q = 540; q < 549; q++) begin
       hbm.wr_rate = 0;
       count = model.departures_total;
@@ -1605,6 +1613,32 @@ module htc_tb;
       repeat (2)
         tm.deq_script.push_back(q);
     drain(6000);
+
+    // All three cells are asked for while the full block waits behind a full
+    // write output, so every close sent for them is refused at the
+    // reservation count. The close of cell 2 must be sent again once the
+    // block has reached the head list and left it empty. The half block is
+    // relinked, never written.
+    stage = "case 4, close sent again after a refusal";
+    for (int q = 930; q < 934; q++) begin
+      hbm.wr_rate = 0;
+      count = model.departures_total;
+      writes[0] = hbm.queue_writes[q];
+      for (int other = 0; other < 5; other++)
+        enqueue_packet(940 + 5 * (q - 930) + other, 2, 1);
+      enqueue_packet(q, 3, 1);
+      wait_scripts(100);
+      cycles(12);
+      repeat (3)
+        tm.deq_script.push_back(q);
+      cycles(100);
+      hbm.wr_rate = 750;
+      wait_departures(count + 3, 2000);
+      if (hbm.queue_writes[q] - writes[0] != 1)
+        defer_fail($sformatf("%s: queue %0d wrote %0d blocks, expected 1 with its half block relinked",
+                             stage, q, hbm.queue_writes[q] - writes[0]));
+    end
+    drain(3000);
 
     // Case 4 with the half block arriving after the miss
     stage = "case 4, half block after the miss";
@@ -2541,11 +2575,11 @@ module htc_tb;
     quiet_check(stage);
   endtask
 
-  // A queue with a full block waiting for writeback behind a full write
-  // output, and one cell in its tail, has cell 0 asked for. The miss closes
-  // the tail behind the full block, and the half block is deferred until
-  // the block is fetched and cell 0 has left.
-  task automatic deferred_behind(input int queue, input int cells, input int helpers);
+  // A queue whose full blocks wait in the writeback FIFO behind a full write
+  // output, with one cell in its tail, has cell 0 asked for. The close is
+  // refused at the reservation count, so the tail stays open, and cell 0
+  // leaves once its block is written and fetched.
+  task automatic refused_close(input int queue, input int cells, input int helpers);
     longint count;
     hbm.wr_rate = 0;
     count = model.departures_total;
@@ -2561,39 +2595,37 @@ module htc_tb;
     cycles(100);
   endtask
 
-  // Eight lists hold a relinked half block behind a fetched block, so that
-  // RELINK_CAP half blocks are on head lists. The half blocks of two more
-  // queues are then due with their lists busy, so their relinks wait, and
-  // two more blocks of each are written behind them. Blocks of queues whose
-  // lookahead is already fetched then wait in the writeback FIFO, and a
-  // one-cell tail of another queue is asked for, with every other cell
-  // after it.
-  localparam int CAP_FIRST   = 540;
-  localparam int CAP_HELPERS = 550;
-  localparam int CAP_LAST    = 600;
-  localparam int CAP_BLOCKS  = 8;
+  // Ten queues are left with a half-read head block and an open one-cell
+  // tail. Two of them then take four more cells, which complete their tails
+  // and put two more blocks of each in HBM. Eight other queues have their
+  // lookahead fetched and one more block in HBM. A one-cell tail of another
+  // queue is then asked for, with every other cell after it.
+  localparam int HEAD_FIRST    = 540;
+  localparam int HEAD_HELPERS  = 550;
+  localparam int HEAD_LAST     = 600;
+  localparam int HEAD_BACKLOGS = 8;
 
-  task automatic deadlock_relink_cap();
-    stage = "relinks held at RELINK_CAP, then a one-cell tail asked for";
+  task automatic deadlock_half_read_heads();
+    stage = "open tails behind half-read heads, then a one-cell tail asked for";
     hbm.rd_rate = 1000;
-    for (int q = CAP_FIRST; q < CAP_FIRST + 10; q++)
-      deferred_behind(q, 3, CAP_HELPERS + 5 * (q - CAP_FIRST));
-    for (int q = CAP_LAST + 1; q < CAP_LAST + 1 + CAP_BLOCKS; q++)
+    for (int q = HEAD_FIRST; q < HEAD_FIRST + 10; q++)
+      refused_close(q, 3, HEAD_HELPERS + 5 * (q - HEAD_FIRST));
+    for (int q = HEAD_LAST + 1; q < HEAD_LAST + 1 + HEAD_BACKLOGS; q++)
       enqueue_packet(q, 4, 1);
     wait_scripts(100);
     cycles(300);
-    enqueue_packet(CAP_FIRST + 8, 4, 1);
-    enqueue_packet(CAP_FIRST + 9, 4, 1);
+    enqueue_packet(HEAD_FIRST + 8, 4, 1);
+    enqueue_packet(HEAD_FIRST + 9, 4, 1);
     wait_scripts(100);
     cycles(200);
-    for (int q = CAP_LAST + 1; q < CAP_LAST + 1 + CAP_BLOCKS; q++)
+    for (int q = HEAD_LAST + 1; q < HEAD_LAST + 1 + HEAD_BACKLOGS; q++)
       enqueue_packet(q, 2, 1);
-    enqueue_packet(CAP_LAST, 1, 1);
+    enqueue_packet(HEAD_LAST, 1, 1);
     wait_scripts(100);
     cycles(12);
-    tm.deq_script.push_back(CAP_LAST);
+    tm.deq_script.push_back(HEAD_LAST);
     cycles(20);
-    for (int q = CAP_FIRST; q < CAP_LAST + 1 + CAP_BLOCKS; q++)
+    for (int q = HEAD_FIRST; q < HEAD_LAST + 1 + HEAD_BACKLOGS; q++)
       repeat (model.avail[q])
         tm.deq_script.push_back(q);
     hbm_random();
@@ -2601,26 +2633,25 @@ module htc_tb;
     quiet_check(stage);
   endtask
 
-  // Nine queues each have a half block deferred behind six full blocks,
-  // with only cell 0 asked for. The first eight take every defer entry, and
-  // the ninth half block waits at the head of the writeback FIFO with its
-  // ring not empty. A one-cell tail of another queue is then asked for,
-  // and every other cell after it.
-  localparam int DEFER_FIRST   = 870;
-  localparam int DEFER_HELPERS = 700;
-  localparam int DEFER_LAST    = 960;
+  // Nine queues each have a close refused behind six full blocks, with only
+  // cell 0 asked for, and are left with two blocks fetched, four in HBM and
+  // a one-cell tail open. A one-cell tail of another queue is then asked
+  // for, and every other cell after it.
+  localparam int BACKLOG_FIRST   = 870;
+  localparam int BACKLOG_HELPERS = 700;
+  localparam int BACKLOG_LAST    = 960;
 
-  task automatic deadlock_defers_full();
-    stage = "every defer entry held, then a one-cell tail asked for";
+  task automatic deadlock_ring_backlogs();
+    stage = "open tails behind ring backlogs, then a one-cell tail asked for";
     hbm.rd_rate = 1000;
-    for (int q = DEFER_FIRST; q < DEFER_FIRST + 9; q++)
-      deferred_behind(q, 13, DEFER_HELPERS + 5 * (q - DEFER_FIRST));
-    enqueue_packet(DEFER_LAST, 1, 1);
+    for (int q = BACKLOG_FIRST; q < BACKLOG_FIRST + 9; q++)
+      refused_close(q, 13, BACKLOG_HELPERS + 5 * (q - BACKLOG_FIRST));
+    enqueue_packet(BACKLOG_LAST, 1, 1);
     wait_scripts(100);
     cycles(12);
-    tm.deq_script.push_back(DEFER_LAST);
+    tm.deq_script.push_back(BACKLOG_LAST);
     cycles(20);
-    for (int q = DEFER_FIRST; q < DEFER_FIRST + 9; q++)
+    for (int q = BACKLOG_FIRST; q < BACKLOG_FIRST + 9; q++)
       repeat (model.avail[q])
         tm.deq_script.push_back(q);
     hbm_random();
@@ -2636,10 +2667,10 @@ module htc_tb;
     if (!$value$plusargs("deadlock_wait=%d", wait_limit))
       wait_limit = DEADLOCK_WAIT;
     model.request_timeout = wait_limit;
-    if (part == "all" || part == "cap")
-      deadlock_relink_cap();
-    if (part == "all" || part == "defers")
-      deadlock_defers_full();
+    if (part == "all" || part == "heads")
+      deadlock_half_read_heads();
+    if (part == "all" || part == "backlogs")
+      deadlock_ring_backlogs();
     if (part == "all" || part == "random") begin
       hbm_random();
       deadlock_random(300);
