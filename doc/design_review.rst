@@ -177,7 +177,7 @@ A second review of the plan worked the cases below.
      - Per-bank slice staging with read bypass (newest match) and commands
        applied in command order. A block is freed with its departure
        command.
-     - ``hotspot``, every run (random ready), ``workload``
+     - ``hotspot``, every run with random ready, ``workload``
    * - 4
      - Cut-through or a half-block close overtakes an older block still
        waiting for writeback.
@@ -185,13 +185,13 @@ A second review of the plan worked the cases below.
      - Relink only when the queue's ring is empty at the writeback slot. A
        close makes a half block only while no completed block of its queue
        waits for writeback.
-     - ``closes`` (all three case-4 checks pass), model fault ``close_any``
+     - ``closes`` (every case-4 stage passes), model fault ``close_any``
    * - 5
      - The traffic manager cannot see drops.
      - serious
-     - ``enq_drop`` and ``enq_drop_qid``, one pulse per dropped cell within 8
-       cycles, and the TM requests no reported cell.
-     - ``drops``
+     - ``enq_drop`` and ``enq_drop_qid``, one pulse per dropped cell exactly 5
+       cycles after its ``enq_valid``, and the TM requests no reported cell.
+     - ``drops``, test ``drop_latency``
    * - 6
      - Fixed bank placement cannot sustain one cell in and out per cycle
        under bank hot spots, and a staged write was lost.
