@@ -1,19 +1,19 @@
 name,figure,value
-htc_slice-base,bench_cycles,5753
-htc_slice-base,bench_deq_cells_per_cycle,0.9415
+htc_slice-base,bench_cycles,9461
+htc_slice-base,bench_deq_cells_per_cycle,0.6664
 htc_slice-base,bench_deq_latency_cycles,8
 htc_slice-base,bench_enq_cells_per_cycle,1
-htc_slice-base,bench_pf_blocks_per_cycle,0.4695
-htc_slice-base,bench_wb_blocks_per_cycle,0.5
-htc_slice-base,cell_area_um2,11474.3
+htc_slice-base,bench_pf_blocks_per_cycle,0.333
+htc_slice-base,bench_wb_blocks_per_cycle,0.4954
+htc_slice-base,cell_area_um2,11485.9
 htc_slice-base,core_area_um2,40914.4
 htc_slice-base,die_area_um2,43171.4
 htc_slice-base,excepted_endpoints,0
 htc_slice-base,exceptions,4
-htc_slice-base,hold_slack_ns,-0.003224
+htc_slice-base,hold_slack_ns,0.010007
 htc_slice-base,period_ns,1.176
-htc_slice-base,power_mw,82.845
-htc_slice-base,setup_slack_ns,-0.019991
+htc_slice-base,power_mw,83.7265
+htc_slice-base,setup_slack_ns,0.004219
 htc_slice-base,synth_cells,57809
 htc_slice-base,timed_endpoints,61184
-htc_slice-base,wire_length_um,735765
+htc_slice-base,wire_length_um,735840
