@@ -137,13 +137,9 @@ slice-copy:
 # .gds, .spef and .v, and the routed slice before it stays beside them as
 # pre_eco.*. ASAP7 has one set of extraction rules, so one SPEF serves both
 # corners; a sign-off run's parasitics/slow.spef and fast.spef can be given
-# instead (SLICE_ECO_SPEF_SLOW, _FAST). SLICE_ECO=1 adds the stage to
-# slice-final, slice-finish and so to signoff. It stays off by default:
-# on the routed slices of runs/2026-12-26-slice-route-3.rst and
-# runs/2026-12-26-slice-route-5.rst it cut the setup misses and raised
-# hold, but the nets behind its design repair's buffers came out longer
-# than their estimate and left 48 and 21 slew misses.
-SLICE_ECO          ?= 0
+# instead (SLICE_ECO_SPEF_SLOW, _FAST). The stage belongs to slice-final,
+# slice-finish and so to signoff; SLICE_ECO=0 leaves it out.
+SLICE_ECO          ?= 1
 SLICE_ECO_OUT       = $(SLICE_WORK)/results/asap7/htc_slice/eco
 SLICE_ECO_LOGS      = $(SLICE_WORK)/logs/asap7/htc_slice/eco
 SLICE_ECO_SPEF_SLOW ?= $(SLICE_OUT)/6_final.spef
@@ -153,7 +149,7 @@ eco_figures = @awk 'NR == FNR { before[$$1] = $$2; next } \
   { printf "ECO %-20s %12s %12s\n", $$1, before[$$1], $$2 }' $(1) $(2)
 
 slice-eco:
-	@test -f $(SLICE_OUT)/6_final.odb || { echo "FAIL no $(SLICE_OUT)/6_final.odb; run make slice-final SLICE_ECO=0"; exit 1; }
+	@test -f $(SLICE_OUT)/6_final.odb || { echo "FAIL no $(SLICE_OUT)/6_final.odb; run make slice-final"; exit 1; }
 	mkdir -p $(SLICE_ECO_OUT) $(SLICE_FILES)
 	for ext in odb gds spef v; do cp $(SLICE_OUT)/6_final.$$ext $(SLICE_FILES)/pre_eco.$$ext || exit 1; done
 	HTC_ODB=$(SLICE_FILES)/pre_eco.odb HTC_SPEF_SLOW=$(SLICE_ECO_SPEF_SLOW) HTC_SPEF_FAST=$(SLICE_ECO_SPEF_FAST) \
