@@ -1020,6 +1020,24 @@ violations, or sign-off's drc verdict where that check ran.
      - 10 total
      - not run
      - 94,364 cells after the tree, 11.63% SLVT; 91,683 at placement; IR 1.385% at placement
+   * - dc07a23
+     - htc_slice
+     - built again from an empty folder on the RTL of 38df529, post-route ECO by sizing and hold buffers with the port paths timed as sign-off's, routed again clean; SIGNOFF PASS
+     - +4.2 (sign-off; -20.0 before the ECO)
+     - 0.000
+     - +10.0 (FF)
+     - 0
+     - 0 after the ECO's route; drc passes
+     - 64,397 cells, 11,485.9 um2, 54.07%
+   * - 434384e
+     - htc_slice
+     - slice RTL of 212abf5 (writeback output FIFO of 5 and 6 beats), built from an empty folder to its global route
+     - -21.9 (-26.8 tree)
+     - -0.122 (tree)
+     - +10.0 (tree, FF)
+     - 0 total
+     - not run
+     - not counted
 
 Records
 =======
@@ -1224,3 +1242,6 @@ Records
 - 2026-12-27-rtl-faults.rst: six faults at the ports with a test each,
   four mended (fixed drop latency, stray beats, the writeback deadlock,
   the writeback rate at line rate) and two still failing (L3, L4).
+- 2026-12-27-slice-eco.rst: the slice built again and repaired by the
+  post-route ECO with the port paths timed as sign-off's, its route
+  restarted in a new session after DRT-1231, and its SIGNOFF PASS.
