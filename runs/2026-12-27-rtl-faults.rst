@@ -172,3 +172,25 @@ What is still open
 - Gatesim, synthesis and timing were not run on this RTL; the slice's
   writeback data word now loads 5 or 6 output FIFO entries instead of 4,
   on the path that set the slice's worst setup before the ECO.
+
+Weaknesses found and not mended
+===============================
+
+- A stray beat that comes after its tag has been issued again, but before
+  the HBM has accepted that read, is still taken into the new block, since
+  ``response_due`` is set at issue and not at acceptance.
+- No bench run fills the slice output FIFO's cell-1 side to 6 beats with
+  ``wb_ready`` low; the runs reach 12 beats in flight.
+- Run ``deadlock``'s random part (the traffic that first showed the
+  deadlock) passed on the RTL before the mend; only its directed parts
+  failed there.
+- A refused close is sent again later, and no test bounds that wait,
+  because the interface specification gives a head miss no bound.
+- The reclaim op's branch for a list longer than two is not reached by any
+  run (the top's control survivor above).
+- ``hbm_credit_return`` has no handshake, so a credit returned while the
+  logic behind it is still in reset is lost; the interface specification
+  asks the controller to return none in the first 8 cycles.
+- The reset synchronizer's flops carry start values in the RTL, so the
+  Icarus four-state check cannot see them unknown before their first
+  clock edge.
