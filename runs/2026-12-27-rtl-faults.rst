@@ -1,6 +1,6 @@
-======================================================
+=======================================================
 Design faults at the ports: four mended, two still open
-======================================================
+=======================================================
 
 Six faults were found at the ports of ``htc`` under legal input (one under
 input from a faulty HBM controller). Each has a test of its own in the
