@@ -169,9 +169,16 @@ What is still open
 - The top's control survivor, ``link_rf_next == op_head_tail`` held at 1,
   needs a reclaim probe of a list longer than two, which the base
   revision does not build.
-- Gatesim, synthesis and timing were not run on this RTL; the slice's
-  writeback data word now loads 5 or 6 output FIFO entries instead of 4,
-  on the path that set the slice's worst setup before the ECO.
+- Gatesim was not run on this RTL. Its slice, built from an empty folder
+  (``make slice-route THREADS=6``, commit 434384e, the same RTL), reads
+  -26.8 ps after its tree and -21.9 ps at its global route with no
+  overflow, against -9.0 and -20.7 ps for the slice RTL before it
+  (estimates). The top placed on that slice's tree views reads -482.0 ps
+  at SS (-57.1 ns) and +3.8 ps hold at FF, against -364.2 ps for the RTL
+  of e98f651 with the same flow (runs/2026-12-27-top-corners.rst); its
+  worst path runs from a head-table read through a chain of 22 slew
+  buffers into ``u_dequeue.d3_linkvalid``, and the cause of the 118 ps
+  was not traced (estimates).
 
 Weaknesses found and not mended
 ===============================

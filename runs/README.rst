@@ -1038,6 +1038,15 @@ violations, or sign-off's drc verdict where that check ran.
      - 0 total
      - not run
      - not counted
+   * - 434384e
+     - htc
+     - placement of the RTL of 212abf5 on that slice's tree views, slow and fast corners loaded; worst path a head-table read through a chain of 22 slew buffers into u_dequeue.d3_linkvalid
+     - -482.0 (placed)
+     - -57.108
+     - +3.8 (FF), +18.3 (SS)
+     - not run
+     - not run
+     - 90,813 cells, 8.68% SLVT
 
 Records
 =======

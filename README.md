@@ -47,7 +47,10 @@ and the project's clock, utilization (54.07%), SLVT and scan checks pass on
 it (runs/2026-12-27-slice-eco.rst). The slice RTL of 212abf5, whose
 writeback output FIFO holds more beats, is not yet laid out.
 
-The top was last built on the RTL of e98f651. With the slow and fast
+On the RTL of 212abf5 the slice reaches its global route at -21.9 ps
+with no overflow, and the top places at -482.0 ps at SS with hold +3.8 ps
+at FF (estimates, runs/2026-12-27-rtl-faults.rst); neither is routed yet.
+The top was last built further on the RTL of e98f651. With the slow and fast
 corners loaded it places at -364.2 ps at SS, reads -377.4 ps after its
 tree with hold +8.8 ps at SS and +2.9 ps at FF, and -763.9 ps at its global
 route (overflow 10) with hold -43.8 ps at FF (estimates,
