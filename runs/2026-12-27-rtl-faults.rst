@@ -174,7 +174,9 @@ What is still open
   -26.8 ps after its tree and -21.9 ps at its global route with no
   overflow, against -9.0 and -20.7 ps for the slice RTL before it
   (estimates). The top placed on that slice's tree views reads -482.0 ps
-  at SS (-57.1 ns) and +3.8 ps hold at FF, against -364.2 ps for the RTL
+  at SS (-57.1 ns) and +3.8 ps hold at FF, and -491.7 ps after its tree
+  (``make top-cts-again``) with hold +18.6 ps at SS and +2.4 ps at FF,
+  against -364.2 ps at placement for the RTL
   of e98f651 with the same flow (runs/2026-12-27-top-corners.rst); its
   worst path runs from a head-table read through a chain of 22 slew
   buffers into ``u_dequeue.d3_linkvalid``, and the cause of the 118 ps

@@ -1040,10 +1040,10 @@ violations, or sign-off's drc verdict where that check ran.
      - not counted
    * - 434384e
      - htc
-     - placement of the RTL of 212abf5 on that slice's tree views, slow and fast corners loaded; worst path a head-table read through a chain of 22 slew buffers into u_dequeue.d3_linkvalid
-     - -482.0 (placed)
-     - -57.108
-     - +3.8 (FF), +18.3 (SS)
+     - placement and tree of the RTL of 212abf5 on that slice's tree views, slow and fast corners loaded; worst path at placement a head-table read through a chain of 22 slew buffers into u_dequeue.d3_linkvalid; 771 hold buffers at the tree
+     - -491.7 (-482.0 placed)
+     - -110.735 (tree)
+     - +2.4 (FF), +18.6 (SS) after the tree
      - not run
      - not run
      - 90,813 cells, 8.68% SLVT

@@ -48,8 +48,8 @@ it (runs/2026-12-27-slice-eco.rst). The slice RTL of 212abf5, whose
 writeback output FIFO holds more beats, is not yet laid out.
 
 On the RTL of 212abf5 the slice reaches its global route at -21.9 ps
-with no overflow, and the top places at -482.0 ps at SS with hold +3.8 ps
-at FF (estimates, runs/2026-12-27-rtl-faults.rst); neither is routed yet.
+with no overflow, and the top places at -482.0 ps at SS and reads -491.7 ps after its tree
+with hold +2.4 ps at FF (estimates, runs/2026-12-27-rtl-faults.rst); neither is routed yet.
 The top was last built further on the RTL of e98f651. With the slow and fast
 corners loaded it places at -364.2 ps at SS, reads -377.4 ps after its
 tree with hold +8.8 ps at SS and +2.9 ps at FF, and -763.9 ps at its global
@@ -81,7 +81,7 @@ abstract, so they are estimates.
 | Slice setup WNS at SS | 0 at sign-off | +4.2 ps at SS and hold +10.0 ps at FF after the post-route ECO (SIGNOFF PASS, estimates: typical-only bank views); -20.0 ps and hold -3.2 ps on the routed slice before it | whole slice run, signoff 1.6d, commit dc07a23 (RTL of 38df529, runs/2026-12-27-slice-eco.rst) |
 | Slice routing | 0 violations | 0 after the ECO's route; routing, LVS and DRC pass | same run |
 | Top cells (synthesis) | 32,000 locked (48,000 allowed) | 74,358 without buffers and ties on the netlist of e98f651 (main's RTL), 72,599 on that of 3b9780e (seventh timing pass) (open) | `signoff run --only size`, commits e98f651 (runs/2026-12-26-top-route-7.rst) and d58bdcf |
-| Top setup WNS at SS | 0 at sign-off | RTL of 212abf5 on its slice's tree views: -482.0 ps at placement (-57.1 ns), hold +3.8 ps at FF (open, estimate; `make top-place`, commit 434384e, runs/2026-12-27-rtl-faults.rst); with SS and FF loaded (RTL of e98f651, placed slice's views): -364.2 ps at placement (-19.5 ns), -377.4 ps after the tree with hold +8.8 ps at SS and +2.9 ps at FF, -763.9 ps at the global route with hold -43.8 ps at FF (open, estimates); -879.5 ps at SS on the routed top of 1fb4e45 (iteration 0 only) | `make top-place top-cts-again top-grt`, commit 2a69700 (runs/2026-12-27-top-corners.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
+| Top setup WNS at SS | 0 at sign-off | RTL of 212abf5 on its slice's tree views: -482.0 ps at placement (-57.1 ns), -491.7 ps after the tree with hold +18.6 ps at SS and +2.4 ps at FF (open, estimates; `make top-place top-cts-again`, commit 434384e, runs/2026-12-27-rtl-faults.rst); with SS and FF loaded (RTL of e98f651, placed slice's views): -364.2 ps at placement (-19.5 ns), -377.4 ps after the tree with hold +8.8 ps at SS and +2.9 ps at FF, -763.9 ps at the global route with hold -43.8 ps at FF (open, estimates); -879.5 ps at SS on the routed top of 1fb4e45 (iteration 0 only) | `make top-place top-cts-again top-grt`, commit 2a69700 (runs/2026-12-27-top-corners.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
 | Top routing | 0 violations | global route total overflow 10 on the placed slice's views and 11 on the slice tree database's, not routed in detail (open); 69,999 violations after iteration 0 on the top of 1fb4e45 | runs/2026-12-27-top-corners.rst; runs/2026-12-27-top-route-8.rst; runs/2026-12-26-top-route-5.rst |
 | SLVT share | at most 25% per level | 2.38% (signed slice, the tree's cells); 9.32% at the top's placement (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit dc07a23; `make top-place`, commit 38df529 (runs/2026-12-27-top-route-8.rst) |
 | Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | signed slice: 302.4 to 379.4 ps at SS, skew 76.9 ps at SS and 60.0 ps at FF (skew passes), and sign-off's clocks check passes; top at the tree stage on that slice's tree views: every clk sink at 613.1 to 676.1 ps at SS (spread 62.9 ps), top registers 623.4 to 660.0 ps, 41 of 88 reg_clk pins over 60 ps of slew (insertion open, estimate); on the routed top of 1fb4e45 port skew 197.9 ps at SS against 58.8 ps and clock slew 153.4 ps at TT on 1,430 pins (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit dc07a23 (runs/2026-12-27-slice-eco.rst); `make top-tree-report` on the first tree, commit 38df529 (runs/2026-12-27-top-route-8.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
