@@ -180,7 +180,9 @@ What is still open
   of e98f651 with the same flow (runs/2026-12-27-top-corners.rst); its
   worst path runs from a head-table read through a chain of 22 slew
   buffers into ``u_dequeue.d3_linkvalid``, and the cause of the 118 ps
-  was not traced (estimates).
+  was not traced (estimates). The placement density after that tree is
+  runs/images/2026-12-27-top-rtl-faults-cts.png (``make top-image
+  TOP_IMAGE_STAGE=cts``).
 
 Weaknesses found and not mended
 ===============================
