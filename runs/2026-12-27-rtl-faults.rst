@@ -6,8 +6,9 @@ Six faults were found at the ports of ``htc`` under legal input (one under
 input from a faulty HBM controller). Each has a test of its own in the
 top's bench, written from the interface and the specification, which was
 run on the RTL before and after its mend. Four are mended on the RTL of
-commit 212abf5. Neither level has been laid out on this RTL: the slice
-and top layouts of the other records of this day carry the RTL before it.
+commit 212abf5. Its slice was routed, repaired and signed with slack
+open, and its top placed and given its tree (section Layout on this RTL
+and the list of open items).
 
 Tests before and after
 ======================
@@ -169,11 +170,8 @@ What is still open
 - The top's control survivor, ``link_rf_next == op_head_tail`` held at 1,
   needs a reclaim probe of a list longer than two, which the base
   revision does not build.
-- Gatesim was not run on this RTL. Its slice, built from an empty folder
-  (``make slice-route THREADS=6``, commit 434384e, the same RTL), reads
-  -26.8 ps after its tree and -21.9 ps at its global route with no
-  overflow, against -9.0 and -20.7 ps for the slice RTL before it
-  (estimates). The top placed on that slice's tree views reads -482.0 ps
+- The slice of this RTL is not signed (section Layout on this RTL). The
+  top placed on that slice's tree views reads -482.0 ps
   at SS (-57.1 ns) and +3.8 ps hold at FF, and -491.7 ps after its tree
   (``make top-cts-again``) with hold +18.6 ps at SS and +2.4 ps at FF,
   against -364.2 ps at placement for the RTL
@@ -183,6 +181,35 @@ What is still open
   was not traced (estimates). The placement density after that tree is
   runs/images/2026-12-27-top-rtl-faults-cts.png (``make top-image
   TOP_IMAGE_STAGE=cts``).
+
+Layout on this RTL
+==================
+
+The slice was built from an empty folder (``make slice-route THREADS=6``,
+commit 434384e, the same RTL): -26.8 ps after its tree and -21.9 ps at its
+global route with no overflow, against -9.0 and -20.7 ps for the slice RTL
+before it. The detailed route went 41,301, 10,471, 9,005, 408, 13, 6, 6
+and 0 violations (42 min, 14.5 GB). ``make slice-finish SLICE_ECO=1``
+repaired it by sizing and 151 hold buffers, and its route, started again
+once after DRT-1231, went 51, 2, 2 and 0::
+
+    ECO setup_wns_slow_ps           -25.4        -11.1
+    ECO setup_tns_ps                -97.8        -50.0
+    ECO setup_failing                   9            6
+    ECO hold_wns_fast_ps            -10.3         10.0
+    ECO hold_failing                   39            0
+
+The whole sign-off run (``signoff run signoff/htc_slice.toml -j 8
+--record``, signoff 1.6d, commit 434384e) leaves slack alone open::
+
+    fail setup/func/SS: -0.012448 ns (at least 0), wb_ready to
+      u_output_fifo.g_cell[1].read_select[4]$_DFF_P_/D; 7 of 31195
+      endpoints miss, by 0.05877 ns in all
+
+``wb_ready`` arrives 840 ps into the cycle, and its net now loads the read
+selects of the output FIFO's 5 and 6 entries through three buffers (75 ps
+on the last), into a register clocked 44 ps ahead of the port's
+reference. The picture is runs/images/2026-12-27-slice-rtl-faults-eco.png.
 
 Weaknesses found and not mended
 ===============================

@@ -1031,12 +1031,12 @@ violations, or sign-off's drc verdict where that check ran.
      - 64,397 cells, 11,485.9 um2, 54.07%
    * - 434384e
      - htc_slice
-     - slice RTL of 212abf5 (writeback output FIFO of 5 and 6 beats), built from an empty folder to its global route
-     - -21.9 (-26.8 tree)
-     - -0.122 (tree)
-     - +10.0 (tree, FF)
+     - slice RTL of 212abf5 (writeback output FIFO of 5 and 6 beats), built from an empty folder, routed clean, post-route ECO and whole sign-off run; slack alone open, worst wb_ready into the cell-1 read selects
+     - -12.4 (sign-off; -25.4 before the ECO, -21.9 global route, -26.8 tree)
+     - -0.059
+     - passes (sign-off); -10.3 (FF) before the ECO
      - 0 total
-     - not run
+     - 0 after iteration 7 and after the ECO's route
      - not counted
    * - 434384e
      - htc

@@ -36,7 +36,6 @@ slice staging overflows when arrivals and fills meet in one bank pair
 (limitation L3), and under unbroken arrivals a request for a cell in an
 open tail waits until the arrivals pause (limitation L4). Dequeue reaches
 0.6664 cells a cycle over 16 queues and 0.9976 over 128, asked in turn.
-Neither level has been laid out on this RTL.
 
 The slice of 38df529's RTL is signed: built from an empty folder, routed
 clean, and repaired by the scripted post-route ECO (`make slice-eco`:
@@ -44,13 +43,16 @@ sizing, pin and threshold-voltage swaps and 107 hold buffers, routed again
 clean), its whole sign-off run ends SIGNOFF PASS with 27 checks, setup
 +4.2 ps at SS and hold +10.0 ps at FF (timing on typical-only bank views),
 and the project's clock, utilization (54.07%), SLVT and scan checks pass on
-it (runs/2026-12-27-slice-eco.rst). The slice RTL of 212abf5, whose
-writeback output FIFO holds more beats, is not yet laid out.
+it (runs/2026-12-27-slice-eco.rst). The slice of 212abf5's RTL, whose
+writeback output FIFO holds more beats, routes clean and after the same
+ECO its whole sign-off run ends SIGNOFF OPEN with slack alone open (26
+checks pass, gatesim, DRC and LVS among them): setup misses by 12.4 ps
+at SS on 7 endpoints, from `wb_ready` into the read selects of the output
+FIFO's cell-1 side (runs/2026-12-27-rtl-faults.rst).
 
-On the RTL of 212abf5 the slice reaches its global route at -21.9 ps
-with no overflow, and the top places at -482.0 ps at SS and reads -491.7 ps after its tree
-with hold +2.4 ps at FF (estimates, runs/2026-12-27-rtl-faults.rst); neither is routed yet.
-The top was last built further on the RTL of e98f651. With the slow and fast
+On that RTL the top places at -482.0 ps at SS and reads -491.7 ps after
+its tree with hold +2.4 ps at FF (estimates); it is not routed. The top
+was last built further on the RTL of e98f651. With the slow and fast
 corners loaded it places at -364.2 ps at SS, reads -377.4 ps after its
 tree with hold +8.8 ps at SS and +2.9 ps at FF, and -763.9 ps at its global
 route (overflow 10) with hold -43.8 ps at FF (estimates,
@@ -78,7 +80,7 @@ abstract, so they are estimates.
 | Bench runs | all pass | 16 of 16 bench items at the top (runs take 16.2 s together) and 15 of 15 at the slice; tests `pair_fills` (L3) and `tails_under_load` (L4) fail and stand in `signoff/pending` (`make bench-tests`); `closes` passes seeds 1 to 8, `cache` seeds 1 to 7 (seed 8 needs 20,001 of the 20,000 cycles allowed, limitation L1) and `registers` seeds 1 to 10, run from the sign-off's bench build at 212abf5; gatesim not run on this RTL | signoff 1.6d lock, design and bench, commit 212abf5 (runs/2026-12-27-rtl-faults.rst) |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | size passes (sign-off's figure in the whole run of 38df529); 57,809 synthesized cells at e98f651 | whole slice run, signoff 1.6d, commits 38df529 and e98f651 |
 | Slice utilization with scan | about 50% (45 to 55%) | 54.07% after the ECO (11,485.9 um2 of cells, 64,397 cells); passes | `make check-utilization LEVEL=htc_slice` on the signed slice, commit dc07a23 (runs/2026-12-27-slice-eco.rst) |
-| Slice setup WNS at SS | 0 at sign-off | +4.2 ps at SS and hold +10.0 ps at FF after the post-route ECO (SIGNOFF PASS, estimates: typical-only bank views); -20.0 ps and hold -3.2 ps on the routed slice before it | whole slice run, signoff 1.6d, commit dc07a23 (RTL of 38df529, runs/2026-12-27-slice-eco.rst) |
+| Slice setup WNS at SS | 0 at sign-off | slice of 212abf5's RTL after the post-route ECO: -12.4 ps at SS on 7 endpoints (0.059 ns in all), `wb_ready` into the output FIFO's cell-1 read selects, hold passes (open); slice of 38df529's RTL after the same ECO: +4.2 ps and hold +10.0 ps at FF (SIGNOFF PASS); estimates: typical-only bank views | whole slice runs, signoff 1.6d, commits 434384e (runs/2026-12-27-rtl-faults.rst) and dc07a23 (runs/2026-12-27-slice-eco.rst) |
 | Slice routing | 0 violations | 0 after the ECO's route; routing, LVS and DRC pass | same run |
 | Top cells (synthesis) | 32,000 locked (48,000 allowed) | 74,358 without buffers and ties on the netlist of e98f651 (main's RTL), 72,599 on that of 3b9780e (seventh timing pass) (open) | `signoff run --only size`, commits e98f651 (runs/2026-12-26-top-route-7.rst) and d58bdcf |
 | Top setup WNS at SS | 0 at sign-off | RTL of 212abf5 on its slice's tree views: -482.0 ps at placement (-57.1 ns), -491.7 ps after the tree with hold +18.6 ps at SS and +2.4 ps at FF (open, estimates; `make top-place top-cts-again`, commit 434384e, runs/2026-12-27-rtl-faults.rst); with SS and FF loaded (RTL of e98f651, placed slice's views): -364.2 ps at placement (-19.5 ns), -377.4 ps after the tree with hold +8.8 ps at SS and +2.9 ps at FF, -763.9 ps at the global route with hold -43.8 ps at FF (open, estimates); -879.5 ps at SS on the routed top of 1fb4e45 (iteration 0 only) | `make top-place top-cts-again top-grt`, commit 2a69700 (runs/2026-12-27-top-corners.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
