@@ -97,5 +97,6 @@ The picture is runs/images/2026-12-27-slice-eco.png.
 Not done
 ========
 
-The top has not been built on this slice's views, and the slice RTL of
-212abf5 is not yet laid out or signed.
+The top has not been built on this slice's views. The slice RTL of
+212abf5 was laid out and signed after this run, with slack open
+(runs/2026-12-27-rtl-faults.rst).

@@ -77,7 +77,7 @@ abstract, so they are estimates.
 | Writeback | 0.5 block/cycle | 0.4998 over 16 queues and 0.4996 over 128 (open: the write port idles 1 to 3 cycles in 20,000 after late beats); 0.4900 over 256 random aged queues, where a reclaim locks the queue at the writeback FIFO head; no drop | same runs |
 | Prefetch | 0.5 block/cycle | 0.3330 over 16 queues, 0.4956 over 128 (open) | same runs |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench run `latency`, signoff 1.6d, commit 212abf5 |
-| Bench runs | all pass | 16 of 16 bench items at the top (runs take 16.2 s together) and 15 of 15 at the slice; tests `pair_fills` (L3) and `tails_under_load` (L4) fail and stand in `signoff/pending` (`make bench-tests`); `closes` passes seeds 1 to 8, `cache` seeds 1 to 7 (seed 8 needs 20,001 of the 20,000 cycles allowed, limitation L1) and `registers` seeds 1 to 10, run from the sign-off's bench build at 212abf5; gatesim not run on this RTL | signoff 1.6d lock, design and bench, commit 212abf5 (runs/2026-12-27-rtl-faults.rst) |
+| Bench runs | all pass | 16 of 16 bench items at the top (runs take 16.2 s together) and 15 of 15 at the slice; tests `pair_fills` (L3) and `tails_under_load` (L4) fail and stand in `signoff/pending` (`make bench-tests`); `closes` passes seeds 1 to 8, `cache` seeds 1 to 7 (seed 8 needs 20,001 of the 20,000 cycles allowed, limitation L1) and `registers` seeds 1 to 10, run from the sign-off's bench build at 212abf5; gatesim passes on the slice's netlists (24 of 24 in the slice's whole run of 434384e) and was not run on the top's | signoff 1.6d lock, design and bench, commit 212abf5 (runs/2026-12-27-rtl-faults.rst) |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | size passes (sign-off's figure in the whole run of 38df529); 57,809 synthesized cells at e98f651 | whole slice run, signoff 1.6d, commits 38df529 and e98f651 |
 | Slice utilization with scan | about 50% (45 to 55%) | 54.07% after the ECO (11,485.9 um2 of cells, 64,397 cells); passes | `make check-utilization LEVEL=htc_slice` on the signed slice, commit dc07a23 (runs/2026-12-27-slice-eco.rst) |
 | Slice setup WNS at SS | 0 at sign-off | slice of 212abf5's RTL after the post-route ECO: -12.4 ps at SS on 7 endpoints (0.059 ns in all), `wb_ready` into the output FIFO's cell-1 read selects, hold passes (open); slice of 38df529's RTL after the same ECO: +4.2 ps and hold +10.0 ps at FF (SIGNOFF PASS); estimates: typical-only bank views | whole slice runs, signoff 1.6d, commits 434384e (runs/2026-12-27-rtl-faults.rst) and dc07a23 (runs/2026-12-27-slice-eco.rst) |
