@@ -207,7 +207,7 @@ The whole sign-off run (``signoff run signoff/htc_slice.toml -j 8
       endpoints miss, by 0.05877 ns in all
 
 Every other check passes, gatesim (24 of 24), DRC and LVS among them, in
-18 min 16 s at -j 8 (SIGNOFF OPEN, 26 passed; open: slack).
+18 min 22 s at -j 8 (SIGNOFF OPEN, 26 passed; open: slack).
 ``wb_ready`` arrives 840 ps into the cycle, and its net now loads the read
 selects of the output FIFO's 5 and 6 entries through three buffers (75 ps
 on the last), into a register clocked 44 ps ahead of the port's
