@@ -22,15 +22,14 @@ runs/images/2026-12-27-slice-route-6.png, and the top routed through the
 first iteration of its detailed route in
 runs/images/2026-12-26-top-route-5.png.
 
-This revision is not signed off. Its RTL (commit 212abf5) mends four
-faults found at the ports, each with a test of its own in the top's bench:
-every `enq_drop` comes exactly 5 cycles after its cell, a stray HBM
-response beat with the tag of a read that has just ended is dropped with
-`ERROR[3]` set, a close makes a half block only while no completed block of
-its queue waits for writeback (so the defer store, `RELINK_CAP`, the
-writeback deadlock and limitations L5 and L6 are gone), and late
+This revision is not signed off. In its RTL (commit 212abf5) every
+`enq_drop` comes exactly 5 cycles after its cell, a stray HBM response beat
+with the tag of a read that has just ended is dropped with `ERROR[3]` set,
+a close makes a half block only while no completed block of its queue
+waits for writeback, so the writeback never waits on departures, and late
 writeback beats let the ring go on issuing, so the writeback holds 0.4996
-to 0.5000 blocks a cycle at line rate (runs/2026-12-27-rtl-faults.rst).
+to 0.5000 blocks a cycle at line rate. Each of these has a test of its own
+in the top's bench (runs/2026-12-27-rtl-faults.rst).
 Two faults stay open, each with a failing test (`make bench-tests`): a
 slice staging overflows when arrivals and fills meet in one bank pair
 (limitation L3), and under unbroken arrivals a request for a cell in an
