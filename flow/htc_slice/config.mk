@@ -193,6 +193,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # cell only where its setup slack has this much room for one.
 export HTC_ECO_TNS_END_PERCENT     = 100
 export HTC_ECO_HOLD_SETUP_ROOM_PS  = 60
+# Setup repair may swap the cells of a failing path to SLVT, which needs no
+# new route. The port paths from wb_ready (840 ps budget) were the last
+# misses on the routed slice of 212abf5's RTL, and sizing alone left 11 ps.
+export HTC_ECO_SLVT                = 1
 
 # Scan
 # Flops become scan flops after the floorplan; chains are stitched by

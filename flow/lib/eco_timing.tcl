@@ -56,6 +56,15 @@ foreach net [$block getNets] {
 # small block and came out 15 ps worse after the route.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+
+# SLVT for setup repair alone (HTC_ECO_SLVT = 1). A swap keeps the cell's
+# footprint and pins, so its nets keep their routes. The level's other
+# dont-use patterns still bar the SLVT flops, clock gates and small cells.
+set eco_slvt [expr {[info exists ::env(HTC_ECO_SLVT)] && $::env(HTC_ECO_SLVT)}]
+if {$eco_slvt} {
+  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
+}
 remove_fillers
 global_route -start_incremental
 
@@ -74,6 +83,11 @@ if {$eco_buffers} {
   repair_timing_helper -setup
 } else {
   repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+if {$eco_slvt} {
+  set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  set slvt_cells [llength [get_cells -quiet -hierarchical -filter "ref_name =~ *_ASAP7_75t_SL"]]
+  puts "SLVT cells after setup repair: $slvt_cells"
 }
 repair_timing_helper -hold
 
