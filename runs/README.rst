@@ -1048,6 +1048,16 @@ violations, or sign-off's drc verdict where that check ran.
      - not run
      - 90,813 cells, 8.68% SLVT
 
+   * - 4a58220
+     - htc_slice
+     - slice RTL of 212abf5 on the routed database of 434384e, post-route ECO again with SLVT freed for setup repair, whole sign-off run: SIGNOFF PASS
+     - +10.4 (sign-off; -25.4 before the ECO, +11.9 in its own report)
+     - 0.000
+     - +8.4 (FF, sign-off)
+     - 0 total
+     - 0 after the ECO's route
+     - 65,884 cells, 2.82% SLVT, 55.71% utilization
+
 Records
 =======
 
@@ -1254,3 +1264,6 @@ Records
 - 2026-12-27-slice-eco.rst: the slice built again and repaired by the
   post-route ECO with the port paths timed as sign-off's, its route
   restarted in a new session after DRT-1231, and its SIGNOFF PASS.
+- 2026-12-27-slice-eco-slvt.rst: the post-route ECO of the slice of
+  212abf5's RTL run again with SLVT freed for setup repair, which clears
+  the wb_ready port paths, and its SIGNOFF PASS.

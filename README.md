@@ -36,18 +36,15 @@ slice staging overflows when arrivals and fills meet in one bank pair
 open tail waits until the arrivals pause (limitation L4). Dequeue reaches
 0.6664 cells a cycle over 16 queues and 0.9976 over 128, asked in turn.
 
-The slice of 38df529's RTL is signed: built from an empty folder, routed
-clean, and repaired by the scripted post-route ECO (`make slice-eco`:
-sizing, pin and threshold-voltage swaps and 107 hold buffers, routed again
-clean), its whole sign-off run ends SIGNOFF PASS with 27 checks, setup
-+4.2 ps at SS and hold +10.0 ps at FF (timing on typical-only bank views),
-and the project's clock, utilization (54.07%), SLVT and scan checks pass on
-it (runs/2026-12-27-slice-eco.rst). The slice of 212abf5's RTL, whose
-writeback output FIFO holds more beats, routes clean and after the same
-ECO its whole sign-off run ends SIGNOFF OPEN with slack alone open (26
-checks pass, gatesim, DRC and LVS among them): setup misses by 12.4 ps
-at SS on 7 endpoints, from `wb_ready` into the read selects of the output
-FIFO's cell-1 side (runs/2026-12-27-rtl-faults.rst).
+The slice of the current RTL (212abf5's slice RTL) is signed. Built from
+an empty folder and routed clean, it is repaired by the scripted post-route
+ECO (`make slice-eco`: sizing, pin swaps and threshold-voltage swaps that
+may reach SLVT on failing setup paths, then hold buffers, routed again
+clean). Its whole sign-off run ends SIGNOFF PASS with 27 checks, setup
++10.4 ps at SS and hold +8.4 ps at FF (timing on typical-only bank views,
+runs/2026-12-27-slice-eco-slvt.rst). The project's clock, SLVT and scan
+checks pass on it. Its utilization reads 51.08% placed and 55.71% routed,
+which misses the 55% bound on the routed database.
 
 On that RTL the top places at -482.0 ps at SS and reads -491.7 ps after
 its tree with hold +2.4 ps at FF (estimates); it is not routed. The top
@@ -78,15 +75,15 @@ abstract, so they are estimates.
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench run `latency`, signoff 1.6d, commit 212abf5 |
 | Bench runs | all pass | 16 of 16 bench items at the top (runs take 16.2 s together) and 15 of 15 at the slice; tests `pair_fills` (L3) and `tails_under_load` (L4) fail and stand in `signoff/pending` (`make bench-tests`); `closes` passes seeds 1 to 8, `cache` seeds 1 to 7 (seed 8 needs 20,001 of the 20,000 cycles allowed, limitation L1) and `registers` seeds 1 to 10, run from the sign-off's bench build at 212abf5; gatesim passes on the slice's netlists (24 of 24 in the slice's whole run of 434384e) and was not run on the top's | signoff 1.6d lock, design and bench, commit 212abf5 (runs/2026-12-27-rtl-faults.rst) |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | size passes (sign-off's figure in the whole run of 38df529); 57,809 synthesized cells at e98f651 | whole slice run, signoff 1.6d, commits 38df529 and e98f651 |
-| Slice utilization with scan | about 50% (45 to 55%) | 54.07% after the ECO (11,485.9 um2 of cells, 64,397 cells); passes | `make check-utilization LEVEL=htc_slice` on the signed slice, commit dc07a23 (runs/2026-12-27-slice-eco.rst) |
-| Slice setup WNS at SS | 0 at sign-off | slice of 212abf5's RTL after the post-route ECO: -12.4 ps at SS on 7 endpoints (0.059 ns in all), `wb_ready` into the output FIFO's cell-1 read selects, hold passes (open); slice of 38df529's RTL after the same ECO: +4.2 ps and hold +10.0 ps at FF (SIGNOFF PASS); estimates: typical-only bank views | whole slice runs, signoff 1.6d, commits 434384e (runs/2026-12-27-rtl-faults.rst) and dc07a23 (runs/2026-12-27-slice-eco.rst) |
+| Slice utilization with scan | about 50% (45 to 55%) | 51.08% placed (60,367 cells), 55.71% routed after the ECO (11,833.8 um2 of cells, 65,884 cells) (open on the routed database) | `make check-utilization LEVEL=htc_slice`, with and without `CHECK_STAGE=placed`, commit 4a58220 (runs/2026-12-27-slice-eco-slvt.rst) |
+| Slice setup WNS at SS | 0 at sign-off | +10.4 ps at SS and hold +8.4 ps at FF after the post-route ECO (SIGNOFF PASS); estimates: typical-only bank views | whole slice run, signoff 1.6d, commit 4a58220 (runs/2026-12-27-slice-eco-slvt.rst) |
 | Slice routing | 0 violations | 0 after the ECO's route; routing, LVS and DRC pass | same run |
 | Top cells (synthesis) | 32,000 locked (48,000 allowed) | 74,358 without buffers and ties on the netlist of e98f651 (main's RTL), 72,599 on that of 3b9780e (seventh timing pass) (open) | `signoff run --only size`, commits e98f651 (runs/2026-12-26-top-route-7.rst) and d58bdcf |
 | Top setup WNS at SS | 0 at sign-off | RTL of 212abf5 on its slice's tree views: -482.0 ps at placement (-57.1 ns), -491.7 ps after the tree with hold +18.6 ps at SS and +2.4 ps at FF (open, estimates; `make top-place top-cts-again`, commit 434384e, runs/2026-12-27-rtl-faults.rst); with SS and FF loaded (RTL of e98f651, placed slice's views): -364.2 ps at placement (-19.5 ns), -377.4 ps after the tree with hold +8.8 ps at SS and +2.9 ps at FF, -763.9 ps at the global route with hold -43.8 ps at FF (open, estimates); -879.5 ps at SS on the routed top of 1fb4e45 (iteration 0 only) | `make top-place top-cts-again top-grt`, commit 2a69700 (runs/2026-12-27-top-corners.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
 | Top routing | 0 violations | global route total overflow 10 on the placed slice's views and 11 on the slice tree database's, not routed in detail (open); 69,999 violations after iteration 0 on the top of 1fb4e45 | runs/2026-12-27-top-corners.rst; runs/2026-12-27-top-route-8.rst; runs/2026-12-26-top-route-5.rst |
-| SLVT share | at most 25% per level | 2.38% (signed slice, the tree's cells); 9.32% at the top's placement (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit dc07a23; `make top-place`, commit 38df529 (runs/2026-12-27-top-route-8.rst) |
-| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | signed slice: 302.4 to 379.4 ps at SS, skew 76.9 ps at SS and 60.0 ps at FF (skew passes), and sign-off's clocks check passes; top at the tree stage on that slice's tree views: every clk sink at 613.1 to 676.1 ps at SS (spread 62.9 ps), top registers 623.4 to 660.0 ps, 41 of 88 reg_clk pins over 60 ps of slew (insertion open, estimate); on the routed top of 1fb4e45 port skew 197.9 ps at SS against 58.8 ps and clock slew 153.4 ps at TT on 1,430 pins (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit dc07a23 (runs/2026-12-27-slice-eco.rst); `make top-tree-report` on the first tree, commit 38df529 (runs/2026-12-27-top-route-8.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
-| Scan | chains of at most 600 flops | slice 24 chains (longest 584) shift clean on the signed slice (dc07a23); the slice RTL of 212abf5 synthesizes to 14,397 flops, 600 a chain; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top`; slice synthesis at 46e5a1d |
+| SLVT share | at most 25% per level | 2.82% (signed slice: the tree's cells and the ECO's setup swaps); 9.32% at the top's placement (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit 4a58220; `make top-place`, commit 38df529 (runs/2026-12-27-top-route-8.rst) |
+| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | signed slice: 283.6 to 349.1 ps at SS, skew 65.5 ps at SS and 69.8 ps at FF (skew passes), and sign-off's clocks check passes; top at the tree stage on that slice's tree views: every clk sink at 613.1 to 676.1 ps at SS (spread 62.9 ps), top registers 623.4 to 660.0 ps, 41 of 88 reg_clk pins over 60 ps of slew (insertion open, estimate); on the routed top of 1fb4e45 port skew 197.9 ps at SS against 58.8 ps and clock slew 153.4 ps at TT on 1,430 pins (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit 4a58220 (runs/2026-12-27-slice-eco-slvt.rst); `make top-tree-report` on the first tree, commit 38df529 (runs/2026-12-27-top-route-8.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
+| Scan | chains of at most 600 flops | slice 24 chains of 600 flops shift clean on the signed slice (4a58220); top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top`; slice synthesis at 46e5a1d |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only mutants,coverage`, signoff 1.6d, commit 212abf5 |
 | Mutants caught | at least 85% | top 28 of 30 (93.3%) and 19 of 20 in control logic; slice 28 of 30 and 20 of 20 (23 of 30 by the top's bench alone); survivors in `signoff/pending` | `signoff run --only mutants`, signoff 1.6d, commit 212abf5 (top 680 s at -j 5, slice 282 s at -j 3) |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.209% (1.47 mV), passes; top 1.385% (9.697 mV on VSS at `u_slice3`) at placement with the 128x64 register files at 1.2 mW (estimate: macros at their stated power, default activity); 2.89% VDD and 3.21% VSS on the routed top of 1fb4e45 (open) | whole slice run of e98f651 (runs/2026-12-26-slice-route-5.rst); `make top-ir`, commit 63a9adf (runs/2026-12-27-top-corners.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
@@ -104,7 +101,7 @@ ImageMagick `convert`, and `rumur` for the protocol models.
 | `make ci` | the test command: function checks and mutants of both levels, the slice through global placement and buffering with its checks, and the early sign-off of both levels on slice views written from that placement |
 | `make model`, `make model-faults` | the Murphi models of the queue protocol and its pipelines, and their seeded faults (outside CI, about 10 and 3 minutes on two threads) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage, and its abstract and timing views (one session per corner) with the SDC of each mode (`slice-view-sdc`) |
-| `make slice-eco` | the post-route repair round on the routed slice (setup at SS by sizing, pin and threshold-voltage swaps; hold at SS and FF; design repair and buffering only with `HTC_ECO_BUFFERS=1`), its detailed route and fill, with the routed slice before it kept beside the result as `pre_eco.*`; it times the port paths as sign-off does and fails on any routing violation left; `slice-final` and `slice-finish` end with it unless `SLICE_ECO=0` |
+| `make slice-eco` | the post-route repair round on the routed slice (setup at SS by sizing, pin and threshold-voltage swaps, SLVT included with `HTC_ECO_SLVT=1` as the slice's settings have it; hold at SS and FF; design repair and buffering only with `HTC_ECO_BUFFERS=1`), its detailed route and fill, with the routed slice before it kept beside the result as `pre_eco.*`; it times the port paths as sign-off does and fails on any routing violation left; `slice-final` and `slice-finish` end with it unless `SLICE_ECO=0` |
 | `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top flow by stage, on the slice's views, and its hand-off views with the SDC of each mode (`top-view-sdc`) |
 | `make top-ir` | the static drop at TT on the placed top (flow/htc/ir_report.tcl), each slice at its own run's power and the standard cells sharing a given power (estimate) |
 | `make top-cts-again` | the tree and its repair again on the placement in the work folder, after a change to the constraints alone |
