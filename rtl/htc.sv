@@ -275,8 +275,6 @@ module htc (
   logic        pf_alloc;
   logic        pf_alloc_available;
   logic [10:0] pf_alloc_block;
-  logic [7:0]  fetch_open;
-  logic [23:0] fetch_level;
   logic        dq_free_valid;
   logic [10:0] dq_free_block;
 
@@ -291,8 +289,6 @@ module htc (
     .pf_alloc            (pf_alloc),
     .pf_alloc_available  (pf_alloc_available),
     .pf_alloc_block      (pf_alloc_block),
-    .fetch_open          (fetch_open),
-    .fetch_level         (fetch_level),
     .dq_free_valid       (dq_free_valid),
     .dq_free_block       (dq_free_block),
     .wb_free_valid       (wb_free_valid),
@@ -551,12 +547,8 @@ module htc (
     .dep_cmd_slot   (dep_cmd_slot),
     .wbr_cmd_valid  (wbr_cmd_valid),
     .wbr_cmd_slot   (wbr_cmd_slot),
-    .fetch_valid    (rd_issue_valid),
-    .fetch_pair     (rd_issue_block[10:8]),
     .departure_hold (departure_hold),
-    .writeback_room (writeback_room),
-    .fetch_open     (fetch_open),
-    .fetch_level    (fetch_level)
+    .writeback_room (writeback_room)
   );
 
   // ---------------------------------------------------------------------------

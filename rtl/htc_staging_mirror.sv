@@ -16,13 +16,9 @@ module htc_staging_mirror #(
   input  logic [11:0] dep_cmd_slot,
   input  logic        wbr_cmd_valid,
   input  logic [11:0] wbr_cmd_slot,
-  input  logic        fetch_valid,
-  input  logic [2:0]  fetch_pair,
 
   output logic [15:0] departure_hold,
-  output logic        writeback_room,
-  output logic [7:0]  fetch_open,
-  output logic [23:0] fetch_level
+  output logic        writeback_room
 );
 
   // The slices register these commands one cycle later and then run the
@@ -30,8 +26,6 @@ module htc_staging_mirror #(
   localparam int DEPTH        = 6;
   localparam int POINTER_BITS = $clog2(QUEUE);
   localparam int COUNT_BITS   = $clog2(QUEUE + 1);
-  localparam int PAIRS        = BANKS / 2;
-  localparam int FETCH_LIMIT  = 6;
 
   function automatic logic [BANKS-1:0] bank_of(input logic [2:0] pair, input logic second);
     for (int b = 0; b < BANKS; b++) begin
@@ -174,74 +168,9 @@ module htc_staging_mirror #(
   end
 
   // -----------------------------------------------------------------------------
-  // Fills due and fetch gate
-  // -----------------------------------------------------------------------------
-  // A fill beat that meets an arrival in a bank written every cycle stays
-  // staged until the arrivals stop, and the HBM may return every read of a
-  // pair inside one such run. A read of a pair is therefore issued only
-  // while each of its banks has fewer than FETCH_LIMIT writes staged (at
-  // least one, the level that a run holds) and due from reads not yet
-  // filled. The issue is registered first because it is decided late, and
-  // the next one comes two cycles later at the earliest.
-  logic                  fetch_issued;
-  logic [2:0]            fetch_issued_pair;
-  logic [PAIRS-1:0][2:0] fills_due;
-  logic [PAIRS-1:0][2:0] fills_due_next;
-  logic [PAIRS-1:0]      fetch_open_next;
-  logic [PAIRS-1:0][2:0] fetch_level_next;
-
-  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-    logic            issued;
-    logic            filled;
-    logic [1:0][3:0] level;
-    logic [1:0][3:0] load;
-
-    assign issued = fetch_issued & (fetch_issued_pair == 3'(p));
-    assign filled = fill_cmd_valid & fill_cmd_slot[0] & (fill_cmd_slot[11:9] == 3'(p));
-
-    assign fills_due_next[p]   = fills_due[p] + 3'(issued) - 3'(filled);
-    assign level[0]            = (g_bank[2*p].count_next > 3'd1) ? 4'(g_bank[2*p].count_next) : 4'd1;
-    assign level[1]            = (g_bank[2*p+1].count_next > 3'd1) ? 4'(g_bank[2*p+1].count_next) : 4'd1;
-    assign load[0]             = level[0] + 4'(fills_due_next[p]);
-    assign load[1]             = level[1] + 4'(fills_due_next[p]);
-    assign fetch_open_next[p]  = (load[0] < 4'(FETCH_LIMIT)) & (load[1] < 4'(FETCH_LIMIT));
-    assign fetch_level_next[p] = (load[0] > 4'd7 || load[1] > 4'd7) ? 3'd7 :
-                                 (load[0] > load[1]) ? load[0][2:0] : load[1][2:0];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        fills_due[p] <= '0;
-      end else begin
-        fills_due[p] <= fills_due_next[p];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fetch_issued_pair <= fetch_pair;
-    if (rst) begin
-      fetch_issued <= 1'b0;
-      fetch_open   <= '0;
-      fetch_level  <= '0;
-    end else begin
-      fetch_issued <= fetch_valid;
-      fetch_open   <= 8'(fetch_open_next);
-      fetch_level  <= 24'(fetch_level_next);
-    end
-  end
-
-  // -----------------------------------------------------------------------------
   // Checks
   // -----------------------------------------------------------------------------
   mirror_staging_full : assert property (@(posedge clk) disable iff (rst)
     bank_overflow == '0);
-
-  mirror_fetch_open : assert property (@(posedge clk) disable iff (rst)
-    !fetch_valid || (fetch_open[fetch_pair] && !fetch_issued));
-
-  for (genvar p = 0; p < PAIRS; p++) begin : g_fills_check
-    mirror_fills_due : assert property (@(posedge clk) disable iff (rst)
-      fills_due[p] <= 3'(FETCH_LIMIT - 1));
-  end
 
 endmodule

@@ -2969,7 +2969,7 @@ module htc_tb;
     stage = "start";
     case (name)
       "workload", "latency":                          budget = 20_000;
-      "hotspot":                                      budget = 90_000;
+      "hotspot":                                      budget = 75_000;
       "ring":                                         budget = 150_000;
       "sweep":                                        budget = 100_000;
       "registers":                                    budget = 40_000;
