@@ -1254,3 +1254,6 @@ Records
 - 2026-12-27-slice-eco.rst: the slice built again and repaired by the
   post-route ECO with the port paths timed as sign-off's, its route
   restarted in a new session after DRT-1231, and its SIGNOFF PASS.
+- 2026-12-27-pair-fills.rst: the staging bound of a bank pair under
+  arrival runs, fills and reads, and a fetch gate by pair that passed test
+  pair_fills but held 30 of the 64 credits, and was reverted.
