@@ -1267,3 +1267,6 @@ Records
 - 2026-12-27-slice-eco-slvt.rst: the post-route ECO of the slice of
   212abf5's RTL run again with SLVT freed for setup repair, which clears
   the wb_ready port paths, and its SIGNOFF PASS.
+- 2026-12-27-pair-fills.rst: the staging bound of a bank pair under
+  arrival runs, fills and reads, and a fetch gate by pair that passed test
+  pair_fills but held 30 of the 64 credits, and was reverted.
