@@ -173,7 +173,9 @@ module htc (
   logic        complete_valid;
   logic [10:0] complete_block;
   logic [9:0]  complete_qid;
-  logic        complete_half;
+  logic        half_valid;
+  logic [10:0] half_block;
+  logic [9:0]  half_qid;
   logic        arr_cmd_valid;
   logic [11:0] arr_cmd_slot;
   logic [2:0]  arr_cmd_tag;
@@ -202,7 +204,9 @@ module htc (
     .complete_valid      (complete_valid),
     .complete_block      (complete_block),
     .complete_qid        (complete_qid),
-    .complete_half       (complete_half),
+    .half_valid          (half_valid),
+    .half_block          (half_block),
+    .half_qid            (half_qid),
     .arr_cmd_valid       (arr_cmd_valid),
     .arr_cmd_slot        (arr_cmd_slot),
     .arr_cmd_tag         (arr_cmd_tag),
@@ -240,7 +244,9 @@ module htc (
     .complete_valid  (complete_valid),
     .complete_block  (complete_block),
     .complete_qid    (complete_qid),
-    .complete_half   (complete_half),
+    .half_valid      (half_valid),
+    .half_block      (half_block),
+    .half_qid        (half_qid),
     .enq_alloc       (enq_alloc),
     .wb_cap_ok       (wb_cap_ok),
     .wbq_valid       (wbq_valid),
@@ -483,7 +489,6 @@ module htc (
     .phase                  (phase[1]),
     .deq_req_valid          (deq_req_valid),
     .deq_req_qid            (deq_req_qid),
-    .arrival_valid          (enq_valid),
     .deq_valid              (deq_valid),
     .deq_qid                (deq_qid),
     .dep_cmd_valid          (dep_cmd_valid),

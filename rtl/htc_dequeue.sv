@@ -14,7 +14,6 @@ module htc_dequeue #(
 
   input  logic          deq_req_valid,
   input  logic [9:0]    deq_req_qid,
-  input  logic          arrival_valid,
   output logic          deq_valid,
   output logic [9:0]    deq_qid,
 
@@ -1264,24 +1263,14 @@ module htc_dequeue #(
   // Closes
   // ---------------------------------------------------------------------------
 
-  // A close for a request behind the oldest is sent only after 8 cycles
-  // without an arrival and 4 cycles after the last, because the enqueue
-  // executes closes only in E1 slots that no arrival takes, and its close
-  // FIFO holds 4. The oldest request goes first.
-  logic [3:0] idle_count;
+  // A close for a request behind the oldest is sent at most every other
+  // cycle. The oldest request goes first.
   logic [1:0] close_gap;
-  logic       arrivals_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      idle_count <= '0;
-      close_gap  <= '0;
+      close_gap <= '0;
     end else begin
-      if (arrival_valid) begin
-        idle_count <= '0;
-      end else if (idle_count != 4'hF) begin
-        idle_count <= idle_count + 4'd1;
-      end
       if (window_close) begin
         close_gap <= 2'd1;
       end else if (close_gap != 2'd0) begin
@@ -1289,8 +1278,6 @@ module htc_dequeue #(
       end
     end
   end
-
-  assign arrivals_idle = idle_count[3];
 
   // Entries found empty and not closed yet, oldest first. While reclaims
   // run, only entries found empty on two looks are closed, since most of
@@ -1332,7 +1319,7 @@ module htc_dequeue #(
     close_index = close_upper_found ? close_upper_index : close_lower_index;
   end
 
-  assign window_close  = close_found & arrivals_idle & close_port_free & close_idle &
+  assign window_close  = close_found & close_port_free & close_idle &
                          ~close_request & ~close_now & (close_gap == 2'd0) & ~phase;
 
   always_ff @(posedge clk) begin

@@ -34,11 +34,13 @@ module htc_enqueue (
   input  logic        fetch_valid,
   input  logic [19:0] fetch_addr,
 
-  // Blocks leaving the tail
+  // Blocks leaving the tail, full and closed
   output logic        complete_valid,
   output logic [10:0] complete_block,
   output logic [9:0]  complete_qid,
-  output logic        complete_half,
+  output logic        half_valid,
+  output logic [10:0] half_block,
+  output logic [9:0]  half_qid,
 
   output logic        arr_cmd_valid,
   output logic [11:0] arr_cmd_slot,
@@ -111,6 +113,7 @@ module htc_enqueue (
   logic [2:0] close_count;
   logic [9:0] close_entry [4];
   logic [9:0] close_entry_reserved [4];
+  logic [9:0] close_head;
   logic [3:0] close_same;
   logic       close_pending;
   logic       close_match;
@@ -143,7 +146,9 @@ module htc_enqueue (
     end
   end
 
+  assign close_head       = close_entry[0];
   assign close_pending    = (close_count != '0);
+  assign close_pop        = close_pending;
   assign close_idle       = (close_count == 3'(close_pop));
   assign close_push       = close_in_valid & ~close_match & ((close_count != 3'd4) | close_pop);
   assign close_overflow   = close_in_valid & ~close_match & (close_count == 3'd4) & ~close_pop;
@@ -171,57 +176,6 @@ module htc_enqueue (
   end
 
   // ---------------------------------------------------------------------------
-  // E1 slot and skid
-  // ---------------------------------------------------------------------------
-
-  // A close takes the E1 slot and the arrivals behind it wait in the skid. An
-  // arrival already held back two cycles is never passed again, so every
-  // arrival command leaves at most two cycles late and the skid needs two
-  // entries.
-  logic [1:0] skid_valid;
-  arrival_t   skid [2];
-  logic       skid_late;
-  logic       take_close;
-  logic       serve_skid;
-  logic       serve_port;
-  logic       skid_overflow;
-  arrival_t   e1_arrival;
-  logic [9:0] e1_qid;
-
-  assign take_close = close_pending & ~(skid_valid[0] & skid_late);
-  assign serve_skid = ~take_close & skid_valid[0];
-  assign serve_port = ~take_close & ~skid_valid[0] & port_valid;
-  assign close_pop  = take_close;
-
-  assign e1_arrival = skid_valid[0] ? skid[0] : port;
-  assign e1_qid     = take_close ? close_entry[0] : e1_arrival.qid;
-
-  assign skid_overflow = port_valid & ~serve_port & ~serve_skid & skid_valid[1];
-
-  always_ff @(posedge clk) begin
-    if (serve_skid) begin
-      skid[0] <= skid_valid[1] ? skid[1] : port;
-      skid[1] <= port;
-    end else if (skid_valid[0]) begin
-      skid[1] <= port;
-    end else begin
-      skid[0] <= port;
-    end
-    if (rst) begin
-      skid_valid <= '0;
-      skid_late  <= 1'b0;
-    end else begin
-      if (serve_skid) begin
-        skid_valid <= {skid_valid[1] & port_valid, skid_valid[1] | port_valid};
-        skid_late  <= skid_valid[1];
-      end else if (~serve_port) begin
-        skid_valid <= {skid_valid[1] | (skid_valid[0] & port_valid), skid_valid[0] | port_valid};
-        skid_late  <= skid_valid[0];
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Tail table
   // ---------------------------------------------------------------------------
 
@@ -230,15 +184,13 @@ module htc_enqueue (
   logic [63:0] table_write_data;
   logic [63:0] table_data;
   logic        e2_arrival;
-  logic        e2_close;
-  logic [9:0]  e2_close_reserved;
   arrival_t    e2;
 
   htc_table_pair u_tail_table (
     .clk          (clk),
     .rst          (rst),
-    .read_pick    (take_close | serve_skid | serve_port),
-    .read_rows    (e1_qid[9:2]),
+    .read_pick    (port_valid),
+    .read_rows    (port.qid[9:2]),
     .read_data    (table_data),
     .write_enable (table_write),
     .write_row    (table_write_row),
@@ -246,16 +198,11 @@ module htc_enqueue (
   );
 
   always_ff @(posedge clk) begin
-    e2.qid <= e1_qid;
-    e2.eop <= e1_arrival.eop;
-    e2.tag <= e1_arrival.tag;
-    e2_close_reserved <= close_entry_reserved[0];
+    e2 <= port;
     if (rst) begin
       e2_arrival <= 1'b0;
-      e2_close   <= 1'b0;
     end else begin
-      e2_arrival <= serve_skid | serve_port;
-      e2_close   <= take_close;
+      e2_arrival <= port_valid;
     end
   end
 
@@ -272,21 +219,30 @@ module htc_enqueue (
   logic [63:0] limit_word;
   logic        count_write;
   logic [7:0]  count_next;
+  logic        count_enable;
+  logic [6:0]  count_address;
+  logic [63:0] count_data;
+  logic [63:0] count_mask;
   logic        fetch_quad;
   logic [9:0]  fetch_qid;
   logic [7:0]  fetch_limit;
 
   assign files_init = init_running & ~init_row[7];
 
+  assign count_enable  = files_init | count_write;
+  assign count_address = files_init ? init_row[6:0] : e2.qid[9:3];
+  assign count_data    = files_init ? 64'd0 : {8{count_next}};
+  assign count_mask    = files_init ? {64{1'b1}} : (64'hFF << (8 * e2.qid[2:0]));
+
   htc_rf_128x64 u_count_file (
     .clk          (clk),
-    .read_enable  (take_close | serve_skid | serve_port),
-    .read_addr    (e1_qid[9:3]),
+    .read_enable  (port_valid),
+    .read_addr    (port.qid[9:3]),
     .read_data    (count_word),
-    .write_enable (files_init | count_write),
-    .write_addr   (files_init ? init_row[6:0] : e2.qid[9:3]),
-    .write_data   (files_init ? 64'd0 : {8{count_next}}),
-    .write_mask   (files_init ? {64{1'b1}} : (64'hFF << (8 * e2.qid[2:0])))
+    .write_enable (count_enable),
+    .write_addr   (count_address),
+    .write_data   (count_data),
+    .write_mask   (count_mask)
   );
 
   // The write lags the read issue by a cycle, and a read of the same word
@@ -303,8 +259,8 @@ module htc_enqueue (
 
   htc_rf_128x64 u_limit_file (
     .clk          (clk),
-    .read_enable  (take_close | serve_skid | serve_port),
-    .read_addr    (e1_qid[9:3]),
+    .read_enable  (port_valid),
+    .read_addr    (port.qid[9:3]),
     .read_data    (limit_word),
     .write_enable (files_init | fetch_quad),
     .write_addr   (files_init ? init_row[6:0] : fetch_qid[9:3]),
@@ -312,33 +268,161 @@ module htc_enqueue (
     .write_mask   (files_init ? {64{1'b1}} : (64'hFF << (8 * fetch_qid[2:0])))
   );
 
-  // The count file is written one cycle after its read, so an op of the
-  // same queue right behind takes the count from the op ahead. Each source
-  // of the E1 slot is compared on its own to keep the compare off the
-  // slot select, which already drives the table addresses.
+  // The count file is written one cycle after its read, so an arrival of
+  // the same queue right behind takes the count from the one ahead.
   logic       count_forward;
   logic [7:0] count_ahead;
-  logic       same_close;
-  logic       same_skid;
   logic       same_port;
-  logic       same_queue;
-  arrival_t   skid_first;
 
-  // A member of an array element is taken through a copy, which Icarus reads
-  assign skid_first = skid[0];
-  assign same_close = close_entry[0] == e2.qid;
-  assign same_skid  = skid_first.qid == e2.qid;
-  assign same_port  = port.qid == e2.qid;
-  assign same_queue = take_close ? same_close : (skid_valid[0] ? same_skid : same_port);
+  assign same_port = port.qid == e2.qid;
 
   always_ff @(posedge clk) begin
     count_ahead <= count_next;
     if (rst) begin
       count_forward <= 1'b0;
     end else begin
-      count_forward <= (e2_arrival | e2_close) & (take_close | serve_skid | serve_port) & same_queue;
+      count_forward <= e2_arrival & port_valid & same_port;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Closed tails
+  // ---------------------------------------------------------------------------
+
+  // Arrivals take the tail table and the count file in every cycle, so a
+  // close writes neither. It sets the queue's flag instead, which makes the
+  // queue's stored tail read as absent and its stored count as holding one
+  // reservation more than the queue uses. The next allocation of the queue
+  // takes that reservation and clears the flag. Flags are written a cycle
+  // after their decision, and each lookup forwards both updates.
+  logic [1023:0] closed;
+  logic [31:0]   set_low;
+  logic [31:0]   set_high;
+  logic [31:0]   clear_low;
+  logic [31:0]   clear_high;
+  logic          set_valid;
+  logic [9:0]    set_qid;
+  logic          clear_valid;
+  logic [9:0]    clear_qid;
+  logic          close_go;
+  logic [9:0]    c2_qid;
+  logic          release_flag;
+  logic          arrival_closed;
+  logic          close_closed;
+  logic          e2_closed;
+
+  assign set_low    = {32{set_valid}} & (32'(1) << set_qid[4:0]);
+  assign set_high   = 32'(1) << set_qid[9:5];
+  assign clear_low  = {32{clear_valid}} & (32'(1) << clear_qid[4:0]);
+  assign clear_high = 32'(1) << clear_qid[9:5];
+
+  always_ff @(posedge clk) begin
+    set_qid   <= c2_qid;
+    clear_qid <= e2.qid;
+    if (rst) begin
+      closed      <= '0;
+      set_valid   <= 1'b0;
+      clear_valid <= 1'b0;
+    end else begin
+      set_valid   <= close_go;
+      clear_valid <= release_flag;
+      for (int h = 0; h < 32; h++) begin
+        for (int l = 0; l < 32; l++) begin
+          if ((set_high[h] & set_low[l]) | (clear_high[h] & clear_low[l])) begin
+            closed[32 * h + l] <= set_high[h] & set_low[l];
+          end
+        end
+      end
+    end
+  end
+
+  assign arrival_closed = (closed[port.qid] | (set_valid & (set_qid == port.qid)) | (close_go & (c2_qid == port.qid))) &
+                          ~(clear_valid & (clear_qid == port.qid)) & ~(release_flag & same_port);
+  assign close_closed   = (closed[close_head] | (set_valid & (set_qid == close_head)) | (close_go & (c2_qid == close_head))) &
+                          ~(clear_valid & (clear_qid == close_head));
+
+  always_ff @(posedge clk) begin
+    e2_closed <= arrival_closed;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Close copies
+  // ---------------------------------------------------------------------------
+
+  // Every write of the tail table and of the count file is made again to a
+  // copy, whose read port serves the closes alone.
+  logic [63:0] tail_copy [2];
+  logic [63:0] count_copy;
+
+  for (genvar h = 0; h < 2; h++) begin : g_tail_copy
+    htc_rf_128x64 u_tail_copy (
+      .clk          (clk),
+      .read_enable  (close_pop & (close_head[9] == 1'(h))),
+      .read_addr    (close_head[8:2]),
+      .read_data    (tail_copy[h]),
+      .write_enable (table_write & (table_write_row[7] == 1'(h))),
+      .write_addr   (table_write_row[6:0]),
+      .write_data   (table_write_data),
+      .write_mask   ({64{1'b1}})
+    );
+  end
+
+  htc_rf_128x64 u_count_copy (
+    .clk          (clk),
+    .read_enable  (close_pop),
+    .read_addr    (close_head[9:3]),
+    .read_data    (count_copy),
+    .write_enable (count_enable),
+    .write_addr   (count_address),
+    .write_data   (count_data),
+    .write_mask   (count_mask)
+  );
+
+  // ---------------------------------------------------------------------------
+  // C2 close decide
+  // ---------------------------------------------------------------------------
+
+  // An arrival of the queue that writes in the cycle of the copy read, or
+  // decides beside the close, cancels it. The close would find the tail
+  // completed or still absent if it came after that arrival, and does
+  // nothing in either order.
+  logic        c2_valid;
+  logic [9:0]  c2_reserved;
+  logic        c2_behind;
+  logic        c2_closed;
+  logic [63:0] copy_word;
+  logic [15:0] copy_lane;
+  logic [7:0]  copy_count;
+  logic        close_clash;
+
+  always_ff @(posedge clk) begin
+    c2_qid      <= close_head;
+    c2_reserved <= close_entry_reserved[0];
+    c2_behind   <= e2_arrival & (e2.qid == close_head);
+    c2_closed   <= close_closed;
+    if (rst) begin
+      c2_valid <= 1'b0;
+    end else begin
+      c2_valid <= close_pop;
+    end
+  end
+
+  assign copy_word   = tail_copy[c2_qid[9]];
+  assign copy_lane   = copy_word[16 * c2_qid[1:0] +: 16];
+  assign copy_count  = count_copy[8 * c2_qid[2:0] +: 8];
+  assign close_clash = c2_behind | (e2_arrival & (e2.qid == c2_qid));
+
+  // A close makes a half block only while no completed block of the queue
+  // waits for writeback, which is when the reservation count is one past
+  // the ring write index that the close check read. The half block then
+  // relinks when it reaches the writeback slot. Otherwise the request's
+  // cell is in a block ahead of the tail, or its close comes again once
+  // those blocks have reached the list.
+  assign close_go   = c2_valid & ~close_clash & ~c2_closed & copy_lane[15] &
+                      ({copy_count, copy_lane[2:1]} == c2_reserved);
+  assign half_valid = close_go;
+  assign half_block = copy_lane[14:4];
+  assign half_qid   = c2_qid;
 
   // ---------------------------------------------------------------------------
   // E2 decide
@@ -354,7 +438,6 @@ module htc_enqueue (
   logic [7:0]  count_high;
   logic [7:0]  limit;
   logic        ring_full;
-  logic        close_go;
   logic        reserve;
   logic [1:0]  next_low;
   logic        drop;
@@ -363,7 +446,7 @@ module htc_enqueue (
   logic        next_dropping;
 
   assign lane       = table_data[16 * e2.qid[1:0] + 1 +: 15];
-  assign tail_valid = lane[15];
+  assign tail_valid = lane[15] & ~e2_closed;
   assign tail_block = lane[14:4];
   assign dropping   = lane[3];
   assign count_low  = lane[2:1];
@@ -371,19 +454,13 @@ module htc_enqueue (
   assign limit      = limit_word[8 * e2.qid[2:0] +: 8];
   assign ring_full  = (count_low == 2'b11) & (count_high == limit);
 
-  assign enq_alloc = e2_arrival & ~dropping & ~tail_valid & enq_alloc_available & wb_cap_ok & ~ring_full;
-  assign drop      = e2_arrival & (dropping | (~tail_valid & ~enq_alloc));
-
-  // A close makes a half block only while no completed block of the queue
-  // waits for writeback, which is when the reservation count is one past
-  // the ring write index that the close check read. The half block then
-  // relinks when it reaches the writeback slot. Otherwise the request's
-  // cell is in a block ahead of the tail, or its close comes again once
-  // those blocks have reached the list. A half block never takes a ring
-  // entry, so its close returns one.
-  assign close_go    = e2_close & tail_valid & ({count_high, count_low} == e2_close_reserved);
-  assign reserve     = enq_alloc;
-  assign count_write = e2_arrival | e2_close;
+  // A closed queue allocates on the reservation that its half block left
+  assign enq_alloc    = e2_arrival & ~dropping & ~tail_valid & enq_alloc_available & wb_cap_ok &
+                        (e2_closed | ~ring_full);
+  assign drop         = e2_arrival & (dropping | (~tail_valid & ~enq_alloc));
+  assign reserve      = enq_alloc & ~e2_closed;
+  assign release_flag = enq_alloc & e2_closed;
+  assign count_write  = e2_arrival;
 
   always_comb begin
     next_low   = count_low;
@@ -392,11 +469,6 @@ module htc_enqueue (
       next_low = count_low + 2'd1;
       if (count_low == 2'b11) begin
         count_next = count_high + 8'd1;
-      end
-    end else if (close_go) begin
-      next_low = count_low - 2'd1;
-      if (count_low == 2'b00) begin
-        count_next = count_high - 8'd1;
       end
     end
   end
@@ -407,21 +479,20 @@ module htc_enqueue (
     next_dropping = dropping;
     if (drop) begin
       next_dropping = ~e2.eop;
-    end else if (e2_arrival & ~tail_valid) begin
+    end else if (~tail_valid) begin
       next_valid = 1'b1;
       next_block = enq_alloc_block;
-    end else if (e2_arrival | close_go) begin
+    end else begin
       next_valid = 1'b0;
     end
   end
 
-  assign complete_valid = (e2_arrival & ~dropping & tail_valid) | close_go;
+  assign complete_valid = e2_arrival & ~dropping & tail_valid;
   assign complete_block = tail_block;
   assign complete_qid   = e2.qid;
-  assign complete_half  = e2_close;
 
   always_comb begin
-    table_write      = e2_arrival | e2_close | init_running;
+    table_write      = e2_arrival | init_running;
     table_write_row  = init_running ? init_row : e2.qid[9:2];
     table_write_data = init_running ? '0 : table_data;
 
@@ -447,34 +518,24 @@ module htc_enqueue (
       fifo_error    <= 1'b0;
     end else begin
       arr_cmd_valid <= e2_arrival & ~drop;
-      fifo_error    <= close_overflow | skid_overflow;
+      fifo_error    <= close_overflow;
     end
   end
 
-  // A drop is reported 5 cycles after its enq_valid whatever its wait in the
-  // skid, so the TM can tell two drops of one queue apart. The wait is the
-  // distance from the cell's buffer index to the free-running count, which
-  // runs two ahead of the index in E2 for an arrival that never waited.
-  logic [2:0] drop_wait;
-  logic [2:0] drop_at;
+  // A drop is reported 5 cycles after its enq_valid
   logic [1:0] drop_delay_valid;
   logic [9:0] drop_delay_qid [2];
 
-  assign drop_wait = arrival_counter - e2.tag - 3'd2;
-  assign drop_at   = {3{drop}} & {drop_wait == 3'd2, drop_wait == 3'd1, drop_wait == 3'd0};
-
   always_ff @(posedge clk) begin
     drop_delay_qid[0] <= e2.qid;
-    drop_delay_qid[1] <= drop_at[1] ? e2.qid : drop_delay_qid[0];
-    enq_drop_qid      <= drop_at[2] ? e2.qid : drop_delay_qid[1];
+    drop_delay_qid[1] <= drop_delay_qid[0];
+    enq_drop_qid      <= drop_delay_qid[1];
     if (rst) begin
-      drop_delay_valid[0] <= 1'b0;
-      drop_delay_valid[1] <= 1'b0;
-      enq_drop            <= 1'b0;
+      drop_delay_valid <= '0;
+      enq_drop         <= 1'b0;
     end else begin
-      drop_delay_valid[0] <= drop_at[0];
-      drop_delay_valid[1] <= drop_at[1] | drop_delay_valid[0];
-      enq_drop            <= drop_at[2] | drop_delay_valid[1];
+      drop_delay_valid <= {drop_delay_valid[0], drop};
+      enq_drop         <= drop_delay_valid[1];
     end
   end
 
@@ -488,10 +549,12 @@ module htc_enqueue (
   a_close_kept: assert property (@(posedge clk) disable iff (rst)
     !close_overflow);
 
-  a_skid_kept: assert property (@(posedge clk) disable iff (rst)
-    !skid_overflow);
+  // A queue's flag is never set and cleared in one cycle
+  a_flag_alone: assert property (@(posedge clk) disable iff (rst)
+    !(set_valid && clear_valid && set_qid == clear_qid));
 
-  a_drop_wait: assert property (@(posedge clk) disable iff (rst)
-    !e2_arrival || drop_wait <= 3'd2);
+  // A close takes the queue's open tail, so a flagged queue has none
+  a_flag_closed: assert property (@(posedge clk) disable iff (rst)
+    !close_go || !closed[c2_qid]);
 
 endmodule

@@ -11,11 +11,13 @@ module htc_writeback #(
   input  logic         clk,
   input  logic         rst,
 
-  // Tail blocks from the enqueue pipeline
+  // Full and closed tail blocks from the enqueue pipeline
   input  logic         complete_valid,
   input  logic [10:0]  complete_block,
   input  logic [9:0]   complete_qid,
-  input  logic         complete_half,
+  input  logic         half_valid,
+  input  logic [10:0]  half_block,
+  input  logic [9:0]   half_qid,
   input  logic         enq_alloc,
   output logic         wb_cap_ok,
 
@@ -102,9 +104,9 @@ module htc_writeback #(
   // Writeback FIFO
   // ---------------------------------------------------------------------------
 
-  logic        push_valid;
-  logic [21:0] push_entry;
-  logic [21:0] head_entry;
+  logic [1:0]       push_valid;
+  logic [1:0][21:0] push_entry;
+  logic [21:0]      head_entry;
   logic        queue_error;
 
   // Second pop port and count are left unused
@@ -114,12 +116,15 @@ module htc_writeback #(
   logic [10:0] queue_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // A close and an arrival of one queue never complete in one cycle, so the
+  // order of the two pushes is free.
   always_ff @(posedge clk) begin
-    push_entry <= {complete_block, complete_qid, complete_half};
+    push_entry[0] <= {complete_block, complete_qid, 1'b0};
+    push_entry[1] <= {half_block, half_qid, 1'b1};
     if (rst) begin
-      push_valid <= 1'b0;
+      push_valid <= '0;
     end else begin
-      push_valid <= complete_valid;
+      push_valid <= {half_valid, complete_valid};
     end
   end
 
@@ -130,8 +135,8 @@ module htc_writeback #(
   ) u_fifo (
     .clk        (clk),
     .rst        (rst),
-    .push_valid ({1'b0, push_valid}),
-    .push_data  ({22'd0, push_entry}),
+    .push_valid (push_valid),
+    .push_data  (push_entry),
     .pop        ({1'b0, wbq_take}),
     .head_valid (head_valid),
     .head_data  ({head_second, head_entry}),
