@@ -48,7 +48,7 @@
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=closes+deadlock",
+      "+test=closes+deadlock+tails_under_load",
       "+test=drops+drop_latency",
       "+test=sweep",
       "+test=cache+line_rate",

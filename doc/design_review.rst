@@ -48,7 +48,7 @@ and the testbench run (``+test=...``) or other run that covers it.
      - serious
      - Free list alone in the two 256x64 as a word FIFO, links in three
        ``fakeregfile_128x64``. With the ring reservation files of case 2
-       the top has 19 macros.
+       and the close copies of L4 the top has 22 macros.
      - access schedule, pipeline model, ``workload``
    * - R5
      - A 1,024-queue round robin completes a block every cycle for 1,024
@@ -168,7 +168,7 @@ A second review of the plan worked the cases below.
      - Every block allocation reserves a ring entry, and an arrival whose
        queue holds 1,023 is dropped by the packet drop rule, so a block at
        the writeback slot always finds room. Two ``fakeregfile_128x64``
-       hold the counts, and the top has 19 macros.
+       hold the counts.
      - ``ring``, model fault ``no_reserve``
    * - 3
      - Writeback reads a slot before its staged arrival write, and a freed
@@ -210,7 +210,7 @@ Specification findings
 The protocol models (F1 to F3) and the working of cases while the
 specification was written (M6, L4) found the cases below. Bench runs from
 random starts later showed that the RTL carried the fixes of F2 and L4 only
-in part, as their rows say.
+in part, as their rows say. The RTL carries both in full.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +258,10 @@ in part, as their rows say.
        3, 7 and 8).
      - serious
      - Closes are sent only while the close FIFO is empty or its last entry
-       leaves (assertion ``a_close_kept``). Open: the half block's cell
-       departs after the first cycles without an arrival.
-     - ``closes`` (R1 under full load, R1 closes waiting under full load)
+       leaves (assertion ``a_close_kept``). A close reads copies of the tail
+       table and the count file in three more ``fakeregfile_128x64`` and
+       marks its queue in a flag, so it no longer waits for a slot of the
+       arrivals.
+     - ``closes`` (R1 under full load, R1 closes waiting under full load,
+       one-cell tails under line-rate arrivals), assertions
+       ``a_flag_alone`` and ``a_flag_closed``

@@ -354,8 +354,7 @@ overlap.
      - the writeback, then as above
    * - open tail block, alone
      - a close of the tail, sent for the request when the queue holds
-       nothing in HBM or in a write (for a request behind the oldest, only
-       after 8 cycles with ``enq_valid`` low), then a relink onto the head
+       nothing in HBM or in a write, then a relink onto the head
        list when the half block reaches the writeback slot. The close makes
        a half block only while no completed block of the queue waits for
        writeback. Otherwise it does nothing, and the request sends another
@@ -365,10 +364,9 @@ overlap.
      - the response and its fill
 
 The latency of a miss depends on the HBM and on the writeback backlog and is
-not bounded by the block. Departures stay in request order. Under unbroken
-arrivals, a close waits for a cycle
-with ``enq_valid`` low once two closes have taken slots through the enqueue
-skid.
+not bounded by the block. Departures stay in request order. Closes are
+served beside the arrivals, so a request for a cell in an open tail is
+answered while one cell arrives in every cycle.
 
 HBM rules
 =========
@@ -568,9 +566,10 @@ either order, and a testbench must accept both.
    * - Request that misses, with later requests of other queues whose cells
        are ready
      - The later requests wait. Departures stay in request order.
-   * - Arrival of queue ``q`` in the cycle a close of ``q`` takes the E1 slot
-     - The close goes first and the arrival up to two cycles later. If the
-       close found an open tail, the arrival opens a new block.
+   * - Arrival of queue ``q`` while a close of ``q`` is executed
+     - Order free. If the close goes first and finds an open tail, the
+       arrival opens a new block. If the arrival goes first, it completes
+       the tail and the close does nothing.
    * - Two closes of one queue waiting
      - Merged into one.
    * - Close of a queue whose tail was completed in the meantime

@@ -277,18 +277,16 @@ A queue whose last packet leaves one cell in its tail block would never have
 that cell written back. When the oldest dequeue request misses and finds the
 queue's head list empty, the dequeue sends a close request once for that
 request. The lookahead (section Dequeue lookahead) sends one for each request
-behind the oldest whose list it has found empty, but only after 8 cycles
-without an arrival and at most one every 2 cycles, because the enqueue
-executes closes only in E1 slots that no arrival takes and its close FIFO
-holds 4. The lookahead takes the oldest of these requests first. The oldest
+behind the oldest whose list it has found empty, at most one every 2
+cycles. The lookahead takes the oldest of these requests first. The oldest
 request sends no close of its own when the lookahead has already sent one
 for it, and the lookahead sends none after the oldest request's own. The ring pipeline checks it in a prefetch slot, or
 in a writeback slot that the writeback leaves idle, and passes
 ``close(q)`` to the enqueue with ``W + 1`` only when the queue's ring is
 empty (``W = R``, which also covers writes in flight) and its head list is
-still idle. The enqueue pipeline executes the close in an E1 slot without an
-arrival, and closes the tail only when the queue's ring reservation count
-``A`` equals that ``W + 1``. The open tail is then the only reserved block
+still idle. The enqueue pipeline executes the close in its close stages,
+beside the arrivals (section Pipelines, Enqueue), and closes the tail only
+when the queue's ring reservation count ``A`` equals that ``W + 1``. The open tail is then the only reserved block
 of the queue not yet written, so no completed block of the queue waits in
 the writeback FIFO. Otherwise the close does nothing, and the requested cell
 is in HBM, in a write, on the head list or in a completed block ahead of the
@@ -425,7 +423,8 @@ and serves the other units' accesses.
      - Owns
      - Function
    * - ``htc_enqueue``
-     - tail table, count and limit files, close FIFO
+     - tail table, count and limit files, their close copies, close FIFO,
+       ``closed`` flags
      - port registers, tail read-modify-write, allocation, ring reservations
        and drop rule, arrival commands, completed and closed blocks to the
        writeback FIFO
@@ -603,7 +602,7 @@ Memories
 Inventory
 ---------
 
-The top holds 19 macros and each slice ``BANKS``, 67 in all at 12 banks.
+The top holds 22 macros and each slice ``BANKS``, 70 in all at 12 banks.
 
 .. list-table::
    :header-rows: 1
@@ -636,6 +635,10 @@ The top holds 19 macros and each slice ``BANKS``, 67 in all at 12 banks.
    * - ``fakeregfile_128x64``
      - 2
      - ring reservation count and limit files, eight queues a word
+   * - ``fakeregfile_128x64``
+     - 3
+     - close copies of the tail table (two, file = ``qid[9]``) and of the
+       count file
    * - ``fakeregfile_64x64``
      - 2
      - deficit bank D (departures) and bank P (fetched cells)
@@ -728,6 +731,10 @@ The other memories pack as follows.
      - eight 8-bit fields, queue ``qid[2:0]`` in bits ``8k+7:8k``, word =
        ``qid[9:3]``; the count file holds ``A[9:2]``, the limit file
        ``floor(R/4) - 1``, both written by mask
+   * - Close copies
+     - the tail copy holds tail table row ``qid[9:2]`` as word ``qid[8:2]``
+       of file ``qid[9]``, and the count copy is laid out as the count file;
+       each copy takes every write of its table in the same cycle
    * - Deficit banks D and P
      - sixteen 4-bit counts, queue ``qid[3:0]`` in bits ``4k+3:4k``, word =
        group ``qid[9:4]``; written by mask
@@ -736,7 +743,7 @@ The other memories pack as follows.
        ``p = b/2``, cell ``b mod 2``, at row ``block[7:0]``
 
 The per-block flags ``linkvalid`` and ``half`` (1,536 each), the
-per-queue flags ``hl_busy`` and ``eligible`` (1,024 each), the 64
+per-queue flags ``hl_busy``, ``eligible`` and ``closed`` (1,024 each), the 64
 thermometer-coded group maxima and the 64 runner-ups (levels 2 to
 ``LOOKAHEAD``, 3 bits each) with their 4-bit lanes,
 the live-value flops, the new-first-block buffer (16 x {``qid``, block}), the
@@ -776,10 +783,10 @@ port. No client uses a port more than once a cycle.
      - Write, phase 0
      - Write, phase 1
    * - Tail table
-     - E1: arrival, else close
-     - E1: arrival, else close
-     - E3 of the same op
-     - E3 of the same op
+     - E1: arrival
+     - E1: arrival
+     - E3 of the same arrival
+     - E3 of the same arrival
    * - Head table
      - D1: reclaim op, else request, else buffer drain
      - D1: request, else buffer drain
@@ -804,8 +811,13 @@ port. No client uses a port more than once a cycle.
    * - Count file
      - E1 of the tail read
      - E1 of the tail read
-     - E3 of the same op
-     - E3 of the same op
+     - E3 of the same arrival
+     - E3 of the same arrival
+   * - Close copies
+     - C1: close
+     - C1: close
+     - with the tail table and count file
+     - with the tail table and count file
    * - Limit file
      - E1 of the tail read
      - E1 of the tail read
@@ -824,8 +836,10 @@ port. No client uses a port more than once a cycle.
 
 The free list takes at most 1.5 ids a cycle out (an arrival and half a fetch)
 and 1.5 in (a consumed block, half a written block), which is 0.6 words a
-cycle on two single-port banks. The writeback FIFO takes at most one entry in
-and half an entry out a cycle, 0.75 words a cycle. Both fit with room.
+cycle on two single-port banks. The writeback FIFO takes up to two entries
+in a cycle (a completed block and a closed one), at most one a cycle on
+average, because every block takes an allocation, and half an entry out,
+0.75 words a cycle. Both fit with room.
 
 The four traffic patterns below load every memory hardest. "Fits" means the
 ports above carry the pattern at one cell in and one cell out a cycle. The
@@ -856,7 +870,7 @@ waits in that bank's 6-entry staging (section Slice bank schedule).
      - fits
      - fits
      - fits, a writeback every phase 0 slot
-   * - Links, deficit banks, count and limit files
+   * - Links, deficit banks, count and limit files, close copies
      - fits
      - fits
      - fits
@@ -954,7 +968,7 @@ Pipelines
 Enqueue
 -------
 
-The enqueue pipeline has four stages.
+The enqueue pipeline has four stages for an arrival and three for a close.
 
 .. list-table::
    :header-rows: 1
@@ -966,29 +980,53 @@ The enqueue pipeline has four stages.
      - port registers, arrival buffer index (free-running 3-bit count,
        identical in the slices)
    * - E1
-     - tail table, count file and limit file read for the arrival, or for a
-       close when no arrival takes the slot
+     - tail table, count file and limit file read for the arrival, and its
+       ``closed`` flag looked up
    * - E2
      - decide (complete, open, drop) with the ring reservation check,
        allocate, push to the writeback FIFO
    * - E3
      - arrival command to the slices, tail table and count file write,
        ``enq_drop`` register
+   * - C1
+     - the oldest close leaves the close FIFO, its tail lane and count are
+       read from the close copies, and its ``closed`` flag is looked up
+   * - C2
+     - decide, push the half block to the writeback FIFO's second port
+   * - C3
+     - ``closed`` flag set
 
-A close takes the E1 slot and holds at most two arrivals in a skid, so an
-arrival command leaves at most two cycles late and still names its data in
-the slices' 8-entry arrival buffers. The TM asks for a cell only 8 cycles after
-its arrival, so the cell is in the tail table or beyond by then. The drop of
-an arrival that waited ``w`` cycles in the skid passes ``2 - w`` more
-registers after E3, because the TM tells drops of one queue apart only by
-their time. Its wait is the distance from its arrival buffer index to the
-free-running count, so every ``enq_drop`` pulse comes 5 cycles after its
-``enq_valid``.
+An arrival takes the tail table and the count file in every cycle, so a
+close uses neither. Every write of either is made again to its close copy,
+whose read port serves the closes alone. A close writes no table. It sets
+the queue's ``closed`` flag instead, and an arrival of a flagged queue reads
+the stored tail as absent and the stored count as holding one reservation
+more than the queue uses, the one of the half block, which never takes a
+ring entry. The next arrival of the queue that gets a block allocates on
+that reservation without the ring check and clears the flag. A dropped
+arrival leaves the flag set. A close that finds the flag set does nothing.
+Each flag is written a cycle after its decision, and both lookups forward
+the updates on the way.
 
-The count file is written in E3, in the cycle in which the next op reads it
-in E1, and that read returns the old word. An op right behind one of the same
-queue therefore takes ``A[9:2]`` from the op ahead. ``A[1:0]`` travels in the
-tail row, which the migrating pair forwards.
+An arrival of the same queue that writes the tail table in the close's C1
+cycle, or decides in its C2 cycle, cancels the close. Taken after that
+arrival, the close would find the tail completed, or still absent when the
+arrival opened it, and would do nothing, so the outcome is that of either
+order. The dequeue sees a cancelled close as a refused one (section Half
+tail blocks). The close FIFO gives up one close in every cycle in which it
+holds one, so under any arrivals a close is decided at most 4 cycles after
+it enters the FIFO.
+
+An arrival command leaves in E3 and names its data in the slices' 8-entry
+arrival buffers. The TM asks for a cell only 8 cycles after its arrival, so
+the cell is in the tail table or beyond by then. Every ``enq_drop`` pulse
+comes 5 cycles after its ``enq_valid``, because the TM tells drops of one
+queue apart only by their time.
+
+The count file is written in E3, in the cycle in which the next arrival
+reads it in E1, and that read returns the old word. An arrival right behind
+one of the same queue therefore takes ``A[9:2]`` from the one ahead.
+``A[1:0]`` travels in the tail row, which the migrating pair forwards.
 
 Dequeue
 -------
@@ -1089,8 +1127,7 @@ list busy again.
        run most such lists are given a block before the second look and a
        close check takes a ring slot. These closes reach the ring in cycles
        with ``phase`` high, so it checks them in the idle writeback slot
-       after, and they go only after 8 cycles without ``enq_valid`` and at
-       most one every 2 cycles. A close, the oldest request's too, waits while the ring holds one (``close_busy``),
+       after, and they go at most one every 2 cycles. A close, the oldest request's too, waits while the ring holds one (``close_busy``),
        except when no reclaim has been under way for 3 cycles and no probe
        request leaves in that cycle, because the ring then checks the one it
        holds in that cycle or the next. Every close also waits while the
@@ -1757,8 +1794,8 @@ The main sizes are derived below. ``fakeram_256x128`` is 16.72 by 84.00 um,
      - 42.00 um macros, 2 um halos above and below, two rows of margin
      - about 48 um
    * - Top band macro row
-     - 12 x 16.72 + 7 x 8.36 + 19 halos of 2 um
-     - 297 um of 377.68
+     - 12 x 16.72 + 10 x 8.36 + 22 halos of 2 um
+     - 328 um of 377.68
    * - Top logic area
      - cell area of the top at 50% in the band and channels
      - measured at first synthesis
@@ -1966,9 +2003,10 @@ Limitations
 
 The cases below are known and not fixed in this revision. Numbers are not
 reused. L2 (a full ring that stalled every queue, case 2) is fixed by the
-ring reservations, and L5 (a writeback stall behind deferred half blocks)
-and L6 (half blocks closed behind a block waiting for writeback) by the
-close's reservation check (M6).
+ring reservations, L4 (closes held under unbroken arrivals) by the close
+copies of the enqueue pipeline, and L5 (a writeback stall behind deferred
+half blocks) and L6 (half blocks closed behind a block waiting for
+writeback) by the close's reservation check (M6).
 
 .. list-table::
    :header-rows: 1
@@ -2012,14 +2050,3 @@ close's reservation check (M6).
        of one pair, which no allocation order rules out, because a block's
        cell 1 bank is fixed when it opens. The write is then lost and sets
        ``ERROR[0]`` (case 6).
-   * - L4
-     - Under unbroken arrivals the enqueue executes at most two closes,
-       through its skid. The next close waits in the close FIFO, and later
-       ones wait in the dequeue, until cycles with ``enq_valid`` low let the
-       skid and the FIFO drain (section Half tail blocks). The last cell of
-       a half block therefore departs only after the TM leaves a gap. In
-       bench run ``closes`` at commit e5faa0d, from random starts 1 to 8, it
-       departs 23 to 38 cycles after unbroken arrivals stop, and under the
-       random full load of that run, in which the TM pauses at 1,024 held
-       cells, the last cell of a packet departs at most 989 cycles after its
-       request.

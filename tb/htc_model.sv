@@ -31,8 +31,8 @@ module htc_model (
   localparam int DROP_WINDOW     = 8;
 
   // The enqueue pipeline reports a drop from its E3 register, seen here three
-  // cycles after the arrival, or up to two cycles later when closes have
-  // held the arrival in the skid
+  // cycles after the arrival. Without drop_latency set, a report up to two
+  // cycles later is still matched.
   localparam int DROP_FIRST      = 3;
   localparam int DROP_LAST       = DROP_FIRST + 2;
   localparam int DEQ_OUTSTANDING = 16;
@@ -336,10 +336,9 @@ module htc_model (
         pick = 0;
         unclear = fate == FREE_CHOICE && ambiguous(0);
         if (unclear) begin
-          // Two candidates of one queue one or two cycles apart, which only
-          // a close in the skid brings into the window together. The ports
-          // do not show the skid, so the delay of a drop matched in the last
-          // 16 cycles decides, else the delay without a skid.
+          // Two candidates of one queue one or two cycles apart in the
+          // window. The delay of a drop matched in the last 16 cycles
+          // decides, else the shortest delay.
           expected = (last_drop_latency >= 0 && cycle - last_drop_cycle <= 16) ? last_drop_latency : DROP_FIRST;
           for (int i = 1; i < pending.size(); i++)
             if (pending[i].qid == qid && reportable(i) && int'(cycle - pending[i].cycle) == expected

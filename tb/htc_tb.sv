@@ -1446,11 +1446,9 @@ module htc_tb;
     $display("note: last cell of a packet under full enqueue load, worst %0d cycles", worst);
     drain(8000);
 
-    // One-cell tails requested one at a time under unbroken arrivals. The
-    // first two closes pass through the skid, and each later one waits in
-    // the enqueue while the queue's next cell completes its tail. The close
-    // of the last queue, which gets no next cell, must still be made once
-    // the arrivals stop.
+    // One-cell tails requested one at a time under unbroken arrivals, each
+    // queue's next cell 30 cycles after its request. The last queue gets no
+    // next cell, and its one cell must still leave while the arrivals go on.
     stage = "R1 closes waiting under full load";
     hbm.wr_rate = 1000;
     hbm.rd_rate = 1000;
@@ -1475,16 +1473,16 @@ module htc_tb;
       wait_departures(count + 1, 1000);
     end
     tm.deq_script.push_back(566);
-    cycles(200);
-    tm.enq_rate = 0;
     start = cycle;
     while (model.cells[566].size() > 0) begin
       @(negedge clk);
       if (cycle - start > 500)
-        fail($sformatf("R1: the one cell of queue 566 is still held %0d cycles after the arrivals stopped",
+        fail($sformatf("R1: the one cell of queue 566 is still held %0d cycles after its request under unbroken arrivals",
                        cycle - start));
     end
-    $display("note: last one-cell tail left %0d cycles after the arrivals stopped", cycle - start);
+    $display("note: last one-cell tail left %0d cycles after its request under unbroken arrivals", cycle - start);
+    cycles(200);
+    tm.enq_rate = 0;
     drain(8000);
     hbm_random();
 
@@ -1960,9 +1958,8 @@ module htc_tb;
     while (tm.next_seq(33) < 1900)
       @(negedge clk);
 
-    // A close can hold an arrival two cycles in the skid, so drops of cells
-    // of one queue less than three cycles apart cannot be told apart at the
-    // ports: the cells around the full ring come three cycles apart
+    // The cells around the full ring come three cycles apart, beyond the
+    // two cycles in which the model matches a late drop report
     tm.min_gap = 3;
     while (tm.next_seq(33) < 2200)
       @(negedge clk);
@@ -2392,10 +2389,10 @@ module htc_tb;
   // ---------------------------------------------------------------------------
   // Every drop must be reported exactly DROP_LATENCY cycles after its
   // enq_valid, under arrivals in every cycle. Two one-cell tails are asked
-  // for first, so that two closes pass through the enqueue skid, and the
-  // write port is then stalled until TB reaches WB_CAP. Idle cycles let the
-  // skid empty, and a request for a third tail sends one close into it
-  // again. In between, queue A sends two cells in consecutive cycles: the
+  // for first, so that two closes are executed beside the arrivals, and the
+  // write port is then stalled until TB reaches WB_CAP. After a few idle
+  // cycles, a request for a third tail sends one more close. In between,
+  // queue A sends two cells in consecutive cycles: the
   // first completes its tail and the second is dropped. Later the first is
   // dropped and the second takes the block that one write frees, the write
   // being let through 0 to DROP_SWEEP - 1 cycles after the first cell, so
@@ -2460,9 +2457,9 @@ module htc_tb;
       wait_departures(count + 1, 1000);
     end
     hbm.wr_rate = 0;
-    drop_stage("two closes through the skid", DROP_STAGE);
+    drop_stage("two closes beside the arrivals", DROP_STAGE);
 
-    // Idle cycles empty the skid
+    // A few idle cycles
     tm.enq_rate = 0;
     cycles(4);
     tm.enq_rate = 1000;
@@ -2482,9 +2479,9 @@ module htc_tb;
       defer_fail($sformatf("%s: drops of the two cells %0d%0d, expected 01 with TB at WB_CAP", stage, dropped[0],
                            dropped[1]));
 
-    // One close into the skid, then a whole round at WB_CAP
+    // One close, then a whole round at WB_CAP
     tm.deq_script.push_back(202);
-    drop_stage("one close through the skid", DROP_FLOOD);
+    drop_stage("one close beside the arrivals", DROP_FLOOD);
 
     // Queue A dropped, then given the block of the one write let through.
     // The writeback issues in every other cycle, so each offset is tried
@@ -2821,10 +2818,15 @@ module htc_tb;
   // then arrives, round robin over queues 600 to 899 in 3-cell packets, and
   // the six tails are asked for at once. Every request must be answered
   // while the arrivals go on, each within TAIL_WAIT cycles of becoming the
-  // oldest.
+  // oldest. After a drain, queue 210 + d (d = 0 to 19) gets a one-cell
+  // tail that is asked for, and a second cell d cycles after the request,
+  // so that over the 20 delays the second cell meets the close in each of
+  // its cycles. Whichever comes first, both cells must depart in order.
   localparam int TAIL_FIRST = 200;
   localparam int TAIL_COUNT = 6;
   localparam int TAIL_WAIT  = 300;
+  localparam int RACE_QUEUE = 210;
+  localparam int RACE_COUNT = 20;
 
   task automatic test_tails_under_load();
     longint count;
@@ -2851,9 +2853,29 @@ module htc_tb;
     wait_departures(count + TAIL_COUNT, TAIL_COUNT * TAIL_WAIT);
     $display("note cycle %0d: %s, all %0d answered, the last %0d cycles after its request", cycle, stage, TAIL_COUNT,
              model.last_latency);
+
     model.head_timeout = 0;
     tm.enq_rate = 0;
     hbm_random();
+    drain(8000);
+
+    stage = "one-cell tails asked for as their next cell arrives";
+    model.head_timeout = TAIL_WAIT;
+    for (int d = 0; d < RACE_COUNT; d++) begin
+      count = model.departures_total;
+      enqueue_packet(RACE_QUEUE + d, 1, 1);
+      wait_scripts(100);
+      cycles(12);
+      tm.deq_script.push_back(RACE_QUEUE + d);
+      cycles(d);
+      enqueue_packet(RACE_QUEUE + d, 1, 1);
+      wait_scripts(100);
+      cycles(12);
+      tm.deq_script.push_back(RACE_QUEUE + d);
+      wait_departures(count + 2, 2 * TAIL_WAIT);
+    end
+    $display("note cycle %0d: %s, %0d queues answered", cycle, stage, RACE_COUNT);
+    model.head_timeout = 0;
     drain(8000);
     quiet_check("one-cell tails under line-rate arrivals");
   endtask
