@@ -294,7 +294,8 @@ module htc_enqueue (
   // queue's stored tail read as absent and its stored count as holding one
   // reservation more than the queue uses. The next allocation of the queue
   // takes that reservation and clears the flag. Flags are written a cycle
-  // after their decision, and each lookup forwards both updates.
+  // after their decision, and each lookup forwards both updates. The init
+  // sweep clears the flags of its row's four queues, so they need no reset.
   logic [1023:0] closed;
   logic [31:0]   set_low;
   logic [31:0]   set_high;
@@ -313,32 +314,54 @@ module htc_enqueue (
 
   assign set_low    = {32{set_valid}} & (32'(1) << set_qid[4:0]);
   assign set_high   = 32'(1) << set_qid[9:5];
-  assign clear_low  = {32{clear_valid}} & (32'(1) << clear_qid[4:0]);
-  assign clear_high = 32'(1) << clear_qid[9:5];
+  assign clear_low  = init_running ? (32'hF << {init_row[2:0], 2'b00}) : ({32{clear_valid}} & (32'(1) << clear_qid[4:0]));
+  assign clear_high = 32'(1) << (init_running ? init_row[7:3] : clear_qid[9:5]);
 
   always_ff @(posedge clk) begin
     set_qid   <= c2_qid;
     clear_qid <= e2.qid;
     if (rst) begin
-      closed      <= '0;
       set_valid   <= 1'b0;
       clear_valid <= 1'b0;
     end else begin
       set_valid   <= close_go;
       clear_valid <= release_flag;
-      for (int h = 0; h < 32; h++) begin
-        for (int l = 0; l < 32; l++) begin
-          if ((set_high[h] & set_low[l]) | (clear_high[h] & clear_low[l])) begin
-            closed[32 * h + l] <= set_high[h] & set_low[l];
-          end
-        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 32; h++) begin
+      for (int l = 0; l < 32; l++) begin
+        closed[32 * h + l] <= (set_high[h] & set_low[l]) | (closed[32 * h + l] & ~(clear_high[h] & clear_low[l]));
       end
     end
   end
 
-  assign arrival_closed = (closed[port.qid] | (set_valid & (set_qid == port.qid)) | (close_go & (c2_qid == port.qid))) &
+  // Flag lookups
+  logic [31:0] arrival_low;
+  logic [31:0] arrival_high;
+  logic [31:0] close_low;
+  logic [31:0] close_high;
+  logic        arrival_stored;
+  logic        close_stored;
+
+  assign arrival_low  = 32'(1) << port.qid[4:0];
+  assign arrival_high = 32'(1) << port.qid[9:5];
+  assign close_low    = 32'(1) << close_head[4:0];
+  assign close_high   = 32'(1) << close_head[9:5];
+
+  always_comb begin
+    arrival_stored = 1'b0;
+    close_stored   = 1'b0;
+    for (int h = 0; h < 32; h++) begin
+      arrival_stored = arrival_stored | (arrival_high[h] & |(closed[32 * h +: 32] & arrival_low));
+      close_stored   = close_stored | (close_high[h] & |(closed[32 * h +: 32] & close_low));
+    end
+  end
+
+  assign arrival_closed = (arrival_stored | (set_valid & (set_qid == port.qid)) | (close_go & (c2_qid == port.qid))) &
                           ~(clear_valid & (clear_qid == port.qid)) & ~(release_flag & same_port);
-  assign close_closed   = (closed[close_head] | (set_valid & (set_qid == close_head)) | (close_go & (c2_qid == close_head))) &
+  assign close_closed   = (close_stored | (set_valid & (set_qid == close_head)) | (close_go & (c2_qid == close_head))) &
                           ~(clear_valid & (clear_qid == close_head));
 
   always_ff @(posedge clk) begin
