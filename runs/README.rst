@@ -1047,6 +1047,15 @@ violations, or sign-off's drc verdict where that check ran.
      - not run
      - not run
      - 90,813 cells, 8.68% SLVT
+   * - 0c84576
+     - htc
+     - synthesis and floorplan with the close copies (22 band macros), on slice views written from a globally placed slice of the same checkout; runs clean
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 87,524 cells synthesized (81,840 at 931bd7d)
 
 Records
 =======
@@ -1254,3 +1263,7 @@ Records
 - 2026-12-27-slice-eco.rst: the slice built again and repaired by the
   post-route ECO with the port paths timed as sign-off's, its route
   restarted in a new session after DRT-1231, and its SIGNOFF PASS.
+- 2026-12-27-closes-under-load.rst: closes that waited for a gap in the
+  arrivals, the close copies of the tail table and count file and the
+  per-queue closed flags that mend it (L4), and the top synthesized and
+  floorplanned with the three more register files.
