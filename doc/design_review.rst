@@ -257,11 +257,10 @@ in part, as their rows say. The RTL carries both in full.
        lost, and its request never departed (``closes`` from random starts
        3, 7 and 8).
      - serious
-     - Closes are sent only while the close FIFO is empty or its last entry
-       leaves (assertion ``a_close_kept``). A close reads copies of the tail
-       table and the count file in three more ``fakeregfile_128x64`` and
-       marks its queue in a flag, so it no longer waits for a slot of the
-       arrivals.
+     - A close reads copies of the tail table and the count file in three
+       more ``fakeregfile_128x64`` and marks its queue in a flag, so it no
+       longer waits for a slot of the arrivals, and the enqueue takes one
+       in every cycle, so no close waits in a FIFO or is lost.
      - ``closes`` (R1 under full load, R1 closes waiting under full load,
        one-cell tails under line-rate arrivals), assertions
        ``a_flag_alone`` and ``a_flag_closed``

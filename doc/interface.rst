@@ -570,8 +570,8 @@ either order, and a testbench must accept both.
      - Order free. If the close goes first and finds an open tail, the
        arrival opens a new block. If the arrival goes first, it completes
        the tail and the close does nothing.
-   * - Two closes of one queue waiting
-     - Merged into one.
+   * - Two closes of one queue in consecutive cycles
+     - The second finds the tail closed by the first and does nothing.
    * - Close of a queue whose tail was completed in the meantime
      - Does nothing.
    * - Arrival needing a block, with none free, while a departure frees one

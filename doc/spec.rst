@@ -292,17 +292,12 @@ the writeback FIFO. Otherwise the close does nothing, and the requested cell
 is in HBM, in a write, on the head list or in a completed block ahead of the
 tail. The cell of the oldest request, when it is in the tail, is the last
 cell that its queue holds, so its close is never refused while the cell is
-still there. The close FIFO
-merges a close into a waiting one of the same queue and keeps the newer
-``W + 1``. Every close mark of a request is cleared when a block of its
+still there. Every close mark of a request is cleared when a block of its
 queue is pushed to the new-first-block buffer, so a request whose close did
 nothing sends another once the blocks ahead of its cell have reached the
-list and the list is found empty again. Every close, the oldest request's
-too, is sent only while the enqueue's close FIFO is empty or its last entry leaves in that cycle. Up to
-three closes sent earlier can then still be in the ring pipeline and the
-enqueue's input register, and together with the new one they fit the FIFO's
-4 entries. A close that found the FIFO full would be lost, and the request
-that sent it might never send another. A closed tail is pushed to the
+list and the list is found empty again. The ring pipeline passes at most
+one close a cycle and the enqueue takes one in every cycle, so no close
+waits there or is lost. A closed tail is pushed to the
 writeback FIFO as a half (one-cell) block. At the writeback slot it finds
 the queue's ring empty and is relinked onto the head list, already filled,
 behind no block but relinked half blocks of its queue, so the writeback FIFO
@@ -423,8 +418,8 @@ and serves the other units' accesses.
      - Owns
      - Function
    * - ``htc_enqueue``
-     - tail table, count and limit files, their close copies, close FIFO,
-       ``closed`` flags
+     - tail table, count and limit files, their close copies, ``closed``
+       flags
      - port registers, tail read-modify-write, allocation, ring reservations
        and drop rule, arrival commands, completed and closed blocks to the
        writeback FIFO
@@ -989,8 +984,8 @@ The enqueue pipeline has four stages for an arrival and three for a close.
      - arrival command to the slices, tail table and count file write,
        ``enq_drop`` register
    * - C1
-     - the oldest close leaves the close FIFO, its tail lane and count are
-       read from the close copies, and its ``closed`` flag is looked up
+     - close register; its tail lane and count are read from the close
+       copies, and its ``closed`` flag is looked up
    * - C2
      - decide, push the half block to the writeback FIFO's second port
    * - C3
@@ -1013,9 +1008,8 @@ cycle, or decides in its C2 cycle, cancels the close. Taken after that
 arrival, the close would find the tail completed, or still absent when the
 arrival opened it, and would do nothing, so the outcome is that of either
 order. The dequeue sees a cancelled close as a refused one (section Half
-tail blocks). The close FIFO gives up one close in every cycle in which it
-holds one, so under any arrivals a close is decided at most 4 cycles after
-it enters the FIFO.
+tail blocks). Under any arrivals a close is decided two cycles after the
+ring pipeline passes it.
 
 An arrival command leaves in E3 and names its data in the slices' 8-entry
 arrival buffers. The TM asks for a cell only 8 cycles after its arrival, so
@@ -1130,9 +1124,7 @@ list busy again.
        after, and they go at most one every 2 cycles. A close, the oldest request's too, waits while the ring holds one (``close_busy``),
        except when no reclaim has been under way for 3 cycles and no probe
        request leaves in that cycle, because the ring then checks the one it
-       holds in that cycle or the next. Every close also waits while the
-       enqueue's close FIFO holds an entry that does not leave in that
-       cycle (section Half tail blocks). The oldest request goes first
+       holds in that cycle or the next. The oldest request goes first
        (section Half tail blocks), and its close also serves the mark of
        its entry. A mark is cleared when a look finds the
        list busy, when a block is pushed to the new-first-block buffer for

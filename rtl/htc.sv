@@ -155,7 +155,6 @@ module htc (
   // ---------------------------------------------------------------------------
   // The register map has no bit for the units' own FIFO errors
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        enqueue_fifo_error;
   logic        writeback_fifo_error;
   logic        free_list_fifo_error;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -163,7 +162,6 @@ module htc (
   logic        close_valid;
   logic [9:0]  close_qid;
   logic [9:0]  close_reserved;
-  logic        close_idle;
   logic        enq_alloc;
   logic        enq_alloc_available;
   logic [10:0] enq_alloc_block;
@@ -194,7 +192,6 @@ module htc (
     .close_valid         (close_valid),
     .close_qid           (close_qid),
     .close_reserved      (close_reserved),
-    .close_idle          (close_idle),
     .enq_alloc           (enq_alloc),
     .enq_alloc_available (enq_alloc_available),
     .enq_alloc_block     (enq_alloc_block),
@@ -209,8 +206,7 @@ module htc (
     .half_qid            (half_qid),
     .arr_cmd_valid       (arr_cmd_valid),
     .arr_cmd_slot        (arr_cmd_slot),
-    .arr_cmd_tag         (arr_cmd_tag),
-    .fifo_error          (enqueue_fifo_error)
+    .arr_cmd_tag         (arr_cmd_tag)
   );
 
   logic        wbq_valid;
@@ -502,7 +498,6 @@ module htc (
     .close_request          (close_request),
     .close_request_qid      (close_request_qid),
     .close_busy             (close_busy),
-    .close_idle             (close_idle),
     .hl_busy                (hl_busy),
     .hl_clear_valid         (hl_clear_valid),
     .hl_clear_qid           (hl_clear_qid),

@@ -31,7 +31,6 @@ module htc_dequeue #(
   output logic          close_request,
   output logic [9:0]    close_request_qid,
   input  logic          close_busy,
-  input  logic          close_idle,
 
   input  logic [1023:0] hl_busy,
   output logic          hl_clear_valid,
@@ -1104,7 +1103,7 @@ module htc_dequeue #(
                        (push_seen_valid & (push_seen_qid == d3_qid));
   assign starve_now  = miss & ~head_valid & ~busy_seen;
   assign close_now   = starve_now & ~close_sent & ~close_marked[head_ptr[3:0]] & close_port_free &
-                       close_idle & ~close_request;
+                       ~close_request;
   assign oldest_elig = starve_now & ~(starve_valid & (starve_qid == d3_qid));
 
   always_ff @(posedge clk) begin
@@ -1319,7 +1318,7 @@ module htc_dequeue #(
     close_index = close_upper_found ? close_upper_index : close_lower_index;
   end
 
-  assign window_close  = close_found & close_port_free & close_idle &
+  assign window_close  = close_found & close_port_free &
                          ~close_request & ~close_now & (close_gap == 2'd0) & ~phase;
 
   always_ff @(posedge clk) begin

@@ -22,7 +22,6 @@ module htc_enqueue (
   input  logic        close_valid,
   input  logic [9:0]  close_qid,
   input  logic [9:0]  close_reserved,
-  output logic        close_idle,
 
   // Allocation from free list port 0, cap from writeback
   output logic        enq_alloc,
@@ -44,9 +43,7 @@ module htc_enqueue (
 
   output logic        arr_cmd_valid,
   output logic [11:0] arr_cmd_slot,
-  output logic [2:0]  arr_cmd_tag,
-
-  output logic        fifo_error
+  output logic [2:0]  arr_cmd_tag
 );
 
   typedef struct packed {
@@ -104,74 +101,22 @@ module htc_enqueue (
   end
 
   // ---------------------------------------------------------------------------
-  // Close requests
+  // C1 close register
   // ---------------------------------------------------------------------------
 
-  logic       close_in_valid;
-  logic [9:0] close_in_qid;
-  logic [9:0] close_in_reserved;
-  logic [2:0] close_count;
-  logic [9:0] close_entry [4];
-  logic [9:0] close_entry_reserved [4];
-  logic [9:0] close_head;
-  logic [3:0] close_same;
-  logic       close_pending;
-  logic       close_match;
-  logic       close_push;
-  logic       close_pop;
-  logic [2:0] close_push_index;
-  logic       close_overflow;
+  // The ring passes at most one close a cycle and the close stages take one
+  // in every cycle, so a close waits in no queue.
+  logic       c1_valid;
+  logic [9:0] c1_qid;
+  logic [9:0] c1_reserved;
 
   always_ff @(posedge clk) begin
-    close_in_qid      <= close_qid;
-    close_in_reserved <= close_reserved;
+    c1_qid      <= close_qid;
+    c1_reserved <= close_reserved;
     if (rst) begin
-      close_in_valid <= 1'b0;
+      c1_valid <= 1'b0;
     end else begin
-      close_in_valid <= close_valid;
-    end
-  end
-
-  // Requests for a queue already waiting are merged, and the entry takes the
-  // newer count, since a close checked against an older ring write index
-  // would be refused. An entry that leaves in this cycle has been read with
-  // its count already, so the request goes in as an entry of its own.
-  always_comb begin
-    close_match = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      close_same[i] = (3'(i) < close_count) & ~(close_pop & (i == 0)) & (close_entry[i] == close_in_qid);
-      if (close_same[i]) begin
-        close_match = 1'b1;
-      end
-    end
-  end
-
-  assign close_head       = close_entry[0];
-  assign close_pending    = (close_count != '0);
-  assign close_pop        = close_pending;
-  assign close_idle       = (close_count == 3'(close_pop));
-  assign close_push       = close_in_valid & ~close_match & ((close_count != 3'd4) | close_pop);
-  assign close_overflow   = close_in_valid & ~close_match & (close_count == 3'd4) & ~close_pop;
-  assign close_push_index = close_count - 3'(close_pop);
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (close_pop & (i < 3)) begin
-        close_entry[i]          <= close_entry[(i + 1) % 4];
-        close_entry_reserved[i] <= close_entry_reserved[(i + 1) % 4];
-      end
-      if (close_in_valid & close_same[(i + 32'(close_pop)) % 4] & ((i < 3) | ~close_pop)) begin
-        close_entry_reserved[i] <= close_in_reserved;
-      end
-      if (close_push & (close_push_index == 3'(i))) begin
-        close_entry[i]          <= close_in_qid;
-        close_entry_reserved[i] <= close_in_reserved;
-      end
-    end
-    if (rst) begin
-      close_count <= '0;
-    end else begin
-      close_count <= close_count + 3'(close_push) - 3'(close_pop);
+      c1_valid <= close_valid;
     end
   end
 
@@ -347,8 +292,8 @@ module htc_enqueue (
 
   assign arrival_low  = 32'(1) << port.qid[4:0];
   assign arrival_high = 32'(1) << port.qid[9:5];
-  assign close_low    = 32'(1) << close_head[4:0];
-  assign close_high   = 32'(1) << close_head[9:5];
+  assign close_low    = 32'(1) << c1_qid[4:0];
+  assign close_high   = 32'(1) << c1_qid[9:5];
 
   always_comb begin
     arrival_stored = 1'b0;
@@ -361,8 +306,8 @@ module htc_enqueue (
 
   assign arrival_closed = (arrival_stored | (set_valid & (set_qid == port.qid)) | (close_go & (c2_qid == port.qid))) &
                           ~(clear_valid & (clear_qid == port.qid)) & ~(release_flag & same_port);
-  assign close_closed   = (close_stored | (set_valid & (set_qid == close_head)) | (close_go & (c2_qid == close_head))) &
-                          ~(clear_valid & (clear_qid == close_head));
+  assign close_closed   = (close_stored | (set_valid & (set_qid == c1_qid)) | (close_go & (c2_qid == c1_qid))) &
+                          ~(clear_valid & (clear_qid == c1_qid));
 
   always_ff @(posedge clk) begin
     e2_closed <= arrival_closed;
@@ -380,8 +325,8 @@ module htc_enqueue (
   for (genvar h = 0; h < 2; h++) begin : g_tail_copy
     htc_rf_128x64 u_tail_copy (
       .clk          (clk),
-      .read_enable  (close_pop & (close_head[9] == 1'(h))),
-      .read_addr    (close_head[8:2]),
+      .read_enable  (c1_valid & (c1_qid[9] == 1'(h))),
+      .read_addr    (c1_qid[8:2]),
       .read_data    (tail_copy[h]),
       .write_enable (table_write & (table_write_row[7] == 1'(h))),
       .write_addr   (table_write_row[6:0]),
@@ -392,8 +337,8 @@ module htc_enqueue (
 
   htc_rf_128x64 u_count_copy (
     .clk          (clk),
-    .read_enable  (close_pop),
-    .read_addr    (close_head[9:3]),
+    .read_enable  (c1_valid),
+    .read_addr    (c1_qid[9:3]),
     .read_data    (count_copy),
     .write_enable (count_enable),
     .write_addr   (count_address),
@@ -419,14 +364,14 @@ module htc_enqueue (
   logic        close_clash;
 
   always_ff @(posedge clk) begin
-    c2_qid      <= close_head;
-    c2_reserved <= close_entry_reserved[0];
-    c2_behind   <= e2_arrival & (e2.qid == close_head);
+    c2_qid      <= c1_qid;
+    c2_reserved <= c1_reserved;
+    c2_behind   <= e2_arrival & (e2.qid == c1_qid);
     c2_closed   <= close_closed;
     if (rst) begin
       c2_valid <= 1'b0;
     end else begin
-      c2_valid <= close_pop;
+      c2_valid <= c1_valid;
     end
   end
 
@@ -538,10 +483,8 @@ module htc_enqueue (
     arr_cmd_tag  <= e2.tag;
     if (rst) begin
       arr_cmd_valid <= 1'b0;
-      fifo_error    <= 1'b0;
     end else begin
       arr_cmd_valid <= e2_arrival & ~drop;
-      fifo_error    <= close_overflow;
     end
   end
 
@@ -565,12 +508,6 @@ module htc_enqueue (
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-
-  // The dequeue sends a close only while the close FIFO is empty or its last
-  // entry leaves, and at most three sent earlier are then still in the ring
-  // or in close_in_valid.
-  a_close_kept: assert property (@(posedge clk) disable iff (rst)
-    !close_overflow);
 
   // A queue's flag is never set and cleared in one cycle
   a_flag_alone: assert property (@(posedge clk) disable iff (rst)

@@ -36,6 +36,16 @@ cycles without ``enq_valid`` (its ``idle_count`` and the ``arrival_valid``
 port are removed). The flags have no reset; the init sweep clears the
 four flags of its row in each cycle.
 
+The enqueue's close FIFO of four entries is gone as well. The ring passes
+at most one close a cycle and the close stages take one in every cycle,
+so the FIFO never held more than one entry, and its merge and overflow
+logic could not act: the sign-off's coverage at 0c84576 (lines 99.63%,
+branches 99.58%) left its two merge branches unreached. A close is now
+registered from the ring and read from the copies in the next cycle. The
+dequeue's ``close_idle`` input, which was then always high, and the
+enqueue's ``fifo_error`` output, which no register read, are removed with
+it (assertion ``a_close_kept`` too).
+
 The message model's close is an atomic step that closes the tail when the
 reservation count equals ``W + 1``, which the mend keeps, so ``make model``
 was not run again. The pipeline model covers the dequeue alone.
