@@ -1857,7 +1857,8 @@ synchronizers. ``test_mode`` selects the raw port resets. The synchronized
 ``rst_n`` reaches the top units through three register stages and each slice
 through two top stages and one stage inside the slice, so every unit leaves
 reset on the same edge and the slices' arrival buffer counters agree with the
-top's. After ``rst_n`` the init sweep clears every table and fills the free
+top's. After ``rst_n`` the init sweep clears every table, the close copies
+and the ``closed`` flags, which have no reset, and fills the free
 list in about 265 cycles, and ``enq_ready`` and ``deq_req_ready`` rise when it
 ends. ``phase`` starts at 0 in the first cycle after the sweep.
 

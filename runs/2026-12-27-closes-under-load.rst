@@ -47,8 +47,10 @@ enqueue's ``fifo_error`` output, which no register read, are removed with
 it (assertion ``a_close_kept`` too).
 
 The message model's close is an atomic step that closes the tail when the
-reservation count equals ``W + 1``, which the mend keeps, so ``make model``
-was not run again. The pipeline model covers the dequeue alone.
+reservation count equals ``W + 1``, which the mend keeps, and the messages
+are unchanged. Its close queue still merges two closes of one queue, which
+the RTL no longer does. The model was neither changed nor run again. The
+pipeline model covers the dequeue alone.
 
 Tests
 =====
@@ -70,17 +72,21 @@ holds, so it was removed. The other two, the replenish pick's ``top[4]``
 and ``link_next_is_tail`` in the dequeue, still survive
 (signoff/pending).
 
+The table below sets the RTL of 931bd7d against that of 07b09ce, the
+mend's last commit. Figures marked 0c84576 were taken before the close
+FIFO was removed.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Check
      - 931bd7d
-     - 0c84576
+     - 07b09ce
    * - ``tails_under_load`` (``make bench-tests``, seed 1)
      - fails, queue 202 the oldest for 300 cycles
      - passes, all 6 answered, the last 29 cycles after its request;
-       20 race queues answered by cycle 2,144
+       20 race queues answered by cycle 2,085
    * - ``pair_fills``
      - fails (L3)
      - fails (L3), unchanged
@@ -92,38 +98,46 @@ and ``link_next_is_tail`` in the dequeue, still survive
      - passes (without ``tails_under_load``); last cell of a packet under
        the random full load at most 989 cycles after its request (at
        e5faa0d)
-     - passes with ``tails_under_load``; that cell at most 144 to 332
-       cycles after its request, the last one-cell tail 28 to 37 cycles
+     - passes with ``tails_under_load``; that cell at most 176 to 279
+       cycles after its request, the last one-cell tail 22 to 40 cycles
        after its request under unbroken arrivals
    * - signoff 1.6d mutants of the top
      - 28 of 30, 19 of 20 in control logic (212abf5, 680 s at -j 5)
-     - 29 of 30, 19 of 20 (1,237 s at -j 2)
+     - 29 of 30, 19 of 20 (1,287 s at -j 2)
+   * - signoff 1.6d coverage of the top
+     - passes (212abf5)
+     - passes, lines 99.81%, branches 99.79% (99.63% and 99.58% at
+       0c84576)
    * - twelve runs, user CPU, same local build flags, seed 1
      - 23.6 s
-     - 23.3 s (``closes`` 3.5 s to 2.4 s)
+     - 24.0 s (23.3 s at 0c84576)
    * - top synthesis (``make top-floorplan``), cells
      - 81,840
-     - 87,524 (91,175 at a2c0c94, with the flags' reset)
+     - 87,150 (91,175 at a2c0c94, with the flags' reset)
    * - top synthesis, flops
      - 12,491
-     - 13,516
+     - 13,433
    * - top synthesis, area with memories
      - 20,798.5 um2
-     - 22,422.2 um2, of which 825 um2 are the three register files
+     - 22,365.0 um2, of which 825 um2 are the three register files
    * - ``htc_enqueue`` alone, generic synthesis on RVT SS (yosys synth,
        dfflibmap, abc -D 1176)
      - 2,641 cells, 600 flops
-     - 7,471 cells, 1,617 flops (9,181 cells at a2c0c94)
+     - 7,066 cells, 1,534 flops (9,181 cells at a2c0c94)
 
-The top floorplan (``make top-floorplan THREADS=2``, RTL of 0c84576, on
+The top floorplan (``make top-floorplan THREADS=2``, RTL of 07b09ce, on
 slice views written from a globally placed slice of the same checkout) runs
 clean and places the 22 band macros by the existing query, the copies
 among the enqueue's memories at the band's west end. With three more
-128x64 register files the band's logic columns narrow from about 9.4 um to
-5.1 um. Its power grid gives the warnings of the floorplan of 931bd7d's
-RTL on the same views, 660 and 9 (10 before) missing vias
-between M4 and M5 and between M5 and M6, and 48 PDN-0195 via removals
-against 30.
+128x64 register files the band's logic columns between macro halos narrow
+from 9.35 um to 5.09 um (floorplan of 931bd7d's RTL on the same views).
+Its power grid gives the warnings of that floorplan, 660 and 9 (10
+before) missing vias between M4 and M5 and between M5 and M6, and 48
+PDN-0195 via removals against 30.
+
+The four-state reset check (``make icarus-check``) passes at 07b09ce, so
+the flags' missing reset leaves no control output unknown once the sweep
+has run.
 
 What is still open
 ==================
@@ -131,7 +145,8 @@ What is still open
 - Timing of the new paths was not run. The close decision is a 10-bit
   compare on register file read data into flops, and the flags' lookups
   start from flops.
-- The top's flop count rises by about 1,025, which takes most of the top
-  chains' headroom for the final revision.
+- The top's flop count rises by 942, to 13,433 against the 14,400 that
+  its 24 chains of 600 hold, which takes most of the headroom kept for
+  the final revision.
 - The top was not placed with the copies, so utilization, congestion and
   the band's narrower columns are not measured.

@@ -1047,7 +1047,7 @@ violations, or sign-off's drc verdict where that check ran.
      - not run
      - not run
      - 90,813 cells, 8.68% SLVT
-   * - 0c84576
+   * - 07b09ce
      - htc
      - synthesis and floorplan with the close copies (22 band macros), on slice views written from a globally placed slice of the same checkout; runs clean
      - not run
@@ -1055,7 +1055,7 @@ violations, or sign-off's drc verdict where that check ran.
      - not run
      - not run
      - not run
-     - 87,524 cells synthesized (81,840 at 931bd7d)
+     - 87,150 cells synthesized (81,840 at 931bd7d)
 
 Records
 =======

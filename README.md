@@ -80,7 +80,7 @@ abstract, so they are estimates.
 | Writeback | 0.5 block/cycle | 0.4998 over 16 queues and 0.4996 over 128 (open: the write port idles 1 to 3 cycles in 20,000 after late beats); 0.4900 over 256 random aged queues, where a reclaim locks the queue at the writeback FIFO head; no drop | same runs |
 | Prefetch | 0.5 block/cycle | 0.3330 over 16 queues, 0.4956 over 128 (open) | same runs |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench run `latency`, signoff 1.6d, commit 212abf5 |
-| Bench runs | all pass | 16 of 16 bench items at the top and 15 of 15 at the slice; the twelve top runs take 23.3 s of CPU together in a local build (23.6 s at 931bd7d on the same machine, 16.2 s recorded at 212abf5); test `pair_fills` (L3) fails and stands in `signoff/pending` (`make bench-tests`); `closes`, with `tails_under_load`, passes seeds 1 to 8 at 0c84576; `cache` passes seeds 1 to 7 (seed 8 needs 20,001 of the 20,000 cycles allowed, limitation L1) and `registers` seeds 1 to 10, run from the sign-off's bench build at 212abf5; gatesim passes on the slice's netlists (24 of 24 in the slice's whole run of 434384e) and was not run on the top's | signoff 1.6d lock, design and bench, commit 0c84576 (runs/2026-12-27-closes-under-load.rst); commit 212abf5 (runs/2026-12-27-rtl-faults.rst) |
+| Bench runs | all pass | 16 of 16 bench items at the top and 15 of 15 at the slice; the twelve top runs take 24.0 s of CPU together in a local build (23.6 s at 931bd7d on the same machine, 16.2 s recorded at 212abf5); test `pair_fills` (L3) fails and stands in `signoff/pending` (`make bench-tests`); `closes`, with `tails_under_load`, passes seeds 1 to 8 at 07b09ce; `cache` passes seeds 1 to 7 (seed 8 needs 20,001 of the 20,000 cycles allowed, limitation L1) and `registers` seeds 1 to 10, run from the sign-off's bench build at 212abf5; gatesim passes on the slice's netlists (24 of 24 in the slice's whole run of 434384e) and was not run on the top's | signoff 1.6d lock, design and bench, commit 07b09ce (runs/2026-12-27-closes-under-load.rst); commit 212abf5 (runs/2026-12-27-rtl-faults.rst) |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | size passes (sign-off's figure in the whole run of 38df529); 57,809 synthesized cells at e98f651 | whole slice run, signoff 1.6d, commits 38df529 and e98f651 |
 | Slice utilization with scan | about 50% (45 to 55%) | 54.07% after the ECO (11,485.9 um2 of cells, 64,397 cells); passes | `make check-utilization LEVEL=htc_slice` on the signed slice, commit dc07a23 (runs/2026-12-27-slice-eco.rst) |
 | Slice setup WNS at SS | 0 at sign-off | slice of 212abf5's RTL after the post-route ECO: -12.4 ps at SS on 7 endpoints (0.059 ns in all), `wb_ready` into the output FIFO's cell-1 read selects, hold passes (open); slice of 38df529's RTL after the same ECO: +4.2 ps and hold +10.0 ps at FF (SIGNOFF PASS); estimates: typical-only bank views | whole slice runs, signoff 1.6d, commits 434384e (runs/2026-12-27-rtl-faults.rst) and dc07a23 (runs/2026-12-27-slice-eco.rst) |
@@ -91,8 +91,8 @@ abstract, so they are estimates.
 | SLVT share | at most 25% per level | 2.38% (signed slice, the tree's cells); 9.32% at the top's placement (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit dc07a23; `make top-place`, commit 38df529 (runs/2026-12-27-top-route-8.rst) |
 | Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | signed slice: 302.4 to 379.4 ps at SS, skew 76.9 ps at SS and 60.0 ps at FF (skew passes), and sign-off's clocks check passes; top at the tree stage on that slice's tree views: every clk sink at 613.1 to 676.1 ps at SS (spread 62.9 ps), top registers 623.4 to 660.0 ps, 41 of 88 reg_clk pins over 60 ps of slew (insertion open, estimate); on the routed top of 1fb4e45 port skew 197.9 ps at SS against 58.8 ps and clock slew 153.4 ps at TT on 1,430 pins (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit dc07a23 (runs/2026-12-27-slice-eco.rst); `make top-tree-report` on the first tree, commit 38df529 (runs/2026-12-27-top-route-8.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
 | Scan | chains of at most 600 flops | slice 24 chains (longest 584) shift clean on the signed slice (dc07a23); the slice RTL of 212abf5 synthesizes to 14,397 flops, 600 a chain; top 120 chains shift clean | `make scan-sim-slice`, `make scan-sim-top`; slice synthesis at 46e5a1d |
-| Coverage | 90% of lines and branches | passes at both levels | `signoff run --only mutants,coverage`, signoff 1.6d, commit 212abf5 |
-| Mutants caught | at least 85% | top 29 of 30 (96.7%) and 19 of 20 in control logic at 0c84576 (28 of 30 at 212abf5); slice 28 of 30 and 20 of 20 (23 of 30 by the top's bench alone); survivors in `signoff/pending` | `signoff run --only mutants`, signoff 1.6d, commits 0c84576 (top, 1,237 s at -j 2) and 212abf5 (slice, 282 s at -j 3) |
+| Coverage | 90% of lines and branches | passes at both levels; top 99.81% of lines and 99.79% of branches at 07b09ce | `signoff run --only mutants,coverage`, signoff 1.6d, commits 07b09ce (top) and 212abf5 |
+| Mutants caught | at least 85% | top 29 of 30 (96.7%) and 19 of 20 in control logic at 07b09ce (28 of 30 at 212abf5); slice 28 of 30 and 20 of 20 (23 of 30 by the top's bench alone); survivors in `signoff/pending` | `signoff run --only mutants`, signoff 1.6d, commits 07b09ce (top, 1,287 s at -j 2) and 212abf5 (slice, 282 s at -j 3) |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.209% (1.47 mV), passes; top 1.385% (9.697 mV on VSS at `u_slice3`) at placement with the 128x64 register files at 1.2 mW (estimate: macros at their stated power, default activity); 2.89% VDD and 3.21% VSS on the routed top of 1fb4e45 (open) | whole slice run of e98f651 (runs/2026-12-26-slice-route-5.rst); `make top-ir`, commit 63a9adf (runs/2026-12-27-top-corners.rst); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
 | Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 512.73 um (226,898 um2), core 222,790 um2, aspect 1.159; top utilization 50.26% at placement of e98f651 (94,453 cells, 13,977.4 um2), slice 54.02% routed at 38df529; channels 10.80 to 11.85 um; slice 425.25 by 101.52 um | `make check-utilization LEVEL=htc CHECK_STAGE=placed` and `LEVEL=htc_slice` on the routed slice, commits e98f651 and 38df529 |
 
