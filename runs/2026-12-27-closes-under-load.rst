@@ -142,9 +142,15 @@ has run.
 What is still open
 ==================
 
-- Timing of the new paths was not run. The close decision is a 10-bit
-  compare on register file read data into flops, and the flags' lookups
-  start from flops.
+- Timing of the new paths is not measured on a placed top. On the
+  unbuffered synthesized netlist of the floorplan, without wires (SS,
+  ideal clocks, report_checks to the enqueue's flops), the enqueue's worst
+  endpoint reads -1,306.8 ps at ``c2_closed``, a flag lookup behind a
+  close queue bit with 118 loads and no buffer, against -1,069.0 ps at
+  ``bypass_data_q`` for 931bd7d's RTL, where the tail write data, which
+  now also feeds the copies, reads -1,242.8 ps. The whole top reads
+  -11,011.7 ps in the dequeue in that mode, so the figures only rank
+  paths.
 - The top's flop count rises by 942, to 13,433 against the 14,400 that
   its 24 chains of 600 hold, which takes most of the headroom kept for
   the final revision.
