@@ -155,7 +155,6 @@ module htc (
   // ---------------------------------------------------------------------------
   // The register map has no bit for the units' own FIFO errors
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        enqueue_fifo_error;
   logic        writeback_fifo_error;
   logic        free_list_fifo_error;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -163,7 +162,6 @@ module htc (
   logic        close_valid;
   logic [9:0]  close_qid;
   logic [9:0]  close_reserved;
-  logic        close_idle;
   logic        enq_alloc;
   logic        enq_alloc_available;
   logic [10:0] enq_alloc_block;
@@ -173,7 +171,9 @@ module htc (
   logic        complete_valid;
   logic [10:0] complete_block;
   logic [9:0]  complete_qid;
-  logic        complete_half;
+  logic        half_valid;
+  logic [10:0] half_block;
+  logic [9:0]  half_qid;
   logic        arr_cmd_valid;
   logic [11:0] arr_cmd_slot;
   logic [2:0]  arr_cmd_tag;
@@ -192,7 +192,6 @@ module htc (
     .close_valid         (close_valid),
     .close_qid           (close_qid),
     .close_reserved      (close_reserved),
-    .close_idle          (close_idle),
     .enq_alloc           (enq_alloc),
     .enq_alloc_available (enq_alloc_available),
     .enq_alloc_block     (enq_alloc_block),
@@ -202,11 +201,12 @@ module htc (
     .complete_valid      (complete_valid),
     .complete_block      (complete_block),
     .complete_qid        (complete_qid),
-    .complete_half       (complete_half),
+    .half_valid          (half_valid),
+    .half_block          (half_block),
+    .half_qid            (half_qid),
     .arr_cmd_valid       (arr_cmd_valid),
     .arr_cmd_slot        (arr_cmd_slot),
-    .arr_cmd_tag         (arr_cmd_tag),
-    .fifo_error          (enqueue_fifo_error)
+    .arr_cmd_tag         (arr_cmd_tag)
   );
 
   logic        wbq_valid;
@@ -240,7 +240,9 @@ module htc (
     .complete_valid  (complete_valid),
     .complete_block  (complete_block),
     .complete_qid    (complete_qid),
-    .complete_half   (complete_half),
+    .half_valid      (half_valid),
+    .half_block      (half_block),
+    .half_qid        (half_qid),
     .enq_alloc       (enq_alloc),
     .wb_cap_ok       (wb_cap_ok),
     .wbq_valid       (wbq_valid),
@@ -483,7 +485,6 @@ module htc (
     .phase                  (phase[1]),
     .deq_req_valid          (deq_req_valid),
     .deq_req_qid            (deq_req_qid),
-    .arrival_valid          (enq_valid),
     .deq_valid              (deq_valid),
     .deq_qid                (deq_qid),
     .dep_cmd_valid          (dep_cmd_valid),
@@ -497,7 +498,6 @@ module htc (
     .close_request          (close_request),
     .close_request_qid      (close_request_qid),
     .close_busy             (close_busy),
-    .close_idle             (close_idle),
     .hl_busy                (hl_busy),
     .hl_clear_valid         (hl_clear_valid),
     .hl_clear_qid           (hl_clear_qid),

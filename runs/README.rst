@@ -1047,6 +1047,15 @@ violations, or sign-off's drc verdict where that check ran.
      - not run
      - not run
      - 90,813 cells, 8.68% SLVT
+   * - 07b09ce
+     - htc
+     - synthesis and floorplan with the close copies (22 band macros), on slice views written from a globally placed slice of the same checkout; runs clean
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 87,150 cells synthesized (81,840 at 931bd7d)
 
    * - 4a58220
      - htc_slice
@@ -1270,3 +1279,7 @@ Records
 - 2026-12-27-pair-fills.rst: the staging bound of a bank pair under
   arrival runs, fills and reads, and a fetch gate by pair that passed test
   pair_fills but held 30 of the 64 credits, and was reverted.
+- 2026-12-27-closes-under-load.rst: closes that waited for a gap in the
+  arrivals, the close copies of the tail table and count file and the
+  per-queue closed flags that mend it (L4), and the top synthesized and
+  floorplanned with the three more register files.
