@@ -731,15 +731,54 @@ module htc_dequeue #(
   end
 
   // Table head state for D3
+  // Lookup 0 is split at the D3 register. D2 ends at the 16 flag columns of
+  // the head's word, and D3 picks the head's bit from them, so that the word
+  // lines from the table's read data end at flops. The columns are kept
+  // nets, because as one sum of products each bit line fanned out to every
+  // word of both flag arrays.
+  (* keep *) logic [15:0] column_half_0;
+  (* keep *) logic [15:0] column_linkvalid_0;
+  logic                   init_hit_0;
+  logic                   link_hit_0;
+  logic                   clear_hit_0;
+
+  always_comb begin
+    column_half_0      = '0;
+    column_linkvalid_0 = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      column_half_0      = column_half_0 | ({16{look_word_0[w]}} & half[16*w +: 16]);
+      column_linkvalid_0 = column_linkvalid_0 | ({16{look_word_0[w]}} & linkvalid[16*w +: 16]);
+    end
+  end
+
+  assign init_hit_0  = init_valid_q & (init_block_q == look_block[0]);
+  assign link_hit_0  = link_write_valid_q & (link_write_block_q == look_block[0]);
+  assign clear_hit_0 = clear_valid_q & (clear_block_q == look_block[0]);
+
+  logic [15:0] d3_half_column;
+  logic [15:0] d3_linkvalid_column;
+  logic [15:0] d3_flag_bit;
+  logic        d3_half_written;
+  logic        d3_half_write;
+  logic        d3_linkvalid_written;
+  logic        d3_linkvalid_write;
   logic        d3_half;
   logic        d3_linkvalid;
   logic [63:0] d3_tags;
 
   always_ff @(posedge clk) begin
-    d3_half      <= look_half[0];
-    d3_linkvalid <= look_linkvalid[0];
-    d3_tags      <= look_tags[0];
+    d3_half_column       <= column_half_0;
+    d3_linkvalid_column  <= column_linkvalid_0;
+    d3_flag_bit          <= look_bit_0;
+    d3_half_written      <= init_hit_0;
+    d3_half_write        <= init_relink_q;
+    d3_linkvalid_written <= init_hit_0 | link_hit_0 | clear_hit_0;
+    d3_linkvalid_write   <= ~init_hit_0 & link_hit_0;
+    d3_tags              <= look_tags[0];
   end
+
+  assign d3_half      = d3_half_written ? d3_half_write : |(d3_half_column & d3_flag_bit);
+  assign d3_linkvalid = d3_linkvalid_written ? d3_linkvalid_write : |(d3_linkvalid_column & d3_flag_bit);
 
   // ---------------------------------------------------------------------------
   // D3 decision
@@ -848,6 +887,15 @@ module htc_dequeue #(
   logic [63:0]      fwd_tags;
   logic [63:0]      head_tags;
   logic [1:0]       cand_filled;
+  logic             fwd_half_successor;
+  logic             fwd_half_same;
+  logic             fwd_linkvalid_successor;
+  logic             fwd_linkvalid_same;
+  logic [63:0]      fwd_tags_successor;
+  logic [63:0]      fwd_tags_same;
+  (* keep *) logic  fwd_state_moved;
+  (* keep *) logic  fwd_tags_moved;
+  (* keep *) logic  fwd_filled_moved;
 
   assign cand_head[0]      = d3_head;
   assign cand_head[1]      = d3_wreg_lane[15:5];
@@ -869,9 +917,16 @@ module htc_dequeue #(
   end
 
   // A read still outstanding leaves the block unfilled. Each candidate's
-  // tags are reduced before the pick.
-  assign cand_filled[0] = ~|(cand_tags[0] & tag_busy);
-  assign cand_filled[1] = ~|(cand_tags[1] & tag_busy);
+  // tags are reduced before the pick, and both outcomes of the forwarded
+  // head are reduced before their own pick, so that the 64 tag selects of
+  // fwd_tags_moved stay off the decision.
+  logic filled_successor;
+  logic filled_same;
+
+  assign filled_successor = ~|(fwd_tags_successor & tag_busy);
+  assign filled_same      = ~|(fwd_tags_same & tag_busy);
+  assign cand_filled[0]   = ~|(cand_tags[0] & tag_busy);
+  assign cand_filled[1]   = fwd_filled_moved ? filled_successor : filled_same;
   assign head_tags      = cand_tags[fwd_queue_tags] & tag_busy;
 
   assign head_valid     = cand_valid[cand];
@@ -919,28 +974,28 @@ module htc_dequeue #(
   // counts one departure that never leaves the block.
   assign rewound = (fwd_row ? ~cand_valid[1] : d3_table_empty) & d3_offset;
 
+  // The lane of a departure and the lane of every other outcome are built
+  // apart, and the decision picks between them last
+  logic [15:0] go_lane;
+  logic [15:0] stay_lane;
+
   always_comb begin
-    new_head   = d3_head_now;
-    new_offset = d3_offset;
-    new_dep    = d3_dep + 4'(rewound);
-    if (dequeue_go) begin
-      if (consume) begin
-        new_head   = head_linkvalid ? link_next : NO_BLOCK;
-        new_offset = 1'b0;
-      end else begin
-        new_offset = 1'b1;
-      end
-      if (!head_half) begin
-        new_dep = d3_dep + 4'd1 + 4'(rewound);
-      end
-    end
+    go_lane[15:5] = ~consume ? d3_head_now : head_linkvalid ? link_next : NO_BLOCK;
+    go_lane[4]    = ~consume;
+    go_lane[3:0]  = d3_dep + 4'(!head_half) + 4'(rewound);
+    stay_lane     = {d3_head_now, d3_offset, d3_dep + 4'(rewound)};
     if (reclaim_single) begin
-      new_head = NO_BLOCK;
-      new_dep  = d3_dep + (d3_offset ? 4'd1 : 4'd2);
+      stay_lane[15:5] = NO_BLOCK;
+      stay_lane[3:0]  = d3_dep + (d3_offset ? 4'd1 : 4'd2);
     end
     if (reclaim_tail) begin
-      new_dep = d3_dep + 4'd2;
+      stay_lane[3:0] = d3_dep + 4'd2;
     end
+  end
+
+  assign {new_head, new_offset, new_dep} = dequeue_go ? go_lane : stay_lane;
+
+  always_comb begin
     new_word = d3_word_now;
 
     // Constant part-selects, as in the enqueue tail table write
@@ -984,17 +1039,8 @@ module htc_dequeue #(
   end
 
   // The forwarded state of both outcomes is registered and picked by flops
-  // of the decision, so that the decision drives two flops in place of the
+  // of the decision, so that the decision drives three flops in place of the
   // select of 66 state bits, and the successor's flag lookups end at a flop
-  logic                  fwd_half_successor;
-  logic                  fwd_half_same;
-  logic                  fwd_linkvalid_successor;
-  logic                  fwd_linkvalid_same;
-  logic [63:0]           fwd_tags_successor;
-  logic [63:0]           fwd_tags_same;
-  (* keep *) logic       fwd_state_moved;
-  (* keep *) logic       fwd_tags_moved;
-
   always_ff @(posedge clk) begin
     fwd_half_successor      <= link_forward ? init_relink_q : look_half[1];
     fwd_half_same           <= head_half;
@@ -1004,6 +1050,7 @@ module htc_dequeue #(
     fwd_tags_same           <= head_tags;
     fwd_state_moved         <= dequeue_go & consume;
     fwd_tags_moved          <= dequeue_go & consume;
+    fwd_filled_moved        <= dequeue_go & consume;
   end
 
   assign fwd_half      = fwd_state_moved ? fwd_half_successor : fwd_half_same;
@@ -1103,7 +1150,9 @@ module htc_dequeue #(
 
   assign busy_seen   = busy_pick(hl_busy, busy_row_oldest, busy_column_oldest) |
                        (push_seen_valid & (push_seen_qid == d3_qid));
-  assign starve_now  = miss & ~head_valid & ~busy_seen;
+  // An op without a head always misses, so the starve test leaves out the
+  // decision and its close and eligibility set wait only on the head
+  assign starve_now  = d3_request & ~head_valid & ~busy_seen;
   assign close_now   = starve_now & ~close_sent & ~close_marked[head_ptr[3:0]] & close_port_free &
                        close_idle & ~close_request;
   assign oldest_elig = starve_now & ~(starve_valid & (starve_qid == d3_qid));
@@ -1891,6 +1940,18 @@ module htc_dequeue #(
     (look_block[1] >= 11'(BLOCKS) ||
      (flag_pick(half, look_word_1, look_bit_1) == half[look_block[1]] &&
       flag_pick(linkvalid, look_word_1, look_bit_1) == linkvalid[look_block[1]])));
+
+  // Table head flags of the split lookup against one lookup in D2
+  logic plain_d3_half;
+  logic plain_d3_linkvalid;
+
+  always_ff @(posedge clk) begin
+    plain_d3_half      <= look_half[0];
+    plain_d3_linkvalid <= look_linkvalid[0];
+  end
+
+  a_split_flag_pick: assert property (@(posedge clk) disable iff (rst)
+    d3_half == plain_d3_half && d3_linkvalid == plain_d3_linkvalid);
 
   a_history_pick: assert property (@(posedge clk) disable iff (rst)
     !history_found || history_pick == HISTORY'(1) << history_take);
