@@ -1196,16 +1196,22 @@ module htc_dequeue #(
   logic [15:0] empty_twice;
   logic        window_elig;
   logic        window_close;
-  logic [3:0]  close_index;
+  logic [15:0] close_pick;
   logic        own_close;
 
-  // The distance from the head is taken modulo 16, so that slots past the
-  // wrap of the FIFO count as entries
-  always_comb begin
-    logic [3:0] distance;
-    for (int i = 0; i < 16; i++) begin
-      distance       = 4'(i) - head_ptr[3:0];
-      entry_valid[i] = {1'b0, distance} < fifo_used;
+  // Occupied slots are held as flags, set by the push and cleared by the
+  // departure of the head, so the close search starts at flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (fifo_push && tail_ptr[3:0] == 4'(i)) begin
+          entry_valid[i] <= 1'b1;
+        end else if (dequeue_go && head_ptr[3:0] == 4'(i)) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -1266,7 +1272,7 @@ module htc_dequeue #(
             empty_seen[i]   <= 1'b0;
             empty_twice[i]  <= 1'b0;
           end else begin
-            if ((window_close && close_index == 4'(i)) || (own_close && head_ptr[3:0] == 4'(i))) begin
+            if ((window_close && close_pick[i]) || (own_close && head_ptr[3:0] == 4'(i))) begin
               close_marked[i] <= 1'b1;
             end
             if (look_found && look2_ptr[3:0] == 4'(i)) begin
@@ -1354,31 +1360,34 @@ module htc_dequeue #(
   // holds off every window close.
   logic [15:0] close_candidates;
   logic [15:0] close_upper;
+  logic [15:0] close_upper_first;
+  logic [15:0] close_lower_first;
   logic        close_found;
   logic        close_upper_found;
-  logic [3:0]  close_upper_index;
-  logic [3:0]  close_lower_index;
+  logic [9:0]  close_pick_qid;
 
+  // The slot is picked one-hot, so that no index is encoded and decoded
+  // again on the way to the marks and the queue select
   always_comb begin
+    logic above_upper;
+    logic above_lower;
     close_candidates = (empty_twice | (empty_seen & {16{ring_calm == 2'd3}})) & ~close_marked & entry_valid;
+    above_upper      = 1'b0;
+    above_lower      = 1'b0;
     for (int i = 0; i < 16; i++) begin
-      close_upper[i] = close_candidates[i] & (4'(i) >= head_ptr[3:0]);
+      close_upper[i]       = close_candidates[i] & (4'(i) >= head_ptr[3:0]);
+      close_upper_first[i] = close_upper[i] & ~above_upper;
+      close_lower_first[i] = close_candidates[i] & ~above_lower;
+      above_upper          = above_upper | close_upper[i];
+      above_lower          = above_lower | close_candidates[i];
     end
-    close_found       = 1'b0;
-    close_upper_found = 1'b0;
-    close_upper_index = '0;
-    close_lower_index = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (close_candidates[i]) begin
-        close_found       = 1'b1;
-        close_lower_index = 4'(i);
-      end
-      if (close_upper[i]) begin
-        close_upper_found = 1'b1;
-        close_upper_index = 4'(i);
-      end
+    close_found       = |close_candidates;
+    close_upper_found = |close_upper;
+    close_pick        = close_upper_found ? close_upper_first : close_lower_first;
+    close_pick_qid    = '0;
+    for (int i = 0; i < 16; i++) begin
+      close_pick_qid = close_pick_qid | ({10{close_pick[i]}} & fifo_qid[i]);
     end
-    close_index = close_upper_found ? close_upper_index : close_lower_index;
   end
 
   assign window_close  = close_found & arrivals_idle & close_port_free & close_idle &
@@ -1398,7 +1407,7 @@ module htc_dequeue #(
       close_request <= close_now | window_close;
       own_close     <= close_now;
     end
-    close_request_qid <= close_now ? d3_qid : fifo_qid[close_index];
+    close_request_qid <= close_now ? d3_qid : close_pick_qid;
   end
 
   // ---------------------------------------------------------------------------
@@ -1841,6 +1850,21 @@ module htc_dequeue #(
   a_request_fifo_no_overflow: assert property (@(posedge clk) disable iff (rst)
     !(port_valid && fifo_full));
 
+  // Slot flags against the distance from the head, taken modulo 16 so that
+  // slots past the wrap of the FIFO count as entries
+  logic [15:0] plain_entry_valid;
+
+  always_comb begin
+    logic [3:0] distance;
+    for (int i = 0; i < 16; i++) begin
+      distance             = 4'(i) - head_ptr[3:0];
+      plain_entry_valid[i] = {1'b0, distance} < fifo_used;
+    end
+  end
+
+  a_entry_valid: assert property (@(posedge clk) disable iff (rst)
+    entry_valid == plain_entry_valid);
+
   a_fifo_full: assert property (@(posedge clk) disable iff (rst)
     fifo_used <= 5'd16 && fifo_full == fifo_used[4]);
 
@@ -1952,6 +1976,28 @@ module htc_dequeue #(
 
   a_split_flag_pick: assert property (@(posedge clk) disable iff (rst)
     d3_half == plain_d3_half && d3_linkvalid == plain_d3_linkvalid);
+
+  // Close slot by index, oldest first from the head up to the wrap
+  logic [3:0] plain_close_index;
+
+  always_comb begin
+    logic [3:0] upper_index;
+    logic [3:0] lower_index;
+    upper_index = '0;
+    lower_index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (close_candidates[i]) begin
+        lower_index = 4'(i);
+      end
+      if (close_upper[i]) begin
+        upper_index = 4'(i);
+      end
+    end
+    plain_close_index = close_upper_found ? upper_index : lower_index;
+  end
+
+  a_close_pick: assert property (@(posedge clk) disable iff (rst)
+    !close_found || (close_pick == 16'(1) << plain_close_index && close_pick_qid == fifo_qid[plain_close_index]));
 
   a_history_pick: assert property (@(posedge clk) disable iff (rst)
     !history_found || history_pick == HISTORY'(1) << history_take);

@@ -74,11 +74,21 @@ module htc_nfb #(
     end
   end
 
+  // Both neighbours of the count are formed ahead, and the push, which the
+  // ring decides late in the cycle, picks last
+  logic [IW:0] count_up;
+  logic [IW:0] count_down;
+
+  assign count_up   = count + (IW+1)'(1);
+  assign count_down = count - (IW+1)'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
+    end else if (push_valid) begin
+      count <= remove_valid ? count : count_up;
     end else begin
-      count <= count + (IW+1)'(push_valid) - (IW+1)'(remove_valid);
+      count <= remove_valid ? count_down : count;
     end
   end
 
