@@ -243,8 +243,13 @@ module htc_dequeue #(
   logic        request_pending;
   logic [9:0]  request_qid;
   logic [15:0] drain_candidates;
+  logic [15:0] drain_first;
+  logic [15:0] drain_victim;
   logic        drain_found;
   logic [3:0]  drain_index;
+  logic [9:0]  drain_qid;
+  logic [15:0] d2_drain_mask;
+  logic [15:0] d3_drain_mask;
   logic        last_issue_drain;
   logic        drain_steal;
   logic        issue_drain;
@@ -254,22 +259,35 @@ module htc_dequeue #(
   assign request_pending = (issue_ptr != tail_ptr) | fifo_push;
   assign request_qid     = (issue_ptr == tail_ptr) ? port_qid : fifo_qid[issue_ptr[3:0]];
 
-  // Entries whose drain is already in D2 or D3 are skipped
+  // Entries whose drain is already in D2 or D3 are skipped. Their slots
+  // are held one-hot, and the lowest entry left is picked one-hot, so that
+  // the pick reaches the buffer's queues and the victim compares without an
+  // index. A drain is never flushed, so each mask follows its drain alone.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d2_drain_mask <= '0;
+      d3_drain_mask <= '0;
+    end else begin
+      d2_drain_mask <= {16{issue_drain}} & drain_first;
+      d3_drain_mask <= d2_drain_mask;
+    end
+  end
+
   always_comb begin
-    drain_candidates = nfb_entry_valid;
-    if (d2_valid && d2_drain) begin
-      drain_candidates[d2_drain_index] = 1'b0;
+    logic above;
+    drain_candidates = nfb_entry_valid & ~d2_drain_mask & ~d3_drain_mask;
+    above            = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      drain_first[i] = drain_candidates[i] & ~above;
+      above          = above | drain_candidates[i];
     end
-    if (d3_valid && d3_drain) begin
-      drain_candidates[d3_drain_index] = 1'b0;
-    end
-    drain_found = 1'b0;
+    drain_found = |drain_candidates;
     drain_index = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (drain_candidates[i]) begin
-        drain_found = 1'b1;
-        drain_index = 4'(i);
-      end
+    drain_qid   = '0;
+    for (int i = 0; i < 16; i++) begin
+      drain_index     = drain_index | ({4{drain_first[i]}} & 4'(i));
+      drain_qid       = drain_qid | ({10{drain_first[i]}} & nfb_entry_qid[i]);
+      drain_victim[i] = nfb_entry_qid[i] == d2_qid;
     end
   end
 
@@ -278,12 +296,12 @@ module htc_dequeue #(
   // queue, so that op's D3 samples the link flag that the reclaim cleared.
   // Ops of other queues look up other blocks and go on.
   assign drain_steal   = (nfb_count >= 5'd12) & ~last_issue_drain;
-  assign after_victim  = after_reclaim & ((request_qid == d2_qid) | (nfb_entry_qid[drain_index] == d2_qid));
+  assign after_victim  = after_reclaim & ((request_qid == d2_qid) | |(drain_first & drain_victim));
   assign issue_drain   = init_done & ~issue_reclaim & ~after_victim & drain_found & (~request_pending | drain_steal);
   assign issue_request = init_done & ~issue_reclaim & ~after_victim & request_pending & ~issue_drain;
   assign d1_valid      = issue_reclaim | issue_drain | issue_request;
   assign d1_qid        = issue_reclaim ? op_head_qid :
-                         issue_drain   ? nfb_entry_qid[drain_index] : request_qid;
+                         issue_drain   ? drain_qid : request_qid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -379,7 +397,7 @@ module htc_dequeue #(
   logic [2:0][7:0] head_read_rows;
 
   assign head_read_pick = {issue_request, issue_drain, issue_reclaim};
-  assign head_read_rows = {request_qid[9:2], 8'(nfb_entry_qid[drain_index] >> 2), op_head_qid[9:2]};
+  assign head_read_rows = {request_qid[9:2], drain_qid[9:2], op_head_qid[9:2]};
 
   htc_table_pair #(
     .READS (3)
@@ -703,6 +721,19 @@ module htc_dequeue #(
     return |(column & bits);
   endfunction
 
+  // Lookup 1 sums each flag column over the words in kept nets too
+  (* keep *) logic [15:0] column_half_1;
+  (* keep *) logic [15:0] column_linkvalid_1;
+
+  always_comb begin
+    column_half_1      = '0;
+    column_linkvalid_1 = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      column_half_1      = column_half_1 | ({16{look_word_1[w]}} & half[16*w +: 16]);
+      column_linkvalid_1 = column_linkvalid_1 | ({16{look_word_1[w]}} & linkvalid[16*w +: 16]);
+    end
+  end
+
   // Only busy tags are kept. A tag taken in between never names a block
   // that a lookup can see, because a fetched block is appended in the cycle
   // of its read issue.
@@ -828,6 +859,8 @@ module htc_dequeue #(
   (* keep *) logic       fwd_row_lane;
   (* keep *) logic       fwd_queue_head;
   (* keep *) logic       fwd_queue_state;
+  (* keep *) logic       fwd_queue_valid;
+  (* keep *) logic       fwd_queue_filled;
   (* keep *) logic       fwd_queue_tags;
   (* keep *) logic [3:0] d3_lane_pick;
   logic [15:0]           d3_table_lane;
@@ -838,14 +871,18 @@ module htc_dequeue #(
       fwd_row_word    <= 1'b0;
       fwd_row_lane    <= 1'b0;
       fwd_queue_head  <= 1'b0;
-      fwd_queue_state <= 1'b0;
-      fwd_queue_tags  <= 1'b0;
+      fwd_queue_state  <= 1'b0;
+      fwd_queue_valid  <= 1'b0;
+      fwd_queue_filled <= 1'b0;
+      fwd_queue_tags   <= 1'b0;
     end else begin
       fwd_row_word    <= commit & d2_same_row;
       fwd_row_lane    <= commit & d2_same_row;
       fwd_queue_head  <= commit & d2_same_queue;
-      fwd_queue_state <= commit & d2_same_queue;
-      fwd_queue_tags  <= commit & d2_same_queue;
+      fwd_queue_state  <= commit & d2_same_queue;
+      fwd_queue_valid  <= commit & d2_same_queue;
+      fwd_queue_filled <= commit & d2_same_queue;
+      fwd_queue_tags   <= commit & d2_same_queue;
     end
     d3_lane_pick <= d2_lane_pick;
   end
@@ -929,15 +966,18 @@ module htc_dequeue #(
   assign cand_filled[1]   = fwd_filled_moved ? filled_successor : filled_same;
   assign head_tags      = cand_tags[fwd_queue_tags] & tag_busy;
 
-  assign head_valid     = cand_valid[cand];
+  // The picks by the forwarded head's compares and by its tags take copies
+  // of their own, since those loads sit at the write register and at the
+  // tag busy flags
+  assign head_valid     = cand_valid[fwd_queue_valid];
   assign head_half      = cand_half[cand];
-  assign head_filled    = cand_filled[cand];
-  assign head_is_tail   = cand_is_tail[cand];
-  assign link_forward   = cand_link_forward[cand];
+  assign head_filled    = cand_filled[fwd_queue_filled];
+  assign head_is_tail   = cand_is_tail[fwd_queue_valid];
+  assign link_forward   = cand_link_forward[fwd_queue_valid];
   assign head_linkvalid = cand_linkvalid[cand] | link_forward;
 
   // A link written in the cycle of its read is taken from the write register
-  assign link_ok           = link_forward | cand_link_read[cand];
+  assign link_ok           = link_forward | cand_link_read[fwd_queue_valid];
   assign link_next         = link_forward ? link_write_next_q : link_rf_next;
   assign link_next_is_tail = link_forward ? (link_write_next_q == op_head_tail) : (link_rf_next == op_head_tail);
 
@@ -1040,11 +1080,41 @@ module htc_dequeue #(
 
   // The forwarded state of both outcomes is registered and picked by flops
   // of the decision, so that the decision drives three flops in place of the
-  // select of 66 state bits, and the successor's flag lookups end at a flop
+  // select of 66 state bits. The successor's flag lookup is split at these
+  // registers like lookup 0, its columns and bit registered and the bit
+  // picked in the next cycle.
+  logic        init_hit_1;
+  logic        link_hit_1;
+  logic        clear_hit_1;
+  logic [15:0] successor_half_column;
+  logic [15:0] successor_linkvalid_column;
+  logic [15:0] successor_bit;
+  logic        successor_half_written;
+  logic        successor_half_write;
+  logic        successor_linkvalid_written;
+  logic        successor_linkvalid_write;
+
+  assign init_hit_1  = init_valid_q & (init_block_q == look_block[1]);
+  assign link_hit_1  = link_write_valid_q & (link_write_block_q == look_block[1]);
+  assign clear_hit_1 = clear_valid_q & (clear_block_q == look_block[1]);
+
   always_ff @(posedge clk) begin
-    fwd_half_successor      <= link_forward ? init_relink_q : look_half[1];
+    successor_half_column       <= column_half_1;
+    successor_linkvalid_column  <= column_linkvalid_1;
+    successor_bit               <= look_bit_1;
+    successor_half_written      <= link_forward | init_hit_1;
+    successor_half_write        <= init_relink_q;
+    successor_linkvalid_written <= link_forward | init_hit_1 | link_hit_1 | clear_hit_1;
+    successor_linkvalid_write   <= ~link_forward & ~init_hit_1 & link_hit_1;
+  end
+
+  assign fwd_half_successor      = successor_half_written ? successor_half_write :
+                                   |(successor_half_column & successor_bit);
+  assign fwd_linkvalid_successor = successor_linkvalid_written ? successor_linkvalid_write :
+                                   |(successor_linkvalid_column & successor_bit);
+
+  always_ff @(posedge clk) begin
     fwd_half_same           <= head_half;
-    fwd_linkvalid_successor <= ~link_forward & look_linkvalid[1];
     fwd_linkvalid_same      <= head_linkvalid & ~reclaim_tail;
     fwd_tags_successor      <= link_forward ? write_next_tags : look_tags[1];
     fwd_tags_same           <= head_tags;
@@ -1224,15 +1294,25 @@ module htc_dequeue #(
   assign busy_row_look    = 32'(1) << look1_qid[9:5];
   assign busy_column_look = 32'(1) << look1_qid[4:0];
 
+  // A looked-at entry leaves only as the head departs, so the departures
+  // of the two cycles after the look are registered beside it in place of
+  // a compare with the pointers in the cycle of the action
+  logic look1_gone;
+  logic look2_gone;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       look_ptr    <= '0;
       look1_valid <= 1'b0;
       look2_valid <= 1'b0;
+      look1_gone  <= 1'b0;
+      look2_gone  <= 1'b0;
     end else begin
       look_ptr    <= look_next;
       look1_valid <= 5'(look_ptr - head_ptr) < fifo_used;
       look2_valid <= look1_valid;
+      look1_gone  <= dequeue_go & (head_ptr == look_ptr);
+      look2_gone  <= look1_gone | (dequeue_go & (head_ptr == look1_ptr));
     end
     look1_ptr  <= look_ptr;
     look1_qid  <= fifo_qid[look_ptr[3:0]];
@@ -1243,7 +1323,7 @@ module htc_dequeue #(
                   (nfb_push_valid & (nfb_push_qid == look1_qid));
   end
 
-  assign look2_live     = look2_valid & (5'(look2_ptr - head_ptr) < fifo_used);
+  assign look2_live     = look2_valid & ~look2_gone;
   assign look_found     = look2_live & ~look2_busy;
   assign look_seen_busy = look2_live & look2_busy;
 
@@ -1904,6 +1984,7 @@ module htc_dequeue #(
   a_d3_forward: assert property (@(posedge clk) disable iff (rst)
     fwd_row_word == (wreg_valid & d3_same_row) && fwd_row_lane == (wreg_valid & d3_same_row) &&
     fwd_queue_head == (wreg_valid & d3_same_queue) && fwd_queue_state == (wreg_valid & d3_same_queue) &&
+    fwd_queue_valid == (wreg_valid & d3_same_queue) && fwd_queue_filled == (wreg_valid & d3_same_queue) &&
     fwd_queue_tags == (wreg_valid & d3_same_queue));
 
   a_late_match: assert property (@(posedge clk) disable iff (rst)
@@ -1998,6 +2079,34 @@ module htc_dequeue #(
 
   a_close_pick: assert property (@(posedge clk) disable iff (rst)
     !close_found || (close_pick == 16'(1) << plain_close_index && close_pick_qid == fifo_qid[plain_close_index]));
+
+  // Drain pick against the skipped indices, lowest entry first
+  logic [15:0] plain_drain_candidates;
+  logic [3:0]  plain_drain_index;
+
+  always_comb begin
+    plain_drain_candidates = nfb_entry_valid;
+    if (d2_valid && d2_drain) begin
+      plain_drain_candidates[d2_drain_index] = 1'b0;
+    end
+    if (d3_valid && d3_drain) begin
+      plain_drain_candidates[d3_drain_index] = 1'b0;
+    end
+    plain_drain_index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (plain_drain_candidates[i]) begin
+        plain_drain_index = 4'(i);
+      end
+    end
+  end
+
+  a_drain_pick: assert property (@(posedge clk) disable iff (rst)
+    drain_candidates == plain_drain_candidates &&
+    (!drain_found || (drain_first == 16'(1) << plain_drain_index && drain_index == plain_drain_index &&
+                      drain_qid == nfb_entry_qid[plain_drain_index])));
+
+  a_look_live: assert property (@(posedge clk) disable iff (rst)
+    look2_live == (look2_valid && 5'(look2_ptr - head_ptr) < fifo_used));
 
   a_history_pick: assert property (@(posedge clk) disable iff (rst)
     !history_found || history_pick == HISTORY'(1) << history_take);

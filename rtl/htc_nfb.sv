@@ -74,21 +74,20 @@ module htc_nfb #(
     end
   end
 
-  // Both neighbours of the count are formed ahead, and the push, which the
-  // ring decides late in the cycle, picks last
-  logic [IW:0] count_up;
-  logic [IW:0] count_down;
+  // The count with a push and the count without one are formed ahead in
+  // kept nets, and the push, which the ring decides late in the cycle,
+  // picks last
+  (* keep *) logic [IW:0] count_pushed;
+  (* keep *) logic [IW:0] count_held;
 
-  assign count_up   = count + (IW+1)'(1);
-  assign count_down = count - (IW+1)'(1);
+  assign count_pushed = remove_valid ? count : count + (IW+1)'(1);
+  assign count_held   = remove_valid ? count - (IW+1)'(1) : count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
-    end else if (push_valid) begin
-      count <= remove_valid ? count : count_up;
     end else begin
-      count <= remove_valid ? count_down : count;
+      count <= push_valid ? count_pushed : count_held;
     end
   end
 
@@ -99,20 +98,25 @@ module htc_nfb #(
   // The queue searched in the next cycle is compared now with the entries as
   // they will stand, this cycle's push and removal applied, and the matches
   // are registered one-hot. The search then takes no compare in its cycle.
-  logic [DEPTH-1:0] search_match;
+  // The matches with and without a push are formed apart, and the push
+  // picks last, as for the count
+  logic [DEPTH-1:0]            search_match;
+  (* keep *) logic [DEPTH-1:0] match_pushed;
+  (* keep *) logic [DEPTH-1:0] match_held;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      match_held[i]   = entry_valid[i] & ~(remove_valid && remove_index == IW'(i)) &
+                        (entry_qid[i] == search_next_qid);
+      match_pushed[i] = (free_index == IW'(i)) ? (push_qid == search_next_qid) : match_held[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       search_match <= '0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push_valid && free_index == IW'(i)) begin
-          search_match[i] <= push_qid == search_next_qid;
-        end else begin
-          search_match[i] <= entry_valid[i] & ~(remove_valid && remove_index == IW'(i)) &
-                             (entry_qid[i] == search_next_qid);
-        end
-      end
+      search_match <= push_valid ? match_pushed : match_held;
     end
   end
 
