@@ -832,11 +832,15 @@ module htc_dequeue #(
   logic [10:0] link_next;
   logic        link_next_is_tail;
   logic        d3_request;
+  logic        go_ready;
   logic        hit;
   logic        consume;
   logic        need_link;
   logic        miss;
   logic        absorb;
+  (* keep *) logic commit_filled;
+  (* keep *) logic commit_held;
+  (* keep *) logic ready_consume;
   logic        commit;
   logic        last_consumed;
   logic [10:0] new_head;
@@ -849,6 +853,7 @@ module htc_dequeue #(
   logic        reclaim_op;
   logic        table_head;
   logic        reclaim_single;
+  logic        reclaim_ready;
   logic        reclaim_tail;
   logic        reclaim_go;
 
@@ -991,10 +996,11 @@ module htc_dequeue #(
   assign hit        = head_valid & head_filled;
   assign consume    = d3_offset | head_half;
   assign need_link  = consume & head_linkvalid;
-  assign dequeue_go = d3_request & hit & (~need_link | link_ok) & ~bank_held;
+  assign go_ready   = d3_request & head_valid & (~need_link | link_ok) & ~bank_held;
+  assign dequeue_go = go_ready & head_filled;
   assign miss       = d3_request & ~dequeue_go;
-  assign absorb     = d3_valid & ~d3_reclaim & from_nfb & ~dequeue_go;
-  assign commit     = dequeue_go | absorb | reclaim_go;
+  assign absorb     = d3_valid & ~d3_reclaim & from_nfb;
+  assign commit     = head_filled ? commit_filled : commit_held;
   assign flush      = miss;
 
   // Reclaim of one block, the list's last, which the ring probe named. A
@@ -1004,36 +1010,44 @@ module htc_dequeue #(
   // refetch adds two cells to P and only one departs.
   assign reclaim_op     = d3_valid & d3_reclaim;
   assign table_head     = head_valid & ~from_nfb;
-  assign reclaim_single = reclaim_op & table_head & head_is_tail & ~head_linkvalid &
-                          head_filled & ~head_half;
+  assign reclaim_ready  = reclaim_op & table_head & head_is_tail & ~head_linkvalid & ~head_half;
+  assign reclaim_single = reclaim_ready & head_filled;
   assign reclaim_tail   = reclaim_op & table_head & head_linkvalid & link_ok & link_next_is_tail;
   assign reclaim_go     = reclaim_single | reclaim_tail;
+
+  // Outcomes with and without the filled test, picked by it last
+  assign commit_filled = go_ready | absorb | reclaim_ready | reclaim_tail;
+  assign commit_held   = absorb | reclaim_tail;
+  assign ready_consume = go_ready & consume;
 
   // An empty list with its offset set was rewound off a half-read block.
   // The refetched block brings two cells into P, so its arrival in the head
   // counts one departure that never leaves the block.
   assign rewound = (fwd_row ? ~cand_valid[1] : d3_table_empty) & d3_offset;
 
-  // The lane of a departure and the lane of every other outcome are built
-  // apart, and the decision picks between them last
-  logic [15:0] go_lane;
-  logic [15:0] stay_lane;
+  // The lanes of a departure, of a single-block reclaim and of every other
+  // outcome are built apart. The decision without the filled test picks
+  // among them into a kept net, and the filled test, which comes last from
+  // the tag busy flags, selects between that and the lane kept as it is.
+  logic [15:0]            go_lane;
+  logic [15:0]            reclaim_lane;
+  (* keep *) logic [15:0] stay_lane;
+  (* keep *) logic [15:0] filled_lane;
 
   always_comb begin
     go_lane[15:5] = ~consume ? d3_head_now : head_linkvalid ? link_next : NO_BLOCK;
     go_lane[4]    = ~consume;
     go_lane[3:0]  = d3_dep + 4'(!head_half) + 4'(rewound);
+    reclaim_lane  = {NO_BLOCK, d3_offset, d3_dep + (d3_offset ? 4'd1 : 4'd2)};
     stay_lane     = {d3_head_now, d3_offset, d3_dep + 4'(rewound)};
-    if (reclaim_single) begin
-      stay_lane[15:5] = NO_BLOCK;
-      stay_lane[3:0]  = d3_dep + (d3_offset ? 4'd1 : 4'd2);
-    end
     if (reclaim_tail) begin
       stay_lane[3:0] = d3_dep + 4'd2;
     end
   end
 
-  assign {new_head, new_offset, new_dep} = dequeue_go ? go_lane : stay_lane;
+  assign filled_lane = go_ready ? go_lane : reclaim_ready ? reclaim_lane : stay_lane;
+
+  assign {new_head, new_offset, new_dep} = head_filled ? filled_lane : stay_lane;
 
   always_comb begin
     new_word = d3_word_now;
@@ -1118,9 +1132,9 @@ module htc_dequeue #(
     fwd_linkvalid_same      <= head_linkvalid & ~reclaim_tail;
     fwd_tags_successor      <= link_forward ? write_next_tags : look_tags[1];
     fwd_tags_same           <= head_tags;
-    fwd_state_moved         <= dequeue_go & consume;
-    fwd_tags_moved          <= dequeue_go & consume;
-    fwd_filled_moved        <= dequeue_go & consume;
+    fwd_state_moved         <= head_filled & ready_consume;
+    fwd_tags_moved          <= head_filled & ready_consume;
+    fwd_filled_moved        <= head_filled & ready_consume;
   end
 
   assign fwd_half      = fwd_state_moved ? fwd_half_successor : fwd_half_same;
@@ -2107,6 +2121,27 @@ module htc_dequeue #(
 
   a_look_live: assert property (@(posedge clk) disable iff (rst)
     look2_live == (look2_valid && 5'(look2_ptr - head_ptr) < fifo_used));
+
+  // Decision outcomes against their forms without the late filled pick
+  logic [15:0] plain_stay_lane;
+  logic [15:0] plain_lane;
+
+  always_comb begin
+    plain_stay_lane = {d3_head_now, d3_offset, d3_dep + 4'(rewound)};
+    if (reclaim_single) begin
+      plain_stay_lane[15:5] = NO_BLOCK;
+      plain_stay_lane[3:0]  = d3_dep + (d3_offset ? 4'd1 : 4'd2);
+    end
+    if (reclaim_tail) begin
+      plain_stay_lane[3:0] = d3_dep + 4'd2;
+    end
+    plain_lane = dequeue_go ? go_lane : plain_stay_lane;
+  end
+
+  a_filled_pick: assert property (@(posedge clk) disable iff (rst)
+    {new_head, new_offset, new_dep} == plain_lane &&
+    commit == (dequeue_go | (d3_valid & ~d3_reclaim & from_nfb & ~dequeue_go) | reclaim_go) &&
+    (head_filled & ready_consume) == (dequeue_go & consume));
 
   a_history_pick: assert property (@(posedge clk) disable iff (rst)
     !history_found || history_pick == HISTORY'(1) << history_take);
