@@ -241,8 +241,13 @@ module htc_dequeue #(
   logic        request_pending;
   logic [9:0]  request_qid;
   logic [15:0] drain_candidates;
+  logic [15:0] drain_first;
+  logic [15:0] drain_victim;
   logic        drain_found;
   logic [3:0]  drain_index;
+  logic [9:0]  drain_qid;
+  logic [15:0] d2_drain_mask;
+  logic [15:0] d3_drain_mask;
   logic        last_issue_drain;
   logic        drain_steal;
   logic        issue_drain;
@@ -252,22 +257,35 @@ module htc_dequeue #(
   assign request_pending = (issue_ptr != tail_ptr) | fifo_push;
   assign request_qid     = (issue_ptr == tail_ptr) ? port_qid : fifo_qid[issue_ptr[3:0]];
 
-  // Entries whose drain is already in D2 or D3 are skipped
+  // Entries whose drain is already in D2 or D3 are skipped. Their slots
+  // are held one-hot, and the lowest entry left is picked one-hot, so that
+  // the pick reaches the buffer's queues and the victim compares without an
+  // index. A drain is never flushed, so each mask follows its drain alone.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d2_drain_mask <= '0;
+      d3_drain_mask <= '0;
+    end else begin
+      d2_drain_mask <= {16{issue_drain}} & drain_first;
+      d3_drain_mask <= d2_drain_mask;
+    end
+  end
+
   always_comb begin
-    drain_candidates = nfb_entry_valid;
-    if (d2_valid && d2_drain) begin
-      drain_candidates[d2_drain_index] = 1'b0;
+    logic above;
+    drain_candidates = nfb_entry_valid & ~d2_drain_mask & ~d3_drain_mask;
+    above            = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      drain_first[i] = drain_candidates[i] & ~above;
+      above          = above | drain_candidates[i];
     end
-    if (d3_valid && d3_drain) begin
-      drain_candidates[d3_drain_index] = 1'b0;
-    end
-    drain_found = 1'b0;
+    drain_found = |drain_candidates;
     drain_index = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (drain_candidates[i]) begin
-        drain_found = 1'b1;
-        drain_index = 4'(i);
-      end
+    drain_qid   = '0;
+    for (int i = 0; i < 16; i++) begin
+      drain_index     = drain_index | ({4{drain_first[i]}} & 4'(i));
+      drain_qid       = drain_qid | ({10{drain_first[i]}} & nfb_entry_qid[i]);
+      drain_victim[i] = nfb_entry_qid[i] == d2_qid;
     end
   end
 
@@ -276,12 +294,12 @@ module htc_dequeue #(
   // queue, so that op's D3 samples the link flag that the reclaim cleared.
   // Ops of other queues look up other blocks and go on.
   assign drain_steal   = (nfb_count >= 5'd12) & ~last_issue_drain;
-  assign after_victim  = after_reclaim & ((request_qid == d2_qid) | (nfb_entry_qid[drain_index] == d2_qid));
+  assign after_victim  = after_reclaim & ((request_qid == d2_qid) | |(drain_first & drain_victim));
   assign issue_drain   = init_done & ~issue_reclaim & ~after_victim & drain_found & (~request_pending | drain_steal);
   assign issue_request = init_done & ~issue_reclaim & ~after_victim & request_pending & ~issue_drain;
   assign d1_valid      = issue_reclaim | issue_drain | issue_request;
   assign d1_qid        = issue_reclaim ? op_head_qid :
-                         issue_drain   ? nfb_entry_qid[drain_index] : request_qid;
+                         issue_drain   ? drain_qid : request_qid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -377,7 +395,7 @@ module htc_dequeue #(
   logic [2:0][7:0] head_read_rows;
 
   assign head_read_pick = {issue_request, issue_drain, issue_reclaim};
-  assign head_read_rows = {request_qid[9:2], 8'(nfb_entry_qid[drain_index] >> 2), op_head_qid[9:2]};
+  assign head_read_rows = {request_qid[9:2], drain_qid[9:2], op_head_qid[9:2]};
 
   htc_table_pair #(
     .READS (3)
@@ -701,6 +719,19 @@ module htc_dequeue #(
     return |(column & bits);
   endfunction
 
+  // Lookup 1 sums each flag column over the words in kept nets too
+  (* keep *) logic [15:0] column_half_1;
+  (* keep *) logic [15:0] column_linkvalid_1;
+
+  always_comb begin
+    column_half_1      = '0;
+    column_linkvalid_1 = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      column_half_1      = column_half_1 | ({16{look_word_1[w]}} & half[16*w +: 16]);
+      column_linkvalid_1 = column_linkvalid_1 | ({16{look_word_1[w]}} & linkvalid[16*w +: 16]);
+    end
+  end
+
   // Only busy tags are kept. A tag taken in between never names a block
   // that a lookup can see, because a fetched block is appended in the cycle
   // of its read issue.
@@ -729,15 +760,54 @@ module htc_dequeue #(
   end
 
   // Table head state for D3
+  // Lookup 0 is split at the D3 register. D2 ends at the 16 flag columns of
+  // the head's word, and D3 picks the head's bit from them, so that the word
+  // lines from the table's read data end at flops. The columns are kept
+  // nets, because as one sum of products each bit line fanned out to every
+  // word of both flag arrays.
+  (* keep *) logic [15:0] column_half_0;
+  (* keep *) logic [15:0] column_linkvalid_0;
+  logic                   init_hit_0;
+  logic                   link_hit_0;
+  logic                   clear_hit_0;
+
+  always_comb begin
+    column_half_0      = '0;
+    column_linkvalid_0 = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      column_half_0      = column_half_0 | ({16{look_word_0[w]}} & half[16*w +: 16]);
+      column_linkvalid_0 = column_linkvalid_0 | ({16{look_word_0[w]}} & linkvalid[16*w +: 16]);
+    end
+  end
+
+  assign init_hit_0  = init_valid_q & (init_block_q == look_block[0]);
+  assign link_hit_0  = link_write_valid_q & (link_write_block_q == look_block[0]);
+  assign clear_hit_0 = clear_valid_q & (clear_block_q == look_block[0]);
+
+  logic [15:0] d3_half_column;
+  logic [15:0] d3_linkvalid_column;
+  logic [15:0] d3_flag_bit;
+  logic        d3_half_written;
+  logic        d3_half_write;
+  logic        d3_linkvalid_written;
+  logic        d3_linkvalid_write;
   logic        d3_half;
   logic        d3_linkvalid;
   logic [63:0] d3_tags;
 
   always_ff @(posedge clk) begin
-    d3_half      <= look_half[0];
-    d3_linkvalid <= look_linkvalid[0];
-    d3_tags      <= look_tags[0];
+    d3_half_column       <= column_half_0;
+    d3_linkvalid_column  <= column_linkvalid_0;
+    d3_flag_bit          <= look_bit_0;
+    d3_half_written      <= init_hit_0;
+    d3_half_write        <= init_relink_q;
+    d3_linkvalid_written <= init_hit_0 | link_hit_0 | clear_hit_0;
+    d3_linkvalid_write   <= ~init_hit_0 & link_hit_0;
+    d3_tags              <= look_tags[0];
   end
+
+  assign d3_half      = d3_half_written ? d3_half_write : |(d3_half_column & d3_flag_bit);
+  assign d3_linkvalid = d3_linkvalid_written ? d3_linkvalid_write : |(d3_linkvalid_column & d3_flag_bit);
 
   // ---------------------------------------------------------------------------
   // D3 decision
@@ -760,11 +830,15 @@ module htc_dequeue #(
   logic [10:0] link_next;
   logic        link_next_is_tail;
   logic        d3_request;
+  logic        go_ready;
   logic        hit;
   logic        consume;
   logic        need_link;
   logic        miss;
   logic        absorb;
+  (* keep *) logic commit_filled;
+  (* keep *) logic commit_held;
+  (* keep *) logic ready_consume;
   logic        commit;
   logic        last_consumed;
   logic [10:0] new_head;
@@ -777,6 +851,7 @@ module htc_dequeue #(
   logic        reclaim_op;
   logic        table_head;
   logic        reclaim_single;
+  logic        reclaim_ready;
   logic        reclaim_tail;
   logic        reclaim_go;
 
@@ -787,6 +862,8 @@ module htc_dequeue #(
   (* keep *) logic       fwd_row_lane;
   (* keep *) logic       fwd_queue_head;
   (* keep *) logic       fwd_queue_state;
+  (* keep *) logic       fwd_queue_valid;
+  (* keep *) logic       fwd_queue_filled;
   (* keep *) logic       fwd_queue_tags;
   (* keep *) logic [3:0] d3_lane_pick;
   logic [15:0]           d3_table_lane;
@@ -797,14 +874,18 @@ module htc_dequeue #(
       fwd_row_word    <= 1'b0;
       fwd_row_lane    <= 1'b0;
       fwd_queue_head  <= 1'b0;
-      fwd_queue_state <= 1'b0;
-      fwd_queue_tags  <= 1'b0;
+      fwd_queue_state  <= 1'b0;
+      fwd_queue_valid  <= 1'b0;
+      fwd_queue_filled <= 1'b0;
+      fwd_queue_tags   <= 1'b0;
     end else begin
       fwd_row_word    <= commit & d2_same_row;
       fwd_row_lane    <= commit & d2_same_row;
       fwd_queue_head  <= commit & d2_same_queue;
-      fwd_queue_state <= commit & d2_same_queue;
-      fwd_queue_tags  <= commit & d2_same_queue;
+      fwd_queue_state  <= commit & d2_same_queue;
+      fwd_queue_valid  <= commit & d2_same_queue;
+      fwd_queue_filled <= commit & d2_same_queue;
+      fwd_queue_tags   <= commit & d2_same_queue;
     end
     d3_lane_pick <= d2_lane_pick;
   end
@@ -846,6 +927,15 @@ module htc_dequeue #(
   logic [63:0]      fwd_tags;
   logic [63:0]      head_tags;
   logic [1:0]       cand_filled;
+  logic             fwd_half_successor;
+  logic             fwd_half_same;
+  logic             fwd_linkvalid_successor;
+  logic             fwd_linkvalid_same;
+  logic [63:0]      fwd_tags_successor;
+  logic [63:0]      fwd_tags_same;
+  (* keep *) logic  fwd_state_moved;
+  (* keep *) logic  fwd_tags_moved;
+  (* keep *) logic  fwd_filled_moved;
 
   assign cand_head[0]      = d3_head;
   assign cand_head[1]      = d3_wreg_lane[15:5];
@@ -867,20 +957,30 @@ module htc_dequeue #(
   end
 
   // A read still outstanding leaves the block unfilled. Each candidate's
-  // tags are reduced before the pick.
-  assign cand_filled[0] = ~|(cand_tags[0] & tag_busy);
-  assign cand_filled[1] = ~|(cand_tags[1] & tag_busy);
+  // tags are reduced before the pick, and both outcomes of the forwarded
+  // head are reduced before their own pick, so that the 64 tag selects of
+  // fwd_tags_moved stay off the decision.
+  logic filled_successor;
+  logic filled_same;
+
+  assign filled_successor = ~|(fwd_tags_successor & tag_busy);
+  assign filled_same      = ~|(fwd_tags_same & tag_busy);
+  assign cand_filled[0]   = ~|(cand_tags[0] & tag_busy);
+  assign cand_filled[1]   = fwd_filled_moved ? filled_successor : filled_same;
   assign head_tags      = cand_tags[fwd_queue_tags] & tag_busy;
 
-  assign head_valid     = cand_valid[cand];
+  // The picks by the forwarded head's compares and by its tags take copies
+  // of their own, since those loads sit at the write register and at the
+  // tag busy flags
+  assign head_valid     = cand_valid[fwd_queue_valid];
   assign head_half      = cand_half[cand];
-  assign head_filled    = cand_filled[cand];
-  assign head_is_tail   = cand_is_tail[cand];
-  assign link_forward   = cand_link_forward[cand];
+  assign head_filled    = cand_filled[fwd_queue_filled];
+  assign head_is_tail   = cand_is_tail[fwd_queue_valid];
+  assign link_forward   = cand_link_forward[fwd_queue_valid];
   assign head_linkvalid = cand_linkvalid[cand] | link_forward;
 
   // A link written in the cycle of its read is taken from the write register
-  assign link_ok           = link_forward | cand_link_read[cand];
+  assign link_ok           = link_forward | cand_link_read[fwd_queue_valid];
   assign link_next         = link_forward ? link_write_next_q : link_rf_next;
   assign link_next_is_tail = link_forward ? (link_write_next_q == op_head_tail) : (link_rf_next == op_head_tail);
 
@@ -894,10 +994,11 @@ module htc_dequeue #(
   assign hit        = head_valid & head_filled;
   assign consume    = d3_offset | head_half;
   assign need_link  = consume & head_linkvalid;
-  assign dequeue_go = d3_request & hit & (~need_link | link_ok) & ~bank_held;
+  assign go_ready   = d3_request & head_valid & (~need_link | link_ok) & ~bank_held;
+  assign dequeue_go = go_ready & head_filled;
   assign miss       = d3_request & ~dequeue_go;
-  assign absorb     = d3_valid & ~d3_reclaim & from_nfb & ~dequeue_go;
-  assign commit     = dequeue_go | absorb | reclaim_go;
+  assign absorb     = d3_valid & ~d3_reclaim & from_nfb;
+  assign commit     = head_filled ? commit_filled : commit_held;
   assign flush      = miss;
 
   // Reclaim of one block, the list's last, which the ring probe named. A
@@ -907,38 +1008,46 @@ module htc_dequeue #(
   // refetch adds two cells to P and only one departs.
   assign reclaim_op     = d3_valid & d3_reclaim;
   assign table_head     = head_valid & ~from_nfb;
-  assign reclaim_single = reclaim_op & table_head & head_is_tail & ~head_linkvalid &
-                          head_filled & ~head_half;
+  assign reclaim_ready  = reclaim_op & table_head & head_is_tail & ~head_linkvalid & ~head_half;
+  assign reclaim_single = reclaim_ready & head_filled;
   assign reclaim_tail   = reclaim_op & table_head & head_linkvalid & link_ok & link_next_is_tail;
   assign reclaim_go     = reclaim_single | reclaim_tail;
+
+  // Outcomes with and without the filled test, picked by it last
+  assign commit_filled = go_ready | absorb | reclaim_ready | reclaim_tail;
+  assign commit_held   = absorb | reclaim_tail;
+  assign ready_consume = go_ready & consume;
 
   // An empty list with its offset set was rewound off a half-read block.
   // The refetched block brings two cells into P, so its arrival in the head
   // counts one departure that never leaves the block.
   assign rewound = (fwd_row ? ~cand_valid[1] : d3_table_empty) & d3_offset;
 
+  // The lanes of a departure, of a single-block reclaim and of every other
+  // outcome are built apart. The decision without the filled test picks
+  // among them into a kept net, and the filled test, which comes last from
+  // the tag busy flags, selects between that and the lane kept as it is.
+  logic [15:0]            go_lane;
+  logic [15:0]            reclaim_lane;
+  (* keep *) logic [15:0] stay_lane;
+  (* keep *) logic [15:0] filled_lane;
+
   always_comb begin
-    new_head   = d3_head_now;
-    new_offset = d3_offset;
-    new_dep    = d3_dep + 4'(rewound);
-    if (dequeue_go) begin
-      if (consume) begin
-        new_head   = head_linkvalid ? link_next : NO_BLOCK;
-        new_offset = 1'b0;
-      end else begin
-        new_offset = 1'b1;
-      end
-      if (!head_half) begin
-        new_dep = d3_dep + 4'd1 + 4'(rewound);
-      end
-    end
-    if (reclaim_single) begin
-      new_head = NO_BLOCK;
-      new_dep  = d3_dep + (d3_offset ? 4'd1 : 4'd2);
-    end
+    go_lane[15:5] = ~consume ? d3_head_now : head_linkvalid ? link_next : NO_BLOCK;
+    go_lane[4]    = ~consume;
+    go_lane[3:0]  = d3_dep + 4'(!head_half) + 4'(rewound);
+    reclaim_lane  = {NO_BLOCK, d3_offset, d3_dep + (d3_offset ? 4'd1 : 4'd2)};
+    stay_lane     = {d3_head_now, d3_offset, d3_dep + 4'(rewound)};
     if (reclaim_tail) begin
-      new_dep = d3_dep + 4'd2;
+      stay_lane[3:0] = d3_dep + 4'd2;
     end
+  end
+
+  assign filled_lane = go_ready ? go_lane : reclaim_ready ? reclaim_lane : stay_lane;
+
+  assign {new_head, new_offset, new_dep} = head_filled ? filled_lane : stay_lane;
+
+  always_comb begin
     new_word = d3_word_now;
 
     // Constant part-selects, as in the enqueue tail table write
@@ -982,26 +1091,48 @@ module htc_dequeue #(
   end
 
   // The forwarded state of both outcomes is registered and picked by flops
-  // of the decision, so that the decision drives two flops in place of the
-  // select of 66 state bits, and the successor's flag lookups end at a flop
-  logic                  fwd_half_successor;
-  logic                  fwd_half_same;
-  logic                  fwd_linkvalid_successor;
-  logic                  fwd_linkvalid_same;
-  logic [63:0]           fwd_tags_successor;
-  logic [63:0]           fwd_tags_same;
-  (* keep *) logic       fwd_state_moved;
-  (* keep *) logic       fwd_tags_moved;
+  // of the decision, so that the decision drives three flops in place of the
+  // select of 66 state bits. The successor's flag lookup is split at these
+  // registers like lookup 0, its columns and bit registered and the bit
+  // picked in the next cycle.
+  logic        init_hit_1;
+  logic        link_hit_1;
+  logic        clear_hit_1;
+  logic [15:0] successor_half_column;
+  logic [15:0] successor_linkvalid_column;
+  logic [15:0] successor_bit;
+  logic        successor_half_written;
+  logic        successor_half_write;
+  logic        successor_linkvalid_written;
+  logic        successor_linkvalid_write;
+
+  assign init_hit_1  = init_valid_q & (init_block_q == look_block[1]);
+  assign link_hit_1  = link_write_valid_q & (link_write_block_q == look_block[1]);
+  assign clear_hit_1 = clear_valid_q & (clear_block_q == look_block[1]);
 
   always_ff @(posedge clk) begin
-    fwd_half_successor      <= link_forward ? init_relink_q : look_half[1];
+    successor_half_column       <= column_half_1;
+    successor_linkvalid_column  <= column_linkvalid_1;
+    successor_bit               <= look_bit_1;
+    successor_half_written      <= link_forward | init_hit_1;
+    successor_half_write        <= init_relink_q;
+    successor_linkvalid_written <= link_forward | init_hit_1 | link_hit_1 | clear_hit_1;
+    successor_linkvalid_write   <= ~link_forward & ~init_hit_1 & link_hit_1;
+  end
+
+  assign fwd_half_successor      = successor_half_written ? successor_half_write :
+                                   |(successor_half_column & successor_bit);
+  assign fwd_linkvalid_successor = successor_linkvalid_written ? successor_linkvalid_write :
+                                   |(successor_linkvalid_column & successor_bit);
+
+  always_ff @(posedge clk) begin
     fwd_half_same           <= head_half;
-    fwd_linkvalid_successor <= ~link_forward & look_linkvalid[1];
     fwd_linkvalid_same      <= head_linkvalid & ~reclaim_tail;
     fwd_tags_successor      <= link_forward ? write_next_tags : look_tags[1];
     fwd_tags_same           <= head_tags;
-    fwd_state_moved         <= dequeue_go & consume;
-    fwd_tags_moved          <= dequeue_go & consume;
+    fwd_state_moved         <= head_filled & ready_consume;
+    fwd_tags_moved          <= head_filled & ready_consume;
+    fwd_filled_moved        <= head_filled & ready_consume;
   end
 
   assign fwd_half      = fwd_state_moved ? fwd_half_successor : fwd_half_same;
@@ -1101,7 +1232,9 @@ module htc_dequeue #(
 
   assign busy_seen   = busy_pick(hl_busy, busy_row_oldest, busy_column_oldest) |
                        (push_seen_valid & (push_seen_qid == d3_qid));
-  assign starve_now  = miss & ~head_valid & ~busy_seen;
+  // An op without a head always misses, so the starve test leaves out the
+  // decision and its close and eligibility set wait only on the head
+  assign starve_now  = d3_request & ~head_valid & ~busy_seen;
   assign close_now   = starve_now & ~close_sent & ~close_marked[head_ptr[3:0]] & close_port_free &
                        ~close_request;
   assign oldest_elig = starve_now & ~(starve_valid & (starve_qid == d3_qid));
@@ -1145,16 +1278,22 @@ module htc_dequeue #(
   logic [15:0] empty_twice;
   logic        window_elig;
   logic        window_close;
-  logic [3:0]  close_index;
+  logic [15:0] close_pick;
   logic        own_close;
 
-  // The distance from the head is taken modulo 16, so that slots past the
-  // wrap of the FIFO count as entries
-  always_comb begin
-    logic [3:0] distance;
-    for (int i = 0; i < 16; i++) begin
-      distance       = 4'(i) - head_ptr[3:0];
-      entry_valid[i] = {1'b0, distance} < fifo_used;
+  // Occupied slots are held as flags, set by the push and cleared by the
+  // departure of the head, so the close search starts at flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (fifo_push && tail_ptr[3:0] == 4'(i)) begin
+          entry_valid[i] <= 1'b1;
+        end else if (dequeue_go && head_ptr[3:0] == 4'(i)) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -1167,15 +1306,25 @@ module htc_dequeue #(
   assign busy_row_look    = 32'(1) << look1_qid[9:5];
   assign busy_column_look = 32'(1) << look1_qid[4:0];
 
+  // A looked-at entry leaves only as the head departs, so the departures
+  // of the two cycles after the look are registered beside it in place of
+  // a compare with the pointers in the cycle of the action
+  logic look1_gone;
+  logic look2_gone;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       look_ptr    <= '0;
       look1_valid <= 1'b0;
       look2_valid <= 1'b0;
+      look1_gone  <= 1'b0;
+      look2_gone  <= 1'b0;
     end else begin
       look_ptr    <= look_next;
       look1_valid <= 5'(look_ptr - head_ptr) < fifo_used;
       look2_valid <= look1_valid;
+      look1_gone  <= dequeue_go & (head_ptr == look_ptr);
+      look2_gone  <= look1_gone | (dequeue_go & (head_ptr == look1_ptr));
     end
     look1_ptr  <= look_ptr;
     look1_qid  <= fifo_qid[look_ptr[3:0]];
@@ -1186,7 +1335,7 @@ module htc_dequeue #(
                   (nfb_push_valid & (nfb_push_qid == look1_qid));
   end
 
-  assign look2_live     = look2_valid & (5'(look2_ptr - head_ptr) < fifo_used);
+  assign look2_live     = look2_valid & ~look2_gone;
   assign look_found     = look2_live & ~look2_busy;
   assign look_seen_busy = look2_live & look2_busy;
 
@@ -1215,7 +1364,7 @@ module htc_dequeue #(
             empty_seen[i]   <= 1'b0;
             empty_twice[i]  <= 1'b0;
           end else begin
-            if ((window_close && close_index == 4'(i)) || (own_close && head_ptr[3:0] == 4'(i))) begin
+            if ((window_close && close_pick[i]) || (own_close && head_ptr[3:0] == 4'(i))) begin
               close_marked[i] <= 1'b1;
             end
             if (look_found && look2_ptr[3:0] == 4'(i)) begin
@@ -1291,31 +1440,34 @@ module htc_dequeue #(
   // holds off every window close.
   logic [15:0] close_candidates;
   logic [15:0] close_upper;
+  logic [15:0] close_upper_first;
+  logic [15:0] close_lower_first;
   logic        close_found;
   logic        close_upper_found;
-  logic [3:0]  close_upper_index;
-  logic [3:0]  close_lower_index;
+  logic [9:0]  close_pick_qid;
 
+  // The slot is picked one-hot, so that no index is encoded and decoded
+  // again on the way to the marks and the queue select
   always_comb begin
+    logic above_upper;
+    logic above_lower;
     close_candidates = (empty_twice | (empty_seen & {16{ring_calm == 2'd3}})) & ~close_marked & entry_valid;
+    above_upper      = 1'b0;
+    above_lower      = 1'b0;
     for (int i = 0; i < 16; i++) begin
-      close_upper[i] = close_candidates[i] & (4'(i) >= head_ptr[3:0]);
+      close_upper[i]       = close_candidates[i] & (4'(i) >= head_ptr[3:0]);
+      close_upper_first[i] = close_upper[i] & ~above_upper;
+      close_lower_first[i] = close_candidates[i] & ~above_lower;
+      above_upper          = above_upper | close_upper[i];
+      above_lower          = above_lower | close_candidates[i];
     end
-    close_found       = 1'b0;
-    close_upper_found = 1'b0;
-    close_upper_index = '0;
-    close_lower_index = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (close_candidates[i]) begin
-        close_found       = 1'b1;
-        close_lower_index = 4'(i);
-      end
-      if (close_upper[i]) begin
-        close_upper_found = 1'b1;
-        close_upper_index = 4'(i);
-      end
+    close_found       = |close_candidates;
+    close_upper_found = |close_upper;
+    close_pick        = close_upper_found ? close_upper_first : close_lower_first;
+    close_pick_qid    = '0;
+    for (int i = 0; i < 16; i++) begin
+      close_pick_qid = close_pick_qid | ({10{close_pick[i]}} & fifo_qid[i]);
     end
-    close_index = close_upper_found ? close_upper_index : close_lower_index;
   end
 
   assign window_close  = close_found & close_port_free &
@@ -1335,7 +1487,7 @@ module htc_dequeue #(
       close_request <= close_now | window_close;
       own_close     <= close_now;
     end
-    close_request_qid <= close_now ? d3_qid : fifo_qid[close_index];
+    close_request_qid <= close_now ? d3_qid : close_pick_qid;
   end
 
   // ---------------------------------------------------------------------------
@@ -1778,6 +1930,21 @@ module htc_dequeue #(
   a_request_fifo_no_overflow: assert property (@(posedge clk) disable iff (rst)
     !(port_valid && fifo_full));
 
+  // Slot flags against the distance from the head, taken modulo 16 so that
+  // slots past the wrap of the FIFO count as entries
+  logic [15:0] plain_entry_valid;
+
+  always_comb begin
+    logic [3:0] distance;
+    for (int i = 0; i < 16; i++) begin
+      distance             = 4'(i) - head_ptr[3:0];
+      plain_entry_valid[i] = {1'b0, distance} < fifo_used;
+    end
+  end
+
+  a_entry_valid: assert property (@(posedge clk) disable iff (rst)
+    entry_valid == plain_entry_valid);
+
   a_fifo_full: assert property (@(posedge clk) disable iff (rst)
     fifo_used <= 5'd16 && fifo_full == fifo_used[4]);
 
@@ -1817,6 +1984,7 @@ module htc_dequeue #(
   a_d3_forward: assert property (@(posedge clk) disable iff (rst)
     fwd_row_word == (wreg_valid & d3_same_row) && fwd_row_lane == (wreg_valid & d3_same_row) &&
     fwd_queue_head == (wreg_valid & d3_same_queue) && fwd_queue_state == (wreg_valid & d3_same_queue) &&
+    fwd_queue_valid == (wreg_valid & d3_same_queue) && fwd_queue_filled == (wreg_valid & d3_same_queue) &&
     fwd_queue_tags == (wreg_valid & d3_same_queue));
 
   a_late_match: assert property (@(posedge clk) disable iff (rst)
@@ -1877,6 +2045,89 @@ module htc_dequeue #(
     (look_block[1] >= 11'(BLOCKS) ||
      (flag_pick(half, look_word_1, look_bit_1) == half[look_block[1]] &&
       flag_pick(linkvalid, look_word_1, look_bit_1) == linkvalid[look_block[1]])));
+
+  // Table head flags of the split lookup against one lookup in D2
+  logic plain_d3_half;
+  logic plain_d3_linkvalid;
+
+  always_ff @(posedge clk) begin
+    plain_d3_half      <= look_half[0];
+    plain_d3_linkvalid <= look_linkvalid[0];
+  end
+
+  a_split_flag_pick: assert property (@(posedge clk) disable iff (rst)
+    d3_half == plain_d3_half && d3_linkvalid == plain_d3_linkvalid);
+
+  // Close slot by index, oldest first from the head up to the wrap
+  logic [3:0] plain_close_index;
+
+  always_comb begin
+    logic [3:0] upper_index;
+    logic [3:0] lower_index;
+    upper_index = '0;
+    lower_index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (close_candidates[i]) begin
+        lower_index = 4'(i);
+      end
+      if (close_upper[i]) begin
+        upper_index = 4'(i);
+      end
+    end
+    plain_close_index = close_upper_found ? upper_index : lower_index;
+  end
+
+  a_close_pick: assert property (@(posedge clk) disable iff (rst)
+    !close_found || (close_pick == 16'(1) << plain_close_index && close_pick_qid == fifo_qid[plain_close_index]));
+
+  // Drain pick against the skipped indices, lowest entry first
+  logic [15:0] plain_drain_candidates;
+  logic [3:0]  plain_drain_index;
+
+  always_comb begin
+    plain_drain_candidates = nfb_entry_valid;
+    if (d2_valid && d2_drain) begin
+      plain_drain_candidates[d2_drain_index] = 1'b0;
+    end
+    if (d3_valid && d3_drain) begin
+      plain_drain_candidates[d3_drain_index] = 1'b0;
+    end
+    plain_drain_index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (plain_drain_candidates[i]) begin
+        plain_drain_index = 4'(i);
+      end
+    end
+  end
+
+  a_drain_pick: assert property (@(posedge clk) disable iff (rst)
+    drain_candidates == plain_drain_candidates &&
+    (!drain_found || (drain_first == 16'(1) << plain_drain_index && drain_index == plain_drain_index &&
+                      drain_qid == nfb_entry_qid[plain_drain_index])));
+
+  a_look_live: assert property (@(posedge clk) disable iff (rst)
+    look2_live == (look2_valid && 5'(look2_ptr - head_ptr) < fifo_used));
+
+  // Decision outcomes against their forms without the late filled pick
+  logic [15:0] plain_stay_lane;
+  logic [15:0] plain_lane;
+
+  always_comb begin
+    plain_stay_lane = {d3_head_now, d3_offset, d3_dep + 4'(rewound)};
+    if (reclaim_single) begin
+      plain_stay_lane[15:5] = NO_BLOCK;
+      plain_stay_lane[3:0]  = d3_dep + (d3_offset ? 4'd1 : 4'd2);
+    end
+    if (reclaim_tail) begin
+      plain_stay_lane[3:0] = d3_dep + 4'd2;
+    end
+    plain_lane = dequeue_go ? go_lane : plain_stay_lane;
+  end
+
+  a_filled_pick: assert property (@(posedge clk) disable iff (rst)
+    {new_head, new_offset, new_dep} == plain_lane &&
+    commit == (dequeue_go | (d3_valid & ~d3_reclaim & from_nfb & ~dequeue_go) | reclaim_go) &&
+    (head_filled & ready_consume) == (dequeue_go & consume));
 
   a_history_pick: assert property (@(posedge clk) disable iff (rst)
     !history_found || history_pick == HISTORY'(1) << history_take);
