@@ -105,10 +105,12 @@ module htc_enqueue (
   // ---------------------------------------------------------------------------
 
   // The ring passes at most one close a cycle and the close stages take one
-  // in every cycle, so a close waits in no queue.
-  logic       c1_valid;
-  logic [9:0] c1_qid;
-  logic [9:0] c1_reserved;
+  // in every cycle, so a close waits in no queue. The close queue registers
+  // are kept, because synthesis otherwise merged them with the replenish
+  // unit's copy of the same ring register, 300 um east of the flags.
+  logic            c1_valid;
+  (* keep *) logic [9:0] c1_qid;
+  logic [9:0]      c1_reserved;
 
   always_ff @(posedge clk) begin
     c1_qid      <= close_qid;
@@ -251,7 +253,7 @@ module htc_enqueue (
   logic          clear_valid;
   logic [9:0]    clear_qid;
   logic          close_go;
-  logic [9:0]    c2_qid;
+  (* keep *) logic [9:0] c2_qid;
   logic          release_flag;
   logic          arrival_closed;
   logic          close_closed;
