@@ -1218,10 +1218,15 @@ module htc_tb;
                      label, model.first_arrival_cycle, model.enq_ready_rise));
   endtask
 
+  localparam int CLOSE_QUEUE = 77;
+  localparam int CLOSE_CUTS  = 20;
+  localparam int CLOSE_WAIT  = 500;
+
   task automatic test_reset_clk();
     logic [31:0] data;
     logic [31:0] value;
     realtime     reset_time;
+    longint      count;
     bit          ok;
 
     // In mid-traffic, with a register read crossing
@@ -1255,6 +1260,30 @@ module htc_tb;
       drain(4000);
       quiet_check("rst_n alone in traffic");
     end
+
+    // In each cycle of a close, then the same queue's one-cell tail after
+    // the sweep, which clears the closed flags that have no reset
+    stage = "rst_n during a close";
+    for (int d = 0; d < CLOSE_CUTS; d++) begin
+      enqueue_packet(CLOSE_QUEUE, 1, 1);
+      wait_scripts(100);
+      cycles(12);
+      tm.deq_script.push_back(CLOSE_QUEUE);
+      cycles(d);
+      rst_n = 0;
+      tm.enq_script.delete();
+      tm.deq_script.delete();
+      pulse_reset(1, 0, RESET_MIN_NS);
+      wait_ready();
+      count = model.departures_total;
+      enqueue_packet(CLOSE_QUEUE, 1, 1);
+      wait_scripts(100);
+      cycles(12);
+      tm.deq_script.push_back(CLOSE_QUEUE);
+      wait_departures(count + 1, CLOSE_WAIT);
+    end
+    cycles(50);
+    quiet_check("rst_n during a close");
 
     // In each reg_clk cycle of a transfer
     stage = "rst_n in register transfers";
@@ -2822,14 +2851,22 @@ module htc_tb;
   // tail that is asked for, and a second cell d cycles after the request,
   // so that over the 20 delays the second cell meets the close in each of
   // its cycles. Whichever comes first, both cells must depart in order.
-  localparam int TAIL_FIRST = 200;
-  localparam int TAIL_COUNT = 6;
-  localparam int TAIL_WAIT  = 300;
-  localparam int RACE_QUEUE = 210;
-  localparam int RACE_COUNT = 20;
+  // The sweep is then repeated from RACE_EARLY cycles before the request to
+  // RACE_LATE after it, once from each cycle parity, because the close is
+  // checked in a ring slot of one phase and the arrival meets it at any
+  // offset only over both.
+  localparam int TAIL_FIRST  = 200;
+  localparam int TAIL_COUNT  = 6;
+  localparam int TAIL_WAIT   = 300;
+  localparam int RACE_QUEUE  = 210;
+  localparam int RACE_COUNT  = 20;
+  localparam int RACE_EARLY  = 4;
+  localparam int RACE_LATE   = 24;
+  localparam int PHASE_QUEUE = 230;
 
   task automatic test_tails_under_load();
     longint count;
+    int     queue;
     stage = "one-cell tails under line-rate arrivals";
     hbm.wr_rate = 1000;
     hbm.rd_rate = 1000;
@@ -2875,6 +2912,32 @@ module htc_tb;
       wait_departures(count + 2, 2 * TAIL_WAIT);
     end
     $display("note cycle %0d: %s, %0d queues answered", cycle, stage, RACE_COUNT);
+
+    stage = "one-cell tails meeting their next cell in both phases";
+    for (int parity = 0; parity < 2; parity++)
+      for (int d = -RACE_EARLY; d <= RACE_LATE; d++) begin
+        queue = PHASE_QUEUE + parity * (RACE_EARLY + RACE_LATE + 1) + d + RACE_EARLY;
+        count = model.departures_total;
+        enqueue_packet(queue, 1, 1);
+        wait_scripts(100);
+        cycles(12);
+        while (cycle % 2 != parity)
+          @(negedge clk);
+        if (d < 0) begin
+          enqueue_packet(queue, 1, 1);
+          cycles(-d);
+          tm.deq_script.push_back(queue);
+        end else begin
+          tm.deq_script.push_back(queue);
+          cycles(d);
+          enqueue_packet(queue, 1, 1);
+        end
+        wait_scripts(100);
+        cycles(12);
+        tm.deq_script.push_back(queue);
+        wait_departures(count + 2, 2 * TAIL_WAIT);
+      end
+    $display("note cycle %0d: %s, %0d queues answered", cycle, stage, 2 * (RACE_EARLY + RACE_LATE + 1));
     model.head_timeout = 0;
     drain(8000);
     quiet_check("one-cell tails under line-rate arrivals");
