@@ -264,3 +264,134 @@ in part, as their rows say. The RTL carries both in full.
      - ``closes`` (R1 under full load, R1 closes waiting under full load,
        one-cell tails under line-rate arrivals), assertions
        ``a_flag_alone`` and ``a_flag_closed``
+
+Review of the close copies
+==========================
+
+The change that lets closes pass beside the arrivals (closes read copies of
+the tail table and the count file in three more ``fakeregfile_128x64`` and
+mark the queue in a ``closed`` flag) was reviewed from the specification and
+the interface specification. Cases were worked cycle by cycle through the
+enqueue's arrival and close stages, and the memory, floorplan, power and
+scan budgets were recomputed with 22 macros at the top. The RTL was read
+only to confirm finding K1 and to make the local faulty copies on which the
+new bench stages fail. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - K1
+     - Queue ``q`` holds one cell in an open tail X, with an empty ring and
+       list, and its request sends a close whose C1 is cycle ``c``. The
+       next cell of ``q`` decides in E2 in cycle ``c`` and completes X.
+       Read with the stage table, which writes the tail table in E3, that
+       arrival neither writes in the close's C1 cycle nor decides in its C2
+       cycle. The cancel rule as written therefore lets the close read the
+       old copy and push X again as a half block behind its own full block.
+     - minor
+     - The rule now names both cancelling arrivals by their decide cycle:
+       the one in the close's C1 cycle, whose table write the copy read
+       misses, and the one in its C2 cycle. The RTL already cancels both.
+       Removing the first cancel in a local copy of the RTL fails
+       ``a_half_relinks``.
+     - ``tails_under_load``, stage one-cell tails meeting their next cell
+       in both phases (next cell 4 cycles before to 24 after the request,
+       from each cycle parity)
+   * - K2
+     - The power table of the specification takes 5 ``fakeregfile_128x64``
+       (6.0 mW), while the top holds 8 with the close copies, so a drop
+       estimate from it leaves out 3.6 mW in the top band.
+     - minor
+     - The table lists 8 (9.6 mW). The sign-off configuration gives macro
+       power by master, so the sign-off drop counts all 8.
+     - top static IR at sign-off (open)
+   * - K3
+     - The floorplan derivation of the top band's macro row counts one 2 um
+       halo per macro (328 um for 22 macros). The floorplan script keeps
+       2 um on both sides of every macro, so the 22 macros take 372.24 um
+       of the 438.21 um core. The 12 logic columns between them, with a
+       half column at each end, narrow to 5.07 um each, from 9.37 um in 10
+       columns with 19 macros. The enqueue's 7 macros face 4 of them.
+     - minor
+     - Open. Whether the narrower columns route is shown only by a top
+       layout of this RTL, and none has been built. The top's routing and
+       slack misses are already in the band.
+     - none yet; the flow through global placement in CI, then the top's
+       route
+
+No fault was found in the classes of cases below, each worked through the
+specification's stages and rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Cases
+     - Result
+     - Covered by
+   * - Arrival of the queue before, during and after a close
+     - An arrival that decides one cycle before C1 or earlier is in the
+       copy read, those that decide in C1 or C2 cancel the close, and a
+       later one sees the flag through the lookup's forwarding. The
+       outcome is that of one order or the other.
+     - ``tails_under_load``, ``closes``
+   * - Two closes of one queue, and a close of a flagged queue
+     - The second close finds the flag set, forwarded from the first's
+       decision or its set register, and does nothing. A flagged queue's
+       copy still shows the closed tail, so the flag alone guards it.
+     - ``closes``, assertion ``a_flag_closed``
+   * - Close while the queue is dropping or near a full ring
+     - A dropping queue has no open tail, or has its flag set. The close
+       check passes only an empty ring, where ``A = W + 1`` leaves at most
+       4 reservations held, so a flagged queue's allocation without the
+       ring check cannot pass ``RING_HELD``.
+     - ``drops``, ``drop_latency``, ``ring``
+   * - Reservation counts
+     - The flag stands for the half block's returned reservation, and the
+       next allocation takes it back without changing the stored count, so
+       the stored count stays ``W + 1`` while the queue only closes.
+     - ``closes``, ``tails_under_load``
+   * - Copies against their tables
+     - The tail table and the count file are written only by arrivals and
+       the init sweep, and each copy takes both writes. The limit file,
+       which the ring pipeline writes, has no copy.
+     - every run with closes
+   * - Second push port of the writeback FIFO
+     - A close turns an open tail into an entry and leaves TB as it is, so
+       the FIFO still holds at most ``WB_CAP`` entries.
+     - assertion on the FIFO's overflow in every run
+   * - Closed flags against resets
+     - A reset of reg_clk alone leaves the flags alone. A reset of clk
+       stops the close stages and the init sweep then clears every flag.
+       Removing that clear in a local copy of the RTL hangs a request
+       after the reset.
+     - ``reset_clk``, stage rst_n during a close (rst_n 0 to 19 cycles
+       after a one-cell tail is asked for), ``reset_both``
+   * - Macro inventory and scan
+     - The top holds 12 ``fakeram_256x64``, 8 ``fakeregfile_128x64`` and 2
+       ``fakeregfile_64x64``, 70 macros with the slices, as the memory
+       inventory states. The top's RTL holds 13,770 state bits (Yosys with
+       the slang reader on the RTL of db35dbf, processes only, before
+       optimization, an estimate), about 90 of them on reg_clk. Its 23 clk
+       chains take 13,800 at 600 flops, so about 120 are left, and the
+       1,024 flags took most of the margin.
+     - scan chain check after synthesis, not run here
+
+The points below were not examined. The timing of the copy reads, the two
+1,024-way flag lookups and the FIFO's second push port was not recomputed,
+because no synthesis or timing run was made. The writeback FIFO's tail
+buffer of 3 was not checked against a spill that a refill of the same bank
+holds back while two entries are pushed in consecutive cycles, because the
+specification gives the FIFO's bank ports only average rates. Neither
+protocol model holds the copies, the flags or the cancel rule, and the
+final revision's relink of full blocks was not worked with the flag. The
+band row of K3 was recomputed on the flow's core, because the
+specification's floorplan table still gives a slice strip of 377.68 um
+where the flow's outline has slices 425.25 um wide, and the rest of that
+table was not checked.

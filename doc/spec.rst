@@ -1003,8 +1003,10 @@ arrival leaves the flag set. A close that finds the flag set does nothing.
 Each flag is written a cycle after its decision, and both lookups forward
 the updates on the way.
 
-An arrival of the same queue that writes the tail table in the close's C1
-cycle, or decides in its C2 cycle, cancels the close. Taken after that
+An arrival of the same queue that decides in the close's C1 cycle, whose
+table write the copy read misses, or in its C2 cycle, cancels the close. An
+arrival that decides one cycle before C1 or earlier has written the copies
+before the read. Taken after that
 arrival, the close would find the tail completed, or still absent when the
 arrival opened it, and would do nothing, so the outcome is that of either
 order. The dequeue sees a cancelled close as a refused one (section Half
@@ -1907,9 +1909,9 @@ path from the bumps to a slice cell. Macro power for IR is taken as below.
      - 1.2 mW
      - 2.4 mW
    * - ``fakeregfile_128x64``
-     - 5
+     - 8
      - 1.2 mW (taken as 64x64)
-     - 6.0 mW
+     - 9.6 mW
 
 Standard-cell power comes from the workload run's activity and is measured at
 sign-off.
