@@ -2854,15 +2854,24 @@ module htc_tb;
   // The sweep is then repeated from RACE_EARLY cycles before the request to
   // RACE_LATE after it, once from each cycle parity, because the close is
   // checked in a ring slot of one phase and the arrival meets it at any
-  // offset only over both.
-  localparam int TAIL_FIRST  = 200;
-  localparam int TAIL_COUNT  = 6;
-  localparam int TAIL_WAIT   = 300;
-  localparam int RACE_QUEUE  = 210;
-  localparam int RACE_COUNT  = 20;
-  localparam int RACE_EARLY  = 4;
-  localparam int RACE_LATE   = 24;
-  localparam int PHASE_QUEUE = 230;
+  // offset only over both. Last, the write port stops for PUSH_BACKLOG
+  // cycles under 2-cell packets round robin over PUSH_ROUND queues, and
+  // PUSH_BURSTS bursts of 16 one-cell tails are then asked for while the
+  // backlog drains, each burst PUSH_STEP cycles later in the round.
+  localparam int TAIL_FIRST   = 200;
+  localparam int TAIL_COUNT   = 6;
+  localparam int TAIL_WAIT    = 300;
+  localparam int RACE_QUEUE   = 210;
+  localparam int RACE_COUNT   = 20;
+  localparam int RACE_EARLY   = 4;
+  localparam int RACE_LATE    = 24;
+  localparam int PHASE_QUEUE  = 230;
+  localparam int PUSH_ROUND   = 128;
+  localparam int PUSH_BACKLOG = 600;
+  localparam int PUSH_TAILS   = 960;
+  localparam int PUSH_BURSTS  = 4;
+  localparam int PUSH_STEP    = 37;
+  localparam int PUSH_CLOSES  = 16;
 
   task automatic test_tails_under_load();
     longint count;
@@ -2941,6 +2950,40 @@ module htc_tb;
     model.head_timeout = 0;
     drain(8000);
     quiet_check("one-cell tails under line-rate arrivals");
+
+    // A backlog of completed blocks in the writeback FIFO's banks, then
+    // bursts of closes while every arrival of a round completes a tail,
+    // so that both push ports take entries in consecutive cycles while
+    // the banks spill and refill
+    stage = "closes beside completions into a writeback backlog";
+    hbm.wr_rate = 0;
+    hbm.rd_rate = 1000;
+    set_list(tm.enq_set, 600, PUSH_ROUND);
+    tm.enq_pattern = PAT_ROUND;
+    tm.pkt_min = 2;
+    tm.pkt_max = 2;
+    tm.pkt_even = 1;
+    tm.min_gap = 0;
+    tm.deq_rate = 0;
+    tm.backlog_limit = 1_000_000;
+    tm.enq_rate = 1000;
+    cycles(PUSH_BACKLOG);
+    hbm.wr_rate = 1000;
+    for (int burst = 0; burst < PUSH_BURSTS; burst++) begin
+      count = model.departures_total;
+      for (int q = PUSH_TAILS; q < PUSH_TAILS + PUSH_CLOSES; q++)
+        enqueue_packet(q, 1, 1);
+      wait_scripts(100);
+      cycles(12 + burst * PUSH_STEP);
+      for (int q = PUSH_TAILS; q < PUSH_TAILS + PUSH_CLOSES; q++)
+        tm.deq_script.push_back(q);
+      wait_departures(count + PUSH_CLOSES, 4000);
+    end
+    $display("note cycle %0d: %s, %0d bursts of %0d closes answered", cycle, stage, PUSH_BURSTS, PUSH_CLOSES);
+    tm.enq_rate = 0;
+    hbm_random();
+    drain(12000);
+    quiet_check(stage);
   endtask
 
   // ---------------------------------------------------------------------------
