@@ -274,8 +274,8 @@ mark the queue in a ``closed`` flag) was reviewed from the specification and
 the interface specification. Cases were worked cycle by cycle through the
 enqueue's arrival and close stages, and the memory, floorplan, power and
 scan budgets were recomputed with 22 macros at the top. The RTL was read
-only to confirm finding K1 and to make the local faulty copies on which the
-new bench stages fail. The faults found are listed below.
+only to confirm findings K1 and K4 and to make the local faulty copies on
+which the new bench stages fail. The faults found are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -319,11 +319,26 @@ new bench stages fail. The faults found are listed below.
        half column at each end, narrow to 5.07 um each, from 9.37 um in 10
        columns with 19 macros. The enqueue's 7 macros face 4 of them.
      - minor
-     - Open. Whether the narrower columns route is shown only by a top
-       layout of this RTL, and none has been built. The top's routing and
-       slack misses are already in the band.
+     - Open. The top's floorplan of this RTL places the 22 macros with
+       columns of 5.09 um (run record "Closes under unbroken arrivals",
+       section Tests), but whether they route is shown only by a routed
+       top, and none has been built. The top's routing and slack misses
+       are already in the band.
      - none yet; the flow through global placement in CI, then the top's
        route
+   * - K4
+     - The writeback FIFO's tail buffer holds 1 entry, and a completed and
+       a closed block are pushed in one cycle (3 entries). In the next
+       cycle the head buffer's refill reads the bank that the due spill
+       needs, and one more completed block is pushed. The specification
+       gives the FIFO's bank ports only average rates, and with the refill
+       first the tail buffer would take a fourth entry.
+     - minor
+     - The access schedule now states that a spill takes its bank ahead of
+       a refill. The RTL already does. With the refill first in a local
+       copy of the RTL, the FIFO's overflow assertion fails.
+     - ``tails_under_load``, stage closes beside completions into a
+       writeback backlog; ``closes``, stage R1 requested at once
 
 No fault was found in the classes of cases below, each worked through the
 specification's stages and rules.
@@ -362,9 +377,11 @@ specification's stages and rules.
        the init sweep, and each copy takes both writes. The limit file,
        which the ring pipeline writes, has no copy.
      - every run with closes
-   * - Second push port of the writeback FIFO
+   * - Second push port of the writeback FIFO against ``WB_CAP``
      - A close turns an open tail into an entry and leaves TB as it is, so
-       the FIFO still holds at most ``WB_CAP`` entries.
+       the FIFO still holds at most ``WB_CAP`` entries. With its banks
+       full the head buffer holds 4 entries or more, so the tail buffer
+       never holds more than 3 (K4 aside).
      - assertion on the FIFO's overflow in every run
    * - Closed flags against resets
      - A reset of reg_clk alone leaves the flags alone. A reset of clk
@@ -376,22 +393,20 @@ specification's stages and rules.
    * - Macro inventory and scan
      - The top holds 12 ``fakeram_256x64``, 8 ``fakeregfile_128x64`` and 2
        ``fakeregfile_64x64``, 70 macros with the slices, as the memory
-       inventory states. The top's RTL holds 13,770 state bits (Yosys with
-       the slang reader on the RTL of db35dbf, processes only, before
-       optimization, an estimate), about 90 of them on reg_clk. Its 23 clk
-       chains take 13,800 at 600 flops, so about 120 are left, and the
+       inventory states. The top's synthesis of 07b09ce has 13,433 flops
+       (run record "Closes under unbroken arrivals", section Tests), about
+       90 of them on reg_clk, so its 23 clk chains of at most 600 (13,800)
+       leave about 460. Its RTL holds 13,770 state bits before
+       optimization (Yosys with the slang reader on the RTL of db35dbf,
+       processes only, an estimate), which would leave about 120. The
        1,024 flags took most of the margin.
      - scan chain check after synthesis, not run here
 
 The points below were not examined. The timing of the copy reads, the two
 1,024-way flag lookups and the FIFO's second push port was not recomputed,
-because no synthesis or timing run was made. The writeback FIFO's tail
-buffer of 3 was not checked against a spill that a refill of the same bank
-holds back while two entries are pushed in consecutive cycles, because the
-specification gives the FIFO's bank ports only average rates. Neither
-protocol model holds the copies, the flags or the cancel rule, and the
-final revision's relink of full blocks was not worked with the flag. The
-band row of K3 was recomputed on the flow's core, because the
-specification's floorplan table still gives a slice strip of 377.68 um
-where the flow's outline has slices 425.25 um wide, and the rest of that
-table was not checked.
+because the review made no synthesis or timing run. Neither protocol model
+holds the copies, the flags or the cancel rule, and the final revision's
+relink of full blocks was not worked with the flag. The band row of K3 was
+recomputed on the flow's core, because the specification's floorplan table
+still gives a slice strip of 377.68 um where the flow's outline has slices
+425.25 um wide, and the rest of that table was not checked.

@@ -834,7 +834,10 @@ and 1.5 in (a consumed block, half a written block), which is 0.6 words a
 cycle on two single-port banks. The writeback FIFO takes up to two entries
 in a cycle (a completed block and a closed one), at most one a cycle on
 average, because every block takes an allocation, and half an entry out,
-0.75 words a cycle. Both fit with room.
+0.75 words a cycle. Both fit with room. A word spill takes its bank ahead of a
+refill, because at two pushes a cycle the tail buffer of 3 entries must
+spill in every cycle. Consecutive words alternate banks, so a refill that
+waits finds its bank free in the next cycle.
 
 The four traffic patterns below load every memory hardest. "Fits" means the
 ports above carry the pattern at one cell in and one cell out a cycle. The
