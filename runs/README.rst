@@ -1067,6 +1067,44 @@ violations, or sign-off's drc verdict where that check ran.
      - 0 after the ECO's route
      - 65,884 cells, 2.82% SLVT, 55.71% utilization
 
+   * - e76eed1
+     - htc
+     - placement of main's RTL with the dequeue pass alone (split flag lookups, registered slot flags, one-hot picks, late filled select), on the slice views of 434384e
+     - -151.4 (-482.0 before the pass)
+     - -4.030
+     - +2.0 (FF), +19.7 (SS) at placement
+     - not run
+     - not run
+     - not counted
+   * - 6242326
+     - htc
+     - placement of the mended RTL (close copies and flags, dequeue pass) on the slice views of 4a58220; worst u_enqueue.c2_closed through a queue register that synthesis had merged into the replenish unit
+     - -388.4 (-779.3 before the SLVT swap)
+     - -44.4
+     - not reported
+     - not run
+     - not run
+     - 99,162 cells, 11.82% SLVT
+   * - ac1ecf8
+     - htc
+     - the same with the close queue registers kept (aa087b8 on main); worst u_dequeue.d3_half_column
+     - -378.5 (-733.3 before the SLVT swap)
+     - -38.2
+     - -0.3 (FF), +16.1 (SS) at placement
+     - not run
+     - not run
+     - 97,826 cells, 10.64% SLVT
+
+   * - ac1ecf8
+     - htc
+     - tree of that placement, slow and fast corners loaded; every sink at 614.6 to 695.9 ps at SS
+     - -463.3 (tree)
+     - -77.5
+     - -0.2 (FF), +17.0 (SS) after 664 hold buffers
+     - not run
+     - not run
+     - not counted
+
 Records
 =======
 
@@ -1283,3 +1321,7 @@ Records
   arrivals, the close copies of the tail table and count file and the
   per-queue closed flags that mend it (L4), and the top synthesized and
   floorplanned with the three more register files.
+- 2026-12-28-top-mended.rst: the dequeue pass that takes the top's
+  placement from -482.0 to -151.4 ps, the mended RTL placed with the close
+  flags, the queue register that synthesis merged across the band, and the
+  dequeue's flag lookups that the fuller band lengthens again.
