@@ -3,9 +3,10 @@ Top on the mended RTL: dequeue timing pass and the close flags placed
 =====================================================================
 
 The top ``htc`` was placed with ``make top-place THREADS=4`` and reported
-with ``make top-report`` on the routed slice's views of 4a58220 (abstract
-and Liberty at SS, TT and FF, written one corner a session after the slice's
-SLVT ECO, runs/2026-12-27-slice-eco-slvt.rst). Timing is setup in func mode
+with ``make top-report``. The mended RTL read the routed slice's views of
+4a58220 (abstract and Liberty at SS, TT and FF, written one corner a session
+after the slice's SLVT ECO, runs/2026-12-27-slice-eco-slvt.rst), and the
+dequeue pass the views that the slice build of 434384e had written. Timing is setup in func mode
 at SS with 5% OCV, placement parasitics and ideal clocks, from the placed
 database after the repair rounds and the bounded SLVT swap. The SRAM views
 are typical only and the slice is an abstract, so every slack here is an
