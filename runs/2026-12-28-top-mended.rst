@@ -176,3 +176,14 @@ database, with placement parasitics (estimates)::
 
 Every sink is clocked over the 595 ps insertion limit, as on the earlier
 tops, and the tree's setup repair leaves the dequeue's flag lookups worst.
+
+Not done
+========
+
+``make top-grt THREADS=6`` on the tree's database (the flow's global route
+on the slice route view, with its congestion rounds) started at 01:14 UTC
+and had not ended after 67 minutes, where the tops of
+runs/2026-12-27-top-corners.rst took 31. It was stopped with the session,
+so no overflow figure is recorded, and the band's routability with 22
+macros (design review K3) is still unmeasured. No detailed route, GDS, DRC
+or whole sign-off was run on this top.

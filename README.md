@@ -59,8 +59,11 @@ more macros in the band lengthen those lookups again
 (runs/2026-12-28-top-mended.rst). After its tree it reads -463.3 ps at
 SS with hold +17.0 ps at SS and -0.2 ps at FF after 664 hold buffers, and
 every sink is clocked at 614.6 to 695.9 ps at SS, over the 595 ps
-insertion limit (estimates). The top has not been routed in detail since runs/2026-12-26-top-route-5.rst, and its DRC and
-whole sign-off have not run on a current build. The RTL is not frozen. The
+insertion limit (estimates). Its global route had not ended after 67
+minutes, against 31 for the tops before it, so the band's routability with
+22 macros is still unmeasured. The top has not been routed in detail since
+runs/2026-12-26-top-route-5.rst, and its DRC and whole sign-off have not
+run on a current build. The RTL is not frozen. The
 final (cut-through) revision is not built, so the RTL has no cut-through
 and `STATUS[1]` is always 0. Every open item stands in `signoff/pending`
 with its figure and cause.
