@@ -48,20 +48,23 @@ ci-mutants-top:
 # The bench of designs/htc.json built as the sign-off command builds it, and
 # each test below run alone with the sign-off's first seed. Each run's
 # BENCH PASS, or its first failure, is printed, and the target fails unless
-# every run passes. By default it runs the two tests kept out of the
+# every run passes. By default it runs the three tests kept out of the
 # sign-off runs for their length: wb_aged, the writeback under aged
-# requests over 170,000 cycles (about 15 s), and pair_line_rate, six
+# requests over 170,000 cycles (about 15 s), pair_line_rate, six
 # line-rate loads in which a bank pair can take arrivals and fills together
-# (about 7 s). The others are joined to runs of the design description.
+# (about 7 s), and wb_line_rate, a writeback in every slot over 200,000
+# cycles of line rate (about 23 s). The others are joined to runs of the
+# design description.
 # line_rate also takes +line_queues=N, +line_order=aged, +line_start=C,
 # +line_window=C, +line_sets=S and +line_timing=plain or departure,
 # stray_beats +stray_delay=D, stray_before_accept
-# +stray_early=K, wb_aged +wb_end=C, pair_line_rate +pair_loads=N,
+# +stray_early=K, wb_aged +wb_end=C, wb_line_rate +wbl_window=C,
+# pair_line_rate +pair_loads=N,
 # +pair_end=C, +pair_departure=0 or 1, +pair_credits=N and
 # +pair_latency_min/max=C, deadlock +deadlock_part=heads, backlogs or
 # random, and read_again_free and writeback_hot_fills +fill_opens=N,
 # +fill_blocks=N, +fill_lead=C and (writeback_hot_fills) +train_wait=C.
-BENCH_TESTS ?= wb_aged pair_line_rate
+BENCH_TESTS ?= wb_aged pair_line_rate wb_line_rate
 BENCH_OUT   ?= build/bench-tests
 BENCH_ARGS  ?=
 

@@ -3033,6 +3033,74 @@ module htc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Writeback in every slot of a long line-rate load
+  // ---------------------------------------------------------------------------
+  // The load of test line_rate over the 256 queues 4i, in turn, with
+  // requests in departure cycles too. From cycle 9,300 every writeback slot
+  // has a block waiting, so the write port must write one block every two
+  // cycles. Over WBL_WINDOW cycles that is WBL_WINDOW / 2 blocks, less one
+  // at each end of the window, and a single lost slot fails the run. No
+  // cell may be dropped. +wbl_window=C changes the window.
+  localparam int WBL_QUEUES = 256;
+  localparam int WBL_WINDOW = 200_000;
+  localparam int WBL_PART   = 50_000;
+  localparam int WBL_ENDS   = 2;
+
+  task automatic test_wb_line_rate();
+    int     pool;
+    int     window;
+    int     set [$];
+    longint first;
+    longint writes;
+    if (!$value$plusargs("wbl_window=%d", window))
+      window = WBL_WINDOW;
+    stage = "writeback in every slot at line rate";
+    pool = hbm.credit_pool;
+    restart(64);
+    hbm.wr_rate = 1000;
+    hbm.rd_rate = 1000;
+    hbm.latency_min = 40;
+    hbm.latency_max = 40;
+    spread_set(WBL_QUEUES, set);
+    tm.enq_set = set;
+    tm.deq_set = set;
+    tm.enq_pattern = PAT_ROUND;
+    tm.deq_pattern = PAT_OLDEST;
+    tm.deq_on_departure = 1;
+    tm.pkt_min = 8;
+    tm.pkt_max = 8;
+    tm.pkt_even = 0;
+    tm.min_gap = 0;
+    tm.backlog_limit = 1_000_000;
+    tm.enq_rate = 1000;
+    cycles(LINE_REQUESTS);
+    tm.deq_rate = 1000;
+    cycles(LINE_START - LINE_REQUESTS);
+
+    // Window in parts
+    first = hbm.blocks_written;
+    for (int from = 0; from < window; from += WBL_PART) begin
+      writes = hbm.blocks_written;
+      cycles((window - from < WBL_PART) ? window - from : WBL_PART);
+      $display("note cycle %0d: %s, cycles %0d to %0d of the window: %0d blocks written, %0d cells held, %0d departures",
+               cycle, stage, from, (window - from < WBL_PART) ? window : from + WBL_PART,
+               hbm.blocks_written - writes, model.total_cells, model.departures_total);
+    end
+    writes = hbm.blocks_written - first;
+    $display("note: %s: %0d blocks written in %0d cycles from cycle %0d of the load", stage, writes, window,
+             LINE_START);
+    if (writes < window / 2 - WBL_ENDS)
+      defer_fail($sformatf("%s: %0d blocks written in %0d cycles, below %0d", stage, writes, window,
+                           window / 2 - WBL_ENDS));
+    traffic_off();
+    tm.deq_on_departure = 0;
+    tm.departure_requests = 0;
+    restart(pool);
+    cycles(100);
+    quiet_check(stage);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Arrivals and fills of one bank pair
   // ---------------------------------------------------------------------------
   // From reset allocation k takes a block of pair k mod 6. Queues 0 to 899
@@ -3876,6 +3944,7 @@ module htc_tb;
       "line_rate":                                    budget = 400_000;
       "pair_line_rate":                               budget = 200_000;
       "wb_aged":                                      budget = 200_000;
+      "wb_line_rate":                                 budget = 230_000;
       default:                                        budget = 50_000;
     endcase
     watchdog_limit = cycle + budget;
@@ -3906,6 +3975,7 @@ module htc_tb;
       "stray_before_accept": test_stray_before_accept();
       "pair_line_rate":  test_pair_line_rate();
       "wb_aged":         test_wb_aged();
+      "wb_line_rate":    test_wb_line_rate();
       "refusals":        test_refusals();
       "read_again_free":     test_read_again_free();
       "writeback_hot_fills": test_writeback_hot_fills();
