@@ -197,8 +197,9 @@ A second review of the plan worked the cases below.
        under bank hot spots, and a staged write was lost.
      - serious
      - Reads give way to staged writes. A writeback read waits while its
-       bank stages three writes or more, and the top's staging mirror holds
-       a departure in D3 while its bank could overflow before the read.
+       bank stages four writes or more, and in the cycle after four, and
+       the top's staging mirror holds a departure in D3 while its bank
+       could overflow before the read.
        No write is lost unless a bank receives three or more writes beyond
        one a cycle (arrivals and fills of one pair). Open: departures of a
        hot bank wait for its writes to stop (L3).
@@ -1015,8 +1016,8 @@ No fault was found in the classes of cases below.
        staged writes only from ``b`` = 4 with an arrival and a fill in one
        cycle. ``b`` = 5 lasts only while the bank takes an arrival in every
        cycle, because a departure needs ``b`` at most 1 two cycles ahead and
-       a writeback read at most two staged writes, so such a bank writes in
-       every cycle. Opening and completing arrivals count alike.
+       a writeback read at most three staged writes, so such a bank writes
+       in every cycle. Opening and completing arrivals count alike.
      - assertions ``mirror_staging_full`` and ``mirror_fill_room`` in every
        run, ``pair_fills``, ``refusals``
    * - Refusal of cell 1 after cell 0 was staged

@@ -324,8 +324,10 @@ cycles). A cell in a slice bank that receives a write in every cycle (a bank
 hot spot) departs later. Its departure is held until the bank's writes stop
 and for at most 10 cycles after the last of them is registered in the slices,
 and every later request waits behind it (specification, section Slice bank
-schedule). ``deq_req_ready`` does not fall after the init sweep, and a 17th
-outstanding request sets ``ERROR[2]`` and is lost.
+schedule). A departure is also held while a writeback read of its bank has
+waited three cycles or more in the block (same section), and every later
+request waits behind it. ``deq_req_ready`` does not fall after the init
+sweep, and a 17th outstanding request sets ``ERROR[2]`` and is lost.
 
 Head miss
 ---------

@@ -175,8 +175,10 @@ while the load lasts. The table below gives what holds each rate.
      - one block a writeback slot (phase 1)
      - the ring issues in every slot while at most 6 beats are in flight,
        which is the steady state, and one more for each cycle that the
-       write port has fallen behind through a late writeback read, up to 4
-       (section Writeback pipeline)
+       write port has fallen behind through a late writeback read, up to 4,
+       which covers a read held for five cycles (section Writeback
+       pipeline); a read held longer by a run of arrivals into its bank
+       costs slots
    * - Prefetch
      - one pick a prefetch slot (phase 0)
      - the pick in between may take the previous pick's group (section
@@ -940,8 +942,8 @@ the order below.
 
 1. The departure read of the bank.
 2. The head of the writeback read queue of the bank's cell, when it names
-   this bank and the staging holds at most two writes at the start of
-   cycle ``s``.
+   this bank and the staging holds at most three writes at the start of
+   cycle ``s`` and held at most three at the start of ``s-1``.
 3. The oldest staged write.
 
 The arrival and fill writes of cycle ``s`` enter the staging at the end of
@@ -953,8 +955,9 @@ consecutive cycles and go to the two banks of a pair.
 
 Arrivals are never held, so reads and fills give way instead. A writeback
 read waits in its queue, the top holds a departure in D3 while its bank
-could overflow, and the prefetch refuses a fill that could overflow its bank
-and reads the block again (section HBM reads and fills). The staging mirror
+could overflow or while a writeback read of the bank has waited (below), and
+the prefetch refuses a fill that could overflow its bank and reads the block
+again (section HBM reads and fills). The staging mirror
 (``htc_staging_mirror``) applies the schedule above to the commands in the
 top's slice command registers, one cycle before the slices do, so in every
 cycle it holds exactly the staging count and the access that each bank will
@@ -975,11 +978,24 @@ for the bank in ``d-1`` when ``R`` is 2 or more, and D3 treats a held
 departure as a miss: the request stays at the head of the request FIFO and
 is decided again when it replays, three cycles later at the earliest.
 
-A writeback read decided in cycle ``s`` finds at most two writes staged at
-the start of ``s``. In ``s`` and ``s+1`` at most two arrivals and one fill
-come and the bank drains in neither, so the staging holds at most five.
-A writeback read at three staged writes would keep that bound, but behind
-departures admitted at ``R = 1`` the staging could then reach seven.
+A writeback read decided in cycle ``s`` finds at most three writes staged
+at the start of ``s``. In ``s`` and ``s+1`` at most two arrivals and one
+fill come and the bank drains in neither, so the staging holds at most six.
+The read also waits in the cycle after one in which the staging held four
+writes, so that a staging that drains after a run of writes comes down to
+one write before reads take the bank again (see the hot spot below).
+
+The mirror also registers a hold for every bank named by a writeback read
+that is still in its copy of a read queue after the cycle and was stored
+there in an earlier cycle than the one before. In slice cycles, a read whose
+command is in the slice command register in cycle ``t`` and is not chosen in
+``t``, ``t+1`` or ``t+2`` holds the departures decided in D3 from ``t+2``.
+Departures decided up to ``t+1`` take the bank in the choices of cycles up
+to ``t+3``, so a read that waits only for departures is chosen in ``t+4``
+at the latest. The hold ends in D3 in the cycle in which the read is
+chosen, and the held request is decided again three cycles later. Reads
+behind the head of a queue hold their banks in the same way, so they meet
+no new departure when they reach the head.
 
 In ``d-1`` the mirror also registers a fill room flag for each bank whose
 ``R`` is 4 or less. The prefetch decides a fill command in ``d`` with that
@@ -1000,9 +1016,11 @@ the schedule admits each access of a bank.
    * - Access
      - Admitted when
    * - departure read in ``s``
-     - ``b(s-2)`` is at most 1 (departure hold)
+     - ``b(s-2)`` is at most 1 and no writeback read of the bank holds it
+       (departure hold)
    * - writeback read in ``s``
-     - the staging holds at most two writes at the start of ``s-1``
+     - the staging holds at most three writes at the start of ``s-1`` and
+       of ``s-2``
    * - fill write entering at the end of ``s``
      - ``b(s-1)`` is at most 4 (fill room flag)
    * - arrival write
@@ -1017,10 +1035,13 @@ and any order of responses, for the two reasons below.
    at most 4, and with the arrival of ``s`` the staging holds at most six.
 2. A bank that writes in ``s+1`` keeps at most five writes after it,
    because it held at most six at the start of the cycle. A bank read in
-   ``s+1`` by a departure had ``b(s-1)`` at most 1, and by a writeback read
-   held at most two writes at the start of ``s``. The cycles in between
-   bring at most two arrivals and one fill, so ``b(s+1)`` is at most 4.
-   ``b`` therefore never exceeds 5, and every arrival finds a free entry.
+   ``s+1`` by a departure had ``b(s-1)`` at most 1, and the cycles ``s-1``
+   and ``s`` bring at most two arrivals and one fill, so ``b(s+1)`` is at
+   most 4. A bank read in ``s+1`` by a writeback read held at most three
+   writes at the start of ``s``, and cycle ``s`` brings at most one
+   arrival and one fill, so ``b(s+1)`` is at most 5. ``b`` therefore never
+   exceeds 5, and by reason 1 it is at most 4 in every cycle that brings a
+   fill, so every arrival finds a free entry.
 
 A flag at five writes would let a fill and an arrival meet ``b(s) = 5`` in
 one cycle and stage seven. Arrivals alone never stage more than four writes
@@ -1033,11 +1054,15 @@ raise the staging to three writes, and the bank's departures are then held
 until its writes stop, with every later request waiting behind them. Its
 writeback reads wait too, and the writeback issue stops when four of them
 wait in the bank's read queue (section Writeback pipeline). Once
-the bank receives no more writes, its hold ends within 10 cycles of the last
-write command in the slice command registers, even while writeback reads of
-the bank keep coming (they take it only at two staged writes or fewer, and
-at most one every other cycle beyond the four that a queue holds). The held
-request then issues at its next decision. A run of one arrival a cycle into
+the bank receives no more writes, it drains one write a cycle down to one,
+because no read takes it at four writes or in the cycle after, so the
+staging hold ends within 6 cycles of the last write command in the slice
+command registers. The reads that waited through the hot spot hold the
+departures until they are chosen, one a cycle from then on, and the four
+that a queue holds are chosen within 10 cycles of the last write command.
+The held request then issues at its next decision. A writeback read that
+comes later and meets a departure of the bank can hold the next departure
+again, as above. A run of one arrival a cycle into
 bank ``2p`` lasts at most 1,024 cycles, because each of those arrivals opens
 a block for a queue that had none. A run into bank ``2p+1`` completes open
 tail blocks of pair ``p``, and lasts as long as the traffic manager sends to
@@ -1349,7 +1374,8 @@ on the HBM write port in cycles ``c+6`` and ``c+7`` when nothing delays it.
 Cell 0 of every block is in an even bank and cell 1 in an odd bank, so each
 cell has its own read queue, served in order. A departure read takes its bank
 first, and a writeback read that finds its bank taken, or its bank's staging
-holding three writes or more, waits in its queue.
+holding four writes or more or having held four in the cycle before, waits
+in its queue.
 Each queue is offered one read every two cycles and can serve one a cycle, so
 a read held back for a cycle is caught up in the next. The output FIFO keeps
 the beats of each cell in order and gives cell 0 and cell 1 in turn. An empty
@@ -1381,6 +1407,24 @@ allow that many beats more, so the first four late beats cost no writeback
 slot and a fifth does. The count clears in the first cycle in which the stage
 holds no due beat. A beat held by ``hbm_wr_ready`` is in the output stage and
 is never late, so a stalled write port adds no room.
+
+A read that is late only puts the port behind by as many cycles as it was
+held beyond the first, and a later read held no longer than that is not late
+again, so the late beats of a load add up to the longest hold less one. The
+departure hold for waiting writeback reads (section Slice bank schedule)
+lets a read wait for departures until ``t+4`` at the latest, four cycles
+after its command reaches the slice command register in ``t``, which takes
+3 of the 4 late beats of the room. A read also waits while its bank's
+staging holds four writes or more, or held four in the cycle before. The
+room covers every read chosen by ``t+5``, and a longer staging wait is
+bounded only by the arrivals. The staging falls by one write in
+every cycle in which the bank takes neither an arrival nor a read, so a
+read that finds it high waits until the arrivals leave the bank such a cycle.
+A bank that takes an arrival in every cycle has no access left for a read
+under any schedule, so its writeback reads wait, and the write port loses
+slots, for as long as those arrivals last (section Slice bank schedule, hot
+spot). Under the line-rate load of bench test ``wb_line_rate`` the write
+port carries one block in every writeback slot.
 
 A writeback is also issued only while the staging mirror's copy of the read
 queues, at the decide, leaves room for its reads: at most 3 reads of cell 0
@@ -2211,7 +2255,10 @@ fills).
        cycle under a bank hot spot. While a bank receives a write in every
        cycle its departures are held, until at most 10 cycles after the
        last write, and every later request waits. Its writeback reads wait
-       as well. Its fills are refused while the run holds five writes after
+       as well, and a read that waits more than five cycles after its
+       command can cost the write port a writeback slot, which is not made
+       up while the line-rate load lasts (section Writeback pipeline). Its fills are
+       refused while the run holds five writes after
        its access, and each refused response is read again, which takes a
        prefetch slot that a new issue would have had (section Throughput).
        A run of one arrival a cycle lasts at most 1,024 cycles into bank

@@ -68,16 +68,18 @@ module htc_slice_bank (
 
   assign overflow = (arrival_push & !arrival_accept) | (fill_push & !fill_accept);
 
-  // Writeback reads give way at three staged writes. The flag has its own
-  // register, because a compare of count shared with the entry shifts was
-  // folded into every data bit of entry 1 and buffered.
+  // Writeback reads give way at four staged writes, and in the cycle after
+  // four, so that a staging that drains after a run of writes reaches one
+  // write before reads take the bank. The flag has its own register,
+  // because a compare of count shared with the entry shifts was folded into
+  // every data bit of entry 1 and buffered.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count        <= '0;
       staging_high <= 1'b0;
     end else begin
       count        <= count_next;
-      staging_high <= count_next >= 3'd3;
+      staging_high <= (count_next >= 3'd4) | (count >= 3'd4);
     end
   end
 

@@ -27,6 +27,7 @@ module htc_staging_mirror #(
   localparam int DEPTH        = 6;
   localparam int POINTER_BITS = $clog2(QUEUE);
   localparam int COUNT_BITS   = $clog2(QUEUE + 1);
+  localparam int WAIT_OLD     = 1;
 
   function automatic logic [BANKS-1:0] bank_of(input logic [2:0] pair, input logic second);
     for (int b = 0; b < BANKS; b++) begin
@@ -53,6 +54,7 @@ module htc_staging_mirror #(
   logic [1:0][BANKS-1:0] head_bank;
   logic [1:0]            writeback_go;
   logic [BANKS-1:0]      writeback_bank;
+  logic [BANKS-1:0]      writeback_wait;
 
   for (genvar c = 0; c < 2; c++) begin : g_queue
     logic [2:0]              entry [QUEUE];
@@ -100,6 +102,41 @@ module htc_staging_mirror #(
     end
 
     assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(dequeue);
+
+    // Banks of the reads that wait after this cycle and were stored at
+    // least WAIT_OLD cycles before it
+    logic [POINTER_BITS-1:0] read_next;
+    logic [1:0]              age [QUEUE];
+    logic [BANKS-1:0]        waiting;
+
+    assign read_next = dequeue ? ((read_pointer == POINTER_BITS'(QUEUE - 1)) ? '0 : read_pointer + 1'b1) : read_pointer;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int k = 0; k < QUEUE; k++) begin
+          age[k] <= '0;
+        end
+      end else begin
+        for (int k = 0; k < QUEUE; k++) begin
+          if (push && write_pointer == POINTER_BITS'(k)) begin
+            age[k] <= '0;
+          end else if (age[k] != 2'd3) begin
+            age[k] <= age[k] + 1'b1;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      waiting = '0;
+      for (int k = 0; k < QUEUE; k++) begin
+        logic [POINTER_BITS-1:0] place;
+        place = POINTER_BITS'(k) - read_next;
+        if (COUNT_BITS'(place) < count_next && !(push && write_pointer == POINTER_BITS'(k)) && age[k] >= 2'(WAIT_OLD)) begin
+          waiting = waiting | bank_of(entry[k], 1'(c));
+        end
+      end
+    end
   end
 
   // A writeback decided in the next cycle sends its cell 0 read after the
@@ -115,6 +152,7 @@ module htc_staging_mirror #(
   end
 
   assign writeback_bank = (head_bank[0] & {BANKS{writeback_go[0]}}) | (head_bank[1] & {BANKS{writeback_go[1]}});
+  assign writeback_wait = g_queue[0].waiting | g_queue[1].waiting;
 
   // -----------------------------------------------------------------------------
   // Staging counts and hold
@@ -133,6 +171,7 @@ module htc_staging_mirror #(
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [2:0] count;
+    logic       count_was_high;
     logic       access_write;
     logic [2:0] base;
     logic [2:0] fill_position;
@@ -151,17 +190,19 @@ module htc_staging_mirror #(
     end
 
     assign bank_overflow[b] = (arrival_bank[b] & !arrival_accept) | (fill_bank[b] & !fill_accept);
-    assign staging_high[b]  = count >= 3'd3;
-    assign hold_next[b]     = (count_next - {2'b0, access_write_next}) >= 3'd2;
+    assign staging_high[b]  = (count >= 3'd4) | count_was_high;
+    assign hold_next[b]     = ((count_next - {2'b0, access_write_next}) >= 3'd2) | writeback_wait[b];
     assign room_next[b]     = (count_next - {2'b0, access_write_next}) <= 3'd4;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        count        <= '0;
-        access_write <= 1'b0;
+        count          <= '0;
+        count_was_high <= 1'b0;
+        access_write   <= 1'b0;
       end else begin
-        count        <= count_next;
-        access_write <= access_write_next;
+        count          <= count_next;
+        count_was_high <= count >= 3'd4;
+        access_write   <= access_write_next;
       end
     end
   end
