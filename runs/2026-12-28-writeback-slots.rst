@@ -214,25 +214,220 @@ dequeue in turn (prefetch 0.333, 0.393, 0.429, 0.492, 0.491), and 0.326,
 0.447, 0.538, 0.749 and 0.383 at random (prefetch 0.163, 0.223, 0.269,
 0.374, 0.274), writeback 0.499 or 0.500.
 
-Outcome
+Rules with the threshold
+========================
+
+A second series of local builds (not committed), all with the slice and
+the mirror taking a writeback read at up to three staged writes, varied
+how old a read must be before it holds its bank's departures, and whether
+the slice keeps reads off a bank in the cycle after it staged four writes.
+No fill is refused for a waiting read in any of them. Each row below is
+seed 1 on the bench of 22587ac, with the same probe as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 11 12 10 37
+
+   * - Rule
+     - Blocks
+     - Departures
+     - Longest delay
+     - Other runs
+   * - threshold 3 alone, no hold
+     - 99,993
+     - 200,867
+     - 7
+     - hotspot fails (banks 7 and 11, 33 cycles); bench-throughput writes
+       9,994 blocks in one window
+   * - hold from the read's second cycle
+     - 100,000
+     - 198,170
+     - 3
+     - hotspot passes (30); line_rate dequeue 0.9586 against 0.9922;
+       bench-throughput dequeue in turn 0.666, 0.762, 0.839, 0.970, 0.968
+   * - hold from the fourth cycle
+     - 99,999
+     - 200,576
+     - 5
+     - hotspot fails (33)
+   * - hold only while the late-beat room is 9 or 10 beats, from the
+       second cycle
+     - 99,998
+     - 198,034
+     - 6
+     - at line rate the room stays at its limit once used, so the hold is
+       on for nearly the whole load and saves no departure
+   * - flag kept until two writes, hold from the third cycle
+     - 99,995
+     - 200,333
+     - 7
+     - fails: reads wait up to 7 cycles for a staging that stays at three
+       or four writes under arrivals and fills
+   * - flag one cycle after four, hold from the fourth cycle
+     - 99,999
+     - 200,843
+     - 5
+     - hotspot passes (24); sign-off bench passes, but line_rate writes
+       0.4994 against 0.4996
+   * - flag one cycle after four, hold from the second cycle
+     - 99,999
+     - 198,230
+     - 5
+     - line_rate dequeue 0.9586
+   * - flag one cycle after four, hold from the third cycle (the mend)
+     - 99,998
+     - 200,324
+     - 6
+     - all checks below pass
+
+Reads that wait for departures alone are chosen within four cycles of
+their command under the mend (the probe counts 110 at four and none
+longer). The reads at five and six waited for a staging of four writes,
+or behind such a read. The threshold of three writes with no flag after
+four keeps a hot bank's staging at two writes after its writes stop,
+because the reads that waited through the hot spot take the bank at three
+writes, one a cycle, and the staging hold then lasts as long as those
+reads come. The flag one cycle after four lets the staging drain to one
+write first, as the threshold of two did.
+
+Mend
+====
+
+Commit 49c6d01 changes ``htc_slice_bank`` and the staging mirror.
+
+- A writeback read takes its bank when the staging held at most three
+  writes at the start of the cycle and at most three in the cycle before.
+- The mirror holds the departures of every bank named by a writeback read
+  that is still in its copy of a read queue after the cycle and was stored
+  there before the cycle before. In slice cycles a read whose command is
+  registered in ``t`` and is not chosen by ``t+2`` holds the departures
+  decided in D3 from ``t+2``, so a read that waits only for departures is
+  chosen in ``t+4`` at the latest and uses 3 of the 4 beats of the
+  late-beat room.
+
+The staging bound of six writes is proved again in the specification
+(section Slice bank schedule). A writeback read admitted at three staged
+writes leaves at most five after its access, and one admitted in the
+cycle of a fill left at most four, so with the arrival of the cycle the
+staging holds at most six. The seven of the earlier text does not arise.
+A search over every sequence of arrivals, fills and admissions of one
+bank under the rules of the specification's table (a local script, not
+committed) also ends at six for thresholds of two and three writes, and
+reaches seven at four.
+
+The reads that a bank's staging holds back are still bounded only by the
+arrivals into the bank. A bank that takes an arrival in every cycle has no
+access left for a read under any schedule, and the specification states
+this as part of limitation L3.
+
+Results
 =======
 
-No change to the top alone keeps the writeback reads within the room,
-because the staging wait is set by arrivals and by the slice's threshold
-of two staged writes. Taking reads at three staged writes in the slice,
-with a departure hold for waiting reads in the mirror, passed the test in
-every variant tried, but it changes the slice, needs the staging bound of
-section Slice bank schedule proved again for the new threshold, and each
-hold rule tried costs departures or the hot-spot release bound of the
-interface specification. It is not in the RTL.
+Checks on the RTL of 49c6d01 (bench of 22587ac):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/htc.toml --only lock,design,bench -j 3``
+     - PASS, bench 16 of 16
+   * - ``signoff run signoff/htc_slice.toml --only lock,design,bench -j 3``
+     - PASS, bench 15 of 15
+   * - ``make bench-tests``
+     - wb_aged, pair_line_rate and wb_line_rate pass; wb_line_rate
+       writes 25,000 blocks in each window of 50,000 cycles but the
+       first (24,998), 99,998 in all
+   * - ``make ring-cases``
+     - good, fills and fills_unasserted ok
+
+The sign-off figures before (4c392b4) and after:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Before
+     - After
+   * - bench_deq_cells_per_cycle (workload)
+     - 0.6664
+     - 0.6664
+   * - bench_wb_blocks_per_cycle (workload)
+     - 0.4998
+     - 0.4998
+   * - bench_deq_latency_cycles
+     - 8
+     - 8
+   * - bench_line_rate_deq_cells_per_cycle
+     - 0.9922
+     - 0.9922
+   * - bench_line_rate_wb_blocks_per_cycle
+     - 0.4996
+     - 0.5000
+   * - bench_line_rate_pf_blocks_per_cycle
+     - 0.4956
+     - 0.4966
+   * - hotspot, latest end of a hot bank's departures after its last
+       arrival (bound 32)
+     - 21
+     - 27
+
+``make bench-throughput`` on 49c6d01 writes one block every two
+cycles in every window (no writeback error in its ten runs, against two
+before), but its dequeue and prefetch figures fall below the
+specification's table in eight of the ten rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 23 23
+
+   * - N
+     - Dequeue in turn, before
+     - Dequeue in turn, after
+     - Dequeue random, before
+     - Dequeue random, after
+   * - 16
+     - 0.666
+     - 0.666
+     - 0.327
+     - 0.326
+   * - 32
+     - 0.796
+     - 0.787
+     - 0.450
+     - 0.447
+   * - 64
+     - 0.865
+     - 0.846
+     - 0.539
+     - 0.538
+   * - 128
+     - 0.986
+     - 0.985
+     - 0.742
+     - 0.736
+   * - 256
+     - 0.984
+     - 0.983
+     - 0.379
+     - 0.385
+
+Prefetch follows at half the dequeue rate (0.333, 0.393, 0.423, 0.492 and
+0.491 in turn, 0.163, 0.223, 0.269, 0.368 and 0.275 at random), and
+writeback reads 0.499 or 0.500 in every row.
+
+The threshold of three writes alone already lowers the rows at 32 queues
+in turn and at 16 and 32 at random, and every hold of a departure replays
+its request three cycles later with every later request behind it. The
+table of the specification is left as it stands, so these rows are open.
 
 Not run
 =======
 
-- The slice change and any hold rule in the committed RTL, so no proof of
-  the new staging bound and no layout.
-- Seeds other than 1, and the test in the plain request timing.
-- Mutants, coverage and gatesim on any variant.
-- A bound that holds under any arrivals: a bank that takes an arrival in
-  every cycle has no access left for a read under any schedule, so every
-  variant above still waits on such a run.
+- Seeds other than 1, and ``wb_line_rate`` in the plain request timing.
+  The mend passes with 99,998 blocks, the least the test accepts.
+- Mutants, coverage and gatesim on the mend, and any layout of it.
+- A bound on the staging wait of a writeback read that holds under any
+  arrivals, which no schedule can give.
