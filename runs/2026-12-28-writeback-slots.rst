@@ -268,7 +268,15 @@ seed 1 on the bench of 22587ac, with the same probe as above.
      - 200,843
      - 5
      - hotspot passes (24); sign-off bench passes, but line_rate writes
-       0.4994 against 0.4996
+       0.4994 against 0.4996, after a read that waited 5 cycles for a
+       staging of four writes; bench-throughput dequeue in turn 0.666,
+       0.791, 0.864, 0.986, 0.983, at random 0.325, 0.447, 0.539, 0.736,
+       0.385
+   * - flag one cycle after five, hold from the third or fourth cycle
+     - 99,999
+     - 200,312 and 200,576
+     - 5
+     - hotspot fails (33), as with no flag
    * - flag one cycle after four, hold from the second cycle
      - 99,999
      - 198,230
@@ -288,7 +296,9 @@ four keeps a hot bank's staging at two writes after its writes stop,
 because the reads that waited through the hot spot take the bank at three
 writes, one a cycle, and the staging hold then lasts as long as those
 reads come. The flag one cycle after four lets the staging drain to one
-write first, as the threshold of two did.
+write first, as the threshold of two did. The hold from the third cycle
+was taken over the one from the fourth, which costs fewer departures,
+because the sign-off figures of line_rate must not fall.
 
 Mend
 ====
