@@ -994,8 +994,8 @@ Departures decided up to ``t+1`` take the bank in the choices of cycles up
 to ``t+3``, so a read that waits only for departures is chosen in ``t+4``
 at the latest. The hold ends in D3 in the cycle in which the read is
 chosen, and the held request is decided again three cycles later. Reads
-behind the head of a queue hold their banks in the same way, so they meet
-no new departure when they reach the head.
+behind the head of a queue hold their banks in the same way, so a read that
+reaches the head late meets no departure decided after its own ``t+1``.
 
 In ``d-1`` the mirror also registers a fill room flag for each bank whose
 ``R`` is 4 or less. The prefetch decides a fill command in ``d`` with that
@@ -1417,9 +1417,9 @@ after its command reaches the slice command register in ``t``, which takes
 3 of the 4 late beats of the room. A read also waits while its bank's
 staging holds four writes or more, or held four in the cycle before. The
 room covers every read chosen by ``t+5``, and a longer staging wait is
-bounded only by the arrivals. The staging falls by one write in
-every cycle in which the bank takes neither an arrival nor a read, so a
-read that finds it high waits until the arrivals leave the bank such a cycle.
+bounded only by the arrivals. The staging falls by one write in every
+cycle in which the bank takes no read and no write command, so a read that
+finds it high waits until the bank has had enough such cycles.
 A bank that takes an arrival in every cycle has no access left for a read
 under any schedule, so its writeback reads wait, and the write port loses
 slots, for as long as those arrivals last (section Slice bank schedule, hot
