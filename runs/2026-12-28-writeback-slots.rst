@@ -438,6 +438,11 @@ Not run
 
 - Seeds other than 1, and ``wb_line_rate`` in the plain request timing.
   The mend passes with 99,998 blocks, the least the test accepts.
-- Mutants, coverage and gatesim on the mend, and any layout of it.
+- Coverage and gatesim on the mend, and any layout of it. Mutants pass
+  on 00396a1 (``signoff run signoff/htc.toml --only mutants -j 3``, 29 of
+  30 and 19 of 20 in control logic, the two survivors listed before), but
+  no mutant of the draw falls in the new hold or flag. The sign-off bench
+  catches a missing flag (run hotspot fails, as with no flag above), while
+  a missing hold fails only ``wb_line_rate`` in ``make bench-tests``.
 - A bound on the staging wait of a writeback read that holds under any
   arrivals, which no schedule can give.
