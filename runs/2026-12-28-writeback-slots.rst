@@ -442,7 +442,9 @@ Not run
   on 00396a1 (``signoff run signoff/htc.toml --only mutants -j 3``, 29 of
   30 and 19 of 20 in control logic, the two survivors listed before), but
   no mutant of the draw falls in the new hold or flag. The sign-off bench
-  catches a missing flag (run hotspot fails, as with no flag above), while
-  a missing hold fails only ``wb_line_rate`` in ``make bench-tests``.
+  catches a missing flag (run hotspot fails, as with no flag above). A
+  missing hold fails ``wb_line_rate`` (99,991 blocks in a local build with
+  the flag and no hold, whose hotspot and workload runs pass), a test of
+  ``make bench-tests`` and not of the sign-off bench.
 - A bound on the staging wait of a writeback read that holds under any
   arrivals, which no schedule can give.
