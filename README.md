@@ -28,7 +28,13 @@ accepted, in the cycle of the acceptance or after the read has ended. The
 writeback never waits on departures, and a reclaim lock no longer costs it
 a slot, so it holds 0.4999 to 0.5000 blocks a cycle under aged random
 requests over 170,000 cycles with no drop (test `wb_aged`,
-runs/2026-12-28-writeback-locks.rst). A close reads copies of the tail
+runs/2026-12-28-writeback-locks.rst). A writeback read that waits for its
+bank holds that bank's departures from its third cycle, and the slices take
+writeback reads at up to three staged writes, so the write port keeps a
+block in every slot at line rate (test `wb_line_rate`, 99,998 of 100,000
+blocks over 200,000 cycles, runs/2026-12-28-writeback-slots.rst). Those
+holds cost dequeue up to 0.019 cells a cycle under the Throughput table's
+loads. A close reads copies of the tail
 table and the count file, so a request for a cell in an open tail is
 answered under unbroken arrivals. A fill that could overflow a slice
 bank's staging is refused and its block read again from HBM with the same
@@ -52,16 +58,18 @@ Dequeue reaches 0.666 to 0.986 cells a cycle over 16 to 256 queues asked in
 turn, the lowest over three queue sets and two request timings
 (specification, section Throughput).
 
-The slice of the current RTL is signed. Built from an empty folder and
+The slice is signed on the RTL of 1421af9. Built from an empty folder and
 routed clean, it is repaired by the scripted post-route ECO (`make
 slice-eco`: sizing, pin swaps and threshold-voltage swaps that may reach
 SLVT on failing setup paths, then hold buffers, routed again clean). Its
-whole sign-off run ends SIGNOFF PASS with 27 checks, setup +10.4 ps at SS
-and hold +8.4 ps at FF (timing on typical-only bank views,
-runs/2026-12-27-slice-eco-slvt.rst), and passes again on the merged RTL of
-002e1fd. Every RTL change since is in the top. The project's clock, SLVT
-and scan checks pass on it. Its utilization reads 51.08% placed and 55.71%
-routed, which misses the 55% bound on the routed database.
+whole sign-off run ends SIGNOFF PASS, setup +10.4 ps at SS and hold +8.4 ps
+at FF (timing on typical-only bank views), first at 4a58220
+(runs/2026-12-27-slice-eco-slvt.rst) and again, figure for figure, from an
+empty folder at 1421af9 (runs/2026-12-28-slice-rebuild.rst). The project's
+clock, SLVT and scan checks pass on it. Its utilization reads 51.08% placed
+and 55.71% routed, which misses the 55% bound on the routed database. The
+writeback mend then changed one rule of the slice bank (writeback reads at
+up to three staged writes), and the slice of that RTL has not been laid out.
 
 The top's band between `u_slice1` and `u_slice2` now holds 66.42 um of
 rows (die 531.09 by 442.53 um, 1.20 to 1), where the band of 48.06 um had
@@ -99,7 +107,7 @@ abstract, so they are estimates.
 |---|---|---|---|
 | Enqueue throughput | 1.0 cell/cycle | 1.0 | bench run `workload`, signoff 1.6d, commit 6debe56: one arrival a cycle over 16 queues, requests in turn, 5,000 cycles from cycle 3,000 |
 | Dequeue throughput | 1.0 cell/cycle | 0.6664 over 16 queues (workload); 0.666, 0.796, 0.865, 0.986 and 0.984 over 16 to 256 queues asked in turn and 0.327 to 0.742 to random aged queues (0.379 at 256), the lowest over three queue sets and two request timings (open) | bench run `workload`, signoff 1.6d, commit 6debe56; `make bench-throughput` on the RTL of e4b8de5, seed 1, 20,000 cycles from cycle 9,300 (specification, section Throughput) |
-| Writeback | 0.5 block/cycle | 0.4998 over 16 queues (workload); 0.499 at every N in turn and at random, with 9,994 and 9,995 of 10,000 blocks in two windows in turn (open: a writeback read that a departure read holds back leaves the write port idle); test `wb_aged` 0.4999 to 0.5000 in every 10,000-cycle window to cycle 170,000, no drop | same runs; `make bench-tests`, commit 1c53584 |
+| Writeback | 0.5 block/cycle | 0.4998 over 16 queues (workload); a block in every slot at line rate: test `wb_line_rate` 99,998 of 100,000 blocks in 200,000 cycles (99,992 before the mend), 0.499 or 0.500 in every `make bench-throughput` window with no writeback error, test `wb_aged` 0.4999 to 0.5000 in every 10,000-cycle window to cycle 170,000 with no drop; a run of write commands into one bank that holds a writeback read over five cycles still costs slots (open) | bench run `workload`, signoff 1.6d; `make bench-tests` and `make bench-throughput`, commit 49c6d01, seed 1 |
 | Prefetch | 0.5 block/cycle | 0.3330 over 16 queues (workload); 0.333 to 0.493 in turn and 0.163 to 0.371 at random (open) | same runs |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench run `latency`, signoff 1.6d, commit 6debe56 |
 | Bench runs | all pass | 16 of 16 bench items at the top and 15 of 15 at the slice; the twelve top runs take about 45 s together on a loaded machine (sign-off notes that over 40 s slows gatesim and mutants); `make bench-tests` runs the two long tests kept out of the sign-off runs, `wb_aged` and `pair_line_rate`, and both pass; `make ring-cases` passes; gatesim passes on the slice's netlists (24 of 24 in the slice's whole runs of 4a58220 and 002e1fd) and was not run on the top's | signoff 1.6d lock, design and bench, commit 6debe56; `make bench-tests`, commit 1c53584 |
@@ -140,7 +148,7 @@ ImageMagick `convert`, and `rumur` for the protocol models.
 | `make slice-report`, `top-report`, `slice-checks`, `top-checks` | timing (the slice's at SS, the top's at SS and FF) with a trial global route, and the floorplan and constraint checks of a placed level |
 | `make slice-tree-report`, `top-tree-report` | clock arrivals, skew and tree cells of a level's tree database at SS and FF, with placement parasitics, and the top's slack at each corner |
 | `make icarus-check` | the four-state reset simulation in Icarus |
-| `make bench-tests` | the two bench tests kept out of the sign-off runs for their length (`wb_aged`, `pair_line_rate`), each with its result or first failure printed; `BENCH_TESTS` names others |
+| `make bench-tests` | the three bench tests kept out of the sign-off runs for their length (`wb_aged`, `pair_line_rate`, `wb_line_rate`), each with its result or first failure printed; `BENCH_TESTS` names others |
 | `make bench-throughput` | the Throughput table's load over three queue sets and two request timings for each queue count, with the table's rows printed, failing below the stated figures |
 | `make ring-cases` | the ring pipeline alone at a locked queue two entries short of a full ring, on the RTL and on a copy that lets the write fill the ring |
 | `make scan-sim-slice`, `scan-sim-top`, `scan-sim-cases` | the scan shift simulation through every chain (needs a flow run with `HTC_SCAN=1`), and its cases |
