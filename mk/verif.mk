@@ -53,8 +53,10 @@ ci-mutants-top:
 # requests over 170,000 cycles (about 15 s), and pair_line_rate, six
 # line-rate loads in which a bank pair can take arrivals and fills together
 # (about 7 s). The others are joined to runs of the design description.
-# line_rate also takes +line_queues=N, +line_order=aged, +line_start=C,
-# +line_window=C, +line_sets=S and +line_timing=plain or departure,
+# line_rate also takes +line_queues=N, +line_order=aged, +line_requests=C,
+# +line_request_shift=C, +line_request_step=C, +line_start=C,
+# +line_start_shift=C, +line_window=C, +line_sets=S or +line_set=K and
+# +line_timing=plain or departure,
 # stray_beats +stray_delay=D, stray_before_accept
 # +stray_early=K, wb_aged +wb_end=C, pair_line_rate +pair_loads=N,
 # +pair_end=C, +pair_departure=0 or 1, +pair_credits=N and
@@ -84,22 +86,21 @@ bench-tests: bench-build
 # -----------------------------------------------------------------------------
 # Throughput table of the specification
 # -----------------------------------------------------------------------------
-# Test line_rate for every queue count of the table, in turn and aged, each
-# over the spread set and two random sets in both request timings, 20,000
-# cycles from cycle 9,300. Each run prints the table row of its lowest
-# figures and fails below the figures that the bench states
-# (RATE_* in tb/htc_tb.sv). About 200 s of CPU.
+# Test line_rate for every row of the table: both request orders, the
+# spread set and random sets 1 to 16, both request timings, the first
+# request in cycles 5,700 to 6,300 in steps of 100 and the 20,000-cycle
+# window from every cycle of 9,000 to 9,600. 2,380 loads in 170 jobs, about
+# 45 min at 3 jobs. Each job fails below the figures that the bench states
+# (RATE_* in tb/htc_tb.sv) and below one block written every two cycles
+# less 4, and the script prints each row's lowest figures with the load
+# and window that gave them (BENCH_OUT/throughput/table.txt).
 THROUGHPUT_QUEUES ?= 16 32 64 128 256
-THROUGHPUT_JOBS   ?= 2
-THROUGHPUT_ARGS   ?= +line_window=20000 +line_sets=2
+THROUGHPUT_ORDERS ?= oldest aged
+THROUGHPUT_SETS   ?= 16
+THROUGHPUT_JOBS   ?= 3
+THROUGHPUT_ARGS   ?= +line_window=20000 +line_request_shift=300 +line_request_step=100 +line_start_shift=300
 
 bench-throughput: bench-build
-	@cd $(ROOT) && for order in oldest aged; do for queues in $(THROUGHPUT_QUEUES); do echo "$$order $$queues"; done; done | \
-	  xargs -P $(THROUGHPUT_JOBS) -n 2 sh -c '$(BENCH_OUT)/obj/bench +verilator+seed+1 +test=line_rate +line_order=$$0 +line_queues=$$1 \
-	    $(THROUGHPUT_ARGS) +period_ns=1.176 > $(BENCH_OUT)/throughput-$$0-$$1.log 2>&1'; \
-	status=0; for order in oldest aged; do for queues in $(THROUGHPUT_QUEUES); do \
-	  log=$(BENCH_OUT)/throughput-$$order-$$queues.log; \
-	  grep -h '^table row' $$log; \
-	  last=$$(grep -v '^- \|^$$' $$log | tail -1); \
-	  if [ "$$last" != "BENCH PASS" ]; then echo "$$order $$queues: $$(grep -m1 'BENCH FAIL\|%Error' $$log)"; status=1; fi; \
-	done; done; exit $$status
+	cd $(ROOT) && THROUGHPUT_QUEUES="$(THROUGHPUT_QUEUES)" THROUGHPUT_ORDERS="$(THROUGHPUT_ORDERS)" \
+	  THROUGHPUT_SETS=$(THROUGHPUT_SETS) THROUGHPUT_JOBS=$(THROUGHPUT_JOBS) THROUGHPUT_ARGS="$(THROUGHPUT_ARGS)" \
+	  scripts/throughput_sweep.sh $(BENCH_OUT)/obj/bench $(BENCH_OUT)/throughput

@@ -3346,13 +3346,14 @@ module htc_tb;
   // ---------------------------------------------------------------------------
   // Line rate in both directions
   // ---------------------------------------------------------------------------
-  // From reset one cell arrives every cycle, round robin over a set of
-  // queues in 8-cell packets. From LINE_REQUESTS cycles on, one request a
-  // cycle goes to the queue whose next cell is oldest (in turn), or to a
-  // random queue whose next cell is at least 1,000 cycles old (aged). With
-  // on_departure set, a request also goes in a cycle in which a cell
-  // leaves while 16 were outstanding before it (rule T3). The HBM takes
-  // every beat and read and answers after 40 cycles, with 64 credits.
+  // One cell arrives in every cycle, round robin over a set of queues in
+  // ascending order from its first queue, in 8-cell packets. From a given
+  // cycle on, one request a cycle goes to the queue whose next cell is
+  // oldest (in turn), or to a random queue whose next cell is at least 1,000
+  // cycles old (aged). With on_departure set, a request also goes in a cycle
+  // in which a cell leaves while 16 were outstanding before it (rule T3).
+  // The HBM takes every beat and read and answers after 40 cycles, with 64
+  // credits.
   localparam int LINE_QUEUES   = 128;
   localparam int LINE_REQUESTS = 6000;
   localparam int LINE_START    = 9300;
@@ -3390,16 +3391,7 @@ module htc_tb;
     set.sort();
   endtask
 
-  // Runs the load from reset and gives the figures of its window
-  task automatic line_load(ref int queues [$], input string order, input bit on_departure, input int requests,
-                           input int start, input int window, output real enq, output real deq, output real wb,
-                           output real pf);
-    longint arrivals;
-    longint departures;
-    longint writes;
-    longint reads;
-    longint slow;
-    restart(64);
+  task automatic line_traffic(ref int queues [$], input string order, input bit on_departure);
     hbm.wr_rate = 1000;
     hbm.rd_rate = 1000;
     hbm.latency_min = 40;
@@ -3407,6 +3399,7 @@ module htc_tb;
     tm.enq_set = queues;
     tm.deq_set = queues;
     tm.enq_pattern = PAT_ROUND;
+    tm.enq_pointer = 0;
     tm.deq_pattern = (order == "aged") ? PAT_AGED : PAT_OLDEST;
     tm.deq_age = 1000;
     tm.deq_on_departure = on_departure;
@@ -3416,6 +3409,20 @@ module htc_tb;
     tm.min_gap = 0;
     tm.backlog_limit = 1_000_000;
     tm.enq_rate = 1000;
+  endtask
+
+  // The workload's load, with arrivals from the second cycle after the
+  // init sweep and the figures of one window
+  task automatic line_load(ref int queues [$], input string order, input bit on_departure, input int requests,
+                           input int start, input int window, output real enq, output real deq, output real wb,
+                           output real pf);
+    longint arrivals;
+    longint departures;
+    longint writes;
+    longint reads;
+    longint slow;
+    restart(64);
+    line_traffic(queues, order, on_departure);
     cycles(requests);
     tm.deq_rate = 1000;
     cycles(start - requests);
@@ -3441,136 +3448,250 @@ module htc_tb;
     tm.departure_requests = 0;
   endtask
 
+  // Totals at the end of each cycle of a line-rate run, index 0 being the
+  // first cycle with enq_ready high after the init sweep
+  longint line_arrived [];
+  longint line_departed [];
+  longint line_written [];
+  longint line_fetched [];
+
+  // The load of the specification's Throughput table from reset to cycle
+  // last. The first cell is offered during the init sweep, so it enters in
+  // cycle 0. A request offered after edge R - 1 is taken at edge R, so the
+  // requests are let go two cycles ahead of the first.
+  task automatic line_run(ref int queues [$], input string order, input bit on_departure, input int first_request,
+                          input int last);
+    longint base;
+    longint drops;
+    hbm.credit_pool = 64;
+    reg_phase();
+    pulse_reset(1, 1, 100.0);
+    line_traffic(queues, order, on_departure);
+    wait_ready();
+    base = model.init_done_cycle;
+    drops = model.drops_total;
+    if (cycle != base || model.first_arrival_cycle != base)
+      fail($sformatf("bench: %s: first arrival in cycle %0d after the init sweep, expected 0", stage,
+                     model.first_arrival_cycle - base));
+    line_arrived = new[last + 1];
+    line_departed = new[last + 1];
+    line_written = new[last + 1];
+    line_fetched = new[last + 1];
+    for (int now = 0; now <= last; now++) begin
+      line_arrived[now] = model.arrivals_total;
+      line_departed[now] = model.departures_total;
+      line_written[now] = hbm.blocks_written;
+      line_fetched[now] = hbm.reads_accepted;
+      if ((now == first_request - 1 && model.outstanding() != 0) || (now == first_request && model.outstanding() != 1))
+        fail($sformatf("bench: %s: first request not taken in cycle %0d", stage, first_request));
+      if (now == first_request - 2)
+        tm.deq_rate = 1000;
+      @(negedge clk);
+    end
+    if (model.drops_total != drops)
+      defer_fail($sformatf("%s: %0d cells dropped", stage, model.drops_total - drops));
+    traffic_off();
+    tm.deq_on_departure = 0;
+    tm.departure_requests = 0;
+  endtask
+
+  // Lowest count of the windows of one length that start from cycle first
+  // to cycle last_start, and the start of the first such window
+  task automatic line_lowest(ref longint totals [], input int first, input int last_start, input int window,
+                             output longint lowest, output int at);
+    longint count;
+    lowest = -1;
+    at = first;
+    for (int start = first; start <= last_start; start++) begin
+      count = totals[start + window - 1] - totals[start - 1];
+      if (lowest < 0 || count < lowest) begin
+        lowest = count;
+        at = start;
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Throughput figures of the specification
   // ---------------------------------------------------------------------------
-  // The lowest figures over the queue sets and request timings of test
-  // line_rate, 20,000 cycles from cycle 9,300, as the specification's
-  // Throughput table gives them. make bench-throughput measures them again
-  // and prints the table's rows.
-  localparam int  RATE_ROWS = 5;
+  // The lowest figures of test line_rate over the spread set and random
+  // sets 1 to 16, both request timings, the first request in cycles 5,700
+  // to 6,300 and the 20,000-cycle window from any cycle of 9,000 to 9,600,
+  // as the specification's Throughput table gives them. Writeback figures
+  // are blocks in the window. make bench-throughput runs that sweep.
+  localparam int  RATE_ROWS   = 5;
+  localparam int  RATE_WINDOW = 20_000;
+  localparam int  RATE_SHIFT  = 300;
   localparam int  RATE_QUEUES      [RATE_ROWS] = '{   16,    32,    64,   128,   256};
   localparam real RATE_DEQ_IN_TURN [RATE_ROWS] = '{0.666, 0.796, 0.865, 0.986, 0.984};
   localparam real RATE_PF_IN_TURN  [RATE_ROWS] = '{0.333, 0.398, 0.434, 0.493, 0.492};
-  localparam real RATE_WB_IN_TURN  [RATE_ROWS] = '{0.499, 0.499, 0.499, 0.499, 0.499};
+  localparam int  RATE_WB_IN_TURN  [RATE_ROWS] = '{ 9980,  9980,  9980,  9980,  9980};
   localparam real RATE_DEQ_AGED    [RATE_ROWS] = '{0.327, 0.450, 0.539, 0.742, 0.379};
   localparam real RATE_PF_AGED     [RATE_ROWS] = '{0.163, 0.225, 0.269, 0.371, 0.273};
-  localparam real RATE_WB_AGED     [RATE_ROWS] = '{0.499, 0.499, 0.499, 0.499, 0.499};
+  localparam int  RATE_WB_AGED     [RATE_ROWS] = '{ 9980,  9980,  9980,  9980,  9980};
 
   // The figure rounded down to three places, as the table states it
   function automatic real table_figure(input real value);
     return $floor(value * 1000.0) / 1000.0;
   endfunction
 
-  // A load of each queue set (the spread set and LINE_SETS random sets) in
-  // each request timing (+line_timing=plain, departure or both). The run
-  // fails when any window writes fewer than one block every two cycles less
-  // LINE_SLACK, and, with the table's window, below the table's figure for
-  // its queue count and order.
+  // The loads of one queue count and order: each queue set (the spread set
+  // and random sets 1 to line_sets, or set line_set alone) in each request
+  // timing (+line_timing=plain, departure or both), with the first request
+  // from line_requests - line_request_shift to line_requests +
+  // line_request_shift in steps of line_request_step, and windows that
+  // start in every cycle within line_start_shift of line_start. Each load
+  // prints a line of its lowest counts and where they start. The run fails
+  // when a window writes fewer than one block every two cycles less
+  // LINE_SLACK, and, for a load inside the table's spread, below the
+  // table's figure for its queue count and order.
   localparam int LINE_SETS = 1;
 
   task automatic test_line_rate();
-    string order;
-    string timing;
-    string name;
-    string order_name;
-    string timing_plain = "no request in a departure cycle";
-    string timing_departure = "requests in departure cycles";
-    int    queues;
-    int    requests;
-    int    start;
-    int    window;
-    int    sets;
-    int    pool;
-    int    row;
-    int    set [$];
-    real   enq;
-    real   deq;
-    real   wb;
-    real   pf;
-    real   low_deq;
-    real   low_pf;
-    real   low_wb;
-    real   high_deq;
-    real   stated_deq;
-    real   stated_pf;
-    real   stated_wb;
+    string  order;
+    string  timing;
+    string  name;
+    string  order_name;
+    string  timing_name;
+    int     queues;
+    int     requests;
+    int     request_shift;
+    int     request_step;
+    int     start;
+    int     start_shift;
+    int     window;
+    int     sets;
+    int     first_set;
+    int     last;
+    int     pool;
+    int     row;
+    int     set [$];
+    int     deq_at;
+    int     pf_at;
+    int     wb_at;
+    int     enq_at;
+    longint deq;
+    longint pf;
+    longint wb;
+    longint enq;
+    bit     in_table;
+    real    low_deq;
+    real    low_pf;
+    real    low_wb;
+    real    high_deq;
+    string  low_deq_load;
+    string  low_pf_load;
+    string  low_wb_load;
+    real    stated_deq;
+    real    stated_pf;
+    int     stated_wb;
     if (!$value$plusargs("line_queues=%d", queues))
       queues = LINE_QUEUES;
     if (!$value$plusargs("line_order=%s", order))
       order = "oldest";
     if (!$value$plusargs("line_requests=%d", requests))
       requests = LINE_REQUESTS;
+    if (!$value$plusargs("line_request_shift=%d", request_shift))
+      request_shift = 0;
+    if (!$value$plusargs("line_request_step=%d", request_step))
+      request_step = 100;
     if (!$value$plusargs("line_start=%d", start))
       start = LINE_START;
+    if (!$value$plusargs("line_start_shift=%d", start_shift))
+      start_shift = 0;
     if (!$value$plusargs("line_window=%d", window))
       window = LINE_WINDOW;
     if (!$value$plusargs("line_sets=%d", sets))
       sets = LINE_SETS;
+    first_set = 0;
+    if ($value$plusargs("line_set=%d", first_set))
+      sets = first_set;
     if (!$value$plusargs("line_timing=%s", timing))
       timing = "both";
-    if (order == "aged")
-      order_name = "aged";
-    else
-      order_name = "in turn";
-    pool = hbm.credit_pool;
-    low_deq = 2.0;
-    low_pf = 2.0;
-    low_wb = 2.0;
-    high_deq = 0.0;
-    for (int k = 0; k <= sets; k++)
-      for (int departure = 0; departure < 2; departure++) begin
-        if ((timing == "plain" && departure == 1) || (timing == "departure" && departure == 0))
-          continue;
-        if (k == 0)
-          spread_set(queues, set);
-        else
-          random_set(queues, k, set);
-        name = (k == 0) ? "spread set" : $sformatf("random set %0d", k);
-        stage = $sformatf("line rate over %0d queues, %s, %s, %s", queues, name, order_name,
-                          departure ? timing_departure : timing_plain);
-        line_load(set, order, departure, requests, start, window, enq, deq, wb, pf);
-        $display("note: %s: %0.4f cells in, %0.4f out, %0.4f blocks written, %0.4f fetched a cycle", stage, enq, deq,
-                 wb, pf);
-        if (int'(wb * window) < window / 2 - LINE_SLACK)
-          defer_fail($sformatf("%s: %0d blocks written in %0d cycles (%0.4f a cycle), below one every two cycles",
-                               stage, int'(wb * window), window, wb));
-        if (enq < 1.0)
-          defer_fail($sformatf("%s: %0.4f cells in a cycle", stage, enq));
-        low_deq = (deq < low_deq) ? deq : low_deq;
-        low_pf = (pf < low_pf) ? pf : low_pf;
-        low_wb = (wb < low_wb) ? wb : low_wb;
-        high_deq = (deq > high_deq) ? deq : high_deq;
-      end
-
-    $display("FIGURE line_rate_deq_cells_per_cycle %0.4f", low_deq);
-    $display("FIGURE line_rate_wb_blocks_per_cycle %0.4f", low_wb);
-    $display("FIGURE line_rate_pf_blocks_per_cycle %0.4f", low_pf);
-    $display("note: line rate over %0d queues, %s, %0d sets, timing %s: dequeue %0.4f to %0.4f, prefetch from %0.4f, writeback from %0.4f",
-             queues, order, sets + 1, timing, low_deq, high_deq, low_pf, low_wb);
-    $display("table row: N %0d, %s, dequeue %0.3f, prefetch %0.3f, writeback %0.3f", queues,
-             (order == "aged") ? "random" : order_name, table_figure(low_deq), table_figure(low_pf),
-             table_figure(low_wb));
+    order_name = (order == "aged") ? "aged" : "in turn";
+    last = start + start_shift + window - 1;
+    if (requests - request_shift < 10 || start - start_shift <= requests + request_shift || request_step < 1)
+      fail($sformatf("line_rate: first request %0d +/- %0d, window from %0d +/- %0d", requests, request_shift, start,
+                     start_shift));
 
     // Stated figures for this queue count and order
     row = -1;
     foreach (RATE_QUEUES[i])
       if (RATE_QUEUES[i] == queues)
         row = i;
-    if (row >= 0 && window == 20_000 && start == LINE_START && requests == LINE_REQUESTS) begin
+    if (row >= 0) begin
       stated_deq = (order == "aged") ? RATE_DEQ_AGED[row] : RATE_DEQ_IN_TURN[row];
       stated_pf = (order == "aged") ? RATE_PF_AGED[row] : RATE_PF_IN_TURN[row];
       stated_wb = (order == "aged") ? RATE_WB_AGED[row] : RATE_WB_IN_TURN[row];
-      if (stated_deq >= 0 && table_figure(low_deq) < stated_deq)
-        defer_fail($sformatf("line rate over %0d queues, %s: dequeue %0.4f a cycle, below the stated %0.3f", queues,
-                             order, low_deq, stated_deq));
-      if (stated_pf >= 0 && table_figure(low_pf) < stated_pf)
-        defer_fail($sformatf("line rate over %0d queues, %s: prefetch %0.4f a cycle, below the stated %0.3f", queues,
-                             order, low_pf, stated_pf));
-      if (stated_wb >= 0 && table_figure(low_wb) < stated_wb)
-        defer_fail($sformatf("line rate over %0d queues, %s: writeback %0.4f a cycle, below the stated %0.3f", queues,
-                             order, low_wb, stated_wb));
     end
+    in_table = row >= 0 && window == RATE_WINDOW && start - start_shift >= LINE_START - RATE_SHIFT
+               && start + start_shift <= LINE_START + RATE_SHIFT;
+
+    pool = hbm.credit_pool;
+    low_deq = 2.0;
+    low_pf = 2.0;
+    low_wb = 2.0;
+    high_deq = 0.0;
+    for (int k = first_set; k <= sets; k++)
+      for (int departure = 0; departure < 2; departure++)
+        for (int first = requests - request_shift; first <= requests + request_shift; first += request_step) begin
+          if ((timing == "plain" && departure == 1) || (timing == "departure" && departure == 0))
+            continue;
+          if (k == 0)
+            spread_set(queues, set);
+          else
+            random_set(queues, k, set);
+          name = (k == 0) ? "spread set" : $sformatf("random set %0d", k);
+          timing_name = departure ? "departure" : "plain";
+          stage = $sformatf("line rate over %0d queues, %s, %s, %s timing, first request %0d", queues, name,
+                            order_name, timing_name, first);
+          watchdog_limit = cycle + last + 2000;
+          line_run(set, order, departure, first, last);
+
+          line_lowest(line_arrived, start - start_shift, start + start_shift, window, enq, enq_at);
+          line_lowest(line_departed, start - start_shift, start + start_shift, window, deq, deq_at);
+          line_lowest(line_fetched, start - start_shift, start + start_shift, window, pf, pf_at);
+          line_lowest(line_written, start - start_shift, start + start_shift, window, wb, wb_at);
+          $display("line load N %0d %s set %0d %s request %0d window %0d: deq %0d at %0d, pf %0d at %0d, wb %0d at %0d",
+                   queues, order, k, timing_name, first, window, deq, deq_at, pf, pf_at, wb, wb_at);
+          if (enq < window)
+            defer_fail($sformatf("%s: %0d cells in %0d cycles from cycle %0d", stage, enq, window, enq_at));
+          if (wb < window / 2 - LINE_SLACK)
+            defer_fail($sformatf("%s: %0d blocks written in %0d cycles from cycle %0d, below one every two cycles",
+                                 stage, wb, window, wb_at));
+          if (in_table && first >= LINE_REQUESTS - RATE_SHIFT && first <= LINE_REQUESTS + RATE_SHIFT) begin
+            if (table_figure(real'(deq) / window) < stated_deq)
+              defer_fail($sformatf("%s: dequeue %0d cells from cycle %0d (%0.4f a cycle), below the stated %0.3f",
+                                   stage, deq, deq_at, real'(deq) / window, stated_deq));
+            if (table_figure(real'(pf) / window) < stated_pf)
+              defer_fail($sformatf("%s: prefetch %0d blocks from cycle %0d (%0.4f a cycle), below the stated %0.3f",
+                                   stage, pf, pf_at, real'(pf) / window, stated_pf));
+            if (wb < stated_wb)
+              defer_fail($sformatf("%s: writeback %0d blocks from cycle %0d, below the stated %0d", stage, wb, wb_at,
+                                   stated_wb));
+          end
+          if (real'(deq) / window < low_deq) begin
+            low_deq = real'(deq) / window;
+            low_deq_load = stage;
+          end
+          if (real'(pf) / window < low_pf) begin
+            low_pf = real'(pf) / window;
+            low_pf_load = stage;
+          end
+          if (real'(wb) / window < low_wb) begin
+            low_wb = real'(wb) / window;
+            low_wb_load = stage;
+          end
+          high_deq = (real'(deq) / window > high_deq) ? real'(deq) / window : high_deq;
+        end
+
+    $display("FIGURE line_rate_deq_cells_per_cycle %0.4f", low_deq);
+    $display("FIGURE line_rate_wb_blocks_per_cycle %0.4f", low_wb);
+    $display("FIGURE line_rate_pf_blocks_per_cycle %0.4f", low_pf);
+    $display("note: line rate over %0d queues, %s: dequeue %0.4f to %0.4f, lowest in %s", queues, order_name, low_deq,
+             high_deq, low_deq_load);
+    $display("note: prefetch from %0.4f in %s", low_pf, low_pf_load);
+    $display("note: writeback from %0.4f in %s", low_wb, low_wb_load);
     restart(pool);
     cycles(100);
     quiet_check("line rate");
