@@ -195,28 +195,78 @@ therefore keep a few deficits waiting. Each queue has at most ``LOOKAHEAD``
 cells fetched ahead, and a block takes about 60 cycles from the departure that
 calls for it to its fill at a 40-cycle HBM read latency, so departures come
 near line rate only when spread over about 128 queues or more, asked in turn
-(0.986 cells a cycle over 128 queues and 0.984 over 256 in the table below).
+(at least 0.983 cells a cycle over 128 queues and 0.977 over 256 in the
+table of rates below).
 
-The table below gives the rates of bench test ``line_rate`` under this load.
-From reset one cell arrives in every cycle, round robin over N queues, with
-``enq_eop`` on every eighth cell of each queue. From cycle 6,000 one request
-goes in every cycle that rules T2 and T3 allow (interface specification,
-section Dequeue rules). In turn means that each request asks for the queue
-whose next cell is oldest, and random means a random queue whose next cell
-arrived at least 1,000 cycles before. The HBM read latency is 40 cycles,
-responses of reads that are due together come in random order, both HBM
-ports are always ready and the block holds 64 credits. Rates are taken over
-20,000 cycles from cycle 9,300. Each load is run over three queue sets and
-in two request timings, and each figure is the lowest of the six runs,
-rounded down. The sets are the N queues i x 1,024 / N, and two random sets
-of N queues that are the same in every run. In one timing no request goes
-in a cycle in which 16 requests were outstanding in the cycle before, and in
-the other a request also goes in such a cycle when a cell leaves in it. No
-cell is dropped in any run.
+Bench test ``line_rate`` measures the rates under the line-rate load, which
+the table below defines. Cycle k is the clock cycle that ends at edge k, and
+a transfer in cycle k is the one sampled at that edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 16 16 16 14 14
+   :widths: 18 82
+
+   * - Item
+     - Definition
+   * - Cycle 0
+     - the first cycle in which ``enq_ready`` and ``deq_req_ready`` are high,
+       at the end of the init sweep that follows the release of both resets
+       together
+   * - Arrivals
+     - one cell in every cycle from cycle 0 on, round robin over the N
+       queues of the set in ascending order from its lowest queue, with
+       ``enq_eop`` on every eighth cell of each queue
+   * - Requests
+     - the first in cycle R, then one in every cycle that rules T2 and T3
+       allow (interface specification, section Dequeue rules)
+   * - Plain timing
+     - no request in a cycle in which 16 requests were outstanding in the
+       cycle before
+   * - Departure timing
+     - as plain, and also a request in such a cycle when a cell leaves on
+       ``deq_valid`` in it
+   * - In turn
+     - each request names the queue whose next unrequested cell arrived
+       first
+   * - Random
+     - a queue of the set is drawn at random, and the request names the
+       first queue from it on, in set order and wrapping round, whose next
+       unrequested cell arrived at least 1,000 cycles before
+   * - HBM ports
+     - ``hbm_wr_ready`` and ``hbm_rd_ready`` high in every cycle. The 64
+       credits return one in each of cycles 1 to 64, and the credit of each
+       read in the cycle after the second beat of its response
+   * - HBM reads
+     - the response to a read accepted in cycle c is due in cycle c + 41 and
+       starts in the first cycle from then on in which no other response is
+       on the pins. Of the responses due together, one is drawn at random
+   * - Rates
+     - cells on ``deq_valid``, blocks whose cell 1 beat is accepted, and
+       reads accepted (reads again included), over the 20,000 cycles W to
+       W + 19,999, each divided by 20,000
+
+Each figure of the table of rates is the lowest over 238 loads and every
+window in them, rounded down to three places. The loads are the spread set
+(queues i x 1,024 / N) and random sets 1 to 16, each in both timings with
+the first request in cycle R = 5,700, 5,800 and so on to 6,300. In each
+load the window starts in every cycle W from 9,000 to 9,600. The random
+draws of the request order and of the response order are the bench's own at
+seed 1. No cell is dropped, and one cell arrives in every cycle of every
+window.
+
+Random set k of N queues is drawn from the queue numbers 0 to 1,023 by a
+partial Fisher-Yates shuffle. A 32-bit xorshift generator (x ^= x << 13,
+x ^= x >> 17, x ^= x << 5) starts from 9E3779B9h x (k + 1) + N, modulo 2^32,
+and is stepped once before each draw i, from 0 to N - 1, which swaps entry i
+with entry i + (x mod (1,024 - i)). The first N entries are the set.
+
+The table below gives the rates in cells or blocks a cycle. The writeback
+columns also give the fewest blocks written in a window. Test ``line_rate``
+fails any load inside this spread that reaches less than its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 17 14 14 17
 
    * - N
      - Dequeue, in turn
@@ -226,45 +276,48 @@ cell is dropped in any run.
      - Prefetch, random
      - Writeback, random
    * - 16
-     - 0.666
-     - 0.333
-     - 0.499
-     - 0.327
-     - 0.163
-     - 0.499
+     - 0.603
+     - 0.301
+     - 0.499 (9,996)
+     - 0.317
+     - 0.159
+     - 0.499 (9,997)
    * - 32
-     - 0.796
-     - 0.398
-     - 0.499
-     - 0.450
-     - 0.225
-     - 0.499
+     - 0.761
+     - 0.380
+     - 0.499 (9,992)
+     - 0.442
+     - 0.221
+     - 0.499 (9,997)
    * - 64
-     - 0.865
-     - 0.434
-     - 0.499
-     - 0.539
-     - 0.269
-     - 0.499
+     - 0.827
+     - 0.414
+     - 0.499 (9,984)
+     - 0.523
+     - 0.262
+     - 0.499 (9,997)
    * - 128
-     - 0.986
-     - 0.493
-     - 0.499
-     - 0.742
-     - 0.371
-     - 0.499
+     - 0.983
+     - 0.491
+     - 0.499 (9,993)
+     - 0.726
+     - 0.363
+     - 0.499 (9,996)
    * - 256
-     - 0.984
-     - 0.492
-     - 0.499
-     - 0.379
-     - 0.273
-     - 0.499
+     - 0.977
+     - 0.489
+     - 0.499 (9,994)
+     - 0.367
+     - 0.267
+     - 0.499 (9,996)
 
-The spread over the sets and timings is widest for 64 queues in turn, from
-0.865 cells a cycle over the spread set with no request in a cycle of 16
-outstanding to 0.996 over a random set with such requests. Since figures are
-rounded down, a window of 9,999 blocks written reads 0.499.
+The loads of one row spread far wider than the rounding. Over the spread set
+of 64 queues asked in turn, dequeue reaches 0.941 cells a cycle with the
+first request in cycle 6,100 and 0.827 in cycle 6,200, and the row ranges
+from 0.827 to 0.993. Over 16 queues in turn the spread set and random sets
+1 and 2 give 0.666 in every load, and random set 13 gives 0.603. The lowest
+window often starts at an end of the range of W, so a wider range of start
+cycles can give less.
 
 A cell of a queue
 whose head list and ring were empty when it arrived must be written back and

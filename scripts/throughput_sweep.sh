@@ -90,7 +90,10 @@ cat "$out"/line-*.log 2> /dev/null | grep '^line load ' | awk '
     }
   }' | sort -k2,2 -k3,3n | tee "$out/table.txt"
 
+stated=$(cat "$out"/line-*.log | grep '^error' | sort -u | grep -c 'below the stated')
+floor=$(cat "$out"/line-*.log | grep '^error' | sort -u | grep -c 'below one every two cycles')
 echo "$passed of $count jobs passed, $(grep -c . "$out/table.txt") rows, $((ended - started)) s at $jobs jobs"
+echo "failures below the stated figures: $stated, below one block every two cycles less 4: $floor"
 [ -s "$out/table.txt" ] || fail "no load lines in $out"
 [ "$status" -eq 0 ] || fail "$((count - passed)) of $count jobs failed"
 echo "THROUGHPUT PASS"

@@ -3523,16 +3523,17 @@ module htc_tb;
   localparam int  RATE_WINDOW = 20_000;
   localparam int  RATE_SHIFT  = 300;
   localparam int  RATE_QUEUES      [RATE_ROWS] = '{   16,    32,    64,   128,   256};
-  localparam real RATE_DEQ_IN_TURN [RATE_ROWS] = '{0.666, 0.796, 0.865, 0.986, 0.984};
-  localparam real RATE_PF_IN_TURN  [RATE_ROWS] = '{0.333, 0.398, 0.434, 0.493, 0.492};
-  localparam int  RATE_WB_IN_TURN  [RATE_ROWS] = '{ 9980,  9980,  9980,  9980,  9980};
-  localparam real RATE_DEQ_AGED    [RATE_ROWS] = '{0.327, 0.450, 0.539, 0.742, 0.379};
-  localparam real RATE_PF_AGED     [RATE_ROWS] = '{0.163, 0.225, 0.269, 0.371, 0.273};
-  localparam int  RATE_WB_AGED     [RATE_ROWS] = '{ 9980,  9980,  9980,  9980,  9980};
+  localparam real RATE_DEQ_IN_TURN [RATE_ROWS] = '{0.603, 0.761, 0.827, 0.983, 0.977};
+  localparam real RATE_PF_IN_TURN  [RATE_ROWS] = '{0.301, 0.380, 0.414, 0.491, 0.489};
+  localparam int  RATE_WB_IN_TURN  [RATE_ROWS] = '{ 9996,  9992,  9984,  9993,  9994};
+  localparam real RATE_DEQ_AGED    [RATE_ROWS] = '{0.317, 0.442, 0.523, 0.726, 0.367};
+  localparam real RATE_PF_AGED     [RATE_ROWS] = '{0.159, 0.221, 0.262, 0.363, 0.267};
+  localparam int  RATE_WB_AGED     [RATE_ROWS] = '{ 9997,  9997,  9997,  9996,  9996};
 
-  // The figure rounded down to three places, as the table states it
-  function automatic real table_figure(input real value);
-    return $floor(value * 1000.0) / 1000.0;
+  // A count of the window below a table figure, rounded down to three
+  // places in integers so that an exact figure is never read short
+  function automatic bit below_table(input longint count, input int window, input real stated);
+    return count * 1000 / window < longint'(stated * 1000.0);
   endfunction
 
   // The loads of one queue count and order: each queue set (the spread set
@@ -3660,10 +3661,10 @@ module htc_tb;
             defer_fail($sformatf("%s: %0d blocks written in %0d cycles from cycle %0d, below one every two cycles",
                                  stage, wb, window, wb_at));
           if (in_table && first >= LINE_REQUESTS - RATE_SHIFT && first <= LINE_REQUESTS + RATE_SHIFT) begin
-            if (table_figure(real'(deq) / window) < stated_deq)
+            if (below_table(deq, window, stated_deq))
               defer_fail($sformatf("%s: dequeue %0d cells from cycle %0d (%0.4f a cycle), below the stated %0.3f",
                                    stage, deq, deq_at, real'(deq) / window, stated_deq));
-            if (table_figure(real'(pf) / window) < stated_pf)
+            if (below_table(pf, window, stated_pf))
               defer_fail($sformatf("%s: prefetch %0d blocks from cycle %0d (%0.4f a cycle), below the stated %0.3f",
                                    stage, pf, pf_at, real'(pf) / window, stated_pf));
             if (wb < stated_wb)
