@@ -312,7 +312,7 @@ fails any load inside this spread that reaches less than its row.
      - 0.499 (9,996)
 
 The loads of one row spread far wider than the rounding. Over the spread set
-of 64 queues asked in turn, dequeue reaches 0.941 cells a cycle with the
+of 64 queues asked in turn, dequeue reaches 0.940 cells a cycle with the
 first request in cycle 6,100 and 0.827 in cycle 6,200, and the row ranges
 from 0.827 to 0.993. Over 16 queues in turn the spread set and random sets
 1 and 2 give 0.666 in every load, and random set 13 gives 0.603. The lowest
