@@ -89,11 +89,11 @@ bench-tests: bench-build
 # Test line_rate for every row of the table: both request orders, the
 # spread set and random sets 1 to 16, both request timings, the first
 # request in cycles 5,700 to 6,300 in steps of 100 and the 20,000-cycle
-# window from every cycle of 9,000 to 9,600. 2,380 loads in 170 jobs, about
-# 45 to 50 min at 3 jobs. Each job fails below the figures that the bench states
-# (RATE_* in tb/htc_tb.sv) and below one block written every two cycles
-# less 4, and the script prints each row's lowest figures with the load
-# and window that gave them (BENCH_OUT/throughput/table.txt).
+# window from every cycle of 9,000 to 9,600. 2,380 loads in 170 jobs,
+# 45 to 50 min at 3 jobs. Each job fails below the figures that the bench
+# states (RATE_* in tb/htc_tb.sv) and below one block written every two
+# cycles less 4, and the script prints each row's lowest figures with the
+# load and window that gave them (BENCH_OUT/throughput/table.txt).
 THROUGHPUT_QUEUES ?= 16 32 64 128 256
 THROUGHPUT_ORDERS ?= oldest aged
 THROUGHPUT_SETS   ?= 16

@@ -186,4 +186,6 @@ to 9,600, other seeds, random sets beyond 16, other HBM latencies and ready
 patterns, and the final revision were not run. Since many lowest windows lie
 at an end of the range, a wider range may give lower figures. The writeback
 stays short of one block every two cycles in 56 loads, so ``make
-bench-throughput`` fails on that check.
+bench-throughput`` fails on that check. Every figure is for the RTL of
+1421af9, and a change to the RTL that holds departures or writeback slots
+calls for the sweep to be run again and the table restated.
