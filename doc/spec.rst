@@ -197,7 +197,7 @@ therefore keep a few deficits waiting. Each queue has at most ``LOOKAHEAD``
 cells fetched ahead, and a block takes about 60 cycles from the departure that
 calls for it to its fill at a 40-cycle HBM read latency, so departures come
 near line rate only when spread over about 128 queues or more, asked in turn
-(at least 0.983 cells a cycle over 128 queues and 0.977 over 256 in the
+(at least 0.976 cells a cycle over 128 queues and 0.975 over 256 in the
 table of rates below).
 
 Bench test ``line_rate`` measures the rates under the line-rate load, which
@@ -278,48 +278,48 @@ fails any load inside this spread that reaches less than its row.
      - Prefetch, random
      - Writeback, random
    * - 16
-     - 0.603
-     - 0.301
-     - 0.499 (9,996)
+     - 0.607
+     - 0.303
+     - 0.499 (9,999)
      - 0.317
      - 0.159
-     - 0.499 (9,997)
+     - 0.499 (9,999)
    * - 32
-     - 0.761
+     - 0.759
      - 0.380
-     - 0.499 (9,992)
-     - 0.442
-     - 0.221
-     - 0.499 (9,997)
+     - 0.499 (9,998)
+     - 0.434
+     - 0.217
+     - 0.499 (9,999)
    * - 64
-     - 0.827
-     - 0.414
-     - 0.499 (9,984)
-     - 0.523
+     - 0.831
+     - 0.416
+     - 0.499 (9,996)
+     - 0.524
      - 0.262
-     - 0.499 (9,997)
+     - 0.499 (9,998)
    * - 128
-     - 0.983
-     - 0.491
-     - 0.499 (9,993)
-     - 0.726
-     - 0.363
+     - 0.976
+     - 0.488
+     - 0.499 (9,998)
+     - 0.716
+     - 0.358
      - 0.499 (9,996)
    * - 256
-     - 0.977
-     - 0.489
-     - 0.499 (9,994)
-     - 0.367
-     - 0.267
-     - 0.499 (9,996)
+     - 0.975
+     - 0.487
+     - 0.499 (9,998)
+     - 0.357
+     - 0.264
+     - 0.499 (9,998)
 
 The loads of one row spread far wider than the rounding. Over the spread set
-of 64 queues asked in turn, dequeue reaches 0.940 cells a cycle with the
-first request in cycle 6,100 and 0.827 in cycle 6,200, and the row ranges
-from 0.827 to 0.993. Over 16 queues in turn the spread set and random sets
-1 and 2 give 0.666 in every load, and random set 13 gives 0.603. The lowest
-window often starts at an end of the range of W, so a wider range of start
-cycles can give less.
+of 64 queues asked in turn with the plain timing, dequeue reaches 0.961 cells
+a cycle with the first request in cycle 5,900 and 0.844 in cycle 5,800, and
+the row ranges from 0.831 to 0.988. Over 16 queues in turn the spread set
+and random sets 1, 2 and 9 give 0.666 in every load, and random set 13
+gives 0.607. The lowest window often starts at an end of the range of W, so
+a wider range of start cycles can give less.
 
 A cell of a queue
 whose head list and ring were empty when it arrived must be written back and

@@ -3591,12 +3591,12 @@ module htc_tb;
   localparam int  RATE_WINDOW = 20_000;
   localparam int  RATE_SHIFT  = 300;
   localparam int  RATE_QUEUES      [RATE_ROWS] = '{   16,    32,    64,   128,   256};
-  localparam real RATE_DEQ_IN_TURN [RATE_ROWS] = '{0.603, 0.761, 0.827, 0.983, 0.977};
-  localparam real RATE_PF_IN_TURN  [RATE_ROWS] = '{0.301, 0.380, 0.414, 0.491, 0.489};
-  localparam int  RATE_WB_IN_TURN  [RATE_ROWS] = '{ 9996,  9992,  9984,  9993,  9994};
-  localparam real RATE_DEQ_AGED    [RATE_ROWS] = '{0.317, 0.442, 0.523, 0.726, 0.367};
-  localparam real RATE_PF_AGED     [RATE_ROWS] = '{0.159, 0.221, 0.262, 0.363, 0.267};
-  localparam int  RATE_WB_AGED     [RATE_ROWS] = '{ 9997,  9997,  9997,  9996,  9996};
+  localparam real RATE_DEQ_IN_TURN [RATE_ROWS] = '{0.607, 0.759, 0.831, 0.976, 0.975};
+  localparam real RATE_PF_IN_TURN  [RATE_ROWS] = '{0.303, 0.380, 0.416, 0.488, 0.487};
+  localparam int  RATE_WB_IN_TURN  [RATE_ROWS] = '{ 9999,  9998,  9996,  9998,  9998};
+  localparam real RATE_DEQ_AGED    [RATE_ROWS] = '{0.317, 0.434, 0.524, 0.716, 0.357};
+  localparam real RATE_PF_AGED     [RATE_ROWS] = '{0.159, 0.217, 0.262, 0.358, 0.264};
+  localparam int  RATE_WB_AGED     [RATE_ROWS] = '{ 9999,  9999,  9998,  9996,  9998};
 
   // A count of the window below a table figure, rounded down to three
   // places in integers so that an exact figure is never read short
