@@ -189,10 +189,12 @@ window.
 Not run
 =======
 
-The sweep was not run again after the figures of 933f952 were entered in
-the bench, so no run shows it passing with them. The counts come from the
-same simulation, and the check compares them with the stated figures, which
-are their lowest. First requests between the steps of 100 cycles, window
+The whole sweep was not run again after the figures of 933f952 were
+entered in the bench (f5ea805). At f5ea805, ``make bench-throughput
+THROUGHPUT_QUEUES=16 THROUGHPUT_ORDERS=oldest THROUGHPUT_SETS=0`` passes,
+and the 12 jobs that hold each row's lowest counts, run with the same
+arguments, pass with the same counts in all 168 of their loads. First
+requests between the steps of 100 cycles, window
 starts outside 9,000 to 9,600, other seeds, random sets beyond 16, other
 HBM latencies and ready patterns, and the final revision were not run.
 Since many lowest windows lie at an end of the range, a wider range may
