@@ -54,9 +54,8 @@ by `make ring-cases`, and a bench stage at a locked queue two entries short
 of a full ring is still open. The taller band's review found seven, of which five are
 mended. T4 (clock) is met on the current tree's estimate, and T6 (the
 final revision's cell area) stays open.
-Dequeue reaches 0.666 to 0.986 cells a cycle over 16 to 256 queues asked in
-turn, the lowest over three queue sets and two request timings
-(specification, section Throughput).
+Dequeue reaches 0.607 to 0.976 cells a cycle over 16 to 256 queues asked in
+turn, the lowest over 238 loads a row (specification, section Throughput).
 
 The slice is signed on the RTL of 1421af9. Built from an empty folder and
 routed clean, it is repaired by the scripted post-route ECO (`make
@@ -106,9 +105,9 @@ abstract, so they are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Enqueue throughput | 1.0 cell/cycle | 1.0 | bench run `workload`, signoff 1.6d, commit 6debe56: one arrival a cycle over 16 queues, requests in turn, 5,000 cycles from cycle 3,000 |
-| Dequeue throughput | 1.0 cell/cycle | 0.6664 over 16 queues (workload); 0.666, 0.796, 0.865, 0.986 and 0.984 over 16 to 256 queues asked in turn and 0.327 to 0.742 to random aged queues (0.379 at 256), the lowest over three queue sets and two request timings (open) | bench run `workload`, signoff 1.6d, commit 6debe56; `make bench-throughput` on the RTL of e4b8de5, seed 1, 20,000 cycles from cycle 9,300 (specification, section Throughput) |
-| Writeback | 0.5 block/cycle | 0.4998 over 16 queues (workload); a block in every slot at line rate: test `wb_line_rate` 99,998 of 100,000 blocks in 200,000 cycles (99,992 before the mend), 0.499 or 0.500 in every `make bench-throughput` window with no writeback error, test `wb_aged` 0.4999 to 0.5000 in every 10,000-cycle window to cycle 170,000 with no drop; a run of write commands into one bank that holds a writeback read over five cycles still costs slots (open) | bench run `workload`, signoff 1.6d; `make bench-tests` and `make bench-throughput`, commit 49c6d01, seed 1 |
-| Prefetch | 0.5 block/cycle | 0.3330 over 16 queues (workload); 0.333 to 0.493 in turn and 0.163 to 0.371 at random (open) | same runs |
+| Dequeue throughput | 1.0 cell/cycle | 0.6664 over 16 queues (workload); 0.607, 0.759, 0.831, 0.976 and 0.975 over 16 to 256 queues asked in turn and 0.317, 0.434, 0.524, 0.716 and 0.357 to random aged queues, each the lowest over 238 loads (17 queue sets, two request timings, first request in cycles 5,700 to 6,300) and every window start from 9,000 to 9,600 (open) | bench run `workload`, signoff 1.6d, commit 49c6d01; `make bench-throughput` at 933f952, seed 1, 20,000-cycle windows (specification, section Throughput; runs/2026-12-28-throughput-sweep.rst) |
+| Writeback | 0.5 block/cycle | 0.4998 over 16 queues (workload); a block in every slot at line rate: test `wb_line_rate` 99,998 of 100,000 blocks in 200,000 cycles (99,992 before the mend), at least 9,996 of 10,000 blocks in every 20,000-cycle window of `make bench-throughput` (933f952), test `wb_aged` 0.4999 to 0.5000 in every 10,000-cycle window to cycle 170,000 with no drop; a run of write commands into one bank that holds a writeback read over five cycles still costs slots (open) | bench run `workload`, signoff 1.6d; `make bench-tests` and `make bench-throughput`, commit 49c6d01, seed 1 |
+| Prefetch | 0.5 block/cycle | 0.3330 over 16 queues (workload); 0.303, 0.380, 0.416, 0.488 and 0.487 in turn and 0.159, 0.217, 0.262, 0.358 and 0.264 at random, the lowest over the same 238 loads a row (open) | same runs |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench run `latency`, signoff 1.6d, commit 6debe56 |
 | Bench runs | all pass | 16 of 16 bench items at the top and 15 of 15 at the slice; the twelve top runs take about 45 s together on a loaded machine (sign-off notes that over 40 s slows gatesim and mutants); `make bench-tests` runs the two long tests kept out of the sign-off runs, `wb_aged` and `pair_line_rate`, and both pass; `make ring-cases` passes; gatesim passes on the slice's netlists (24 of 24 in the slice's whole runs of 4a58220 and 002e1fd) and was not run on the top's | signoff 1.6d lock, design and bench, commit 6debe56; `make bench-tests`, commit 1c53584 |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | size passes (sign-off's figure in the whole run of 38df529); 57,809 synthesized cells at e98f651 | whole slice run, signoff 1.6d, commits 38df529 and e98f651 |
@@ -149,7 +148,7 @@ ImageMagick `convert`, and `rumur` for the protocol models.
 | `make slice-tree-report`, `top-tree-report` | clock arrivals, skew and tree cells of a level's tree database at SS and FF, with placement parasitics, and the top's slack at each corner |
 | `make icarus-check` | the four-state reset simulation in Icarus |
 | `make bench-tests` | the three bench tests kept out of the sign-off runs for their length (`wb_aged`, `pair_line_rate`, `wb_line_rate`), each with its result or first failure printed; `BENCH_TESTS` names others |
-| `make bench-throughput` | the Throughput table's load over three queue sets and two request timings for each queue count, with the table's rows printed, failing below the stated figures |
+| `make bench-throughput` | the Throughput table's load for every row over the spread set and random sets 1 to 16, both request timings, seven first-request cycles and every window start from 9,000 to 9,600 (2,380 loads, about 40 to 50 min at 3 jobs), printing each row's lowest figures and where they came from, failing below the stated figures or one block every two cycles less 4 |
 | `make ring-cases` | the ring pipeline alone at a locked queue two entries short of a full ring, on the RTL and on a copy that lets the write fill the ring |
 | `make scan-sim-slice`, `scan-sim-top`, `scan-sim-cases` | the scan shift simulation through every chain (needs a flow run with `HTC_SCAN=1`), and its cases |
 | `make checks`, `checks-bad-inputs` | the project's own checks below, and each of them on its bad input |
