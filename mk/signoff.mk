@@ -29,7 +29,12 @@ signoff-slice: slice-final
 	$(MAKE) --no-print-directory slice-views
 	signoff run signoff/htc_slice.toml -j $(SIGNOFF_THREADS) -D variant=$(VARIANT)
 
-signoff-top: top-final
+# The detailed route starts from the global route of make top-grt, which
+# reads the tree's database, so the three steps run in turn
+signoff-top:
+	$(MAKE) --no-print-directory top-cts
+	$(MAKE) --no-print-directory top-grt
+	$(MAKE) --no-print-directory top-final
 	signoff run signoff/htc.toml -j $(SIGNOFF_THREADS) -D variant=$(VARIANT)
 
 # -----------------------------------------------------------------------------

@@ -59,6 +59,11 @@ export MACRO_PLACE_HALO    = 2 2
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/htc_slice/place.tcl
 export HTC_BANK_HALO        = $(MACRO_ROWS_HALO_X)
+# The output stage's control registers behind wb_ready are placed in a box
+# of this side, this far inside the core's east edge, centred on the pin
+# (flow/htc_slice/place.tcl)
+export HTC_READY_BOX_UM      = 8
+export HTC_READY_BOX_EDGE_UM = 2
 export PLACE_DENSITY        = 0.60
 
 # Flops of this fanout or more get x4 drive before the resize step's

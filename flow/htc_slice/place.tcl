@@ -76,3 +76,27 @@ for {set i 0} {$i < [llength $banks]} {incr i 2} {
     htc_region bank[htc_instance_index $bank] $boxes [list $prefix]
   }
 }
+
+# Output stage control: the registers whose next value wb_ready selects,
+# with their select modules, in one box at the wb_ready pin. The port's
+# budget leaves about 300 ps inside the slice. Left free, the placer put
+# the FIFOs' read pointers and the stage's valid and cell registers 100 to
+# 160 um west of the pin and 40 um north of it, since each read pointer bit
+# selects 128 entry bits across the FIFO, and the longest of those paths
+# missed setup at SS after the route. The read pointers' own loads are
+# register-to-register paths with a whole cycle. The data word's registers
+# and its valid copies stay with their groups along the edge.
+set ready_pin [lindex [[$block findBTerm wb_ready] getBPins] 0]
+set ready_y [expr {([[$ready_pin getBBox] yMin] + [[$ready_pin getBBox] yMax]) / 2}]
+set ready_half [htc_dbu [expr {$::env(HTC_READY_BOX_UM) / 2.0}]]
+set ready_x1 [htc_on_site [expr {[$core xMax] - [htc_dbu $::env(HTC_READY_BOX_EDGE_UM)]}]]
+set ready_x0 [htc_on_site [expr {$ready_x1 - 2 * $ready_half}]]
+set ready_prefixes {}
+foreach cell {0 1} {
+  foreach name {read_select read_lap u_read_select/} {
+    lappend ready_prefixes "u_output_fifo.g_cell\\\[$cell\\\].$name"
+  }
+}
+lappend ready_prefixes {u_output_fifo.valid$} {u_output_fifo.next_cell$} u_output_fifo.u_stage_select/
+htc_region ready [list [list $ready_x0 [expr {$ready_y - $ready_half}] $ready_x1 [expr {$ready_y + $ready_half}]]] \
+  $ready_prefixes
