@@ -119,11 +119,17 @@ export CTS_BUF_LIST           = BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12_AS
 # two branches came out ahead of one cut in four, three cuts, smaller taps,
 # smaller leaves and other root places on trial trees of three placements
 # (runs/2026-12-26-slice-tree.rst).
-# Leaves hold at most 32 registers, and a group over that is cut into the
-# fewest parts that meet it. On the routed slice of 959e220 the 276 leaves of
-# 34 registers (a bank staging entry's 136 in four) reached 62.3 ps of
-# clock slew at TT against 60, and the 58 leaves of 32 at most 43.1 ps.
-export HTC_TREE_LEAF_SINKS    = 32
+# Leaves hold at most 24 registers, and a group over that is cut into the
+# fewest parts that meet it: six leaves of 21 or 22 for a 128-bit entry and
+# of 22 or 23 for a bank staging entry's 136. At 34 registers (959e220) the
+# routed slice reached 62.3 ps of clock slew at TT against 60. At 32 the
+# leaves of the arrival and fill buffers' entries, columns about 10 um wide
+# and 22 um tall among the other entries' leaves, were routed on M2 and M3
+# through the columns' crowd: on the routed slice of 98f8848's RTL one of
+# them reached 72.0 ps at TT in sign-off, and at its global route 12 leaves
+# of 27 or 32 registers read 54 to 83 ps at TT while their drivers' own
+# slew was 13 to 22 ps, so the wire's resistance sets it.
+export HTC_TREE_LEAF_SINKS    = 24
 export HTC_TREE_LEAF_SPAN_UM  = 35
 export HTC_TREE_LEAF_BUFFER   = BUFx24_ASAP7_75t_SL
 export HTC_TREE_GATE_BUFFER   = BUFx4_ASAP7_75t_SL
