@@ -18,7 +18,7 @@ top-image` on the placement of e4b8de5): the four slices and the memories
 show full, and the control logic fills the band's rows above and below its
 row of 23 memories between `u_slice1` and `u_slice2`. The channels between
 the other slices hold only repeaters and port cells. The signed slice is in
-runs/images/2026-12-27-slice-eco-slvt.png.
+runs/images/2026-12-29-slice-ready-leaves.png.
 
 This revision is not signed off. Every fault found at the ports is
 mended in its RTL, each with a test of its own in the top's bench. Every
@@ -57,18 +57,17 @@ final revision's cell area) stays open.
 Dequeue reaches 0.607 to 0.976 cells a cycle over 16 to 256 queues asked in
 turn, the lowest over 238 loads a row (specification, section Throughput).
 
-The slice is signed on the RTL of 1421af9. Built from an empty folder and
-routed clean, it is repaired by the scripted post-route ECO (`make
-slice-eco`: sizing, pin swaps and threshold-voltage swaps that may reach
-SLVT on failing setup paths, then hold buffers, routed again clean). Its
-whole sign-off run ends SIGNOFF PASS, setup +10.4 ps at SS and hold +8.4 ps
-at FF (timing on typical-only bank views), first at 4a58220
-(runs/2026-12-27-slice-eco-slvt.rst) and again, figure for figure, from an
-empty folder at 1421af9 (runs/2026-12-28-slice-rebuild.rst). The project's
-clock, SLVT and scan checks pass on it. Its utilization reads 51.08% placed
-and 55.71% routed, which misses the 55% bound on the routed database. The
-writeback mend then changed one rule of the slice bank (writeback reads at
-up to three staged writes), and the slice of that RTL has not been laid out.
+The slice is signed on the RTL of 98f8848. Built on 4 threads (the
+default of `make signoff`) and routed clean, it is repaired
+by the scripted post-route ECO (`make slice-eco`: sizing, pin swaps and
+threshold-voltage swaps that may reach SLVT on failing setup paths, then
+hold buffers, routed again clean). Its whole sign-off run ends SIGNOFF
+PASS, setup +24.7 ps at SS and hold +10.0 ps at FF (timing on typical-only bank
+views; runs/2026-12-29-slice-ready-leaves.rst). The output stage's
+registers behind `wb_ready` are placed at that pin, and every clock leaf
+holds at most 24 registers. The project's clock, SLVT and scan checks pass
+on it. Its utilization reads 51.08% placed and 55.96% routed, which misses
+the 55% bound on the routed database.
 
 The top's band between `u_slice1` and `u_slice2` now holds 66.42 um of
 rows (die 531.09 by 442.53 um, 1.20 to 1), where the band of 48.06 um had
@@ -110,16 +109,16 @@ abstract, so they are estimates.
 | Prefetch | 0.5 block/cycle | 0.3330 over 16 queues (workload); 0.303, 0.380, 0.416, 0.488 and 0.487 in turn and 0.159, 0.217, 0.262, 0.358 and 0.264 at random, the lowest over the same 238 loads a row (open) | same runs |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench run `latency`, signoff 1.6d, commit 6debe56 |
 | Bench runs | all pass | 16 of 16 bench items at the top and 15 of 15 at the slice; the twelve top runs take about 45 s together on a loaded machine (sign-off notes that over 40 s slows gatesim and mutants); `make bench-tests` runs the two long tests kept out of the sign-off runs, `wb_aged` and `pair_line_rate`, and both pass; `make ring-cases` passes; gatesim passes on the slice's netlists (24 of 24 in the slice's whole runs of 4a58220 and 002e1fd) and was not run on the top's | signoff 1.6d lock, design and bench, commit 6debe56; `make bench-tests`, commit 1c53584 |
-| Slice cells (synthesis) | 42,000 locked (63,000 allowed) | size passes (sign-off's figure in the whole run of 38df529); 57,809 synthesized cells at e98f651 | whole slice run, signoff 1.6d, commits 38df529 and e98f651 |
-| Slice utilization with scan | about 50% (45 to 55%) | 51.08% placed (60,367 cells), 55.71% routed after the ECO (11,833.8 um2 of cells, 65,884 cells) (open on the routed database) | `make check-utilization LEVEL=htc_slice`, with and without `CHECK_STAGE=placed`, commit 4a58220 (runs/2026-12-27-slice-eco-slvt.rst) |
-| Slice setup WNS at SS | 0 at sign-off | +10.4 ps at SS and hold +8.4 ps at FF after the post-route ECO (SIGNOFF PASS); estimates: typical-only bank views | whole slice run, signoff 1.6d, commit 4a58220 (runs/2026-12-27-slice-eco-slvt.rst) |
+| Slice cells (synthesis) | 42,000 locked (63,000 allowed) | size passes; 60,181 synthesized cells on the RTL of 98f8848 | whole slice run, signoff 1.6d, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
+| Slice utilization with scan | about 50% (45 to 55%) | 51.08% placed (60,761 cells), 55.96% routed after the ECO (11,887.4 um2 of cells, 66,709 cells) (open on the routed database) | `make check-utilization LEVEL=htc_slice`, with and without `CHECK_STAGE=placed`, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
+| Slice setup WNS at SS | 0 at sign-off | +24.7 ps at SS and hold +10.0 ps at FF after the post-route ECO (SIGNOFF PASS); estimates: typical-only bank views | whole slice run, signoff 1.6d, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
 | Slice routing | 0 violations | 0 after the ECO's route; routing, LVS and DRC pass | same run |
 | Top cells (synthesis) | 32,000 locked (48,000 allowed) | 89,309 synthesized cells (13,771 flops) on the current RTL, with buffers and ties (open) | `make top-synth`, commit e4b8de5 |
 | Top setup WNS at SS | 0 at sign-off | current RTL: -159.2 ps at placement (TNS -17.5 ns), hold -0.5 ps at FF; tree -166.9 ps, hold +19.7 ps at SS and +3.3 ps at FF; global route -178.6 ps (TNS -47.3 ns), hold -22.2 ps at SS and -26.7 ps at FF (open, estimates); the RTL of aa087b8 on the band of 48.06 um: -378.5 ps at placement | `make top-place top-report`, `top-cts-again`, `top-tree-report` and `top-grt`, commit e4b8de5; runs/2026-12-28-top-band.rst, runs/2026-12-28-top-paths.rst |
 | Top routing | 0 violations | global route of the current RTL: total overflow 0 in 2 min 4 s, not routed in detail; on the RTL of aa087b8 the taller band's global route ends with an overflow of 0 in 3 min 36 s, and its detailed route was stopped at 10% of its first iteration with 8,020 violations (open) | `make top-grt`, commit e4b8de5; runs/2026-12-28-top-band.rst |
-| SLVT share | at most 25% per level | 2.82% (signed slice: the tree's cells and the ECO's setup swaps); 5.80% at the top's placement of the current RTL (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit 4a58220; `make top-place`, commit e4b8de5 |
-| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | signed slice: 283.6 to 349.1 ps at SS, skew 65.5 ps at SS and 69.8 ps at FF (skew passes), and sign-off's clocks check passes; top of the current RTL at the tree stage: every clk sink at 468.0 to 550.1 ps at SS (spread 82.1 ps), slice pins 207.0 to 210.9 ps (estimate, placement parasitics); on the placement of runs/2026-12-28-top-mended.rst the wide trunk gives 468.3 to 550.2 ps, and a short global route reads the top's registers up to 638.1 ps (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit 4a58220; `make top-tree-report`, commit e4b8de5; runs/2026-12-28-top-clock-9.rst |
-| Scan | chains of at most 600 flops | slice 24 chains of 600 flops shift clean on the signed slice (4a58220); top 120 chains shift clean on an earlier build; the current top's 24 own chains hold at most 594 flops at placement (e4b8de5), not shifted | `make scan-sim-slice`, `make scan-sim-top`; `make top-place`, commit e4b8de5 |
+| SLVT share | at most 25% per level | 2.98% (signed slice: the tree's cells and the ECO's setup swaps); 5.80% at the top's placement of the current RTL (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit 468387d; `make top-place`, commit e4b8de5 |
+| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | signed slice: 280.1 to 353.0 ps at SS, skew 72.9 ps at SS and 71.7 ps at FF (skew passes), and sign-off's clocks check passes; top of the current RTL at the tree stage: every clk sink at 468.0 to 550.1 ps at SS (spread 82.1 ps), slice pins 207.0 to 210.9 ps (estimate, placement parasitics); on the placement of runs/2026-12-28-top-mended.rst the wide trunk gives 468.3 to 550.2 ps, and a short global route reads the top's registers up to 638.1 ps (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit 468387d; `make top-tree-report`, commit e4b8de5; runs/2026-12-28-top-clock-9.rst |
+| Scan | chains of at most 600 flops | slice 24 chains of 600 flops shift clean on the signed slice (468387d); top 120 chains shift clean on an earlier build; the current top's 24 own chains hold at most 594 flops at placement (e4b8de5), not shifted | `make scan-sim-slice`, `make scan-sim-top`; `make top-place`, commit e4b8de5 |
 | Coverage | 90% of lines and branches | passes at both levels, the top again at 1c53584 | `signoff run --only mutants,coverage`, signoff 1.6d, commits 1c53584 (top) and 212abf5 |
 | Mutants caught | at least 85% | top 29 of 30 (96.7%) and 19 of 20 in control logic at 1c53584; slice 28 of 30 and 20 of 20 (23 of 30 by the top's bench alone); survivors in `signoff/pending` | `signoff run --only mutants`, signoff 1.6d, commits 1c53584 (top, 955 s at -j 4) and 212abf5 (slice, 282 s at -j 3) |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.209% (1.47 mV), passes; top 1.383% on VDD and 1.369% on VSS at placement of the taller band (estimate: macros at their stated power, default activity); 2.89% VDD and 3.21% VSS on the routed top of 1fb4e45 (open) | whole slice run of e98f651 (runs/2026-12-26-slice-route-5.rst); `make top-ir` on the placement of c8f3cd8 (doc/design_review.rst, review of the taller top band); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
