@@ -175,10 +175,10 @@ while the load lasts. The table below gives what holds each rate.
      - one block a writeback slot (phase 1)
      - the ring issues in every slot while at most 6 beats are in flight,
        which is the steady state, and one more for each cycle that the
-       write port has fallen behind through a late writeback read, up to 4,
-       which covers a read held for five cycles (section Writeback
-       pipeline); a read held longer by a run of arrivals into its bank
-       costs slots
+       write port has fallen behind through a late writeback read, up to 4
+       (section Writeback pipeline); each such cycle is a write port cycle
+       lost while the load lasts, so a read held back two cycles or more
+       beyond the port's lag costs slots (limitation L8)
    * - Prefetch
      - one pick a prefetch slot (phase 0)
      - the pick in between may take the previous pick's group (section
@@ -1456,8 +1456,9 @@ top's write stage holds a due beat (6 cycles after its issue for cell 0, 7
 for cell 1) while the slices' output stage is empty is a late beat. The port
 then runs a cycle behind, and one more beat is in flight at every later
 decide. The top counts late beats up to 4, and the issue and the ring read
-allow that many beats more, so the first four late beats cost no writeback
-slot and a fifth does. The count clears in the first cycle in which the stage
+allow that many beats more, so the first four late beats stop no writeback
+issue and a fifth does. At line rate each late beat is still a write port
+cycle lost while the load lasts, since the port carries one beat a cycle. The count clears in the first cycle in which the stage
 holds no due beat. A beat held by ``hbm_wr_ready`` is in the output stage and
 is never late, so a stalled write port adds no room.
 
@@ -1476,8 +1477,9 @@ finds it high waits until the bank has had enough such cycles.
 A bank that takes an arrival in every cycle has no access left for a read
 under any schedule, so its writeback reads wait, and the write port loses
 slots, for as long as those arrivals last (section Slice bank schedule, hot
-spot). Under the line-rate load of bench test ``wb_line_rate`` the write
-port carries one block in every writeback slot.
+spot). Under the uniform line-rate load of bench test ``wb_line_rate`` reads
+are still held now and then beyond the port's lag by departures or by the
+staging, and the port loses slots (limitation L8).
 
 A writeback is also issued only while the staging mirror's copy of the read
 queues, at the decide, leaves room for its reads: at most 3 reads of cell 0
@@ -2318,3 +2320,22 @@ fills).
        ``2p`` and up to 256 cycles into bank ``2p+1`` (section Slice bank
        schedule). Bench tests ``hotspot``, ``pair_fills`` and ``refusals``
        (its first stage) load such runs.
+   * - L8
+     - The write port does not keep a block in every writeback slot under a
+       uniform line-rate load. Under the load of bench test
+       ``wb_line_rate`` (one arrival a cycle round robin over the 256 queues
+       4i, requests in turn in the departure timing) a writeback read is
+       now and then held two cycles or more beyond the port's lag, by
+       departures of its bank in consecutive cycles or by its bank's
+       staging at four writes, and each such cycle is lost while the load
+       lasts: 99,998 of 100,000 blocks over the 200,000 cycles from cycle
+       9,300, and the backlog only grows. The departure hold for waiting
+       writeback reads that bounds the departure wait costs dequeue: over
+       the 64 queues 16i in turn (first request 6,000, window from 9,300)
+       0.8596 cells a cycle in the plain timing and 0.8461 in the departure
+       timing, where the schedule without that hold and with a threshold of
+       two staged writes gave 0.8659 and 0.9454. Bench tests
+       ``wb_line_rate`` and ``deq_line_rate`` fail on both counts. A mend
+       that lets the port run behind by design needs more output FIFO
+       entries in the slice, whose scan chains have room for three more
+       flops.

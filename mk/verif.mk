@@ -52,9 +52,10 @@ ci-mutants-top:
 # sign-off runs for their length: wb_aged, the writeback under aged
 # requests over 170,000 cycles (about 15 s), pair_line_rate, six
 # line-rate loads in which a bank pair can take arrivals and fills together
-# (about 7 s), and wb_line_rate, a writeback in every slot over 200,000
-# cycles of line rate (about 23 s). The others are joined to runs of the
-# design description.
+# (about 7 s), wb_line_rate, a writeback in every slot over 200,000
+# cycles of line rate (about 23 s), and deq_line_rate, dequeue over 64
+# queues in turn in both request timings (about 10 s). The others are
+# joined to runs of the design description.
 # line_rate also takes +line_queues=N, +line_order=aged, +line_requests=C,
 # +line_request_shift=C, +line_request_step=C, +line_start=C,
 # +line_start_shift=C, +line_window=C, +line_sets=S or +line_set=K and
@@ -66,7 +67,7 @@ ci-mutants-top:
 # +pair_latency_min/max=C, deadlock +deadlock_part=heads, backlogs or
 # random, and read_again_free and writeback_hot_fills +fill_opens=N,
 # +fill_blocks=N, +fill_lead=C and (writeback_hot_fills) +train_wait=C.
-BENCH_TESTS ?= wb_aged pair_line_rate wb_line_rate
+BENCH_TESTS ?= wb_aged pair_line_rate wb_line_rate deq_line_rate
 BENCH_OUT   ?= build/bench-tests
 BENCH_ARGS  ?=
 

@@ -3038,13 +3038,13 @@ module htc_tb;
   // The load of test line_rate over the 256 queues 4i, in turn, with
   // requests in departure cycles too. From cycle 9,300 every writeback slot
   // has a block waiting, so the write port must write one block every two
-  // cycles. Over WBL_WINDOW cycles that is WBL_WINDOW / 2 blocks, less one
-  // at each end of the window, and a single lost slot fails the run. No
-  // cell may be dropped. +wbl_window=C changes the window.
+  // cycles. Its blocks then end on the port every second cycle, so any
+  // WBL_WINDOW cycles from then hold exactly WBL_WINDOW / 2 block ends, and
+  // a single lost slot fails the run. No cell may be dropped.
+  // +wbl_window=C changes the window, and the watchdog follows it.
   localparam int WBL_QUEUES = 256;
   localparam int WBL_WINDOW = 200_000;
   localparam int WBL_PART   = 50_000;
-  localparam int WBL_ENDS   = 2;
 
   task automatic test_wb_line_rate();
     int     pool;
@@ -3054,6 +3054,7 @@ module htc_tb;
     longint writes;
     if (!$value$plusargs("wbl_window=%d", window))
       window = WBL_WINDOW;
+    watchdog_limit = cycle + LINE_START + window + 20_000;
     stage = "writeback in every slot at line rate";
     pool = hbm.credit_pool;
     restart(64);
@@ -3089,9 +3090,8 @@ module htc_tb;
     writes = hbm.blocks_written - first;
     $display("note: %s: %0d blocks written in %0d cycles from cycle %0d of the load", stage, writes, window,
              LINE_START);
-    if (writes < window / 2 - WBL_ENDS)
-      defer_fail($sformatf("%s: %0d blocks written in %0d cycles, below %0d", stage, writes, window,
-                           window / 2 - WBL_ENDS));
+    if (writes < window / 2)
+      defer_fail($sformatf("%s: %0d blocks written in %0d cycles, below %0d", stage, writes, window, window / 2));
     traffic_off();
     tm.deq_on_departure = 0;
     tm.departure_requests = 0;
@@ -3767,6 +3767,43 @@ module htc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Dequeue rate over 64 queues in turn
+  // ---------------------------------------------------------------------------
+  // The load of test line_rate over the spread set of 64 queues (16i), in
+  // turn, with the first request in cycle 6,000, in the plain and in the
+  // departure timing. Dequeue over cycles 9,300 to 29,299 must reach
+  // DLR_RATE cells a cycle in both timings. No cell may be dropped.
+  localparam int  DLR_QUEUES = 64;
+  localparam int  DLR_WINDOW = 20_000;
+  localparam real DLR_RATE   = 0.865;
+
+  task automatic test_deq_line_rate();
+    int     pool;
+    int     set [$];
+    int     deq_at;
+    int     wb_at;
+    longint deq;
+    longint wb;
+    pool = hbm.credit_pool;
+    for (int departure = 0; departure < 2; departure++) begin
+      spread_set(DLR_QUEUES, set);
+      stage = $sformatf("dequeue over %0d queues in turn, %s timing", DLR_QUEUES, departure ? "departure" : "plain");
+      watchdog_limit = cycle + LINE_START + DLR_WINDOW + 2000;
+      line_run(set, "oldest", departure, LINE_REQUESTS, LINE_START + DLR_WINDOW - 1);
+      line_lowest(line_departed, LINE_START, LINE_START, DLR_WINDOW, deq, deq_at);
+      line_lowest(line_written, LINE_START, LINE_START, DLR_WINDOW, wb, wb_at);
+      $display("note: %s: %0d cells departed and %0d blocks written in cycles %0d to %0d (%0.4f cells a cycle)",
+               stage, deq, wb, LINE_START, LINE_START + DLR_WINDOW - 1, real'(deq) / DLR_WINDOW);
+      if (below_table(deq, DLR_WINDOW, DLR_RATE))
+        defer_fail($sformatf("%s: %0d cells in %0d cycles (%0.4f a cycle), below %0.3f", stage, deq, DLR_WINDOW,
+                             real'(deq) / DLR_WINDOW, DLR_RATE));
+    end
+    restart(pool);
+    cycles(100);
+    quiet_check("dequeue over 64 queues in turn");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Refused fills and reads again
   // ---------------------------------------------------------------------------
   // Stage one repeats the load of test pair_fills, then completes the 150
@@ -4067,6 +4104,7 @@ module htc_tb;
       "pair_line_rate":                               budget = 200_000;
       "wb_aged":                                      budget = 200_000;
       "wb_line_rate":                                 budget = 230_000;
+      "deq_line_rate":                                budget = 80_000;
       default:                                        budget = 50_000;
     endcase
     watchdog_limit = cycle + budget;
@@ -4098,6 +4136,7 @@ module htc_tb;
       "pair_line_rate":  test_pair_line_rate();
       "wb_aged":         test_wb_aged();
       "wb_line_rate":    test_wb_line_rate();
+      "deq_line_rate":   test_deq_line_rate();
       "refusals":        test_refusals();
       "read_again_free":     test_read_again_free();
       "writeback_hot_fills": test_writeback_hot_fills();

@@ -21,7 +21,8 @@ the other slices hold only repeaters and port cells. The signed slice is in
 runs/images/2026-12-29-slice-ready-leaves.png.
 
 This revision is not signed off. Every fault found at the ports is
-mended in its RTL, each with a test of its own in the top's bench. Every
+mended in its RTL, each with a test of its own in the top's bench, except
+two that fail their tests (limitation L8 of the specification). Every
 `enq_drop` comes exactly 5 cycles after its cell. A stray HBM response
 beat is dropped with `ERROR[3]` set, whether it comes before its read is
 accepted, in the cycle of the acceptance or after the read has ended. The
@@ -30,11 +31,13 @@ a slot, so it holds 0.4999 to 0.5000 blocks a cycle under aged random
 requests over 170,000 cycles with no drop (test `wb_aged`,
 runs/2026-12-28-writeback-locks.rst). A writeback read that waits for its
 bank holds that bank's departures from its third cycle, and the slices take
-writeback reads at up to three staged writes, so the write port keeps a
-block in every slot at line rate (test `wb_line_rate`, 99,998 of 100,000
-blocks over 200,000 cycles, runs/2026-12-28-writeback-slots.rst). Those
-holds cost dequeue up to 0.019 cells a cycle under the Throughput table's
-loads. A close reads copies of the tail
+writeback reads at up to three staged writes. The write port still loses a
+slot now and then at line rate: test `wb_line_rate` counts exactly and
+fails with 99,998 of 100,000 blocks over 200,000 cycles. The holds cost
+dequeue: test `deq_line_rate` fails with 0.8596 and 0.8461 cells a cycle
+over 64 queues in turn against 0.865. A settle of the write port that mends
+both needs more flops in the slice than its scan chains hold
+(runs/2026-12-30-writeback-settle.rst). A close reads copies of the tail
 table and the count file, so a request for a cell in an open tail is
 answered under unbroken arrivals. A fill that could overflow a slice
 bank's staging is refused and its block read again from HBM with the same
@@ -104,11 +107,11 @@ abstract, so they are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Enqueue throughput | 1.0 cell/cycle | 1.0 | bench run `workload`, signoff 1.6d, commit 6debe56: one arrival a cycle over 16 queues, requests in turn, 5,000 cycles from cycle 3,000 |
-| Dequeue throughput | 1.0 cell/cycle | 0.6664 over 16 queues (workload); 0.607, 0.759, 0.831, 0.976 and 0.975 over 16 to 256 queues asked in turn and 0.317, 0.434, 0.524, 0.716 and 0.357 to random aged queues, each the lowest over 238 loads (17 queue sets, two request timings, first request in cycles 5,700 to 6,300) and every window start from 9,000 to 9,600 (open) | bench run `workload`, signoff 1.6d, commit 49c6d01; `make bench-throughput` at 933f952, seed 1, 20,000-cycle windows (specification, section Throughput; runs/2026-12-28-throughput-sweep.rst) |
-| Writeback | 0.5 block/cycle | 0.4998 over 16 queues (workload); a block in every slot at line rate: test `wb_line_rate` 99,998 of 100,000 blocks in 200,000 cycles (99,992 before the mend), at least 9,996 of 10,000 blocks in every 20,000-cycle window of `make bench-throughput` (933f952), test `wb_aged` 0.4999 to 0.5000 in every 10,000-cycle window to cycle 170,000 with no drop; a run of write commands into one bank that holds a writeback read over five cycles still costs slots (open) | bench run `workload`, signoff 1.6d; `make bench-tests` and `make bench-throughput`, commit 49c6d01, seed 1 |
+| Dequeue throughput | 1.0 cell/cycle | 0.6664 over 16 queues (workload); 0.607, 0.759, 0.831, 0.976 and 0.975 over 16 to 256 queues asked in turn and 0.317, 0.434, 0.524, 0.716 and 0.357 to random aged queues, each the lowest over 238 loads (17 queue sets, two request timings, first request in cycles 5,700 to 6,300) and every window start from 9,000 to 9,600 (open); test `deq_line_rate` 0.8596 and 0.8461 over the 64 queues 16i in turn, below 0.865 (fails, open) | bench run `workload`, signoff 1.6d, commit 49c6d01; `make bench-throughput` at 933f952, seed 1, 20,000-cycle windows (specification, section Throughput; runs/2026-12-28-throughput-sweep.rst); `make bench-tests` on the RTL of 78e7d18 (runs/2026-12-30-writeback-settle.rst) |
+| Writeback | 0.5 block/cycle | 0.4998 over 16 queues (workload); a block in every slot at line rate: test `wb_line_rate` 99,998 of 100,000 blocks in 200,000 cycles (99,992 before the mend; the test now counts exactly and fails, open), at least 9,996 of 10,000 blocks in every 20,000-cycle window of `make bench-throughput` (933f952), test `wb_aged` 0.4999 to 0.5000 in every 10,000-cycle window to cycle 170,000 with no drop; a run of write commands into one bank that holds a writeback read over five cycles still costs slots (open) | bench run `workload`, signoff 1.6d; `make bench-tests` and `make bench-throughput`, commit 49c6d01, seed 1 |
 | Prefetch | 0.5 block/cycle | 0.3330 over 16 queues (workload); 0.303, 0.380, 0.416, 0.488 and 0.487 in turn and 0.159, 0.217, 0.262, 0.358 and 0.264 at random, the lowest over the same 238 loads a row (open) | same runs |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench run `latency`, signoff 1.6d, commit 6debe56 |
-| Bench runs | all pass | 16 of 16 bench items at the top and 15 of 15 at the slice; the twelve top runs take about 45 s together on a loaded machine (sign-off notes that over 40 s slows gatesim and mutants); `make bench-tests` runs the two long tests kept out of the sign-off runs, `wb_aged` and `pair_line_rate`, and both pass; `make ring-cases` passes; gatesim passes on the slice's netlists (24 of 24 in the slice's whole runs of 4a58220 and 002e1fd) and was not run on the top's | signoff 1.6d lock, design and bench, commit 6debe56; `make bench-tests`, commit 1c53584 |
+| Bench runs | all pass | 16 of 16 bench items at the top and 15 of 15 at the slice; the twelve top runs take about 45 s together on a loaded machine (sign-off notes that over 40 s slows gatesim and mutants); `make bench-tests` runs the four tests kept out of the sign-off runs: `wb_aged` and `pair_line_rate` pass, `wb_line_rate` and `deq_line_rate` fail (listed misses, limitation L8); `make ring-cases` passes; gatesim passes on the slice's netlists (24 of 24 in the slice's whole runs of 4a58220 and 002e1fd) and was not run on the top's | signoff 1.6d lock, design and bench, commit 6debe56; `make bench-tests`, commit 1c53584 |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | size passes; 60,181 synthesized cells on the RTL of 98f8848 | whole slice run, signoff 1.6d, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
 | Slice utilization with scan | about 50% (45 to 55%) | 51.08% placed (60,761 cells), 55.96% routed after the ECO (11,887.4 um2 of cells, 66,709 cells) (open on the routed database) | `make check-utilization LEVEL=htc_slice`, with and without `CHECK_STAGE=placed`, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
 | Slice setup WNS at SS | 0 at sign-off | +24.7 ps at SS and hold +10.0 ps at FF after the post-route ECO (SIGNOFF PASS); estimates: typical-only bank views | whole slice run, signoff 1.6d, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
@@ -146,7 +149,7 @@ ImageMagick `convert`, and `rumur` for the protocol models.
 | `make slice-report`, `top-report`, `slice-checks`, `top-checks` | timing (the slice's at SS, the top's at SS and FF) with a trial global route, and the floorplan and constraint checks of a placed level |
 | `make slice-tree-report`, `top-tree-report` | clock arrivals, skew and tree cells of a level's tree database at SS and FF, with placement parasitics, and the top's slack at each corner |
 | `make icarus-check` | the four-state reset simulation in Icarus |
-| `make bench-tests` | the three bench tests kept out of the sign-off runs for their length (`wb_aged`, `pair_line_rate`, `wb_line_rate`), each with its result or first failure printed; `BENCH_TESTS` names others |
+| `make bench-tests` | the four bench tests kept out of the sign-off runs for their length (`wb_aged`, `pair_line_rate`, `wb_line_rate`, `deq_line_rate`), each with its result or first failure printed; `BENCH_TESTS` names others |
 | `make bench-throughput` | the Throughput table's load for every row over the spread set and random sets 1 to 16, both request timings, seven first-request cycles and every window start from 9,000 to 9,600 (2,380 loads, about 40 to 50 min at 3 jobs), printing each row's lowest figures and where they came from, failing below the stated figures or one block every two cycles less 4 |
 | `make ring-cases` | the ring pipeline alone at a locked queue two entries short of a full ring, on the RTL and on a copy that lets the write fill the ring |
 | `make scan-sim-slice`, `scan-sim-top`, `scan-sim-cases` | the scan shift simulation through every chain (needs a flow run with `HTC_SCAN=1`), and its cases |
