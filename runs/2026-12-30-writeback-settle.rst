@@ -206,6 +206,21 @@ cycles once in 1,000,000, and without the departure hold for waiting reads
 schedule that holds reads no longer than the lag that its FIFO allows, or
 a FIFO that the reads wait for.
 
+The last was tried on a second branch, within the slice's flop count: the
+output FIFO kept at 12 beats, a read of a cell taken only while the reads
+of that cell chosen before the cycle, less the beats of that cell that the
+port accepted before the cycle before, stay below that cell's side (the
+staging mirror keeps the same count a cycle ahead), one read queue of 8
+blocks with a read pointer for each cell in place of the two queues of 4
+reads, the settle of 7 cycles, and no departure hold for waiting reads.
+The slice's flops fall by 2. ``wb_line_rate`` wrote 99,999 of 100,000
+blocks, and ``deq_line_rate`` read 0.8229 and 0.8968, so both fail: with
+reads held back by the FIFO's room, a side of 5 or 6 beats leaves a read
+about as little slack as a lag of 4 to 6 cycles. A first form of that
+count, with the stage's loads in place of the port's acceptances, let the
+mirror run a cycle behind the slices' choices and stopped the load on the
+mirror's queue check.
+
 Layout
 ======
 
