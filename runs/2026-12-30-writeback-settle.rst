@@ -221,6 +221,46 @@ count, with the stage's loads in place of the port's acceptances, let the
 mirror run a cycle behind the slices' choices and stopped the load on the
 mirror's queue check.
 
+A third branch kept every size and spent the three spare flops on a settle
+of 4 cycles, which fills the top's present room of four late beats, with
+the mirror's departure hold moved from a read's third cycle of waiting to
+its fourth, so that a read that waits only for departures is chosen within
+the 5 cycles that the settle covers: ``wb_line_rate`` 99,999 of 100,000,
+``deq_line_rate`` 0.8592 and 0.9227, both fail.
+
+The slice's 14,397 flops, counted by name in the synthesized netlist of
+468387d (``build/htc_slice/base/synth.v`` of the signed build), are mostly
+data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Function
+   * - 9,216
+     - bank staging entries, 12 banks of 6 entries of 128 bits
+   * - 576
+     - their rows, 8 bits each
+   * - 2,144
+     - arrival and fill capture buffers, 8 entries of 128 bits each, with
+       their read indices
+   * - 1,575
+     - output FIFO: 11 entries and the stage of 128 bits, with their
+       pointers and selects
+   * - 480
+     - bank read selects, four copies a bank
+   * - 128
+     - departure output register
+   * - 100
+     - writeback read queues, two of 4 reads
+   * - 178
+     - command registers, staging counts, access and other control
+
+Room for a settle of 7 cycles (747 flops) would come only from these: the
+read select copies (120 flops a copy less in every bank), the capture
+buffers (256 flops an entry less in both), the staging (1,632 flops an
+entry less over the banks) or a 25th chain, which adds slice pins.
+
 Layout
 ======
 
