@@ -278,6 +278,8 @@ no more. The run was stopped after placement.
 
 A second placement of the candidate held each side of the FIFO in a region
 of the east column, below and above the ready box (flow change on a branch,
-not in the tree): the FIFO then stays east, and the worst path before the
-placement's repair reads -293.9 ps (-514.2 ps without the regions). This
-was not followed further, since the candidate fails the scan limit.
+not in the tree): the FIFO then stays east, and the worst path reads
+-293.9 ps before the placement's repair and -96.9 ps after it, at
+``u_output_fifo.data[3]`` (-514.2 and -318.4 ps without the regions; the
+flow's repair log). This was not followed further, since the candidate
+fails the scan limit.
