@@ -111,7 +111,7 @@ abstract, so they are estimates.
 | Writeback | 0.5 block/cycle | 0.4998 over 16 queues (workload); a block in every slot at line rate: test `wb_line_rate` 99,998 of 100,000 blocks in 200,000 cycles (99,992 before the mend; the test now counts exactly and fails, open), at least 9,996 of 10,000 blocks in every 20,000-cycle window of `make bench-throughput` (933f952), test `wb_aged` 0.4999 to 0.5000 in every 10,000-cycle window to cycle 170,000 with no drop; a run of write commands into one bank that holds a writeback read over five cycles still costs slots (open) | bench run `workload`, signoff 1.6d; `make bench-tests` and `make bench-throughput`, commit 49c6d01, seed 1 |
 | Prefetch | 0.5 block/cycle | 0.3330 over 16 queues (workload); 0.303, 0.380, 0.416, 0.488 and 0.487 in turn and 0.159, 0.217, 0.262, 0.358 and 0.264 at random, the lowest over the same 238 loads a row (open) | same runs |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench run `latency`, signoff 1.6d, commit 6debe56 |
-| Bench runs | all pass | 16 of 16 bench items at the top and 15 of 15 at the slice; the twelve top runs take about 45 s together on a loaded machine (sign-off notes that over 40 s slows gatesim and mutants); `make bench-tests` runs the four tests kept out of the sign-off runs: `wb_aged` and `pair_line_rate` pass, `wb_line_rate` and `deq_line_rate` fail (listed misses, limitation L8); `make ring-cases` passes; gatesim passes on the slice's netlists (24 of 24 in the slice's whole runs of 4a58220 and 002e1fd) and was not run on the top's | signoff 1.6d lock, design and bench, commit 6debe56; `make bench-tests`, commit 1c53584 |
+| Bench runs | all pass | 16 of 16 bench items at the top and 15 of 15 at the slice; the twelve top runs took 64 s together at -j 4 in the CI dry run of e6be1e3, on a machine running other builds (sign-off notes that over 40 s slows gatesim and mutants); `make bench-tests` runs the four tests kept out of the sign-off runs: `wb_aged` and `pair_line_rate` pass, `wb_line_rate` and `deq_line_rate` fail (listed misses, limitation L8); `make ring-cases` passes; gatesim passes on the slice's netlists (24 of 24 in the slice's whole runs of 4a58220 and 002e1fd) and was not run on the top's | signoff 1.6d lock, design and bench in the CI dry run of e6be1e3 (16 of 16 and 15 of 15; bench 64 s and 61 s at -j 4); `make bench-tests`, commit e6be1e3 |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | size passes; 60,181 synthesized cells on the RTL of 98f8848 | whole slice run, signoff 1.6d, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
 | Slice utilization with scan | about 50% (45 to 55%) | 51.08% placed (60,761 cells), 55.96% routed after the ECO (11,887.4 um2 of cells, 66,709 cells) (open on the routed database) | `make check-utilization LEVEL=htc_slice`, with and without `CHECK_STAGE=placed`, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
 | Slice setup WNS at SS | 0 at sign-off | +24.7 ps at SS and hold +10.0 ps at FF after the post-route ECO (SIGNOFF PASS); estimates: typical-only bank views | whole slice run, signoff 1.6d, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
