@@ -283,3 +283,18 @@ not in the tree): the FIFO then stays east, and the worst path reads
 ``u_output_fifo.data[3]`` (-514.2 and -318.4 ps without the regions; the
 flow's repair log). This was not followed further, since the candidate
 fails the scan limit.
+
+Top placement of the tree's RTL
+===============================
+
+``make top-synth``, ``make top-place top-report THREADS=8`` at 056e528 on
+the views of the signed slice of 468387d (estimate: placement parasitics,
+ideal clocks, typical-only bank views): setup -232.3 ps and TNS -37.9 ns
+at SS, hold +15.8 ps at SS and -4.5 ps (TNS -7.0 ps) at FF. The worst
+endpoints are the ring table's write data,
+``u_ring.g_pair[1].u_ring_table.g_bank[1]`` ``wd_in[57]`` at -232.3 ps, as
+on e4b8de5 (-159.2 ps). The RTL differs from e4b8de5 in the staging
+mirror's hold for waiting writeback reads and the slice bank's read
+threshold. The top was not taken past placement.
+
+.. image:: images/2026-12-30-top-placed.png

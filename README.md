@@ -81,8 +81,12 @@ in 67 minutes to an overflow of 0 in under four
 lookup, the ring table's read-modify-write and the reservation count off
 their detours (runs/2026-12-28-top-paths.rst), and the clock trunk runs on
 wide M6 and M7 wires (runs/2026-12-28-top-clock-9.rst). The top of the
-current RTL places at -159.2 ps at SS (TNS -17.5 ns) with hold -0.5 ps at
-FF, worst the ring table's read-modify-write. After its tree it reads -166.9 ps at SS, with hold +19.7 ps at SS and
+current RTL places at -232.3 ps at SS (TNS -37.9 ns) with hold -4.5 ps at
+FF, worst again the ring table's write data (`make top-place top-report`
+at 056e528 on the signed slice's views, runs/2026-12-30-writeback-settle.rst);
+placements of one RTL have differed by 100 ps or more in such paths. The
+RTL of e4b8de5, before the writeback mend of 49c6d01, placed at -159.2 ps
+(TNS -17.5 ns), and after its tree it read -166.9 ps at SS, with hold +19.7 ps at SS and
 +3.3 ps at FF in the flow's session, and every clk sink is clocked at
 468.0 to 550.1 ps at SS, under the 595 ps insertion limit. Its global
 route ends in two minutes with a total overflow of 0, at -178.6 ps (worst
