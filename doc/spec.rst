@@ -174,11 +174,11 @@ while the load lasts. The table below gives what holds each rate.
    * - Writeback
      - one block a writeback slot (phase 1)
      - the ring issues in every slot while at most 6 beats are in flight,
-       which is the steady state, and one more for each cycle that the
-       write port has fallen behind through a late writeback read, up to 4
-       (section Writeback pipeline); each such cycle is a write port cycle
-       lost while the load lasts, so a read held back two cycles or more
-       beyond the port's lag costs slots (limitation L8)
+       and one more for each cycle that the write port has fallen behind,
+       up to 8: the slices' settle of 7 cycles, by which the port runs 7
+       cycles behind the issue while the load lasts, and one late beat
+       (section Writeback pipeline); a writeback read chosen up to 8 cycles
+       after its command reaches its slice costs no slot
    * - Prefetch
      - one pick a prefetch slot (phase 0)
      - the pick in between may take the previous pick's group (section
@@ -407,11 +407,11 @@ Arrivals can take blocks until TB reaches ``WB_CAP``, so the prefetch leaves
 free the ``WB_CAP - TB`` blocks that arrivals may still need, and ``RESERVE``
 above them. With ``BANKS`` = 12 this limits blocks fetched into head lists,
 relinked blocks and writes in flight to ``BLOCKS - WB_CAP - RESERVE`` = 473.
-Relinked half blocks and up to 4 written blocks waiting for their last beat
-also hold blocks on that side. Every half block holds the cell of the
-waiting request that closed it, so relinked blocks number at most
-``DEQ_OUTSTANDING``, and while ``RESERVE`` is at least 20 an arrival finds a
-free block whenever TB is below ``WB_CAP``.
+Relinked half blocks and up to 8 written blocks waiting for their last beat
+(the in-flight write FIFO) also hold blocks on that side. Every half block
+holds the cell of the waiting request that closed it, so relinked blocks
+number at most ``DEQ_OUTSTANDING``, and while ``RESERVE`` is at least 24 an
+arrival finds a free block whenever TB is below ``WB_CAP``.
 
 A fetched block can wait on its head list for as long as the TM leaves its
 queue alone. While the prefetch is held by the reserve and a look of the
@@ -483,7 +483,7 @@ instead of written. Its departures are not counted in the deficits. A relink goe
 slot or merges with a departure of the same queue, and while relinked blocks
 on head lists number fewer than 24. Otherwise the block is written as in the
 base. The cap keeps the prefetch reserve rule above with ``RESERVE`` at
-least 28, and a relinked block is never reclaimed.
+least 32, and a relinked block is never reclaimed.
 A relinked full block holds the ring reservation of its allocation and takes
 no ring entry, so the relink must return it. It advances ``W`` and ``R``
 together and writes the limit file as a read of that index would.
@@ -545,11 +545,11 @@ and serves the other units' accesses.
      - reset synchronizers, reset tree
      - init sweep, ``phase``, port ready
 
-Each slice contains arrival and fill capture buffers (8 entries each),
+Each slice contains arrival and fill capture buffers (5 entries each),
 ``BANKS`` banks of ``fakeram_256x128`` with a 6-entry write staging FIFO per
-bank, a writeback read queue for each cell (4 entries each), the departure and
+bank, a writeback read queue for each cell (6 entries each), the departure and
 writeback read crossbar, the departure output register (west) and the
-writeback output FIFO of 12 beats (east), 5 of cell 0 and 6 of cell 1 behind
+writeback output FIFO of 16 beats (east), 7 of cell 0 and 8 of cell 1 behind
 the output stage, popped directly by ``wb_ready``.
 
 The slice's pins are listed below. Cycles are ``clk`` cycles at the slice
@@ -592,7 +592,7 @@ pins, and ``u`` counts them from 0 in the first cycle after ``rst_n`` rises.
    * - ``arr_data``
      - in
      - 128
-     - arrival data of cycle ``u``, held in capture entry ``u mod 8``
+     - arrival data of cycle ``u``, held in capture entry ``u mod 5``
    * - ``arr_cmd_valid``
      - in
      - 1
@@ -604,12 +604,12 @@ pins, and ``u`` counts them from 0 in the first cycle after ``rst_n`` rises.
    * - ``arr_cmd_tag``
      - in
      - 3
-     - capture entry of the write's data, in the data's cycle or up to 7
+     - capture entry of the write's data, in the data's cycle or up to 4
        cycles later
    * - ``fill_data``
      - in
      - 128
-     - response beat data of cycle ``u``, held in capture entry ``u mod 8``
+     - response beat data of cycle ``u``, held in capture entry ``u mod 5``
    * - ``fill_cmd_valid``
      - in
      - 1
@@ -625,7 +625,7 @@ pins, and ``u`` counts them from 0 in the first cycle after ``rst_n`` rises.
    * - ``fill_cmd_buf``
      - in
      - 3
-     - capture entry of the write's data, in the data's cycle or up to 7
+     - capture entry of the write's data, in the data's cycle or up to 4
        cycles later
    * - ``fill_done_valid``
      - out
@@ -1040,12 +1040,14 @@ one write before reads take the bank again (see the hot spot below).
 
 The mirror also registers a hold for every bank named by a writeback read
 that is still in its copy of a read queue after the cycle and was stored
-there in an earlier cycle than the one before. In slice cycles, a read whose
+there at least two cycles before it. In slice cycles, a read whose
 command is in the slice command register in cycle ``t`` and is not chosen in
-``t``, ``t+1`` or ``t+2`` holds the departures decided in D3 from ``t+2``.
-Departures decided up to ``t+1`` take the bank in the choices of cycles up
-to ``t+3``, so a read that waits only for departures is chosen in ``t+4``
-at the latest. The hold ends in D3 in the cycle in which the read is
+``t`` to ``t+3`` holds the departures decided in D3 from ``t+3``.
+Departures decided up to ``t+2`` take the bank in the choices of cycles up
+to ``t+4``, so a read that waits only for departures is chosen in ``t+5``
+at the latest, within the 8 cycles that the write port's lag covers
+(section Writeback pipeline). The hold starts after a read's first cycles
+of waiting, because every hold costs a departure replay. The hold ends in D3 in the cycle in which the read is
 chosen, and the held request is decided again three cycles later. Reads
 behind the head of a queue hold their banks in the same way, so a read that
 reaches the head late meets no departure decided after its own ``t+1``.
@@ -1105,14 +1107,14 @@ goes to a bank whose flag was set (``mirror_fill_room``).
 Under a hot spot of one write a cycle the first reads
 raise the staging to three writes, and the bank's departures are then held
 until its writes stop, with every later request waiting behind them. Its
-writeback reads wait too, and the writeback issue stops when four of them
+writeback reads wait too, and the writeback issue stops when six of them
 wait in the bank's read queue (section Writeback pipeline). Once
 the bank receives no more writes, it drains one write a cycle down to one,
 because no read takes it at four writes or in the cycle after, so the
 staging hold ends within 6 cycles of the last write command in the slice
 command registers. The reads that waited through the hot spot hold the
-departures until they are chosen, one a cycle from then on, and the four
-that a queue holds are chosen within 10 cycles of the last write command.
+departures until they are chosen, one a cycle from then on, and the six
+that a queue holds are chosen within 12 cycles of the last write command.
 The held request then issues at its next decision. A writeback read that
 comes later and meets a departure of the bank can hold the next departure
 again, as above. A run of one arrival a cycle into
@@ -1138,7 +1140,7 @@ The enqueue pipeline has four stages for an arrival and three for a close.
    * - Stage
      - Work
    * - E0
-     - port registers, arrival buffer index (free-running 3-bit count,
+     - port registers, arrival buffer index (count of 0 to 4 that wraps,
        identical in the slices)
    * - E1
      - tail table, count file and limit file read for the arrival, and its
@@ -1430,13 +1432,21 @@ first, and a writeback read that finds its bank taken, or its bank's staging
 holding four writes or more or having held four in the cycle before, waits
 in its queue.
 Each queue is offered one read every two cycles and can serve one a cycle, so
-a read held back for a cycle is caught up in the next. The output FIFO keeps
-the beats of each cell in order and gives cell 0 and cell 1 in turn. An empty
-output stage starts a block only when both of its beats are in, so every beat
-waits a cycle in the FIFO and a read held back for one cycle still reaches the
-stage in time. A read held back for two cycles or more costs a cycle on the
-write port, and the port stays that cycle behind while the load lasts,
-because it carries one beat a cycle, the writeback's own rate.
+a read held back is caught up in the cycles after. The output FIFO keeps
+the beats of each cell in order and gives cell 0 and cell 1 in turn. An
+empty output stage starts a block only when both of its beats are in.
+
+A block that finds its slice idle, with no beat in the output FIFO or its
+stage and no writeback read queued or in a bank's access, leaves the output
+stage ``SETTLE`` = 7 cycles later than its reads allow: the stage may take
+its cell 0 beat from the tenth cycle after the cycle in which the cell 0
+read command is in the slice command register. While writebacks follow one
+another, as they do at line rate, the slice is not idle again, so the
+write port runs 7 cycles behind the issue and every beat waits 8 cycles
+in the FIFO. A read held back up to 8 cycles then still reaches the stage
+in time. A read held back longer costs a cycle on the write port, and the
+port stays that cycle behind while the load lasts, because it carries one
+beat a cycle, the writeback's own rate.
 
 No register stands between the read crossbar and the output FIFO. One there
 would move every beat a cycle later on the write port and would take away
@@ -1451,49 +1461,47 @@ The data word has no clock gate, because a gate's enable is due before the
 clock reaches the gate, ahead of the registers behind it.
 
 Beats in flight, from the issue to their acceptance, are counted in the top.
-In the steady state 6 beats are in flight at the decide. A cycle in which the
-top's write stage holds a due beat (6 cycles after its issue for cell 0, 7
-for cell 1) while the slices' output stage is empty is a late beat. The port
-then runs a cycle behind, and one more beat is in flight at every later
-decide. The top counts late beats up to 4, and the issue and the ring read
-allow that many beats more, so the first four late beats stop no writeback
-issue and a fifth does. At line rate each late beat is still a write port
-cycle lost while the load lasts, since the port carries one beat a cycle. The count clears in the first cycle in which the stage
-holds no due beat. A beat held by ``hbm_wr_ready`` is in the output stage and
-is never late, so a stalled write port adds no room.
+With no settle and no late read, 6 beats are in flight at the decide. A
+cycle in which the top's write stage holds a due beat (6 cycles after its
+issue for cell 0, 7 for cell 1) while the slices' output stage is empty is
+a late beat: a cycle of a settle, or of a read held back beyond the port's
+lag. The port then runs a cycle behind, and one more beat is in flight at
+every later decide. The top counts late beats up to 8, and the issue and
+the ring read allow that many beats more, so the seven of a settle and one
+late beat more stop no writeback issue, and a further one does. The count
+clears in the first cycle in which the stage holds no due beat. A beat held
+by ``hbm_wr_ready`` is in the output stage and is never late, so a stalled
+write port adds no room. A slice is idle only when every beat has been
+accepted and no read of it is left, so a settle always starts after the
+count has cleared.
 
-A read that is late only puts the port behind by as many cycles as it was
-held beyond the first, and a later read held no longer than that is not late
-again, so the late beats of a load add up to the longest hold less one. The
-departure hold for waiting writeback reads (section Slice bank schedule)
-lets a read wait for departures until ``t+4`` at the latest, four cycles
-after its command reaches the slice command register in ``t``, which takes
-3 of the 4 late beats of the room. A read also waits while its bank's
-staging holds four writes or more, or held four in the cycle before. The
-room covers every read chosen by ``t+5``, and a longer staging wait is
-bounded only by the arrivals. The staging falls by one write in every
+The departure hold for waiting writeback reads (section Slice bank
+schedule) lets a read wait for departures until ``t+5`` at the latest, five
+cycles after its command is in the slice command register in ``t``, and a
+read chosen by ``t+8`` is in time. A read also waits while its bank's
+staging holds four writes or more, or held four in the cycle before, which
+is bounded only by the arrivals. The staging falls by one write in every
 cycle in which the bank takes no read and no write command, so a read that
 finds it high waits until the bank has had enough such cycles.
 A bank that takes an arrival in every cycle has no access left for a read
 under any schedule, so its writeback reads wait, and the write port loses
 slots, for as long as those arrivals last (section Slice bank schedule, hot
-spot). Under the uniform line-rate load of bench test ``wb_line_rate`` reads
-are still held now and then beyond the port's lag by departures or by the
-staging, and the port loses slots (limitation L8).
+spot; limitation L3). Under the uniform line-rate load of bench test
+``wb_line_rate`` every writeback slot holds a block.
 
 A writeback is also issued only while the staging mirror's copy of the read
-queues, at the decide, leaves room for its reads: at most 3 reads of cell 0
-and 2 of cell 1 wait, because the cell 1 read of the writeback before is
-still on its way to the copy. Each read queue therefore holds at most 4
+queues, at the decide, leaves room for its reads: at most 5 reads of cell 0
+and 4 of cell 1 wait, because the cell 1 read of the writeback before is
+still on its way to the copy. Each read queue therefore holds at most 6
 reads.
 
-At most 12 beats are in flight after an issue, and they belong to at most 6
+At most 16 beats are in flight after an issue, and they belong to at most 8
 blocks. The output FIFO holds them with ``wb_ready`` low: the cell 1 side
-holds 6 behind a cell 0 in the stage, and the cell 0 side 5 behind a cell 1.
+holds 8 behind a cell 0 in the stage, and the cell 0 side 7 behind a cell 1.
 While the stage waits for a block's cell 1 beat, that read and the cell 1
-reads behind it wait in order, so at most 4 blocks are in flight and the cell
-0 side holds at most 4. The 6-entry in-flight write FIFO holds the blocks
-until each last beat is accepted.
+reads behind it are in the slice's cell 1 queue or on their way from it, at
+most 7, so the cell 0 side holds at most 7. The 8-entry in-flight write FIFO
+holds the blocks until each last beat is accepted.
 
 A completed block at the FIFO head waits only for room on the write port, for
 the read of its ring slot to be accepted, and, while a reclaim locks its
@@ -2310,7 +2318,7 @@ fills).
        cycle under a bank hot spot. While a bank receives a write in every
        cycle its departures are held, until at most 10 cycles after the
        last write, and every later request waits. Its writeback reads wait
-       as well, and a read that waits more than five cycles after its
+       as well, and a read that waits more than eight cycles after its
        command can cost the write port a writeback slot, which is not made
        up while the line-rate load lasts (section Writeback pipeline). Its fills are
        refused while the run holds five writes after

@@ -65,8 +65,10 @@ module htc (
   localparam int WB_CAP       = 1031;
 
   // Writeback beats in flight after an issue, which the slices' output
-  // FIFOs hold with wb_ready low, and the blocks they belong to
-  localparam int SLICE_BEATS  = 12;
+  // FIFOs hold with wb_ready low, and the blocks they belong to: 6 in the
+  // steady state, the slices' settle of 7 cycles, the issue's 2 and one late
+  // beat more
+  localparam int SLICE_BEATS  = 16;
   localparam int WRITES       = SLICE_BEATS / 2;
 
   // Head lists reclaimed at once

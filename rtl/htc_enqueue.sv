@@ -95,7 +95,7 @@ module htc_enqueue (
       arrival_counter <= '0;
       port_valid      <= 1'b0;
     end else begin
-      arrival_counter <= arrival_counter + 3'd1;
+      arrival_counter <= (arrival_counter == 3'd4) ? 3'd0 : arrival_counter + 3'd1;
       port_valid      <= enq_valid & init_done;
     end
   end

@@ -50,7 +50,7 @@ module htc_prefetch (
     if (rst) begin
       fill_buffer_count <= '0;
     end else begin
-      fill_buffer_count <= fill_buffer_count + 3'd1;
+      fill_buffer_count <= (fill_buffer_count == 3'd4) ? 3'd0 : fill_buffer_count + 3'd1;
     end
   end
 

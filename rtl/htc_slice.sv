@@ -63,11 +63,15 @@ module htc_slice #(
   /* verilator lint_on UNUSEDSIGNAL */
   assign scan_out = '0;
 
+  // The capture index counts 0 to CAPTURE_ENTRIES - 1 and wraps, as the
+  // top's arrival and fill counts do.
+  localparam int CAPTURE_ENTRIES = 5;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       capture_index <= '0;
     end else begin
-      capture_index <= capture_index + 3'd1;
+      capture_index <= (capture_index == 3'(CAPTURE_ENTRIES - 1)) ? 3'd0 : capture_index + 3'd1;
     end
   end
 
@@ -112,7 +116,7 @@ module htc_slice #(
   logic [127:0] arrival_data;
   logic [127:0] fill_data_read;
 
-  htc_slice_buffer u_arrival_buffer (
+  htc_slice_buffer #(.ENTRIES(CAPTURE_ENTRIES)) u_arrival_buffer (
     .clk          (clk),
     .clock_test   (clock_test),
     .write_index  (capture_index),
@@ -121,7 +125,7 @@ module htc_slice #(
     .read_data    (arrival_data)
   );
 
-  htc_slice_buffer u_fill_buffer (
+  htc_slice_buffer #(.ENTRIES(CAPTURE_ENTRIES)) u_fill_buffer (
     .clk          (clk),
     .clock_test   (clock_test),
     .write_index  (capture_index),
@@ -139,7 +143,9 @@ module htc_slice #(
   // or a busy staging holds back is caught up in the next cycle.
   logic [1:0]        head_valid;
   logic [1:0][11:0]  head_slot;
+  logic [1:0]        head_stored;
   logic [1:0]        writeback_go;
+  logic              writeback_went;
 
   for (genvar c = 0; c < 2; c++) begin : g_read_queue
     htc_slice_read_queue u_read_queue (
@@ -150,8 +156,18 @@ module htc_slice #(
       .command_slot  (writeback_slot),
       .pop           (writeback_go[c]),
       .head_valid    (head_valid[c]),
-      .head_slot     (head_slot[c])
+      .head_slot     (head_slot[c]),
+      .stored        (head_stored[c])
     );
+  end
+
+  // A read chosen in the previous cycle is in its bank's access stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      writeback_went <= 1'b0;
+    end else begin
+      writeback_went <= writeback_go != '0;
+    end
   end
 
   // -----------------------------------------------------------------------------
@@ -302,15 +318,17 @@ module htc_slice #(
   // Writeback output
   // -----------------------------------------------------------------------------
   htc_slice_output_fifo u_output_fifo (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .rst_n      (rst_n),
-    .clock_test (clock_test),
-    .push       (writeback_arrives),
-    .push_data  (writeback_read_data),
-    .ready      (wb_ready),
-    .valid      (wb_valid),
-    .data       (wb_data)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .rst_n        (rst_n),
+    .clock_test   (clock_test),
+    .push         (writeback_arrives),
+    .push_data    (writeback_read_data),
+    .read_command (writeback_valid),
+    .reads_quiet  ((head_stored == '0) & ~writeback_went),
+    .ready        (wb_ready),
+    .valid        (wb_valid),
+    .data         (wb_data)
   );
 
   // -----------------------------------------------------------------------------

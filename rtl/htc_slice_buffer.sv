@@ -1,8 +1,9 @@
 // -----------------------------------------------------------------------------
-// htc_slice_buffer.sv  Eight-entry capture buffer for cell data
+// htc_slice_buffer.sv  Capture buffer for cell data
 // -----------------------------------------------------------------------------
 module htc_slice_buffer #(
-  parameter int COPIES = 16
+  parameter int COPIES  = 16,
+  parameter int ENTRIES = 5
 ) (
   input  logic                   clk,
   input  logic                   clock_test,
@@ -14,12 +15,16 @@ module htc_slice_buffer #(
 
   localparam int WIDTH = 128 / COPIES;
 
-  logic [127:0] entry [8];
+  // The index writes each entry again ENTRIES cycles after it, and a
+  // command is read in the cycle after it reaches the slice, so its data
+  // may come at most ENTRIES - 1 cycles before the command. The top sends
+  // an arrival's command four cycles after its data and a fill's two.
+  logic [127:0] entry [ENTRIES];
 
   // -----------------------------------------------------------------------------
   // Entries
   // -----------------------------------------------------------------------------
-  for (genvar k = 0; k < 8; k++) begin : g_entry
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
     logic         entry_clk;
     logic [127:0] value;
 
@@ -45,14 +50,14 @@ module htc_slice_buffer #(
   // synthesis merges them back into one register.
   for (genvar g = 0; g < COPIES; g++) begin : g_read
     logic [2:0]       read_index;
-    logic [WIDTH-1:0] group [8];
+    logic [WIDTH-1:0] group [ENTRIES];
 
     (* keep *)
     always_ff @(posedge clk) begin
       read_index <= read_command;
     end
 
-    for (genvar k = 0; k < 8; k++) begin : g_group
+    for (genvar k = 0; k < ENTRIES; k++) begin : g_group
       assign group[k] = entry[k][g*WIDTH +: WIDTH];
     end
 

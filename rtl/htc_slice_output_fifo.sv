@@ -9,6 +9,8 @@ module htc_slice_output_fifo (
 
   input  logic [1:0]        push,
   input  logic [1:0][127:0] push_data,
+  input  logic              read_command,
+  input  logic              reads_quiet,
 
   input  logic              ready,
   output logic              valid,
@@ -17,11 +19,19 @@ module htc_slice_output_fifo (
 
   // Cell 0 and cell 1 beats arrive on their own ports, each in order, and
   // leave in turn: cell 0, then cell 1 of the same block. The stage and the
-  // entries hold the twelve beats that can be in flight: DEPTH of cell 1
-  // behind a cell 0 in the stage, and one fewer of cell 0 behind a cell 1.
-  // A cell 0 side that waits for its block's cell 1 holds at most four,
-  // because the top issues no block while four cell 1 reads wait.
-  localparam int DEPTH = 6;
+  // entries hold the sixteen beats that can be in flight, of at most DEPTH
+  // blocks: DEPTH of cell 1 behind a cell 0 in the stage, and one fewer of
+  // cell 0 behind a cell 1. A cell 0 side that waits for its block's cell 1
+  // holds only blocks whose cell 1 reads are in the cell 1 read queue (6
+  // entries) or on their way from it, at most seven.
+  localparam int DEPTH = 8;
+
+  // A block that starts from idle leaves the stage SETTLE cycles later
+  // than its reads allow, and the top counts those cycles as late beats.
+  // While the load lasts the write port then runs SETTLE cycles behind
+  // the issue, so a writeback read may be held back SETTLE + 1 cycles and
+  // still reach the stage in time.
+  localparam int SETTLE = DEPTH - 1;
 
   logic [1:0]              stored;
   logic [1:0]              available;
@@ -61,7 +71,7 @@ module htc_slice_output_fifo (
 
   assign available   = stored | push;
   assign next_ready  = available[next_cell];
-  assign start_ready = next_cell ? available[1] : &available;
+  assign start_ready = (next_cell ? available[1] : &available) & settled;
 
   assign take_head[0] = ~next_cell & stored[0];
   assign take_head[1] = next_cell & stored[1];
@@ -184,6 +194,40 @@ module htc_slice_output_fifo (
   stage_select_form : assert property (@(posedge clk) disable iff (!rst_n)
     (valid == valid_plain) & (next_cell == cell_plain)
     & (g_load[0].valid_copy == valid_plain) & (g_load[GROUPS-1].valid_copy == valid_plain));
+
+  // -----------------------------------------------------------------------------
+  // Settle
+  // -----------------------------------------------------------------------------
+  // The slice is idle while it holds no beat and no writeback read waits or
+  // runs. A read command that finds it idle is a block's cell 0 read, whose
+  // beats would reach the stage three cycles after it, so the stage may
+  // start SETTLE + 2 cycles after the command. The flag has its own
+  // register, because start_ready ends the path from the read crossbar.
+  logic [3:0] settle_left;
+  logic [3:0] settle_next;
+  logic       settled;
+  logic       idle;
+
+  assign idle = reads_quiet & (push == '0) & (stored == '0) & ~valid;
+
+  always_comb begin
+    settle_next = settle_left;
+    if (idle & read_command) begin
+      settle_next = 4'(SETTLE + 2);
+    end else if (settle_left != '0) begin
+      settle_next = settle_left - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settle_left <= '0;
+      settled     <= 1'b1;
+    end else begin
+      settle_left <= settle_next;
+      settled     <= settle_next == '0;
+    end
+  end
 
   // -----------------------------------------------------------------------------
   // Cell FIFOs

@@ -2,7 +2,7 @@
 // htc_slice_read_queue.sv  In-order queue of writeback reads
 // -----------------------------------------------------------------------------
 module htc_slice_read_queue #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 6
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -13,7 +13,8 @@ module htc_slice_read_queue #(
 
   input  logic        pop,
   output logic        head_valid,
-  output logic [11:0] head_slot
+  output logic [11:0] head_slot,
+  output logic        stored
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -37,6 +38,7 @@ module htc_slice_read_queue #(
   assign same_slot  = write_pointer == read_pointer;
   assign empty      = same_slot & (write_lap == read_lap);
   assign head_valid = !empty | command_valid;
+  assign stored     = !empty;
   assign head_slot  = empty ? command_slot : entry[read_pointer];
   assign push       = command_valid & !(empty & pop);
   assign dequeue    = pop & !empty;

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 module htc_staging_mirror #(
   parameter int BANKS = 12,
-  parameter int QUEUE = 4
+  parameter int QUEUE = 6
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -27,7 +27,13 @@ module htc_staging_mirror #(
   localparam int DEPTH        = 6;
   localparam int POINTER_BITS = $clog2(QUEUE);
   localparam int COUNT_BITS   = $clog2(QUEUE + 1);
-  localparam int WAIT_OLD     = 1;
+  // A writeback read that has waited WAIT_OLD cycles in its queue holds the
+  // departures of its bank, so that a read that waits only for departures
+  // is chosen at most five cycles late, within the eight cycles that the
+  // slices' write port lag covers, with three left for a wait on the
+  // bank's staging. A hold costs a departure replay, so it starts later
+  // than the first cycle of waiting.
+  localparam int WAIT_OLD     = 2;
 
   function automatic logic [BANKS-1:0] bank_of(input logic [2:0] pair, input logic second);
     for (int b = 0; b < BANKS; b++) begin

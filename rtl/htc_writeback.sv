@@ -158,8 +158,8 @@ module htc_writeback #(
 
   // Both next counts are formed before hbm_wr_ready arrives, and the pop
   // only selects one, as a load enable would.
-  logic [3:0]  beats_out;
-  logic [3:0]  beats_issued;
+  logic [4:0]  beats_out;
+  logic [4:0]  beats_issued;
   logic        beat_accept;
   logic        second_pending;
   logic [10:0] second_block;
@@ -173,14 +173,14 @@ module htc_writeback #(
   // FIFO head's valid starts a long path into the ring table.
   logic [3:0]        issue_room;
   logic [3:0]        room_next;
-  logic signed [4:0] issue_slack;
-  logic signed [4:0] read_slack;
-  logic signed [4:0] slack_base;
-  logic signed [4:0] slack_issued;
-  logic signed [4:0] read_issued;
+  logic signed [5:0] issue_slack;
+  logic signed [5:0] read_slack;
+  logic signed [5:0] slack_base;
+  logic signed [5:0] slack_issued;
+  logic signed [5:0] read_issued;
 
-  assign read_space_ok = ~read_slack[4];
-  assign wb_space_ok   = ~issue_slack[4] & writeback_room;
+  assign read_space_ok = ~read_slack[5];
+  assign wb_space_ok   = ~issue_slack[5] & writeback_room;
 
   // Offer of the FIFO head in the next cycle, for the ring's choice of a
   // cycle ahead. While the read has no room nothing issues, so the next
@@ -190,10 +190,10 @@ module htc_writeback #(
   logic space_held;
   logic space_accepted;
 
-  assign space_held     = slack_base >= -5'sd1;
-  assign space_accepted = slack_base >= -5'sd2;
+  assign space_held     = slack_base >= -6'sd1;
+  assign space_accepted = slack_base >= -6'sd2;
   assign wbq_offer_next = head_valid[0] & (read_space_ok | (beat_accept ? space_accepted : space_held));
-  assign beats_issued = beats_out + (wb_issue_valid ? 4'd2 : 4'd0);
+  assign beats_issued = beats_out + (wb_issue_valid ? 5'd2 : 5'd0);
   assign issue_clash = wb_issue_valid & second_pending;
 
   always_ff @(posedge clk) begin
@@ -203,14 +203,14 @@ module htc_writeback #(
     wbr_cmd_slot <= second_pending ? {second_block, 1'b1} : {wb_issue_block, 1'b0};
     if (rst) begin
       beats_out      <= '0;
-      issue_slack    <= 5'(STREAM_BEATS);
-      read_slack     <= 5'(STREAM_BEATS + 1);
+      issue_slack    <= 6'(STREAM_BEATS);
+      read_slack     <= 6'(STREAM_BEATS + 1);
       second_pending <= 1'b0;
       wbr_cmd_valid  <= 1'b0;
     end else begin
-      beats_out      <= beat_accept ? beats_issued - 4'd1 : beats_issued;
-      issue_slack    <= beat_accept ? slack_issued + 5'sd1 : slack_issued;
-      read_slack     <= beat_accept ? read_issued + 5'sd1 : read_issued;
+      beats_out      <= beat_accept ? beats_issued - 5'd1 : beats_issued;
+      issue_slack    <= beat_accept ? slack_issued + 6'sd1 : slack_issued;
+      read_slack     <= beat_accept ? read_issued + 6'sd1 : read_issued;
       second_pending <= wb_issue_valid & ~second_pending;
       wbr_cmd_valid  <= wb_issue_valid | second_pending;
     end
@@ -321,11 +321,13 @@ module htc_writeback #(
 
   // A block's beats are due at the write port 6 and 7 cycles after its
   // issue. A cycle in which the stage holds a due beat that is missing from
-  // the slices' output stage means that a writeback read was held back too
-  // long, and the port stays a cycle behind while the load lasts. Each such
-  // cycle lets the issue hold one beat more in flight, up to SLICE_BEATS
-  // after an issue, so the late read costs no writeback slot. The room
-  // returns to STREAM_BEATS once the stage holds no due beat.
+  // the slices' output stage is a late beat: the slices' settle, by which a
+  // block that starts from idle leaves them 7 cycles late, or a writeback
+  // read held back beyond the port's lag. The port then stays a cycle
+  // behind while the load lasts. Each such cycle lets the issue hold one
+  // beat more in flight, up to SLICE_BEATS after an issue, so that the
+  // settle costs no writeback slot. The room returns to STREAM_BEATS once
+  // the stage holds no due beat.
   logic [2:0] entry_age [WRITES];
   logic [2:0] stage_age;
   logic       stage_due;
@@ -347,9 +349,9 @@ module htc_writeback #(
     end
   end
 
-  assign slack_base   = $signed(5'(room_next)) - $signed(5'(beats_out));
-  assign slack_issued = wb_issue_valid ? slack_base - 5'sd2 : slack_base;
-  assign read_issued  = wb_issue_valid ? slack_base - 5'sd1 : slack_base + 5'sd1;
+  assign slack_base   = $signed(6'(room_next)) - $signed(6'(beats_out));
+  assign slack_issued = wb_issue_valid ? slack_base - 6'sd2 : slack_base;
+  assign read_issued  = wb_issue_valid ? slack_base - 6'sd1 : slack_base + 6'sd1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WRITES; i++) begin
@@ -404,10 +406,10 @@ module htc_writeback #(
   // The slices' output FIFOs hold every beat in flight, and the sign bits
   // give the plain compares
   a_beats_held: assert property (@(posedge clk) disable iff (rst)
-    beats_out <= 4'(SLICE_BEATS));
+    beats_out <= 5'(SLICE_BEATS));
 
   a_room_form: assert property (@(posedge clk) disable iff (rst)
-    (wb_space_ok == ((beats_out <= issue_room) & writeback_room)) & (read_space_ok == (beats_out <= issue_room + 4'd1)));
+    (wb_space_ok == ((beats_out <= 5'(issue_room)) & writeback_room)) & (read_space_ok == (beats_out <= 5'(issue_room) + 5'd1)));
 
   // The ring's copy of each address in flight
   for (genvar i = 0; i < WRITES; i++) begin : g_copy_check

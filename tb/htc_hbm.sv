@@ -275,8 +275,9 @@ module htc_hbm (
       // the queue's ring order as it was. A rewind that happens to take the
       // tag of its slot's last read looks the same and is taken for one, so
       // after such a rewind by two the queue's next read may also skip the
-      // slot behind it.
-      again = tag_read[hbm_rd_tag] && tag_addr[hbm_rd_tag] == hbm_rd_addr;
+      // slot behind it. A read of the queue's next slot is a ring read, even
+      // when a rewind's read gives it the tag of that slot's last read.
+      again = index != ring_read[q] && tag_read[hbm_rd_tag] && tag_addr[hbm_rd_tag] == hbm_rd_addr;
     end
     tag_read[hbm_rd_tag] = 1;
     tag_addr[hbm_rd_tag] = hbm_rd_addr;

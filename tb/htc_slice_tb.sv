@@ -95,14 +95,14 @@ module htc_slice_tb;
   // ---------------------------------------------------------------------------
   // Capture index
   // ---------------------------------------------------------------------------
-  // The top's free-running 3-bit count, which starts at 0 in the first cycle
-  // after the slice has seen rst_n high. Data driven in a cycle is taken into
-  // the buffer entry of that cycle's count.
+  // The top's count of 0 to 4, which starts at 0 in the first cycle after
+  // the slice has seen rst_n high and wraps. Data driven in a cycle is taken
+  // into the buffer entry of that cycle's count.
   logic       reset_seen = 0;
   logic [2:0] capture = '0;
 
   always @(posedge clk) begin
-    capture    <= reset_seen ? capture + 3'd1 : 3'd0;
+    capture    <= !reset_seen ? 3'd0 : (capture == 3'd4) ? 3'd0 : capture + 3'd1;
     reset_seen <= rst_n;
   end
 
