@@ -63,15 +63,14 @@ module htc_slice #(
   /* verilator lint_on UNUSEDSIGNAL */
   assign scan_out = '0;
 
-  // The capture index counts 0 to CAPTURE_ENTRIES - 1 and wraps, as the
-  // top's arrival and fill counts do.
-  localparam int CAPTURE_ENTRIES = 5;
-
+  // The capture index counts 0 to 4 and wraps, as the top's arrival and
+  // fill counts do, over the capture buffers' five entries. (A localparam
+  // here would reach the top's netlist as a parameter of the slice.)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       capture_index <= '0;
     end else begin
-      capture_index <= (capture_index == 3'(CAPTURE_ENTRIES - 1)) ? 3'd0 : capture_index + 3'd1;
+      capture_index <= (capture_index == 3'd4) ? 3'd0 : capture_index + 3'd1;
     end
   end
 
@@ -116,7 +115,7 @@ module htc_slice #(
   logic [127:0] arrival_data;
   logic [127:0] fill_data_read;
 
-  htc_slice_buffer #(.ENTRIES(CAPTURE_ENTRIES)) u_arrival_buffer (
+  htc_slice_buffer u_arrival_buffer (
     .clk          (clk),
     .clock_test   (clock_test),
     .write_index  (capture_index),
@@ -125,7 +124,7 @@ module htc_slice #(
     .read_data    (arrival_data)
   );
 
-  htc_slice_buffer #(.ENTRIES(CAPTURE_ENTRIES)) u_fill_buffer (
+  htc_slice_buffer u_fill_buffer (
     .clk          (clk),
     .clock_test   (clock_test),
     .write_index  (capture_index),
