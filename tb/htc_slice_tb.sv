@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// htc_slice_tb.sv  Slice bench for the bank write staging
+// htc_slice_tb.sv  Slice bench for the bank write staging and the writeback settle
 // -----------------------------------------------------------------------------
 `timescale 1ns/1ps
 module htc_slice_tb;
@@ -42,6 +42,8 @@ module htc_slice_tb;
   logic [2:0]   fill_cmd_buf = '0;
   logic         dep_cmd_valid = 0;
   logic [11:0]  dep_cmd_slot = '0;
+  logic         wbr_cmd_valid = 0;
+  logic [11:0]  wbr_cmd_slot = '0;
   logic [127:0] dep_data;
   logic [127:0] wb_data;
   logic         wb_valid;
@@ -71,8 +73,8 @@ module htc_slice_tb;
     .fill_cmd_buf     (fill_cmd_buf),
     .dep_cmd_valid    (dep_cmd_valid),
     .dep_cmd_slot     (dep_cmd_slot),
-    .wbr_cmd_valid    (1'b0),
-    .wbr_cmd_slot     ('0),
+    .wbr_cmd_valid    (wbr_cmd_valid),
+    .wbr_cmd_slot     (wbr_cmd_slot),
     .fill_done_valid  (fill_done_valid),
     .fill_done_tag    (fill_done_tag),
     .staging_overflow (staging_overflow)
@@ -121,6 +123,8 @@ module htc_slice_tb;
 
   logic [127:0] contents [logic [11:0]];
   read_check_t  reads [$];
+  read_check_t  beats [$];
+  int           beats_checked = 0;
   longint       done_due [$];
   logic [5:0]   done_tag [$];
   int           reads_checked = 0;
@@ -144,8 +148,14 @@ module htc_slice_tb;
         void'(done_tag.pop_front());
       end else if (fill_done_valid !== 1'b0)
         fail("fill_done_valid with no fill of cell 1");
-      if (wb_valid !== 1'b0)
-        fail("wb_valid with no writeback read");
+      if (beats.size() > 0 && beats[0].due == cycle) begin
+        if (wb_valid !== 1'b1 || wb_data !== beats[0].data)
+          fail($sformatf("writeback beat of bank %0d row %h: wb_valid %b, wb_data %h, expected %h",
+                         bank_of(beats[0].slot), beats[0].slot[8:1], wb_valid, wb_data, beats[0].data));
+        beats_checked++;
+        void'(beats.pop_front());
+      end else if (wb_valid !== 1'b0)
+        fail("wb_valid in a cycle with no writeback beat due");
     end
   end
 
@@ -168,6 +178,8 @@ module htc_slice_tb;
   logic [11:0]  next_fill_slot;
   bit           next_departure;
   logic [11:0]  next_departure_slot;
+  bit           next_writeback;
+  logic [11:0]  next_writeback_slot;
 
   task automatic arrival(input int bank, input logic [7:0] row);
     next_arrival      = 1;
@@ -182,6 +194,16 @@ module htc_slice_tb;
   task automatic departure(input int bank, input logic [7:0] row);
     next_departure      = 1;
     next_departure_slot = slot_of(bank, row);
+  endtask
+
+  // Writeback read of one cell, whose beat is expected on wb_data in cycle
+  // due (wb_ready is always high here)
+  task automatic writeback(input int bank, input logic [7:0] row, input longint due);
+    next_writeback      = 1;
+    next_writeback_slot = slot_of(bank, row);
+    if (!contents.exists(next_writeback_slot))
+      fail($sformatf("bench: writeback read of bank %0d row %h, which was never written", bank, row));
+    beats.push_back('{due, next_writeback_slot, contents[next_writeback_slot]});
   endtask
 
   function automatic logic [127:0] random_word();
@@ -201,6 +223,8 @@ module htc_slice_tb;
     fill_cmd_buf   = capture;
     dep_cmd_valid  = next_departure;
     dep_cmd_slot   = next_departure_slot;
+    wbr_cmd_valid  = next_writeback;
+    wbr_cmd_slot   = next_writeback_slot;
     if (next_arrival)
       contents[next_arrival_slot] = arr_data;
     if (next_fill) begin
@@ -219,6 +243,7 @@ module htc_slice_tb;
     next_arrival   = 0;
     next_fill      = 0;
     next_departure = 0;
+    next_writeback = 0;
   endtask
 
   task automatic idle(input int count);
@@ -293,6 +318,39 @@ module htc_slice_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Writeback settle
+  // ---------------------------------------------------------------------------
+  // A block's cell 0 read goes to an even bank and its cell 1 read to the odd
+  // bank of the pair, a cycle later. A block that finds the slice idle leaves
+  // the output stage SETTLE = 7 cycles later than its reads allow: with its
+  // cell 0 command in cycle m, its beats are on wb_data in cycles m + 12 and
+  // m + 13 (specification, section Writeback pipeline). Blocks that follow
+  // with no cycle between them keep that lag, so their beats come one a
+  // cycle. After the last beat the slice is idle again and the next block
+  // settles again.
+  localparam int SETTLE_DUE = 12;
+
+  task automatic writeback_blocks(input int blocks, input int pair, input logic [7:0] row);
+    longint first;
+    first = cycle + 1 + SETTLE_DUE;
+    for (int k = 0; k < blocks; k++) begin
+      writeback(2 * pair, row + 8'(k % DEPTH), first + 2 * k);
+      step();
+      writeback(2 * pair + 1, row + 8'(k % DEPTH), first + 2 * k + 1);
+      step();
+    end
+  endtask
+
+  task automatic writeback_settle();
+    for (int pair = 0; pair < BANKS / 2; pair++) begin
+      writeback_blocks(1, pair, ROW_FIRST);
+      idle(SETTLE_DUE + 4);
+      writeback_blocks(6, pair, ROW_FIRST);
+      idle(SETTLE_DUE + 4);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
   initial begin
@@ -314,10 +372,13 @@ module htc_slice_tb;
       read_back(bank);
     end
     idle(8);
+    writeback_settle();
+    idle(8);
 
-    if (reads.size() > 0 || done_due.size() > 0)
+    if (reads.size() > 0 || done_due.size() > 0 || beats.size() > 0)
       fail("checks left over at the end of the run");
     $display("note: %0d departures checked", reads_checked);
+    $display("note: %0d writeback beats checked", beats_checked);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
