@@ -313,12 +313,14 @@ fails any load inside this spread that reaches less than its row.
      - 0.264
      - 0.499 (9,998)
 
-The loads of one row spread far wider than the rounding. Over the spread set
-of 64 queues asked in turn with the plain timing, dequeue reaches 0.961 cells
-a cycle with the first request in cycle 5,900 and 0.844 in cycle 5,800, and
-the row ranges from 0.831 to 0.988. Over 16 queues in turn the spread set
-and random sets 1, 2 and 9 give 0.666 in every load, and random set 13
-gives 0.607. The lowest window often starts at an end of the range of W, so
+The loads of one row spread far wider than the rounding. On the RTL of
+933f952, over the spread set of 64 queues asked in turn with the plain
+timing, dequeue reached 0.961 cells a cycle with the first request in cycle
+5,900 and 0.844 in cycle 5,800, and the row ranged from 0.831 to 0.988. With
+the writeback settle, the spread set's loads of that row range from 0.8317
+to 0.9552. Over 16 queues in turn the spread set and random sets 1, 2 and 9
+give 0.666 in every load, and random set 13 gives 0.6067 to 0.6224
+(limitation L8). The lowest window often starts at an end of the range of W, so
 a wider range of start cycles can give less.
 
 A cell of a queue
@@ -2329,21 +2331,15 @@ fills).
        schedule). Bench tests ``hotspot``, ``pair_fills`` and ``refusals``
        (its first stage) load such runs.
    * - L8
-     - The write port does not keep a block in every writeback slot under a
-       uniform line-rate load. Under the load of bench test
-       ``wb_line_rate`` (one arrival a cycle round robin over the 256 queues
-       4i, requests in turn in the departure timing) a writeback read is
-       now and then held two cycles or more beyond the port's lag, by
-       departures of its bank in consecutive cycles or by its bank's
-       staging at four writes, and each such cycle is lost while the load
-       lasts: 99,998 of 100,000 blocks over the 200,000 cycles from cycle
-       9,300, and the backlog only grows. The departure hold for waiting
-       writeback reads that bounds the departure wait costs dequeue: over
-       the 64 queues 16i in turn (first request 6,000, window from 9,300)
-       0.8596 cells a cycle in the plain timing and 0.8461 in the departure
-       timing, where the schedule without that hold and with a threshold of
-       two staged writes gave 0.8659 and 0.9454. Bench tests
-       ``wb_line_rate`` and ``deq_line_rate`` fail on both counts. A mend
-       that lets the port run behind by design needs more output FIFO
-       entries in the slice, whose scan chains have room for three more
-       flops.
+     - The slices' settle of 7 cycles (section Writeback pipeline) writes
+       every block 7 cycles later while a line-rate load lasts, and with
+       the departure hold for waiting writeback reads from a read's fourth
+       cycle of waiting, four rows of the table of rates (section
+       Throughput) read lower than stated over its 2,380 loads: dequeue 0.6067 over 16 queues in
+       turn (random set 13, first request 6,000), prefetch 0.3797 over 32
+       in turn (set 9, 6,300) and 0.4159 over 64 in turn (spread set,
+       5,800), and dequeue 0.3505 and prefetch 0.2626 to 256 random queues
+       (spread set, departure timing, 5,900; also dequeue 0.3540 at set
+       11). ``make bench-throughput`` fails on these five jobs. Whether the later writes are what lowers
+       these rows was not traced; the lowest figures of a row move by
+       several thousandths between neighbouring loads and settles.

@@ -10,34 +10,37 @@ for 850 MHz at SS, 0.63 V, 100 C, as four 128-bit slice partitions
 (`htc_slice`, 12 banks of 256x128 each) and the top (`htc`) that holds all
 queue state.
 
-![Top of the current RTL after placement, placement density](runs/images/2026-12-28-top-integrated-placed.png)
+![Top of the current RTL after placement, placement density](runs/images/2026-12-31-top-placed.png)
 
 The picture shows the placement density of the top `htc` of the current
-RTL after placement, on the views of the signed slice (made by `make
-top-image` on the placement of e4b8de5): the four slices and the memories
-show full, and the control logic fills the band's rows above and below its
-row of 23 memories between `u_slice1` and `u_slice2`. The channels between
-the other slices hold only repeaters and port cells. The signed slice is in
-runs/images/2026-12-29-slice-ready-leaves.png.
+RTL after placement, on the views of the signed slice of the same RTL
+(made by `make top-image` on the placement of cebcd11): the four slices
+and the memories show full, and the control logic fills the band's rows
+above and below its row of 23 memories between `u_slice1` and `u_slice2`.
+The channels between the other slices hold only repeaters and port cells.
+The signed slice is in runs/images/2026-12-31-slice-settle.png.
 
 This revision is not signed off. Every fault found at the ports is
-mended in its RTL, each with a test of its own in the top's bench, except
-two that fail their tests (limitation L8 of the specification). Every
+mended in its RTL, each with a test of its own in the top's bench, but
+the writeback mend leaves four rows of the specification's Throughput
+table below their stated figures (below). Every
 `enq_drop` comes exactly 5 cycles after its cell. A stray HBM response
 beat is dropped with `ERROR[3]` set, whether it comes before its read is
 accepted, in the cycle of the acceptance or after the read has ended. The
 writeback never waits on departures, and a reclaim lock no longer costs it
 a slot, so it holds 0.4999 to 0.5000 blocks a cycle under aged random
 requests over 170,000 cycles with no drop (test `wb_aged`,
-runs/2026-12-28-writeback-locks.rst). A writeback read that waits for its
-bank holds that bank's departures from its third cycle, and the slices take
-writeback reads at up to three staged writes. The write port still loses a
-slot now and then at line rate: test `wb_line_rate` counts exactly and
-fails with 99,998 of 100,000 blocks over 200,000 cycles. The holds cost
-dequeue: test `deq_line_rate` fails with 0.8596 and 0.8461 cells a cycle
-over 64 queues in turn against 0.865. A settle of the write port that mends
-both needs more flops in the slice than its scan chains hold
-(runs/2026-12-30-writeback-settle.rst). A close reads copies of the tail
+runs/2026-12-28-writeback-locks.rst). The slices start a block from idle 7
+cycles late, so at line rate the write port runs 7 cycles behind the issue
+and a writeback read held back up to 8 cycles costs no slot; a read that
+waits for its bank holds that bank's departures from its fourth cycle of
+waiting. Test `wb_line_rate` writes 100,000 of 100,000 blocks over 200,000
+cycles (500,000 of 500,000 over 1,000,000), and test `deq_line_rate` reads
+0.9002 and 0.8861 cells a cycle over 64 queues in turn against 0.865
+(runs/2026-12-31-writeback-mend.rst). With the settle, four rows of the
+specification's Throughput table read lower than stated, by 0.0001 to
+0.0065 (limitation L8), and `make bench-throughput` fails on five of its
+170 jobs. A close reads copies of the tail
 table and the count file, so a request for a cell in an open tail is
 answered under unbroken arrivals. A fill that could overflow a slice
 bank's staging is refused and its block read again from HBM with the same
@@ -60,17 +63,18 @@ final revision's cell area) stays open.
 Dequeue reaches 0.607 to 0.976 cells a cycle over 16 to 256 queues asked in
 turn, the lowest over 238 loads a row (specification, section Throughput).
 
-The slice is signed on the RTL of 98f8848. Built on 4 threads (the
-default of `make signoff`) and routed clean, it is repaired
-by the scripted post-route ECO (`make slice-eco`: sizing, pin swaps and
-threshold-voltage swaps that may reach SLVT on failing setup paths, then
-hold buffers, routed again clean). Its whole sign-off run ends SIGNOFF
-PASS, setup +24.7 ps at SS and hold +10.0 ps at FF (timing on typical-only bank
-views; runs/2026-12-29-slice-ready-leaves.rst). The output stage's
-registers behind `wb_ready` are placed at that pin, and every clock leaf
-holds at most 24 registers. The project's clock, SLVT and scan checks pass
-on it. Its utilization reads 51.08% placed and 55.96% routed, which misses
-the 55% bound on the routed database.
+The slice is signed on the current RTL (cebcd11). Built from an empty
+folder on 8 threads (`make signoff` defaults to 4, and a build at 4 can
+differ) and routed clean, it is repaired by the scripted post-route ECO
+(`make slice-eco`: sizing, pin swaps and threshold-voltage swaps that may
+reach SLVT on failing setup paths, then hold buffers, routed again clean).
+Its whole sign-off run ends SIGNOFF PASS, setup +11.7 ps at SS and hold
++9.0 ps at FF (timing on typical-only bank views;
+runs/2026-12-31-writeback-mend.rst). The output stage's registers behind
+`wb_ready` are placed at that pin, and every clock leaf holds at most 24
+registers. The project's clock, SLVT and scan checks pass on it. Its
+utilization reads 50.61% placed and 55.47% routed, which misses the 55%
+bound on the routed database.
 
 The top's band between `u_slice1` and `u_slice2` now holds 66.42 um of
 rows (die 531.09 by 442.53 um, 1.20 to 1), where the band of 48.06 um had
@@ -111,11 +115,11 @@ abstract, so they are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Enqueue throughput | 1.0 cell/cycle | 1.0 | bench run `workload`, signoff 1.6d, commit 6debe56: one arrival a cycle over 16 queues, requests in turn, 5,000 cycles from cycle 3,000 |
-| Dequeue throughput | 1.0 cell/cycle | 0.6664 over 16 queues (workload); 0.607, 0.759, 0.831, 0.976 and 0.975 over 16 to 256 queues asked in turn and 0.317, 0.434, 0.524, 0.716 and 0.357 to random aged queues, each the lowest over 238 loads (17 queue sets, two request timings, first request in cycles 5,700 to 6,300) and every window start from 9,000 to 9,600 (open); test `deq_line_rate` 0.8596 and 0.8461 over the 64 queues 16i in turn, below 0.865 (fails, open) | bench run `workload`, signoff 1.6d, commit 49c6d01; `make bench-throughput` at 933f952, seed 1, 20,000-cycle windows (specification, section Throughput; runs/2026-12-28-throughput-sweep.rst); `make bench-tests` on the RTL of 78e7d18 (runs/2026-12-30-writeback-settle.rst) |
-| Writeback | 0.5 block/cycle | 0.4998 over 16 queues (workload); a block in every slot at line rate: test `wb_line_rate` 99,998 of 100,000 blocks in 200,000 cycles (99,992 before the mend; the test now counts exactly and fails, open), at least 9,996 of 10,000 blocks in every 20,000-cycle window of `make bench-throughput` (933f952), test `wb_aged` 0.4999 to 0.5000 in every 10,000-cycle window to cycle 170,000 with no drop; a run of write commands into one bank that holds a writeback read over five cycles still costs slots (open) | bench run `workload`, signoff 1.6d; `make bench-tests` and `make bench-throughput`, commit 49c6d01, seed 1 |
-| Prefetch | 0.5 block/cycle | 0.3330 over 16 queues (workload); 0.303, 0.380, 0.416, 0.488 and 0.487 in turn and 0.159, 0.217, 0.262, 0.358 and 0.264 at random, the lowest over the same 238 loads a row (open) | same runs |
+| Dequeue throughput | 1.0 cell/cycle | 0.6664 over 16 queues (workload); stated 0.607, 0.759, 0.831, 0.976 and 0.975 over 16 to 256 queues asked in turn and 0.317, 0.434, 0.524, 0.716 and 0.357 to random aged queues, each the lowest over 238 loads (17 queue sets, two request timings, first request in cycles 5,700 to 6,300) and every window start from 9,000 to 9,600; on the current RTL 0.6067, 0.759, 0.831, 0.979 and 0.976 in turn and 0.318, 0.438, 0.528, 0.720 and 0.3505 at random, so 16 queues in turn and 256 at random read lower (open, limitation L8); test `deq_line_rate` 0.9002 and 0.8861 over the 64 queues 16i in turn, at least 0.865 (passes) | bench run `workload`, signoff 1.6d lock, design and bench, RTL of f354dcc; `make bench-throughput` (2,380 loads, 165 of 170 jobs pass) and `make bench-tests` on the RTL of f354dcc, seed 1, 20,000-cycle windows (specification, section Throughput; runs/2026-12-31-writeback-mend.rst) |
+| Writeback | 0.5 block/cycle | 0.5 over 16 queues (workload); a block in every slot at line rate: test `wb_line_rate` 100,000 of 100,000 blocks in 200,000 cycles and 500,000 of 500,000 in 1,000,000 (`+wbl_window=1000000`); at least 9,999 of 10,000 blocks in every 20,000-cycle window of `make bench-throughput`; test `wb_aged` passes (0.4999 to 0.5000 in every 10,000-cycle window to cycle 170,000, no drop); a run of write commands into one bank that holds a writeback read over eight cycles still costs slots (open, limitation L3) | bench run `workload`, signoff 1.6d; `make bench-tests` and `make bench-throughput`, RTL of f354dcc, seed 1 |
+| Prefetch | 0.5 block/cycle | 0.3336 over 16 queues (workload); stated 0.303, 0.380, 0.416, 0.488 and 0.487 in turn and 0.159, 0.217, 0.262, 0.358 and 0.264 at random, the lowest over the same 238 loads a row; on the current RTL 0.303, 0.3797, 0.4159, 0.489 and 0.488 in turn and 0.159, 0.219, 0.264, 0.360 and 0.2626 at random, so 32 and 64 in turn and 256 at random read lower (open, limitation L8) | same runs |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench run `latency`, signoff 1.6d, commit 6debe56 |
-| Bench runs | all pass | 16 of 16 bench items at the top and 15 of 15 at the slice; the twelve top runs took 64 s together at -j 4 in the CI dry run of e6be1e3, on a machine running other builds (sign-off notes that over 40 s slows gatesim and mutants); `make bench-tests` runs the four tests kept out of the sign-off runs: `wb_aged` and `pair_line_rate` pass, `wb_line_rate` and `deq_line_rate` fail (listed misses, limitation L8); `make ring-cases` passes; gatesim passes on the slice's netlists (24 of 24 in the slice's whole runs of 4a58220 and 002e1fd) and was not run on the top's | signoff 1.6d lock, design and bench in the CI dry run of e6be1e3 (16 of 16 and 15 of 15; bench 64 s and 61 s at -j 4); `make bench-tests`, commit e6be1e3 |
+| Bench runs | all pass | 16 of 16 bench items at the top and 15 of 15 at the slice; `make bench-tests` runs the four tests kept out of the sign-off runs, and all four pass (`wb_aged`, `pair_line_rate`, `wb_line_rate`, `deq_line_rate`); `make bench-throughput` fails five of its 170 jobs below the stated figures (listed miss, limitation L8); `make ring-cases` passes; gatesim passes on the slice's netlists (24 of 24 in the slice's whole runs of 4a58220 and 002e1fd) and was not run on the top's | signoff 1.6d lock, design and bench, RTL of f354dcc (slice 15 of 15; top: see runs/2026-12-31-writeback-mend.rst); `make bench-tests` and `make bench-throughput`, RTL of f354dcc |
 | Slice cells (synthesis) | 42,000 locked (63,000 allowed) | size passes; 60,181 synthesized cells on the RTL of 98f8848 | whole slice run, signoff 1.6d, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
 | Slice utilization with scan | about 50% (45 to 55%) | 51.08% placed (60,761 cells), 55.96% routed after the ECO (11,887.4 um2 of cells, 66,709 cells) (open on the routed database) | `make check-utilization LEVEL=htc_slice`, with and without `CHECK_STAGE=placed`, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
 | Slice setup WNS at SS | 0 at sign-off | +24.7 ps at SS and hold +10.0 ps at FF after the post-route ECO (SIGNOFF PASS); estimates: typical-only bank views | whole slice run, signoff 1.6d, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
