@@ -274,4 +274,31 @@ these paths (runs/2026-12-28-top-paths.rst), as these two do.
 
 .. image:: images/2026-12-31-top-placed.png
 
-TOP_TREE_PLACEHOLDER
+``make top-cts top-tree-report top-grt THREADS=4`` on the second
+placement (the tree took 36 min 23 s; estimates, placement parasitics at
+the tree and global-route parasitics after it):
+
+* tree: -269.6 ps and -76.5 ns at SS, hold +8.1 ps at SS and -8.2 ps at
+  FF; every clk sink at 464.0 to 557.2 ps at SS (spread 93.1 ps), the
+  slice pins at 206.9 to 210.6 ps, clock pin slew at most 28.0 ps on clk;
+* global route: total overflow 0; -269.0 ps and -89.9 ns at SS, worst the
+  enables of clock gate copies (``_159807__copy1/ENA``), hold -3.5 ps at
+  SS and -25.8 ps at FF (TNS -1.27 ns).
+
+The top was not routed in detail: its timing misses by 269 ps, and a
+detailed route of an earlier top ran about two hours for its first
+iteration alone. The last top taken to GDS is that of
+runs/2026-12-26-top-route-5.rst.
+
+Not done
+========
+
+* The top's detailed route, DRC and whole sign-off on this RTL.
+* Four Throughput rows below their stated figures (limitation L8,
+  pending row ``bench/throughput``).
+* The top's mutant draw in the CI dry run of 1ee20a7 (``.ci/run``, 13 min
+  9 s, passed) keeps 29 of 30 and 18 of 20 in control logic; its new
+  control survivor is ``slack_base >= -6'sd1`` read as ``>= -2`` in
+  ``space_held`` (htc_writeback.sv:193), which offers a waiting head for
+  the next cycle one beat too early while the write port is stalled. No
+  test catches it yet (pending row ``mutants/htc/survivors``).

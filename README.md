@@ -85,23 +85,25 @@ in 67 minutes to an overflow of 0 in under four
 lookup, the ring table's read-modify-write and the reservation count off
 their detours (runs/2026-12-28-top-paths.rst), and the clock trunk runs on
 wide M6 and M7 wires (runs/2026-12-28-top-clock-9.rst). The top of the
-current RTL places at -232.3 ps at SS (TNS -37.9 ns) with hold -4.5 ps at
-FF, worst again the ring table's write data (`make top-place top-report`
-at 056e528 on the signed slice's views, runs/2026-12-30-writeback-settle.rst);
-placements of one RTL have differed by 100 ps or more in such paths. The
-RTL of e4b8de5, before the writeback mend of 49c6d01, placed at -159.2 ps
-(TNS -17.5 ns), and after its tree it read -166.9 ps at SS, with hold +19.7 ps at SS and
-+3.3 ps at FF in the flow's session, and every clk sink is clocked at
-468.0 to 550.1 ps at SS, under the 595 ps insertion limit. Its global
-route ends in two minutes with a total overflow of 0, at -178.6 ps (worst
-the fill refusal's `reread_due` registers) and hold -26.7 ps at FF (the
-register port's inputs).
+current RTL (cebcd11) places at -262.3 ps at SS (TNS -51.6 ns) on the
+views of the signed slice, worst the ring table's read-modify-write, and at
+-213.1 ps on the views of the same slice placed; placements of one RTL have
+differed by 100 ps or more in such paths. After its tree it reads
+-269.6 ps at SS with hold +8.1 ps at SS and -8.2 ps at FF, and every clk
+sink is clocked at 464.0 to 557.2 ps at SS, under the 595 ps insertion
+limit. Its global route ends with a total overflow of 0, at -269.0 ps
+(worst the enables of clock gates) and hold -25.8 ps at FF (`make top-place
+top-report`, `top-cts`, `top-tree-report` and `top-grt`,
+runs/2026-12-31-writeback-mend.rst).
 These figures are estimates. A detailed route of the top on the taller
 band reached 10% of its first iteration with 8,020 violations in 25 minutes
 and was stopped, so the top has not been routed in detail, and its DRC and
-whole sign-off have not run on a current build. The RTL is not frozen. The
+whole sign-off have not run on a current build. The last top taken to GDS
+is that of runs/2026-12-26-top-route-5.rst (RTL of 1fb4e45, detailed route
+through iteration 0 with 69,999 violations left, commit a850dde); the last
+finished layout of the slice is the signed one above (cebcd11). The RTL is not frozen. The
 final (cut-through) revision is not built, so the RTL has no cut-through
-and `STATUS[1]` is always 0. The top's scan chains hold 594 of their 600
+and `STATUS[1]` is always 0. The top's scan chains hold 599 of their 600
 flops, which leaves no room for the final revision's logic. Every open
 item stands in `signoff/pending` with its figure and cause.
 
@@ -120,20 +122,20 @@ abstract, so they are estimates.
 | Prefetch | 0.5 block/cycle | 0.3336 over 16 queues (workload); stated 0.303, 0.380, 0.416, 0.488 and 0.487 in turn and 0.159, 0.217, 0.262, 0.358 and 0.264 at random, the lowest over the same 238 loads a row; on the current RTL 0.303, 0.3797, 0.4159, 0.489 and 0.488 in turn and 0.159, 0.219, 0.264, 0.360 and 0.2626 at random, so 32 and 64 in turn and 256 at random read lower (open, limitation L8) | same runs |
 | Dequeue latency, no contention | at most 8 cycles | 8 | bench run `latency`, signoff 1.6d, commit 6debe56 |
 | Bench runs | all pass | 16 of 16 bench items at the top and 15 of 15 at the slice; `make bench-tests` runs the four tests kept out of the sign-off runs, and all four pass (`wb_aged`, `pair_line_rate`, `wb_line_rate`, `deq_line_rate`); `make bench-throughput` fails five of its 170 jobs below the stated figures (listed miss, limitation L8); `make ring-cases` passes; gatesim passes on the slice's netlists (24 of 24 in the slice's whole runs of 4a58220 and 002e1fd) and was not run on the top's | signoff 1.6d lock, design and bench, RTL of f354dcc (slice 15 of 15; top: see runs/2026-12-31-writeback-mend.rst); `make bench-tests` and `make bench-throughput`, RTL of f354dcc |
-| Slice cells (synthesis) | 42,000 locked (63,000 allowed) | size passes; 60,181 synthesized cells on the RTL of 98f8848 | whole slice run, signoff 1.6d, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
-| Slice utilization with scan | about 50% (45 to 55%) | 51.08% placed (60,761 cells), 55.96% routed after the ECO (11,887.4 um2 of cells, 66,709 cells) (open on the routed database) | `make check-utilization LEVEL=htc_slice`, with and without `CHECK_STAGE=placed`, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
-| Slice setup WNS at SS | 0 at sign-off | +24.7 ps at SS and hold +10.0 ps at FF after the post-route ECO (SIGNOFF PASS); estimates: typical-only bank views | whole slice run, signoff 1.6d, commit 468387d (runs/2026-12-29-slice-ready-leaves.rst) |
+| Slice cells (synthesis) | 42,000 locked (63,000 allowed) | size passes; 57,300 synthesized cells on the RTL of cebcd11 (51,606 with buffers and ties aside) | whole slice run, signoff 1.6d, commit cebcd11 (runs/2026-12-31-writeback-mend.rst) |
+| Slice utilization with scan | about 50% (45 to 55%) | 50.61% placed (59,373 cells), 55.47% routed after the ECO (11,784.4 um2 of cells, 64,917 cells) (open on the routed database) | `make check-utilization LEVEL=htc_slice`, with and without `CHECK_STAGE=placed`, build of cebcd11 (runs/2026-12-31-writeback-mend.rst) |
+| Slice setup WNS at SS | 0 at sign-off | +11.7 ps at SS and hold +9.0 ps at FF after the post-route ECO (SIGNOFF PASS); estimates: typical-only bank views | whole slice run, signoff 1.6d, commit cebcd11 (runs/2026-12-31-writeback-mend.rst) |
 | Slice routing | 0 violations | 0 after the ECO's route; routing, LVS and DRC pass | same run |
-| Top cells (synthesis) | 32,000 locked (48,000 allowed) | 89,309 synthesized cells (13,771 flops) on the current RTL, with buffers and ties (open) | `make top-synth`, commit e4b8de5 |
-| Top setup WNS at SS | 0 at sign-off | current RTL: -159.2 ps at placement (TNS -17.5 ns), hold -0.5 ps at FF; tree -166.9 ps, hold +19.7 ps at SS and +3.3 ps at FF; global route -178.6 ps (TNS -47.3 ns), hold -22.2 ps at SS and -26.7 ps at FF (open, estimates); the RTL of aa087b8 on the band of 48.06 um: -378.5 ps at placement | `make top-place top-report`, `top-cts-again`, `top-tree-report` and `top-grt`, commit e4b8de5; runs/2026-12-28-top-band.rst, runs/2026-12-28-top-paths.rst |
-| Top routing | 0 violations | global route of the current RTL: total overflow 0 in 2 min 4 s, not routed in detail; on the RTL of aa087b8 the taller band's global route ends with an overflow of 0 in 3 min 36 s, and its detailed route was stopped at 10% of its first iteration with 8,020 violations (open) | `make top-grt`, commit e4b8de5; runs/2026-12-28-top-band.rst |
-| SLVT share | at most 25% per level | 2.98% (signed slice: the tree's cells and the ECO's setup swaps); 5.80% at the top's placement of the current RTL (bounded swap) | `make check-slvt LEVEL=htc_slice`, commit 468387d; `make top-place`, commit e4b8de5 |
-| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | signed slice: 280.1 to 353.0 ps at SS, skew 72.9 ps at SS and 71.7 ps at FF (skew passes), and sign-off's clocks check passes; top of the current RTL at the tree stage: every clk sink at 468.0 to 550.1 ps at SS (spread 82.1 ps), slice pins 207.0 to 210.9 ps (estimate, placement parasitics); on the placement of runs/2026-12-28-top-mended.rst the wide trunk gives 468.3 to 550.2 ps, and a short global route reads the top's registers up to 638.1 ps (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, commit 468387d; `make top-tree-report`, commit e4b8de5; runs/2026-12-28-top-clock-9.rst |
-| Scan | chains of at most 600 flops | slice 24 chains of 600 flops shift clean on the signed slice (468387d); top 120 chains shift clean on an earlier build; the current top's 24 own chains hold at most 594 flops at placement (e4b8de5), not shifted | `make scan-sim-slice`, `make scan-sim-top`; `make top-place`, commit e4b8de5 |
-| Coverage | 90% of lines and branches | passes at both levels, the top again at 1c53584 | `signoff run --only mutants,coverage`, signoff 1.6d, commits 1c53584 (top) and 212abf5 |
-| Mutants caught | at least 85% | top 29 of 30 (96.7%) and 19 of 20 in control logic at 1c53584; slice 28 of 30 and 20 of 20 (23 of 30 by the top's bench alone); survivors in `signoff/pending` | `signoff run --only mutants`, signoff 1.6d, commits 1c53584 (top, 955 s at -j 4) and 212abf5 (slice, 282 s at -j 3) |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.209% (1.47 mV), passes; top 1.383% on VDD and 1.369% on VSS at placement of the taller band (estimate: macros at their stated power, default activity); 2.89% VDD and 3.21% VSS on the routed top of 1fb4e45 (open) | whole slice run of e98f651 (runs/2026-12-26-slice-route-5.rst); `make top-ir` on the placement of c8f3cd8 (doc/design_review.rst, review of the taller top band); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
-| Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 531.09 um (235,023 um2), aspect 1.20; channels between slices 10.80 um; the band between `u_slice1` and `u_slice2` 88.01 um, its cells at 64.12% of its rows with 94.79% of the top's cell area in it; slice 425.25 by 101.52 um, 54.02% routed at 38df529 | `make check-utilization LEVEL=htc CHECK_STAGE=placed`, commit c8f3cd8 (runs/2026-12-28-top-band.rst), and `LEVEL=htc_slice` on the routed slice of 38df529 |
+| Top cells (synthesis) | 32,000 locked (48,000 allowed) | 89,871 synthesized cells (13,894 flops) on the current RTL, with buffers and ties (open) | `make top-synth`, commit cebcd11 |
+| Top setup WNS at SS | 0 at sign-off | current RTL: -262.3 ps at placement (TNS -51.6 ns), hold -1.1 ps at FF; tree -269.6 ps, hold +8.1 ps at SS and -8.2 ps at FF; global route -269.0 ps (TNS -89.9 ns), hold -3.5 ps at SS and -25.8 ps at FF (open, estimates); the RTL of aa087b8 on the band of 48.06 um: -378.5 ps at placement | `make top-place top-report`, `top-cts`, `top-tree-report` and `top-grt`, commit cebcd11 (runs/2026-12-31-writeback-mend.rst); runs/2026-12-28-top-band.rst |
+| Top routing | 0 violations | global route of the current RTL: total overflow 0, not routed in detail; on the RTL of aa087b8 the taller band's global route ends with an overflow of 0 in 3 min 36 s, and its detailed route was stopped at 10% of its first iteration with 8,020 violations (open) | `make top-grt`, commit cebcd11 (runs/2026-12-31-writeback-mend.rst); runs/2026-12-28-top-band.rst |
+| SLVT share | at most 25% per level | 3.26% (signed slice: the tree's cells and the ECO's setup swaps); 6.33% at the top's placement of the current RTL (bounded swap) | `make check-slvt LEVEL=htc_slice`, build of cebcd11; `make top-place`, commit cebcd11 (runs/2026-12-31-writeback-mend.rst) |
+| Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | signed slice: 280.9 to 356.4 ps at SS, skew 75.6 ps at SS and 79.7 ps at FF (skew passes), and sign-off's clocks check passes; top of the current RTL at the tree stage: every clk sink at 464.0 to 557.2 ps at SS (spread 93.1 ps), slice pins 206.9 to 210.6 ps (estimate, placement parasitics); on the placement of runs/2026-12-28-top-mended.rst the wide trunk gives 468.3 to 550.2 ps, and a short global route reads the top's registers up to 638.1 ps (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, build of cebcd11; `make top-tree-report`, commit cebcd11; runs/2026-12-28-top-clock-9.rst |
+| Scan | chains of at most 600 flops | slice 24 chains of at most 592 flops shift clean on the signed slice (cebcd11); top 120 chains shift clean on an earlier build; the current top's 24 own chains hold at most 599 flops at placement (cebcd11), not shifted | `make scan-sim-slice`, build of cebcd11; `make scan-sim-top`; `make top-place`, commit cebcd11 |
+| Coverage | 90% of lines and branches | passes at both levels: the slice 100% of lines and branches in its whole run of cebcd11, the top at 1c53584 | whole slice run, signoff 1.6d, commit cebcd11; `signoff run --only mutants,coverage`, signoff 1.6d, commit 1c53584 (top) |
+| Mutants caught | at least 85% | top 29 of 30 (96.7%) and 19 of 20 in control logic at 1c53584, not run on the current RTL; slice 28 of 30 and 20 of 20 at c092d67 (23 of 30 and 18 of 20 by the top's bench alone); survivors in `signoff/pending` | `signoff run --only mutants`, signoff 1.6d, commits 1c53584 (top, 955 s at -j 4) and c092d67 (slice, 162 s at -j 6) |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.249% on VSS and 0.200% on VDD (1.74 mV), passes; top 1.383% on VDD and 1.369% on VSS at placement of the taller band (estimate: macros at their stated power, default activity); 2.89% VDD and 3.21% VSS on the routed top of 1fb4e45 (open) | whole slice run of cebcd11 (runs/2026-12-31-writeback-mend.rst); `make top-ir` on the placement of c8f3cd8 (doc/design_review.rst, review of the taller top band); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
+| Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 531.09 um (235,023 um2), aspect 1.20; channels between slices 10.80 um; the band between `u_slice1` and `u_slice2` 88.01 um, its cells at 64.12% of its rows with 94.79% of the top's cell area in it; slice 425.25 by 101.52 um, 55.47% routed at cebcd11 | `make check-utilization LEVEL=htc CHECK_STAGE=placed`, commit c8f3cd8 (runs/2026-12-28-top-band.rst), and `LEVEL=htc_slice` on the routed slice of cebcd11 |
 
 ## Using the repository
 
