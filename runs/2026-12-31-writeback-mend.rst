@@ -300,5 +300,7 @@ Not done
   9 s, passed) keeps 29 of 30 and 18 of 20 in control logic; its new
   control survivor is ``slack_base >= -6'sd1`` read as ``>= -2`` in
   ``space_held`` (htc_writeback.sv:193), which offers a waiting head for
-  the next cycle one beat too early while the write port is stalled. No
-  test catches it yet (pending row ``mutants/htc/survivors``).
+  the next cycle one beat too early while the write port is stalled. By
+  reading htc_ring.sv (not run), the ring then gives that writeback slot
+  to no reclaim or close op. No test catches it yet (pending row
+  ``mutants/htc/survivors``).
