@@ -60,8 +60,9 @@ by `make ring-cases`, and a bench stage at a locked queue two entries short
 of a full ring is still open. The taller band's review found seven, of which five are
 mended. T4 (clock) is met on the current tree's estimate, and T6 (the
 final revision's cell area) stays open.
-Dequeue reaches 0.607 to 0.976 cells a cycle over 16 to 256 queues asked in
-turn, the lowest over 238 loads a row (specification, section Throughput).
+Dequeue reaches 0.6067 to 0.979 cells a cycle over 16 to 256 queues asked
+in turn, the lowest over 238 loads a row (`make bench-throughput` on the
+RTL of f354dcc; specification, section Throughput and limitation L8).
 
 The slice is signed on the current RTL (cebcd11). Built from an empty
 folder on 8 threads (`make signoff` defaults to 4, and a build at 4 can
