@@ -302,5 +302,6 @@ Not done
   ``space_held`` (htc_writeback.sv:193), which offers a waiting head for
   the next cycle one beat too early while the write port is stalled. By
   reading htc_ring.sv (not run), the ring then gives that writeback slot
-  to no reclaim or close op. No test catches it yet (pending row
+  to no reclaim or close op, which have only what the prefetch slots leave
+  them. No test catches it yet (pending row
   ``mutants/htc/survivors``).
