@@ -133,8 +133,8 @@ abstract, so they are estimates.
 | SLVT share | at most 25% per level | 3.26% (signed slice: the tree's cells and the ECO's setup swaps); 6.33% at the top's placement of the current RTL (bounded swap) | `make check-slvt LEVEL=htc_slice`, build of cebcd11; `make top-place`, commit cebcd11 (runs/2026-12-31-writeback-mend.rst) |
 | Clock insertion / skew | 595 ps / 100 ps, 80 ps in a slice | signed slice: 280.9 to 356.4 ps at SS, skew 75.6 ps at SS and 79.7 ps at FF (skew passes), and sign-off's clocks check passes; top of the current RTL at the tree stage: every clk sink at 464.0 to 557.2 ps at SS (spread 93.1 ps), slice pins 206.9 to 210.6 ps (estimate, placement parasitics); on the placement of runs/2026-12-28-top-mended.rst the wide trunk gives 468.3 to 550.2 ps, and a short global route reads the top's registers up to 638.1 ps (open) | `make check-clocks LEVEL=htc_slice` and the whole slice run, build of cebcd11; `make top-tree-report`, commit cebcd11; runs/2026-12-28-top-clock-9.rst |
 | Scan | chains of at most 600 flops | slice 24 chains of at most 592 flops shift clean on the signed slice (cebcd11); top 120 chains shift clean on an earlier build; the current top's 24 own chains hold at most 599 flops at placement (cebcd11), not shifted | `make scan-sim-slice`, build of cebcd11; `make scan-sim-top`; `make top-place`, commit cebcd11 |
-| Coverage | 90% of lines and branches | passes at both levels: the slice 100% of lines and branches in its whole run of cebcd11, the top at 1c53584 | whole slice run, signoff 1.6d, commit cebcd11; `signoff run --only mutants,coverage`, signoff 1.6d, commit 1c53584 (top) |
-| Mutants caught | at least 85% | top 29 of 30 (96.7%) and 19 of 20 in control logic at 1c53584, not run on the current RTL; slice 28 of 30 and 20 of 20 at c092d67 (23 of 30 and 18 of 20 by the top's bench alone); survivors in `signoff/pending` | `signoff run --only mutants`, signoff 1.6d, commits 1c53584 (top, 955 s at -j 4) and c092d67 (slice, 162 s at -j 6) |
+| Coverage | 90% of lines and branches | passes at both levels on the current RTL: the slice 100% of lines and branches, the top 99.83% of lines (2,332 of 2,336) and 99.81% of branches (1,024 of 1,026) | whole slice run, signoff 1.6d, commit cebcd11; `signoff run signoff/htc.toml --only coverage`, signoff 1.6d, commit 4717f17 (89 s at -j 8) |
+| Mutants caught | at least 85% | top 29 of 30 (96.7%) and 18 of 20 in control logic on the current RTL; slice 28 of 30 and 20 of 20 at c092d67 (23 of 30 and 18 of 20 by the top's bench alone); survivors in `signoff/pending` | `signoff run --only mutants`, signoff 1.6d: top in the CI dry run of 1ee20a7 (713 s at -j 6), slice at c092d67 (162 s at -j 6) |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.249% on VSS and 0.200% on VDD (1.74 mV), passes; top 1.383% on VDD and 1.369% on VSS at placement of the taller band (estimate: macros at their stated power, default activity); 2.89% VDD and 3.21% VSS on the routed top of 1fb4e45 (open) | whole slice run of cebcd11 (runs/2026-12-31-writeback-mend.rst); `make top-ir` on the placement of c8f3cd8 (doc/design_review.rst, review of the taller top band); top layout checks, commit a850dde (runs/2026-12-26-top-route-5.rst) |
 | Outline | block about 1.2:1, channels at most 12 um | die 442.53 by 531.09 um (235,023 um2), aspect 1.20; channels between slices 10.80 um; the band between `u_slice1` and `u_slice2` 88.01 um, its cells at 64.12% of its rows with 94.79% of the top's cell area in it; slice 425.25 by 101.52 um, 55.47% routed at cebcd11 | `make check-utilization LEVEL=htc CHECK_STAGE=placed`, commit c8f3cd8 (runs/2026-12-28-top-band.rst), and `LEVEL=htc_slice` on the routed slice of cebcd11 |
 
