@@ -48,6 +48,12 @@ module htc_slice_output_fifo (
   logic                    cell_if_ready;
   logic                    cell_if_hold;
 
+  // Settle count (below), declared here for its use in start_ready
+  logic [3:0]              settle_left;
+  logic [3:0]              settle_next;
+  logic                    settled;
+  logic                    idle;
+
   // -----------------------------------------------------------------------------
   // Output stage
   // -----------------------------------------------------------------------------
@@ -203,10 +209,6 @@ module htc_slice_output_fifo (
   // beats would reach the stage three cycles after it, so the stage may
   // start SETTLE + 2 cycles after the command. The flag has its own
   // register, because start_ready ends the path from the read crossbar.
-  logic [3:0] settle_left;
-  logic [3:0] settle_next;
-  logic       settled;
-  logic       idle;
 
   assign idle = reads_quiet & (push == '0) & (stored == '0) & ~valid;
 

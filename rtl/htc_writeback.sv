@@ -273,11 +273,11 @@ module htc_writeback #(
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < WRITES; i++) begin
-      inflight_qid[10*i +: 10]   = inflight_addr_ring[i][19:10];
-      inflight_index[10*i +: 10] = inflight_addr_ring[i][9:0];
-    end
+  // (generate loop, because Icarus takes no variable index into a
+  // packed array inside always_comb)
+  for (genvar i = 0; i < WRITES; i++) begin : g_ring_copy
+    assign inflight_qid[10*i +: 10]   = inflight_addr_ring[i][19:10];
+    assign inflight_index[10*i +: 10] = inflight_addr_ring[i][9:0];
   end
 
   // ---------------------------------------------------------------------------

@@ -64,7 +64,8 @@ Dequeue reaches 0.6067 to 0.979 cells a cycle over 16 to 256 queues asked
 in turn, the lowest over 238 loads a row (`make bench-throughput` on the
 RTL of f354dcc; specification, section Throughput and limitation L8).
 
-The slice is signed on the current RTL (cebcd11). Built from an empty
+The slice is signed on the RTL of cebcd11; the slice's RTL has since
+changed only in the order of one declaration (for Icarus). Built from an empty
 folder on 8 threads (`make signoff` defaults to 4, and a build at 4 can
 differ) and routed clean, it is repaired by the scripted post-route ECO
 (`make slice-eco`: sizing, pin swaps and threshold-voltage swaps that may
@@ -73,7 +74,10 @@ Its whole sign-off run ends SIGNOFF PASS, setup +11.7 ps at SS and hold
 +9.0 ps at FF (timing on typical-only bank views;
 runs/2026-12-31-writeback-mend.rst). The output stage's registers behind
 `wb_ready` are placed at that pin, and every clock leaf holds at most 24
-registers. The project's clock, SLVT and scan checks pass on it. Its
+registers. The project's clock, SLVT and scan checks pass on it, and
+`make icarus-check` passes on the RTL (it did not compile on the RTL of
+368b185, because Icarus takes no variable index into a packed array in an
+`always_comb` of the write stage). Its
 utilization reads 50.61% placed and 55.47% routed, which misses the 55%
 bound on the routed database.
 
