@@ -290,6 +290,13 @@ detailed route of an earlier top ran about two hours for its first
 iteration alone. The last top taken to GDS is that of
 runs/2026-12-26-top-route-5.rst.
 
+After a7bd09d moved the settle count's declaration ahead of its use (so
+that ``make icarus-check`` compiles, which it did not on 368b185 either),
+``signoff run signoff/htc_slice.toml -D variant=base --only rtl,equiv``
+passes on the signed build against that RTL (6 of 6 and 6 of 6), and the
+bench binary of a7bd09d gives the same ``wb_line_rate`` and
+``deq_line_rate`` figures. The CI dry run of a7bd09d passed in 13 min 55 s.
+
 Not done
 ========
 

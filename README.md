@@ -65,7 +65,9 @@ in turn, the lowest over 238 loads a row (`make bench-throughput` on the
 RTL of f354dcc; specification, section Throughput and limitation L8).
 
 The slice is signed on the RTL of cebcd11; the slice's RTL has since
-changed only in the order of one declaration (for Icarus). Built from an empty
+changed only in the order of one declaration (for Icarus), and sign-off's
+`rtl` and `equiv` checks pass on the signed build against the RTL of
+a7bd09d. Built from an empty
 folder on 8 threads (`make signoff` defaults to 4, and a build at 4 can
 differ) and routed clean, it is repaired by the scripted post-route ECO
 (`make slice-eco`: sizing, pin swaps and threshold-voltage swaps that may
